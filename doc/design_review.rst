@@ -1,0 +1,220 @@
+==========================
+Lorient-ACB Design Review
+==========================
+
+1 Review
+========
+
+The architecture plan was reviewed before any design work by working concrete
+cases through it, and the architecture that came out of that review was reviewed
+a second time. Each finding below gives the failing case, its severity, the fix
+now in the specification (Lorient-ACB Specification) or the reason for none,
+and the test or run that covers it. Section numbers refer to the
+specification. Bench runs are named by their ``+test=``
+value. Model runs are made by ``make model``. Results are recorded with the runs
+that make them, not here.
+
+2 Findings of the first review
+==============================
+
+The findings of the first review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-01
+     - A partial store or barrier update reads word W and writes it two cycles
+       later, so a load, wait or full store of W granted in between sees or is
+       overwritten by the old word. A wait that misses a completion is never
+       woken.
+     - high
+     - In-flight word rules with forwarding and the write-back register
+       (section 5.4).
+     - ``hazards``, bank-pipeline model
+   * - DR-02
+     - A lane's request stalls in one group while its next request, in another
+       group, is granted, so returns meet in one cycle or leave out of order.
+     - high
+     - Registered stall, OR across groups, cancel and replay from the top's
+       lane queue (sections 5.7 and 7.1).
+     - ``conflicts``, flat timing of the ``lane_stall`` to ``lane_kill`` path
+   * - DR-03
+     - The second half of an unaligned sector write arrives while a write-back
+       holds the bank, so words are dropped and the folded count still
+       completes the phase.
+     - high
+     - Sector writes have the highest channel and never wait. A write-back waits
+       in its register (sections 5.3 to 5.5).
+     - ``copies``, message-level model
+   * - DR-04
+     - Back-to-back arrivals to one barrier reserve write-back slots and run at
+       half rate.
+     - medium
+     - Forwarding from the updater and write-back register, one update per
+       cycle (section 5.4, rule 5).
+     - ``hazards``, bank-pipeline model
+   * - DR-05
+     - 256 tags counted as the round trip give 63 bytes per cycle at 256 cycles
+       of fabric latency at the pins.
+     - high
+     - Latency counted at the pins and ``TAGS`` + 8 tags, records of the top
+       eight in flops (sections 6.5 and 9.2).
+     - ``workload`` (copy window)
+   * - DR-06
+     - Three barrier ops are granted against one free event-queue entry and two
+       events are lost.
+     - high
+     - Grant only with room for the op and every barrier op in G2 and G3, two
+       events per cycle with completions first (section 5.6).
+     - ``events``
+   * - DR-07
+     - A duplicate, stale or out-of-range response reads a stale record and
+       writes another copy's destination and count.
+     - medium
+     - In-flight bit per tag, dropped responses counted and credited (section
+       6.6).
+     - ``tags``
+   * - DR-08
+     - A ``clk`` reset one edge after the acknowledge gives a short ``cfg_ack``
+       that the slow side may miss.
+     - medium
+     - The handshake completes across a reset of either side (Lorient-ACB
+       Interface, section 6).
+     - ``reset_sweep``, ``registers``
+   * - DR-09
+     - Utilisation taken from synthesised area understates the placed figure by
+       7 to 10 points.
+     - high
+     - Utilisation from the placed and routed design, outlines set from the
+       first placement (section 10.2).
+     - utilisation check in CI on the placed design, and in every full run
+   * - DR-10
+     - 710 command and fabric pins on the copy engine's south edge need more
+       tracks than M5 alone has.
+     - high
+     - M3 and M5 on north and south edges, only the fabric response on the
+       south edge, a wider copy engine (sections 10.1 and 10.3).
+     - pin placement and global route of the copy engine
+   * - DR-11
+     - Sector writes take about a quarter of the lanes' cycles, delay loads and
+       can push a wake past its target.
+     - high
+     - No change of priority. Rate and latency targets are measured in separate
+       windows, and the wake budget has contention rows (section 8.2).
+     - ``workload`` (all three windows), ``events``
+   * - DR-12
+     - The macros alone give about 2% of drop on the top grid at one feed point
+       per bump, over the top's share.
+     - medium
+     - Feed points on the M9 straps under each pad, M7 straps over the
+       partitions, a top and partition split derived from a power estimate
+       (section 12).
+     - ``ir`` check of each level's full sign-off run
+
+3 Items noted without a failing case
+====================================
+
+Three items were raised without a full failing case. They are listed below with
+what the specification now does about them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Item
+     - Severity
+     - Fix
+     - Covered by
+   * - N-1
+     - Hold on short paths between the strip registers and the partitions if
+       the top's tree ignores the partitions' insertion delay.
+     - not shown
+     - The top's tree is balanced to the partitions' insertion delay (section
+       11).
+     - hold at FF in the top's sign-off run, flat timing
+   * - N-2
+     - Vertical crossing demand in the channels beside the copy engine.
+     - not shown
+     - Facing pins at matching heights, crossing lanes through the copy engine
+       (sections 6.9 and 10.3).
+     - global route of the top
+   * - N-3
+     - The top's M8 and the partitions' M6 both run horizontally, so they never
+       cross.
+     - not shown
+     - Vertical M7 straps over the partitions cross their M6 straps (section
+       12.2).
+     - ``ir`` check of the top's full sign-off run
+
+4 Findings of the second review
+===============================
+
+The cases of the second review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Two read-modify-writes to different words of one bank, back to back,
+       both reach the write-back register and the first result is overwritten.
+     - high
+     - All read-modify-writes in flight in a bank are to one word (section 5.4,
+       rule 1).
+     - ``hazards``, bank-pipeline model
+   * - 2
+     - Lane traffic to other words of a bank holds off a pending write-back,
+       and with it a barrier update, without limit.
+     - medium
+     - The write-back has port priority over the lanes and channel 8 and waits
+       only behind sector writes (section 5.4, rule 4).
+     - ``hazards``
+   * - 3
+     - A warp's older registration reaches the wait table after its newer one
+       and replaces it, so the warp sleeps on the wrong barrier.
+     - high
+     - The top holds a warp's next ``BAR_WAIT`` until the previous wait's event
+       is applied, and every wait produces an event (sections 4.4 and 7.2).
+     - ``hazards``, ``events``
+   * - 4
+     - One pin set in a vertical channel cannot carry sector data and crossing
+       lanes to both groups on its side.
+     - high
+     - Separate copy-engine pin sets facing each group, with fan-out and return
+       merge inside the copy engine (section 6.9).
+     - pin placement and global route of the copy engine and the top,
+       ``conflicts`` for the crossing lanes
+   * - 5
+     - A response from before a reset is accepted for a tag that was issued
+       again after it.
+     - medium
+     - A post-reset quiet window with no fabric read, and the fabric is reset
+       by ``rst_n`` (section 6.8).
+     - ``tags``
+   * - 6
+     - Nothing removes a descriptor that was changed in memory.
+     - medium
+     - Valid bits in flops, cleared by reset and by ``CE_CONTROL.invalidate``,
+       with an ordering rule (section 6.3).
+     - ``copies``
+
+5 Open items from the specification
+===================================
+
+The specification lists limits found by reasoning that no fix removes
+(Lorient-ACB Specification, section 14). The wake target can be exceeded by a
+burst of sector writes to the barrier's bank or many completions in one group
+in one cycle, which the ``workload`` figure measures. The copy engine's side
+edges are the densest pin edges, which its pin placement shows.

@@ -1,0 +1,963 @@
+==========================
+Lorient-ACB Specification
+==========================
+
+1 Design
+========
+
+Lorient-ACB is the asynchronous copy and barrier unit of one GPU compute unit.
+It holds the 64 KB shared memory of the compute unit as 32 banks of 256 x 64-bit
+single-port SRAM, interleaved at 8 bytes. Eight load-store lanes read and write
+the banks directly. A copy engine walks 2-D and 3-D tiles in global memory,
+reads them over the fabric in 64-byte sectors and writes them into the banks.
+Barrier words in the same memory count the arrivals and the bytes that a phase
+waits for, and when a phase completes the unit wakes the warps that wait on it.
+
+The unit is built in ASAP7 and runs at 1.125 GHz (888 ps). Its main figures
+are listed below.
+
+=================================  ====================================
+Item                               Value
+=================================  ====================================
+Shared memory                      64 KB, 8192 words of 8 bytes
+Banks                              32 (4 groups of 8), 256 x 64 each
+Load-store lanes                   8, one request per lane per cycle
+Warps                              48
+Fabric sector                      64 bytes
+Copy reads at the fabric           ``TAGS`` = 256
+Fabric tags                        ``TAGS`` + 8 = 264 (9 bits)
+Response buffers                   ``FAB_CREDITS`` = 8
+Descriptor cache                   64 entries, direct-mapped
+Barrier slots in the copy engine   4
+Post-reset quiet window            ``QUIET_CYCLES`` = 512 cycles
+=================================  ====================================
+
+The ports, their budgets and the register map are given in the interface
+specification (Lorient-ACB Interface).
+
+2 Levels and instances
+======================
+
+The unit is hierarchical. Two hardened partitions are placed under a top whose
+logic lives in the channels between them. The cell counts below are estimates,
+and the ceiling of each level is twice its estimate.
+
+===============  ===================  ===================================  =========  =======  ===========================================
+Level            Module               Instances                            Estimate   Ceiling  Macros per instance
+===============  ===================  ===================================  =========  =======  ===========================================
+top              ``acb``              1                                    12,000     24,000   none
+bank group       ``acb_bank_group``   ``u_bank_group_0`` to ``_3``         22,000     44,000   8 x ``fakeram_256x64``
+copy engine      ``acb_copy_engine``  ``u_copy_engine``                    19,000     38,000   1 x ``fakeram7_64x256``, 2 x ``fakeregfile_128x64``
+===============  ===================  ===================================  =========  =======  ===========================================
+
+The unit has about 119,000 cells and 35 macros. The macros sit behind the
+wrappers ``acb_bank_sram``, ``acb_descriptor_sram`` and ``acb_tag_sram``.
+Synchronisers and clock gates sit behind ``acb_sync`` and ``acb_clock_gate``.
+
+The sizing parameter is ``TAGS``, the number of copy reads that can be at the
+fabric. It is planned at 256 and accepted from 128 to 256. It is fixed after
+the first synthesis at the value whose total comes nearest 119,000 cells.
+
+One strap of each bank group is tied at the top. ``group_mirror`` is 1 for
+groups 2 and 3, which are placed mirrored (section 10). A group does not know
+its own number, because the top adds it to every event address.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+The unit has two clocks, which are asynchronous to each other.
+
+===========  ===============================  ====================================================
+Clock        Period                           Drives
+===========  ===============================  ====================================================
+``clk``      888 ps in func, 10 ns in shift   everything except the register-port front end
+``cfg_clk``  10 ns in both modes              cfg input registers, ``cfg_ack`` and ``cfg_rdata``
+                                              registers, the acknowledge synchroniser
+===========  ===============================  ====================================================
+
+Uncertainty is 27 ps for setup and 8 ps for hold on both clocks. Timing is
+signed off at SS (0.63 V, 100 C) with 5% OCV for setup and hold, and at FF
+(0.77 V, 0 C) for hold. The SRAM views are typical only (0.70 V, 25 C) and
+carry a 10% derate, so every figure below that uses an SRAM delay is an
+estimate. The macro read access is 218 ps in the typical view, taken as 240 ps
+with the derate, and the macro setup is 50 ps.
+
+3.2 Resets
+----------
+
+Each clock has its own active-low reset. ASAP7 has no scan flop with an
+asynchronous reset, so each reset passes a two-flop synchroniser (``acb_sync``)
+in its own domain and then acts synchronously. Both clocks must run while their
+reset is low, and a reset must be held low for at least four cycles of its own
+clock.
+
+``rst_n`` is synchronised once in the top. Each partition registers its
+``rst_n`` input once before use, and the top registers its own copy the same
+number of times, so the top and all partitions leave reset in the same cycle.
+Port outputs reach their reset values at most 5 ``clk`` edges after ``rst_n``
+falls, and the internal reset ends at most 5 ``clk`` edges after ``rst_n``
+rises. A testbench must not count on an exact number and waits for ready
+instead.
+
+The effect of each reset alone is given below.
+
+=================  ==========================================================  ==========================================
+Reset              Cleared                                                      Kept
+=================  ==========================================================  ==========================================
+``rst_n``          wait table, warp wait holds, lane queues, every group's     SRAM contents, the ``clk``-side register
+                   pipeline, write-back registers, event queues and update     acknowledge flop, the register read-data
+                   FIFOs, the copy engine (command queue, descriptor valid     hold register, every ``cfg_clk`` flop
+                   bits, tag in-flight bits, free list, barrier slots,
+                   response buffer), the register block
+``cfg_rst_n``      ``cfg_clk`` input registers, the registered request,        every ``clk`` flop, so the registers and
+                   the acknowledge synchroniser and ``cfg_ack``                 the whole datapath run on
+=================  ==========================================================  ==========================================
+
+An access in flight when ``rst_n`` falls may or may not be performed. A
+read-modify-write whose write-back is still pending is lost. Software
+re-initialises the barriers that it needs after a reset. The fabric is reset by
+the same ``rst_n`` and discards reads in flight, and section 6.8 covers a
+fabric that does not. The load-store neighbour is reset by the same ``rst_n``.
+
+The register handshake across either reset is given in the interface
+specification (Lorient-ACB Interface, section 6).
+
+3.3 Modes
+---------
+
+``func`` is the functional mode. ``shift`` is scan shift at 100 MHz, in which
+``scan_en`` is held at 1 by case analysis. Every flop is a scan flop, every
+``acb_clock_gate`` takes ``scan_en`` on its test enable, and a chain never
+mixes clocks (section 13).
+
+4 Memory map, barrier word and op codes
+=======================================
+
+4.1 Word address
+----------------
+
+Addresses on the load-store and copy paths are 13-bit word addresses of 8
+bytes. Consecutive words fall in consecutive banks, and an aligned 64-byte
+sector fills one row of all eight banks of one group. The fields are listed
+below.
+
+==========  ==============  ===================================
+Bits        Field           Meaning
+==========  ==============  ===================================
+2:0         bank            bank within the group
+4:3         group           bank group 0 to 3
+12:5        row             SRAM row within the bank
+==========  ==============  ===================================
+
+4.2 Barrier word
+----------------
+
+A barrier is one bank word with the fields below.
+
+======  ============  ===========================================================
+Bits    Field         Meaning
+======  ============  ===========================================================
+31:0    tx_count      signed byte count still expected, saturating
+46:32   pending       arrivals still expected in this phase
+61:47   expected      arrivals per phase, reloaded into pending on completion
+62      reserved      written 0 by every barrier op
+63      phase         phase parity
+======  ============  ===========================================================
+
+4.3 Op codes
+------------
+
+The load-store op field has the codes below. ``sat()`` saturates to the signed
+32-bit range instead of wrapping.
+
+====  =================  ========  =================================================================  ===================
+Code  Op                 Class     Effect on the word                                                 Return
+====  =================  ========  =================================================================  ===================
+0     ``LOAD``           read      none                                                               the newest value
+1     ``STORE``          write     mask 0xFF is a full write of the data, any other non-zero mask     none
+                                   is a read-modify-write of the selected bytes, mask 0 does nothing
+2     ``BAR_INIT``       write     phase 0, reserved 0, expected and pending = data[14:0],            none
+                                   tx_count 0
+3     ``BAR_ARRIVE``     RMW       pending - 1 (held at 0), tx_count = sat(tx_count + data[31:0])     none
+4     ``BAR_EXPECT_TX``  RMW       tx_count = sat(tx_count + data[31:0])                              none
+5     ``BAR_WAIT``       read      none, data[0] is the parity P waited on                            1 if phase != P
+                                                                                                      (passed), else 0
+                                                                                                      (registered)
+6, 7  none               none      none                                                               none
+====  =================  ========  =================================================================  ===================
+
+The copy engine's barrier update sets tx_count = sat(tx_count - bytes). A store
+with mask 0 and the codes 6 and 7 pass through the pipeline in lane order
+without touching the SRAM.
+
+4.4 Completion and waits
+------------------------
+
+After any read-modify-write barrier update (``BAR_ARRIVE``, ``BAR_EXPECT_TX`` or
+a copy update) whose result has pending and tx_count both 0, the bank flips
+phase, reloads pending from expected and sends a completion event for (address,
+old phase) to the top. ``BAR_INIT`` never completes a phase by itself. Note that
+a barrier with expected 0 completes on every update that leaves tx_count at 0.
+
+A wait is resolved at the bank on the word's newest value. A passed wait sends a
+PASSED event for its warp, and a registered wait sends a REGISTERED event
+(warp, address, P). Every wait produces exactly one event. Each bank's events
+leave in the order of its grants, so the wait table sees a registration before
+any completion of that barrier that the bank performed after it.
+
+5 Bank group
+============
+
+5.1 Structure
+-------------
+
+A bank group holds eight banks behind ``acb_bank_sram``. Each bank has its own
+fixed-priority arbiter, barrier updater, write-back register and event queue.
+Requests from the eight lane ports enter a request crossbar, and read data
+leaves through a return crossbar to the port that asked. The group takes one
+sector write and one barrier update per cycle from the copy engine, and sends
+up to two events per cycle to the top.
+
+Port p of a group is lane p, or lane 7 - p when ``group_mirror`` is 1.
+``lane_stall``, ``lane_kill`` and the return valids are indexed by port, and
+the top maps them to lanes.
+
+5.2 Pipeline
+------------
+
+Every latency of the unit is set by the four-stage bank pipeline below.
+
+=====  ==========================================================================================
+Stage  Work
+=====  ==========================================================================================
+G0     lane, sector and update requests registered at the partition pins
+G1     crossbar, arbitration, forwarding check, SRAM address and write data driven. The macro
+       samples at the end of the cycle
+G2     read data (240 ps after the edge, estimate) captured in the read-data register
+G3     forwarding mux, then the return crossbar into the output registers. The updater computes
+       the new word into the write-back register and the event into the event queue or the
+       group's event output register
+=====  ==========================================================================================
+
+5.3 Arbitration
+---------------
+
+Each bank grants at most one requester per cycle by fixed priority, and every
+other requester for that bank waits until it is granted. This is the priority
+scheme of the Storage Control Unit in the AN/UYK-17 Signal Processing Element
+Architecture, section III, where each memory module has its own priority
+circuit, the highest-priority requesting channel is given the go-ahead, the
+others halt until they are granted, and priority is set by the channel's
+position. The channels are listed below, and the highest number wins.
+
+========  ==========================================
+Channel   Requester
+========  ==========================================
+0 to 7    lane 0 to 7 (the lane's true number)
+8         copy-engine barrier update
+9         copy-engine sector write
+========  ==========================================
+
+A sector write never waits. A lane can be starved by higher channels, as in the
+reference.
+
+Arbitration is strict. If the highest pending requester of a bank cannot be
+granted in a cycle (a read-modify-write blocked by section 5.4, no room in the
+event queue, or the lane killed), no lower requester is granted in that cycle.
+The write-back may still use the port in such a cycle.
+
+5.4 Read-modify-write and forwarding
+------------------------------------
+
+A partial store, ``BAR_ARRIVE``, ``BAR_EXPECT_TX`` and a copy update are
+read-modify-writes. They read in G1 and their new word enters the bank's
+write-back register at the end of G3.
+
+The in-flight word W of a bank is the word of any read-modify-write-class
+access in G2 or G3, or in the valid write-back register. A full write (full
+store, ``BAR_INIT`` or sector write) to W while W is in flight also counts as
+read-modify-write class. The rules below hold in every bank.
+
+1. A read-modify-write to a word other than W is not granted while W is in
+   flight, so all read-modify-writes in flight in a bank are to one word.
+2. Every access to W while W is in flight (load, wait, read-modify-write or
+   full write) takes the newest value by forwarding and does not use the SRAM
+   port. A full write to W goes down the pipeline into the write-back register
+   instead of the SRAM.
+3. The write-back register writes the SRAM in a cycle whose granted access does
+   not use the port and that has no sector write to this bank.
+4. The write-back has priority over channel 8 and the lanes for the port. A
+   granted access that needs the port waits a cycle while the write-back is
+   valid, unless the access is to W. A pending write-back therefore waits only
+   behind sector writes.
+5. Updates to one barrier run at one per cycle, because each takes the previous
+   one's result by forwarding.
+
+Accesses to one bank are performed in grant order, and every access sees the
+result of every access granted before it.
+
+5.5 Sector writes
+-----------------
+
+A sector write carries a row, a bank mask and 512 bits of data already rotated
+so that bank b's word is ``sector_data[64b+63:64b]``. It is granted at every
+masked bank in the cycle it reaches G1. At a bank whose in-flight word is the
+written word, it takes the path of rule 2 in section 5.4. At any other bank it
+writes the SRAM, and a pending write-back of that bank waits a cycle.
+
+5.6 Events
+----------
+
+Each bank has an event queue of 4 entries. A barrier op (``BAR_ARRIVE``,
+``BAR_EXPECT_TX``, copy update or ``BAR_WAIT``) is granted only if the queue has
+room for it and for every barrier op of that bank already in G2 and G3, so the
+queue never overflows.
+
+The group sends up to two events per cycle on slots 0 and 1, slot 0 being the
+older. Completions go ahead of other banks' registrations and passes, each
+bank's events leave in order, and a bank sends at most one event per cycle. An
+event carries kind (1 COMPLETE, 2 REGISTERED, 3 PASSED, 0 none), bank, row,
+phase and warp. A completion carries the old phase and a registration the
+parity P.
+
+5.7 Lane order
+--------------
+
+A lane request that is not granted in its cycle in G1 raises ``lane_stall`` for
+its port at the end of that cycle (registered). A request that is not granted
+because it is killed does not raise a stall. While ``lane_kill`` is 1 for a
+port, the group drops every request of that port that it holds or receives,
+except the request that is stalled at this group under its own ``lane_stall``.
+A dropped request is not performed. The top side of this rule is given in
+section 7.1.
+
+5.8 Update FIFO
+---------------
+
+Barrier updates from the copy engine enter a 4-entry FIFO at the group's input.
+``update_full`` is registered and is 1 while 3 or more entries are occupied,
+which leaves room for the update already in transport when it rises.
+
+6 Copy engine
+=============
+
+6.1 Command
+-----------
+
+A copy command is 128 bits with the fields below.
+
+=========  ==================  ===========================================================================
+Bits       Field               Meaning
+=========  ==================  ===========================================================================
+41:0       descriptor line     global byte address bits 47:6 of the descriptor's 64-byte line
+57:42      x                   start word within a row
+73:58      y                   start row
+89:74      z                   start plane
+102:90     dst                 shared-memory word address of the tile's first word
+115:103    barrier             word address of the barrier that counts the copy's bytes
+127:116    reserved            0
+=========  ==================  ===========================================================================
+
+6.2 Descriptor
+--------------
+
+A descriptor is the first 32 bytes of its line and arrives in
+``fab_rsp_data[255:0]``. Its fields are listed below.
+
+=========  ==============  ===================================================
+Bits       Field           Meaning
+=========  ==============  ===================================================
+47:0       base            global byte address, bits 2:0 zero
+79:48      row pitch       bytes, a multiple of 8
+111:80     plane pitch     bytes, a multiple of 8
+119:112    width - 1       tile width in words, 1 to 256
+127:120    rows - 1        1 to 256
+135:128    planes - 1      1 to 256, planes - 1 = 0 is a 2-D tile
+255:136    reserved        ignored
+=========  ==============  ===================================================
+
+6.3 Descriptor cache
+--------------------
+
+The cache has 64 entries in ``fakeram7_64x256``, direct-mapped by line address
+bits 5:0. Each SRAM word holds the descriptor in bits 135:0 and the tag (line
+address bits 41:6) in bits 171:136, and bits 255:172 are written 0. The valid
+bit of each entry is a flop, cleared by ``rst_n`` and by a write of 1 to
+``CE_CONTROL.invalidate``.
+
+A miss fetches the line over the fabric with a tag from the common free list and
+blocks the command until the line is written. One miss is handled at a time.
+
+An invalidation takes effect in the cycle the register write is performed,
+before ``cfg_ack`` rises. A command whose lookup happened earlier keeps the
+descriptor it read, and commands accepted after ``cfg_ack`` use the new one. A
+fetch in flight when the invalidation arrives is written but not marked valid,
+and the command that asked for it still uses it. Software that changes a
+descriptor in memory writes ``invalidate`` before it issues commands that name
+it.
+
+6.4 Tile walk
+-------------
+
+The command queue holds two commands, one being walked and one waiting. For
+plane p, row r and word w of the tile, the source and destination are
+
+* source byte address = base + (z + p) x plane pitch + (y + r) x row pitch +
+  (x + w) x 8, modulo 2^48,
+* destination word = dst + (p x rows + r) x width + w, modulo 8192.
+
+The walker goes plane by plane and row by row, and within a row through the
+aligned 64-byte sectors that the row covers in ascending address. It issues at
+most one read per cycle. A
+row of width words starting at byte s covers floor((s + 8 x width - 1) / 64) -
+floor(s / 64) + 1 sectors, at most 33. A read waits at the pins while
+``fab_rd_ready`` is 0, and none is issued during the quiet window or while no
+tag is free.
+
+6.5 Tags
+--------
+
+Every read takes a tag from a FIFO free list of ``TAGS`` + 8 = 264 tags, so a
+freed tag is used again only after every other free tag. Its record holds the
+destination word of the first valid word, the first and last valid word in the
+sector, the barrier slot and the kind (tile data or descriptor line). Records of
+tags 0 to 255 are kept in ``acb_tag_sram`` and those of tags 256 to 263 in
+flops. The in-flight bit of each tag is a flop, cleared by ``rst_n``, set at
+allocation and checked and cleared at the response. The eight extra tags cover
+the unit's own part of a tag's round trip (section 9.2), so ``TAGS`` reads stay
+at the fabric.
+
+6.6 Responses
+-------------
+
+Responses enter an 8-entry buffer, and ``fab_rsp_credit`` pulses once for each
+entry freed. A response whose tag is not in flight (duplicate, unknown, tag 264
+or above, or from before a reset) is dropped. No bank word changes, its credit
+is returned, ``ERROR_STATUS.unknown_tag`` is set and ``UNKNOWN_TAGS`` counts it.
+
+Otherwise the in-flight bit is cleared, the record is read in the cycle after
+the response arrives, and the data is rotated. Valid words f to l of the sector
+go to destination words d to d + l - f. They fall in at most two groups, first
+banks d[2:0] to 7 of group d[4:3], row d[12:5], then banks 0 to d[2:0] + l - f -
+8 of the next block of eight words (block d[12:3] + 1, modulo 1024). Each group write
+carries its row and bank mask, and both leave in the same cycle on the pin sets
+facing their groups. A descriptor line goes to the descriptor SRAM instead.
+
+6.7 Byte counts
+---------------
+
+The copy engine keeps 4 barrier slots. Each slot holds a barrier address, the
+reads outstanding, the sectors since its last update and the bytes accumulated.
+A command takes the slot that already holds its barrier, or a free slot, and
+waits in the command queue when there is neither. Each written sector adds 8
+bytes per valid word to its slot. On every fourth sector of a slot, and when the
+slot's last outstanding read of its last command has been written, the
+accumulated bytes leave as one update (tx_count - bytes) to the barrier's group,
+bank and row. While that group's ``update_full`` is 1, the slot keeps
+accumulating.
+
+An update leaves in the same cycle as the last sector write it counts, or later,
+and its path to the banks has the same depth. A sector write never waits at its
+bank, so a phase never completes before the data that it counts is in the banks.
+A command is finished, and counted in ``COPY_COUNT``, when all its sectors are
+written and its slot's count is flushed.
+
+6.8 Quiet window
+----------------
+
+After the internal reset ends, the copy engine issues no fabric read for
+``QUIET_CYCLES`` = 512 cycles, twice the largest fabric latency of 256 cycles.
+Commands are accepted and descriptors looked up meanwhile. A response during the
+window finds no tag in flight and is dropped as unknown. ``CE_STATUS.quiet`` is 1
+during the window.
+
+6.9 Crossing lanes
+------------------
+
+Lanes whose pins are on the other side of the die reach ports 4 to 7 of a group
+through the copy engine, which carries them between its west and east edges.
+Requests from lanes 0 to 3 (``west_req``, index i is lane i) fan out to ports 4
+to 7 of groups 2 and 3, and requests from lanes 4 to 7 (``east_req``, index i is
+lane 4 + i) fan out to ports 4 to 7 of groups 0 and 1. Slot 4g + k of ``xreq``
+and ``xret`` is port 4 + k of group g. It carries lane 4 + k for groups 0 and 1
+and lane 3 - k for the mirrored groups 2 and 3.
+
+Inside the copy engine the paths are combinational. The returns of the two
+groups on a side are merged by an AND-OR with one-hot valids into ``west_ret``
+and ``east_ret``. The copy engine has a separate pin set facing each group,
+because one pin set in the vertical channel cannot reach both groups on a side.
+``lane_stall`` and ``lane_kill`` do not pass through the copy engine.
+
+7 Top
+=====
+
+7.1 Lane ingress
+----------------
+
+Every south-edge port is registered at the pin in the strip along that edge.
+Each lane's pin register is also its launch register. The top decodes the group from
+address bits 4:3 and sends each launched request to the four groups with one
+valid for the addressed group (ports 0 to 3 directly, ports 4 to 7 through the
+copy engine).
+
+Each lane has a queue of 4 entries, which holds every request received and not
+yet safe. A request launched at edge s is dropped when the lane's ``lane_kill``
+is 1 in the cycle after edge s or in the cycle after edge s + 1. Otherwise it is
+safe at edge s + 2 and leaves the queue. ``lane_kill`` of a lane is the OR of
+the four groups' ``lane_stall`` for that lane, formed combinationally and sent
+to every group in the same cycle. The top launches nothing for a lane in a cycle
+whose ``lane_kill`` is 1, and re-sends the dropped requests in order once it
+falls. ``ls_req_ready`` is a register, loaded with 1 when the queue holds 2
+entries or fewer after the edge, so conflict-free traffic runs at one request
+per cycle.
+
+The timing of one stall is shown below for lane L, with request A to group 0
+stalled once and requests B and C following it.
+
+====  ========================================================================================
+Edge  Event
+====  ========================================================================================
+0     A is sampled at the pins and launched
+1     A reaches group 0 (G0). B is sampled and launched
+1-2   A is not granted in group 0
+2     group 0 ``lane_stall`` = 1 for L. B reaches its group. C is sampled and launched
+2-3   ``lane_kill`` = 1 for L. Group 0 keeps A, which is granted. B and C are dropped
+3     group 0 ``lane_stall`` = 0. The top launches nothing
+4     the top re-launches B, then C at edge 5
+====  ========================================================================================
+
+A lane's requests are therefore performed in order, and its returns never meet
+in one cycle. Each replay costs three cycles on that lane.
+
+7.2 Wait hold
+-------------
+
+The top holds a lane's ``BAR_WAIT`` for warp w in its queue while an earlier
+``BAR_WAIT`` of w has been launched and its PASSED or REGISTERED event has not
+yet been applied to the wait table. The held wait launches at the earliest on
+the edge after that event is applied. A replayed wait keeps its warp's hold. If
+two lanes present waits of one warp for launch in the same cycle, the lower lane
+goes first. A warp's wait events therefore reach the wait table in issue order.
+
+7.3 Return merge
+----------------
+
+The four groups' returns for a lane are merged by an AND-OR with one-hot valids
+into the lane's ``ls_ret`` output register. For lanes whose far groups are on the
+other side, the copy engine's merge (section 6.9) supplies one of the inputs.
+Every path from a lane pin to a bank and back has the same number of stages.
+
+7.4 Wait table
+--------------
+
+The wait table has one entry per warp, with barrier address (13 bits), parity
+and valid. The top applies all events of a cycle (up to two per group), each
+group's slot 0 before its slot 1. A REGISTERED event writes the warp's entry and
+a PASSED event clears it, so the entry always reflects the warp's newest wait. A
+COMPLETE event for (address, P) sets the bit of every warp whose valid entry
+matches it and clears those entries. ``wake_valid`` is 1 in a cycle whose
+``wake_mask`` has a bit set, and the mask is 0 otherwise. Completions from
+several groups in one cycle are ORed into one mask.
+
+7.5 Register block
+------------------
+
+The register block is in the ``clk`` domain. It drives ``ce_enable`` and a
+one-cycle ``ce_invalidate`` to the copy engine, reads ``ce_busy`` and
+``ce_quiet``, and counts the one-cycle pulses ``unknown_tag_pulse``,
+``copy_done_pulse`` and ``sector_pulse`` and the cycles with ``wake_valid``. The
+map is given in the interface specification (Lorient-ACB Interface, section 5).
+
+7.6 Register-port crossing
+--------------------------
+
+The register port follows the Z-bus exchange of the AN/UYK-17 Signal Processing
+Element Architecture, section IV. There the controlling unit sets address,
+direction and data, raises the command line and waits for the addressed device
+to acknowledge the completed operation. This port keeps that four-phase
+exchange but has no reject line and no time-out, since the unit always completes
+an access.
+
+The ``cfg`` inputs are registered on ``cfg_clk``. The registered request passes
+``acb_sync`` into ``clk``, where the access is performed and the acknowledge flop
+is set. The read data is captured in a ``clk`` hold register in the same cycle.
+The acknowledge passes ``acb_sync`` into ``cfg_clk``, and ``cfg_rdata`` is loaded
+from the hold register on the ``cfg_clk`` edge at which the synchronised
+acknowledge rises, so it is valid with ``cfg_ack``. Address, data and read data
+are held stable while they are sampled, so they cross as qualified data.
+
+8 Latency
+=========
+
+Cycles count from the rising edge at which a request is sampled at the unit's
+pins (edge 0) to the edge at which the outside samples the result.
+
+8.1 Load
+--------
+
+The target is 7 cycles for a conflict-free load, one that no lane, copy update,
+sector write or pending write-back meets at its bank. The path is given cycle by
+cycle below.
+
+====  ==========================================================================  ======
+Edge  Register reached                                                            Cycles
+====  ==========================================================================  ======
+0     lane pin register in the strip                                              0
+1     G0 of the addressed group (through a channel, or the copy engine)           1
+2     SRAM samples the address after crossbar and arbitration (G1)                2
+3     read-data register (G2), 240 ps access (estimate)                           3
+4     group output register after forwarding and return crossbar (G3)             4
+5     ``ls_ret`` output register after the merge                                  5
+6     outside samples ``ls_ret``                                                  6
+====  ==========================================================================  ======
+
+The nominal load latency is 6 cycles, one below the target. The spare cycle is
+kept for a transport register where a placed path needs one. If it is used, it
+is added on every lane-to-group path and its return, so that every group keeps
+the same depth.
+
+8.2 Wake
+--------
+
+The target is 13 cycles from the last sector of a phase (its response sampled
+at the ``fab_rsp`` pins) to ``wake_valid`` sampled outside, for every phase that
+a copy completes with the other traffic running. The nominal path is given
+below.
+
+====  ==========================================================================================  ======
+Edge  Register reached                                                                            Cycles
+====  ==========================================================================================  ======
+0     ``fab_rsp`` pin register in the strip                                                       0
+1     the copy engine's tag record SRAM samples the tag, and the data enters the response buffer  1
+2     copy engine output registers, after record read, in-flight check, rotation, masks and fold  2
+3     G0 of the destination group (sector write) and of the barrier's group (update)              3
+4     SRAM writes the sector and samples the barrier read (G1)                                    4
+5     read-data register (G2)                                                                     5
+6     updater result into the write-back register, completion into the event output (G3)          6
+7     ``wake`` output register after the wait-table lookup                                        7
+8     outside samples ``wake_valid``                                                              8
+====  ==========================================================================================  ======
+
+The contention rows below add to the nominal 8 cycles.
+
+===================================================================================  ==========
+Contention                                                                           Added
+===================================================================================  ==========
+A write-back of another word of the barrier's bank is pending when the update        +1
+arrives (it writes first)
+A lane read-modify-write to another word of that bank was granted in the cycle       +3 instead
+before the update arrived (its G2, G3 and write-back cycles)                         of +1
+A sector write to the barrier's bank in the cycle the update or the pending          +1 each
+write-back wants the port (the last sector itself, when it shares the bank)
+Event merge, with other completions of the group or an older event of the bank       +1 per two
+ahead of this completion                                                             ahead
+===================================================================================  ==========
+
+With one write-back and one merge conflict the wake takes 10 cycles. The
+largest combination counted in the target is 8 + 3 + 1 + 1 = 13. Two or more
+sector writes to the barrier's bank during that wait, more than three
+completions ahead in one group's merge, or an event queue without room can take
+a wake past 13 cycles. These cases need a burst of responses aimed at one bank
+or many barriers completing in one group in one cycle. The workload's
+``wake_latency_cycles`` figure measures what the traffic gives.
+
+8.3 Other latencies
+-------------------
+
+A replay after a stall costs 3 cycles on the lane (section 7.1). A ``BAR_WAIT``
+produces its event at the top 5 cycles after it is sampled, so a warp can have a
+new wait launched every 6 cycles (section 7.2). A register access takes about
+2 ``cfg_clk`` and 3 ``clk`` cycles to ``cfg_ack``.
+
+9 Throughput
+============
+
+9.1 Load-store
+--------------
+
+Eight lanes of 8 bytes give 64 bytes per cycle (72 GB/s) for conflict-free loads
+and full stores, in which each lane sends one request per cycle and every bank
+is hit by one lane per cycle. ``ls_req_ready`` stays 1 in such traffic because
+only the two requests launched last are unsafe (section 7.1).
+
+9.2 Copy
+--------
+
+Copies move 64 bytes per cycle with up to 256 cycles of fabric latency at the
+pins, with responses in any order. The rate holds for tiles whose rows start
+64-byte aligned and whose width is a multiple of 8 words. Otherwise a sector
+carries fewer valid bytes and the rate falls in proportion.
+
+The tag budget that holds this rate is derived below. A tag is taken from the
+free list 3 cycles before its read is sampled at the ``fab_rd`` pins (free list,
+copy engine output register, strip register). It returns to the free list 3
+cycles after its response is sampled at the ``fab_rsp`` pins (section 8.2, edges
+1 and 2, then the free-list write). At one read per cycle, a fabric latency of L
+cycles at the pins needs L + 6 tags. With 264 tags, L can be 258 cycles, which
+is 2 cycles above the 256 required.
+
+The credit loop is derived the same way. A response sampled at edge 0 frees its
+buffer at edge 2. The credit pulse is registered in the copy engine at edge 2
+and in the strip at edge 3, and the fabric samples it at edge 4. If the fabric
+sends on that credit at the next edge, each credit carries one response per 5
+cycles, so 8 credits carry 1.6 responses per cycle. One response per cycle holds
+while the fabric adds no more than 3 cycles of its own between a credit and the
+response that uses it.
+
+10 Floorplan
+============
+
+The floorplan document (Lorient-ACB Floorplan) gives the placement of macros,
+pins and grids in detail. The outlines, sizes and margins are derived here.
+
+10.1 Outlines
+-------------
+
+The die is 452 x 225 um, long side south (aspect 2.01). The partitions tile it
+with 12 um channels, which hold the top's logic. The regions are listed below.
+
+======================  ============  ============  ===========
+Region                  x (um)        y (um)        Orientation
+======================  ============  ============  ===========
+south strip (top)       0 to 452      0 to 12
+``u_bank_group_0``      0 to 190      12 to 112.5   R0
+``u_bank_group_1``      0 to 190      124.5 to 225  R0
+``u_copy_engine``       202 to 250    12 to 225     R0
+``u_bank_group_2``      262 to 452    12 to 112.5   MY
+``u_bank_group_3``      262 to 452    124.5 to 225  MY
+======================  ============  ============  ===========
+
+The widths add to 190 + 12 + 48 + 12 + 190 = 452 um and the heights to 12 +
+100.5 + 12 + 100.5 = 225 um. Vertical channels run at x 190 to 202 and 250 to
+262, and horizontal channels at y 112.5 to 124.5 on each side. Outlines are
+confirmed at the first placement and frozen at RTL freeze.
+
+10.2 Sizes and utilisation
+--------------------------
+
+Utilisation is cells (taps, buffers and the clock tree included, fill excluded)
+plus macros over the core of the placed and routed design. Taps, repair and the
+clock tree add 7 to 10 points to the synthesised area. The derivation is given
+below. The cell areas are estimates (0.15 um2 per cell in a bank group and 0.126
+um2 in the copy engine).
+
+=========================================  ===================  ===================
+Item                                       Bank group           Copy engine
+=========================================  ===================  ===================
+Outline                                    190 x 100.5 um       48 x 213 um
+Area                                       19,095 um2           10,224 um2
+Macros                                     8 x 16.72 x 42.0     33.25 x 46.8 +
+                                           = 5,618 um2          2 x 8.36 x 33.6
+                                                                = 2,118 um2
+Synthesised cells (estimate)               3,300 um2            2,400 um2
+Synthesised utilisation                    46.7%                44.2%
+Placed utilisation (plus 7 to 10 points)   53.7 to 56.7%        51.2 to 54.2%
+Target                                     54%                  52%
+=========================================  ===================  ===================
+
+At the low end of the range both partitions meet their targets. At the high end
+the bank group needs about 960 um2 more area (5 um of height) and the copy
+engine about 430 um2 more (2 um of width). The first placement shows where in
+the range they fall, and the outlines are set from it.
+
+In a bank group the eight SRAMs stand in one row along the north edge, 42 um
+tall, in facing pairs with each pair's arbiters and updaters in the column
+between them. 8 x 16.72 = 134 um of macros leave 56 um for four columns of
+about 14 um. The crossbar band fills the 58.5 um below them. Ports 0 to 3 enter
+on the south edge. Ports 4 to 7, sector writes and updates enter on the inner
+edge, which faces the copy engine in every placement because groups 2 and 3 are
+mirrored. In the copy engine the response path sits at the south end under the
+fabric pins, the tag tables in the middle and the descriptor SRAM at the north
+end.
+
+10.3 Pins
+---------
+
+Partitions put their signal pins on M3 and M5 on north and south edges and on
+M4 and M6 on east and west edges. The pin counts of the densest edges against
+their slots at two tracks apart (M3 36 nm, M4 and M5 48 nm, M6 64 nm pitch) are
+listed below.
+
+=======================================  ======  ============  ======  ========
+Edge                                     Length  Pins          Slots   Use
+=======================================  ======  ============  ======  ========
+bank group inner edge (M4, M6)           100.5   1,198         1,831   65%
+copy engine side edge (M4, M6)           213     3,071 to      3,882   79 to 81%
+                                                 3,142
+copy engine south edge (M3, M5)          48      537           1,166   46%
+bank group south edge (M3, M5)           190     about 690     4,617   15%
+top south edge (M3, M5, M7)              452     2,050         14,516  14%
+=======================================  ======  ============  ======  ========
+
+Each copy-engine side edge carries two group-facing pin sets of 1,190 pins
+(crossing-lane ports 632, sector write 529 and update 29), the 632 pins of the
+crossing lanes it takes from the strip, and either the command (130) or the
+fabric-read (59) pins low on the edge. It is the densest edge of the design.
+The group-facing pins stand at the heights of the facing inner-edge pins, so
+nets cross a vertical channel straight. The crossing-lane pins from the strip
+are interleaved in the remaining slots, and their nets reach them up the
+vertical channel on M5 and M7. The copy engine's south edge carries the 523
+fabric-response pins and 14 pins of clock, reset, scan and control.
+
+The top pin order is given in the integration notes (Lorient-ACB Integration
+Notes, section 2).
+
+10.4 Channels and crossing lanes
+--------------------------------
+
+About 632 nets each way (four lanes of 93 request and 65 return bits) must
+cross the die. They travel from the lane pins along the strip and the
+horizontal channel to the copy engine, and from it into the far groups across
+the vertical channel. A 12 um channel has 437
+horizontal tracks on M4 and M6, of which about 350 are free of power straps, so
+the strip and the horizontal channel carry about 320 of a side's nets each, 91%
+of the free tracks. The far groups reach the south edge over the near groups on
+M7, which is vertical and free over the partitions.
+
+10.5 Partition port budgets
+---------------------------
+
+Every partition path across a boundary takes one cycle. The starting budgets
+are listed below as the latest arrival at an input pin and the latest time an
+output must leave its pin, both after the mean clock arrival. The same set holds
+in all four bank-group placements, and flat timing across both levels with each
+partition's parasitics confirms it.
+
+======================================================  ============  ==========  ====================================
+Pins                                                    Arrival (ps)  Leave (ps)  Inside the partition
+======================================================  ============  ==========  ====================================
+group ``lane_req_*``, ``sector_*``, ``update_*``        560                       301 ps to the G0 register
+group ``lane_kill``                                     400                       461 ps to arbitration and SRAM setup
+group ``lane_stall``                                                  100         register at the pin
+group ``lane_ret_*``, ``event_*``, ``update_full``                    220         register at the pin
+copy engine ``west_req_*``, ``east_req_*``              250                       250 ps feedthrough to ``xreq``
+copy engine ``xreq_*``                                                500
+copy engine ``xret_*``                                  250                       250 ps merge to ``west_ret``
+copy engine ``west_ret_*``, ``east_ret_*``                            500
+copy engine ``cmd_*``, ``fab_rsp_*``, ``fab_rd_ready``  400                       461 ps to registers or the tag SRAM
+copy engine other outputs                                             220         register at the pin
+======================================================  ============  ==========  ====================================
+
+The usable cycle is 888 - 27 = 861 ps. The ``lane_stall`` to ``lane_kill`` path
+is the tightest, 100 ps in the group, 300 ps through the top's OR across the die
+and 461 ps in the receiving group.
+
+11 Clocking
+===========
+
+``clk`` enters at the middle of the south edge. The top's tree drives the strip
+and channel flops and the clock pins of the five partitions, each of which has
+its own tree. The top's tree is balanced to the partitions' insertion delay, which
+is taken from each partition's timing model and treated as the latency of its
+clock pin. The top's own registers therefore see the same mean arrival as the
+partitions' registers, and port budgets are counted from it. This also protects
+the short paths between the strip registers and partition pins from hold
+failures. The four bank groups are one abstract and share one insertion delay.
+
+``cfg_clk`` enters on the west edge and drives only the ``cfg_clk`` flops near it.
+It is not balanced to ``clk``, because every path between the two clocks passes a
+synchroniser or is qualified data.
+
+12 Power and IR drop
+====================
+
+12.1 Power estimate
+-------------------
+
+The power estimate behind the IR-drop split is built from the macro estimates
+and the cell counts at 1.125 GHz and 0.70 V. Every figure in this section is an
+estimate. The assumptions per cell are:
+
+* logic, 2 fF switched per cell at an activity of 0.10, so 0.10 x 2 fF x
+  (0.70 V)^2 x 1.125 GHz = 0.11 uW per cell,
+* clock tree, 30% of cells are flops and each flop's clock pin with its share of
+  the tree switches 2 fF every cycle, so 2 fF x (0.70 V)^2 x 1.125 GHz = 1.10 uW
+  per flop, with no credit for clock gating,
+* leakage, 0.05 uW per cell.
+
+The resulting estimate per level is listed below in mW. The total column counts
+the four bank groups.
+
+=============  =======  ===========  =====  =====  =======  ============  =====
+Level          Cells    Macros       Logic  Clock  Leakage  Instance      Total
+=============  =======  ===========  =====  =====  =======  ============  =====
+top            12,000   0            1.3    4.0    0.6      5.9           5.9
+bank group     22,000   8 x 3 = 24   2.4    7.3    1.1      34.8          139.1
+copy engine    19,000   3 x 2 = 6    2.1    6.3    1.0      15.3          15.3
+unit           119,000  102          13.1   39.3   6.0                    160.3
+=============  =======  ===========  =====  =====  =======  ============  =====
+
+At 0.70 V the unit draws about 229 mA on each rail, 1.58 W/mm2 over the
+0.1017 mm2 die.
+
+12.2 IR-drop split
+------------------
+
+The static IR-drop limit is 2.5% per rail, 17.5 mV at 0.70 V. A cell in a
+partition sees the drop of the top's grid at its partition's feed plus the drop
+of the partition's own grid, so the two shares must add to 2.5%. The limit is
+shared as 2.0% (14.0 mV) for the top and 0.5% (3.5 mV) for each partition.
+
+The top takes the larger share because it carries all 229 mA from the feed points
+through M9, M8 and its M7 straps, over up to half a feed pitch (25 um) in each
+direction. A partition's grid carries only its own current (50 mA for a bank
+group, 22 mA for the copy engine), and it is fed at every crossing of the top's
+vertical M7 straps with its own M6 straps, so its current travels only a
+fraction of the M7 strap pitch on M6 and below. Each of about 36 feed points per
+rail carries about 6.4 mA, so the top's grid may have no more than about 2.2
+ohm of effective resistance between a feed point and the partition feeds that it
+serves. The first
+``ir`` check of each level confirms the split.
+
+12.3 Feed points
+----------------
+
+Sign-off feeds the grid at the bump pitch of 50 um per rail, with 16 um pads.
+The feed points are on the M9 straps under each pad, never at every strap. On the
+452 x 225 um die this gives about 9 x 4 = 36 feed points per rail.
+
+13 Scan
+=======
+
+Every flop is a scan flop and chains never mix clocks. The chains of each level
+are listed below. The flop counts are estimates (30% of cells).
+
+=============  =====================  ====================================  ===================
+Level          Chains                 Contents                              Flops per chain
+=============  =====================  ====================================  ===================
+bank group     ``scan_in[1:0]``       the group's flops                     about 3,300
+copy engine    ``scan_in[1:0]``       the copy engine's flops               about 2,850
+top            ``scan_in[11:0]``      0 to 7 are the groups' chains         top clk chain
+                                      (group g on 2g and 2g + 1), 8 and 9   about 3,500,
+                                      the copy engine's, 10 the top's       cfg chain about 80
+                                      ``clk`` flops, 11 its ``cfg_clk``
+                                      flops
+=============  =====================  ====================================  ===================
+
+A partition's chains pass through the top by wire only. In the RTL every
+``scan_out`` is 0 and ``scan_in`` is unread except where the top passes it to a
+partition. The layout flow stitches the chains. At 10 ns per shift cycle the
+longest chain loads in about 35 us.
+
+14 Known limits
+===============
+
+The following limits were found by reasoning while this specification was
+written. No figure in this document comes from a run. Every figure is derived
+here or marked as an estimate.
+
+* The wake target can be exceeded by the contention cases listed at the end of
+  section 8.2.
+* A duplicate response that arrives after its tag has been allocated again
+  cannot be told from the new read's response and is written as its data. The
+  FIFO free list makes this as late as possible.
+* A lane can be starved by higher lanes and by copy traffic on its bank, as in
+  the reference arbitration.
+* The copy engine's side edges use 79 to 81% of their pin slots at two tracks
+  apart (section 10.3), and the strip and horizontal channels 91% of their free
+  horizontal tracks (section 10.4).
+* Every SRAM delay, the utilisation range and the power estimate rest on
+  estimates and on a typical-only SRAM model.
