@@ -1,0 +1,501 @@
+// ----------------------------------------------------------------------------
+// acb_copy_engine.sv: tile copies from the fabric into the bank groups
+// ----------------------------------------------------------------------------
+
+module acb_copy_engine
+  import acb_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+  input  logic [PART_CHAINS-1:0]    scan_in,
+  output logic [PART_CHAINS-1:0]    scan_out,
+
+  // Copy commands
+  input  logic                      cmd_valid,
+  input  logic [CMD_W-1:0]          cmd_data,
+  output logic                      cmd_ready,
+
+  // Fabric reads
+  output logic                      fab_rd_valid,
+  output logic [FAB_ADDR_W-1:0]     fab_rd_addr,
+  output logic [TAG_W-1:0]          fab_rd_tag,
+  input  logic                      fab_rd_ready,
+
+  // Fabric responses
+  input  logic                      fab_rsp_valid,
+  input  logic [TAG_W-1:0]          fab_rsp_tag,
+  input  logic [SECTOR_W-1:0]       fab_rsp_data,
+  output logic                      fab_rsp_credit,
+
+  // Control and status
+  input  logic                      ce_enable,
+  input  logic                      ce_invalidate,
+  output logic                      ce_busy,
+  output logic                      ce_quiet,
+  output logic                      unknown_tag_pulse,
+  output logic                      copy_done_pulse,
+  output logic                      sector_pulse,
+
+  // Sector writes and barrier updates, one set facing each group
+  output logic [GROUPS-1:0]         sector_valid,
+  output logic [GROUPS*ROW_W-1:0]   sector_row,
+  output logic [GROUPS*BANKS-1:0]   sector_mask,
+  output logic [GROUPS*SECTOR_W-1:0] sector_data,
+  output logic [GROUPS-1:0]         update_valid,
+  output logic [GROUPS*BANK_W-1:0]  update_bank,
+  output logic [GROUPS*ROW_W-1:0]   update_row,
+  output logic [GROUPS*BYTES_W-1:0] update_bytes,
+  input  logic [GROUPS-1:0]         update_full,
+
+  // Feedthrough of lanes 0 to 3 to ports 4 to 7 of groups 2 and 3
+  input  logic [3:0]                west_req_valid,
+  input  logic [4*OP_W-1:0]         west_req_op,
+  input  logic [4*WARP_W-1:0]       west_req_warp,
+  input  logic [4*ROW_W-1:0]        west_req_row,
+  input  logic [4*BANK_W-1:0]       west_req_bank,
+  input  logic [4*WORD_W-1:0]       west_req_data,
+  input  logic [4*MASK_W-1:0]       west_req_mask,
+  output logic [3:0]                west_ret_valid,
+  output logic [4*WORD_W-1:0]       west_ret_data,
+
+  // Feedthrough of lanes 4 to 7 to ports 4 to 7 of groups 0 and 1
+  input  logic [3:0]                east_req_valid,
+  input  logic [4*OP_W-1:0]         east_req_op,
+  input  logic [4*WARP_W-1:0]       east_req_warp,
+  input  logic [4*ROW_W-1:0]        east_req_row,
+  input  logic [4*BANK_W-1:0]       east_req_bank,
+  input  logic [4*WORD_W-1:0]       east_req_data,
+  input  logic [4*MASK_W-1:0]       east_req_mask,
+  output logic [3:0]                east_ret_valid,
+  output logic [4*WORD_W-1:0]       east_ret_data,
+
+  // Group-facing copies of the crossing lanes, ports 4 to 7 of each group
+  output logic [GROUPS*4-1:0]        xreq_valid,
+  output logic [GROUPS*4*OP_W-1:0]   xreq_op,
+  output logic [GROUPS*4*WARP_W-1:0] xreq_warp,
+  output logic [GROUPS*4*ROW_W-1:0]  xreq_row,
+  output logic [GROUPS*4*BANK_W-1:0] xreq_bank,
+  output logic [GROUPS*4*WORD_W-1:0] xreq_data,
+  output logic [GROUPS*4*MASK_W-1:0] xreq_mask,
+  input  logic [GROUPS*4-1:0]        xret_valid,
+  input  logic [GROUPS*4*WORD_W-1:0] xret_data
+);
+
+  localparam int COMMAND_W    = 116;
+  localparam int DESCRIPTOR_W = 136;
+  localparam int LINE_W       = 42;
+  localparam int SLOTS        = 4;
+  localparam int SLOT_W       = 2;
+  localparam int RECORD_W     = 22;
+  localparam int QUIET_W      = $clog2(QUIET_CYCLES + 1);
+
+  // ==========================================================================
+  // Reset, control inputs and quiet window
+  // ==========================================================================
+
+  logic               reset_n;
+  logic               enable_q;
+  logic               invalidate_q;
+  logic [QUIET_W-1:0] quiet_count;
+  logic               quiet_q;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      enable_q     <= 1'b0;
+      invalidate_q <= 1'b0;
+    end else begin
+      enable_q     <= ce_enable;
+      invalidate_q <= ce_invalidate;
+    end
+  end
+
+  // No fabric read for QUIET_CYCLES cycles after reset, so that responses to
+  // reads from before the reset find no tag in flight and are dropped.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      quiet_count <= QUIET_W'(QUIET_CYCLES);
+      quiet_q     <= 1'b1;
+    end else if (quiet_q) begin
+      quiet_count <= quiet_count - {{(QUIET_W-1){1'b0}}, 1'b1};
+      quiet_q     <= quiet_count != {{(QUIET_W-1){1'b0}}, 1'b1};
+    end
+  end
+
+  // ==========================================================================
+  // Command queue and descriptor cache
+  // ==========================================================================
+
+  logic                    head_valid;
+  logic [COMMAND_W-1:0]    head_command;
+  logic                    head_pop;
+  logic                    lookup_valid;
+  logic [COMMAND_W-1:0]    lookup_command;
+  logic [DESCRIPTOR_W-1:0] lookup_descriptor;
+  logic                    lookup_take;
+  logic                    fill_request;
+  logic [LINE_W-1:0]       fill_line;
+  logic                    fill_issued;
+  logic                    fill_valid;
+  logic [DESCRIPTOR_W-1:0] fill_descriptor;
+  logic                    lookup_busy;
+
+  acb_ce_command_queue #(
+    .COMMAND_W (COMMAND_W)
+  ) u_command_queue (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .enable       (enable_q),
+    .cmd_valid    (cmd_valid),
+    .cmd_data     (cmd_data),
+    .cmd_ready    (cmd_ready),
+    .head_valid   (head_valid),
+    .head_command (head_command),
+    .head_pop     (head_pop)
+  );
+
+  acb_ce_descriptor_cache #(
+    .COMMAND_W    (COMMAND_W),
+    .DESCRIPTOR_W (DESCRIPTOR_W),
+    .LINE_W       (LINE_W)
+  ) u_descriptor_cache (
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .invalidate        (invalidate_q),
+    .head_valid        (head_valid),
+    .head_command      (head_command),
+    .head_pop          (head_pop),
+    .lookup_valid      (lookup_valid),
+    .lookup_command    (lookup_command),
+    .lookup_descriptor (lookup_descriptor),
+    .lookup_take       (lookup_take),
+    .fill_request      (fill_request),
+    .fill_line         (fill_line),
+    .fill_issued       (fill_issued),
+    .fill_valid        (fill_valid),
+    .fill_descriptor   (fill_descriptor),
+    .busy              (lookup_busy)
+  );
+
+  // ==========================================================================
+  // Set-up and tile walker
+  // ==========================================================================
+
+  logic                  assign_request;
+  logic [ADDR_W-1:0]     assign_barrier;
+  logic                  assign_grant;
+  logic [SLOT_W-1:0]     assign_slot;
+  logic                  setup_valid;
+  logic [FAB_ADDR_W-1:0] setup_start;
+  logic [FAB_ADDR_W-1:0] setup_start_row;
+  logic [FAB_ADDR_W-1:0] setup_start_plane;
+  logic [FAB_ADDR_W-1:0] setup_start_plane_row;
+  logic [31:0]           setup_row_pitch;
+  logic [31:0]           setup_plane_pitch;
+  logic [7:0]            setup_width_m1;
+  logic [7:0]            setup_rows_m1;
+  logic [7:0]            setup_planes_m1;
+  logic [ADDR_W-1:0]     setup_dst;
+  logic [SLOT_W-1:0]     setup_slot;
+  logic                  setup_take;
+  logic                  setup_busy;
+  logic                  walk_request;
+  logic [FAB_ADDR_W-7:0] walk_sector;
+  logic [ADDR_W-1:0]     walk_dst;
+  logic [2:0]            walk_first;
+  logic [2:0]            walk_last;
+  logic [SLOT_W-1:0]     walk_slot;
+  logic                  walk_issued;
+  logic                  walk_done;
+  logic [SLOT_W-1:0]     walk_done_slot;
+  logic                  walker_busy;
+
+  acb_ce_setup #(
+    .COMMAND_W    (COMMAND_W),
+    .DESCRIPTOR_W (DESCRIPTOR_W),
+    .SLOT_W       (SLOT_W)
+  ) u_setup (
+    .clk                   (clk),
+    .reset_n               (reset_n),
+    .lookup_valid          (lookup_valid),
+    .lookup_command        (lookup_command),
+    .lookup_descriptor     (lookup_descriptor),
+    .lookup_take           (lookup_take),
+    .assign_request        (assign_request),
+    .assign_barrier        (assign_barrier),
+    .assign_grant          (assign_grant),
+    .assign_slot           (assign_slot),
+    .setup_valid           (setup_valid),
+    .setup_start           (setup_start),
+    .setup_start_row       (setup_start_row),
+    .setup_start_plane     (setup_start_plane),
+    .setup_start_plane_row (setup_start_plane_row),
+    .setup_row_pitch       (setup_row_pitch),
+    .setup_plane_pitch     (setup_plane_pitch),
+    .setup_width_m1        (setup_width_m1),
+    .setup_rows_m1         (setup_rows_m1),
+    .setup_planes_m1       (setup_planes_m1),
+    .setup_dst             (setup_dst),
+    .setup_slot            (setup_slot),
+    .setup_take            (setup_take),
+    .busy                  (setup_busy)
+  );
+
+  acb_ce_walker #(
+    .SLOT_W (SLOT_W)
+  ) u_walker (
+    .clk                   (clk),
+    .reset_n               (reset_n),
+    .setup_valid           (setup_valid),
+    .setup_start           (setup_start),
+    .setup_start_row       (setup_start_row),
+    .setup_start_plane     (setup_start_plane),
+    .setup_start_plane_row (setup_start_plane_row),
+    .setup_row_pitch       (setup_row_pitch),
+    .setup_plane_pitch     (setup_plane_pitch),
+    .setup_width_m1        (setup_width_m1),
+    .setup_rows_m1         (setup_rows_m1),
+    .setup_planes_m1       (setup_planes_m1),
+    .setup_dst             (setup_dst),
+    .setup_slot            (setup_slot),
+    .setup_take            (setup_take),
+    .read_request          (walk_request),
+    .read_sector           (walk_sector),
+    .read_dst              (walk_dst),
+    .read_first            (walk_first),
+    .read_last             (walk_last),
+    .read_slot             (walk_slot),
+    .read_issued           (walk_issued),
+    .command_done          (walk_done),
+    .command_slot          (walk_done_slot),
+    .busy                  (walker_busy)
+  );
+
+  // ==========================================================================
+  // Tags and fabric reads
+  // ==========================================================================
+
+  logic                free_valid;
+  logic [TAG_W-1:0]    free_tag;
+  logic                allocate;
+  logic                record_write;
+  logic [TAG_W-1:0]    record_tag;
+  logic [RECORD_W-1:0] record_data;
+  logic                response_take;
+  logic [TAG_W-1:0]    head_tag;
+  logic                response_known;
+  logic                tags_busy;
+
+  acb_ce_tag_pool u_tag_pool (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .free_valid     (free_valid),
+    .free_tag       (free_tag),
+    .allocate       (allocate),
+    .response_valid (response_take),
+    .response_tag   (head_tag),
+    .response_known (response_known),
+    .busy           (tags_busy)
+  );
+
+  acb_ce_read_port #(
+    .LINE_W   (LINE_W),
+    .SLOT_W   (SLOT_W),
+    .RECORD_W (RECORD_W)
+  ) u_read_port (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .quiet        (quiet_q),
+    .fill_request (fill_request),
+    .fill_line    (fill_line),
+    .fill_issued  (fill_issued),
+    .walk_request (walk_request),
+    .walk_sector  (walk_sector),
+    .walk_dst     (walk_dst),
+    .walk_first   (walk_first),
+    .walk_last    (walk_last),
+    .walk_slot    (walk_slot),
+    .walk_issued  (walk_issued),
+    .free_valid   (free_valid),
+    .free_tag     (free_tag),
+    .allocate     (allocate),
+    .fab_rd_valid (fab_rd_valid),
+    .fab_rd_addr  (fab_rd_addr),
+    .fab_rd_tag   (fab_rd_tag),
+    .fab_rd_ready (fab_rd_ready),
+    .record_write (record_write),
+    .record_tag   (record_tag),
+    .record_data  (record_data)
+  );
+
+  // ==========================================================================
+  // Responses
+  // ==========================================================================
+
+  logic                head_valid_response;
+  logic                response_valid;
+  logic [SECTOR_W-1:0] response_data;
+  logic [RECORD_W-1:0] response_record;
+  logic                response_busy;
+  logic                write_valid;
+  logic [SLOT_W-1:0]   write_slot;
+  logic [6:0]          write_bytes;
+  logic                hold;
+
+  acb_ce_response_buffer u_response_buffer (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .scan_en        (scan_en),
+    .fab_rsp_valid  (fab_rsp_valid),
+    .fab_rsp_tag    (fab_rsp_tag),
+    .fab_rsp_data   (fab_rsp_data),
+    .fab_rsp_credit (fab_rsp_credit),
+    .head_valid     (head_valid_response),
+    .head_tag       (head_tag),
+    .head_take      (response_take),
+    .out_valid      (response_valid),
+    .out_data       (response_data),
+    .busy           (response_busy)
+  );
+
+  // The tag is checked and its record read in the cycle the response is
+  // taken. Data, record and check meet in the aligner one cycle later.
+  assign response_take = head_valid_response && !hold;
+
+  acb_ce_tag_table #(
+    .RECORD_W (RECORD_W)
+  ) u_tag_table (
+    .clk          (clk),
+    .write_valid  (record_write),
+    .write_tag    (record_tag),
+    .write_record (record_data),
+    .read_valid   (response_take),
+    .read_tag     (head_tag),
+    .read_record  (response_record)
+  );
+
+  acb_ce_aligner #(
+    .SLOT_W       (SLOT_W),
+    .RECORD_W     (RECORD_W),
+    .DESCRIPTOR_W (DESCRIPTOR_W)
+  ) u_aligner (
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .scan_en           (scan_en),
+    .take              (response_take),
+    .take_known        (response_known),
+    .response_valid    (response_valid),
+    .response_data     (response_data),
+    .record            (response_record),
+    .sector_valid      (sector_valid),
+    .sector_row        (sector_row),
+    .sector_mask       (sector_mask),
+    .sector_data       (sector_data),
+    .write_valid       (write_valid),
+    .write_slot        (write_slot),
+    .write_bytes       (write_bytes),
+    .fill_valid        (fill_valid),
+    .fill_descriptor   (fill_descriptor),
+    .sector_pulse      (sector_pulse),
+    .unknown_tag_pulse (unknown_tag_pulse)
+  );
+
+  // ==========================================================================
+  // Barrier slots and updates
+  // ==========================================================================
+
+  logic fold_busy;
+
+  acb_ce_byte_fold #(
+    .SLOTS  (SLOTS),
+    .SLOT_W (SLOT_W)
+  ) u_byte_fold (
+    .clk             (clk),
+    .reset_n         (reset_n),
+    .assign_request  (assign_request),
+    .assign_barrier  (assign_barrier),
+    .assign_grant    (assign_grant),
+    .assign_slot     (assign_slot),
+    .issue_valid     (walk_issued),
+    .issue_slot      (walk_slot),
+    .walk_done       (walk_done),
+    .walk_slot       (walk_done_slot),
+    .write_valid     (write_valid),
+    .write_slot      (write_slot),
+    .write_bytes     (write_bytes),
+    .update_valid    (update_valid),
+    .update_bank     (update_bank),
+    .update_row      (update_row),
+    .update_bytes    (update_bytes),
+    .update_full     (update_full),
+    .copy_done_pulse (copy_done_pulse),
+    .hold            (hold),
+    .busy            (fold_busy)
+  );
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  logic busy_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= head_valid | lookup_busy | setup_busy | walker_busy | fab_rd_valid | tags_busy | response_busy | fold_busy;
+    end
+  end
+
+  assign ce_busy  = busy_q;
+  assign ce_quiet = quiet_q;
+
+  // ==========================================================================
+  // Crossing lanes
+  // ==========================================================================
+
+  acb_ce_feedthrough u_feedthrough (
+    .west_req_valid (west_req_valid),
+    .west_req_op    (west_req_op),
+    .west_req_warp  (west_req_warp),
+    .west_req_row   (west_req_row),
+    .west_req_bank  (west_req_bank),
+    .west_req_data  (west_req_data),
+    .west_req_mask  (west_req_mask),
+    .west_ret_valid (west_ret_valid),
+    .west_ret_data  (west_ret_data),
+    .east_req_valid (east_req_valid),
+    .east_req_op    (east_req_op),
+    .east_req_warp  (east_req_warp),
+    .east_req_row   (east_req_row),
+    .east_req_bank  (east_req_bank),
+    .east_req_data  (east_req_data),
+    .east_req_mask  (east_req_mask),
+    .east_ret_valid (east_ret_valid),
+    .east_ret_data  (east_ret_data),
+    .xreq_valid     (xreq_valid),
+    .xreq_op        (xreq_op),
+    .xreq_warp      (xreq_warp),
+    .xreq_row       (xreq_row),
+    .xreq_bank      (xreq_bank),
+    .xreq_data      (xreq_data),
+    .xreq_mask      (xreq_mask),
+    .xret_valid     (xret_valid),
+    .xret_data      (xret_data)
+  );
+
+  // ==========================================================================
+  // Scan
+  // ==========================================================================
+
+  // Chains are stitched in the layout
+  logic unused_scan;
+
+  assign scan_out    = '0;
+  assign unused_scan = ^scan_in;
+
+endmodule
