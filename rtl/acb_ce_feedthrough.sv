@@ -6,7 +6,7 @@ module acb_ce_feedthrough
   import acb_pkg::*;
 (
   // Lanes 0 to 3, from the west
-  input  logic [3:0]                 west_req_valid,
+  input  logic [7:0]                 west_req_valid,
   input  logic [4*OP_W-1:0]          west_req_op,
   input  logic [4*WARP_W-1:0]        west_req_warp,
   input  logic [4*ROW_W-1:0]         west_req_row,
@@ -17,7 +17,7 @@ module acb_ce_feedthrough
   output logic [4*WORD_W-1:0]        west_ret_data,
 
   // Lanes 4 to 7, from the east
-  input  logic [3:0]                 east_req_valid,
+  input  logic [7:0]                 east_req_valid,
   input  logic [4*OP_W-1:0]          east_req_op,
   input  logic [4*WARP_W-1:0]        east_req_warp,
   input  logic [4*ROW_W-1:0]         east_req_row,
@@ -44,12 +44,13 @@ module acb_ce_feedthrough
   // ==========================================================================
 
   // Groups 0 and 1 take lanes 4 to 7 in port order. Groups 2 and 3 are placed
-  // mirrored, so their port 4+i carries lane 3-i.
+  // mirrored, so their port 4+i carries lane 3-i. A lane's valid for far group
+  // k is bit 4k of its side's valids.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       for (int i = 0; i < 4; i++) begin
         if (g < 2) begin
-          xreq_valid[g*4 + i]                     = east_req_valid[i];
+          xreq_valid[g*4 + i]                     = east_req_valid[g*4 + i];
           xreq_op[(g*4 + i)*OP_W +: OP_W]         = east_req_op[i*OP_W +: OP_W];
           xreq_warp[(g*4 + i)*WARP_W +: WARP_W]   = east_req_warp[i*WARP_W +: WARP_W];
           xreq_row[(g*4 + i)*ROW_W +: ROW_W]      = east_req_row[i*ROW_W +: ROW_W];
@@ -57,7 +58,7 @@ module acb_ce_feedthrough
           xreq_data[(g*4 + i)*WORD_W +: WORD_W]   = east_req_data[i*WORD_W +: WORD_W];
           xreq_mask[(g*4 + i)*MASK_W +: MASK_W]   = east_req_mask[i*MASK_W +: MASK_W];
         end else begin
-          xreq_valid[g*4 + i]                     = west_req_valid[3 - i];
+          xreq_valid[g*4 + i]                     = west_req_valid[(g - 2)*4 + 3 - i];
           xreq_op[(g*4 + i)*OP_W +: OP_W]         = west_req_op[(3 - i)*OP_W +: OP_W];
           xreq_warp[(g*4 + i)*WARP_W +: WARP_W]   = west_req_warp[(3 - i)*WARP_W +: WARP_W];
           xreq_row[(g*4 + i)*ROW_W +: ROW_W]      = west_req_row[(3 - i)*ROW_W +: ROW_W];

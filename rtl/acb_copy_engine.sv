@@ -49,7 +49,7 @@ module acb_copy_engine
   input  logic [GROUPS-1:0]         update_full,
 
   // Feedthrough of lanes 0 to 3 to ports 4 to 7 of groups 2 and 3
-  input  logic [3:0]                west_req_valid,
+  input  logic [7:0]                west_req_valid,
   input  logic [4*OP_W-1:0]         west_req_op,
   input  logic [4*WARP_W-1:0]       west_req_warp,
   input  logic [4*ROW_W-1:0]        west_req_row,
@@ -60,7 +60,7 @@ module acb_copy_engine
   output logic [4*WORD_W-1:0]       west_ret_data,
 
   // Feedthrough of lanes 4 to 7 to ports 4 to 7 of groups 0 and 1
-  input  logic [3:0]                east_req_valid,
+  input  logic [7:0]                east_req_valid,
   input  logic [4*OP_W-1:0]         east_req_op,
   input  logic [4*WARP_W-1:0]       east_req_warp,
   input  logic [4*ROW_W-1:0]        east_req_row,
