@@ -361,24 +361,15 @@ module acb
   // Copy engine
   // --------------------------------------------------------------------------
 
-  logic [7:0]                 west_req_valid;
-  logic [4*OP_W-1:0]          west_req_op;
-  logic [4*WARP_W-1:0]        west_req_warp;
-  logic [4*ROW_W-1:0]         west_req_row;
-  logic [4*BANK_W-1:0]        west_req_bank;
-  logic [4*WORD_W-1:0]        west_req_data;
-  logic [4*MASK_W-1:0]        west_req_mask;
-  logic [3:0]                 west_ret_valid;
-  logic [4*WORD_W-1:0]        west_ret_data;
-  logic [7:0]                 east_req_valid;
-  logic [4*OP_W-1:0]          east_req_op;
-  logic [4*WARP_W-1:0]        east_req_warp;
-  logic [4*ROW_W-1:0]         east_req_row;
-  logic [4*BANK_W-1:0]        east_req_bank;
-  logic [4*WORD_W-1:0]        east_req_data;
-  logic [4*MASK_W-1:0]        east_req_mask;
-  logic [3:0]                 east_ret_valid;
-  logic [4*WORD_W-1:0]        east_ret_data;
+  logic [GROUPS*4-1:0]        xin_req_valid;
+  logic [GROUPS*4*OP_W-1:0]   xin_req_op;
+  logic [GROUPS*4*WARP_W-1:0] xin_req_warp;
+  logic [GROUPS*4*ROW_W-1:0]  xin_req_row;
+  logic [GROUPS*4*BANK_W-1:0] xin_req_bank;
+  logic [GROUPS*4*WORD_W-1:0] xin_req_data;
+  logic [GROUPS*4*MASK_W-1:0] xin_req_mask;
+  logic [GROUPS*4-1:0]        xout_ret_valid;
+  logic [GROUPS*4*WORD_W-1:0] xout_ret_data;
 
   logic                       engine_cmd_valid;
   logic [CMD_W-1:0]           engine_cmd_data;
@@ -400,26 +391,37 @@ module acb
   logic                       copy_done_pulse;
   logic                       sector_pulse;
 
-  // Lanes 0 to 3 reach groups 2 and 3, and lanes 4 to 7 groups 0 and 1, with
-  // one valid for each far group
-  for (genvar i = 0; i < 4; i++) begin : g_cross
-    assign west_req_valid[i]                 = lane_valid[i][2];
-    assign west_req_valid[4+i]               = lane_valid[i][3];
-    assign west_req_op[i*OP_W +: OP_W]       = lane_op[i];
-    assign west_req_warp[i*WARP_W +: WARP_W] = lane_warp[i];
-    assign west_req_row[i*ROW_W +: ROW_W]    = lane_row[i];
-    assign west_req_bank[i*BANK_W +: BANK_W] = lane_bank[i];
-    assign west_req_data[i*WORD_W +: WORD_W] = lane_data[i];
-    assign west_req_mask[i*MASK_W +: MASK_W] = lane_mask[i];
+  // Lanes 0 to 3 reach groups 2 and 3, and lanes 4 to 7 groups 0 and 1,
+  // through the copy engine. Set g feeds group g's port 4+i, which is lane 4+i
+  // for groups 0 and 1 and lane 3-i for the mirrored groups 2 and 3.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_cross
+    for (genvar i = 0; i < 4; i++) begin : g_slot
+      localparam int LANE = (g < 2) ? 4 + i : 3 - i;
+      localparam int SLOT = g * 4 + i;
 
-    assign east_req_valid[i]                 = lane_valid[4+i][0];
-    assign east_req_valid[4+i]               = lane_valid[4+i][1];
-    assign east_req_op[i*OP_W +: OP_W]       = lane_op[4+i];
-    assign east_req_warp[i*WARP_W +: WARP_W] = lane_warp[4+i];
-    assign east_req_row[i*ROW_W +: ROW_W]    = lane_row[4+i];
-    assign east_req_bank[i*BANK_W +: BANK_W] = lane_bank[4+i];
-    assign east_req_data[i*WORD_W +: WORD_W] = lane_data[4+i];
-    assign east_req_mask[i*MASK_W +: MASK_W] = lane_mask[4+i];
+      assign xin_req_valid[SLOT]                   = lane_valid[LANE][g];
+      assign xin_req_op[SLOT*OP_W +: OP_W]         = lane_op[LANE];
+      assign xin_req_warp[SLOT*WARP_W +: WARP_W]   = lane_warp[LANE];
+      assign xin_req_row[SLOT*ROW_W +: ROW_W]      = lane_row[LANE];
+      assign xin_req_bank[SLOT*BANK_W +: BANK_W]   = lane_bank[LANE];
+      assign xin_req_data[SLOT*WORD_W +: WORD_W]   = lane_data[LANE];
+      assign xin_req_mask[SLOT*MASK_W +: MASK_W]   = lane_mask[LANE];
+    end
+  end
+
+  // Far returns: the two far groups of a lane, merged by AND-OR
+  logic [LANES-1:0]           far_valid;
+  logic [LANES*WORD_W-1:0]    far_data;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_far_return
+    localparam int GROUP_A = (l < 4) ? 2 : 0;
+    localparam int SLOT_A  = GROUP_A * 4 + ((l < 4) ? 3 - l : l - 4);
+    localparam int SLOT_B  = SLOT_A + 4;
+
+    assign far_valid[l] = xout_ret_valid[SLOT_A] | xout_ret_valid[SLOT_B];
+    assign far_data[l*WORD_W +: WORD_W] =
+        (xout_ret_data[SLOT_A*WORD_W +: WORD_W] & {WORD_W{xout_ret_valid[SLOT_A]}})
+      | (xout_ret_data[SLOT_B*WORD_W +: WORD_W] & {WORD_W{xout_ret_valid[SLOT_B]}});
   end
 
   acb_copy_engine u_copy_engine (
@@ -455,24 +457,15 @@ module acb
     .update_row        (update_row),
     .update_bytes      (update_bytes),
     .update_full       (update_full),
-    .west_req_valid    (west_req_valid),
-    .west_req_op       (west_req_op),
-    .west_req_warp     (west_req_warp),
-    .west_req_row      (west_req_row),
-    .west_req_bank     (west_req_bank),
-    .west_req_data     (west_req_data),
-    .west_req_mask     (west_req_mask),
-    .west_ret_valid    (west_ret_valid),
-    .west_ret_data     (west_ret_data),
-    .east_req_valid    (east_req_valid),
-    .east_req_op       (east_req_op),
-    .east_req_warp     (east_req_warp),
-    .east_req_row      (east_req_row),
-    .east_req_bank     (east_req_bank),
-    .east_req_data     (east_req_data),
-    .east_req_mask     (east_req_mask),
-    .east_ret_valid    (east_ret_valid),
-    .east_ret_data     (east_ret_data),
+    .xin_req_valid     (xin_req_valid),
+    .xin_req_op        (xin_req_op),
+    .xin_req_warp      (xin_req_warp),
+    .xin_req_row       (xin_req_row),
+    .xin_req_bank      (xin_req_bank),
+    .xin_req_data      (xin_req_data),
+    .xin_req_mask      (xin_req_mask),
+    .xout_ret_valid    (xout_ret_valid),
+    .xout_ret_data     (xout_ret_data),
     .xreq_valid        (xreq_valid),
     .xreq_op           (xreq_op),
     .xreq_warp         (xreq_warp),
@@ -511,8 +504,8 @@ module acb
     .near_a_data  (near_a_data),
     .near_b_valid (near_b_valid),
     .near_b_data  (near_b_data),
-    .far_valid    ({east_ret_valid, west_ret_valid}),
-    .far_data     ({east_ret_data, west_ret_data}),
+    .far_valid    (far_valid),
+    .far_data     (far_data),
     .ls_ret_valid (ls_ret_valid),
     .ls_ret_data  (ls_ret_data)
   );
