@@ -80,6 +80,8 @@
   "spec": "doc/spec.rst",
   "model": "tb/acb_model.sv",
   "macros": [
+    "acb_bank_group",
+    "acb_copy_engine",
     "fakeram_256x64",
     "fakeram7_64x256",
     "fakeregfile_128x64"

@@ -69,7 +69,8 @@ everything = COMMON + TOP + BANK_GROUP + COPY_ENGINE
 
 designs = {
     "design.json": level(
-        "acb", everything, ["fakeram_256x64", "fakeram7_64x256", "fakeregfile_128x64"],
+        "acb", everything, ["acb_bank_group", "acb_copy_engine", "fakeram_256x64", "fakeram7_64x256",
+                "fakeregfile_128x64"],
         "flow/acb/config.mk", ["constraints/acb_func.sdc"], bench(BENCH), CLOCKS,
         [{"port": "cfg_rst_n", "active": "low", "sync": True}]),
     "designs/bank_group.json": level(
