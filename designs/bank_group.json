@@ -9,6 +9,7 @@
     "rtl/acb_bg_event_merge.sv",
     "rtl/acb_bg_event_queue.sv",
     "rtl/acb_bg_lane_port.sv",
+    "rtl/acb_bg_priority_mux.sv",
     "rtl/acb_bg_return_xbar.sv",
     "rtl/acb_bg_update_fifo.sv",
     "rtl/acb_bg_updater.sv",

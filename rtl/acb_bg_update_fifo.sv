@@ -1,0 +1,96 @@
+// ----------------------------------------------------------------------------
+// acb_bg_update_fifo.sv: copy barrier update queue with full flag
+// ----------------------------------------------------------------------------
+
+module acb_bg_update_fifo
+  import acb_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 in_reset,
+
+  // Updates at the partition pins
+  input  logic                 push_valid,
+  input  logic [BANK_W-1:0]    push_bank,
+  input  logic [ROW_W-1:0]     push_row,
+  input  logic [BYTES_W-1:0]   push_bytes,
+  output logic                 full,
+
+  // Oldest update, offered to its bank in G1
+  output logic                 head_valid,
+  output logic [BANK_W-1:0]    head_bank,
+  output logic [ROW_W-1:0]     head_row,
+  output logic [BYTES_W-1:0]   head_bytes,
+  input  logic                 pop
+);
+
+  // full rises at FULL_LEVEL entries and is registered, so the copy engine
+  // can still send DEPTH - FULL_LEVEL updates after the first cycle it sees
+  // full high, and the queue takes them all.
+  localparam int DEPTH      = 8;
+  localparam int FULL_LEVEL = 4;
+
+  logic [DEPTH-1:0]               taken;
+  logic [DEPTH-1:0][BANK_W-1:0]   entry_bank;
+  logic [DEPTH-1:0][ROW_W-1:0]    entry_row;
+  logic [DEPTH-1:0][BYTES_W-1:0]  entry_bytes;
+
+  logic [DEPTH-1:0] kept;
+  logic [DEPTH-1:0] write;
+  logic [DEPTH-1:0] taken_next;
+
+  // --------------------------------------------------------------------------
+  // Shift queue, entry 0 is the head
+  // --------------------------------------------------------------------------
+
+  assign kept = pop ? taken >> 1 : taken;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (i == 0) begin
+        write[i] = push_valid && !kept[i];
+      end else begin
+        write[i] = push_valid && !kept[i] && kept[i-1];
+      end
+    end
+  end
+
+  assign taken_next = kept | write;
+
+  always_ff @(posedge clk) begin
+    if (in_reset) begin
+      taken <= '0;
+      full  <= 1'b0;
+    end else begin
+      taken <= taken_next;
+      full  <= taken_next[FULL_LEVEL-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (write[i]) begin
+        entry_bank[i]  <= push_bank;
+        entry_row[i]   <= push_row;
+        entry_bytes[i] <= push_bytes;
+      end else if (pop && i < DEPTH - 1) begin
+        entry_bank[i]  <= entry_bank[(i+1)%DEPTH];
+        entry_row[i]   <= entry_row[(i+1)%DEPTH];
+        entry_bytes[i] <= entry_bytes[(i+1)%DEPTH];
+      end
+    end
+  end
+
+  assign head_valid = taken[0];
+  assign head_bank  = entry_bank[0];
+  assign head_row   = entry_row[0];
+  assign head_bytes = entry_bytes[0];
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  update_queue_overflow: assert property (@(posedge clk) disable iff (in_reset) !(push_valid && kept[DEPTH-1]));
+
+  update_pop_when_empty: assert property (@(posedge clk) disable iff (in_reset) !(pop && !taken[0]));
+
+endmodule
