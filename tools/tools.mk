@@ -1,0 +1,156 @@
+# ------------------------------------------------------------------------------
+# tools.mk: synthesis and equivalence tools and their targets
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+SYNTHESIS   ?= gatesyn
+EQUIVALENCE ?= eqcheck
+SIMULATOR   ?= poppy
+PYTHON      ?= python3
+
+# The layout flow runs on the router's own build of OpenROAD
+export OPENROAD_EXE ?= /usr/local/bin/laypnr
+
+TOOLS_BUILD   ?= build
+SYNTH_THREADS ?= 4
+EQ_THREADS    ?= 4
+EQ_BUDGET_S   ?= 3600
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Slow-corner cells of one threshold flavour
+asap7_slow_libs = $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+                  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+                  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+                  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz \
+                  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib
+
+# The first flavour gives the flops, as it gives the clock cells in layout
+SYNTH_FLAVOURS  ?= LVT RVT SLVT
+SYNTH_CELL_LIBS  = $(foreach flavour,$(SYNTH_FLAVOURS),$(call asap7_slow_libs,$(flavour)))
+
+# Timing views of the partitions, once they exist, replace the black boxes
+ABSTRACT_LIBS ?=
+
+MACRO_LIBS_acb         = $(ABSTRACT_LIBS)
+MACRO_LIBS_bank_group  = $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+MACRO_LIBS_copy_engine = $(ASAP7_LIB_DIR)/fakeram7_64x256.lib \
+                         $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib
+
+# ------------------------------------------------------------------------------
+# Levels
+# ------------------------------------------------------------------------------
+
+LEVELS = bank_group copy_engine acb
+
+TOP_acb         = acb
+TOP_bank_group  = acb_bank_group
+TOP_copy_engine = acb_copy_engine
+
+# Without their timing views the top is built with the partitions as black boxes
+BOXES_acb         = $(if $(ABSTRACT_LIBS),,acb_bank_group acb_copy_engine)
+BOXES_bank_group  =
+BOXES_copy_engine =
+
+RTL_COMMON      = rtl/acb_pkg.sv rtl/acb_clock_gate.sv rtl/acb_sync.sv
+RTL_bank_group  = $(RTL_COMMON) rtl/acb_bank_sram.sv $(sort $(wildcard rtl/acb_bg_*.sv)) \
+                  rtl/acb_bank_group.sv
+RTL_copy_engine = $(RTL_COMMON) rtl/acb_descriptor_sram.sv rtl/acb_tag_sram.sv \
+                  $(sort $(wildcard rtl/acb_ce_*.sv)) rtl/acb_copy_engine.sv
+RTL_acb         = $(RTL_COMMON) $(sort $(wildcard rtl/acb_top_*.sv)) rtl/acb.sv \
+                  $(RTL_bank_group) $(RTL_copy_engine)
+
+# Source list in order, each file once
+uniq = $(if $(1),$(firstword $(1)) $(call uniq,$(filter-out $(firstword $(1)),$(1))))
+
+# ------------------------------------------------------------------------------
+# Synthesis and equivalence, one set of rules a level
+# ------------------------------------------------------------------------------
+
+define level_rules
+
+.PHONY: synth-$(1) eq-$(1)
+
+synth-$(1): $(TOOLS_BUILD)/$(1)/synth/$(1).v $(TOOLS_BUILD)/$(1)/synth/vt_share.rpt
+
+$(TOOLS_BUILD)/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1).sdc $$(RTL_$(1))
+	rm -rf $(TOOLS_BUILD)/$(1)/synth
+	mkdir -p $(TOOLS_BUILD)/$(1)/synth
+	SYNTH_TOP=$$(TOP_$(1)) \
+	SYNTH_NAME=$(1) \
+	SYNTH_FILES="$$(call uniq,$$(RTL_$(1)))" \
+	SYNTH_SDC=constraints/$(1).sdc \
+	SYNTH_LIBS="$$(SYNTH_CELL_LIBS) $$(MACRO_LIBS_$(1))" \
+	SYNTH_BLACKBOXES="$$(or $$(BOXES_$(1)),none)" \
+	SYNTH_OUT=$(TOOLS_BUILD)/$(1)/synth \
+	SYNTH_THREADS=$$(SYNTH_THREADS) \
+	$$(SYNTHESIS) tools/synth.tcl > $(TOOLS_BUILD)/$(1)/synth/synth.log 2>&1 \
+	  || { tail -20 $(TOOLS_BUILD)/$(1)/synth/synth.log; exit 1; }
+	grep -h "FLOW-040" $(TOOLS_BUILD)/$(1)/synth/synth.log
+
+$(TOOLS_BUILD)/$(1)/synth/vt_share.rpt: $(TOOLS_BUILD)/$(1)/synth/$(1).v scripts/vt_share.py
+	$$(PYTHON) scripts/vt_share.py $$< > $$@.part
+	mv $$@.part $$@
+	cat $$@
+
+eq-$(1): $(TOOLS_BUILD)/$(1)/eq/equivalent
+
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one folder below
+$(TOOLS_BUILD)/$(1)/eq/equivalent: $(TOOLS_BUILD)/$(1)/synth/$(1).v
+	rm -rf $(TOOLS_BUILD)/$(1)/eq
+	mkdir -p $(TOOLS_BUILD)/$(1)/eq/in
+	$$(SYNTHESIS) ref --top $$(TOP_$(1)) \
+	  $$(foreach lib,$$(SYNTH_CELL_LIBS) $$(MACRO_LIBS_$(1)),--lib $$(lib)) \
+	  $$(foreach box,$$(BOXES_$(1)),--blackbox $$(box)) \
+	  -o $(TOOLS_BUILD)/$(1)/eq/in/reference.v $$(call uniq,$$(RTL_$(1))) > $(TOOLS_BUILD)/$(1)/eq/reference.log 2>&1 \
+	  || { tail -20 $(TOOLS_BUILD)/$(1)/eq/reference.log; exit 1; }
+	cp $(TOOLS_BUILD)/$(1)/synth/$(1).v $(TOOLS_BUILD)/$(1)/eq/in/netlist.v
+	cp -r $(TOOLS_BUILD)/$(1)/synth/stages $(TOOLS_BUILD)/$(1)/eq/in/stages
+	$$(call eq_job,$(1)) > $(TOOLS_BUILD)/$(1)/eq/job.yaml
+	cd $$$$(realpath $(TOOLS_BUILD)/$(1)/eq) \
+	  && start=$$$$(date +%s) \
+	  && { $$(EQUIVALENCE) --config job.yaml > check.log 2>&1; status=$$$$?; } \
+	  ; echo "wall_s $$$$(( $$$$(date +%s) - start )) exit $$$$status" | tee -a check.log \
+	  ; grep -h "Verdict" check.log \
+	  ; test $$$$status -eq 0
+	touch $$@
+
+endef
+
+# Job file of the equivalence check; both clocks count at the top
+eq_quote = $(subst $(space),$(comma) ,$(foreach word,$(1),'$(word)'))
+eq_clocks_acb         = clk cfg_clk
+eq_clocks_bank_group  = clk
+eq_clocks_copy_engine = clk
+
+define eq_job
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+  "verilog_design1_top: '$(TOP_$(1))'" \
+  "verilog_design2_top: '$(TOP_$(1))'" \
+  "liberty_files: [$(call eq_quote,$(SYNTH_CELL_LIBS) $(MACRO_LIBS_$(1)))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [$(call eq_quote,$(eq_clocks_$(1)))]" \
+  $(if $(filter acb,$(1)),"control_rule: off") \
+  "hints: ['in/stages']" \
+  "threads: $(EQ_THREADS)" \
+  "budget_wall_s: $(EQ_BUDGET_S)"
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
