@@ -91,7 +91,7 @@
   "flow": {
     "config": "flow/acb/config.mk",
     "sdc": [
-      "constraints/acb_func.sdc"
+      "constraints/acb.sdc"
     ]
   },
   "goal": {

@@ -83,7 +83,7 @@
   "flow": {
     "config": "flow/bank_group/config.mk",
     "sdc": [
-      "constraints/bank_group_func.sdc"
+      "constraints/bank_group.sdc"
     ]
   },
   "goal": {

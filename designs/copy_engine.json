@@ -84,7 +84,7 @@
   "flow": {
     "config": "flow/copy_engine/config.mk",
     "sdc": [
-      "constraints/copy_engine_func.sdc"
+      "constraints/copy_engine.sdc"
     ]
   },
   "goal": {

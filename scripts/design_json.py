@@ -71,15 +71,15 @@ designs = {
     "design.json": level(
         "acb", everything, ["acb_bank_group", "acb_copy_engine", "fakeram_256x64", "fakeram7_64x256",
                 "fakeregfile_128x64"],
-        "flow/acb/config.mk", ["constraints/acb_func.sdc"], bench(BENCH), CLOCKS,
+        "flow/acb/config.mk", ["constraints/acb.sdc"], bench(BENCH), CLOCKS,
         [{"port": "cfg_rst_n", "active": "low", "sync": True}]),
     "designs/bank_group.json": level(
         "acb_bank_group", COMMON + BANK_GROUP, ["fakeram_256x64"],
-        "flow/bank_group/config.mk", ["constraints/bank_group_func.sdc"],
+        "flow/bank_group/config.mk", ["constraints/bank_group.sdc"],
         bench([*TOP, *COPY_ENGINE, *BENCH], "dut.u_bank_group_0"), CORE_CLOCK, []),
     "designs/copy_engine.json": level(
         "acb_copy_engine", COMMON + COPY_ENGINE, ["fakeram7_64x256", "fakeregfile_128x64"],
-        "flow/copy_engine/config.mk", ["constraints/copy_engine_func.sdc"],
+        "flow/copy_engine/config.mk", ["constraints/copy_engine.sdc"],
         bench([*TOP, *BANK_GROUP, *BENCH], "dut.u_copy_engine"), CORE_CLOCK, []),
 }
 

@@ -39,3 +39,57 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow"
+
+# ------------------------------------------------------------------
+# Port budgets, derived in the budget document
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name     = "*"
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+[[timing.port]]
+name     = "lane_req_*"
+input_ns = [0.0, 0.630]
+
+[[timing.port]]
+name     = "lane_kill"
+input_ns = [0.0, 0.370]
+
+[[timing.port]]
+name     = "sector_*"
+input_ns = [0.0, 0.650]
+
+[[timing.port]]
+name      = "update_*"
+input_ns  = [0.0, 0.650]
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.700]
+
+[[timing.port]]
+name      = "lane_ret_*"
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name      = "lane_stall"
+output_ns = [0.0, 0.720]
+
+[[timing.port]]
+name      = "event_*"
+output_ns = [0.0, 0.700]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.266]
+output_ns = [0.0, 0.266]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.000]
+output_ns = [0.0, 3.000]

@@ -43,3 +43,72 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow"
+
+# ------------------------------------------------------------------
+# Port budgets, derived in the budget document
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name     = "*"
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 4.0
+
+[[timing.port]]
+name     = "xin_req_*"
+input_ns = [0.0, 0.465]
+
+[[timing.port]]
+name      = "xreq_*"
+output_ns = [0.0, 0.255]
+
+[[timing.port]]
+name     = "xret_*"
+input_ns = [0.0, 0.190]
+
+[[timing.port]]
+name      = "xout_ret_*"
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name      = "*_pulse"
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name      = "ce_*"
+input_ns  = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name      = "sector_*"
+output_ns = [0.0, 0.240]
+
+[[timing.port]]
+name      = "update_*"
+input_ns  = [0.0, 0.190]
+output_ns = [0.0, 0.240]
+
+[[timing.port]]
+name      = "cmd_*"
+input_ns  = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name      = "fab_*"
+input_ns  = [0.0, 0.250]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.700]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.266]
+output_ns = [0.0, 0.266]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.000]
+output_ns = [0.0, 3.000]

@@ -1,0 +1,6 @@
+# ------------------------------------------------------------------------------
+# acb_func.sdc: top-level constraints, functional mode
+# ------------------------------------------------------------------------------
+
+set sdc_mode func
+source [file join [file dirname [info script]] acb.sdc]

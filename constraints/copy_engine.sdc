@@ -1,0 +1,131 @@
+# ------------------------------------------------------------------------------
+# copy_engine.sdc: copy engine constraints for every mode
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# The layout flow reads this file alone and gets the functional clock with
+# scan_en left free, so that shift paths get hold repair. Sign-off reads it
+# through copy_engine_func.sdc and copy_engine_shift.sdc, which set sdc_mode.
+if {![info exists sdc_mode]} {
+  set sdc_mode flow
+}
+
+switch -- $sdc_mode {
+  flow    { set clk_period   888 }
+  func    { set clk_period   888 }
+  shift   { set clk_period 10000 }
+  default { error "copy_engine.sdc: unknown mode $sdc_mode" }
+}
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+create_clock -name clk -period $clk_period [get_ports clk]
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold   8 [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The descriptor and tag SRAMs have typical views only, so they carry twice
+# the derate
+set macros [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $macros
+set_timing_derate -late  1.10 -cell_delay $macros
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# The flow leaves scan_en free, so that it times and repairs both the capture
+# and the shift paths
+if {$sdc_mode eq "func"} {
+  # No scan shift in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$sdc_mode eq "shift"} {
+  # In shift every flop takes its scan input and every clock gate is open
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# ------------------------------------------------------------------------------
+# Port drive and load
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Commands and fabric, to and from the top's pin registers in the strip
+set strip_in  [get_ports {cmd_valid cmd_data fab_rd_ready
+                          fab_rsp_valid fab_rsp_tag fab_rsp_data}]
+set strip_out [get_ports {cmd_ready fab_rd_valid fab_rd_addr fab_rd_tag
+                          fab_rsp_credit}]
+set_input_delay  {*}$outside -max 250 $strip_in
+set_input_delay  {*}$outside -min   0 $strip_in
+set_output_delay {*}$outside -max 250 $strip_out
+set_output_delay {*}$outside -min   0 $strip_out
+
+# Control and status, to and from the top's register block
+set control_in  [get_ports {ce_enable ce_invalidate}]
+set status_out  [get_ports {ce_busy ce_quiet unknown_tag_pulse copy_done_pulse
+                            sector_pulse}]
+set_input_delay  {*}$outside -max 350 $control_in
+set_input_delay  {*}$outside -min   0 $control_in
+set_output_delay {*}$outside -max 350 $status_out
+set_output_delay {*}$outside -min   0 $status_out
+
+# Sector writes and barrier updates to the groups, across one channel
+set group_out [get_ports {sector_valid sector_row sector_mask sector_data
+                          update_valid update_bank update_row update_bytes}]
+set_output_delay {*}$outside -max 240 $group_out
+set_output_delay {*}$outside -min   0 $group_out
+set_input_delay  {*}$outside -max 190 [get_ports update_full]
+set_input_delay  {*}$outside -min   0 [get_ports update_full]
+
+# Crossing lane requests, straight across, 141 ps from pin to pin (465 in, 255 out)
+set crossing_in  [get_ports {xin_req_valid xin_req_op xin_req_warp xin_req_row
+                             xin_req_bank xin_req_data xin_req_mask}]
+set crossing_out [get_ports {xreq_valid xreq_op xreq_warp xreq_row xreq_bank
+                             xreq_data xreq_mask}]
+set_input_delay  {*}$outside -max 465 $crossing_in
+set_input_delay  {*}$outside -min   0 $crossing_in
+set_output_delay {*}$outside -max 255 $crossing_out
+set_output_delay {*}$outside -min   0 $crossing_out
+
+# Crossing lane returns, straight across, 141 ps from pin to pin (190 in, 530 out)
+set return_in  [get_ports {xret_valid xret_data}]
+set return_out [get_ports {xout_ret_valid xout_ret_data}]
+set_input_delay  {*}$outside -max 190 $return_in
+set_input_delay  {*}$outside -min   0 $return_in
+set_output_delay {*}$outside -max 530 $return_out
+set_output_delay {*}$outside -min   0 $return_out
+
+# Reset from the top's synchroniser
+set_input_delay  {*}$outside -max 700 [get_ports rst_n]
+set_input_delay  {*}$outside -min   0 [get_ports rst_n]
+
+# Scan, at 30% of the period
+set scan_delay [expr {round(0.30 * $clk_period)}]
+set_input_delay  {*}$outside -max $scan_delay [get_ports {scan_en scan_in}]
+set_input_delay  {*}$outside -min           0 [get_ports {scan_en scan_in}]
+set_output_delay {*}$outside -max $scan_delay [get_ports scan_out]
+set_output_delay {*}$outside -min           0 [get_ports scan_out]
+
+unset sdc_mode

@@ -1,0 +1,276 @@
+=================================
+Lorient-ACB Partition Budgets
+=================================
+
+1 Design
+========
+
+Every path that crosses a partition boundary runs from one register to the next
+within one cycle of ``clk``. The top registers each port of the unit in the 12
+um strip along the south edge. Every partition input meets a register near its
+pin and every partition output leaves one. The exceptions are ``lane_kill``,
+which feeds the bank group's G1 logic directly (section 4.3), and the copy
+engine's crossing-lane feedthrough, which is combinational in both directions. The usable
+cycle is 888 - 27 = 861 ps.
+
+A budget is the share of the cycle that lies outside a partition, counted from
+the mean clock arrival at the registers. The top's clock tree is balanced to
+the partitions' insertion delay, so every level sees the same mean arrival
+(Lorient-ACB Specification, section 11). A budget is written as the input
+delay of an input and the output delay of an output, in the partition's own
+constraints. Each figure below is the worst of the four bank-group placements,
+so one set holds for groups 0 to 3 alike.
+
+2 Planning figures
+==================
+
+The figures used to split each path are listed below. All are at the slow
+corner (SS, 0.63 V, 100 C) with the 5% late derate. The SRAM figures rest on
+the typical-only views with their 10% derate and are estimates.
+
+=========================  =================  ===============================================
+Item                       Value              Basis
+=========================  =================  ===============================================
+Buffered wire, M4 and M5   60 ps per 100 um   58.1 ps, LVT ``BUFx6f`` every 120 um
+Buffered wire, M6 and M7   45 ps per 100 um   44.9 ps, LVT ``BUFx6f`` every 160 um
+Register clock to output   100 ps             ``SDFHx1`` LVT, 71 ps into 3 fF, plus the
+                                              inverter behind ``QN`` and a larger load
+Register setup             45 ps              ``SDFHx1`` LVT, 33 ps
+SRAM setup                 50 ps              ``fakeram_256x64``
+Channel crossing           25 ps              12 um channel and up to 28 um of pin offset
+Clock uncertainty          27 ps              setup, specification
+=========================  =================  ===============================================
+
+The wire figures are printed by ``scripts/repeater_delay.py``, which times
+chains of 12 and 22 repeaters joined by distributed RC wire in the static
+timer, with the platform's layer RC. The difference between the two chains
+gives the delay of one stage, so the ends of the chain do not count.
+
+3 Distances
+===========
+
+Lane pins lie in the strip under their own side of the die, lanes 0 to 3 at
+the west and lanes 4 to 7 at the east. Horizontal top wiring runs only in the
+strip and the horizontal channels, because the copy engine fills the full
+height of the die. Vertical top wiring uses the vertical channels and M7 over
+the partitions. Pins on facing edges stand at matching heights. The longest
+route of each interface is listed below, in any of the four placements.
+
+=======================================  ======================================  ========  ========
+Route                                    Path                                    Length    Wire
+=======================================  ======================================  ========  ========
+strip register to a near group pin       up to 50 um along the strip, 118.5 um   170 um    83 ps
+                                         up on M7 to group 1 or 3
+strip register to a copy-engine lane     196 um along the strip, 219 um up the   415 um    249 ps
+pin (crossing lane)                      vertical channel on M5
+copy engine, crossing pin to             48 um straight across                   48 um     29 ps
+group-facing pin
+copy engine or group pin across a        12 um channel, 28 um offset             40 um     24 ps
+channel
+``lane_stall`` pin of group 1 to the     118.5 um down on M7 and 36 um along     155 um    75 ps
+OR in the strip under the copy engine    the strip
+the OR to ``lane_kill`` of group 3       the same, mirrored                      155 um    75 ps
+strip register to a copy-engine          across the strip to the south edge or   100 um    60 ps
+command or fabric pin                    low on a side edge
+register block to the copy engine's      west channel and strip                  300 um    180 ps
+control pins
+reset register at the west edge to the   across the die                          452 um    271 ps
+farthest partition
+=======================================  ======================================  ========  ========
+
+A crossing lane has its own pair of copy-engine pins for each far group, at
+that group's height, so it crosses the engine straight. The top drives the
+two far copies of a lane from one strip register, splitting the route in the
+vertical channel. On M7 the longest such route takes 217 ps instead of 249.
+
+4 Budgets
+=========
+
+4.1 Bank group
+--------------
+
+The bank group's budgets are listed below. The share inside is what the
+group keeps of the 861 ps, and the share outside is what its neighbours use.
+
+=================================  =========  ========  ======================================================
+Pins                               Delay      Inside    Outside
+=================================  =========  ========  ======================================================
+``lane_req_*``                     in 630     231       top 465 (429 needed), feedthrough 141, channel 24
+                                                        (crossing lanes)
+``lane_kill``                      in 370     491       source group 141, top 229 (section 4.3)
+``sector_*``, ``update_*``         in 650     211       copy engine 621, channel 29
+``rst_n``                          in 700     161       top reset register and tree, 421 needed
+``lane_ret_*``                     out 700    161       channel 29, feedthrough 141, copy engine to strip
+                                                        530 (far lanes)
+``lane_stall``                     out 720    141       top 229, receiving group 491
+``update_full``                    out 700    161       channel 29, copy engine 671
+``event_*``                        out 700    161       wire to the wait table and its update
+``scan_*``                         30%        70%       top 20% and its wire from the west edge
+``group_mirror``                   async                tied at the top, bounded to 888 ps
+=================================  =========  ========  ======================================================
+
+The near lanes need far less than the budget. A request reaches a near group's
+pin 263 ps after the edge (100 + 80 + 83), and a near return needs 168 ps
+from the group's pin to the strip register (83 wire, 40 merge, 45 setup).
+
+4.2 Copy engine
+---------------
+
+The copy engine's budgets are listed below. For the crossing lanes the share
+inside is the time from input pin to output pin.
+
+===========================================  =========  ========  ==================================================
+Pins                                         Delay      Inside    Outside
+===========================================  =========  ========  ==================================================
+``xin_req_*``                                in 465     141       strip register 100, lane queue select and group
+                                                                  valid 80, wire 249 (429 needed)
+``xreq_*``                                   out 255              channel 24, group 231
+``xret_*``                                   in 190     141       group 161, channel 29
+``xout_ret_*``                               out 530              wire 249, merges in the top 80, setup 45 (374
+                                                                  needed)
+``sector_*``, ``update_*`` (out)             out 240    621       channel 29, group 211
+``update_full``                              in 190     671       group 161, channel 29
+``cmd_*``, ``fab_*`` (in)                    in 250     611       strip register 100, wire 60 (160 needed)
+other ``cmd_`` and ``fab_`` outputs          out 250    611       wire 60, strip select 100, setup 45 (205 needed)
+``ce_enable``, ``ce_invalidate``             in 350     511       register 100, wire 180 (280 needed)
+``ce_busy``, ``ce_quiet``, ``*_pulse``       out 350    511       wire 180, counter enable 100, setup 45 (325
+                                                                  needed)
+``rst_n``                                    in 700     161       top reset register and tree, 421 needed
+``scan_*``                                   30%        70%       top 20% and its wire from the west edge
+===========================================  =========  ========  ==================================================
+
+The feedthrough needs about 100 ps of its 141 in each direction, 29 ps of wire
+across the engine and the port buffers at both ends. The far returns are
+merged in the top, first the two far groups of a lane and then the near ones.
+
+4.3 Lane stall to lane kill
+---------------------------
+
+A group that stalls a lane raises ``lane_stall`` from a register. The top ORs
+the four groups' stalls for that lane and returns ``lane_kill`` to every group,
+whose G1 arbitration must see it before the SRAM samples its inputs at the end
+of the same cycle. It is the one path that crosses the die twice within a
+cycle. Its split is listed below.
+
+=============================================================  ========  ========
+Step                                                           Share     At
+=============================================================  ========  ========
+stall register clock to output and its pin (source group)      141       141
+wire to the OR, OR4, wire and fan-out to four groups (top)     229       370
+pin to every bank's arbiter, grant, SRAM input select and      491       861
+SRAM setup (receiving group)
+=============================================================  ========  ========
+
+The top's share needs about 205 ps (150 ps of wire, 35 ps for the OR and 20 ps
+of fan-out). The pins of ``lane_stall`` and ``lane_kill`` stand at the south
+end of each group's inner edge, and the OR stands in the strip under the copy
+engine. In the receiving group the logic from ``lane_kill`` to the SRAM inputs
+and the bank credits takes about 330 ps in synthesis, and up to 250 um of wire
+from the lane ports to the farthest arbiter adds about 150 ps, so the path has
+some 35 ps to spare in all. It is the figure that flat timing must confirm
+first. It rests on the SRAM setup and is an estimate.
+
+5 Top-level ports
+=================
+
+The budgets of the unit's ports are listed below. Every minimum delay is 0, and
+the functional budgets hold in both modes.
+
+===================================  =============  ======================  =============================
+Ports                                Clock          Delay                   Set by
+===================================  =============  ======================  =============================
+``ls_*``                             ``clk``        315 ps in and out       specification
+``cmd_*``                            ``clk``        355 ps in and out       specification
+``fab_*``                            ``clk``        400 ps in and out       specification
+``wake_*``                           ``clk``        445 ps out              specification
+``cfg_*``                            ``cfg_clk``    2,000 ps in and out     this document
+``scan_en``, ``scan_*[10:0]``        ``clk``        20% of the period,      this document
+                                                    2,000 ps in ``shift``
+``scan_in[11]``, ``scan_out[11]``    ``cfg_clk``    2,000 ps                this document
+===================================  =============  ======================  =============================
+
+The register port runs on its own 100 MHz clock, and its requester is taken to
+drive and sample it from registers. A fifth of the period outside leaves 8 ns
+inside, where the ``cfg`` registers stand at the west-edge pins. The handshake
+holds address and data stable until ``cfg_ack``, so the budget bounds only the
+first sample. Scan shift runs at the same 10 ns, and the tester or the
+neighbouring chain gets the same fifth. Inside the unit a chain's wire from the
+west edge to the farthest partition takes about 270 ps, so each partition's
+scan ports take 30% of the period, the top's 20% and a further 10% for that
+wire.
+
+6 Asynchronous inputs and crossings
+===================================
+
+Asynchronous inputs and crossings keep a bound of one functional period
+(888 ps) by a maximum delay that ignores clock latency, and their hold check
+is removed. No clock group or full false path is used. The inputs and
+crossings that the crossing check must list are given below.
+
+=====================================  ====================================  ==============
+From                                   To                                    Scheme
+=====================================  ====================================  ==============
+``rst_n``                              ``u_reset_sync`` (``clk``)            reset
+``cfg_rst_n``                          ``u_cfg_reset_sync`` (``cfg_clk``)    reset
+registered ``cfg_req`` (``cfg_clk``)   ``u_config_port.u_request_sync``      synchroniser
+                                       (``clk``)
+``ack_core`` (``clk``)                 ``u_config_port.u_ack_sync``          synchroniser
+                                       (``cfg_clk``)
+registered ``cfg_addr``,               ``clk`` register block                qualified by the
+``cfg_write``, ``cfg_wdata``                                                 request
+                                                                             synchroniser
+read data (``clk``)                    ``cfg_rdata`` registers               qualified by the
+                                       (``cfg_clk``)                         acknowledge
+                                                                             synchroniser
+``group_mirror`` (bank group)          lane port mapping                     static, tied
+                                                                             at the top
+=====================================  ====================================  ==============
+
+7 Modes and constraint files
+============================
+
+Each level has one constraint file that holds all its modes and a small file
+for each sign-off mode. The layout flow reads the level's own file alone, and
+sign-off reads the mode files. They differ as listed below.
+
+=================================  ===========  ===========  ==================================
+File                               ``clk``      ``scan_en``  Scan port delays
+=================================  ===========  ===========  ==================================
+``constraints/LEVEL.sdc``          888 ps       free         share of 888 ps
+``constraints/LEVEL_func.sdc``     888 ps       0            share of 888 ps
+``constraints/LEVEL_shift.sdc``    10,000 ps    1            2,000 ps (top), 3,000 ps
+                                                             (partitions)
+=================================  ===========  ===========  ==================================
+
+The flow leaves ``scan_en`` free so that both the capture paths and the shift
+paths are timed, and the hold repair covers the shift paths. Sign-off holds it
+by case analysis in each mode. The functional port budgets stay in ``shift``,
+where at 10 ns they only add margin. ``cfg_clk`` is 10 ns in every mode.
+
+Every file sets 27 ps of setup and 8 ps of hold uncertainty, derates of 5%
+early and late on cells and nets, and 10% on the SRAMs, whose views are
+typical only. Every input is driven by ``BUFx4_ASAP7_75t_R``, clocks
+included, and every output drives 4 fF.
+
+8 Check by synthesis
+====================
+
+Each partition was synthesised against these budgets at the slow corner
+(``make synth-bank_group`` and ``make synth-copy_engine``), and every port
+path met its budget. Synthesis spends spare time on area, so a small slack
+does not mean a small margin. The port paths nearest their budgets are listed
+below. The figures are the synthesis estimate of the layout, with ideal clocks
+and no clock-tree credit at the ports, and so are estimates.
+
+==============================================================  =============
+Path                                                            Slack
+==============================================================  =============
+bank group, ``lane_stall`` register to pin                      2 ps
+bank group, ``lane_req_op`` to the G0 request register          13 ps
+copy engine, ``fab_rd_ready`` to the tile walker                30 ps
+copy engine, ``xin_req_data`` to ``xreq_data`` (feedthrough)    66 ps
+==============================================================  =============
+
+The fabric path shows why the copy engine's inputs from the strip take 250 ps
+and not more. Its logic from ``fab_rd_ready`` to the walker's registers takes
+about 570 ps.
