@@ -21,12 +21,9 @@ module acb_ce_tag_table
   output logic [RECORD_W-1:0] read_record
 );
 
-  localparam int EXTRA  = 8;
+  localparam int EXTRA  = TAGS + 8 - 256;
   localparam int SRAM_W = 64;
 
-  logic [RECORD_W-1:0] extra_record [EXTRA];
-  logic [RECORD_W-1:0] extra_read_q;
-  logic                extra_selected_q;
   logic [SRAM_W-1:0]   sram_write_data;
   logic [SRAM_W-1:0]   sram_read_data;
   logic                unused_sram_bits;
@@ -47,26 +44,36 @@ module acb_ce_tag_table
     .rd_data (sram_read_data)
   );
 
+  assign unused_sram_bits = ^sram_read_data[SRAM_W-1:RECORD_W];
+
   // ==========================================================================
-  // Tags 256 to 263
+  // Tags above 255
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < EXTRA; e++) begin
-      if (write_valid && write_tag[8] && (write_tag[2:0] == e[2:0])) begin
-        extra_record[e] <= write_record;
+  // Only a pool of more than 256 tags has records outside the register files
+  if (EXTRA > 0) begin : g_extra
+    logic [RECORD_W-1:0] extra_record [EXTRA];
+    logic [RECORD_W-1:0] extra_read_q;
+    logic                extra_selected_q;
+
+    always_ff @(posedge clk) begin
+      for (int e = 0; e < EXTRA; e++) begin
+        if (write_valid && write_tag[8] && (write_tag[2:0] == e[2:0])) begin
+          extra_record[e] <= write_record;
+        end
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      extra_selected_q <= read_tag[8];
-      extra_read_q     <= extra_record[read_tag[2:0]];
+    always_ff @(posedge clk) begin
+      if (read_valid) begin
+        extra_selected_q <= read_tag[8];
+        extra_read_q     <= extra_record[read_tag[2:0]];
+      end
     end
-  end
 
-  assign read_record      = extra_selected_q ? extra_read_q : sram_read_data[RECORD_W-1:0];
-  assign unused_sram_bits = ^sram_read_data[SRAM_W-1:RECORD_W];
+    assign read_record = extra_selected_q ? extra_read_q : sram_read_data[RECORD_W-1:0];
+  end else begin : g_no_extra
+    assign read_record = sram_read_data[RECORD_W-1:0];
+  end
 
 endmodule
