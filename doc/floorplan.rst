@@ -1,0 +1,324 @@
+=========================
+Lorient-ACB Floorplan
+=========================
+
+1 Design
+========
+
+The unit is built in two levels. The top ``acb`` holds the strip of port
+registers along the south edge, the channels between the partitions, and five
+hardened partitions: four copies of the bank group (``acb_bank_group``) and
+one copy engine (``acb_copy_engine``). The copy engine stands in the middle
+for the full height of the die. The bank groups fill the four corners, and
+the two east groups are mirrored (MY) so that their inner edge faces the copy
+engine as the west groups' does.
+
+The placements below are those of the flow's plan (``flow/common/plan.tcl``).
+Coordinates are the lower-left corners in micrometres.
+
+============== ========= ========= ========= ========= ===========
+Instance       x         y         width     height    orientation
+============== ========= ========= ========= ========= ===========
+die            0         0         479.736   233.280
+u_bank_group_0 0         11.904    196.128   104.736   R0
+u_bank_group_1 0         128.544   196.128   104.736   R0
+u_copy_engine  207.360   11.904    65.016    221.376   R0
+u_bank_group_2 283.608   11.904    196.128   104.736   MY
+u_bank_group_3 283.608   128.544   196.128   104.736   MY
+============== ========= ========= ========= ========= ===========
+
+The die is 2.06 to 1 with the long side south. The grid pitches fix the
+placements to the nanometre, as section 6 explains.
+
+2 Outlines and utilisation
+==========================
+
+Utilisation is the area of the cells (taps, buffers and the clock tree
+included, fill excluded) and macros over the core. The targets hold on the
+routed design: 54% for the bank group and 52% for the copy engine, each within
+one point. Earlier stages are held to the target less the growth still to
+come, measured with ``scripts/check_floorplan.py`` on the DEF of each stage.
+The table below gives the measured utilisation of the outlines in force
+(runs 003 and 004).
+
+============ ================= ========= ========= ========= ==========
+Partition    outline um        core um2  placed    clock     growth
+                                         (3_3)     tree (4)
+============ ================= ========= ========= ========= ==========
+bank group   196.128 x 104.736 20,006    51.04%    53.28%    2.24
+copy engine  65.016 x 221.376  13,747    49.07%    50.85%    1.78
+============ ================= ========= ========= ========= ==========
+
+The growth from global placement to the repaired clock tree comes from the
+clock tree (341 and 408 buffers), the hold buffers of the repair after it
+(4,268 and 1,723, with a hold margin of 20 ps) and the setup repair. The
+repair after global routing has not been run and is allowed 0.5 points. The
+expected growth from global placement is the largest growth measured (2.24
+points for the bank group, 2.35 for the copy engine in run 002g) plus that
+allowance. The windows that the check applies are therefore the following.
+
+============ ======== ============== =============== =============
+Partition    target   routed         clock tree (4)  placed (3_3)
+============ ======== ============== =============== =============
+bank group   54.0%    53.0 to 55.0   52.5 to 54.5    50.3 to 52.3
+copy engine  52.0%    51.0 to 53.0   50.5 to 52.5    48.1 to 50.1
+============ ======== ============== =============== =============
+
+The copy engine's latest netlist (run 002g, after a change of the tag table)
+has 1,400 fewer cells and lies under both windows at 65.016 um (47.32%
+placed, 49.67% after the tree), so the check fails on it. One width step less
+would bring it inside, at the cost of routing room that the engine already
+lacks (section 8).
+
+The bank group grew by 8.64 um in width, the smallest step that keeps the
+grid conditions of section 6, because at its former width of 187.488 um it
+reached 55.4% at the clock tree. The copy engine stays at 65.016 um. At
+67.176 um it was better routed (run 002) but reached only 49.1% at the
+clock tree.
+
+3 Macro placement
+=================
+
+3.1 Bank group
+--------------
+
+The eight bank SRAMs (fakeram_256x64, 16.72 x 42.0 um) stand in one row along
+the north edge, flush with the last cell row. Their signal pins are all on the
+left edge on M4, so they are placed in facing pairs: the even bank mirrored
+(MY) with its pins to the east, the odd bank unmirrored with its pins to the
+west. Each bank's arbiter, write-back register and updater sit in the 12.65 um
+logic column between the pair, next to both macros' pins. The backs of
+neighbouring pairs are 1.2 um apart. A gap of 6 um between the last bank and
+the inner edge lets the inner-edge pins above the crossbar band climb over the
+macro on M5 and M6. The crossbar band fills the 60 um below the row, next to
+the lane pins of the south edge.
+
+3.2 Copy engine
+---------------
+
+Every macro blocks M1 to M4, so no macro may stand where the crossing lanes
+run across the engine on M4 and M6 (section 4.2). The lanes of the lower band
+end at y = 80.75 um and the upper band starts at y = 126.67 um, a gap of
+45.9 um.
+
+The descriptor SRAM (fakeram7_64x256, 33.25 x 46.8 um) stands in that gap at
+the east edge, 1.08 um from the core edge, with its pins facing west into the
+open part of the gap. It is 0.9 um taller than the gap, so its ends (and
+their keep-outs) overlap the last return pins of the lower band and the first
+sector pins of the upper band. The two tag register files (fakeregfile_128x64,
+8.36 x 33.6 um) form a facing pair around a 4 um column, west of the SRAM's
+column, in the upper band's write pins, where the only horizontal wiring runs
+out to the two edges. A strip of 5.7 um at the west edge lets group 1's
+write pins escape. The placement script finds the band edges from the placed
+pins, so it follows the pin plan.
+
+Vertical wiring between the south half and the upper band passes the open
+part of the gap (x = 1 to 28 um) and then the SRAM's column. At y = 126.4 to
+127.1 um the tag files' lower edge and the SRAM's upper edge leave only the
+west strip, which is the engine's worst congestion (section 8).
+
+3.3 Keep-outs
+-------------
+
+Every macro carries a keep-out of 1.0 um on each side: the rows are cut there
+and a hard placement blockage covers it, so global placement stays out too.
+Macros sit on the M4 track pitch (0.048 um) so their pins are on track.
+
+4 Pin plan
+==========
+
+Partition pins use M3 and M5 on the north and south edges, and M4 and M6 on
+the east and west edges. Pins stand two tracks apart or more, and never on a
+track that a supply strap covers. Every pin is placed by script from the port
+list, in a fixed order, and the check holds each port to its planned edge,
+layer and track.
+
+4.1 Bank group
+--------------
+
+The south edge carries lanes 0 to 3 (ports 0 to 3), the control pins and the
+events. It uses M5 alone, because a mirrored copy keeps its pins on the top's
+tracks on one vertical layer only (section 6). The inner (east) edge carries
+ports 4 to 7, the sector writes and the barrier updates, packed from y = 10 um
+upwards in the order sector, update, ports 4 to 7. Sector writes come lowest
+because their data enter the copy engine at its south edge.
+
+The pin counts below are set against the tracks of each edge.
+
+===== ====== ============================== ======== ===============
+Edge  Layers Ports                          Pins     Tracks
+===== ====== ============================== ======== ===============
+S     M5     ports 0 to 3, kill, stall,     696      3,906 (M5)
+             events, clock, reset, scan
+E     M4 M6  ports 4 to 7, sector, update   1,190    2,182 + 1,636
+N, W         none                           0
+===== ====== ============================== ======== ===============
+
+The inner edge's pins span y = 10.0 to 80.7 um.
+
+4.2 Copy engine
+---------------
+
+The crossing lanes go straight through the engine. Set g (``xreq_*`` and
+``xret_*`` at ``[g*4+i]``) faces group g, and its partner set (``xin_req_*``
+and ``xout_ret_*`` at the same index) stands on the opposite edge at the same
+height. Each side edge therefore carries, for each group band, the writes and
+lanes of the group it faces and the partner pins of the group across.
+
+========================== ====== ================================ ========
+Part of one band            Pins   Slots                            Span um
+========================== ====== ================================ ========
+sector and update          558    the group's own, every second    10.0 to
+                                  track of M4 and M6               43.0
+own crossing set           632    the group's own, every second    43.1 to
+                                  track                            80.7
+far crossing set           632    the track next to each partner
+========================== ====== ================================ ========
+
+The 1,822 pins of a band do not fit at two-track spacing (about 1,600 slots
+on M4 and M6 clear of straps in 95 um), so the far set takes the tracks left
+between the group's own pins. Each partner pin stands one track (48 nm on M4,
+64 nm on M6) from its facing pin, except 32 beside M6 straps, which stand
+448 nm away on the nearest free track (run 002g). The sector and update pins keep
+their two-track spacing and face their group.
+
+The upper band is the lower band shifted by 116.64 um. The command pins enter
+low on the west edge and the fabric-read pins low on the east edge, below
+y = 9.8 um. The fabric response enters at the south edge.
+
+===== ====== ============================================ ====== ===============
+Edge  Layers Ports                                        Pins   Tracks
+===== ====== ============================================ ====== ===============
+S     M3 M5  fabric response, credit                      523    1,806 + 1,354
+W     M4 M6  command, control, groups 0 and 1, far sets   3,788  4,612 + 3,459
+             of groups 2 and 3
+E     M4 M6  fabric read, groups 2 and 3, far sets of     3,703  4,612 + 3,459
+             groups 0 and 1
+===== ====== ============================================ ====== ===============
+
+4.3 Top
+-------
+
+The south edge carries, from west to east, lanes 0 to 3 under the west groups,
+the copy command and the warp wake, the fabric response under the copy engine
+with ``clk`` at the middle of the die, the fabric read, and lanes 4 to 7 under
+the east groups. Each interface sits under the partition that takes it, so its
+nets cross the strip straight. The register port, the resets and the scan
+ports are on the west edge beside the strip.
+
+===== ========== ======================================== ====== ==========================
+Edge  Layers     Ports                                    Pins   Tracks
+===== ========== ======================================== ====== ==========================
+S     M3 M5 M7   lanes, command, wake, fabric, clock      2,050  12,846 + 9,634 + 7,226
+W     M4 M6      register port, resets, scan              103    248 + 186 (beside strip)
+===== ========== ======================================== ====== ==========================
+
+5 Channels
+==========
+
+The top's logic lives in the strip and the channels. Every channel is at most
+12 um wide.
+
+================================== ========= ===========
+Channel                            width um  direction
+================================== ========= ===========
+strip (south edge to lower groups) 11.904    horizontal
+west groups to copy engine         11.232    vertical
+copy engine to east groups         11.232    vertical
+lower to upper groups, each side   11.904    horizontal
+================================== ========= ===========
+
+The top routes on M1 to M7. M7 is free over the partitions, so the far groups
+reach the strip over the near ones on M7.
+
+6 Grid alignment
+================
+
+The partitions are placed so that their pins land on the top's tracks, and so
+that their supply straps and the top's channel straps share one pattern.
+These conditions fix the placements.
+
+* A partition in R0 sits on a multiple of 0.576 um in x (the common pitch of
+  M3, M5 and M7) and of 0.192 um in y (M4 and M6).
+* A mirrored group's right edge must lie at an odd multiple of half the M5
+  pitch (0.024 um modulo 0.048 um). The M3 and M7 offsets then fall off their
+  tracks, so the group's south pins use M5 alone.
+* The M5 and M6 straps of every level alternate VDD and VSS every 2.16 um,
+  with phases of 1.188 um and 1.008 um in the top's frame. A mirrored group
+  keeps the pattern when its right edge lies at 0.216 um modulo 2.16 um.
+* The upper groups stand a multiple of 4.32 um above the lower ones (116.64
+  um), so the copy engine's two group bands fall on the same tracks and
+  clear of the same straps.
+
+7 Power grid and IR drop
+========================
+
+7.1 Partitions
+--------------
+
+Each partition has M1 and M2 rails, M5 straps 0.12 um wide and M6 straps
+0.288 um wide, VDD and VSS alternating every 2.16 um. The M6 straps are the
+partition's supply pins. Over each SRAM a macro grid adds M5 straps at 2.16 um
+that cross the SRAM's M4 supply pins.
+
+7.2 Top
+-------
+
+In the strip and channels the top has the same rails and M5 and M6 straps.
+Over the whole die it runs M7 straps 0.544 um wide every 5.4 um, which cross
+every partition's M6 straps wherever it is placed, M8 straps and M9 straps
+1.6 um wide every 5 um. M6 to M7 vias use a cut pitch of 0.34 x 0.08 um and
+M8 to M9 vias 0.114 um, because the default arrays break the cut spacing
+rules. The flow's own drop analysis reads M8 and M9 with 8.4 and 8.9 mohm/um.
+
+7.3 IR split
+------------
+
+The static drop limit of 2.5% per rail is shared as 2.0% for the top and
+0.5% for each partition, with 3 mW for each bank SRAM and 2 mW for each other
+macro. Sign-off feeds the grid at points on the M9 straps under each bump pad,
+with pads 16 um wide at 50 um pitch for each rail. The drop has not been
+analysed yet.
+
+8 Results
+=========
+
+The figures below are at the slow corner with 5% OCV and 27 ps setup and
+8 ps hold uncertainty, from each level's own constraints, with placement
+parasitics. Overflow is the share of the die above what detailed routing can
+fill at a trial global route of that stage. Each row names the run record
+that made it (runs/).
+
+========================== ======= ========== ========= ========= ====== =======
+Level, run, stage          WNS ps  TNS ps     hold fast above     peak   util
+                                              ps        100%      %      %
+========================== ======= ========== ========= ========= ====== =======
+bank group, 004b, 3_3      -20.1   -109.9     -9.1      1.7%      105    51.04
+bank group, 004a, 3_5      -14.0   -67.4      -8.8      2.0%      107    51.0
+bank group, 004b, 4        -41.8   -5,590     +1.1      2.3%      107    53.28
+copy engine, 002g, 3_3     -7.7    -94.2      -6.5      23.3%     162    47.32
+copy engine, 002g, 4       +12.4   0          -13.4     30.0%     154    49.67
+top, 005, 3_3              -670.7  -103,205   +1.3      22.1%     781
+top, 005, 3_5              -920.3  -158,540   +1.4      20.3%     1,415
+top, 005, 4                -365.6  -25,959    +19.9     26.2%     1,404
+========================== ======= ========== ========= ========= ====== =======
+
+The bank group's misses after the tree all start at input ports. Its
+capturing registers are clocked about 45 ps before the mean arrival that the
+port budgets refer to (130 to 150 ps for the two clock-gate enables), and
+hold repair pads the same paths because every minimum input delay is 0. The
+copy engine meets setup, and its hold misses lie only on the feedthroughs,
+whose minimum delays are 0 at both ends.
+
+The copy engine does not route at its trial global route. Its crossings are
+straight now, but the descriptor SRAM is 0.9 um taller than the gap between
+the group bands, so the tag files beside it close the vertical path at the
+top of the gap (run 002). The top's worst paths are all wire: the stall to
+kill round trip, the upper groups' events to the wait table and ``scan_en``
+run two to five times their direct distance through a strip and channels
+that are full (run 005). The picture of each level is made by its
+``place-<level>`` target at build/<level>/placed.png, from the runs above
+(bank group 004b, copy engine 002g, top 005).
+
+The scan flops are swapped in, with ``scan_en`` on every enable. The chains are
+not stitched yet, and the check says so.

@@ -1,0 +1,61 @@
+# ------------------------------------------------------------------
+# config.mk: top settings for the layout flow
+# ------------------------------------------------------------------
+
+export PLATFORM             = asap7
+export DESIGN_NAME          = acb
+export DESIGN_NICKNAME      = acb
+export SYNTH_NETLIST_FILES  = $(FLOW_NETLIST)
+export SDC_FILE             = $(CONSTRAINTS_SDC)
+
+# ------------------------------------------------------------------
+# Libraries, corners and partition abstracts
+# ------------------------------------------------------------------
+
+export ASAP7_USE_VT         = LVT RVT SLVT
+export CORNER               = WC
+export CORNERS              = slow fast
+export ABSTRACTS            = $(FLOW_BUILD)/bank_group/abstract $(FLOW_BUILD)/copy_engine/abstract
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) \
+                              $(foreach folder,$(ABSTRACTS),$(wildcard $(folder)/*_slow.lib))
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) \
+                              $(foreach folder,$(ABSTRACTS),$(wildcard $(folder)/*_fast.lib))
+export ADDITIONAL_LEFS      = $(foreach folder,$(ABSTRACTS),$(wildcard $(folder)/*.lef))
+export ADDITIONAL_LIBS      = $(foreach folder,$(ABSTRACTS),$(wildcard $(folder)/*_slow.lib))
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/rc.tcl
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+export DIE_AREA             = 0 0 479.736 233.280
+export CORE_AREA            = 0 0 479.736 233.280
+export FOOTPRINT_TCL        = $(DESIGN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/../common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.60
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# ------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL         = $(DESIGN_DIR)/../common/post_cts.tcl
+export HOLD_SLACK_MARGIN    = 20
+export SETUP_SLACK_MARGIN   = 0
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS  = 1

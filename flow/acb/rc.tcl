@@ -1,0 +1,10 @@
+# ------------------------------------------------------------------
+# rc.tcl: top wire parasitics, with resistance on M8 and M9
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common rc.tcl]
+
+# The platform gives M8 and M9 no resistance, which stops the flow's
+# own drop analysis; these are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

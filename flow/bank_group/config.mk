@@ -1,0 +1,59 @@
+# ------------------------------------------------------------------
+# config.mk: bank group settings for the layout flow
+# ------------------------------------------------------------------
+
+export PLATFORM             = asap7
+export DESIGN_NAME          = acb_bank_group
+export DESIGN_NICKNAME      = bank_group
+export SYNTH_NETLIST_FILES  = $(FLOW_NETLIST)
+export SDC_FILE             = $(CONSTRAINTS_SDC)
+
+# ------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------
+
+export ASAP7_USE_VT         = LVT RVT SLVT
+export CORNER               = WC
+export CORNERS              = slow fast
+export MACRO_LIBS           = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS      = $(MACRO_LIBS)
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../common/rc.tcl
+
+# ------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------
+
+export DIE_AREA             = 0 0 196.128 104.736
+export CORE_AREA            = 1.080 1.080 195.048 104.490
+export FOOTPRINT_TCL        = $(DESIGN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/../common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.60
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M6
+
+# ------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL         = $(DESIGN_DIR)/../common/post_cts.tcl
+export HOLD_SLACK_MARGIN    = 20
+export SETUP_SLACK_MARGIN   = 0
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+
+export SKIP_REPORT_METRICS  = 1

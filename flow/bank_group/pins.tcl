@@ -1,0 +1,68 @@
+# ------------------------------------------------------------------
+# pins.tcl: bank group pin plan
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common plan.tcl]
+source [file join [file dirname [info script]] .. common pins.tcl]
+
+lassign $::plan(bank_group_0) origin_x origin_y
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+
+# Request and return bits of one lane port
+proc lane_port_bits {port} {
+  return [concat \
+    [port_slice lane_req_valid $port 1] \
+    [port_slice lane_req_op    $port 3] \
+    [port_slice lane_req_warp  $port 6] \
+    [port_slice lane_req_row   $port 8] \
+    [port_slice lane_req_bank  $port 3] \
+    [port_slice lane_req_mask  $port 8] \
+    [port_slice lane_req_data  $port 64] \
+    [port_slice lane_ret_valid $port 1] \
+    [port_slice lane_ret_data  $port 64]]
+}
+
+# ------------------------------------------------------------------
+# South edge: own lanes, control and events, on M5
+# ------------------------------------------------------------------
+
+# M5 alone, so the mirrored copies keep their pins on the top's tracks
+set south {}
+foreach port {0 1} {
+  lappend south {*}[lane_port_bits $port] {*}[port_slice lane_kill $port 1] {*}[port_slice lane_stall $port 1]
+}
+lappend south clk rst_n scan_en {*}[port_bits scan_in 1] {*}[port_bits scan_out 1] group_mirror
+foreach port {2 3} {
+  lappend south {*}[lane_port_bits $port] {*}[port_slice lane_kill $port 1] {*}[port_slice lane_stall $port 1]
+}
+foreach port {4 5 6 7} {
+  lappend south {*}[port_slice lane_kill $port 1] {*}[port_slice lane_stall $port 1]
+}
+lappend south {*}[port_bits event_kind 3] {*}[port_bits event_bank 5] {*}[port_bits event_row 15] \
+  {*}[port_bits event_phase 1] {*}[port_bits event_warp 11]
+
+set slots [band_slots {M5} 2.0 [expr {$width - 2.0}] $origin_x]
+place_on_slots S $south [spread_slots $slots [llength $south] "south edge"]
+
+# ------------------------------------------------------------------
+# Inner edge: crossing lanes, sector writes and updates, on M4 and M6
+# ------------------------------------------------------------------
+
+# The copy engine packs its facing pins on the same slots, so every
+# net crosses the channel straight.
+# Sector writes come lowest: their data enter the copy engine at its
+# south edge, and this keeps their climb through it short.
+set inner [concat \
+  [port_bits sector_valid] [port_bits sector_row 7] [port_bits sector_mask 7] \
+  [port_bits sector_data 511] \
+  [port_bits update_valid] [port_bits update_bank 2] [port_bits update_row 7] \
+  [port_bits update_bytes 15] [port_bits update_full]]
+foreach port {4 5 6 7} {
+  lappend inner {*}[lane_port_bits $port]
+}
+
+place_on_slots E $inner [group_band_slots $origin_y 0.0 [llength $inner]]
+
+check_all_pins_placed

@@ -1,0 +1,33 @@
+# ------------------------------------------------------------------
+# abstract.tcl: LEF and one corner's timing view of a partition
+# ------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# The view is written from constraints without driving cells, because
+# the clock port's driver would otherwise be counted into every arc.
+set corner $::env(CORNERS)
+set constraints $::env(RESULTS_DIR)/abstract_${corner}.sdc
+set in [open $::env(CONSTRAINTS_SDC)]
+set out [open $constraints w]
+while {[gets $in line] >= 0} {
+  if {![regexp {^\s*set_driving_cell\M} $line]} {
+    puts $out $line
+  }
+}
+close $in
+close $out
+
+# Behind the clock tree the port budgets follow the built tree
+set stage $::env(FLOW_STAGE)
+set ::clock_tree_built [string match {[4-6]_*} $stage]
+load_design $stage.odb [file tail $constraints]
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+set folder $::env(FLOW_ABSTRACT)
+file mkdir $folder
+write_timing_model -corner $corner $folder/$::env(DESIGN_NAME)_${corner}.lib
+if {$corner == "slow"} {
+  write_abstract_lef -bloat_occupied_layers $folder/$::env(DESIGN_NAME).lef
+}

@@ -1,0 +1,90 @@
+# ------------------------------------------------------------------
+# macros.tcl: SRAM between the group bands, tag files beside it
+# ------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set grid 0.048
+
+proc macros_of {block master_name count} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] == $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names] != $count} {
+    error "macros: expected $count of $master_name, found [llength $names]"
+  }
+  return [lsort -dictionary $names]
+}
+
+proc on_grid {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+# Group bands from the side-edge pins. Every macro blocks M1 to M4, so
+# none may stand where the crossing lanes run. The write pins of a band
+# need only reach their own edge.
+set die_middle [expr {double([[$block getDieArea] yMax]) / $dbu / 2.0}]
+set band_top 0.0
+set band_bottom 1e9
+set writes_top 0.0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![regexp {^(sector|update|xreq|xret|xin_req|xout_ret)_} [$bterm getName] -> kind]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  if {$y < $die_middle} {
+    set band_top [expr {max($band_top, $y)}]
+  } else {
+    set band_bottom [expr {min($band_bottom, $y)}]
+    if {$kind in {sector update}} {
+      set writes_top [expr {max($writes_top, $y)}]
+    }
+  }
+}
+puts "macros: gap between group bands from $band_top to $band_bottom, upper writes to $writes_top"
+
+# Descriptor SRAM: in the gap at the east edge, pins west to the open
+# part of the gap, which carries the vertical wiring
+set descriptor [macros_of $block fakeram7_64x256 1]
+set master [[$block findInst $descriptor] getMaster]
+set width [expr {double([$master getWidth]) / $dbu}]
+set height [expr {double([$master getHeight]) / $dbu}]
+set east_gap 1.080
+set x [on_grid [expr {$core_x1 - $east_gap - $width}] $grid]
+set y [on_grid [expr {($band_top + $band_bottom - $height) / 2.0}] $grid]
+place_macro -macro_name $descriptor -location [list $x $y] -orientation R0
+puts "macros: descriptor SRAM at $x $y"
+set descriptor_x $x
+
+# Tag files: a facing pair west of the SRAM, in the upper write band,
+# where the only horizontal wiring runs out to the two edges. The open
+# part of the gap below them and the SRAM's column beside them leave the
+# vertical wiring a path at every height, and the strip left at the west
+# edge lets group 1's write pins escape.
+set tags [macros_of $block fakeregfile_128x64 2]
+set master [[$block findInst [lindex $tags 0]] getMaster]
+set width [expr {double([$master getWidth]) / $dbu}]
+set height [expr {double([$master getHeight]) / $dbu}]
+set column 4.000
+set x_right [on_grid [expr {$descriptor_x - 2.0 * $::env(MACRO_ROWS_HALO_X) - $width}] $grid]
+set x_left [on_grid [expr {$x_right - $column - $width}] $grid]
+set y [on_grid [expr {($band_bottom + $writes_top - $height) / 2.0}] $grid]
+place_macro -macro_name [lindex $tags 0] -location [list $x_left $y] -orientation MY
+place_macro -macro_name [lindex $tags 1] -location [list $x_right $y] -orientation R0
+puts "macros: tag files at $x_left and $x_right, y $y"
+
+source [file join [file dirname [info script]] .. common keepout.tcl]
+foreach name [concat $descriptor $tags] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+macro_keepouts [concat $descriptor $tags]

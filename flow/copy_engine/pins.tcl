@@ -1,0 +1,87 @@
+# ------------------------------------------------------------------
+# pins.tcl: copy engine pin plan
+# ------------------------------------------------------------------
+
+source [file join [file dirname [info script]] .. common plan.tcl]
+source [file join [file dirname [info script]] .. common pins.tcl]
+
+lassign $::plan(copy_engine) origin_x origin_y
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+
+# Request and return bits of one crossing-lane set (group port 4 to 7),
+# in the order of the group's inner edge
+proc lane_set_bits {group request return} {
+  set bits {}
+  foreach lane {0 1 2 3} {
+    set port [expr {4 * $group + $lane}]
+    lappend bits {*}[port_slice ${request}_valid $port 1] {*}[port_slice ${request}_op $port 3] \
+      {*}[port_slice ${request}_warp $port 6] {*}[port_slice ${request}_row $port 8] \
+      {*}[port_slice ${request}_bank $port 3] {*}[port_slice ${request}_mask $port 8] \
+      {*}[port_slice ${request}_data $port 64] {*}[port_slice ${return}_valid $port 1] \
+      {*}[port_slice ${return}_data $port 64]
+  }
+  return $bits
+}
+
+# Sector writes and updates of one group
+proc group_write_bits {group} {
+  return [concat \
+    [port_slice sector_valid $group 1] [port_slice sector_row $group 8] \
+    [port_slice sector_mask $group 8] [port_slice sector_data $group 512] \
+    [port_slice update_valid $group 1] [port_slice update_bank $group 3] \
+    [port_slice update_row $group 8] [port_slice update_bytes $group 16] \
+    [port_slice update_full $group 1]]
+}
+
+# One group band of both side edges. Facing pins take the group's own
+# slots, every second track. The far side's crossing set goes on the
+# track next to its partner on the other edge, so every feedthrough net
+# runs straight across the engine with a jog of at most a few tracks.
+proc group_band {west_group east_group shift origin_y} {
+  set west_writes [group_write_bits $west_group]
+  set count [expr {[llength $west_writes] + [llength [lane_set_bits 0 xreq xret]]}]
+  set slots [group_band_slots $origin_y $shift $count]
+  set write_slots [lrange $slots 0 [expr {[llength $west_writes] - 1}]]
+  set lane_slots [lrange $slots [llength $west_writes] end]
+  set far_slots [partner_slots $lane_slots $slots $origin_y]
+
+  place_on_slots W $west_writes $write_slots
+  place_on_slots W [lane_set_bits $west_group xreq xret] $lane_slots
+  place_on_slots W [lane_set_bits $east_group xin_req xout_ret] $far_slots
+
+  place_on_slots E [group_write_bits $east_group] $write_slots
+  place_on_slots E [lane_set_bits $east_group xreq xret] $lane_slots
+  place_on_slots E [lane_set_bits $west_group xin_req xout_ret] $far_slots
+}
+
+# ------------------------------------------------------------------
+# South edge: fabric responses on M3 and M5
+# ------------------------------------------------------------------
+
+set south [concat [port_bits fab_rsp_valid] [port_bits fab_rsp_tag 8] \
+  [port_bits fab_rsp_data 511] [port_bits fab_rsp_credit]]
+set slots [band_slots {M3 M5} 1.0 [expr {$width - 1.0}] $origin_x]
+place_on_slots S $south [spread_slots $slots [llength $south] "south edge"]
+
+# ------------------------------------------------------------------
+# Side edges: commands and fabric reads low, then the group bands
+# ------------------------------------------------------------------
+
+set command [concat [port_bits clk] [port_bits rst_n] [port_bits scan_en] \
+  [port_bits scan_in 1] [port_bits scan_out 1] \
+  [port_bits ce_enable] [port_bits ce_invalidate] [port_bits ce_busy] [port_bits ce_quiet] \
+  [port_bits unknown_tag_pulse] [port_bits copy_done_pulse] [port_bits sector_pulse] \
+  [port_bits cmd_valid] [port_bits cmd_data 127] [port_bits cmd_ready]]
+set low_band [band_slots {M4 M6} 0.3 [expr {$::plan(inner_band_low) - 0.2}] $origin_y]
+place_on_slots W $command [packed_slots $low_band [llength $command] "command band"]
+
+set read [concat [port_bits fab_rd_valid] [port_bits fab_rd_addr 47] \
+  [port_bits fab_rd_tag 8] [port_bits fab_rd_ready]]
+place_on_slots E $read [packed_slots $low_band [llength $read] "fabric read band"]
+
+group_band 0 2 0.0 $origin_y
+group_band 1 3 $::plan(upper_shift) $origin_y
+
+check_all_pins_placed

@@ -1,0 +1,22 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
+001,2026-12-20,copy_engine,3_3,27.8,0.0,-6.0,17.9,not run,49.38,,straight crossing pins with the former macro plan; peak 201%
+002a,2026-12-20,copy_engine,3_3,26.5,0.0,-8.5,21.0,not run,,31247,SRAM and tag files side by side in the gap; 67.176 um; peak 154%
+002b,2026-12-20,copy_engine,3_3,-182.2,-3032.4,-5.9,29.4,not run,,31000,as 002a with placement density 0.55; peak 165%
+002c,2026-12-20,copy_engine,3_3,-8.9,-16.8,-7.8,14.4,not run,,30820,SRAM in the gap and tag files beside it in the upper write band; 67.176 um; peak 149%
+002c,2026-12-20,copy_engine,4,6.4,0.0,-0.4,16.3,not run,49.14,32910,clock tree and repair; peak 147%
+002d,2026-12-20,copy_engine,3_3,42.7,0.0,-8.9,17.2,not run,,30785,as 002c at 65.016 um; peak 152%
+002d,2026-12-20,copy_engine,4,6.2,0.0,1.7,20.4,not run,51.08,,clock tree and repair; peak 147%
+002e,2026-12-20,copy_engine,3_3,11.6,0.0,-8.6,33.7,not run,49.72,32074,tag files in the lower write band; peak 140%
+002f,2026-12-20,copy_engine,3_3,16.1,0.0,-8.2,17.5,not run,49.07,30134,kept arrangement; west strip 5.7 um; peak 148%
+002f,2026-12-20,copy_engine,4,7.4,0.0,-12.4,18.9,not run,50.85,32404,hold miss on feedthroughs only (registers -6.8); peak 151%
+003,2026-12-20,bank_group,4,-45.9,-14560.4,0.7,2.4,not run,55.4,38332,former width 187.488 um; utilisation from report_design_area; peak 109%
+004a,2026-12-20,bank_group,3_3,-16.3,-405.6,-4.3,1.8,not run,51.08,34245,width 196.128 um; first RTL; peak 106%
+004a,2026-12-20,bank_group,3_5,-14.0,-67.4,-8.8,2.0,not run,51.0,34079,after resize and legalisation; peak 107%
+004a,2026-12-20,bank_group,4,-53.2,-24266.0,0.9,2.3,not run,53.10,38347,3814 hold buffers; port paths fail; peak 108%
+004b,2026-12-20,bank_group,3_3,-20.1,-109.9,-9.1,1.7,not run,51.04,34063,bank RTL changed; peak 105%
+004b,2026-12-20,bank_group,4,-41.8,-5589.9,1.1,2.3,not run,53.28,38618,4268 hold buffers; all misses start at input ports; peak 107%
+005,2026-12-20,acb,3_3,-670.7,-103205.2,1.3,22.1,not run,90.53,35370,on abstracts of 004b and 002f; peak 781%
+005,2026-12-20,acb,3_5,-920.3,-158539.5,1.4,20.3,not run,,40212,repair_design only; ideal clocks; peak 1415%
+005,2026-12-20,acb,4,-365.6,-25958.8,19.9,26.2,not run,,41207,clock tree and repair; stall to kill worst; peak 1404%
+002g,2026-12-20,copy_engine,3_3,-7.7,-94.2,-6.5,23.3,not run,47.32,28719,partner pins one track from their pair; tag table RTL changed (fewer cells); peak 162%
+002g,2026-12-20,copy_engine,4,12.4,0.0,-13.4,30.0,not run,49.67,31749,hold miss on feedthroughs; under the utilisation window; peak 154%

@@ -1,0 +1,100 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# ci.sh: checks run on every landing
+# ------------------------------------------------------------------
+
+set -u
+cd "$(dirname "$0")/.."
+
+CI_OUT=build/ci
+mkdir -p "$CI_OUT"
+passed=0
+failed=0
+missed=()
+
+# One named step: its log goes to build/ci/NAME.log, its verdict to the tally
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "--- $name: $*"
+    if "$@" >"$CI_OUT/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "    passed in $((SECONDS - started)) s"
+    else
+        failed=$((failed + 1))
+        missed+=("$name")
+        echo "    FAILED in $((SECONDS - started)) s; last lines of $CI_OUT/$name.log:"
+        tail -n 25 "$CI_OUT/$name.log" | sed 's/^/    | /'
+    fi
+}
+
+# A step that must fail: a check seen to catch a bad input
+step_fails() {
+    local name=$1
+    shift
+    echo "--- $name (must fail): $*"
+    if "$@" >"$CI_OUT/$name.log" 2>&1; then
+        failed=$((failed + 1))
+        missed+=("$name")
+        echo "    FAILED: the check passed a bad input"
+    else
+        passed=$((passed + 1))
+        echo "    passed: the bad input was caught"
+    fi
+}
+
+# A sign-off run exits 0 on PARTIAL, OPEN or PASS, and 1 or 2 on FAIL or ERROR
+signoff_step() {
+    local out=$1
+    shift
+    signoff run "$@" --out "$out"
+}
+
+# ------------------------------------------------------------------
+# Function: lock, design and bench at every level
+# ------------------------------------------------------------------
+
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench}
+for level in acb bank_group copy_engine; do
+    step "function-$level" signoff_step "$CI_OUT/function-$level" "signoff/$level.toml" --only "$FUNCTION_CHECKS" -j 8
+done
+
+# ------------------------------------------------------------------
+# Synthesis of every level
+# ------------------------------------------------------------------
+
+for level in bank_group copy_engine acb; do
+    step "synth-$level" make --no-print-directory "synth-$level"
+done
+
+step_fails "vt-share-bad-input" python3 scripts/vt_share.py tests/cases/vt_share_all_slvt.v
+
+# ------------------------------------------------------------------
+# Bank group through global placement, its checks and equivalence
+# ------------------------------------------------------------------
+
+step "place-bank_group" make --no-print-directory place-bank_group
+step "placed-checks-bank_group" make --no-print-directory placed-checks-bank_group
+step "floorplan-bank_group" make --no-print-directory check-floorplan-bank_group
+step_fails "floorplan-bad-input" make --no-print-directory check-floorplan-bad-input
+step_fails "placed-checks-bad-input" make --no-print-directory placed-checks-bad-input
+step "eq-placed-bank_group" make --no-print-directory eq-placed-bank_group
+
+# ------------------------------------------------------------------
+# Early sign-off of every level
+# ------------------------------------------------------------------
+
+step "early-bank_group" signoff_step "$CI_OUT/early-bank_group" signoff/bank_group.toml --early build/bank_group/placed.def -j 8
+step "early-copy_engine" signoff_step "$CI_OUT/early-copy_engine" signoff/copy_engine.toml --early build/copy_engine/synth/copy_engine.v -j 8
+step "early-acb" signoff_step "$CI_OUT/early-acb" signoff/acb.toml --early build/acb/synth/acb.v -j 8
+
+# ------------------------------------------------------------------
+# Tally
+# ------------------------------------------------------------------
+
+if [ "$failed" -gt 0 ]; then
+    echo "missed: ${missed[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
