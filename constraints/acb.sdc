@@ -22,6 +22,7 @@ switch -- $sdc_mode {
 
 set cfg_period        10000
 set functional_period   888
+set shift_period      10000
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -118,6 +119,14 @@ set_input_delay  {*}$outside -max $scan_delay $core_scan_in
 set_input_delay  {*}$outside -min           0 $core_scan_in
 set_output_delay {*}$outside -max $scan_delay $core_scan_out
 set_output_delay {*}$outside -min           0 $core_scan_out
+
+# scan_en is 0 in func and 1 in shift, and switches only between shift
+# cycles. The flow leaves it free for hold repair, so its setup paths are
+# bounded to the shift period there, not to the functional period.
+if {$sdc_mode eq "flow"} {
+  # scan_en to scan flops and clock gate test enables across the die, shift timing
+  set_max_delay $shift_period -from [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Port budgets on cfg_clk

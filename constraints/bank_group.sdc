@@ -20,7 +20,8 @@ switch -- $sdc_mode {
   default { error "bank_group.sdc: unknown mode $sdc_mode" }
 }
 
-set functional_period 888
+set functional_period   888
+set shift_period      10000
 
 # ------------------------------------------------------------------------------
 # Clock
@@ -72,28 +73,33 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Every input but scan comes from a register outside, whose clock to output
+# and shortest wire take at least 60 ps
+set register_min 60
+
 # Lane requests, near from the top and crossing through the copy engine
 set lane_in [get_ports {lane_req_valid lane_req_op lane_req_warp lane_req_row
                         lane_req_bank lane_req_data lane_req_mask}]
-set_input_delay  {*}$outside -max 630 $lane_in
-set_input_delay  {*}$outside -min   0 $lane_in
+set_input_delay  {*}$outside -max 630           $lane_in
+set_input_delay  {*}$outside -min $register_min $lane_in
 
 # Lane returns, near to the top and far through the copy engine merge
 set lane_out [get_ports {lane_ret_valid lane_ret_data}]
 set_output_delay {*}$outside -max 700 $lane_out
 set_output_delay {*}$outside -min   0 $lane_out
 
-# Lane order: stall out to the top's OR, kill back into G1 of every group
-set_output_delay {*}$outside -max 720 [get_ports lane_stall]
-set_output_delay {*}$outside -min   0 [get_ports lane_stall]
-set_input_delay  {*}$outside -max 370 [get_ports lane_kill]
-set_input_delay  {*}$outside -min   0 [get_ports lane_kill]
+# Lane order: stall out to the OR in the copy engine, kill back into G1 of
+# every group
+set_output_delay {*}$outside -max 720           [get_ports lane_stall]
+set_output_delay {*}$outside -min   0           [get_ports lane_stall]
+set_input_delay  {*}$outside -max 340           [get_ports lane_kill]
+set_input_delay  {*}$outside -min $register_min [get_ports lane_kill]
 
 # Sector writes and barrier updates from the copy engine
 set copy_in [get_ports {sector_valid sector_row sector_mask sector_data
                         update_valid update_bank update_row update_bytes}]
-set_input_delay  {*}$outside -max 650 $copy_in
-set_input_delay  {*}$outside -min   0 $copy_in
+set_input_delay  {*}$outside -max 650           $copy_in
+set_input_delay  {*}$outside -min $register_min $copy_in
 set_output_delay {*}$outside -max 700 [get_ports update_full]
 set_output_delay {*}$outside -min   0 [get_ports update_full]
 
@@ -103,8 +109,8 @@ set_output_delay {*}$outside -max 700 $event_out
 set_output_delay {*}$outside -min   0 $event_out
 
 # Reset from the top's synchroniser
-set_input_delay  {*}$outside -max 700 [get_ports rst_n]
-set_input_delay  {*}$outside -min   0 [get_ports rst_n]
+set_input_delay  {*}$outside -max 700           [get_ports rst_n]
+set_input_delay  {*}$outside -min $register_min [get_ports rst_n]
 
 # Scan, at 30% of the period
 set scan_delay [expr {round(0.30 * $clk_period)}]
@@ -112,6 +118,14 @@ set_input_delay  {*}$outside -max $scan_delay [get_ports {scan_en scan_in}]
 set_input_delay  {*}$outside -min           0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max $scan_delay [get_ports scan_out]
 set_output_delay {*}$outside -min           0 [get_ports scan_out]
+
+# scan_en is 0 in func and 1 in shift, and switches only between shift
+# cycles. The flow leaves it free for hold repair, so its setup paths are
+# bounded to the shift period there, not to the functional period.
+if {$sdc_mode eq "flow"} {
+  # scan_en to scan flops and clock gate test enables, shift timing
+  set_max_delay $shift_period -from [get_ports scan_en]
+}
 
 # ------------------------------------------------------------------------------
 # Asynchronous inputs

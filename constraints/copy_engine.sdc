@@ -20,6 +20,8 @@ switch -- $sdc_mode {
   default { error "copy_engine.sdc: unknown mode $sdc_mode" }
 }
 
+set shift_period 10000
+
 # ------------------------------------------------------------------------------
 # Clock
 # ------------------------------------------------------------------------------
@@ -72,13 +74,20 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# An input from a register outside takes at least that register's clock to
+# output and the shortest wire, 60 ps. A crossing input comes over one
+# channel from the far pin and takes 10 ps, which leaves hold to the paths
+# on either side of the engine.
+set register_min 60
+set crossing_min 10
+
 # Commands and fabric, to and from the top's pin registers in the strip
 set strip_in  [get_ports {cmd_valid cmd_data fab_rd_ready
                           fab_rsp_valid fab_rsp_tag fab_rsp_data}]
 set strip_out [get_ports {cmd_ready fab_rd_valid fab_rd_addr fab_rd_tag
                           fab_rsp_credit}]
-set_input_delay  {*}$outside -max 250 $strip_in
-set_input_delay  {*}$outside -min   0 $strip_in
+set_input_delay  {*}$outside -max 250           $strip_in
+set_input_delay  {*}$outside -min $register_min $strip_in
 set_output_delay {*}$outside -max 250 $strip_out
 set_output_delay {*}$outside -min   0 $strip_out
 
@@ -86,8 +95,8 @@ set_output_delay {*}$outside -min   0 $strip_out
 set control_in  [get_ports {ce_enable ce_invalidate}]
 set status_out  [get_ports {ce_busy ce_quiet unknown_tag_pulse copy_done_pulse
                             sector_pulse}]
-set_input_delay  {*}$outside -max 350 $control_in
-set_input_delay  {*}$outside -min   0 $control_in
+set_input_delay  {*}$outside -max 350           $control_in
+set_input_delay  {*}$outside -min $register_min $control_in
 set_output_delay {*}$outside -max 350 $status_out
 set_output_delay {*}$outside -min   0 $status_out
 
@@ -96,30 +105,46 @@ set group_out [get_ports {sector_valid sector_row sector_mask sector_data
                           update_valid update_bank update_row update_bytes}]
 set_output_delay {*}$outside -max 240 $group_out
 set_output_delay {*}$outside -min   0 $group_out
-set_input_delay  {*}$outside -max 190 [get_ports update_full]
-set_input_delay  {*}$outside -min   0 [get_ports update_full]
+set_input_delay  {*}$outside -max 190           [get_ports update_full]
+set_input_delay  {*}$outside -min $register_min [get_ports update_full]
 
 # Crossing lane requests, straight across, 141 ps from pin to pin (465 in, 255 out)
 set crossing_in  [get_ports {xin_req_valid xin_req_op xin_req_warp xin_req_row
                              xin_req_bank xin_req_data xin_req_mask}]
 set crossing_out [get_ports {xreq_valid xreq_op xreq_warp xreq_row xreq_bank
                              xreq_data xreq_mask}]
-set_input_delay  {*}$outside -max 465 $crossing_in
-set_input_delay  {*}$outside -min   0 $crossing_in
+set_input_delay  {*}$outside -max 465           $crossing_in
+set_input_delay  {*}$outside -min $crossing_min $crossing_in
 set_output_delay {*}$outside -max 255 $crossing_out
 set_output_delay {*}$outside -min   0 $crossing_out
 
 # Crossing lane returns, straight across, 141 ps from pin to pin (190 in, 530 out)
 set return_in  [get_ports {xret_valid xret_data}]
 set return_out [get_ports {xout_ret_valid xout_ret_data}]
-set_input_delay  {*}$outside -max 190 $return_in
-set_input_delay  {*}$outside -min   0 $return_in
+set_input_delay  {*}$outside -max 190           $return_in
+set_input_delay  {*}$outside -min $crossing_min $return_in
 set_output_delay {*}$outside -max 530 $return_out
 set_output_delay {*}$outside -min   0 $return_out
 
+# Lane order, stalls from every group's register to the OR of each lane and
+# kills back to every group's G1, 175 ps from pin to pin (153 in, 533 out)
+set stall_in  [get_ports group_stall]
+set kill_out  [get_ports group_kill]
+set_input_delay  {*}$outside -max 153           $stall_in
+set_input_delay  {*}$outside -min $register_min $stall_in
+set_output_delay {*}$outside -max 533           $kill_out
+set_output_delay {*}$outside -min   0           $kill_out
+
+# The lanes' cancel registers sit at the engine's south pins, and the kill by
+# lane goes back to the lane queues in the strip
+set_input_delay  {*}$outside -max 130           [get_ports lane_cancel]
+set_input_delay  {*}$outside -min $register_min [get_ports lane_cancel]
+set_output_delay {*}$outside -max 400           [get_ports lane_kill]
+set_output_delay {*}$outside -min   0           [get_ports lane_kill]
+
 # Reset from the top's synchroniser
-set_input_delay  {*}$outside -max 700 [get_ports rst_n]
-set_input_delay  {*}$outside -min   0 [get_ports rst_n]
+set_input_delay  {*}$outside -max 700           [get_ports rst_n]
+set_input_delay  {*}$outside -min $register_min [get_ports rst_n]
 
 # Scan, at 30% of the period
 set scan_delay [expr {round(0.30 * $clk_period)}]
@@ -127,5 +152,13 @@ set_input_delay  {*}$outside -max $scan_delay [get_ports {scan_en scan_in}]
 set_input_delay  {*}$outside -min           0 [get_ports {scan_en scan_in}]
 set_output_delay {*}$outside -max $scan_delay [get_ports scan_out]
 set_output_delay {*}$outside -min           0 [get_ports scan_out]
+
+# scan_en is 0 in func and 1 in shift, and switches only between shift
+# cycles. The flow leaves it free for hold repair, so its setup paths are
+# bounded to the shift period there, not to the functional period.
+if {$sdc_mode eq "flow"} {
+  # scan_en to scan flops and clock gate test enables, shift timing
+  set_max_delay $shift_period -from [get_ports scan_en]
+}
 
 unset sdc_mode

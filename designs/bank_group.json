@@ -47,6 +47,7 @@
       "rtl/acb_ce_command_queue.sv",
       "rtl/acb_ce_descriptor_cache.sv",
       "rtl/acb_ce_feedthrough.sv",
+      "rtl/acb_ce_lane_kill.sv",
       "rtl/acb_ce_read_port.sv",
       "rtl/acb_ce_response_buffer.sv",
       "rtl/acb_ce_setup.sv",

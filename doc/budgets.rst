@@ -9,9 +9,10 @@ Every path that crosses a partition boundary runs from one register to the next
 within one cycle of ``clk``. The top registers each port of the unit in the 12
 um strip along the south edge. Every partition input meets a register near its
 pin and every partition output leaves one. The exceptions are ``lane_kill``,
-which feeds the bank group's G1 logic directly (section 4.3), and the copy
-engine's crossing-lane feedthrough, which is combinational in both directions. The usable
-cycle is 888 - 27 = 861 ps.
+which feeds the bank group's G1 logic directly, the OR in the copy engine that
+turns every group's ``lane_stall`` into ``lane_kill`` (both section 4.3), and
+the copy engine's crossing-lane feedthrough, which is combinational in both
+directions. The usable cycle is 888 - 27 = 861 ps.
 
 A budget is the share of the cycle that lies outside a partition, counted from
 the mean clock arrival at the registers. The top's clock tree is balanced to
@@ -67,9 +68,11 @@ copy engine, crossing pin to             48 um straight across                  
 group-facing pin
 copy engine or group pin across a        12 um channel, 28 um offset             40 um     24 ps
 channel
-``lane_stall`` pin of group 1 to the     118.5 um down on M7 and 36 um along     155 um    75 ps
-OR in the strip under the copy engine    the strip
-the OR to ``lane_kill`` of group 3       the same, mirrored                      155 um    75 ps
+``lane_stall`` pin of group 3 to the     half of 88 um across and 117 um in      103 um    46 ps
+OR of a lane in the copy engine          height, through the engine on M6
+the OR to ``lane_kill`` of group 0       the same, mirrored                      103 um    46 ps
+the OR to the engine's ``lane_kill``     60 um down the engine on M6 and 196 um  256 um    145 ps
+pin and the lane queue in the strip      along the strip on M4 or M5
 strip register to a copy-engine          across the strip to the south edge or   100 um    60 ps
 command or fabric pin                    low on a side edge
 register block to the copy engine's      west channel and strip                  300 um    180 ps
@@ -97,14 +100,15 @@ Pins                               Delay      Inside    Outside
 =================================  =========  ========  ======================================================
 ``lane_req_*``                     in 630     231       top 465 (429 needed), feedthrough 141, channel 24
                                                         (crossing lanes)
-``lane_kill``                      in 370     491       source group 141, top 229 (section 4.3)
+``lane_kill``                      in 340     521       source group 141, channels 24, copy engine 175
+                                                        (section 4.3)
 ``sector_*``, ``update_*``         in 650     211       copy engine 621, channel 29
 ``rst_n``                          in 700     161       top reset register and tree, 421 needed
 ``lane_ret_*``                     out 700    161       channel 29, feedthrough 141, copy engine to strip
                                                         530 (far lanes)
-``lane_stall``                     out 720    141       top 229, receiving group 491
+``lane_stall``                     out 720    141       channels 24, copy engine 175, receiving group 521
 ``update_full``                    out 700    161       channel 29, copy engine 671
-``event_*``                        out 700    161       wire to the wait table and its update
+``event_*``                        out 700    161       the top's event register beside the group's pins
 ``scan_*``                         30%        70%       top 20% and its wire from the west edge
 ``group_mirror``                   async                tied at the top, bounded to 888 ps
 =================================  =========  ========  ======================================================
@@ -135,40 +139,98 @@ other ``cmd_`` and ``fab_`` outputs          out 250    611       wire 60, strip
 ``ce_enable``, ``ce_invalidate``             in 350     511       register 100, wire 180 (280 needed)
 ``ce_busy``, ``ce_quiet``, ``*_pulse``       out 350    511       wire 180, counter enable 100, setup 45 (325
                                                                   needed)
+``group_stall``                              in 153     175       source group 141, channel 12
+``group_kill``                               out 533              channel 12, receiving group 521
+``lane_cancel``                              in 130     198       cancel register 100, wire 30
+``lane_kill``                                out 400    308       wire 145, lane queue 150, setup 45 (340 needed)
 ``rst_n``                                    in 700     161       top reset register and tree, 421 needed
 ``scan_*``                                   30%        70%       top 20% and its wire from the west edge
 ===========================================  =========  ========  ==================================================
 
-The feedthrough needs about 100 ps of its 141 in each direction, 29 ps of wire
+For ``group_stall`` and ``lane_cancel`` the share inside runs to
+``group_kill``, and for ``lane_kill`` it runs from ``group_stall``. The feedthrough needs about 100 ps of its 141 in each direction, 29 ps of wire
 across the engine and the port buffers at both ends. The far returns are
 merged in the top, first the two far groups of a lane and then the near ones.
 
 4.3 Lane stall to lane kill
 ---------------------------
 
-A group that stalls a lane raises ``lane_stall`` from a register. The top ORs
-the four groups' stalls for that lane and returns ``lane_kill`` to every group,
-whose G1 arbitration must see it before the SRAM samples its inputs at the end
-of the same cycle. It is the one path that crosses the die twice within a
-cycle. Its split is listed below.
+A group that stalls a lane raises ``lane_stall`` from a register. The copy
+engine ORs the four groups' stalls for that lane with the top's cancel of a
+held wait, and returns ``lane_kill`` to every group, whose G1 arbitration must
+see it before the SRAM samples its inputs at the end of the same cycle. It is
+the one path that leaves a group and comes back within a cycle. Its split is
+listed below.
 
 =============================================================  ========  ========
 Step                                                           Share     At
 =============================================================  ========  ========
 stall register clock to output and its pin (source group)      141       141
-wire to the OR, OR4, wire and fan-out to four groups (top)     229       370
-pin to every bank's arbiter, grant, SRAM input select and      491       861
+channel to the copy engine's facing pin                        12        153
+port buffer, wire to the OR, OR5, wire and fan-out to four     175       328
+group-facing pins (copy engine)
+channel to the receiving group                                 12        340
+pin to every bank's arbiter, grant, SRAM input select and      521       861
 SRAM setup (receiving group)
 =============================================================  ========  ========
 
-The top's share needs about 205 ps (150 ps of wire, 35 ps for the OR and 20 ps
-of fan-out). The pins of ``lane_stall`` and ``lane_kill`` stand at the south
-end of each group's inner edge, and the OR stands in the strip under the copy
-engine. In the receiving group the logic from ``lane_kill`` to the SRAM inputs
-and the bank credits takes about 330 ps in synthesis, and up to 250 um of wire
-from the lane ports to the farthest arbiter adds about 150 ps, so the path has
-some 35 ps to spare in all. It is the figure that flat timing must confirm
-first. It rests on the SRAM setup and is an estimate.
+Each group's ``lane_stall`` and ``lane_kill`` pins stand on its inner edge at
+the height of its band, facing the copy engine's pins across the vertical
+channel, and the OR of a lane stands in the engine between the two bands. The
+farthest pair of groups (0 and 3) lies 88 um across and 117 um apart in height,
+so the round trip from pin to pin is about 205 um, of which about 165 um runs
+inside the engine. The channels take 12 ps each, because the facing pins stand
+at equal heights and the route crosses 12 um straight. The engine's share needs
+about 170 ps. Synthesis gives 98 ps from pin to pin (a port buffer and an
+``OR5x2`` driving five pins), and 165 um of wire adds about 75 ps.
+
+The same OR also drives the lane-indexed ``lane_kill`` to the top's lane
+queues in the strip, which need about 340 ps of the 400 ps outside the engine,
+and takes the top's ``lane_cancel``, whose registers must stand at the
+engine's south pins. From ``lane_cancel`` to the farthest group pin the engine
+needs about 160 ps of its 198.
+
+In the receiving group the logic from ``lane_kill`` to the SRAM inputs and the
+bank credits takes about 330 ps in synthesis, and up to 250 um of wire from the
+lane ports to the farthest arbiter adds about 150 ps, so the group keeps some
+40 ps to spare of its 521. The budget of the top's OR in the strip was 229 ps for 150 ps
+of planned wire, and the placed top spent 604 ps in buffers and wire on it
+(placement run 005), because the strip and channels were full. The figure rests
+on the SRAM setup and is an estimate.
+
+4.4 Minimum input delays
+------------------------
+
+Every partition input that a register outside drives has a minimum input delay
+of 60 ps, the least time in which a change can reach the pin after the mean
+clock arrival. It is built up at the fast corner as listed below.
+
+===========================================================  ========
+Item                                                         Delay ps
+===========================================================  ========
+``SDFHx1`` LVT clock to output, 20 ps clock slew, 4 fF, 5%   40
+early derate
+inverter behind ``QN``                                       7
+port buffer on the driving side                              10
+shortest route, one 12 um channel and the pin                3
+Minimum input delay                                          60
+===========================================================  ========
+
+This applies to ``lane_req_*``, ``lane_kill``, ``sector_*``, ``update_*`` and
+``rst_n`` of the bank group and to ``cmd_*``, ``fab_*``, ``ce_*``,
+``update_full``, ``group_stall``, ``lane_cancel`` and ``rst_n`` of the copy
+engine. With a minimum of 0 the hold repair of the bank group added 4,268
+buffers on its input paths (partition run 004), which then cost setup.
+
+The copy engine's crossing inputs (``xin_req_*`` and ``xret_*``) take 10 ps
+instead. Their paths cross the engine by wire alone, so their hold is decided
+by the paths in the top on either side, and 10 ps leaves the engine's own
+section to meet the 8 ps hold uncertainty without repair.
+
+A register that launches earlier than the mean clock arrival, which the clock
+rule allows by up to 30 ps, takes that time off the minimum. The flat timing of
+the top, with the partitions' timing views, is the check of hold across every
+boundary. The scan ports keep a minimum of 0.
 
 5 Top-level ports
 =================
@@ -236,15 +298,20 @@ sign-off reads the mode files. They differ as listed below.
 =================================  ===========  ===========  ==================================
 File                               ``clk``      ``scan_en``  Scan port delays
 =================================  ===========  ===========  ==================================
-``constraints/LEVEL.sdc``          888 ps       free         share of 888 ps
+``constraints/LEVEL.sdc``          888 ps       free,        share of 888 ps
+                                                bounded to
+                                                10,000 ps
 ``constraints/LEVEL_func.sdc``     888 ps       0            share of 888 ps
 ``constraints/LEVEL_shift.sdc``    10,000 ps    1            2,000 ps (top), 3,000 ps
                                                              (partitions)
 =================================  ===========  ===========  ==================================
 
 The flow leaves ``scan_en`` free so that both the capture paths and the shift
-paths are timed, and the hold repair covers the shift paths. Sign-off holds it
-by case analysis in each mode. The functional port budgets stay in ``shift``,
+paths are timed, and the hold repair covers the shift paths. Its setup paths
+are bounded there by a maximum delay of one shift period from the ``scan_en``
+port, because ``scan_en`` switches only between shift cycles and is constant in
+the functional mode. Timed at 888 ps, it failed by 278 ps across the die
+(placement run 005). Sign-off holds it by case analysis in each mode. The functional port budgets stay in ``shift``,
 where at 10 ns they only add margin. ``cfg_clk`` is 10 ns in every mode.
 
 Every file sets 27 ps of setup and 8 ps of hold uncertainty, derates of 5%
@@ -256,21 +323,26 @@ included, and every output drives 4 fF.
 ====================
 
 Each partition was synthesised against these budgets at the slow corner
-(``make synth-bank_group`` and ``make synth-copy_engine``), and every port
-path met its budget. Synthesis spends spare time on area, so a small slack
-does not mean a small margin. The port paths nearest their budgets are listed
-below. The figures are the synthesis estimate of the layout, with ideal clocks
-and no clock-tree credit at the ports, and so are estimates.
+(``make synth-bank_group`` and ``make synth-copy_engine``), on the RTL with the
+lane kill in the copy engine and flop enables on the bank group's input
+registers, and every port path met its budget. Synthesis spends spare time on
+area, so a small slack does not mean a small margin. The port paths nearest
+their budgets are listed below. The figures are the synthesis estimate of the
+layout, with ideal clocks and no clock-tree credit at the ports, and so are
+estimates.
 
 ==============================================================  =============
 Path                                                            Slack
 ==============================================================  =============
-bank group, ``lane_stall`` register to pin                      2 ps
-bank group, ``lane_req_op`` to the G0 request register          13 ps
-copy engine, ``fab_rd_ready`` to the tile walker                30 ps
-copy engine, ``xin_req_data`` to ``xreq_data`` (feedthrough)    66 ps
+bank group, ``lane_req_valid`` to the enable of the G0 request  0.5 ps
+register
+bank group, ``lane_stall`` register to pin                      5 ps
+copy engine, ``group_stall`` to ``group_kill``                  15 ps
+copy engine, ``fab_rd_ready`` to the tile walker                25 ps
 ==============================================================  =============
 
-The fabric path shows why the copy engine's inputs from the strip take 250 ps
-and not more. Its logic from ``fab_rd_ready`` to the walker's registers takes
-about 570 ps.
+The estimate of ``group_stall`` to ``group_kill`` holds no wire across the
+engine, which section 4.3 adds. The ``lane_req_valid`` path drives the hold
+mux of about 110 request bits from the pin. The fabric path shows why the copy
+engine's inputs from the strip take 250 ps and not more. Its logic from
+``fab_rd_ready`` to the walker's registers takes about 570 ps.

@@ -489,7 +489,28 @@ Inside the copy engine the paths are combinational. The returns of the two
 groups on a side are merged by an AND-OR with one-hot valids into ``west_ret``
 and ``east_ret``. The copy engine has a separate pin set facing each group,
 because one pin set in the vertical channel cannot reach both groups on a side.
-``lane_stall`` and ``lane_kill`` do not pass through the copy engine.
+
+6.10 Lane kill
+--------------
+
+The copy engine forms ``lane_kill`` for the whole unit, because it lies between
+the groups' bands and every group faces it across a channel. Its ports are
+listed below. Index 8g + p of a group-side port is port p of group g, which is
+lane p for groups 0 and 1 and lane 7 - p for the mirrored groups 2 and 3.
+
+=================  ===  =====  ==========================================================
+Port               Dir  Width  Meaning
+=================  ===  =====  ==========================================================
+``group_stall``    in   4 x 8  ``lane_stall`` of every group, by group port
+``lane_cancel``    in   8      the top's cancel of a held ``BAR_WAIT``, by lane
+``group_kill``     out  4 x 8  ``lane_kill`` to every group, by group port
+``lane_kill``      out  8      the kill of each lane, to the top's lane queues
+=================  ===  =====  ==========================================================
+
+The kill of a lane is the OR of the four groups' stalls for that lane and the
+lane's cancel, formed combinationally. The path from a group's stall register
+to every group's G1 is given in the partition budgets (Lorient-ACB Partition
+Budgets, section 4.3).
 
 7 Top
 =====
@@ -507,8 +528,9 @@ Each lane has a queue of 4 entries, which holds every request received and not
 yet safe. A request launched at edge s is dropped when the lane's ``lane_kill``
 is 1 in the cycle after edge s or in the cycle after edge s + 1. Otherwise it is
 safe at edge s + 2 and leaves the queue. ``lane_kill`` of a lane is the OR of
-the four groups' ``lane_stall`` for that lane, formed combinationally and sent
-to every group in the same cycle. The top launches nothing for a lane in a cycle
+the four groups' ``lane_stall`` for that lane, formed combinationally in the
+copy engine (section 6.10) and sent to every group and to the lane's queue in
+the same cycle. The top launches nothing for a lane in a cycle
 whose ``lane_kill`` is 1, and re-sends the dropped requests in order once it
 falls. ``ls_req_ready`` is a register, loaded with 1 when the queue holds 2
 entries or fewer after the edge, so conflict-free traffic runs at one request
@@ -554,7 +576,8 @@ Every path from a lane pin to a bank and back has the same number of stages.
 --------------
 
 The wait table has one entry per warp, with barrier address (13 bits), parity
-and valid. The top applies all events of a cycle (up to two per group), each
+and valid. Events reach it through one register stage a group, placed beside
+the group's event pins (section 8.2). The top applies all events of a cycle (up to two per group), each
 group's slot 0 before its slot 1. A REGISTERED event writes the warp's entry and
 a PASSED event clears it, so the entry always reflects the warp's newest wait. A
 COMPLETE event for (address, P) sets the bit of every warp whose valid entry
@@ -637,11 +660,15 @@ Edge  Register reached                                                          
 4     SRAM writes the sector and samples the barrier read (G1)                                    4
 5     read-data register (G2)                                                                     5
 6     updater result into the write-back register, completion into the event output (G3)          6
-7     ``wake`` output register after the wait-table lookup                                        7
-8     outside samples ``wake_valid``                                                              8
+7     the top's event register beside the group                                                   7
+8     ``wake`` output register after the wait-table lookup                                        8
+9     outside samples ``wake_valid``                                                              9
 ====  ==========================================================================================  ======
 
-The contention rows below add to the nominal 8 cycles.
+The event register at edge 7 gives the route from a group to the wait table a
+cycle of its own. Placed at the top, the events took 676 to 692 um of route for
+156 to 192 um of distance and missed the cycle by up to 201 ps (placement run
+005). The contention rows below add to the nominal 9 cycles.
 
 ===================================================================================  ==========
 Contention                                                                           Added
@@ -656,20 +683,23 @@ Event merge, with other completions of the group or an older event of the bank  
 ahead of this completion                                                             ahead
 ===================================================================================  ==========
 
-With one write-back and one merge conflict the wake takes 10 cycles. The
-largest combination counted in the target is 8 + 3 + 1 + 1 = 13. Two or more
+With one write-back and one merge conflict the wake takes 11 cycles. The
+largest combinations within the target are 9 + 3 + 1 = 13, a lane
+read-modify-write ahead of the update with either one sector write or one merge
+conflict. A lane read-modify-write ahead of the update together with both a
+sector write and a merge conflict takes 14 cycles, past the target. Two or more
 sector writes to the barrier's bank during that wait, more than three
-completions ahead in one group's merge, or an event queue without room can take
-a wake past 13 cycles. These cases need a burst of responses aimed at one bank
-or many barriers completing in one group in one cycle. The workload's
+completions ahead in one group's merge, or an event queue without room can also
+take a wake past 13 cycles. These cases need a burst of responses aimed at one
+bank or many barriers completing in one group in one cycle. The workload's
 ``wake_latency_cycles`` figure measures what the traffic gives.
 
 8.3 Other latencies
 -------------------
 
 A replay after a stall costs 3 cycles on the lane (section 7.1). A ``BAR_WAIT``
-produces its event at the top 5 cycles after it is sampled, so a warp can have a
-new wait launched every 6 cycles (section 7.2). A register access takes about
+produces its event at the wait table 6 cycles after it is sampled, so a warp can
+have a new wait launched every 7 cycles (section 7.2). A register access takes about
 2 ``cfg_clk`` and 3 ``clk`` cycles to ``cfg_ack``.
 
 9 Throughput
@@ -802,6 +832,10 @@ are interleaved in the remaining slots, and their nets reach them up the
 vertical channel on M5 and M7. The copy engine's south edge carries the 523
 fabric-response pins and 14 pins of clock, reset, scan and control.
 
+The lane-kill ports (section 6.10) add 32 pins to each side edge, the 8
+``group_stall`` and 8 ``group_kill`` pins of each facing group at its band's
+height, and 16 pins to the south edge. The counts above do not include them.
+
 The top pin order is given in the integration notes (Lorient-ACB Integration
 Notes, section 2).
 
@@ -830,7 +864,7 @@ partition's parasitics confirms it.
 Pins                                                    Arrival (ps)  Leave (ps)  Inside the partition
 ======================================================  ============  ==========  ====================================
 group ``lane_req_*``, ``sector_*``, ``update_*``        560                       301 ps to the G0 register
-group ``lane_kill``                                     400                       461 ps to arbitration and SRAM setup
+group ``lane_kill``                                     340                       521 ps to arbitration and SRAM setup
 group ``lane_stall``                                                  100         register at the pin
 group ``lane_ret_*``, ``event_*``, ``update_full``                    220         register at the pin
 copy engine ``west_req_*``, ``east_req_*``              250                       250 ps feedthrough to ``xreq``
@@ -842,8 +876,10 @@ copy engine other outputs                                             220       
 ======================================================  ============  ==========  ====================================
 
 The usable cycle is 888 - 27 = 861 ps. The ``lane_stall`` to ``lane_kill`` path
-is the tightest, 100 ps in the group, 300 ps through the top's OR across the die
-and 461 ps in the receiving group.
+is the tightest, 141 ps in the group, 199 ps across the channels and through the
+OR in the copy engine, and 521 ps in the receiving group. The partition budgets
+document gives the budgets now in force (Lorient-ACB Partition Budgets, section
+4).
 
 11 Clocking
 ===========
@@ -950,7 +986,9 @@ written. No figure in this document comes from a run. Every figure is derived
 here or marked as an estimate.
 
 * The wake target can be exceeded by the contention cases listed at the end of
-  section 8.2.
+  section 8.2. The event register added at the top makes one more of them
+  (a lane read-modify-write, a sector write and a merge conflict together)
+  exceed it.
 * A duplicate response that arrives after its tag has been allocated again
   cannot be told from the new read's response and is written as its data. The
   FIFO free list makes this as late as possible.

@@ -154,7 +154,6 @@ module acb
   logic [GROUPS-1:0][LANES-1:0]           group_stall;
   logic [GROUPS-1:0][LANES-1:0]           group_ret_valid;
   logic [GROUPS-1:0][LANES*WORD_W-1:0]    group_ret_data;
-  logic [GROUPS-1:0][LANES-1:0]           stall_by_lane;
 
   logic [GROUPS*4-1:0]                    xreq_valid;
   logic [GROUPS*4*OP_W-1:0]               xreq_op;
@@ -167,13 +166,6 @@ module acb
   logic [GROUPS*4*WORD_W-1:0]             xret_data;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_port
-    for (genvar p = 0; p < LANES; p++) begin : g_lane_port
-      localparam int LANE = (g < 2) ? p : LANES - 1 - p;
-
-      assign group_kill[g][p]       = lane_kill[LANE];
-      assign stall_by_lane[g][LANE] = group_stall[g][p];
-    end
-
     for (genvar p = 0; p < 4; p++) begin : g_near
       localparam int LANE = (g < 2) ? p : LANES - 1 - p;
 
@@ -197,11 +189,6 @@ module acb
     assign xret_data[g*4*WORD_W +: 4*WORD_W]       = group_ret_data[g][4*WORD_W +: 4*WORD_W];
   end
 
-  // Lane kill is combinational, because a stall registered in one group must
-  // drop the lane's requests in every group in the very next cycle. The lane's
-  // own cancel of a held wait joins it.
-  assign lane_kill = stall_by_lane[0] | stall_by_lane[1] | stall_by_lane[2] | stall_by_lane[3] | lane_cancel;
-
   // --------------------------------------------------------------------------
   // Bank groups
   // --------------------------------------------------------------------------
@@ -215,11 +202,11 @@ module acb
   logic [GROUPS*ROW_W-1:0]                update_row;
   logic [GROUPS*BYTES_W-1:0]              update_bytes;
   logic [GROUPS-1:0]                      update_full;
-  logic [GROUPS*2*EV_KIND_W-1:0]          event_kind;
-  logic [GROUPS*2*BANK_W-1:0]             event_bank;
-  logic [GROUPS*2*ROW_W-1:0]              event_row;
-  logic [GROUPS*2-1:0]                    event_phase;
-  logic [GROUPS*2*WARP_W-1:0]             event_warp;
+  logic [GROUPS*2*EV_KIND_W-1:0]          group_event_kind;
+  logic [GROUPS*2*BANK_W-1:0]             group_event_bank;
+  logic [GROUPS*2*ROW_W-1:0]              group_event_row;
+  logic [GROUPS*2-1:0]                    group_event_phase;
+  logic [GROUPS*2*WARP_W-1:0]             group_event_warp;
 
   acb_bank_group u_bank_group_0 (
     .clk            (clk),
@@ -248,11 +235,11 @@ module acb
     .update_row     (update_row[0*ROW_W +: ROW_W]),
     .update_bytes   (update_bytes[0*BYTES_W +: BYTES_W]),
     .update_full    (update_full[0]),
-    .event_kind     (event_kind[0*2*EV_KIND_W +: 2*EV_KIND_W]),
-    .event_bank     (event_bank[0*2*BANK_W +: 2*BANK_W]),
-    .event_row      (event_row[0*2*ROW_W +: 2*ROW_W]),
-    .event_phase    (event_phase[0*2 +: 2]),
-    .event_warp     (event_warp[0*2*WARP_W +: 2*WARP_W])
+    .event_kind     (group_event_kind[0*2*EV_KIND_W +: 2*EV_KIND_W]),
+    .event_bank     (group_event_bank[0*2*BANK_W +: 2*BANK_W]),
+    .event_row      (group_event_row[0*2*ROW_W +: 2*ROW_W]),
+    .event_phase    (group_event_phase[0*2 +: 2]),
+    .event_warp     (group_event_warp[0*2*WARP_W +: 2*WARP_W])
   );
 
   acb_bank_group u_bank_group_1 (
@@ -282,11 +269,11 @@ module acb
     .update_row     (update_row[1*ROW_W +: ROW_W]),
     .update_bytes   (update_bytes[1*BYTES_W +: BYTES_W]),
     .update_full    (update_full[1]),
-    .event_kind     (event_kind[1*2*EV_KIND_W +: 2*EV_KIND_W]),
-    .event_bank     (event_bank[1*2*BANK_W +: 2*BANK_W]),
-    .event_row      (event_row[1*2*ROW_W +: 2*ROW_W]),
-    .event_phase    (event_phase[1*2 +: 2]),
-    .event_warp     (event_warp[1*2*WARP_W +: 2*WARP_W])
+    .event_kind     (group_event_kind[1*2*EV_KIND_W +: 2*EV_KIND_W]),
+    .event_bank     (group_event_bank[1*2*BANK_W +: 2*BANK_W]),
+    .event_row      (group_event_row[1*2*ROW_W +: 2*ROW_W]),
+    .event_phase    (group_event_phase[1*2 +: 2]),
+    .event_warp     (group_event_warp[1*2*WARP_W +: 2*WARP_W])
   );
 
   acb_bank_group u_bank_group_2 (
@@ -316,11 +303,11 @@ module acb
     .update_row     (update_row[2*ROW_W +: ROW_W]),
     .update_bytes   (update_bytes[2*BYTES_W +: BYTES_W]),
     .update_full    (update_full[2]),
-    .event_kind     (event_kind[2*2*EV_KIND_W +: 2*EV_KIND_W]),
-    .event_bank     (event_bank[2*2*BANK_W +: 2*BANK_W]),
-    .event_row      (event_row[2*2*ROW_W +: 2*ROW_W]),
-    .event_phase    (event_phase[2*2 +: 2]),
-    .event_warp     (event_warp[2*2*WARP_W +: 2*WARP_W])
+    .event_kind     (group_event_kind[2*2*EV_KIND_W +: 2*EV_KIND_W]),
+    .event_bank     (group_event_bank[2*2*BANK_W +: 2*BANK_W]),
+    .event_row      (group_event_row[2*2*ROW_W +: 2*ROW_W]),
+    .event_phase    (group_event_phase[2*2 +: 2]),
+    .event_warp     (group_event_warp[2*2*WARP_W +: 2*WARP_W])
   );
 
   acb_bank_group u_bank_group_3 (
@@ -350,11 +337,11 @@ module acb
     .update_row     (update_row[3*ROW_W +: ROW_W]),
     .update_bytes   (update_bytes[3*BYTES_W +: BYTES_W]),
     .update_full    (update_full[3]),
-    .event_kind     (event_kind[3*2*EV_KIND_W +: 2*EV_KIND_W]),
-    .event_bank     (event_bank[3*2*BANK_W +: 2*BANK_W]),
-    .event_row      (event_row[3*2*ROW_W +: 2*ROW_W]),
-    .event_phase    (event_phase[3*2 +: 2]),
-    .event_warp     (event_warp[3*2*WARP_W +: 2*WARP_W])
+    .event_kind     (group_event_kind[3*2*EV_KIND_W +: 2*EV_KIND_W]),
+    .event_bank     (group_event_bank[3*2*BANK_W +: 2*BANK_W]),
+    .event_row      (group_event_row[3*2*ROW_W +: 2*ROW_W]),
+    .event_phase    (group_event_phase[3*2 +: 2]),
+    .event_warp     (group_event_warp[3*2*WARP_W +: 2*WARP_W])
   );
 
   // --------------------------------------------------------------------------
@@ -424,6 +411,8 @@ module acb
       | (xout_ret_data[SLOT_B*WORD_W +: WORD_W] & {WORD_W{xout_ret_valid[SLOT_B]}});
   end
 
+  // The copy engine also forms lane_kill, from every group's stalls and the
+  // lanes' cancels, because it lies between the groups' bands.
   acb_copy_engine u_copy_engine (
     .clk               (clk),
     .rst_n             (reset_sync_n),
@@ -474,7 +463,11 @@ module acb
     .xreq_data         (xreq_data),
     .xreq_mask         (xreq_mask),
     .xret_valid        (xret_valid),
-    .xret_data         (xret_data)
+    .xret_data         (xret_data),
+    .group_stall       (group_stall),
+    .group_kill        (group_kill),
+    .lane_cancel       (lane_cancel),
+    .lane_kill         (lane_kill)
   );
 
   // --------------------------------------------------------------------------
@@ -509,6 +502,36 @@ module acb
     .ls_ret_valid (ls_ret_valid),
     .ls_ret_data  (ls_ret_data)
   );
+
+  // --------------------------------------------------------------------------
+  // Event stage
+  // --------------------------------------------------------------------------
+
+  // One register stage a group, placed at the group's event pins, so that
+  // the route to the wait table gets a cycle of its own. A wake is one cycle
+  // later for it.
+  logic [GROUPS-1:0][2*EV_KIND_W-1:0]     event_kind;
+  logic [GROUPS-1:0][2*BANK_W-1:0]        event_bank;
+  logic [GROUPS-1:0][2*ROW_W-1:0]         event_row;
+  logic [GROUPS-1:0][1:0]                 event_phase;
+  logic [GROUPS-1:0][2*WARP_W-1:0]        event_warp;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_event_stage
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        event_kind[g] <= {2{EV_NONE}};
+      end else begin
+        event_kind[g] <= group_event_kind[g*2*EV_KIND_W +: 2*EV_KIND_W];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      event_bank[g]  <= group_event_bank[g*2*BANK_W +: 2*BANK_W];
+      event_row[g]   <= group_event_row[g*2*ROW_W +: 2*ROW_W];
+      event_phase[g] <= group_event_phase[g*2 +: 2];
+      event_warp[g]  <= group_event_warp[g*2*WARP_W +: 2*WARP_W];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Wait table

@@ -57,7 +57,10 @@ module acb_bank_group
   end
 
   // The layout stitches the scan chains
-  assign scan_out = '0;
+  logic unused_scan;
+
+  assign scan_out    = '0;
+  assign unused_scan = ^scan_in;
 
   // --------------------------------------------------------------------------
   // Lane ports (G0)
@@ -81,7 +84,6 @@ module acb_bank_group
     acb_bg_lane_port u_port (
       .clk         (clk),
       .in_reset    (in_reset),
-      .scan_en     (scan_en),
       .pin_valid   (lane_req_valid[p]),
       .pin_op      (lane_req_op[p*OP_W +: OP_W]),
       .pin_warp    (lane_req_warp[p*WARP_W +: WARP_W]),
@@ -130,18 +132,12 @@ module acb_bank_group
     sector_mask_q <= sector_mask;
   end
 
+  // Flop enables, as at the lane ports, because the enable comes from the pins
   for (genvar b = 0; b < BANKS; b++) begin : g_sector
-    logic word_clk;
-
-    acb_clock_gate u_word_gate (
-      .clk         (clk),
-      .enable      (sector_valid && sector_mask[b]),
-      .test_enable (scan_en),
-      .gated_clk   (word_clk)
-    );
-
-    always_ff @(posedge word_clk) begin
-      sector_word_q[b] <= sector_data[b*WORD_W +: WORD_W];
+    always_ff @(posedge clk) begin
+      if (sector_valid && sector_mask[b]) begin
+        sector_word_q[b] <= sector_data[b*WORD_W +: WORD_W];
+      end
     end
   end
 

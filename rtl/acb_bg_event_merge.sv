@@ -58,9 +58,9 @@ module acb_bg_event_merge
   function automatic logic [BANK_W-1:0] index_of(input logic [BANKS-1:0] one_hot);
     logic [BANK_W-1:0] index;
     index = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (one_hot[b]) begin
-        index = index | BANK_W'(b);
+    for (int i = 0; i < BANKS; i++) begin
+      if (one_hot[i]) begin
+        index = index | BANK_W'(i);
       end
     end
     return index;

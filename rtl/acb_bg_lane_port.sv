@@ -7,7 +7,6 @@ module acb_bg_lane_port
 (
   input  logic                 clk,
   input  logic                 in_reset,
-  input  logic                 scan_en,
 
   // Request at the partition pins
   input  logic                 pin_valid,
@@ -78,7 +77,6 @@ module acb_bg_lane_port
   logic killed;
   logic stall_next;
   logic capture;
-  logic capture_clk;
 
   assign hold       = req_valid && !req_granted;
   assign killed     = kill && !stall;
@@ -99,25 +97,22 @@ module acb_bg_lane_port
   // Request register
   // --------------------------------------------------------------------------
 
-  acb_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (capture),
-    .test_enable (scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    req_bank   <= BANKS'(1) << pin_bank;
-    req_row    <= pin_row;
-    req_warp   <= pin_warp;
-    req_data   <= pin_init ? init_word : pin_data;
-    req_mask   <= (pin_init || pin_full) ? '1 : pin_mask;
-    req_load   <= pin_load;
-    req_wait   <= pin_wait;
-    req_write  <= pin_init || pin_full;
-    req_merge  <= pin_partial;
-    req_update <= pin_arrive || pin_expect;
-    req_arrive <= pin_arrive;
+  // The enable comes from the pins late in the cycle, so the register holds
+  // through a mux. A clock gate would need it some 150 ps before the flops.
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      req_bank   <= BANKS'(1) << pin_bank;
+      req_row    <= pin_row;
+      req_warp   <= pin_warp;
+      req_data   <= pin_init ? init_word : pin_data;
+      req_mask   <= (pin_init || pin_full) ? '1 : pin_mask;
+      req_load   <= pin_load;
+      req_wait   <= pin_wait;
+      req_write  <= pin_init || pin_full;
+      req_merge  <= pin_partial;
+      req_update <= pin_arrive || pin_expect;
+      req_arrive <= pin_arrive;
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -68,7 +68,13 @@ module acb_copy_engine
   output logic [GROUPS*4*WORD_W-1:0] xreq_data,
   output logic [GROUPS*4*MASK_W-1:0] xreq_mask,
   input  logic [GROUPS*4-1:0]        xret_valid,
-  input  logic [GROUPS*4*WORD_W-1:0] xret_data
+  input  logic [GROUPS*4*WORD_W-1:0] xret_data,
+
+  // Lane order: stalls and kills of every group port, kills by lane to the top
+  input  logic [GROUPS*LANES-1:0]    group_stall,
+  output logic [GROUPS*LANES-1:0]    group_kill,
+  input  logic [LANES-1:0]           lane_cancel,
+  output logic [LANES-1:0]           lane_kill
 );
 
   localparam int COMMAND_W    = 116;
@@ -466,6 +472,17 @@ module acb_copy_engine
     .xreq_mask      (xreq_mask),
     .xret_valid     (xret_valid),
     .xret_data      (xret_data)
+  );
+
+  // ==========================================================================
+  // Lane order
+  // ==========================================================================
+
+  acb_ce_lane_kill u_lane_kill (
+    .group_stall (group_stall),
+    .group_kill  (group_kill),
+    .lane_cancel (lane_cancel),
+    .lane_kill   (lane_kill)
   );
 
   // ==========================================================================

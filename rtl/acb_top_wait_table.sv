@@ -112,7 +112,7 @@ module acb_top_wait_table
   end
 
   // The winning wait's word is stored one cycle after its send, to keep the
-  // clock gate enables off the lane path. Its event comes back four cycles
+  // clock gate enables off the lane path. Its event comes back five cycles
   // after the send at the earliest.
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -51,24 +51,24 @@ load_ff  = 4.0
 
 [[timing.port]]
 name     = "lane_req_*"
-input_ns = [0.0, 0.630]
+input_ns = [0.060, 0.630]
 
 [[timing.port]]
 name     = "lane_kill"
-input_ns = [0.0, 0.370]
+input_ns = [0.060, 0.340]
 
 [[timing.port]]
 name     = "sector_*"
-input_ns = [0.0, 0.650]
+input_ns = [0.060, 0.650]
 
 [[timing.port]]
 name      = "update_*"
-input_ns  = [0.0, 0.650]
+input_ns  = [0.060, 0.650]
 output_ns = [0.0, 0.700]
 
 [[timing.port]]
 name     = "rst_n"
-input_ns = [0.0, 0.700]
+input_ns = [0.060, 0.700]
 
 [[timing.port]]
 name      = "lane_ret_*"

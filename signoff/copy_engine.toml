@@ -55,7 +55,7 @@ load_ff  = 4.0
 
 [[timing.port]]
 name     = "xin_req_*"
-input_ns = [0.0, 0.465]
+input_ns = [0.010, 0.465]
 
 [[timing.port]]
 name      = "xreq_*"
@@ -63,11 +63,27 @@ output_ns = [0.0, 0.255]
 
 [[timing.port]]
 name     = "xret_*"
-input_ns = [0.0, 0.190]
+input_ns = [0.010, 0.190]
 
 [[timing.port]]
 name      = "xout_ret_*"
 output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name     = "group_stall"
+input_ns = [0.060, 0.153]
+
+[[timing.port]]
+name      = "group_kill"
+output_ns = [0.0, 0.533]
+
+[[timing.port]]
+name     = "lane_cancel"
+input_ns = [0.060, 0.130]
+
+[[timing.port]]
+name      = "lane_kill"
+output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name      = "*_pulse"
@@ -75,7 +91,7 @@ output_ns = [0.0, 0.350]
 
 [[timing.port]]
 name      = "ce_*"
-input_ns  = [0.0, 0.350]
+input_ns  = [0.060, 0.350]
 output_ns = [0.0, 0.350]
 
 [[timing.port]]
@@ -84,22 +100,22 @@ output_ns = [0.0, 0.240]
 
 [[timing.port]]
 name      = "update_*"
-input_ns  = [0.0, 0.190]
+input_ns  = [0.060, 0.190]
 output_ns = [0.0, 0.240]
 
 [[timing.port]]
 name      = "cmd_*"
-input_ns  = [0.0, 0.250]
+input_ns  = [0.060, 0.250]
 output_ns = [0.0, 0.250]
 
 [[timing.port]]
 name      = "fab_*"
-input_ns  = [0.0, 0.250]
+input_ns  = [0.060, 0.250]
 output_ns = [0.0, 0.250]
 
 [[timing.port]]
 name     = "rst_n"
-input_ns = [0.0, 0.700]
+input_ns = [0.060, 0.700]
 
 [[timing.port]]
 name      = "scan_*"
