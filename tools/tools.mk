@@ -123,6 +123,28 @@ $(TOOLS_BUILD)/$(1)/eq/equivalent: $(TOOLS_BUILD)/$(1)/synth/$(1).v
 	  ; test $$$$status -eq 0
 	touch $$@
 
+
+eq-placed-$(1): $(TOOLS_BUILD)/$(1)/eq_placed/equivalent
+
+# The placed netlist holds unstitched scan flops, so scan_en is held at 0
+$(TOOLS_BUILD)/$(1)/eq_placed/equivalent: $(TOOLS_BUILD)/$(1)/placed.def
+	rm -rf $(TOOLS_BUILD)/$(1)/eq_placed
+	mkdir -p $(TOOLS_BUILD)/$(1)/eq_placed/in
+	$$(SYNTHESIS) ref --top $$(TOP_$(1)) \
+	  $$(foreach lib,$$(SYNTH_CELL_LIBS) $$(MACRO_LIBS_$(1)),--lib $$(lib)) \
+	  $$(foreach box,$$(BOXES_$(1)),--blackbox $$(box)) \
+	  -o $(TOOLS_BUILD)/$(1)/eq_placed/in/reference.v $$(call uniq,$$(RTL_$(1))) > $(TOOLS_BUILD)/$(1)/eq_placed/reference.log 2>&1 \
+	  || { tail -20 $(TOOLS_BUILD)/$(1)/eq_placed/reference.log; exit 1; }
+	cp $(TOOLS_BUILD)/$(1)/placed.v $(TOOLS_BUILD)/$(1)/eq_placed/in/netlist.v
+	$$(call eq_placed_job,$(1)) > $(TOOLS_BUILD)/$(1)/eq_placed/job.yaml
+	cd $$$$(realpath $(TOOLS_BUILD)/$(1)/eq_placed) \
+	  && start=$$$$(date +%s) \
+	  && { $$(EQUIVALENCE) --config job.yaml > check.log 2>&1; status=$$$$?; } \
+	  ; echo "wall_s $$$$(( $$$$(date +%s) - start )) exit $$$$status" | tee -a check.log \
+	  ; grep -h "Verdict" check.log \
+	  ; test $$$$status -eq 0
+	touch $$@
+
 endef
 
 # Job file of the equivalence check; both clocks count at the top
@@ -145,6 +167,24 @@ printf '%s\n' \
   "clock: [$(call eq_quote,$(eq_clocks_$(1)))]" \
   $(if $(filter acb,$(1)),"control_rule: off") \
   "hints: ['in/stages']" \
+  "threads: $(EQ_THREADS)" \
+  "budget_wall_s: $(EQ_BUDGET_S)"
+endef
+
+define eq_placed_job
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/reference.v', 'in/reference.v.boxes']" \
+  "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+  "verilog_design1_top: '$(TOP_$(1))'" \
+  "verilog_design2_top: '$(TOP_$(1))'" \
+  "liberty_files: [$(call eq_quote,$(SYNTH_CELL_LIBS) $(MACRO_LIBS_$(1)))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: [$(call eq_quote,$(eq_clocks_$(1)))]" \
+  "constants: {scan_en: 0}" \
+  $(if $(filter acb,$(1)),"control_rule: off") \
   "threads: $(EQ_THREADS)" \
   "budget_wall_s: $(EQ_BUDGET_S)"
 endef
