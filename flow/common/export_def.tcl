@@ -9,3 +9,6 @@ set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
 set out [open [file rootname $::env(FLOW_DEF)].lefs w]
 puts $out [join $lefs "\n"]
 close $out
+
+# Netlist of the same stage, for the equivalence check
+write_verilog [file rootname $::env(FLOW_DEF)].v
