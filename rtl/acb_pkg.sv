@@ -18,7 +18,7 @@ package acb_pkg;
   localparam int OP_W        = 3;
 
   // Copy engine sizes
-  localparam int TAGS        = 256;
+  localparam int TAGS        = 128;
   localparam int TAG_W       = 9;
   localparam int FAB_ADDR_W  = 48;
   localparam int SECTOR_W    = 512;

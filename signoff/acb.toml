@@ -2,9 +2,13 @@
 # acb.toml: sign-off of the top level
 # ------------------------------------------------------------------
 
-include  = "signoff/acb.limits.toml"
+include  = ["signoff/acb.limits.toml", "signoff/acb_views_$views.toml"]
 design   = "design.json"
 patience = 3
+
+# Views of the partitions: "built" after their layouts, "none" before them
+[vars]
+views = "built"
 
 [files]
 synth = "build/acb/synth/acb.v"
@@ -28,18 +32,6 @@ sdc  = ["constraints/acb_shift.sdc"]
 # ------------------------------------------------------------------
 
 [[macro]]
-name = "acb_bank_group"
-lef  = "build/bank_group/abstract/acb_bank_group.lef"
-gds  = "build/bank_group/final/bank_group.gds"
-lib  = { slow = "build/bank_group/abstract/acb_bank_group_slow.lib", fast = "build/bank_group/abstract/acb_bank_group_fast.lib" }
-
-[[macro]]
-name = "acb_copy_engine"
-lef  = "build/copy_engine/abstract/acb_copy_engine.lef"
-gds  = "build/copy_engine/final/copy_engine.gds"
-lib  = { slow = "build/copy_engine/abstract/acb_copy_engine_slow.lib", fast = "build/copy_engine/abstract/acb_copy_engine_fast.lib" }
-
-[[macro]]
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
@@ -60,3 +52,49 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow"
+
+# ------------------------------------------------------------------
+# Port budgets that the specification sets beside the locked ones
+# ------------------------------------------------------------------
+
+[[timing.port]]
+name      = "cfg_*"
+input_ns  = [0.0, 2.000]
+output_ns = [0.0, 2.000]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.178]
+output_ns = [0.0, 0.178]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.000]
+output_ns = [0.0, 2.000]
+
+# In shift the functional ports keep their functional budgets
+
+[[timing.port]]
+name      = "ls_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.315]
+output_ns = [0.0, 0.315]
+
+[[timing.port]]
+name      = "cmd_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name      = "fab_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "wake_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.445]

@@ -30,6 +30,16 @@ sdc  = ["constraints/bank_group_shift.sdc"]
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
+# The copy engine's memories, for the top's bench alone
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------

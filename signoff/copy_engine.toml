@@ -34,6 +34,12 @@ model = ["models/fakeram7_64x256.sv"]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# The bank groups' memory, for the top's bench alone
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
 # ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------

@@ -1,0 +1,373 @@
+=========================
+Lorient-ACB Test Plan
+=========================
+
+1 Testbench
+===========
+
+The unit is verified at the top level by one self-checking testbench,
+``acb_tb`` in ``tb/acb_tb.sv``, with the reference model of
+``tb/acb_model.sv``. The bench instantiates ``acb`` once, as ``dut``, with no
+parameter overrides, and drives and samples its pins only. It uses no DPI,
+writes no files and refers to nothing inside the design. It is written from
+the Lorient-ACB Specification and the Lorient-ACB Design Review, not from the
+RTL.
+
+The bench is built once by the simulator and run once for each entry of the
+run table (section 3), selected by ``+test=NAME``. A run passes when its last
+line is ``BENCH PASS``. Any failed check prints ``BENCH FAIL`` with the reason,
+the cycle and the time, and ends the run on a fatal error. Every run has a
+watchdog on its total cycle count, and every wait inside a run has its own
+limit, so a hang also fails.
+
+1.1 Clocks and resets
+---------------------
+
+The clocks are generated as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Clock
+     - Period
+     - Note
+   * - ``clk``
+     - ``+period_ns`` (0.888 ns by default)
+     - The sign-off command adds ``+period_ns`` to every run.
+   * - ``cfg_clk``
+     - 10 ns
+     - First edge at 3.137 ns. The phase against ``clk`` moves by 0.232 ns
+       every ``cfg_clk`` cycle, so accesses meet every ``clk`` phase.
+
+Every run starts with ``rst_n`` and ``cfg_rst_n`` low from time zero, so the
+design and the bench may start from any state. Outputs are not judged until
+six ``clk`` edges after ``rst_n`` fell. ``cfg_rst_n`` rises after six
+``cfg_clk`` cycles and ``rst_n`` four ``clk`` cycles later, at 0.3 of a period
+after a falling edge. The bench
+then waits for every ``ls_req_ready`` and ``cmd_ready`` to rise.
+
+1.2 Sampling
+------------
+
+All inputs are driven, and all outputs sampled, on the falling edge of
+``clk``. A value driven or sampled at falling edge *k* is the one that the
+rising edge *k* + 1 takes, so every latency in this plan is counted from the
+edge at which the request is sampled at the pins to the edge at which the
+result is sampled. The register port is driven and sampled on the falling
+edge of ``cfg_clk``.
+
+1.3 Stimulus agents
+-------------------
+
+The bench contains the following agents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Agent
+     - Behaviour
+   * - Lane driver
+     - One per lane. Holds a request valid until ``ls_req_ready`` takes it,
+       with optional idle cycles between requests. A queue of verification
+       loads goes ahead of the lane's own traffic.
+   * - Random traffic
+     - Loads, full stores, partial stores, stores with mask 0 and the unused
+       op codes 6 and 7, over rows that belong to the lane (row modulo 8 equals
+       the lane), on a chosen set of banks.
+   * - Barrier loops
+     - Up to 48 warps, each issuing ``BAR_ARRIVE`` then ``BAR_WAIT`` on its
+       barrier for a set number of rounds, moving to the next round when the
+       wait passes or the warp is woken.
+   * - Copy issuer
+     - Initialises the copy's barrier on lane 0 with one arrival that adds the
+       copy's bytes, registers a waiter warp, and sends the command once the
+       wait has returned "registered". Every copy therefore completes its
+       phase and wakes a warp.
+   * - Fabric
+     - Holds ``FAB_CREDITS`` (8) credits after every core reset and sends a
+       response only with a credit. Latency is drawn per read from a range of
+       up to 256 cycles, and responses leave in order of their due time, so
+       they return out of order. ``fab_rd_ready`` is driven with a set
+       probability. Responses can be held, kept across a reset, or injected
+       with any tag.
+   * - Register driver
+     - Four-phase accesses on ``cfg_clk``, one at a time, with a limit of
+       1000 ``cfg_clk`` cycles on each phase of the handshake.
+
+1.4 Reference model
+-------------------
+
+The model holds the 8192 shared-memory words with a known flag for each, the
+barrier word rules, the byte merge of partial stores, the descriptor cache
+(64 entries, direct-mapped on line address bits 5:0, cleared by reset and by
+``CE_CONTROL.invalidate``), the descriptors placed in global memory, and the
+tile walk of a command. A request updates the model at the edge that takes it,
+in lane order from lane 7 down to lane 0 within an edge, which is the banks'
+fixed priority. A load or a wait then expects the model's value at that point.
+
+Global memory returns a fixed pattern of its byte address, so every sector of
+every copy can be predicted. A copy's words enter the model when its phase
+wakes the waiter, and the words of the last sector to arrive are loaded first.
+
+A core reset makes unknown every word written by a request taken in the 4000
+cycles before it, and every destination word of a copy that had received at
+least one response. A word that is unknown is not checked until it is written
+again.
+
+2 Checks
+========
+
+2.1 Checks made in every run
+----------------------------
+
+The checks below are made on every cycle of every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - Rule
+   * - Return data
+     - Each return matches the model, or the allowed set of section 2.2.
+   * - No return without a request
+     - A return on a lane with no load or wait outstanding fails.
+   * - Return order and count
+     - Returns are matched in request order per lane, and every run ends with
+       no return outstanding. One valid bit per lane allows at most one return
+       per lane per cycle at the pins, and a second return merged into the
+       same cycle inside the design shows as corrupt data or a lost return.
+   * - Wait results
+     - A wait returns 0 or 1. A wait that passed has no wake.
+   * - Wakes
+     - A warp is woken only while a wait of its own is registered or in
+       flight. A barrier-loop warp is woken, or its wait passes, only after
+       every arrival of its round was taken. Every registered wait is woken
+       by the end of the run.
+   * - Copy completion
+     - A copy's phase wakes its waiter only after every sector response of
+       the copy has been sent at the pins. Loads issued from the next cycle on
+       return the copy's data.
+   * - Fabric reads
+     - Each read is one the model expects (a sector of a command in flight or
+       a descriptor line on a predicted miss), 64-byte aligned, with a tag
+       below ``TAGS`` + 8 that is not outstanding. Every expected read arrives.
+   * - Fabric read handshake
+     - While ``fab_rd_valid`` is 1 and ``fab_rd_ready`` is 0, valid, address
+       and tag hold until the read is taken.
+   * - Credits
+     - A ``fab_rsp_credit`` pulse with all 8 credits at the fabric fails.
+       All 8 are back when the run drains.
+   * - Register handshake
+     - ``cfg_ack`` rises only while ``cfg_req`` is 1, falls only after
+       ``cfg_req`` fell, keeps ``cfg_rdata`` while high, and is 0 from five
+       ``cfg_clk`` cycles into a register-port reset.
+   * - Core reset
+     - From six edges after ``rst_n`` falls until it rises, ``ls_req_ready``,
+       ``cmd_ready``, ``fab_rd_valid``, ``fab_rsp_credit``, ``ls_ret_valid``
+       and ``wake_valid`` are 0. No fabric read is taken in the 512 cycles
+       after ``rst_n`` rises.
+   * - Unknown outputs
+     - Valid, ready, credit and acknowledge outputs are never X after reset.
+
+2.2 Exact values and invariants
+-------------------------------
+
+Where requests of different lanes meet on one word in different cycles, their
+order is free, and the bench checks only outcomes that do not depend on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Traffic
+     - What is checked
+   * - Random lane traffic
+     - Exact. Each lane writes only its own rows, so every load has one
+       correct value.
+   * - Requests of one lane to one word
+     - Exact, in request order.
+   * - Requests of several lanes to one word in one cycle
+     - Exact, in fixed priority order (lane 7 first).
+   * - Eight stores to one word in one cycle, each followed by a load from
+       the same lane
+     - The load of lane *L* returns the store of lane *L* or of a lower lane.
+       A load after all of them returns the store of lane 0.
+   * - Barrier loops
+     - Invariants of section 2.1 during the loops, then the exact barrier
+       word (phase equal to the number of rounds modulo 2, pending equal to
+       expected, count 0).
+   * - Arrival and wait from two lanes in one cycle
+     - Exact: the higher lane goes first.
+   * - Two waits of one warp from two lanes in different cycles
+     - The warp is woken exactly once after both barriers complete.
+   * - Two waits of one warp from one lane
+     - Exact: the newer wait stands. Completing the older barrier does not
+       wake the warp, completing the newer one does.
+   * - Copies
+     - Exact data after the wake. Copies in flight at one time never share a
+       destination word or a barrier.
+   * - Registers
+     - Exact, except ``SCRATCH`` after a write cut by a reset, which may hold
+       the old or the new value (section 3, ``registers`` and
+       ``reset_sweep``).
+
+3 Runs
+======
+
+Every run except ``registers`` and ``reset_sweep`` starts by storing a
+pattern over all 8192 words in 1024 cycles. The findings named below are
+those of the Lorient-ACB Design Review, section 2 (DR-01 to DR-12) and
+section 4 (cases 1 to 6 of the second review). The runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 22 18
+
+   * - Run
+     - What it checks
+     - Findings and cases
+     - Figures
+   * - ``workload``
+     - Window 1: 1024 cycles of full stores over every word, then 1024 cycles
+       of loads of them, eight lanes, every bank hit by one lane per cycle.
+       Window 2: seven aligned copies of 128 sectors on four barriers, at
+       ``TAGS`` cycles of fabric latency with pairs of responses swapped
+       (latencies ``TAGS`` and ``TAGS`` - 2). Window 3: twelve unaligned 2-D and 3-D copies with waiters,
+       random traffic on lanes 1 to 7, 24 warps in barrier loops, fabric
+       latency 16 to 256 and ``fab_rd_ready`` at 90%.
+     - DR-05, DR-11
+     - ``ls_bytes_per_cycle``, ``load_latency_cycles``,
+       ``copy_bytes_per_cycle``, ``wake_latency_cycles``,
+       ``mixed_window_start_ns``, ``mixed_window_end_ns``
+   * - ``conflicts``
+     - Eight loads to one word and to one bank in one cycle return one per
+       cycle, lane 7 first at the conflict-free latency. Eight stores to one
+       word in one cycle. Lane 0 stalled in group 0 behind lanes 1 to 7 with
+       its next requests in groups 1 to 3. A store stalled in one group and
+       an arrival of the same lane completing a phase in another, with a load
+       of the stored word after the wake. Random traffic on two banks per group,
+       then on all banks.
+     - DR-02, second review case 4
+     -
+   * - ``hazards``
+     - Partial and full stores and loads to one word on consecutive cycles.
+       Partial stores to two words of one bank back to back, from one lane
+       and from two lanes. A write-back with 24 cycles of loads to its bank.
+       Barrier operations on one word on consecutive cycles, saturation both
+       ways, arrival at zero pending, the reserved bit, op codes 6 and 7.
+       Arrival and wait in one cycle both ways round. 48 arrivals from eight
+       lanes and from one lane (wake within 47 to 61 cycles of the first).
+       Two waits of one warp. Barrier loops of 48 warps with random traffic on
+       the same group.
+     - DR-01, DR-04, second review cases 1, 2 and 3
+     -
+   * - ``events``
+     - 48 warps in barrier loops on the eight banks of group 0, then of group
+       3, for 24 rounds, and on three banks of group 2 for 16 rounds. Every
+       lane issues an arrival or a wait into one group every cycle.
+       ``WAKE_COUNT`` against the cycles with ``wake_valid``.
+     - DR-06, second review case 3
+     -
+   * - ``copies``
+     - An aligned copy with ``CE_STATUS.busy``, ``COPY_COUNT`` and
+       ``SECTOR_COUNT``. Fourteen unaligned 2-D and 3-D copies with random
+       traffic (half of it partial stores) and barrier loops on the
+       destination banks, fabric latency 1 to 256 and ``fab_rd_ready`` at
+       70%. ``CE_CONTROL.enable`` at 0 holds a command. A descriptor changed
+       in memory and invalidated. Two descriptors in one cache entry. An
+       invalidate while a descriptor fetch is at the fabric.
+     - DR-03, second review case 6
+     -
+   * - ``tags``
+     - Responses with tags 7, 264, 300 and 511 while idle. Every tag of a
+       finished copy sent again with other data. Twenty copies through the
+       free list with tags 264 and above mixed in. Responses held across a
+       core reset and sent in the quiet window, with a command accepted in
+       the window. Checks ``UNKNOWN_TAGS``, ``ERROR_STATUS``, credits and the
+       destination words.
+     - DR-07, second review case 5
+     -
+   * - ``registers``
+     - Reset value of every register, read-only and unmapped addresses
+       (0x09, 0x48, 0x88, 0xFF), ``CE_CONTROL`` bits, write-one-to-clear of
+       ``ERROR_STATUS``, clearing of the four counters, ``COPY_COUNT``,
+       ``SECTOR_COUNT`` and ``WAKE_COUNT`` values. Register-port reset alone
+       three times in mid-access with traffic running, each followed by an
+       access in the first ``cfg_clk`` cycle.
+     -
+     -
+   * - ``resets``
+     - Core reset alone twice in mid-traffic (barrier loops, copies, random
+       traffic, a register read across it), with loads on every lane presented
+       through the reset and taken at the first ready edge, a command taken
+       in the quiet window, and the register reset values. Register-port
+       reset alone with traffic and a copy running, which must go on
+       unchanged.
+     - DR-08
+     -
+   * - ``reset_sweep``
+     - The acknowledge latency *A* of an undisturbed write is measured first.
+       A ``SCRATCH`` write is then repeated with ``rst_n`` asserted at every
+       ``clk`` offset from 0 to *A* + 11 cycles after ``cfg_req`` rises, and
+       four more times with ``cfg_req`` raised during the core reset. The
+       handshake must complete every time. A write acknowledged before the
+       reset leaves 0, one raised during the reset leaves the new value, and
+       at least three resets must fall after the acknowledge.
+     - DR-08
+     -
+
+4 Figures
+=========
+
+The figures are printed by the ``workload`` run as ``FIGURE name value``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Measurement
+   * - ``ls_bytes_per_cycle``
+     - 8 bytes times the requests taken in window 1, over the cycles from the
+       first to the last of them.
+   * - ``load_latency_cycles``
+     - The largest load latency in window 1.
+   * - ``copy_bytes_per_cycle``
+     - 64 bytes times the data responses of window 2, over the cycles from the
+       first to the last of them. The fabric sends a response only with a
+       credit, so a slow credit or a missing read lowers the figure.
+   * - ``wake_latency_cycles``
+     - The largest number of cycles, over the twelve copies of window 3, from
+       the copy's last sector response at the pins to ``wake_valid`` for its
+       waiter.
+   * - ``mixed_window_start_ns``, ``mixed_window_end_ns``
+     - The simulation times that bound window 3, for the power activity.
+
+5 Not checked
+=============
+
+The following are not checked, or are checked only through their effects.
+
+* A sector write that waits at its bank is seen only through wrong data or a
+  lost count, not directly.
+* The priority of the copy engine's barrier updates (channel 8) over the lanes
+  has no directed test.
+* The saturation of ``UNKNOWN_TAGS`` at 0xFFFFFFFF and the wrapping of the
+  other counters take too many cycles to reach.
+* ``SECTOR_COUNT`` is compared with the number of data responses, which
+  reads "responses written into groups" as one count for each response, even
+  when its words fall in two groups.
+* The order in which a warp's two waits from different lanes are applied is
+  free, and only the single wake is checked.
+* Scan chains, ``scan_en`` and ``scan_out`` are not exercised.
+* Copies whose tile wraps the 48-bit global address or the 13-bit
+  destination address are not run.
+* ``wake_latency_cycles`` is the worst case over the twelve phases of window 3
+  for the default seed. The traffic, and with it the worst case, changes with
+  ``+seed``.
+* Data outputs are not checked while their valid is low (``ls_ret_data``,
+  ``wake_mask``, ``fab_rd_addr``, ``cfg_rdata``), because the specification
+  leaves them free.

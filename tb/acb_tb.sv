@@ -1,0 +1,2809 @@
+// ----------------------------------------------------------------------------
+// acb_tb.sv: self-checking top-level testbench of the unit
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module acb_tb;
+
+  import acb_pkg::*;
+  import acb_model_pkg::*;
+
+  // ==========================================================================
+  // Clocks and pins
+  // ==========================================================================
+
+  real period_ns     = 0.888;
+  real cfg_period_ns = 10.0;
+
+  logic clk       = 1'b0;
+  logic cfg_clk   = 1'b0;
+  logic rst_n     = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  logic                    scan_en      = 1'b0;
+  logic [TOP_CHAINS-1:0]   scan_in      = '0;
+  logic [TOP_CHAINS-1:0]   scan_out;
+
+  logic [LANES-1:0]        ls_req_valid = '0;
+  logic [LANES*OP_W-1:0]   ls_req_op    = '0;
+  logic [LANES*WARP_W-1:0] ls_req_warp  = '0;
+  logic [LANES*ADDR_W-1:0] ls_req_addr  = '0;
+  logic [LANES*WORD_W-1:0] ls_req_data  = '0;
+  logic [LANES*MASK_W-1:0] ls_req_mask  = '0;
+  logic [LANES-1:0]        ls_req_ready;
+  logic [LANES-1:0]        ls_ret_valid;
+  logic [LANES*WORD_W-1:0] ls_ret_data;
+
+  logic                    cmd_valid    = 1'b0;
+  logic [CMD_W-1:0]        cmd_data     = '0;
+  logic                    cmd_ready;
+
+  logic                    fab_rd_valid;
+  logic [FAB_ADDR_W-1:0]   fab_rd_addr;
+  logic [TAG_W-1:0]        fab_rd_tag;
+  logic                    fab_rd_ready  = 1'b0;
+  logic                    fab_rsp_valid = 1'b0;
+  logic [TAG_W-1:0]        fab_rsp_tag   = '0;
+  logic [SECTOR_W-1:0]     fab_rsp_data  = '0;
+  logic                    fab_rsp_credit;
+
+  logic                    wake_valid;
+  logic [WARPS-1:0]        wake_mask;
+
+  logic                    cfg_req   = 1'b0;
+  logic                    cfg_write = 1'b0;
+  logic [CFG_ADDR_W-1:0]   cfg_addr  = '0;
+  logic [CFG_DATA_W-1:0]   cfg_wdata = '0;
+  logic                    cfg_ack;
+  logic [CFG_DATA_W-1:0]   cfg_rdata;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.888;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The register clock starts at an odd offset so that its edges walk across clk
+  initial begin
+    #3.137;
+    forever begin
+      #(cfg_period_ns / 2.0);
+      cfg_clk = ~cfg_clk;
+    end
+  end
+
+  acb dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cfg_clk        (cfg_clk),
+    .cfg_rst_n      (cfg_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .ls_req_valid   (ls_req_valid),
+    .ls_req_op      (ls_req_op),
+    .ls_req_warp    (ls_req_warp),
+    .ls_req_addr    (ls_req_addr),
+    .ls_req_data    (ls_req_data),
+    .ls_req_mask    (ls_req_mask),
+    .ls_req_ready   (ls_req_ready),
+    .ls_ret_valid   (ls_ret_valid),
+    .ls_ret_data    (ls_ret_data),
+    .cmd_valid      (cmd_valid),
+    .cmd_data       (cmd_data),
+    .cmd_ready      (cmd_ready),
+    .fab_rd_valid   (fab_rd_valid),
+    .fab_rd_addr    (fab_rd_addr),
+    .fab_rd_tag     (fab_rd_tag),
+    .fab_rd_ready   (fab_rd_ready),
+    .fab_rsp_valid  (fab_rsp_valid),
+    .fab_rsp_tag    (fab_rsp_tag),
+    .fab_rsp_data   (fab_rsp_data),
+    .fab_rsp_credit (fab_rsp_credit),
+    .wake_valid     (wake_valid),
+    .wake_mask      (wake_mask),
+    .cfg_req        (cfg_req),
+    .cfg_write      (cfg_write),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
+    .cfg_ack        (cfg_ack),
+    .cfg_rdata      (cfg_rdata)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  localparam int CHK_NONE   = 0;
+  localparam int CHK_EXACT  = 1;
+  localparam int CHK_MODEL  = 2;
+  localparam int CHK_UPTO   = 3;
+  localparam int CHK_AGENT  = 4;
+
+  localparam int WS_NONE     = 0;
+  localparam int WS_INFLIGHT = 1;
+  localparam int WS_REG      = 2;
+
+  localparam int RESET_IGNORE = 6;
+  localparam int FORGET_SPAN  = 4000;
+  localparam int WAIT_LIMIT   = 2000;
+
+  // Row plan: lane-owned data, copy destinations, barriers
+  localparam int OWN_ROWS  = 192;
+  localparam int COPY_ROW0 = 192;
+  localparam int BAR_ROW0  = 224;
+
+  typedef struct {
+    logic [2:0]  op;
+    logic [5:0]  warp;
+    logic [12:0] addr;
+    logic [63:0] data;
+    logic [7:0]  mask;
+    bit          model;
+    int          check;
+    logic [63:0] want;
+    int          aux;
+    int          measure;
+    int          issue_tick;
+  } lreq_t;
+
+  typedef struct {
+    int          tag;
+    logic [47:0] addr;
+    int          due;
+    int          copy_id;
+    bit          hold;
+    bit          keep;
+    bit          desc;
+    bit          inject;
+    logic [SECTOR_W-1:0] data;
+  } rsp_t;
+
+  acb_model model;
+  copy_rec  copies[$];
+
+  string test_name;
+  int    seed;
+  int    cycle;
+  int    watchdog_limit;
+
+  // Lanes
+  lreq_t lane_q[LANES][$];
+  lreq_t urgent_q[LANES][$];
+  lreq_t ret_q[LANES][$];
+  lreq_t cur[LANES];
+  bit    cur_valid[LANES];
+  int    gap[LANES];
+  int    lane_gap_pct;
+  int    issued_count[LANES];
+  int    return_count[LANES];
+  logic [12:0] write_hist_addr[$];
+  int          write_hist_tick[$];
+
+  // Random lane traffic
+  bit    rnd_on[LANES];
+  int    rnd_row_lo;
+  int    rnd_row_hi;
+  logic [31:0] rnd_banks;
+  int    rnd_load_pct;
+  int    rnd_full_pct;
+  int    rnd_part_pct;
+
+  // Same-cycle burst values for the priority checks
+  logic [63:0] burst_value[LANES];
+
+  // Waits and wakes
+  int    wstate[WARPS];
+  bit    woken_early[WARPS];
+  int    wake_count[WARPS];
+  int    wake_tick[WARPS];
+  int    wake_cycles;
+  bit    wake_free[WARPS];
+
+  // Warp agents: arrive and wait loops on barriers
+  int    ag_bar[WARPS];
+  int    ag_expected[WARPS];
+  int    ag_round[WARPS];
+  int    ag_rounds_left[WARPS];
+  int    ag_state[WARPS];
+  int    ag_since[WARPS];
+  bit    ag_woken[WARPS];
+  int    ag_next[LANES];
+  int    ag_arrivals[int];
+  int    ag_last_arrival[int];
+
+  // Copy waiters
+  int    waiter_bar[WARPS];
+  int    wake_latency_max;
+  int    wake_latency_count;
+
+  // Fabric
+  int    credits;
+  bit    tag_out[512];
+  int    exp_reads[logic [47:0]];
+  rsp_t  pend[$];
+  rsp_t  inject_q[$];
+  int    fab_lat_min;
+  int    fab_lat_max;
+  bit    fab_pair_mode;
+  int    fab_ready_pct;
+  int    fab_read_count;
+  int    fab_pair_count;
+  bit    rd_hold;
+  logic [47:0] rd_hold_addr;
+  logic [8:0]  rd_hold_tag;
+  logic [47:0] hold_addr[$];
+  bit    hold_all;
+  int    data_rsp_count;
+  int    drop_rsp_count;
+  int    first_rsp_tick;
+  int    last_rsp_tick;
+  int    rsp_bytes;
+  bit    meas_copy;
+  int    credit_pulses;
+  int    used_tags[$];
+
+  // Commands
+  cmd_t  cmd_q[$];
+  bit    cmd_cur_valid;
+  cmd_t  cmd_cur;
+  int    copy_seq;
+  int    cmd_accept_tick;
+
+  // Resets
+  int    rst_fall_tick;
+  int    rst_rise_tick;
+  bit    in_reset;
+  int    quiet_end_tick;
+
+  // Load-store window figures
+  bit    meas_ls;
+  int    ls_xfers;
+  int    ls_first;
+  int    ls_last;
+  int    load_latency_max;
+  int    lat_by_lane[LANES];
+
+  // ==========================================================================
+  // Failure and request records
+  // ==========================================================================
+
+  function automatic void fail(string reason);
+    $display("BENCH FAIL %s (test %s, cycle %0d, time %0t)", reason, test_name, cycle, $time);
+    $fatal(1, "BENCH FAIL");
+  endfunction
+
+  function automatic lreq_t mk(logic [2:0] op, int warp, logic [12:0] addr, logic [63:0] data, logic [7:0] mask);
+    lreq_t r;
+    r.op         = op;
+    r.warp       = 6'(warp);
+    r.addr       = addr;
+    r.data       = data;
+    r.mask       = mask;
+    r.model      = 1;
+    r.check      = CHK_MODEL;
+    r.want     = '0;
+    r.aux        = 0;
+    r.measure    = 0;
+    r.issue_tick = 0;
+    return r;
+  endfunction
+
+  function automatic lreq_t mk_exact(logic [2:0] op, int warp, logic [12:0] addr, logic [63:0] data, logic [63:0] want);
+    lreq_t r;
+    r        = mk(op, warp, addr, data, 8'hFF);
+    r.model  = 0;
+    r.check  = CHK_EXACT;
+    r.want = want;
+    return r;
+  endfunction
+
+  function automatic bit op_returns(logic [2:0] op);
+    return (op == OP_LOAD) || (op == OP_BAR_WAIT);
+  endfunction
+
+  function automatic bit op_writes(logic [2:0] op, logic [7:0] mask);
+    return (op == OP_STORE && mask != 8'h00) || op == OP_BAR_INIT || op == OP_BAR_ARRIVE || op == OP_BAR_EXPECT_TX;
+  endfunction
+
+  function automatic void push(int lane, lreq_t r);
+    lane_q[lane].push_back(r);
+  endfunction
+
+  function automatic void push_urgent(int lane, lreq_t r);
+    urgent_q[lane].push_back(r);
+  endfunction
+
+  function automatic bit lanes_idle();
+    for (int l = 0; l < LANES; l++) begin
+      if (cur_valid[l] || lane_q[l].size() != 0 || urgent_q[l].size() != 0 || ret_q[l].size() != 0) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit copies_idle();
+    foreach (copies[i]) begin
+      if (!copies[i].done && !copies[i].lost) begin
+        return 0;
+      end
+    end
+    return cmd_q.size() == 0 && !cmd_cur_valid;
+  endfunction
+
+  function automatic bit agents_idle();
+    for (int w = 0; w < WARPS; w++) begin
+      if (ag_bar[w] >= 0 && (ag_rounds_left[w] > 0 || ag_state[w] != 0)) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  function automatic int ag_key(int bar, int round);
+    return bar * 4096 + round;
+  endfunction
+
+  // ==========================================================================
+  // Issue side: a request transfers at the next edge
+  // ==========================================================================
+
+  function automatic void issue(int lane, lreq_t r);
+    bit          has_ret;
+    logic [63:0] ret;
+    bit          complete;
+    int          key;
+    int          w;
+
+    r.issue_tick = cycle;
+    issued_count[lane]++;
+    w = int'(r.warp);
+
+    if (meas_ls) begin
+      if (ls_xfers == 0) begin
+        ls_first = cycle;
+      end
+      ls_xfers++;
+      ls_last = cycle;
+    end
+
+    if (op_writes(r.op, r.mask)) begin
+      write_hist_addr.push_back(r.addr);
+      write_hist_tick.push_back(cycle);
+    end
+
+    if (r.model) begin
+      bit was_known;
+      was_known = model.known[r.addr];
+      model.apply(r.op, r.addr, r.data, r.mask, has_ret, ret, complete);
+      if (r.op == OP_STORE && r.mask != 8'h00 && r.mask != 8'hFF && !was_known) begin
+        model.forget(r.addr);
+      end
+      if (r.op == OP_STORE && r.mask == 8'hFF) begin
+        model.known[r.addr] = 1;
+      end
+      if (r.check == CHK_MODEL) begin
+        r.check  = (has_ret && was_known) ? CHK_EXACT : CHK_NONE;
+        r.want = ret;
+      end
+    end else if (op_writes(r.op, r.mask)) begin
+      model.forget(r.addr);
+    end
+
+    if (r.op == OP_BAR_ARRIVE && r.check == CHK_AGENT) begin
+      key = ag_key(int'(r.addr), r.aux);
+      if (ag_arrivals.exists(key)) begin
+        ag_arrivals[key]++;
+      end else begin
+        ag_arrivals[key] = 1;
+      end
+      ag_last_arrival[key] = cycle;
+    end
+
+    if (r.op == OP_BAR_WAIT) begin
+      wstate[w]      = WS_INFLIGHT;
+      woken_early[w] = 0;
+    end
+
+    if (op_returns(r.op)) begin
+      ret_q[lane].push_back(r);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Return side
+  // ==========================================================================
+
+  function automatic void agent_advance(int w);
+    ag_round[w]++;
+    ag_rounds_left[w]--;
+    ag_state[w] = 0;
+    ag_woken[w] = 0;
+  endfunction
+
+  function automatic void take_return(int lane, logic [63:0] data);
+    lreq_t r;
+    int    w;
+    int    latency;
+    int    key;
+
+    if (ret_q[lane].size() == 0) begin
+      fail($sformatf("lane %0d returned 0x%016h with no load or wait outstanding", lane, data));
+    end
+    r = ret_q[lane].pop_front();
+    return_count[lane]++;
+    latency = cycle - r.issue_tick;
+    w = int'(r.warp);
+
+    if (r.measure == 1 && latency > load_latency_max) begin
+      load_latency_max = latency;
+    end
+    if (r.measure == 2) begin
+      lat_by_lane[lane] = latency;
+    end
+
+    case (r.check)
+      CHK_EXACT: begin
+        if (data !== r.want) begin
+          fail($sformatf("lane %0d op %0d addr 0x%04h issued at %0d returned 0x%016h, expected 0x%016h",
+                         lane, r.op, r.addr, r.issue_tick, data, r.want));
+        end
+      end
+      CHK_UPTO: begin
+        bit found;
+        found = 0;
+        for (int j = 0; j <= int'(r.want); j++) begin
+          if (data === burst_value[j]) begin
+            found = 1;
+          end
+        end
+        if (!found) begin
+          fail($sformatf("lane %0d load of 0x%04h returned 0x%016h, not a store of lane %0d or lower",
+                         lane, r.addr, data, r.want));
+        end
+      end
+      default: begin
+      end
+    endcase
+
+    if (r.op == OP_BAR_WAIT) begin
+      if (data !== 64'd0 && data !== 64'd1) begin
+        fail($sformatf("wait of warp %0d on 0x%04h returned 0x%016h", w, r.addr, data));
+      end
+      if (data == 64'd1) begin
+        if (woken_early[w]) begin
+          fail($sformatf("warp %0d was woken although its wait on 0x%04h passed", w, r.addr));
+        end
+        wstate[w] = WS_NONE;
+      end else begin
+        wstate[w] = woken_early[w] ? WS_NONE : WS_REG;
+      end
+      woken_early[w] = 0;
+
+      if (r.check == CHK_AGENT) begin
+        key = ag_key(int'(r.addr), r.aux);
+        if (data == 64'd1) begin
+          if (!ag_arrivals.exists(key) || ag_arrivals[key] != ag_expected[w]) begin
+            fail($sformatf("warp %0d wait on 0x%04h round %0d passed before all arrivals were issued",
+                           w, r.addr, r.aux));
+          end
+          agent_advance(w);
+        end else if (ag_woken[w]) begin
+          agent_advance(w);
+        end
+      end
+    end
+  endfunction
+
+  function automatic void take_wake(int w);
+    int key;
+
+    wake_count[w]++;
+    wake_tick[w] = cycle;
+
+    case (wstate[w])
+      WS_REG: begin
+        wstate[w] = WS_NONE;
+      end
+      WS_INFLIGHT: begin
+        woken_early[w] = 1;
+      end
+      default: begin
+        if (!wake_free[w]) begin
+          fail($sformatf("warp %0d woken with no wait registered", w));
+        end
+      end
+    endcase
+
+    if (ag_bar[w] >= 0 && ag_state[w] == 1) begin
+      key = ag_key(ag_bar[w], ag_round[w]);
+      if (!ag_arrivals.exists(key) || ag_arrivals[key] != ag_expected[w]) begin
+        fail($sformatf("warp %0d woken on 0x%04h round %0d before all arrivals were issued",
+                       w, ag_bar[w], ag_round[w]));
+      end
+      if (wstate[w] == WS_NONE) begin
+        agent_advance(w);
+      end else begin
+        ag_woken[w] = 1;
+      end
+    end
+
+    if (waiter_bar[w] >= 0) begin
+      copy_phase_done(w);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Copies
+  // ==========================================================================
+
+  function automatic copy_rec copy_by_id(int id);
+    foreach (copies[i]) begin
+      if (copies[i].id == id) begin
+        return copies[i];
+      end
+    end
+    return null;
+  endfunction
+
+  // The phase of a copy barrier completed: its sectors must all be at the pins
+  // already, and loads issued from now on must see the data
+  function automatic void copy_phase_done(int w);
+    int          bar;
+    int          latency;
+    int          lane;
+    int          last;
+    bit          complete;
+    logic [47:0] last_sector;
+    copy_rec     c;
+
+    bar = waiter_bar[w];
+    waiter_bar[w] = -1;
+    lane = 0;
+    last = -1;
+    foreach (copies[i]) begin
+      c = copies[i];
+      if (!c.done && !c.lost && int'(c.cmd.barrier) == bar && c.last_rsp_tick > last) begin
+        last = c.last_rsp_tick;
+      end
+    end
+    latency = cycle - last;
+    if (latency > wake_latency_max) begin
+      wake_latency_max = latency;
+    end
+    wake_latency_count++;
+    foreach (copies[i]) begin
+      c = copies[i];
+      if (c.done || c.lost || int'(c.cmd.barrier) != bar) begin
+        continue;
+      end
+      if (c.rsp_left != 0) begin
+        fail($sformatf("copy %0d phase on 0x%04h completed with %0d sector responses still at the fabric",
+                       c.id, bar, c.rsp_left));
+      end
+      c.done = 1;
+      model.copy_land(c);
+      model.copy_update(13'(bar), c.bytes, complete);
+
+      // Words of the last sector first, then the rest
+      last_sector = c.sectors[c.sectors.size() - 1];
+      for (int k = 0; k < c.dst_words.size(); k++) begin
+        if (c.src_bytes[k][47:6] == c.last_sector_addr[47:6]) begin
+          push_urgent(lane, mk(OP_LOAD, 0, c.dst_words[k], '0, 8'h00));
+          lane = (lane + 1) % LANES;
+        end
+      end
+      for (int k = 0; k < c.dst_words.size(); k++) begin
+        if (c.src_bytes[k][47:6] != c.last_sector_addr[47:6]) begin
+          push_urgent(lane, mk(OP_LOAD, 0, c.dst_words[k], '0, 8'h00));
+          lane = (lane + 1) % LANES;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void accept_cmd(cmd_t c);
+    copy_rec     rec;
+    bit          miss;
+    logic [47:0] line_addr;
+
+    if (!model.desc_mem.exists(c.line)) begin
+      fail($sformatf("bench sent a command naming line 0x%011h with no descriptor", c.line));
+    end
+    miss = model.desc_lookup(c.line);
+    rec = new(copy_seq, c, model.desc_of(c.line));
+    copy_seq++;
+    rec.desc_miss   = miss;
+    rec.accept_tick = cycle;
+    cmd_accept_tick = cycle;
+    if (miss) begin
+      line_addr = {c.line, 6'd0};
+      exp_reads[line_addr] = exp_reads.exists(line_addr) ? exp_reads[line_addr] + 1 : 1;
+    end
+    foreach (rec.sectors[i]) begin
+      exp_reads[rec.sectors[i]] = exp_reads.exists(rec.sectors[i]) ? exp_reads[rec.sectors[i]] + 1 : 1;
+    end
+    copies.push_back(rec);
+  endfunction
+
+  // ==========================================================================
+  // Fabric
+  // ==========================================================================
+
+  // Pair mode swaps each two data reads: the second returns one cycle
+  // before the first, so the stream stays full and no latency exceeds TAGS
+  function automatic int fab_latency(bit desc);
+    if (fab_pair_mode && !desc) begin
+      fab_pair_count++;
+      return (fab_pair_count % 2 == 1) ? TAGS : TAGS - 2;
+    end
+    if (fab_pair_mode) begin
+      return TAGS;
+    end
+    return $urandom_range(fab_lat_max, fab_lat_min);
+  endfunction
+
+  function automatic void take_read(logic [47:0] addr, logic [8:0] tag);
+    rsp_t        r;
+    copy_rec     c;
+    bit          found;
+
+    if (int'(tag) >= ALL_TAGS) begin
+      fail($sformatf("fabric read with tag %0d, above the %0d tags", tag, ALL_TAGS));
+    end
+    if (tag_out[tag]) begin
+      fail($sformatf("fabric read reuses tag %0d while its read is outstanding", tag));
+    end
+    used_tags.push_back(int'(tag));
+    if (!exp_reads.exists(addr) || exp_reads[addr] == 0) begin
+      fail($sformatf("unexpected fabric read of 0x%012h", addr));
+    end
+    exp_reads[addr]--;
+    tag_out[tag] = 1;
+
+    r.tag     = int'(tag);
+    r.addr    = addr;
+    r.desc    = model.desc_mem.exists(addr[47:6]);
+    r.due     = cycle + fab_latency(r.desc);
+    r.copy_id = -1;
+    r.hold    = hold_all;
+    r.keep    = 0;
+    r.inject  = 0;
+    r.data    = '0;
+    foreach (hold_addr[i]) begin
+      if (hold_addr[i] == addr) begin
+        r.hold = 1;
+      end
+    end
+    if (!r.desc) begin
+      found = 0;
+      foreach (copies[i]) begin
+        c = copies[i];
+        if (!found && !c.done && !c.lost && c.reads_due.exists(addr) && c.reads_due[addr] > 0) begin
+          c.reads_due[addr]--;
+          c.reads_left--;
+          r.copy_id = c.id;
+          found = 1;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("fabric read of 0x%012h matches no copy in flight", addr));
+      end
+    end
+    fab_read_count++;
+    pend.push_back(r);
+  endfunction
+
+  function automatic void send_response();
+    int      best;
+    rsp_t    r;
+    copy_rec c;
+
+    fab_rsp_valid = 1'b0;
+    if (credits == 0) begin
+      return;
+    end
+
+    if (inject_q.size() != 0) begin
+      r = inject_q.pop_front();
+      fab_rsp_valid = 1'b1;
+      fab_rsp_tag   = 9'(r.tag);
+      fab_rsp_data  = r.data;
+      credits--;
+      drop_rsp_count++;
+      return;
+    end
+
+    best = -1;
+    foreach (pend[i]) begin
+      if (!pend[i].hold && pend[i].due <= cycle && (best < 0 || pend[i].due < pend[best].due)) begin
+        best = i;
+      end
+    end
+    if (best < 0) begin
+      return;
+    end
+    r = pend[best];
+    pend.delete(best);
+
+    fab_rsp_valid = 1'b1;
+    fab_rsp_tag   = 9'(r.tag);
+    fab_rsp_data  = model.sector_data(r.addr);
+    credits--;
+    tag_out[r.tag] = 0;
+    if (r.keep) begin
+      drop_rsp_count++;
+      return;
+    end
+    if (!r.desc) begin
+      data_rsp_count++;
+      c = copy_by_id(r.copy_id);
+      c.rsp_left--;
+      c.last_rsp_tick    = cycle;
+      c.last_sector_addr = r.addr;
+      if (meas_copy) begin
+        if (first_rsp_tick < 0) begin
+          first_rsp_tick = cycle;
+        end
+        last_rsp_tick = cycle;
+        rsp_bytes += 64;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Agents and random traffic
+  // ==========================================================================
+
+  function automatic bit agent_issue(int lane);
+    int w;
+    for (int k = 0; k < WARPS / LANES; k++) begin
+      w = lane + LANES * ((ag_next[lane] + k) % (WARPS / LANES));
+      if (ag_bar[w] >= 0 && ag_state[w] == 0 && ag_rounds_left[w] > 0) begin
+        lreq_t a;
+        lreq_t b;
+        a       = mk(OP_BAR_ARRIVE, w, 13'(ag_bar[w]), 64'd0, 8'hFF);
+        a.check = CHK_AGENT;
+        a.aux   = ag_round[w];
+        b       = mk(OP_BAR_WAIT, w, 13'(ag_bar[w]), 64'(ag_round[w] % 2), 8'hFF);
+        b.model = 0;
+        b.check = CHK_AGENT;
+        b.aux   = ag_round[w];
+        lane_q[lane].push_back(a);
+        lane_q[lane].push_back(b);
+        ag_state[w]   = 1;
+        ag_since[w]   = cycle;
+        ag_next[lane] = (ag_next[lane] + k + 1) % (WARPS / LANES);
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic lreq_t random_request(int lane);
+    int          row;
+    int          bank;
+    int          pick;
+    logic [12:0] a;
+    lreq_t       r;
+
+    do begin
+      bank = $urandom_range(31, 0);
+    end while (!rnd_banks[bank]);
+    do begin
+      row = $urandom_range(rnd_row_hi, rnd_row_lo);
+    end while (row % LANES != lane);
+    a = {8'(row), 5'(bank)};
+
+    pick = $urandom_range(99, 0);
+    if (pick < rnd_load_pct) begin
+      r = mk(OP_LOAD, lane, a, '0, 8'h00);
+    end else if (pick < rnd_load_pct + rnd_full_pct) begin
+      r = mk(OP_STORE, lane, a, mix64({cycle, 32'(lane)}), 8'hFF);
+    end else if (pick < rnd_load_pct + rnd_full_pct + rnd_part_pct) begin
+      r = mk(OP_STORE, lane, a, mix64({32'(lane), cycle}), 8'($urandom_range(254, 1)));
+    end else if (pick < 98) begin
+      r = mk(OP_STORE, lane, a, mix64({cycle, 32'hA5A5}), 8'h00);
+    end else begin
+      r = mk(3'($urandom_range(7, 6)), lane, a, '1, 8'hFF);
+    end
+    return r;
+  endfunction
+
+  // ==========================================================================
+  // Per-cycle process: sample what the next edge sees, then drive it
+  // ==========================================================================
+
+  always @(negedge clk) begin
+    cycle++;
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_limit));
+    end
+
+    if (in_reset && (cycle - rst_fall_tick) >= RESET_IGNORE) begin
+      if (ls_req_ready !== '0 || cmd_ready !== 1'b0 || fab_rd_valid !== 1'b0 || fab_rsp_credit !== 1'b0 ||
+          ls_ret_valid !== '0 || wake_valid !== 1'b0) begin
+        fail($sformatf("outputs active in reset: ready %b cmd_ready %b fab_rd %b credit %b ret %b wake %b",
+                       ls_req_ready, cmd_ready, fab_rd_valid, fab_rsp_credit, ls_ret_valid, wake_valid));
+      end
+    end
+    if (!in_reset) begin
+      sample_outputs();
+    end
+    drive_inputs();
+  end
+
+  function automatic void sample_outputs();
+    // Returns
+    for (int l = 0; l < LANES; l++) begin
+      if (ls_ret_valid[l] === 1'b1) begin
+        take_return(l, ls_ret_data[WORD_W*l +: WORD_W]);
+      end else if (ls_ret_valid[l] !== 1'b0) begin
+        fail($sformatf("ls_ret_valid[%0d] is unknown", l));
+      end
+    end
+
+    // Wakes
+    if (wake_valid === 1'b1) begin
+      wake_cycles++;
+      for (int w = 0; w < WARPS; w++) begin
+        if (wake_mask[w]) begin
+          take_wake(w);
+        end
+      end
+    end else if (wake_valid !== 1'b0) begin
+      fail("wake_valid is unknown");
+    end
+
+    // Credits
+    if (fab_rsp_credit === 1'b1) begin
+      credits++;
+      credit_pulses++;
+      if (credits > FAB_CREDITS) begin
+        fail($sformatf("fab_rsp_credit pulsed with all %0d credits already at the fabric", FAB_CREDITS));
+      end
+    end else if (fab_rsp_credit !== 1'b0) begin
+      fail("fab_rsp_credit is unknown");
+    end
+
+    // Fabric reads: held stable while not taken
+    if (fab_rd_valid === 1'b1) begin
+      if (fab_rd_addr[5:0] != 6'd0) begin
+        fail($sformatf("fabric read address 0x%012h is not 64-byte aligned", fab_rd_addr));
+      end
+      if (rd_hold && (fab_rd_addr !== rd_hold_addr || fab_rd_tag !== rd_hold_tag)) begin
+        fail($sformatf("fabric read changed while waiting for ready: 0x%012h tag %0d became 0x%012h tag %0d",
+                       rd_hold_addr, rd_hold_tag, fab_rd_addr, fab_rd_tag));
+      end
+      if (cycle < quiet_end_tick) begin
+        fail($sformatf("fabric read in the quiet window, %0d cycles after reset", cycle - rst_rise_tick));
+      end
+    end else if (fab_rd_valid !== 1'b0) begin
+      fail("fab_rd_valid is unknown");
+    end else if (rd_hold) begin
+      fail($sformatf("fab_rd_valid fell before ready for 0x%012h tag %0d", rd_hold_addr, rd_hold_tag));
+    end
+
+    if (ls_req_ready === 'x || cmd_ready === 1'bx) begin
+      fail("ready output is unknown");
+    end
+  endfunction
+
+  function automatic void drive_inputs();
+    bit present;
+
+    // Fabric read ready for the next edge, then the read itself
+    fab_rd_ready = (!in_reset && $urandom_range(99, 0) < fab_ready_pct) ? 1'b1 : 1'b0;
+    if (!in_reset && fab_rd_valid === 1'b1) begin
+      if (fab_rd_ready) begin
+        take_read(fab_rd_addr, fab_rd_tag);
+        rd_hold = 0;
+      end else begin
+        rd_hold      = 1;
+        rd_hold_addr = fab_rd_addr;
+        rd_hold_tag  = fab_rd_tag;
+      end
+    end
+
+    // Fabric response
+    if (!in_reset) begin
+      send_response();
+    end else begin
+      fab_rsp_valid = 1'b0;
+    end
+
+    // Copy commands
+    if (!cmd_cur_valid && cmd_q.size() != 0 && !in_reset) begin
+      cmd_cur       = cmd_q.pop_front();
+      cmd_cur_valid = 1;
+    end
+    cmd_valid = cmd_cur_valid;
+    cmd_data  = cmd_cur_valid ? cmd_bits(cmd_cur) : '0;
+    if (cmd_cur_valid && cmd_ready === 1'b1 && !in_reset) begin
+      accept_cmd(cmd_cur);
+      cmd_cur_valid = 0;
+    end
+
+    // Lanes, highest first so that the model sees the banks' order
+    for (int l = LANES - 1; l >= 0; l--) begin
+      if (!cur_valid[l] && !in_reset) begin
+        if (gap[l] > 0) begin
+          gap[l]--;
+        end else begin
+          if (urgent_q[l].size() != 0) begin
+            cur[l]       = urgent_q[l].pop_front();
+            cur_valid[l] = 1;
+          end else begin
+            if (lane_q[l].size() == 0) begin
+              void'(agent_issue(l));
+            end
+            if (lane_q[l].size() == 0 && rnd_on[l]) begin
+              lane_q[l].push_back(random_request(l));
+            end
+            if (lane_q[l].size() != 0) begin
+              cur[l]       = lane_q[l].pop_front();
+              cur_valid[l] = 1;
+            end
+          end
+        end
+      end
+      present = cur_valid[l];
+      ls_req_valid[l]                    = present;
+      ls_req_op[OP_W*l +: OP_W]          = present ? cur[l].op : '0;
+      ls_req_warp[WARP_W*l +: WARP_W]    = present ? cur[l].warp : '0;
+      ls_req_addr[ADDR_W*l +: ADDR_W]    = present ? cur[l].addr : '0;
+      ls_req_data[WORD_W*l +: WORD_W]    = present ? cur[l].data : '0;
+      ls_req_mask[MASK_W*l +: MASK_W]    = present ? cur[l].mask : '0;
+      if (present && ls_req_ready[l] === 1'b1) begin
+        issue(l, cur[l]);
+        cur_valid[l] = 0;
+        if (lane_gap_pct > 0 && $urandom_range(99, 0) < lane_gap_pct) begin
+          gap[l] = $urandom_range(3, 1);
+        end
+      end
+    end
+
+    // Agents that wait too long have lost a wake
+    for (int w = 0; w < WARPS; w++) begin
+      if (ag_bar[w] >= 0 && ag_state[w] == 1 && cycle - ag_since[w] > WAIT_LIMIT) begin
+        fail($sformatf("warp %0d on barrier 0x%04h round %0d not released after %0d cycles (state %0d)",
+                       w, ag_bar[w], ag_round[w], WAIT_LIMIT, wstate[w]));
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // Register port
+  // ==========================================================================
+
+  bit cfg_req_at_edge;
+  bit cfg_ack_prev;
+  logic [31:0] cfg_rdata_prev;
+  int cfg_reset_tick;
+  int cfg_reset_start;
+  int cfg_cycle;
+
+  always @(posedge cfg_clk) begin
+    cfg_req_at_edge <= cfg_req;
+  end
+
+  // Four-phase rules at the pins, judged on the falling edge of cfg_clk
+  always @(negedge cfg_clk) begin
+    cfg_cycle++;
+    if (!cfg_rst_n) begin
+      if (cfg_reset_tick != cfg_cycle - 1) begin
+        cfg_reset_start = cfg_cycle;
+      end
+      cfg_reset_tick = cfg_cycle;
+      if (cfg_cycle - cfg_reset_start >= 5 && cfg_ack !== 1'b0) begin
+        fail("cfg_ack high during register-port reset");
+      end
+    end
+    if (cfg_cycle - cfg_reset_tick > 4) begin
+      if (cfg_ack === 1'bx) begin
+        fail("cfg_ack is unknown");
+      end
+      if (cfg_ack && !cfg_ack_prev && !cfg_req_at_edge) begin
+        fail("cfg_ack rose with no request");
+      end
+      if (!cfg_ack && cfg_ack_prev && cfg_req_at_edge) begin
+        fail("cfg_ack fell while cfg_req was still high");
+      end
+      if (cfg_ack && cfg_ack_prev && cfg_rdata !== cfg_rdata_prev) begin
+        fail($sformatf("cfg_rdata changed from 0x%08h to 0x%08h while cfg_ack was high", cfg_rdata_prev, cfg_rdata));
+      end
+    end
+    cfg_ack_prev   = (cfg_ack === 1'b1);
+    cfg_rdata_prev = cfg_rdata;
+  end
+
+  // One access, from request to the fall of the acknowledge
+  task automatic cfg_access(input bit write, input logic [7:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
+    int n;
+    @(negedge cfg_clk);
+    n = 0;
+    while (cfg_ack !== 1'b0) begin
+      @(negedge cfg_clk);
+      n++;
+      if (n > 1000) begin
+        fail("cfg_ack never fell before a new request");
+      end
+    end
+    cfg_write = write;
+    cfg_addr  = addr;
+    cfg_wdata = wdata;
+    cfg_req   = 1'b1;
+    n = 0;
+    while (cfg_ack !== 1'b1) begin
+      @(negedge cfg_clk);
+      n++;
+      if (n > 1000) begin
+        fail($sformatf("no cfg_ack for %s of register 0x%02h", write ? "write" : "read", addr));
+      end
+    end
+    rdata = cfg_rdata;
+    @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    n = 0;
+    while (cfg_ack !== 1'b0) begin
+      @(negedge cfg_clk);
+      n++;
+      if (n > 1000) begin
+        fail("cfg_ack did not fall after cfg_req fell");
+      end
+    end
+  endtask
+
+  task automatic reg_write(logic [7:0] addr, logic [31:0] value);
+    logic [31:0] unused;
+    cfg_access(1'b1, addr, value, unused);
+  endtask
+
+  task automatic reg_read(logic [7:0] addr, output logic [31:0] value);
+    cfg_access(1'b0, addr, '0, value);
+  endtask
+
+  task automatic reg_expect(logic [7:0] addr, logic [31:0] value, string what);
+    logic [31:0] got;
+    reg_read(addr, got);
+    if (got !== value) begin
+      fail($sformatf("register 0x%02h (%s) reads 0x%08h, expected 0x%08h", addr, what, got, value));
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // Forget what reset may have cut short, and restart the fabric
+  function automatic void core_reset_model();
+    copy_rec c;
+    for (int i = 0; i < write_hist_addr.size(); i++) begin
+      if (cycle - write_hist_tick[i] < FORGET_SPAN) begin
+        model.forget(write_hist_addr[i]);
+      end
+    end
+    write_hist_addr.delete();
+    write_hist_tick.delete();
+    for (int l = 0; l < LANES; l++) begin
+      if (cur_valid[l]) begin
+        cur_valid[l] = 0;
+      end
+      lane_q[l].delete();
+      urgent_q[l].delete();
+      ret_q[l].delete();
+      rnd_on[l] = 0;
+      gap[l]    = 0;
+    end
+    for (int w = 0; w < WARPS; w++) begin
+      wstate[w]      = WS_NONE;
+      woken_early[w] = 0;
+      ag_bar[w]      = -1;
+      ag_state[w]    = 0;
+      ag_rounds_left[w] = 0;
+      waiter_bar[w]  = -1;
+    end
+    foreach (copies[i]) begin
+      c = copies[i];
+      if (!c.done) begin
+        c.lost = 1;
+        if (c.rsp_left != c.sectors.size()) begin
+          foreach (c.dst_words[k]) begin
+            model.forget(c.dst_words[k]);
+          end
+          model.forget(c.cmd.barrier);
+        end
+      end
+    end
+    for (int i = pend.size() - 1; i >= 0; i--) begin
+      if (!pend[i].keep) begin
+        pend.delete(i);
+      end
+    end
+    exp_reads.delete();
+    for (int t = 0; t < 512; t++) begin
+      tag_out[t] = 0;
+    end
+    cmd_q.delete();
+    cmd_cur_valid = 0;
+    rd_hold       = 0;
+    credits       = FAB_CREDITS;
+    wake_cycles   = 0;
+    model.invalidate();
+  endfunction
+
+  // Assert rst_n at a point inside the clk period, hold, and release
+  task automatic core_reset(int hold_cycles, real phase, bit first_loads = 0);
+    @(negedge clk);
+    #(period_ns * phase);
+    rst_n    = 1'b0;
+    in_reset = 1;
+    rst_fall_tick = cycle;
+    core_reset_model();
+    if (first_loads) begin
+      first_after_reset();
+    end
+    repeat (hold_cycles) @(negedge clk);
+    #(period_ns * phase);
+    rst_n = 1'b1;
+    @(negedge clk);
+    in_reset       = 0;
+    rst_rise_tick  = cycle;
+    quiet_end_tick = cycle + QUIET_CYCLES;
+    credits        = FAB_CREDITS;
+  endtask
+
+  task automatic wait_ready();
+    int n;
+    n = 0;
+    while (ls_req_ready !== '1 || cmd_ready !== 1'b1) begin
+      @(posedge clk);
+      n++;
+      if (n > 64) begin
+        fail($sformatf("ready not back %0d cycles after reset (ls_req_ready %b, cmd_ready %b)", n, ls_req_ready, cmd_ready));
+      end
+    end
+  endtask
+
+  task automatic cfg_reset(int hold_cycles);
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b0;
+    cfg_req   = 1'b0;
+    repeat (hold_cycles) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // ==========================================================================
+  // Common steps
+  // ==========================================================================
+
+  task automatic ticks(int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_lanes(int limit);
+    int n;
+    n = 0;
+    while (!lanes_idle()) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        for (int l = 0; l < LANES; l++) begin
+          $display("lane %0d: presented %0d queued %0d urgent %0d returns due %0d", l, cur_valid[l],
+                   lane_q[l].size(), urgent_q[l].size(), ret_q[l].size());
+        end
+        fail($sformatf("lanes not idle after %0d cycles", limit));
+      end
+    end
+  endtask
+
+  task automatic wait_agents(int limit);
+    int n;
+    n = 0;
+    while (!agents_idle()) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("barrier loops not finished after %0d cycles", limit));
+      end
+    end
+  endtask
+
+  task automatic wait_copies(int limit);
+    int n;
+    n = 0;
+    while (!copies_idle()) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        foreach (copies[i]) begin
+          if (!copies[i].done && !copies[i].lost) begin
+            $display("copy %0d: reads left %0d responses left %0d barrier 0x%04h", copies[i].id,
+                     copies[i].reads_left, copies[i].rsp_left, copies[i].cmd.barrier);
+          end
+        end
+        fail($sformatf("copies not finished after %0d cycles", limit));
+      end
+    end
+  endtask
+
+  task automatic wait_warp(int w, int limit);
+    int n;
+    n = 0;
+    while (wstate[w] != WS_NONE) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("warp %0d not woken after %0d cycles", w, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_registered(int w, int limit);
+    int n;
+    n = 0;
+    while (wstate[w] != WS_REG) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("wait of warp %0d not registered after %0d cycles", w, limit));
+      end
+    end
+  endtask
+
+  // Everything outstanding has finished: credits home, nothing expected
+  task automatic drain(int limit);
+    wait_lanes(limit);
+    wait_agents(limit);
+    wait_copies(limit);
+    wait_lanes(limit);
+    ticks(16);
+    if (!lanes_idle()) begin
+      fail("lane traffic after drain");
+    end
+    foreach (exp_reads[a]) begin
+      if (exp_reads[a] != 0) begin
+        fail($sformatf("expected fabric read of 0x%012h never came", a));
+      end
+    end
+    if (pend.size() != 0) begin
+      fail($sformatf("%0d fabric responses still pending after drain", pend.size()));
+    end
+    if (credits != FAB_CREDITS) begin
+      fail($sformatf("%0d of %0d fabric credits returned after drain", credits, FAB_CREDITS));
+    end
+    for (int w = 0; w < WARPS; w++) begin
+      if (wstate[w] != WS_NONE) begin
+        fail($sformatf("warp %0d still waiting (state %0d) after drain", w, wstate[w]));
+      end
+    end
+  endtask
+
+  // Stores over every word, 8 lanes, one bank per lane in every cycle
+  function automatic logic [12:0] sweep_addr(int lane, int n);
+    return {8'((n / 32) * 8 + lane), 5'((4 * lane + n) % 32)};
+  endfunction
+
+  task automatic fill_memory(int fill_seed, bit with_loads, int measure);
+    lreq_t r;
+    for (int n = 0; n < 1024; n++) begin
+      for (int l = 0; l < LANES; l++) begin
+        r = mk(OP_STORE, l, sweep_addr(l, n), fill_word(sweep_addr(l, n), fill_seed), 8'hFF);
+        push(l, r);
+      end
+    end
+    if (with_loads) begin
+      for (int n = 0; n < 1024; n++) begin
+        for (int l = 0; l < LANES; l++) begin
+          r = mk(OP_LOAD, l, sweep_addr(l, n), '0, 8'h00);
+          r.measure = measure;
+          push(l, r);
+        end
+      end
+    end
+    wait_lanes(8000);
+  endtask
+
+  task automatic start_run();
+    model = new();
+    copies.delete();
+    cycle = 0;
+    for (int l = 0; l < LANES; l++) begin
+      cur_valid[l]    = 0;
+      gap[l]          = 0;
+      rnd_on[l]       = 0;
+      ag_next[l]      = 0;
+      issued_count[l] = 0;
+      return_count[l] = 0;
+      lat_by_lane[l]  = 0;
+      burst_value[l]  = '0;
+    end
+    for (int w = 0; w < WARPS; w++) begin
+      wstate[w]         = WS_NONE;
+      woken_early[w]    = 0;
+      wake_count[w]     = 0;
+      wake_tick[w]      = 0;
+      wake_free[w]      = 0;
+      ag_bar[w]         = -1;
+      ag_expected[w]    = 0;
+      ag_round[w]       = 0;
+      ag_rounds_left[w] = 0;
+      ag_state[w]       = 0;
+      ag_since[w]       = 0;
+      ag_woken[w]       = 0;
+      waiter_bar[w]     = -1;
+    end
+    for (int t = 0; t < 512; t++) begin
+      tag_out[t] = 0;
+    end
+    lane_gap_pct       = 0;
+    rnd_row_lo         = 0;
+    rnd_row_hi         = OWN_ROWS - 1;
+    rnd_banks          = '1;
+    rnd_load_pct       = 40;
+    rnd_full_pct       = 25;
+    rnd_part_pct       = 25;
+    wake_cycles        = 0;
+    wake_latency_max   = 0;
+    wake_latency_count = 0;
+    credits            = FAB_CREDITS;
+    fab_lat_min        = 1;
+    fab_lat_max        = 256;
+    fab_pair_mode      = 0;
+    fab_ready_pct      = 100;
+    fab_read_count     = 0;
+    fab_pair_count     = 0;
+    rd_hold            = 0;
+    hold_all           = 0;
+    data_rsp_count     = 0;
+    drop_rsp_count     = 0;
+    first_rsp_tick     = -1;
+    last_rsp_tick      = -1;
+    rsp_bytes          = 0;
+    meas_copy          = 0;
+    credit_pulses      = 0;
+    cmd_cur_valid      = 0;
+    copy_seq           = 0;
+    meas_ls            = 0;
+    ls_xfers           = 0;
+    load_latency_max   = 0;
+    cfg_reset_tick     = 0;
+    cfg_reset_start    = 0;
+    cfg_cycle          = 0;
+    cfg_ack_prev       = 0;
+
+    // Both resets from time zero: nothing is judged until they have acted
+    rst_n          = 1'b0;
+    cfg_rst_n      = 1'b0;
+    in_reset       = 1;
+    rst_fall_tick  = 0;
+    quiet_end_tick = 0;
+    repeat (6) @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    repeat (4) @(negedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    @(negedge clk);
+    in_reset       = 0;
+    rst_rise_tick  = cycle;
+    quiet_end_tick = cycle + QUIET_CYCLES;
+    wait_ready();
+  endtask
+
+  // ==========================================================================
+  // Descriptors, copies and barriers
+  // ==========================================================================
+
+  function automatic void put_desc(logic [41:0] line, logic [47:0] base, int row_pitch, int plane_pitch,
+                                   int width, int rows, int planes);
+    desc_t d;
+    d.base        = base;
+    d.row_pitch   = 32'(row_pitch);
+    d.plane_pitch = 32'(plane_pitch);
+    d.width       = width;
+    d.rows        = rows;
+    d.planes      = planes;
+    model.desc_mem[line] = desc_bits(d);
+  endfunction
+
+  function automatic cmd_t mk_cmd(logic [41:0] line, int x, int y, int z, int dst, int bar);
+    cmd_t c;
+    c.line    = line;
+    c.x       = x;
+    c.y       = y;
+    c.z       = z;
+    c.dst     = 13'(dst);
+    c.barrier = 13'(bar);
+    return c;
+  endfunction
+
+  function automatic int cmd_bytes(cmd_t c);
+    desc_t d;
+    d = model.desc_of(c.line);
+    return d.width * d.rows * d.planes * 8;
+  endfunction
+
+  // Barrier set up on lane 0 so that the copy completes the phase, with a
+  // registered waiter; the command goes out once the wait is registered
+  task automatic copy_with_waiter(cmd_t c, int bytes, int warp, int lane);
+    lreq_t r;
+    push_urgent(lane, mk(OP_BAR_INIT, warp, c.barrier, 64'd1, 8'hFF));
+    push_urgent(lane, mk(OP_BAR_ARRIVE, warp, c.barrier, 64'(bytes), 8'hFF));
+    r = mk_exact(OP_BAR_WAIT, warp, c.barrier, 64'd0, 64'd0);
+    push_urgent(lane, r);
+    wait_registered(warp, 2000);
+    waiter_bar[warp] = int'(c.barrier);
+    cmd_q.push_back(c);
+  endtask
+
+  function automatic bit copy_busy_on(int bar, int first_word, int last_word);
+    copy_rec c;
+    foreach (copies[i]) begin
+      c = copies[i];
+      if (c.done || c.lost) begin
+        continue;
+      end
+      if (int'(c.cmd.barrier) == bar) begin
+        return 1;
+      end
+      foreach (c.dst_words[k]) begin
+        if (int'(c.dst_words[k]) >= first_word && int'(c.dst_words[k]) <= last_word) begin
+          return 1;
+        end
+      end
+    end
+    foreach (cmd_q[i]) begin
+      if (int'(cmd_q[i].barrier) == bar) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A waiter warp, a barrier and a 128-word destination slot that no copy in
+  // flight holds; returns 0 when none is free
+  function automatic bit pick_copy(int n, output int warp, output int bar, output int dst);
+    int slot;
+    warp = -1;
+    for (int w = 40; w < WARPS; w++) begin
+      if (warp < 0 && waiter_bar[w] < 0 && wstate[w] == WS_NONE) begin
+        warp = w;
+      end
+    end
+    if (warp < 0) begin
+      return 0;
+    end
+    for (int k = 0; k < 8; k++) begin
+      slot = (n + k) % 8;
+      bar  = int'(word_addr(BAR_ROW0 + 2 + slot % 4, (n + k) % 4, (3 * n + k) % 8));
+      dst  = COPY_ROW0 * 32 + 128 * slot;
+      if (!copy_busy_on(bar, dst, dst + 127)) begin
+        dst = dst + 1 + n % 7;
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int copies_in_flight();
+    int n;
+    n = 0;
+    foreach (copies[i]) begin
+      if (!copies[i].done && !copies[i].lost) begin
+        n++;
+      end
+    end
+    return n + cmd_q.size() + (cmd_cur_valid ? 1 : 0);
+  endfunction
+
+  function automatic void start_agents(int first_warp, int last_warp, int bar_row, int group, int bars, int rounds);
+    int b;
+    int count[8];
+    ag_arrivals.delete();
+    ag_last_arrival.delete();
+    for (int i = 0; i < 8; i++) begin
+      count[i] = 0;
+    end
+    for (int w = first_warp; w <= last_warp; w++) begin
+      b = ((w / LANES) + w) % bars;
+      count[b]++;
+    end
+    for (int w = first_warp; w <= last_warp; w++) begin
+      b = ((w / LANES) + w) % bars;
+      ag_bar[w]         = int'(word_addr(bar_row, group, b));
+      ag_expected[w]    = count[b];
+      ag_round[w]       = 0;
+      ag_rounds_left[w] = rounds;
+      ag_state[w]       = 2;
+    end
+  endfunction
+
+  // Barriers are initialised on lane 0 before the loops begin
+  task automatic init_agents(int first_warp, int last_warp);
+    bit done[int];
+    for (int w = first_warp; w <= last_warp; w++) begin
+      if (!done.exists(ag_bar[w])) begin
+        push_urgent(0, mk(OP_BAR_INIT, w, 13'(ag_bar[w]), 64'(ag_expected[w]), 8'hFF));
+        done[ag_bar[w]] = 1;
+      end
+    end
+    wait_lanes(2000);
+    for (int w = first_warp; w <= last_warp; w++) begin
+      ag_state[w] = 0;
+      ag_since[w] = cycle;
+    end
+  endtask
+
+  task automatic check_agent_barriers(int first_warp, int last_warp, int rounds);
+    bit done[int];
+    lreq_t r;
+    for (int w = first_warp; w <= last_warp; w++) begin
+      if (!done.exists(ag_bar[w])) begin
+        r = mk_exact(OP_LOAD, 0, 13'(ag_bar[w]), '0,
+                     bar_word(1'(rounds % 2), ag_expected[w], ag_expected[w], 32'd0));
+        push(w % LANES, r);
+        done[ag_bar[w]] = 1;
+      end
+    end
+    wait_lanes(4000);
+    for (int w = first_warp; w <= last_warp; w++) begin
+      ag_bar[w] = -1;
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    cmd_t c;
+    int   bytes_per_bar[4];
+    int   warp;
+    real  ls_bpc;
+    real  copy_bpc;
+    int   made;
+    int   start_ns;
+    int   bar;
+    int   dst;
+
+    // Window 1: conflict-free stores over all words, then loads of them
+    meas_ls = 1;
+    fill_memory(1, 1, 1);
+    meas_ls = 0;
+    if (ls_xfers != 2 * 8192) begin
+      fail($sformatf("load-store window moved %0d requests, expected %0d", ls_xfers, 2 * 8192));
+    end
+    ls_bpc = 8.0 * real'(ls_xfers) / real'(ls_last - ls_first + 1);
+    $display("FIGURE ls_bytes_per_cycle %0.2f", ls_bpc);
+    $display("FIGURE load_latency_cycles %0d", load_latency_max);
+
+    // Window 2: aligned copies at TAGS cycles of fabric latency, pairs of
+    // responses swapped
+    put_desc(42'h40_0000, 48'h0001_0000_0000, 4096, 0, 64, 16, 1);
+    fab_pair_mode = 1;
+    fab_ready_pct = 100;
+    while (cycle < quiet_end_tick) begin
+      ticks(1);
+    end
+    for (int b = 0; b < 4; b++) begin
+      bytes_per_bar[b] = 0;
+    end
+    for (int i = 0; i < 7; i++) begin
+      bytes_per_bar[i % 4] += 64 * 16 * 8;
+    end
+    for (int b = 0; b < 4; b++) begin
+      warp = 40 + b;
+      push_urgent(0, mk(OP_BAR_INIT, warp, word_addr(BAR_ROW0, b, b), 64'd1, 8'hFF));
+      push_urgent(0, mk(OP_BAR_ARRIVE, warp, word_addr(BAR_ROW0, b, b), 64'(bytes_per_bar[b]), 8'hFF));
+      push_urgent(0, mk_exact(OP_BAR_WAIT, warp, word_addr(BAR_ROW0, b, b), 64'd0, 64'd0));
+    end
+    for (int b = 0; b < 4; b++) begin
+      wait_registered(40 + b, 2000);
+      waiter_bar[40 + b] = int'(word_addr(BAR_ROW0, b, b));
+    end
+    meas_copy = 1;
+    for (int i = 0; i < 7; i++) begin
+      cmd_q.push_back(mk_cmd(42'h40_0000, 0, 16 * i, 0, 1024 * i, int'(word_addr(BAR_ROW0, i % 4, i % 4))));
+    end
+    wait_copies(8000);
+    meas_copy = 0;
+    wait_lanes(4000);
+    copy_bpc = real'(rsp_bytes) / real'(last_rsp_tick - first_rsp_tick + 1);
+    $display("FIGURE copy_bytes_per_cycle %0.2f", copy_bpc);
+    fab_pair_mode = 0;
+
+    // Window 3: copies, lane traffic, arrivals and waits together
+    wake_latency_max   = 0;
+    wake_latency_count = 0;
+    start_ns = int'($realtime);
+    $display("FIGURE mixed_window_start_ns %0d", start_ns);
+    put_desc(42'h41_0001, 48'h0002_0000_0028, 1000, 0, 13, 6, 1);
+    put_desc(42'h41_0002, 48'h0003_0000_0008, 264, 4096 + 72, 9, 3, 3);
+    put_desc(42'h41_0003, 48'h0004_0000_0000, 512, 0, 20, 4, 1);
+    fab_lat_min   = 16;
+    fab_lat_max   = 256;
+    fab_ready_pct = 90;
+    lane_gap_pct  = 20;
+    rnd_row_lo    = 0;
+    rnd_row_hi    = OWN_ROWS - 1;
+    start_agents(0, 23, BAR_ROW0 + 8, 1, 4, 12);
+    init_agents(0, 23);
+    for (int l = 1; l < LANES; l++) begin
+      rnd_on[l] = 1;
+    end
+    made = 0;
+    while (made < 12) begin
+      if (copies_in_flight() < 4 && pick_copy(made, warp, bar, dst)) begin
+        c = mk_cmd(42'h41_0001 + 42'(made % 3), made % 5, 2 * made, made % 2, dst, bar);
+        copy_with_waiter(c, cmd_bytes(c), warp, 0);
+        made++;
+      end else begin
+        ticks(1);
+      end
+    end
+    wait_copies(12000);
+    for (int l = 0; l < LANES; l++) begin
+      rnd_on[l] = 0;
+    end
+    wait_agents(12000);
+    drain(8000);
+    $display("FIGURE mixed_window_end_ns %0d", int'($realtime));
+    check_agent_barriers(0, 23, 12);
+    if (wake_latency_count != 12) begin
+      fail($sformatf("%0d copy phases woke their warps in the mixed window, expected 12", wake_latency_count));
+    end
+    $display("FIGURE wake_latency_cycles %0d", wake_latency_max);
+  endtask
+
+  // ==========================================================================
+  // Run: conflicts
+  // ==========================================================================
+
+  task automatic same_cycle_loads(logic [12:0] addrs[LANES], int base_latency);
+    lreq_t r;
+    int    t7;
+    wait_lanes(2000);
+    ticks(2);
+    for (int l = 0; l < LANES; l++) begin
+      r = mk(OP_LOAD, l, addrs[l], '0, 8'h00);
+      r.measure = 2;
+      push(l, r);
+    end
+    wait_lanes(2000);
+    t7 = lat_by_lane[7];
+    if (t7 > base_latency) begin
+      fail($sformatf("highest lane waited %0d cycles in a bank conflict, conflict-free is %0d", t7, base_latency));
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (lat_by_lane[l] != t7 + (7 - l)) begin
+        fail($sformatf("lane %0d returned after %0d cycles in an 8-lane bank conflict, expected %0d",
+                       l, lat_by_lane[l], t7 + (7 - l)));
+      end
+    end
+  endtask
+
+  task automatic test_conflicts();
+    logic [12:0] addrs[LANES];
+    lreq_t       r;
+    int          base;
+    int          w;
+
+    fill_memory(3, 0, 0);
+
+    // Conflict-free reference latency
+    wait_lanes(100);
+    r = mk(OP_LOAD, 0, word_addr(5, 0, 0), '0, 8'h00);
+    r.measure = 2;
+    push(0, r);
+    wait_lanes(100);
+    base = lat_by_lane[0];
+
+    // Eight lanes on one word, then on one bank with different rows
+    for (int l = 0; l < LANES; l++) begin
+      addrs[l] = word_addr(9, 2, 5);
+    end
+    same_cycle_loads(addrs, base);
+    for (int l = 0; l < LANES; l++) begin
+      addrs[l] = word_addr(8 * l + 1, 1, 3);
+    end
+    same_cycle_loads(addrs, base);
+
+    // Stores to one word in one cycle: lane 0 is granted last
+    for (int l = 0; l < LANES; l++) begin
+      burst_value[l] = mix64(64'(1000 + l));
+    end
+    wait_lanes(100);
+    ticks(2);
+    for (int l = 0; l < LANES; l++) begin
+      r = mk(OP_STORE, l, word_addr(200, 3, 6), burst_value[l], 8'hFF);
+      r.model = 0;
+      push(l, r);
+      r = mk(OP_LOAD, l, word_addr(200, 3, 6), '0, 8'h00);
+      r.model  = 0;
+      r.check  = CHK_UPTO;
+      r.want = 64'(l);
+      push(l, r);
+    end
+    wait_lanes(200);
+    model.set(word_addr(200, 3, 6), burst_value[0]);
+    push(5, mk(OP_LOAD, 5, word_addr(200, 3, 6), '0, 8'h00));
+    wait_lanes(100);
+
+    // Lane order across groups: lane 0 stalls in group 0 behind lanes 1 to 7
+    for (int rep = 0; rep < 4; rep++) begin
+      wait_lanes(500);
+      ticks(2);
+      for (int l = 1; l < LANES; l++) begin
+        push(l, mk(OP_LOAD, l, word_addr(8 * 3 + l, 0, 5), '0, 8'h00));
+        push(l, mk(OP_LOAD, l, word_addr(8 * 4 + l, 0, 5), '0, 8'h00));
+      end
+      push(0, mk(OP_LOAD, 0, word_addr(8 * 5, 0, 5), '0, 8'h00));
+      push(0, mk(OP_STORE, 0, word_addr(8 * 6, 1, rep), mix64(64'(rep)), 8'hFF));
+      push(0, mk(OP_LOAD, 0, word_addr(8 * 6, 1, rep), '0, 8'h00));
+      push(0, mk(OP_LOAD, 0, word_addr(8 * 7, 2, 1), '0, 8'h00));
+      push(0, mk(OP_STORE, 0, word_addr(8 * 8, 3, 2), mix64(64'(rep + 7)), 8'h0F));
+      push(0, mk(OP_LOAD, 0, word_addr(8 * 8, 3, 2), '0, 8'h00));
+      push(0, mk(OP_LOAD, 0, word_addr(8 * 9, 1, 4), '0, 8'h00));
+    end
+    wait_lanes(500);
+
+    // A store stalled in one group, then the same lane's arrival completes a
+    // phase in another; the woken warp must see the store
+    for (int rep = 0; rep < 3; rep++) begin
+      logic [12:0] bar;
+      logic [12:0] x;
+      w   = 30 + rep;
+      bar = word_addr(BAR_ROW0 + 1, 1, rep);
+      x   = word_addr(8 * (10 + rep) + 3, 0, 2);
+      push(1, mk(OP_BAR_INIT, w, bar, 64'd1, 8'hFF));
+      push(1, mk_exact(OP_BAR_WAIT, w, bar, 64'd0, 64'd0));
+      wait_lanes(200);
+      ticks(2);
+      for (int l = 4; l < LANES; l++) begin
+        push(l, mk(OP_LOAD, l, word_addr(8 * (12 + rep) + l, 0, 2), '0, 8'h00));
+        push(l, mk(OP_LOAD, l, word_addr(8 * (13 + rep) + l, 0, 2), '0, 8'h00));
+      end
+      push(3, mk(OP_STORE, 3, x, mix64(64'(77 + rep)), 8'hFF));
+      push(3, mk(OP_BAR_ARRIVE, 3, bar, 64'd0, 8'hFF));
+      wait_warp(w, 500);
+      push(6, mk(OP_LOAD, 6, x, '0, 8'h00));
+      wait_lanes(200);
+    end
+
+    // Random traffic crowded on two banks of each group
+    rnd_banks    = 32'h0101_0101 | 32'h2020_2020;
+    rnd_load_pct = 40;
+    rnd_full_pct = 20;
+    rnd_part_pct = 30;
+    lane_gap_pct = 10;
+    for (int l = 0; l < LANES; l++) begin
+      rnd_on[l] = 1;
+    end
+    ticks(2500);
+    for (int l = 0; l < LANES; l++) begin
+      rnd_on[l] = 0;
+    end
+    wait_lanes(2000);
+
+    // Uncrowded random traffic over all banks
+    rnd_banks = '1;
+    for (int l = 0; l < LANES; l++) begin
+      rnd_on[l] = 1;
+    end
+    ticks(1000);
+    for (int l = 0; l < LANES; l++) begin
+      rnd_on[l] = 0;
+    end
+    drain(2000);
+  endtask
+
+  // ==========================================================================
+  // Run: hazards
+  // ==========================================================================
+
+  task automatic test_hazards();
+    logic [12:0] a;
+    logic [12:0] b;
+    logic [12:0] bar;
+    lreq_t       r;
+    int          first;
+    int          w;
+
+    fill_memory(4, 0, 0);
+
+    // Stores and loads to one word on consecutive cycles from one lane
+    a = word_addr(17, 2, 3);
+    push(2, mk(OP_STORE, 2, a, 64'h1111_2222_3333_4444, 8'hFF));
+    push(2, mk(OP_STORE, 2, a, 64'hAAAA_BBBB_CCCC_DDDD, 8'h0F));
+    push(2, mk(OP_LOAD, 2, a, '0, 8'h00));
+    for (int i = 0; i < 8; i++) begin
+      push(2, mk(OP_STORE, 2, a, 64'(i + 1) << (8 * i), 8'(1 << i)));
+    end
+    push(2, mk(OP_LOAD, 2, a, '0, 8'h00));
+    push(2, mk(OP_STORE, 2, a, 64'h0F0F_0F0F_0F0F_0F0F, 8'h33));
+    push(2, mk(OP_STORE, 2, a, 64'h5555_6666_7777_8888, 8'hFF));
+    push(2, mk(OP_LOAD, 2, a, '0, 8'h00));
+    push(2, mk(OP_STORE, 2, a, 64'hDEAD_BEEF_0000_0000, 8'hC0));
+    push(2, mk(OP_STORE, 2, a, 64'h0, 8'h00));
+    push(2, mk(OP_LOAD, 2, a, '0, 8'h00));
+    wait_lanes(200);
+
+    // Two partial stores to different words of one bank, back to back
+    a = word_addr(34, 1, 6);
+    b = word_addr(66, 1, 6);
+    for (int i = 0; i < 4; i++) begin
+      push(2, mk(OP_STORE, 2, a, mix64(64'(i)), 8'(8'h03 << (2 * i))));
+      push(2, mk(OP_STORE, 2, b, mix64(64'(i + 9)), 8'(8'hC0 >> (2 * i))));
+    end
+    push(2, mk(OP_LOAD, 2, a, '0, 8'h00));
+    push(2, mk(OP_LOAD, 2, b, '0, 8'h00));
+    wait_lanes(200);
+
+    // Same, from two lanes in the same cycle, then loads of both
+    ticks(2);
+    push(5, mk(OP_STORE, 5, word_addr(37, 3, 1), 64'h0102_0304_0506_0708, 8'hF0));
+    push(4, mk(OP_STORE, 4, word_addr(68, 3, 1), 64'h1112_1314_1516_1718, 8'h0F));
+    push(5, mk(OP_LOAD, 5, word_addr(37, 3, 1), '0, 8'h00));
+    push(4, mk(OP_LOAD, 4, word_addr(68, 3, 1), '0, 8'h00));
+    push(3, mk(OP_LOAD, 3, word_addr(37, 3, 1), '0, 8'h00));
+    push(3, mk(OP_LOAD, 3, word_addr(68, 3, 1), '0, 8'h00));
+    wait_lanes(200);
+
+    // A write-back held off by lane traffic to other words of the bank
+    a = word_addr(41, 0, 4);
+    ticks(2);
+    push(1, mk(OP_STORE, 1, a, 64'h7777_0000_0000_7777, 8'h81));
+    for (int k = 0; k < 24; k++) begin
+      for (int l = 2; l < LANES; l++) begin
+        push(l, mk(OP_LOAD, l, word_addr(8 * (k % 20) + l, 0, 4), '0, 8'h00));
+      end
+    end
+    push(1, mk(OP_LOAD, 1, word_addr(49, 0, 4), '0, 8'h00));
+    push(1, mk(OP_STORE, 1, word_addr(57, 0, 4), 64'h0000_4444_4444_0000, 8'h3C));
+    push(1, mk(OP_LOAD, 1, a, '0, 8'h00));
+    push(1, mk(OP_LOAD, 1, word_addr(57, 0, 4), '0, 8'h00));
+    wait_lanes(500);
+    push(0, mk(OP_LOAD, 0, a, '0, 8'h00));
+    wait_lanes(100);
+
+    // Barrier operations, one word, consecutive cycles, exact results
+    bar = word_addr(BAR_ROW0 + 3, 2, 2);
+    w   = 12;
+    push(2, mk(OP_BAR_INIT, w, bar, 64'h0000_7FFF, 8'hFF));
+    push(2, mk(OP_LOAD, w, bar, '0, 8'h00));
+    push(2, mk(OP_BAR_INIT, w, bar, 64'hFFFF_8001, 8'hFF));
+    push(2, mk(OP_LOAD, w, bar, '0, 8'h00));
+    push(2, mk(OP_BAR_ARRIVE, w, bar, 64'd0, 8'hFF));
+    push(2, mk_exact(OP_BAR_WAIT, w, bar, 64'd0, 64'd1));
+    push(2, mk(OP_LOAD, w, bar, '0, 8'h00));
+    push(2, mk(OP_BAR_INIT, w, bar, 64'd1, 8'hFF));
+    push(2, mk(OP_BAR_EXPECT_TX, w, bar, 64'd64, 8'hFF));
+    push(2, mk(OP_BAR_ARRIVE, w, bar, 64'd0, 8'hFF));
+    push(2, mk_exact(OP_BAR_WAIT, w, bar, 64'd0, 64'd0));
+    push(2, mk(OP_BAR_EXPECT_TX, w, bar, -64'sd64, 8'hFF));
+    push(2, mk(OP_LOAD, w, bar, '0, 8'h00));
+    wait_warp(w, 200);
+
+    // Arrival at zero pending, count completion by EXPECT_TX alone
+    push(2, mk(OP_BAR_INIT, w, bar, 64'd0, 8'hFF));
+    push(2, mk(OP_BAR_ARRIVE, w, bar, 64'd5, 8'hFF));
+    push(2, mk(OP_LOAD, w, bar, '0, 8'h00));
+    push(2, mk(OP_BAR_EXPECT_TX, w, bar, -64'sd5, 8'hFF));
+    push(2, mk(OP_LOAD, w, bar, '0, 8'h00));
+
+    // Saturation both ways, and the reserved bit cleared by an update
+    push(2, mk(OP_BAR_INIT, w, bar, 64'd2, 8'hFF));
+    push(2, mk(OP_BAR_EXPECT_TX, w, bar, 64'h7FFF_FFF0, 8'hFF));
+    push(2, mk(OP_BAR_EXPECT_TX, w, bar, 64'h0000_0100, 8'hFF));
+    push(2, mk(OP_LOAD, w, bar, '0, 8'h00));
+    push(2, mk(OP_BAR_INIT, w, bar, 64'd2, 8'hFF));
+    push(2, mk(OP_BAR_EXPECT_TX, w, bar, 64'h8000_0010, 8'hFF));
+    push(2, mk(OP_BAR_ARRIVE, w, bar, 64'hFFFF_FF00, 8'hFF));
+    push(2, mk(OP_LOAD, w, bar, '0, 8'h00));
+    push(2, mk(OP_STORE, w, bar, 64'h4000_0001_0000_0003, 8'hFF));
+    push(2, mk(OP_BAR_EXPECT_TX, w, bar, 64'hFFFF_FFFF, 8'hFF));
+    push(2, mk(OP_LOAD, w, bar, '0, 8'h00));
+    push(2, mk(OP_BAR_EXPECT_TX, w, bar, 64'hFFFF_FFFF, 8'hFF));
+    push(2, mk(OP_LOAD, w, bar, '0, 8'h00));
+    push(2, mk(3'd6, w, bar, '1, 8'hFF));
+    push(2, mk(3'd7, w, bar, '1, 8'hFF));
+    push(2, mk(OP_LOAD, w, bar, '0, 8'h00));
+    wait_lanes(300);
+
+    // Arrival and wait on one barrier in one cycle: the higher lane goes first
+    bar = word_addr(BAR_ROW0 + 4, 3, 5);
+    w   = 21;
+    push(0, mk(OP_BAR_INIT, 0, bar, 64'd1, 8'hFF));
+    wait_lanes(100);
+    ticks(2);
+    push(6, mk(OP_BAR_ARRIVE, 6, bar, 64'd0, 8'hFF));
+    push(3, mk_exact(OP_BAR_WAIT, w, bar, 64'd0, 64'd1));
+    wait_lanes(100);
+    push(0, mk(OP_BAR_INIT, 0, bar, 64'd1, 8'hFF));
+    wait_lanes(100);
+    ticks(2);
+    push(3, mk(OP_BAR_ARRIVE, 3, bar, 64'd0, 8'hFF));
+    push(6, mk_exact(OP_BAR_WAIT, w, bar, 64'd0, 64'd0));
+    wait_lanes(100);
+    wait_warp(w, 100);
+
+    // One arrival per cycle on one barrier: 48 arrivals, 8 lanes
+    bar = word_addr(BAR_ROW0 + 5, 0, 7);
+    w   = 47;
+    push(0, mk(OP_BAR_INIT, 0, bar, 64'd48, 8'hFF));
+    push(0, mk_exact(OP_BAR_WAIT, w, bar, 64'd0, 64'd0));
+    wait_lanes(100);
+    wait_registered(w, 100);
+    ticks(2);
+    first = cycle + 1;
+    for (int k = 0; k < 6; k++) begin
+      for (int l = 0; l < LANES; l++) begin
+        push(l, mk(OP_BAR_ARRIVE, l, bar, 64'd0, 8'hFF));
+      end
+    end
+    wait_warp(w, 400);
+    if (wake_tick[w] - first > 48 + 13 || wake_tick[w] - first < 47) begin
+      fail($sformatf("48 arrivals from 8 lanes on one barrier woke the waiter after %0d cycles, expected 47 to 61",
+                     wake_tick[w] - first));
+    end
+    push(1, mk(OP_LOAD, 1, bar, '0, 8'h00));
+    wait_lanes(100);
+
+    // The same from one lane, one arrival every cycle
+    push(0, mk(OP_BAR_INIT, 0, bar, 64'd48, 8'hFF));
+    push(0, mk_exact(OP_BAR_WAIT, w, bar, 64'd0, 64'd0));
+    wait_lanes(100);
+    wait_registered(w, 100);
+    ticks(2);
+    first = cycle + 1;
+    for (int k = 0; k < 48; k++) begin
+      push(4, mk(OP_BAR_ARRIVE, 4, bar, 64'd0, 8'hFF));
+    end
+    wait_warp(w, 400);
+    if (wake_tick[w] - first > 48 + 13 || wake_tick[w] - first < 47) begin
+      fail($sformatf("48 arrivals from one lane woke the waiter after %0d cycles, expected 47 to 61",
+                     wake_tick[w] - first));
+    end
+    push(1, mk(OP_LOAD, 1, bar, '0, 8'h00));
+    wait_lanes(100);
+
+    // A warp's older registration reaching the wait table after its newer
+    // one: either order may stand, but the warp is woken exactly once
+    begin
+      logic [12:0] x;
+      logic [12:0] y;
+      x = word_addr(BAR_ROW0 + 6, 0, 1);
+      y = word_addr(BAR_ROW0 + 6, 2, 4);
+      w = 33;
+      push(0, mk(OP_BAR_INIT, 0, x, 64'd1, 8'hFF));
+      push(0, mk(OP_BAR_INIT, 0, y, 64'd1, 8'hFF));
+      wait_lanes(100);
+      ticks(2);
+      for (int l = 3; l < LANES; l++) begin
+        push(l, mk(OP_LOAD, l, word_addr(8 * 20 + l, 0, 1), '0, 8'h00));
+        push(l, mk(OP_LOAD, l, word_addr(8 * 21 + l, 0, 1), '0, 8'h00));
+      end
+      push(2, mk_exact(OP_BAR_WAIT, w, x, 64'd0, 64'd0));
+      push(1, mk(OP_LOAD, 1, word_addr(8 * 22 + 1, 3, 0), '0, 8'h00));
+      push(1, mk_exact(OP_BAR_WAIT, w, y, 64'd0, 64'd0));
+      wait_lanes(200);
+      wake_count[w] = 0;
+      wake_free[w]  = 1;
+      push(5, mk(OP_BAR_ARRIVE, 5, x, 64'd0, 8'hFF));
+      wait_lanes(100);
+      ticks(30);
+      push(6, mk(OP_BAR_ARRIVE, 6, y, 64'd0, 8'hFF));
+      wait_lanes(100);
+      ticks(30);
+      if (wake_count[w] != 1) begin
+        fail($sformatf("warp %0d with two registrations was woken %0d times, expected once", w, wake_count[w]));
+      end
+      wake_free[w] = 0;
+      wstate[w]    = WS_NONE;
+    end
+
+    // The same from one lane, where request order makes the wait on y the
+    // newer one: completing x must not wake the warp, completing y must. The
+    // higher lanes queue registrations on z in the bank of x, so that the
+    // event of x reaches the top late.
+    begin
+      logic [12:0] x;
+      logic [12:0] y;
+      logic [12:0] z;
+      x = word_addr(BAR_ROW0 + 6, 0, 1);
+      y = word_addr(BAR_ROW0 + 6, 2, 4);
+      z = word_addr(BAR_ROW0 + 8, 0, 1);
+      w = 34;
+      push(0, mk(OP_BAR_INIT, 0, x, 64'd1, 8'hFF));
+      push(0, mk(OP_BAR_INIT, 0, y, 64'd1, 8'hFF));
+      push(0, mk(OP_BAR_INIT, 0, z, 64'd1, 8'hFF));
+      wait_lanes(100);
+      ticks(2);
+      for (int l = 3; l < LANES; l++) begin
+        push(l, mk_exact(OP_BAR_WAIT, 10 + l, z, 64'd0, 64'd0));
+        push(l, mk_exact(OP_BAR_WAIT, 20 + l, z, 64'd0, 64'd0));
+      end
+      push(2, mk_exact(OP_BAR_WAIT, w, x, 64'd0, 64'd0));
+      push(2, mk_exact(OP_BAR_WAIT, w, y, 64'd0, 64'd0));
+      wait_lanes(200);
+      ticks(20);
+      wake_count[w] = 0;
+      push(5, mk(OP_BAR_ARRIVE, 5, x, 64'd0, 8'hFF));
+      wait_lanes(100);
+      ticks(30);
+      if (wake_count[w] != 0) begin
+        fail($sformatf("warp %0d woken by the barrier of its older wait, after a newer wait replaced it", w));
+      end
+      push(6, mk(OP_BAR_ARRIVE, 6, y, 64'd0, 8'hFF));
+      wait_warp(w, 100);
+      push(4, mk(OP_BAR_ARRIVE, 4, z, 64'd0, 8'hFF));
+      for (int l = 3; l < LANES; l++) begin
+        wait_warp(10 + l, 100);
+        wait_warp(20 + l, 100);
+      end
+    end
+
+    // Stores, loads, arrivals and waits mixed over a few words from all lanes
+    for (int rep = 0; rep < 3; rep++) begin
+      start_agents(0, 47, BAR_ROW0 + 7, rep, 8, 6);
+      init_agents(0, 47);
+      rnd_banks = 32'h0000_00FF << (8 * rep);
+      for (int l = 0; l < LANES; l++) begin
+        rnd_on[l] = 1;
+      end
+      wait_agents(6000);
+      for (int l = 0; l < LANES; l++) begin
+        rnd_on[l] = 0;
+      end
+      wait_lanes(1000);
+      check_agent_barriers(0, 47, 6);
+    end
+    drain(2000);
+  endtask
+
+  // ==========================================================================
+  // Run: events
+  // ==========================================================================
+
+  task automatic test_events();
+    fill_memory(5, 0, 0);
+    for (int g = 0; g < GROUPS; g += 3) begin
+      start_agents(0, 47, BAR_ROW0 + 9, g, 8, 24);
+      init_agents(0, 47);
+      wait_agents(20000);
+      wait_lanes(1000);
+      check_agent_barriers(0, 47, 24);
+    end
+    start_agents(0, 47, BAR_ROW0 + 10, 2, 3, 16);
+    init_agents(0, 47);
+    wait_agents(20000);
+    wait_lanes(1000);
+    check_agent_barriers(0, 47, 16);
+    reg_expect(REG_WAKE_COUNT, 32'(wake_cycles), "WAKE_COUNT");
+    drain(2000);
+  endtask
+
+  // ==========================================================================
+  // Run: copies
+  // ==========================================================================
+
+  task automatic test_copies();
+    cmd_t        c;
+    logic [31:0] value;
+    int          accepted_before;
+    int          made;
+    int          n_copies;
+    int          warp;
+    int          bar;
+    int          dst;
+
+    fill_memory(6, 0, 0);
+    while (cycle < quiet_end_tick) begin
+      ticks(1);
+    end
+    reg_write(REG_COPY_COUNT, 0);
+    reg_write(REG_SECTOR_COUNT, 0);
+
+    // One aligned copy: both counters exact, busy while in flight
+    put_desc(42'h50_0007, 48'h0005_0000_0000, 512, 0, 8, 4, 1);
+    hold_all = 1;
+    c = mk_cmd(42'h50_0007, 0, 0, 0, COPY_ROW0 * 32, int'(word_addr(BAR_ROW0, 0, 0)));
+    copy_with_waiter(c, cmd_bytes(c), 40, 0);
+    ticks(300);
+    reg_expect(REG_CE_STATUS, 32'h1, "CE_STATUS busy");
+    hold_all = 0;
+    foreach (pend[i]) begin
+      pend[i].hold = 0;
+    end
+    wait_copies(2000);
+    wait_lanes(1000);
+    ticks(20);
+    reg_expect(REG_COPY_COUNT, 32'd1, "COPY_COUNT");
+    reg_expect(REG_SECTOR_COUNT, 32'd4, "SECTOR_COUNT");
+    reg_expect(REG_CE_STATUS, 32'h0, "CE_STATUS idle");
+
+    // Unaligned 2-D and 3-D tiles with partial stores and arrivals on the
+    // destination banks, responses out of order up to 256 cycles
+    put_desc(42'h50_0041, 48'h0006_0000_0048, 1000, 0, 11, 7, 1);
+    put_desc(42'h50_0081, 48'h0007_0000_0010, 264, 4096 + 72, 5, 4, 3);
+    put_desc(42'h50_00C1, 48'h0008_0000_0038, 72, 72 * 9, 17, 3, 2);
+    put_desc(42'h51_0001, 48'h0009_0000_0000, 4096, 0, 40, 3, 1);
+    fab_lat_min   = 1;
+    fab_lat_max   = 256;
+    fab_ready_pct = 70;
+    lane_gap_pct  = 30;
+    rnd_row_lo    = 0;
+    rnd_row_hi    = OWN_ROWS - 1;
+    rnd_load_pct  = 30;
+    rnd_full_pct  = 10;
+    rnd_part_pct  = 50;
+    start_agents(0, 23, BAR_ROW0 + 12, 0, 8, 10);
+    init_agents(0, 23);
+    for (int l = 1; l < LANES; l++) begin
+      rnd_on[l] = 1;
+    end
+    made     = 0;
+    n_copies = 14;
+    while (made < n_copies) begin
+      if (copies_in_flight() < 4 && pick_copy(made, warp, bar, dst)) begin
+        logic [41:0] line;
+        case (made % 5)
+          0: line = 42'h50_0041;
+          1: line = 42'h50_0081;
+          2: line = 42'h50_00C1;
+          3: line = 42'h51_0001;
+          default: line = 42'h50_0081;
+        endcase
+        c = mk_cmd(line, (made * 7) % 9, made % 3, made % 2, dst, bar);
+        copy_with_waiter(c, cmd_bytes(c), warp, 0);
+        made++;
+      end else begin
+        ticks(1);
+      end
+    end
+    wait_copies(20000);
+    for (int l = 0; l < LANES; l++) begin
+      rnd_on[l] = 0;
+    end
+    wait_agents(10000);
+    wait_lanes(2000);
+    check_agent_barriers(0, 23, 10);
+    ticks(20);
+    reg_read(REG_SECTOR_COUNT, value);
+    if (value != 32'(data_rsp_count)) begin
+      fail($sformatf("SECTOR_COUNT reads %0d after %0d data responses", value, data_rsp_count));
+    end
+    reg_expect(REG_COPY_COUNT, 32'(1 + n_copies), "COPY_COUNT");
+
+    // Copy engine disabled: commands wait, then go when enabled again
+    reg_write(REG_CE_CONTROL, 32'h0);
+    reg_expect(REG_CE_CONTROL, 32'h0, "CE_CONTROL disabled");
+    accepted_before = copies.size();
+    c = mk_cmd(42'h50_0007, 0, 4, 0, COPY_ROW0 * 32 + 512, int'(word_addr(BAR_ROW0, 1, 1)));
+    copy_with_waiter(c, cmd_bytes(c), 41, 0);
+    ticks(200);
+    if (copies.size() != accepted_before || !cmd_cur_valid) begin
+      fail("copy command accepted while CE_CONTROL.enable was 0");
+    end
+    reg_write(REG_CE_CONTROL, 32'hFFFF_FFFD);
+    reg_expect(REG_CE_CONTROL, 32'h1, "CE_CONTROL enabled");
+    wait_copies(2000);
+
+    // Outdated descriptor: changed in memory, invalidated, then used again
+    put_desc(42'h50_0007, 48'h000A_0000_0018, 128, 0, 6, 5, 1);
+    reg_write(REG_CE_CONTROL, 32'h3);
+    model.invalidate();
+    reg_expect(REG_CE_CONTROL, 32'h1, "CE_CONTROL after invalidate");
+    c = mk_cmd(42'h50_0007, 1, 1, 0, COPY_ROW0 * 32 + 700, int'(word_addr(BAR_ROW0, 2, 3)));
+    copy_with_waiter(c, cmd_bytes(c), 42, 0);
+    wait_copies(2000);
+
+    // Field extremes: 256 words a row, 200 rows, 150 planes, large x, y and z
+    put_desc(42'h54_0001, 48'h0010_0000_0000, 4096, 0, 256, 2, 1);
+    put_desc(42'h54_0002, 48'h0011_0000_0008, 72, 0, 1, 200, 1);
+    put_desc(42'h54_0003, 48'h0012_0000_0010, 64, 4096, 2, 1, 150);
+    put_desc(42'h54_0004, 48'h0013_0000_0000, 8, 8, 3, 2, 2);
+    c = mk_cmd(42'h54_0001, 0, 1, 0, COPY_ROW0 * 32 + 5, int'(word_addr(BAR_ROW0 + 5, 1, 2)));
+    copy_with_waiter(c, cmd_bytes(c), 44, 0);
+    wait_copies(4000);
+    c = mk_cmd(42'h54_0002, 3, 0, 0, COPY_ROW0 * 32 + 600, int'(word_addr(BAR_ROW0 + 5, 2, 3)));
+    copy_with_waiter(c, cmd_bytes(c), 44, 0);
+    wait_copies(4000);
+    c = mk_cmd(42'h54_0003, 0, 0, 1, COPY_ROW0 * 32 + 17, int'(word_addr(BAR_ROW0 + 5, 3, 4)));
+    copy_with_waiter(c, cmd_bytes(c), 44, 0);
+    wait_copies(4000);
+    c = mk_cmd(42'h54_0004, 16'h9000, 16'h8001, 16'hC000, COPY_ROW0 * 32 + 400, int'(word_addr(BAR_ROW0 + 5, 0, 5)));
+    copy_with_waiter(c, cmd_bytes(c), 44, 0);
+    wait_copies(4000);
+
+    // Two descriptors in one cache entry evict each other
+    put_desc(42'h52_0007, 48'h000B_0000_0000, 256, 0, 4, 2, 1);
+    for (int i = 0; i < 4; i++) begin
+      c = mk_cmd((i % 2 == 0) ? 42'h52_0007 : 42'h50_0007, 0, i, 0, COPY_ROW0 * 32 + 800 + 40 * i,
+                 int'(word_addr(BAR_ROW0 + 3, i, i)));
+      copy_with_waiter(c, cmd_bytes(c), 43 + i, 0);
+    end
+    wait_copies(4000);
+
+    // Invalidate while a descriptor fetch is at the fabric: the fetched
+    // descriptor serves its command but is not kept
+    put_desc(42'h53_0011, 48'h000C_0000_0008, 200, 0, 7, 3, 1);
+    hold_addr.push_back({42'h53_0011, 6'd0});
+    c = mk_cmd(42'h53_0011, 0, 0, 0, COPY_ROW0 * 32 + 960, int'(word_addr(BAR_ROW0 + 4, 1, 6)));
+    copy_with_waiter(c, cmd_bytes(c), 47, 0);
+    accepted_before = 0;
+    while (!exp_reads.exists({42'h53_0011, 6'd0}) || exp_reads[{42'h53_0011, 6'd0}] != 0) begin
+      ticks(1);
+      accepted_before++;
+      if (accepted_before > 2000) begin
+        fail("descriptor fetch never issued");
+      end
+    end
+    reg_write(REG_CE_CONTROL, 32'h3);
+    model.invalidate();
+    hold_addr.delete();
+    foreach (pend[i]) begin
+      pend[i].hold = 0;
+    end
+    wait_copies(2000);
+    c = mk_cmd(42'h53_0011, 1, 0, 0, COPY_ROW0 * 32 + 990, int'(word_addr(BAR_ROW0 + 4, 2, 6)));
+    copy_with_waiter(c, cmd_bytes(c), 47, 0);
+    wait_copies(2000);
+    drain(2000);
+  endtask
+
+  // ==========================================================================
+  // Run: tags
+  // ==========================================================================
+
+  function automatic void inject(int tag, logic [SECTOR_W-1:0] data);
+    rsp_t r;
+    r.tag     = tag;
+    r.addr    = '0;
+    r.due     = 0;
+    r.copy_id = -1;
+    r.hold    = 0;
+    r.keep    = 0;
+    r.desc    = 0;
+    r.inject  = 1;
+    r.data    = data;
+    inject_q.push_back(r);
+  endfunction
+
+  task automatic wait_credits(int limit);
+    int n;
+    n = 0;
+    while (credits != FAB_CREDITS || inject_q.size() != 0) begin
+      ticks(1);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("%0d of %0d credits back %0d cycles after dropped responses", credits, FAB_CREDITS, limit));
+      end
+    end
+  endtask
+
+  task automatic check_region(int first_word, int words);
+    for (int k = 0; k < words; k++) begin
+      push(k % LANES, mk(OP_LOAD, 0, 13'(first_word + k), '0, 8'h00));
+    end
+    wait_lanes(2000);
+  endtask
+
+  task automatic test_tags();
+    cmd_t        c;
+    int          dropped;
+    int          kept;
+    int          region;
+    int          warp;
+    int          bar;
+    int          dst;
+
+    fill_memory(7, 0, 0);
+    while (cycle < quiet_end_tick) begin
+      ticks(1);
+    end
+
+    // Tags that were never issued, inside and above the tag range
+    inject(7, {8{64'hBAD0_0000_0000_0007}});
+    inject(264, {8{64'hBAD0_0000_0000_0108}});
+    inject(300, {8{64'hBAD0_0000_0000_012C}});
+    inject(511, {8{64'hBAD0_0000_0000_01FF}});
+    wait_credits(200);
+    dropped = 4;
+    reg_expect(REG_UNKNOWN_TAGS, 32'(dropped), "UNKNOWN_TAGS");
+    reg_expect(REG_ERROR_STATUS, 32'h1, "ERROR_STATUS");
+    reg_write(REG_ERROR_STATUS, 32'hFFFF_FFFE);
+    reg_expect(REG_ERROR_STATUS, 32'h1, "ERROR_STATUS after writing 0 to bit 0");
+    reg_write(REG_ERROR_STATUS, 32'h1);
+    reg_expect(REG_ERROR_STATUS, 32'h0, "ERROR_STATUS after clearing");
+    check_region(0, 64);
+
+    // One copy to completion, then every tag it used sent again with other
+    // data, while nothing is in flight
+    put_desc(42'h60_0001, 48'h000D_0000_0000, 2048, 0, 32, 8, 1);
+    region = COPY_ROW0 * 32;
+    c = mk_cmd(42'h60_0001, 0, 0, 0, region, int'(word_addr(BAR_ROW0, 1, 1)));
+    fab_lat_min = 1;
+    fab_lat_max = 64;
+    used_tags.delete();
+    copy_with_waiter(c, cmd_bytes(c), 40, 0);
+    wait_copies(2000);
+    wait_lanes(2000);
+    ticks(20);
+    foreach (used_tags[i]) begin
+      inject(used_tags[i], {8{mix64(64'(i))}});
+    end
+    dropped += used_tags.size();
+    inject(used_tags[0], '1);
+    inject(used_tags[0] ^ 1, '1);
+    dropped += 2;
+    wait_credits(400);
+    check_region(region, 256);
+    reg_expect(REG_UNKNOWN_TAGS, 32'(dropped), "UNKNOWN_TAGS after duplicates");
+    reg_write(REG_UNKNOWN_TAGS, 32'h1234);
+    reg_expect(REG_UNKNOWN_TAGS, 32'h0, "UNKNOWN_TAGS after clearing");
+    dropped = 0;
+
+    // Copies through the whole free list, with out-of-range tags mixed in
+    fab_lat_min = 100;
+    fab_lat_max = 256;
+    put_desc(42'h60_0002, 48'h000D_0001_0000, 2048, 0, 16, 8, 1);
+    for (int i = 0; i < 20; i++) begin
+      while (copies_in_flight() >= 3 || !pick_copy(i, warp, bar, dst)) begin
+        ticks(1);
+      end
+      c = mk_cmd(42'h60_0002, 0, 8 * i, 0, dst - 1 - i % 7, bar);
+      copy_with_waiter(c, cmd_bytes(c), warp, 0);
+      if (i % 3 == 0) begin
+        inject(264 + 13 * i, '1);
+        dropped++;
+      end
+    end
+    wait_copies(8000);
+    wait_lanes(2000);
+    wait_credits(400);
+    reg_expect(REG_UNKNOWN_TAGS, 32'(dropped), "UNKNOWN_TAGS after out-of-range tags");
+
+    // Responses from before a core reset, sent in the quiet window after it
+    region = COPY_ROW0 * 32 + 768;
+    c = mk_cmd(42'h60_0001, 0, 0, 0, region, int'(word_addr(BAR_ROW0 + 2, 2, 2)));
+    hold_all = 1;
+    kept     = copies.size();
+    copy_with_waiter(c, cmd_bytes(c), 44, 0);
+    while (copies.size() == kept || copies[kept].reads_left > 0) begin
+      ticks(1);
+    end
+    ticks(4);
+    foreach (pend[i]) begin
+      pend[i].keep = 1;
+    end
+    kept = pend.size();
+    if (kept < FAB_CREDITS) begin
+      fail($sformatf("only %0d responses held across the reset", kept));
+    end
+    core_reset(6, 0.41);
+    hold_all = 0;
+
+    // A command accepted in the quiet window, read only after it
+    c = mk_cmd(42'h60_0001, 0, 16, 0, region - 256, int'(word_addr(BAR_ROW0 + 2, 3, 3)));
+    copy_with_waiter(c, cmd_bytes(c), 45, 0);
+    ticks(4);
+    if (cmd_cur_valid || cmd_q.size() != 0) begin
+      fail("command not accepted in the quiet window");
+    end
+    reg_expect(REG_CE_STATUS, 32'h3, "CE_STATUS with a command in the quiet window");
+    foreach (pend[i]) begin
+      pend[i].hold = 0;
+      pend[i].due  = 0;
+    end
+    while (cycle < quiet_end_tick - 100 && pend.size() != 0) begin
+      ticks(1);
+    end
+    if (pend.size() != 0) begin
+      fail($sformatf("%0d late responses still unsent near the end of the quiet window", pend.size()));
+    end
+    reg_expect(REG_UNKNOWN_TAGS, 32'(kept), "UNKNOWN_TAGS after late responses");
+    reg_expect(REG_ERROR_STATUS, 32'h1, "ERROR_STATUS after late responses");
+    check_region(region, 256);
+    wait_copies(4000);
+    wait_lanes(4000);
+    reg_expect(REG_CE_STATUS, 32'h0, "CE_STATUS after the quiet window");
+    drain(2000);
+  endtask
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+
+  task automatic test_registers();
+    logic [31:0] value;
+    int          wakes_before;
+
+    // Reset values, in the quiet window
+    reg_expect(REG_CE_STATUS, 32'h2, "CE_STATUS after reset");
+    reg_expect(REG_ID, ID_VALUE, "ID");
+    reg_expect(REG_CE_CONTROL, 32'h1, "CE_CONTROL after reset");
+    reg_expect(REG_ERROR_STATUS, 32'h0, "ERROR_STATUS after reset");
+    reg_expect(REG_UNKNOWN_TAGS, 32'h0, "UNKNOWN_TAGS after reset");
+    reg_expect(REG_COPY_COUNT, 32'h0, "COPY_COUNT after reset");
+    reg_expect(REG_SECTOR_COUNT, 32'h0, "SECTOR_COUNT after reset");
+    reg_expect(REG_WAKE_COUNT, 32'h0, "WAKE_COUNT after reset");
+    reg_expect(REG_SCRATCH, 32'h0, "SCRATCH after reset");
+
+    // Access rules
+    reg_write(REG_SCRATCH, 32'hFFFF_FFFF);
+    reg_expect(REG_SCRATCH, 32'hFFFF_FFFF, "SCRATCH");
+    reg_write(REG_SCRATCH, 32'hA5A5_5A5A);
+    reg_expect(REG_SCRATCH, 32'hA5A5_5A5A, "SCRATCH");
+    reg_write(REG_SCRATCH, 32'h5A5A_A5A5);
+    reg_expect(REG_SCRATCH, 32'h5A5A_A5A5, "SCRATCH");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_write(8'h09, 32'hFFFF_FFFF);
+    reg_write(8'h88, 32'h1234_5678);
+    reg_write(8'hFF, 32'hFFFF_FFFF);
+    reg_expect(8'h09, 32'h0, "unmapped 0x09");
+    reg_expect(8'h88, 32'h0, "unmapped 0x88");
+    reg_expect(8'hFF, 32'h0, "unmapped 0xFF");
+    reg_expect(8'h48, 32'h0, "unmapped 0x48");
+    reg_expect(REG_SCRATCH, 32'h5A5A_A5A5, "SCRATCH after unmapped writes");
+    reg_write(REG_CE_CONTROL, 32'hFFFF_FFFE);
+    reg_expect(REG_CE_CONTROL, 32'h0, "CE_CONTROL bits above enable");
+    reg_write(REG_CE_CONTROL, 32'h1);
+    reg_expect(REG_CE_CONTROL, 32'h1, "CE_CONTROL enable");
+    while (cycle < quiet_end_tick + 10) begin
+      ticks(1);
+    end
+    reg_write(REG_CE_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_CE_STATUS, 32'h0, "CE_STATUS after the quiet window");
+
+    // Counters clear on write
+    inject(400, '0);
+    inject(401, '0);
+    wait_credits(200);
+    reg_expect(REG_UNKNOWN_TAGS, 32'd2, "UNKNOWN_TAGS");
+    reg_expect(REG_ERROR_STATUS, 32'h1, "ERROR_STATUS");
+    reg_write(REG_ERROR_STATUS, 32'h0);
+    reg_expect(REG_ERROR_STATUS, 32'h1, "ERROR_STATUS after writing 0");
+    reg_write(REG_UNKNOWN_TAGS, 32'h0);
+    reg_expect(REG_UNKNOWN_TAGS, 32'd0, "UNKNOWN_TAGS after clearing");
+    reg_expect(REG_ERROR_STATUS, 32'h1, "ERROR_STATUS after clearing the count");
+    reg_write(REG_ERROR_STATUS, 32'h1);
+    reg_expect(REG_ERROR_STATUS, 32'h0, "ERROR_STATUS after writing 1");
+
+    fill_memory(8, 0, 0);
+    put_desc(42'h70_0003, 48'h000E_0000_0000, 1024, 0, 16, 2, 1);
+    copy_with_waiter(mk_cmd(42'h70_0003, 0, 0, 0, COPY_ROW0 * 32, int'(word_addr(BAR_ROW0, 0, 1))), 256, 40, 0);
+    wait_copies(2000);
+    wait_lanes(1000);
+    ticks(20);
+    reg_expect(REG_COPY_COUNT, 32'd1, "COPY_COUNT");
+    reg_expect(REG_SECTOR_COUNT, 32'd4, "SECTOR_COUNT");
+    reg_expect(REG_WAKE_COUNT, 32'(wake_cycles), "WAKE_COUNT");
+    reg_write(REG_COPY_COUNT, 32'hFFFF_FFFF);
+    reg_write(REG_SECTOR_COUNT, 32'h0);
+    reg_write(REG_WAKE_COUNT, 32'h0);
+    wakes_before = wake_cycles;
+    reg_expect(REG_COPY_COUNT, 32'd0, "COPY_COUNT after clearing");
+    reg_expect(REG_SECTOR_COUNT, 32'd0, "SECTOR_COUNT after clearing");
+    reg_expect(REG_WAKE_COUNT, 32'd0, "WAKE_COUNT after clearing");
+
+    // Register-port reset alone, in mid-access and in mid-traffic
+    start_agents(0, 15, BAR_ROW0 + 2, 2, 4, 40);
+    init_agents(0, 15);
+    for (int l = 0; l < LANES; l++) begin
+      rnd_on[l] = 1;
+    end
+    lane_gap_pct = 20;
+    for (int k = 0; k < 3; k++) begin
+      @(negedge cfg_clk);
+      cfg_write = 1'b1;
+      cfg_addr  = REG_SCRATCH;
+      cfg_wdata = 32'hC0DE_0000 + 32'(k);
+      @(negedge cfg_clk);
+      cfg_req = 1'b1;
+      repeat (k) @(negedge cfg_clk);
+      if (k == 2) begin
+        while (cfg_ack !== 1'b1) begin
+          @(negedge cfg_clk);
+        end
+      end
+      cfg_reset(8);
+      reg_read(REG_SCRATCH, value);
+      if (value != 32'h5A5A_A5A5 && value != 32'hC0DE_0000 + 32'(k)) begin
+        fail($sformatf("SCRATCH reads 0x%08h after a register-port reset in a write", value));
+      end
+      reg_write(REG_SCRATCH, 32'h5A5A_A5A5);
+    end
+    cfg_reset(6);
+    reg_expect(REG_SCRATCH, 32'h5A5A_A5A5, "SCRATCH after a register-port reset");
+    for (int l = 0; l < LANES; l++) begin
+      rnd_on[l] = 0;
+    end
+    wait_agents(20000);
+    wait_lanes(2000);
+    check_agent_barriers(0, 15, 40);
+    reg_expect(REG_WAKE_COUNT, 32'(wake_cycles - wakes_before), "WAKE_COUNT after traffic");
+    drain(2000);
+  endtask
+
+  // ==========================================================================
+  // Run: resets
+  // ==========================================================================
+
+  task automatic traffic_on(int rounds);
+    start_agents(0, 15, BAR_ROW0 + 2, 1, 4, rounds);
+    init_agents(0, 15);
+    for (int l = 0; l < LANES; l++) begin
+      rnd_on[l] = 1;
+    end
+  endtask
+
+  // Requests presented at the end of reset: the first one after it
+  function automatic void first_after_reset();
+    for (int l = 0; l < LANES; l++) begin
+      push_urgent(l, mk(OP_LOAD, l, word_addr(COPY_ROW0 + 31, l % 4, l), '0, 8'h00));
+    end
+  endfunction
+
+  task automatic restore_words();
+    for (int k = 0; k < MEM_WORDS; k++) begin
+      if (!model.known[k]) begin
+        push(k % LANES, mk(OP_STORE, 0, 13'(k), fill_word(13'(k), 9), 8'hFF));
+      end
+    end
+    wait_lanes(4000);
+  endtask
+
+  task automatic test_resets();
+    cmd_t        c;
+    logic [31:0] value;
+
+    fill_memory(9, 0, 0);
+    while (cycle < quiet_end_tick) begin
+      ticks(1);
+    end
+    put_desc(42'h80_0005, 48'h000F_0000_0020, 640, 0, 20, 6, 1);
+    fab_lat_min   = 20;
+    fab_lat_max   = 200;
+    fab_ready_pct = 80;
+    lane_gap_pct  = 20;
+
+    for (int rep = 0; rep < 2; rep++) begin
+      // Mid-traffic core reset, with a register write in flight
+      reg_write(REG_SCRATCH, 32'h1357_9BDF);
+      traffic_on(1000);
+      for (int i = 0; i < 2; i++) begin
+        c = mk_cmd(42'h80_0005, i, i, 0, COPY_ROW0 * 32 + 200 * i, int'(word_addr(BAR_ROW0 + 3, i, 2 + i)));
+        copy_with_waiter(c, cmd_bytes(c), 40 + i, 0);
+      end
+      ticks(150 + 60 * rep);
+      fork
+        reg_read(REG_ID, value);
+        begin
+          ticks(7 + 11 * rep);
+          core_reset(12, 0.23 + 0.5 * rep, 1);
+        end
+      join
+      if (value != ID_VALUE) begin
+        fail($sformatf("ID reads 0x%08h across a core reset", value));
+      end
+      wait_lanes(200);
+      c = mk_cmd(42'h80_0005, 0, 0, 0, COPY_ROW0 * 32 + 500, int'(word_addr(BAR_ROW0 + 3, 3, 7)));
+      copy_with_waiter(c, cmd_bytes(c), 43, 0);
+      ticks(4);
+      if (cmd_cur_valid || cmd_q.size() != 0) begin
+        fail("command not accepted in the quiet window");
+      end
+      reg_expect(REG_CE_STATUS, 32'h3, "CE_STATUS with a command in the quiet window");
+      reg_expect(REG_SCRATCH, 32'h0, "SCRATCH after core reset");
+      reg_expect(REG_CE_CONTROL, 32'h1, "CE_CONTROL after core reset");
+      reg_expect(REG_COPY_COUNT, 32'h0, "COPY_COUNT after core reset");
+      reg_expect(REG_WAKE_COUNT, 32'h0, "WAKE_COUNT after core reset");
+      wait_copies(4000);
+      restore_words();
+    end
+
+    // Register-port reset alone in mid-traffic: the core side runs on exactly
+    reg_write(REG_SCRATCH, 32'h2468_ACE0);
+    traffic_on(12);
+    c = mk_cmd(42'h80_0005, 2, 3, 0, COPY_ROW0 * 32 + 700, int'(word_addr(BAR_ROW0 + 4, 0, 0)));
+    copy_with_waiter(c, cmd_bytes(c), 42, 0);
+    fork
+      begin
+        @(negedge cfg_clk);
+        cfg_write = 1'b0;
+        cfg_addr  = REG_ID;
+        @(negedge cfg_clk);
+        cfg_req = 1'b1;
+      end
+    join
+    cfg_reset(8);
+    reg_expect(REG_SCRATCH, 32'h2468_ACE0, "SCRATCH read in the first cycle after a register-port reset");
+    for (int l = 0; l < LANES; l++) begin
+      rnd_on[l] = 0;
+    end
+    wait_copies(4000);
+    wait_agents(10000);
+    wait_lanes(2000);
+    check_agent_barriers(0, 15, 12);
+    drain(2000);
+  endtask
+
+  // ==========================================================================
+  // Run: reset sweep around a register acknowledge
+  // ==========================================================================
+
+  task automatic test_reset_sweep();
+    logic [31:0] value;
+    logic [31:0] wdata;
+    bit          ack_before;
+    int          n;
+    int          offset;
+    int          ack_latency;
+    int          acked_first;
+    int          req_tick;
+
+    // Acknowledge latency of an undisturbed write, in clk cycles
+    @(negedge cfg_clk);
+    while (cfg_ack !== 1'b0) begin
+      @(negedge cfg_clk);
+    end
+    cfg_write = 1'b1;
+    cfg_addr  = REG_SCRATCH;
+    cfg_wdata = 32'h0;
+    cfg_req   = 1'b1;
+    req_tick  = cycle;
+    while (cfg_ack !== 1'b1) begin
+      @(negedge cfg_clk);
+      if (cycle - req_tick > 2000) begin
+        fail("no cfg_ack for the reference write");
+      end
+    end
+    ack_latency = cycle - req_tick;
+    @(negedge cfg_clk);
+    cfg_req = 1'b0;
+    while (cfg_ack !== 1'b0) begin
+      @(negedge cfg_clk);
+    end
+
+    // Offsets from the rise of cfg_req to past the acknowledge, then four
+    // resets that are already asserted when cfg_req rises
+    acked_first = 0;
+    for (int i = 0; i < ack_latency + 16; i++) begin
+      if (i >= ack_latency + 12) begin
+        offset = i - ack_latency - 16;
+      end else begin
+        offset = i;
+      end
+      wdata  = 32'h5A00_0000 + 32'(i);
+      ack_before = 0;
+
+      fork
+        begin
+          @(negedge cfg_clk);
+          cfg_write = 1'b1;
+          cfg_addr  = REG_SCRATCH;
+          cfg_wdata = wdata;
+          @(negedge cfg_clk);
+          cfg_req = 1'b1;
+          n = 0;
+          while (cfg_ack !== 1'b1) begin
+            @(negedge cfg_clk);
+            n++;
+            if (n > 400) begin
+              fail($sformatf("no cfg_ack with core reset at offset %0d", offset));
+            end
+          end
+          @(negedge cfg_clk);
+          cfg_req = 1'b0;
+          n = 0;
+          while (cfg_ack !== 1'b0) begin
+            @(negedge cfg_clk);
+            n++;
+            if (n > 400) begin
+              fail($sformatf("cfg_ack stuck with core reset at offset %0d", offset));
+            end
+          end
+        end
+        begin
+          if (offset < 0) begin
+            @(negedge cfg_clk);
+            #(cfg_period_ns * 0.1);
+            rst_n    = 1'b0;
+            in_reset = 1;
+            rst_fall_tick = cycle;
+            core_reset_model();
+            repeat (-offset * 6) @(negedge clk);
+          end else begin
+            @(posedge cfg_req);
+            repeat (offset) @(negedge clk);
+            #(period_ns * 0.37);
+            ack_before = (cfg_ack === 1'b1);
+            rst_n    = 1'b0;
+            in_reset = 1;
+            rst_fall_tick = cycle;
+            core_reset_model();
+          end
+          repeat (10) @(negedge clk);
+          #(period_ns * 0.37);
+          rst_n = 1'b1;
+          @(negedge clk);
+          in_reset       = 0;
+          rst_rise_tick  = cycle;
+          quiet_end_tick = cycle + QUIET_CYCLES;
+        end
+      join
+      wait_ready();
+      reg_read(REG_SCRATCH, value);
+      if (offset < 0 && value != wdata) begin
+        fail($sformatf("write raised in core reset (offset %0d) left SCRATCH 0x%08h, expected 0x%08h", offset, value, wdata));
+      end
+      if (ack_before) begin
+        acked_first++;
+      end
+      if (ack_before && value != 32'h0) begin
+        fail($sformatf("write acknowledged before core reset (offset %0d) left SCRATCH 0x%08h", offset, value));
+      end
+      if (value != 32'h0 && value != wdata) begin
+        fail($sformatf("SCRATCH 0x%08h after a write cut by core reset at offset %0d", value, offset));
+      end
+    end
+
+    if (acked_first < 3) begin
+      fail($sformatf("only %0d of the resets came after cfg_ack rose (acknowledge latency %0d cycles)",
+                     acked_first, ack_latency));
+    end
+    $display("reset sweep: acknowledge after %0d cycles, %0d offsets, %0d after the acknowledge",
+             ack_latency, ack_latency + 16, acked_first);
+
+    // Lanes and registers still work after the sweep
+    fill_memory(10, 0, 0);
+    reg_write(REG_SCRATCH, 32'h0F0F_F0F0);
+    reg_expect(REG_SCRATCH, 32'h0F0F_F0F0, "SCRATCH after the sweep");
+    drain(1000);
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    case (test_name)
+      "workload":    watchdog_limit = 16000;
+      "reset_sweep": watchdog_limit = 30000;
+      default:       watchdog_limit = 24000;
+    endcase
+
+    start_run();
+    case (test_name)
+      "workload":    test_workload();
+      "conflicts":   test_conflicts();
+      "hazards":     test_hazards();
+      "events":      test_events();
+      "copies":      test_copies();
+      "tags":        test_tags();
+      "registers":   test_registers();
+      "resets":      test_resets();
+      "reset_sweep": test_reset_sweep();
+      default:       fail($sformatf("no run named %s", test_name));
+    endcase
+    $display("cycles %0d, lane requests %0d", cycle, issued_count.sum());
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
