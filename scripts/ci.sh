@@ -52,10 +52,10 @@ signoff_step() {
 }
 
 # ------------------------------------------------------------------
-# Function: lock, design and bench at every level
+# Function: lock, design, bench and mutants at every level
 # ------------------------------------------------------------------
 
-FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench}
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
 for level in acb bank_group copy_engine; do
     step "function-$level" signoff_step "$CI_OUT/function-$level" "signoff/$level.toml" --only "$FUNCTION_CHECKS" -j 8
 done
@@ -87,7 +87,8 @@ step "eq-placed-bank_group" make --no-print-directory eq-placed-bank_group
 
 step "early-bank_group" signoff_step "$CI_OUT/early-bank_group" signoff/bank_group.toml --early build/bank_group/placed.def -j 8
 step "early-copy_engine" signoff_step "$CI_OUT/early-copy_engine" signoff/copy_engine.toml --early build/copy_engine/synth/copy_engine.v -j 8
-step "early-acb" signoff_step "$CI_OUT/early-acb" signoff/acb.toml --early build/acb/synth/acb.v -j 8
+# CI builds no partition layout, so the top is judged with the partitions' RTL ports alone
+step "early-acb" signoff_step "$CI_OUT/early-acb" signoff/acb.toml -D views=none --early build/acb/synth/acb.v -j 8
 
 # ------------------------------------------------------------------
 # Tally
