@@ -507,14 +507,26 @@ module acb_bg_bank
   // Checks
   // --------------------------------------------------------------------------
 
-  one_word_in_g2: assert property (@(posedge clk) disable iff (in_reset) g2_rmw |-> g2_row == flight_row);
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
 
-  one_word_in_g3: assert property (@(posedge clk) disable iff (in_reset) g3_rmw |-> g3_row == flight_row);
+  always @(posedge clk) begin
+    if (in_reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
-  one_port_user: assert property (@(posedge clk) disable iff (in_reset) !(wb_write && (port_read || port_write)));
+  one_word_in_g2: assert property (@(posedge clk) disable iff (in_reset || !reset_seen) g2_rmw |-> g2_row == flight_row);
 
-  sector_never_waits: assert property (@(posedge clk) disable iff (in_reset) sector_here |-> fire);
+  one_word_in_g3: assert property (@(posedge clk) disable iff (in_reset || !reset_seen) g3_rmw |-> g3_row == flight_row);
 
-  credits_in_range: assert property (@(posedge clk) disable iff (in_reset) credits <= CREDIT_W'(EVENT_DEPTH));
+  one_port_user: assert property (@(posedge clk) disable iff (in_reset || !reset_seen) !(wb_write && (port_read || port_write)));
+
+  sector_never_waits: assert property (@(posedge clk) disable iff (in_reset || !reset_seen) sector_here |-> fire);
+
+  credits_in_range: assert property (@(posedge clk) disable iff (in_reset || !reset_seen) credits <= CREDIT_W'(EVENT_DEPTH));
+`endif
 
 endmodule

@@ -177,8 +177,20 @@ module acb_bg_event_merge
   // Checks
   // --------------------------------------------------------------------------
 
-  slots_apart: assert property (@(posedge clk) disable iff (in_reset) !(|(slot0 & slot1)));
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
 
-  slot1_after_slot0: assert property (@(posedge clk) disable iff (in_reset) |slot1 |-> |slot0);
+  always @(posedge clk) begin
+    if (in_reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  slots_apart: assert property (@(posedge clk) disable iff (in_reset || !reset_seen) !(|(slot0 & slot1)));
+
+  slot1_after_slot0: assert property (@(posedge clk) disable iff (in_reset || !reset_seen) |slot1 |-> |slot0);
+`endif
 
 endmodule

@@ -91,10 +91,22 @@ module acb_bg_event_queue
   // Checks
   // --------------------------------------------------------------------------
 
-  event_queue_overflow: assert property (@(posedge clk) disable iff (in_reset) !(push_valid && kept[DEPTH-1]));
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
 
-  event_push_loads: assert property (@(posedge clk) disable iff (in_reset) push_valid |-> push_load);
+  always @(posedge clk) begin
+    if (in_reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
-  event_pop_when_empty: assert property (@(posedge clk) disable iff (in_reset) !(pop && !taken[0]));
+  event_queue_overflow: assert property (@(posedge clk) disable iff (in_reset || !reset_seen) !(push_valid && kept[DEPTH-1]));
+
+  event_push_loads: assert property (@(posedge clk) disable iff (in_reset || !reset_seen) push_valid |-> push_load);
+
+  event_pop_when_empty: assert property (@(posedge clk) disable iff (in_reset || !reset_seen) !(pop && !taken[0]));
+`endif
 
 endmodule

@@ -119,7 +119,19 @@ module acb_bg_lane_port
   // Checks
   // --------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (in_reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The sender must answer a stall with lane_kill in the next cycle
-  stall_answered_by_kill: assert property (@(posedge clk) disable iff (in_reset) stall |-> kill);
+  stall_answered_by_kill: assert property (@(posedge clk) disable iff (in_reset || !reset_seen) stall |-> kill);
+`endif
 
 endmodule

@@ -65,9 +65,27 @@ module acb_bg_return_xbar
     end
 
     assign ret_data[p*WORD_W +: WORD_W] = data_q;
-
-    // Lane order keeps a port to one return per cycle
-    one_return_per_port: assert property (@(posedge clk) disable iff (in_reset) $onehot0(source[p]));
   end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (in_reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Lane order keeps a port to one return per cycle
+  for (genvar p = 0; p < LANES; p++) begin : g_check
+    one_return_per_port: assert property (@(posedge clk) disable iff (in_reset || !reset_seen) $onehot0(source[p]));
+  end
+`endif
 
 endmodule

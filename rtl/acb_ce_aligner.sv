@@ -186,6 +186,18 @@ module acb_ce_aligner
   // Invariants
   // ==========================================================================
 
-  words_in_order: assert property (@(posedge clk) disable iff (!reset_n) write |-> last_word >= first_word);
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  words_in_order: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) write |-> last_word >= first_word);
+`endif
 
 endmodule

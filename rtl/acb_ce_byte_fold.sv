@@ -81,6 +81,10 @@ module acb_ce_byte_fold
   logic               copy_done_q;
   logic [SLOTS-1:0]   slot_high;
   logic               hold_q;
+  logic [SLOTS-1:0]   write_here;
+  logic [SLOTS-1:0]   issue_here;
+  logic [SLOTS-1:0]   slot_last_read;
+  logic [BYTES_W-1:0] slot_bytes_out [SLOTS];
 
   // ==========================================================================
   // Slot status
@@ -95,13 +99,36 @@ module acb_ce_byte_fold
     for (int s = 0; s < SLOTS; s++) begin
       slot_group[s]        = slot_barrier[s][4:3];
       slot_idle[s]         = slot_issued[s] == slot_written[s];
+      slot_last_read[s]    = slot_issued[s] == slot_written[s] + 1'b1;
       slot_unretired[s]    = slot_walked[s] != slot_retired[s];
       slot_drained[s]      = (slot_commands[s] == 2'd0) && slot_idle[s];
       slot_free[s]         = slot_drained[s] && (slot_bytes[s] == '0) && !slot_unretired[s];
       slot_match[s]        = !slot_free[s] && (slot_barrier[s] == assign_barrier);
-      slot_due[s]          = (slot_bytes[s] != '0) && (slot_sectors[s][2] || slot_drained[s]);
       slot_retire_ready[s] = slot_drained[s] && (slot_bytes[s] == '0) && slot_unretired[s];
       slot_high[s]         = slot_bytes[s][BYTES_W-1];
+    end
+  end
+
+  // Bytes written this cycle
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      write_here[s] = write_valid && (write_slot == s[SLOT_W-1:0]);
+      issue_here[s] = issue_q && (issue_slot_q == s[SLOT_W-1:0]);
+    end
+  end
+
+  // An update counts the sector written in its own cycle as well. It leaves
+  // in that cycle, from a register beside the sector write's, so it reaches
+  // the banks together with the data and never ahead of it.
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      logic sectors_full;
+      logic drained_after;
+      sectors_full      = slot_sectors[s][2] || (write_here[s] && slot_sectors[s] == 3'd3);
+      drained_after     = (slot_commands[s] == 2'd0) && !issue_here[s]
+                       && (write_here[s] ? slot_last_read[s] : slot_idle[s]);
+      slot_due[s]       = ((slot_bytes[s] != '0) || write_here[s]) && (sectors_full || drained_after);
+      slot_bytes_out[s] = slot_bytes[s] + (write_here[s] ? {{(BYTES_W-7){1'b0}}, write_bytes} : '0);
     end
   end
 
@@ -159,7 +186,7 @@ module acb_ce_byte_fold
           group_load[g]  = 1'b1;
           group_bank[g]  = slot_barrier[s][BANK_W-1:0];
           group_row[g]   = slot_barrier[s][ADDR_W-1:ADDR_W-ROW_W];
-          group_bytes[g] = slot_bytes[s];
+          group_bytes[g] = slot_bytes_out[s];
         end
       end
     end
@@ -230,9 +257,9 @@ module acb_ce_byte_fold
         logic here_walk;
         logic here_write;
         here_assign = assign_take && (assign_slot == s[SLOT_W-1:0]);
-        here_issue  = issue_q && (issue_slot_q == s[SLOT_W-1:0]);
+        here_issue  = issue_here[s];
         here_walk   = walk_done_q && (walk_slot_q == s[SLOT_W-1:0]);
-        here_write  = write_valid && (write_slot == s[SLOT_W-1:0]);
+        here_write  = write_here[s];
 
         if (here_assign && !here_walk) begin
           slot_commands[s] <= slot_commands[s] + 2'd1;
@@ -254,8 +281,8 @@ module acb_ce_byte_fold
         end
 
         if (slot_sent[s]) begin
-          slot_bytes[s]   <= here_write ? {{(BYTES_W-7){1'b0}}, write_bytes} : '0;
-          slot_sectors[s] <= {2'd0, here_write};
+          slot_bytes[s]   <= '0;
+          slot_sectors[s] <= 3'd0;
         end else if (here_write) begin
           slot_bytes[s] <= slot_bytes[s] + {{(BYTES_W-7){1'b0}}, write_bytes};
           if (!slot_sectors[s][2]) begin
@@ -321,12 +348,24 @@ module acb_ce_byte_fold
   // Invariants
   // ==========================================================================
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_check
     // An update leaves only with bytes of sectors already written
-    update_has_bytes: assert property (@(posedge clk) disable iff (!reset_n) slot_sent[s] |-> slot_bytes[s] != '0);
-    retire_has_command: assert property (@(posedge clk) disable iff (!reset_n) slot_retire[s] |-> slot_unretired[s]);
-    write_was_issued: assert property (@(posedge clk) disable iff (!reset_n) (write_valid && (write_slot == s)) |-> !slot_idle[s]);
-    walk_was_assigned: assert property (@(posedge clk) disable iff (!reset_n) (walk_done_q && (walk_slot_q == s)) |-> slot_commands[s] != 2'd0);
+    update_has_bytes: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) slot_sent[s] |-> slot_bytes_out[s] != '0);
+    retire_has_command: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) slot_retire[s] |-> slot_unretired[s]);
+    write_was_issued: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) (write_valid && (write_slot == s)) |-> !slot_idle[s]);
+    walk_was_assigned: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) (walk_done_q && (walk_slot_q == s)) |-> slot_commands[s] != 2'd0);
   end
+`endif
 
 endmodule

@@ -75,7 +75,19 @@ module acb_ce_command_queue
   // Invariants
   // ==========================================================================
 
-  no_overflow: assert property (@(posedge clk) disable iff (!reset_n) push |-> (count != 2'd2) || head_pop);
-  pop_when_valid: assert property (@(posedge clk) disable iff (!reset_n) head_pop |-> head_valid);
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) push |-> (count != 2'd2) || head_pop);
+  pop_when_valid: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) head_pop |-> head_valid);
+`endif
 
 endmodule

@@ -183,7 +183,19 @@ module acb_ce_descriptor_cache
   // Invariants
   // ==========================================================================
 
-  fill_only_when_waiting: assert property (@(posedge clk) disable iff (!reset_n) fill_valid |-> state == LOOKUP_WAIT);
-  issue_only_on_miss: assert property (@(posedge clk) disable iff (!reset_n) fill_issued |-> state == LOOKUP_MISS);
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  fill_only_when_waiting: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) fill_valid |-> state == LOOKUP_WAIT);
+  issue_only_on_miss: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) fill_issued |-> state == LOOKUP_MISS);
+`endif
 
 endmodule

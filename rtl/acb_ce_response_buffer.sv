@@ -123,8 +123,20 @@ module acb_ce_response_buffer
   // Invariants
   // ==========================================================================
 
-  no_credit_overflow: assert property (@(posedge clk) disable iff (!reset_n) fab_rsp_valid |-> stored < POINTER_W'(ENTRIES));
-  head_tag_matches: assert property (@(posedge clk) disable iff (!reset_n) head_valid |-> head_tag_q == entry_tag[read_pointer[INDEX_W-1:0]]);
-  take_only_when_valid: assert property (@(posedge clk) disable iff (!reset_n) head_take |-> head_valid);
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_credit_overflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) fab_rsp_valid |-> stored < POINTER_W'(ENTRIES));
+  head_tag_matches: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) head_valid |-> head_tag_q == entry_tag[read_pointer[INDEX_W-1:0]]);
+  take_only_when_valid: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) head_take |-> head_valid);
+`endif
 
 endmodule

@@ -250,6 +250,18 @@ module acb_ce_setup
   // Invariants
   // ==========================================================================
 
-  take_only_when_ready: assert property (@(posedge clk) disable iff (!reset_n) setup_take |-> setup_valid);
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  take_only_when_ready: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) setup_take |-> setup_valid);
+`endif
 
 endmodule

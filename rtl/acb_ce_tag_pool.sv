@@ -157,10 +157,22 @@ module acb_ce_tag_pool
   // Invariants
   // ==========================================================================
 
-  pick_is_marked: assert property (@(posedge clk) disable iff (!reset_n) pick_valid |-> in_flight_padded[pick_tag]);
-  pick_in_range: assert property (@(posedge clk) disable iff (!reset_n) pick_valid |-> pick_tag < TAG_W'(POOL));
-  no_double_allocation: assert property (@(posedge clk) disable iff (!reset_n) (pick_load && found) |-> !in_flight_padded[{first_group, first_member}]);
-  held_pick_not_released: assert property (@(posedge clk) disable iff (!reset_n) response_known |-> !held_response);
-  release_was_in_flight: assert property (@(posedge clk) disable iff (!reset_n) release_q |-> in_flight_padded[release_tag_q]);
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  pick_is_marked: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) pick_valid |-> in_flight_padded[pick_tag]);
+  pick_in_range: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) pick_valid |-> pick_tag < TAG_W'(POOL));
+  no_double_allocation: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) (pick_load && found) |-> !in_flight_padded[{first_group, first_member}]);
+  held_pick_not_released: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) response_known |-> !held_response);
+  release_was_in_flight: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) release_q |-> in_flight_padded[release_tag_q]);
+`endif
 
 endmodule

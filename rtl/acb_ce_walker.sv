@@ -215,10 +215,22 @@ module acb_ce_walker
   // Invariants
   // ==========================================================================
 
-  row_flag: assert property (@(posedge clk) disable iff (!reset_n) row_end == (sectors_left == 6'd0));
-  rows_flag: assert property (@(posedge clk) disable iff (!reset_n) rows_done == (rows_left == 8'd0));
-  planes_flag: assert property (@(posedge clk) disable iff (!reset_n) planes_done == (planes_left == 8'd0));
-  issue_only_when_active: assert property (@(posedge clk) disable iff (!reset_n) read_issued |-> active);
-  words_in_order: assert property (@(posedge clk) disable iff (!reset_n) active |-> read_last >= read_first);
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  row_flag: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) row_end == (sectors_left == 6'd0));
+  rows_flag: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) rows_done == (rows_left == 8'd0));
+  planes_flag: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) planes_done == (planes_left == 8'd0));
+  issue_only_when_active: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) read_issued |-> active);
+  words_in_order: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) active |-> read_last >= read_first);
+`endif
 
 endmodule

@@ -130,10 +130,30 @@ module acb_top_config_port
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_ack_follows_request : assert property (@(posedge clk)
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit core_reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      core_reset_seen <= 1'b1;
+    end
+  end
+
+  bit port_reset_seen = 1'b0;
+
+  always @(posedge cfg_clk) begin
+    if (cfg_rst_n === 1'b0) begin
+      port_reset_seen <= 1'b1;
+    end
+  end
+
+  a_ack_follows_request : assert property (@(posedge clk) disable iff (!core_reset_seen)
     !request_sync |=> !ack_core);
 
-  a_ack_rises_on_request : assert property (@(posedge cfg_clk) disable iff (cfg_rst_n !== 1'b1)
+  a_ack_rises_on_request : assert property (@(posedge cfg_clk) disable iff (cfg_rst_n !== 1'b1 || !port_reset_seen)
     !cfg_ack && !request |=> !cfg_ack);
+`endif
 
 endmodule

@@ -76,10 +76,22 @@ module acb_top_fabric_read
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_held_until_taken : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (port_rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_held_until_taken : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !reset_seen)
     fab_rd_valid && !fab_rd_ready |=> fab_rd_valid && $stable(fab_rd_addr) && $stable(fab_rd_tag));
 
-  a_no_skid_overflow : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1)
+  a_no_skid_overflow : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !reset_seen)
     skid_valid && accept |-> out_free);
+`endif
 
 endmodule

@@ -181,16 +181,28 @@ module acb_top_lane
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_overflow : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(accept && count == 2'd3 && !commit));
 
-  a_flight_has_entry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_flight_has_entry : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(in_flight && count == 2'd0));
 
-  a_slots_one_hot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_slots_one_hot : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $onehot(write_slot) && $onehot(head_slot) && $onehot(send_slot));
 
-  a_cancel_kills : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_cancel_kills : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     cancel |-> kill);
+`endif
 
 endmodule

@@ -47,9 +47,6 @@ module acb_top_return
     end
 
     assign ls_ret_data[l*WORD_W +: WORD_W] = data;
-
-    a_one_return : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1)
-      $onehot0({near_a_valid[l], near_b_valid[l], far_valid[l]}));
   end
 
   always_ff @(posedge clk) begin
@@ -59,5 +56,26 @@ module acb_top_return
       ls_ret_valid <= any_valid;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (port_rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_check
+    a_one_return : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !reset_seen)
+      $onehot0({near_a_valid[l], near_b_valid[l], far_valid[l]}));
+  end
+`endif
 
 endmodule

@@ -96,7 +96,19 @@ module acb_top_skid #(
   // Assertions
   // --------------------------------------------------------------------------
 
-  a_no_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(skid_valid && accept));
+`endif
 
 endmodule

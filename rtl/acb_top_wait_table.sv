@@ -232,8 +232,19 @@ module acb_top_wait_table
   // Assertions
   // --------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, because the flops start at random
+  // values in simulation
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar w = 0; w < WARPS; w++) begin : g_check
-    a_one_wait_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_one_wait_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       $onehot0(wait_done[w]));
   end
 
@@ -242,20 +253,21 @@ module acb_top_wait_table
 
     assign event_word = {event_row[e*ROW_W +: ROW_W], 2'(e / 2), event_bank[e*BANK_W +: BANK_W], event_phase[e]};
 
-    a_warp_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_warp_range : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       !((kind[e] == EV_REGISTERED || kind[e] == EV_PASSED) && warp[e] >= WARP_W'(WARPS)));
 
-    a_registered_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_registered_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       kind[e] == EV_REGISTERED && warp[e] < WARP_W'(WARPS) |-> pending_word[warp[e]] == event_word);
   end
 
-  a_event_pending : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_event_pending : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (pending_clear & ~pending) == '0);
 
-  a_one_winner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_one_winner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $onehot0(winner));
 
-  a_wake_mask : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1)
+  a_wake_mask : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !reset_seen)
     wake_valid == |wake_mask);
+`endif
 
 endmodule
