@@ -38,24 +38,24 @@ included, fill excluded) and macros over the core. The targets hold on the
 routed design: 54% for the bank group and 52% for the copy engine, each within
 one point. Earlier stages are held to the target less the growth still to
 come, measured with ``scripts/check_floorplan.py`` on the DEF of each stage.
-The table below gives the measured utilisation of the outlines in force
-(runs 003 and 004).
+The table below gives the measured utilisation of the outlines in force on
+the current netlists (bank group run 006, copy engine run 007e).
 
 ============ ================= ========= ========= ========= ==========
 Partition    outline um        core um2  placed    clock     growth
                                          (3_3)     tree (4)
 ============ ================= ========= ========= ========= ==========
-bank group   196.128 x 104.736 20,006    51.04%    53.28%    2.24
-copy engine  65.016 x 221.376  13,747    49.07%    50.85%    1.78
+bank group   196.128 x 104.736 20,006    51.92%    52.92%    1.00
+copy engine  65.016 x 221.376  13,747    48.88%    49.71%    0.83
 ============ ================= ========= ========= ========= ==========
 
 The growth from global placement to the repaired clock tree comes from the
-clock tree (341 and 408 buffers), the hold buffers of the repair after it
-(4,268 and 1,723, with a hold margin of 20 ps) and the setup repair. The
-repair after global routing has not been run and is allowed 0.5 points. The
-expected growth from global placement is the largest growth measured (2.24
-points for the bank group, 2.35 for the copy engine in run 002g) plus that
-allowance. The windows that the check applies are therefore the following.
+clock tree, the hold buffers of the repair after it (1,264 and 183, with a
+hold margin of 20 ps) and the setup repair. The repair after global routing
+has not been run and is allowed 0.5 points. The expected growth from global
+placement is the largest growth measured (2.24 points for the bank group in
+run 004b, 2.35 for the copy engine in run 002g) plus that allowance. The
+windows that the check applies are therefore the following.
 
 ============ ======== ============== =============== =============
 Partition    target   routed         clock tree (4)  placed (3_3)
@@ -64,11 +64,14 @@ bank group   54.0%    53.0 to 55.0   52.5 to 54.5    50.3 to 52.3
 copy engine  52.0%    51.0 to 53.0   50.5 to 52.5    48.1 to 50.1
 ============ ======== ============== =============== =============
 
-The copy engine's latest netlist (run 002g, after a change of the tag table)
-has 1,400 fewer cells and lies under both windows at 65.016 um (47.32%
-placed, 49.67% after the tree), so the check fails on it. One width step less
-would bring it inside, at the cost of routing room that the engine already
-lacks (section 8).
+Both partitions lie inside their placed windows. The copy engine lies under
+its window after the tree. Its growth of 2.35 points in run 002g was mostly
+hold buffers on the unbuffered crossings, which the crossing buffers and the
+minimum input delays have removed, so its placed window now asks too little.
+With the growth of run 007e the engine would route at about 50.2%, under its
+target. One width step less (62.856 um) reached 51.21% after the tree, with
+23% of the engine above 100% at the trial route against 17% (run 007f), so the
+width stays at 65.016 um until routing decides (section 8).
 
 The bank group grew by 8.64 um in width, the smallest step that keeps the
 grid conditions of section 6, because at its former width of 187.488 um it
@@ -101,21 +104,30 @@ run across the engine on M4 and M6 (section 4.2). The lanes of the lower band
 end at y = 80.75 um and the upper band starts at y = 126.67 um, a gap of
 45.9 um.
 
-The descriptor SRAM (fakeram7_64x256, 33.25 x 46.8 um) stands in that gap at
-the east edge, 1.08 um from the core edge, with its pins facing west into the
-open part of the gap. It is 0.9 um taller than the gap, so its ends (and
-their keep-outs) overlap the last return pins of the lower band and the first
-sector pins of the upper band. The two tag register files (fakeregfile_128x64,
-8.36 x 33.6 um) form a facing pair around a 4 um column, west of the SRAM's
-column, in the upper band's write pins, where the only horizontal wiring runs
-out to the two edges. A strip of 5.7 um at the west edge lets group 1's
-write pins escape. The placement script finds the band edges from the placed
-pins, so it follows the pin plan.
+The descriptor SRAM (fakeram7_64x256, 33.25 x 46.8 um) stands in the middle
+of that gap (x = 15.84 to 49.09 um), with its pins facing west. It is 0.9 um
+taller than the gap, so its ends (and their keep-outs) overlap the last return
+pins of the lower band and the first pins of the upper band. The two tag
+register files (fakeregfile_128x64, 8.36 x 33.6 um) form a facing pair around
+a 4 um column in the upper band's write pins (x = 6.77 to 27.46 um, y =
+129.50 um), where only write pins run out to the edges, 2 um above the SRAM's
+keep-out. A strip of 5.7 um at the west edge lets group 1's write pins escape.
+The placement script finds the band edges from the placed pins, so it follows
+the pin plan.
 
-Vertical wiring between the south half and the upper band passes the open
-part of the gap (x = 1 to 28 um) and then the SRAM's column. At y = 126.4 to
-127.1 um the tag files' lower edge and the SRAM's upper edge leave only the
-west strip, which is the engine's worst congestion (section 8).
+Vertical wiring between the south half and the upper band passes the SRAM in
+two corridors, one at each side edge (x = 1.1 to 14.8 um and 50.1 to 63.9
+um). The east corridor leads past the tag files into the open part of the
+upper band, and the west corridor reaches it through the west strip. With the
+SRAM at the east edge (run 002f) all vertical wiring shared the west
+corridor, and the place where it met the tag files' lower edge was the
+engine's worst congestion (run 007).
+
+The eight ORs of the lane kill are held in a region of 12 x 8 um in the
+middle of the core, at the middle height between the lower and upper stall
+pins (32.5, 68.8 um), during global placement. Without it they stand by the
+``lane_kill`` pins at the south edge, and the upper groups' round trip doubles
+(run 007).
 
 3.3 Keep-outs
 -------------
@@ -123,6 +135,14 @@ west strip, which is the engine's worst congestion (section 8).
 Every macro carries a keep-out of 1.0 um on each side: the rows are cut there
 and a hard placement blockage covers it, so global placement stays out too.
 Macros sit on the M4 track pitch (0.048 um) so their pins are on track.
+
+Where the macro placement step expects crowded wiring, it puts a soft
+blockage as wide as the macro halo around each macro, and global placement
+keeps it empty. It did so in the copy engine and not in the bank group. With
+the platform's halo of 10 um a ring about 9 um wide stayed empty around every
+copy-engine macro, some 3,000 um2 of its core. The copy engine sets a halo of
+2 um, which keeps a routing channel of 1 um outside the keep-out at each macro
+edge (``MACRO_PLACE_HALO``).
 
 4 Pin plan
 ==========
@@ -138,9 +158,15 @@ layer and track.
 
 The south edge carries lanes 0 to 3 (ports 0 to 3), the control pins and the
 events. It uses M5 alone, because a mirrored copy keeps its pins on the top's
-tracks on one vertical layer only (section 6). The inner (east) edge carries
-ports 4 to 7, the sector writes and the barrier updates, packed from y = 10 um
-upwards in the order sector, update, ports 4 to 7. Sector writes come lowest
+tracks on one vertical layer only (section 6). The 40 event pins take the
+last 80 slots of the edge (x = 185.9 to 194.1 um), next to the inner corner,
+so that the top's event register of each group can stand in the channel or
+strip below them.
+
+The inner (east) edge carries, packed from y = 10 um upwards, the stall and
+kill pins of the eight ports, the sector writes, the barrier updates and
+ports 4 to 7. The stalls and kills come lowest (y = 10.0 to 10.9 um), where
+the copy engine's pins for the lane-kill OR face them. Sector writes follow,
 because their data enter the copy engine at its south edge.
 
 The pin counts below are set against the tracks of each edge.
@@ -148,13 +174,14 @@ The pin counts below are set against the tracks of each edge.
 ===== ====== ============================== ======== ===============
 Edge  Layers Ports                          Pins     Tracks
 ===== ====== ============================== ======== ===============
-S     M5     ports 0 to 3, kill, stall,     696      3,906 (M5)
-             events, clock, reset, scan
-E     M4 M6  ports 4 to 7, sector, update   1,190    2,182 + 1,636
+S     M5     ports 0 to 3, events, clock,   680      3,906 (M5)
+             reset, scan
+E     M4 M6  stall, kill, sector, update,   1,206    2,182 + 1,636
+             ports 4 to 7
 N, W         none                           0
 ===== ====== ============================== ======== ===============
 
-The inner edge's pins span y = 10.0 to 80.7 um.
+The inner edge's pins span y = 10.0 to 81.5 um.
 
 4.2 Copy engine
 ---------------
@@ -168,14 +195,16 @@ lanes of the group it faces and the partner pins of the group across.
 ========================== ====== ================================ ========
 Part of one band            Pins   Slots                            Span um
 ========================== ====== ================================ ========
-sector and update          558    the group's own, every second    10.0 to
-                                  track of M4 and M6               43.0
-own crossing set           632    the group's own, every second    43.1 to
-                                  track                            80.7
+stall and kill             16     the group's own, every second    10.0 to
+                                  track of M4 and M6               10.9
+sector and update          558    the group's own                  11.0 to
+                                                                   44.0
+own crossing set           632    the group's own                  44.1 to
+                                                                   81.5
 far crossing set           632    the track next to each partner
 ========================== ====== ================================ ========
 
-The 1,822 pins of a band do not fit at two-track spacing (about 1,600 slots
+The 1,838 pins of a band do not fit at two-track spacing (about 1,600 slots
 on M4 and M6 clear of straps in 95 um), so the far set takes the tracks left
 between the group's own pins. Each partner pin stands one track (48 nm on M4,
 64 nm on M6) from its facing pin, except 32 beside M6 straps, which stand
@@ -184,17 +213,26 @@ their two-track spacing and face their group.
 
 The upper band is the lower band shifted by 116.64 um. The command pins enter
 low on the west edge and the fabric-read pins low on the east edge, below
-y = 9.8 um. The fabric response enters at the south edge.
+y = 9.8 um. The fabric response enters at the south edge, between the cancel
+and kill pins of lanes 0 to 3 at its west end (x = 1.0 to 1.9 um) and those
+of lanes 4 to 7 at its east end (x = 63.1 to 64.0 um), each over the lane
+queues of its side of the strip.
 
 ===== ====== ============================================ ====== ===============
 Edge  Layers Ports                                        Pins   Tracks
 ===== ====== ============================================ ====== ===============
-S     M3 M5  fabric response, credit                      523    1,806 + 1,354
-W     M4 M6  command, control, groups 0 and 1, far sets   3,788  4,612 + 3,459
+S     M3 M5  fabric response, credit, lane cancel and     539    1,806 + 1,354
+             kill
+W     M4 M6  command, control, groups 0 and 1, far sets   3,820  4,612 + 3,459
              of groups 2 and 3
-E     M4 M6  fabric read, groups 2 and 3, far sets of     3,703  4,612 + 3,459
+E     M4 M6  fabric read, groups 2 and 3, far sets of     3,735  4,612 + 3,459
              groups 0 and 1
 ===== ====== ============================================ ====== ===============
+
+Each crossing bit passes one buffer between its two pins, which serves as
+the port buffer of both. The flow keeps the buffer that synthesis leaves
+there, because global placement would otherwise strip it and buffer neither
+pin of a pin-to-pin net.
 
 4.3 Top
 -------
@@ -287,38 +325,42 @@ The figures below are at the slow corner with 5% OCV and 27 ps setup and
 8 ps hold uncertainty, from each level's own constraints, with placement
 parasitics. Overflow is the share of the die above what detailed routing can
 fill at a trial global route of that stage. Each row names the run record
-that made it (runs/).
+that made it.
 
-========================== ======= ========== ========= ========= ====== =======
-Level, run, stage          WNS ps  TNS ps     hold fast above     peak   util
-                                              ps        100%      %      %
-========================== ======= ========== ========= ========= ====== =======
-bank group, 004b, 3_3      -20.1   -109.9     -9.1      1.7%      105    51.04
-bank group, 004a, 3_5      -14.0   -67.4      -8.8      2.0%      107    51.0
-bank group, 004b, 4        -41.8   -5,590     +1.1      2.3%      107    53.28
-copy engine, 002g, 3_3     -7.7    -94.2      -6.5      23.3%     162    47.32
-copy engine, 002g, 4       +12.4   0          -13.4     30.0%     154    49.67
-top, 005, 3_3              -670.7  -103,205   +1.3      22.1%     781
-top, 005, 3_5              -920.3  -158,540   +1.4      20.3%     1,415
-top, 005, 4                -365.6  -25,959    +19.9     26.2%     1,404
-========================== ======= ========== ========= ========= ====== =======
+========================== ======== ========== ========= ========= ====== =======
+Level, run, stage          WNS ps   TNS ps     hold fast above     peak   util
+                                               ps        100%      %      %
+========================== ======== ========== ========= ========= ====== =======
+bank group, 006, 3_3       +8.2     0          -11.6     1.6%      107    51.92
+bank group, 006, 4         -9.5     -512.3     +19.2     2.4%      109    52.92
+copy engine, 007e, 3_3     -107.0   -2,116.1   -11.2     18.1%     122    48.88
+copy engine, 007e, 4       -61.6    -1,686.8   +10.2     16.7%     121    49.71
+top, 008, 3_3              -1,097.9 -226,035   +1.3      17.5%     427
+top, 008, 4                -83.5    -4,765     +18.8     25.6%     685
+========================== ======== ========== ========= ========= ====== =======
 
-The bank group's misses after the tree all start at input ports. Its
-capturing registers are clocked about 45 ps before the mean arrival that the
-port budgets refer to (130 to 150 ps for the two clock-gate enables), and
-hold repair pads the same paths because every minimum input delay is 0. The
-copy engine meets setup, and its hold misses lie only on the feedthroughs,
-whose minimum delays are 0 at both ends.
+The bank group's misses after the tree are all port paths whose registers are
+clocked 26 to 51 ps before the mean arrival that the budgets count from
+(run 006).
 
-The copy engine does not route at its trial global route. Its crossings are
-straight now, but the descriptor SRAM is 0.9 um taller than the gap between
-the group bands, so the tag files beside it close the vertical path at the
-top of the gap (run 002). The top's worst paths are all wire: the stall to
-kill round trip, the upper groups' events to the wait table and ``scan_en``
-run two to five times their direct distance through a strip and channels
-that are full (run 005). The picture of each level is made by its
-``place-<level>`` target at build/<level>/placed.png, from the runs above
-(bank group 004b, copy engine 002g, top 005).
+The copy engine's worst path is the lane-kill round trip from a lower group
+to an upper one, which now takes the planned route and misses by the share
+that the budget leaves the engine (run 007e). Its bands are saturated by the
+crossing nets, about 34 nets per um of band height against about as many
+tracks on M4 and M6. Spreading the lanes over the whole band clears the bands
+but puts the tag files into the gap, where the macros wall off the vertical
+wiring, and was dropped (run 007b). With the SRAM in the middle of the gap
+the peak is 121%, down from 149%.
+
+The top's worst paths are the crossing lanes from the strip to the far
+groups, the event stage to the wait table and the lane queues to the wait
+table, each two to nine times its direct distance. A quarter of the die
+overflows, the strip horizontally and the vertical channels where the far
+crossing nets turn into the copy engine's pins (run 008).
+
+The picture of each level is made by its ``place-<level>`` target at
+build/<level>/placed.png: bank group run 006, copy engine run 007e, top run
+008.
 
 The scan flops are swapped in, with ``scan_en`` on every enable. The chains are
 not stitched yet, and the check says so.

@@ -109,8 +109,9 @@ paths-cts-$(1): $(FLOW_BUILD)/$(1)/cts.def
 	$$(FLOW_ORFS_$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/report_paths.tcl \
 	  RUN_LOG_NAME_STEM=4_1_paths FLOW_STAGE=4_1_cts FLOW_STAGE_SDC=4_cts.sdc
 
-# Each corner's view in a session of its own, so neither borrows the
-# other's clock-to-output; both come from the repaired clock tree stage
+# Each corner's view in a session of its own, so that none borrows
+# another's clock-to-output; all come from the repaired clock tree stage.
+# The typical view is for the top's sign-off, not for the layout.
 abstract-$(1): $(FLOW_BUILD)/$(1)/abstract/.done
 
 $(FLOW_BUILD)/$(1)/abstract/.done: $(FLOW_BUILD)/$(1)/cts.def
@@ -118,8 +119,11 @@ $(FLOW_BUILD)/$(1)/abstract/.done: $(FLOW_BUILD)/$(1)/cts.def
 	  RUN_LOG_NAME_STEM=abstract_slow FLOW_STAGE=4_1_cts FLOW_ABSTRACT=$(abspath $(FLOW_BUILD))/$(1)/abstract
 	$$(FLOW_ORFS_$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl CORNERS=fast \
 	  RUN_LOG_NAME_STEM=abstract_fast FLOW_STAGE=4_1_cts FLOW_ABSTRACT=$(abspath $(FLOW_BUILD))/$(1)/abstract
+	$$(FLOW_ORFS_$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl CORNERS=typical \
+	  RUN_LOG_NAME_STEM=abstract_typical FLOW_STAGE=4_1_cts FLOW_ABSTRACT=$(abspath $(FLOW_BUILD))/$(1)/abstract
 	test -s $(FLOW_BUILD)/$(1)/abstract/$$(FLOW_DESIGN_$(1))_slow.lib
 	test -s $(FLOW_BUILD)/$(1)/abstract/$$(FLOW_DESIGN_$(1))_fast.lib
+	test -s $(FLOW_BUILD)/$(1)/abstract/$$(FLOW_DESIGN_$(1))_typical.lib
 	test -s $(FLOW_BUILD)/$(1)/abstract/$$(FLOW_DESIGN_$(1)).lef
 	touch $$@
 

@@ -20,3 +20,19 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 005,2026-12-20,acb,4,-365.6,-25958.8,19.9,26.2,not run,,41207,clock tree and repair; stall to kill worst; peak 1404%
 002g,2026-12-20,copy_engine,3_3,-7.7,-94.2,-6.5,23.3,not run,47.32,28719,partner pins one track from their pair; tag table RTL changed (fewer cells); peak 162%
 002g,2026-12-20,copy_engine,4,12.4,0.0,-13.4,30.0,not run,49.67,31749,hold miss on feedthroughs; under the utilisation window; peak 154%
+006,2026-12-20,bank_group,3_3,8.2,0.0,-11.6,1.6,not run,51.92,36002,new ports; stall and kill on the inner edge; events at the inner corner; peak 107%
+006,2026-12-20,bank_group,4,-9.5,-512.3,19.2,2.4,not run,52.92,37707,1264 hold buffers; misses on port paths with early capture clocks; peak 109%
+006,2026-12-20,copy_engine,3_3,-190.1,-4006.2,-7.7,16.3,not run,49.23,30673,new ports only; crossing nets unbuffered; peak 148%
+007a,2026-12-20,copy_engine,3_3,-199.1,-4078.7,-14.0,15.5,not run,50.71,33556,one buffer a crossing bit; macro halo 2 um; peak 149%
+007a,2026-12-20,copy_engine,4,-112.0,-2760.6,6.9,16.3,not run,51.53,34062,stall to kill worst; peak 146%
+007b,2026-12-20,copy_engine,3_3,-214.0,-4480.8,-6.0,18.4,not run,50.63,33219,lanes spread among writes; tag files in the gap; peak 150%
+007c,2026-12-20,copy_engine,3_3,-204.0,-4264.4,-9.4,21.0,not run,50.48,32909,as 007b at density 0.55; peak 139%
+007d,2026-12-20,copy_engine,3_3,-205.4,-3922.4,-12.9,17.2,not run,50.76,33820,SRAM in the middle of the gap; tag files above it; peak 121%
+007d,2026-12-20,copy_engine,3_3,-198.1,-4062.0,-11.5,18.9,not run,48.81,31803,second placement of 007d; peak 124%
+007d,2026-12-20,copy_engine,4,-119.2,-2701.8,8.9,17.5,not run,49.53,32169,lane-kill OR at the south edge; peak 122%
+007e,2026-12-20,copy_engine,3_3,-107.0,-2116.1,-11.2,18.1,not run,48.88,31907,lane-kill ORs held between the bands; peak 122%
+007e,2026-12-20,copy_engine,4,-61.6,-1686.8,10.2,16.7,not run,49.71,32444,stall to kill on the planned route; under the utilisation window; peak 121%
+008,2026-12-20,acb,3_3,-1097.9,-226034.6,1.3,17.5,not run,,34972,on abstracts of 006 and 007e; no wire buffered yet; peak 427%
+008,2026-12-20,acb,4,-83.5,-4765.0,18.8,25.6,not run,,42820,7130 hold buffers; crossing lanes and event stage worst; peak 685% in the east channel
+007f,2026-12-20,copy_engine,3_3,-74.0,-2010.4,-12.1,22.4,not run,50.60,31829,as 007e at 62.856 um (trial of the width only); peak 124%
+007f,2026-12-20,copy_engine,4,-71.4,-1915.1,7.4,23.1,not run,51.21,32209,inside the window after the tree; more overflow; peak 124%

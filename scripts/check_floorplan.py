@@ -33,15 +33,15 @@ SIDE_LAYERS = {
 # Port name patterns and the edge each must sit on; first match wins
 PORT_SIDES = {
     "bank_group": [
-        (r"lane_(req_\w+|ret_\w+|kill|stall)", lambda match, bit: lane_side(match, bit)),
-        (r"(sector|update)_\w+", "E"),
+        (r"lane_(req_\w+|ret_\w+)", lambda match, bit: lane_side(match, bit)),
+        (r"(sector|update)_\w+|lane_(kill|stall)", "E"),
         (r"(event_\w+|clk|rst_n|scan_\w+|group_mirror)", "S"),
     ],
     "copy_engine": [
-        (r"fab_rsp_\w+", "S"),
+        (r"fab_rsp_\w+|lane_(cancel|kill)", "S"),
         (r"fab_rd_\w+", "E"),
         (r"(cmd_\w+|ce_\w+|\w+_pulse|clk|rst_n|scan_\w+)", "W"),
-        (r"(sector|update)_\w+", lambda match, bit: engine_group_side(match, bit)),
+        (r"(sector|update)_\w+|group_(stall|kill)", lambda match, bit: engine_group_side(match, bit)),
         (r"(xreq|xret)_\w+", lambda match, bit: engine_lane_side(match, bit)),
         (r"(xin_req|xout_ret)_\w+", lambda match, bit: engine_far_side(match, bit)),
     ],
@@ -66,17 +66,15 @@ CHANNEL_MAX_UM = 12.0
 def lane_side(match, bit):
     name = match.group(1)
     widths = {"req_valid": 1, "req_op": 3, "req_warp": 6, "req_row": 8, "req_bank": 3,
-              "req_data": 64, "req_mask": 8, "ret_valid": 1, "ret_data": 64, "kill": 1, "stall": 1}
+              "req_data": 64, "req_mask": 8, "ret_valid": 1, "ret_data": 64}
     port = bit // widths[name]
-    if name in ("kill", "stall"):
-        return "S"
     return "S" if port < 4 else "E"
 
 
 def engine_group_side(match, bit):
     widths = {"sector_valid": 1, "sector_row": 8, "sector_mask": 8, "sector_data": 512,
               "update_valid": 1, "update_bank": 3, "update_row": 8, "update_bytes": 16,
-              "update_full": 1}
+              "update_full": 1, "group_stall": 8, "group_kill": 8}
     group = bit // widths[match.group(0)]
     return "W" if group < 2 else "E"
 

@@ -18,6 +18,7 @@ export CORNERS              = slow fast
 export MACRO_LIBS           = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS      = $(MACRO_LIBS)
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../common/rc.tcl

@@ -28,37 +28,43 @@ proc lane_port_bits {port} {
 # South edge: own lanes, control and events, on M5
 # ------------------------------------------------------------------
 
-# M5 alone, so the mirrored copies keep their pins on the top's tracks
+# M5 alone, so the mirrored copies keep their pins on the top's tracks.
+# The events come last, at the inner corner, where the top's event stage
+# stands in the channel below the group.
 set south {}
 foreach port {0 1} {
-  lappend south {*}[lane_port_bits $port] {*}[port_slice lane_kill $port 1] {*}[port_slice lane_stall $port 1]
+  lappend south {*}[lane_port_bits $port]
 }
 lappend south clk rst_n scan_en {*}[port_bits scan_in 1] {*}[port_bits scan_out 1] group_mirror
 foreach port {2 3} {
-  lappend south {*}[lane_port_bits $port] {*}[port_slice lane_kill $port 1] {*}[port_slice lane_stall $port 1]
+  lappend south {*}[lane_port_bits $port]
 }
-foreach port {4 5 6 7} {
-  lappend south {*}[port_slice lane_kill $port 1] {*}[port_slice lane_stall $port 1]
-}
-lappend south {*}[port_bits event_kind 3] {*}[port_bits event_bank 5] {*}[port_bits event_row 15] \
-  {*}[port_bits event_phase 1] {*}[port_bits event_warp 11]
+set events [concat [port_bits event_kind 3] [port_bits event_bank 5] [port_bits event_row 15] \
+  [port_bits event_phase 1] [port_bits event_warp 11]]
 
 set slots [band_slots {M5} 2.0 [expr {$width - 2.0}] $origin_x]
-place_on_slots S $south [spread_slots $slots [llength $south] "south edge"]
+set event_start [expr {[llength $slots] - 2 * [llength $events]}]
+set event_slots [spread_slots [lrange $slots $event_start end] [llength $events] "event corner"]
+set lane_slots [spread_slots [lrange $slots 0 [expr {$event_start - 1}]] [llength $south] "south edge"]
+place_on_slots S [concat $south $events] [concat $lane_slots $event_slots]
 
 # ------------------------------------------------------------------
-# Inner edge: crossing lanes, sector writes and updates, on M4 and M6
+# Inner edge: stalls, kills, sector writes, updates and crossing lanes
 # ------------------------------------------------------------------
 
 # The copy engine packs its facing pins on the same slots, so every
 # net crosses the channel straight.
-# Sector writes come lowest: their data enter the copy engine at its
-# south edge, and this keeps their climb through it short.
-set inner [concat \
-  [port_bits sector_valid] [port_bits sector_row 7] [port_bits sector_mask 7] \
-  [port_bits sector_data 511] \
-  [port_bits update_valid] [port_bits update_bank 2] [port_bits update_row 7] \
-  [port_bits update_bytes 15] [port_bits update_full]]
+# Stalls and kills come lowest, nearest the lane ports and the lane-kill
+# OR between the copy engine's bands. Sector writes follow, because their
+# data enter the copy engine at its south edge.
+set inner {}
+foreach port {0 1 2 3 4 5 6 7} {
+  lappend inner "lane_stall\[$port\]" "lane_kill\[$port\]"
+}
+lappend inner {*}[port_bits sector_valid] {*}[port_bits sector_row 7] {*}[port_bits sector_mask 7] \
+  {*}[port_bits sector_data 511] \
+  {*}[port_bits update_valid] {*}[port_bits update_bank 2] {*}[port_bits update_row 7] \
+  {*}[port_bits update_bytes 15] {*}[port_bits update_full]
 foreach port {4 5 6 7} {
   lappend inner {*}[lane_port_bits $port]
 }

@@ -19,6 +19,7 @@ export MACRO_LIBS           = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                               $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SLOW_LIB_FILES       = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export TYPICAL_LIB_FILES    = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export ADDITIONAL_LEFS      = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                               $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS      = $(MACRO_LIBS)
@@ -35,6 +36,7 @@ export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/../common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.0
+export MACRO_PLACE_HALO     = 2 2
 export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl
 export GDS_ALLOW_EMPTY      = fake.*
 
@@ -43,6 +45,9 @@ export GDS_ALLOW_EMPTY      = fake.*
 # ------------------------------------------------------------------
 
 export PLACE_DENSITY        = 0.40
+export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/pre_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/feedthrough_release.tcl
+export FEEDTHROUGH_BITS     = 2528
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# macros.tcl: SRAM between the group bands, tag files beside it
+# macros.tcl: SRAM between the group bands, tag files above it
 # ------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -37,7 +37,7 @@ foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
     continue
   }
-  if {![regexp {^(sector|update|xreq|xret|xin_req|xout_ret)_} [$bterm getName] -> kind]} {
+  if {![regexp {^(sector|update|group|xreq|xret|xin_req|xout_ret)_} [$bterm getName] -> kind]} {
     continue
   }
   set box [$bterm getBBox]
@@ -53,32 +53,33 @@ foreach bterm [$block getBTerms] {
 }
 puts "macros: gap between group bands from $band_top to $band_bottom, upper writes to $writes_top"
 
-# Descriptor SRAM: in the gap at the east edge, pins west to the open
-# part of the gap, which carries the vertical wiring
+# Descriptor SRAM: in the middle of the gap, so that the vertical wiring
+# of each side edge passes it in a corridor of its own. The east corridor
+# leads past the tag files into the open upper band.
 set descriptor [macros_of $block fakeram7_64x256 1]
 set master [[$block findInst $descriptor] getMaster]
 set width [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
-set east_gap 1.080
-set x [on_grid [expr {$core_x1 - $east_gap - $width}] $grid]
+set x [on_grid [expr {($core_x0 + $core_x1 - $width) / 2.0}] $grid]
 set y [on_grid [expr {($band_top + $band_bottom - $height) / 2.0}] $grid]
 place_macro -macro_name $descriptor -location [list $x $y] -orientation R0
 puts "macros: descriptor SRAM at $x $y"
-set descriptor_x $x
+set descriptor_y $y
+set descriptor_height $height
 
-# Tag files: a facing pair west of the SRAM, in the upper write band,
-# where the only horizontal wiring runs out to the two edges. The open
-# part of the gap below them and the SRAM's column beside them leave the
-# vertical wiring a path at every height, and the strip left at the west
-# edge lets group 1's write pins escape.
+# Tag files: a facing pair in the upper write band, where only write pins
+# run out to the edges, above the west half of the SRAM and clear of its
+# top keep-out. The strip left at the west edge lets group 1's write pins
+# escape.
 set tags [macros_of $block fakeregfile_128x64 2]
 set master [[$block findInst [lindex $tags 0]] getMaster]
 set width [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
 set column 4.000
-set x_right [on_grid [expr {$descriptor_x - 2.0 * $::env(MACRO_ROWS_HALO_X) - $width}] $grid]
-set x_left [on_grid [expr {$x_right - $column - $width}] $grid]
+set x_left [on_grid [expr {$core_x0 + 5.7}] $grid]
+set x_right [on_grid [expr {$x_left + $width + $column}] $grid]
 set y [on_grid [expr {($band_bottom + $writes_top - $height) / 2.0}] $grid]
+set y [expr {max($y, ceil(($descriptor_y + $descriptor_height + 2.0 * $::env(MACRO_ROWS_HALO_Y)) / $grid) * $grid)}]
 place_macro -macro_name [lindex $tags 0] -location [list $x_left $y] -orientation MY
 place_macro -macro_name [lindex $tags 1] -location [list $x_right $y] -orientation R0
 puts "macros: tag files at $x_left and $x_right, y $y"

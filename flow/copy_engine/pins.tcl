@@ -25,9 +25,15 @@ proc lane_set_bits {group request return} {
   return $bits
 }
 
-# Sector writes and updates of one group
+# Stalls and kills of one group, by group port, then its sector writes and
+# updates, in the order of the group's inner edge
 proc group_write_bits {group} {
-  return [concat \
+  set bits {}
+  foreach port {0 1 2 3 4 5 6 7} {
+    set index [expr {8 * $group + $port}]
+    lappend bits "group_stall\[$index\]" "group_kill\[$index\]"
+  }
+  return [concat $bits \
     [port_slice sector_valid $group 1] [port_slice sector_row $group 8] \
     [port_slice sector_mask $group 8] [port_slice sector_data $group 512] \
     [port_slice update_valid $group 1] [port_slice update_bank $group 3] \
@@ -57,11 +63,19 @@ proc group_band {west_group east_group shift origin_y} {
 }
 
 # ------------------------------------------------------------------
-# South edge: fabric responses on M3 and M5
+# South edge: lane kills and fabric responses on M3 and M5
 # ------------------------------------------------------------------
 
-set south [concat [port_bits fab_rsp_valid] [port_bits fab_rsp_tag 8] \
-  [port_bits fab_rsp_data 511] [port_bits fab_rsp_credit]]
+# Cancels and kills of lanes 0 to 3 at the west end and of lanes 4 to 7 at
+# the east end, over the lane queues of their side of the strip
+set west_lanes {}
+set east_lanes {}
+foreach lane {0 1 2 3} {
+  lappend west_lanes "lane_cancel\[$lane\]" "lane_kill\[$lane\]"
+  lappend east_lanes "lane_cancel\[[expr {$lane + 4}]\]" "lane_kill\[[expr {$lane + 4}]\]"
+}
+set south [concat $west_lanes [port_bits fab_rsp_valid] [port_bits fab_rsp_tag 8] \
+  [port_bits fab_rsp_data 511] [port_bits fab_rsp_credit] $east_lanes]
 set slots [band_slots {M3 M5} 1.0 [expr {$width - 1.0}] $origin_x]
 place_on_slots S $south [spread_slots $slots [llength $south] "south edge"]
 
