@@ -144,6 +144,11 @@ copy-engine macro, some 3,000 um2 of its core. The copy engine sets a halo of
 2 um, which keeps a routing channel of 1 um outside the keep-out at each macro
 edge (``MACRO_PLACE_HALO``).
 
+The top sets the halo to 1 um, the width of its keep-out. With the
+platform's halo the blockage around every partition was 5.1 um wide, which
+left 0.98 um of each vertical channel, 1.65 um of each channel between
+groups and the lower 6.8 um of the strip to global placement (run 009).
+
 4 Pin plan
 ==========
 
@@ -337,6 +342,8 @@ copy engine, 007e, 3_3     -107.0   -2,116.1   -11.2     18.1%     122    48.88
 copy engine, 007e, 4       -61.6    -1,686.8   +10.2     16.7%     121    49.71
 top, 008, 3_3              -1,097.9 -226,035   +1.3      17.5%     427
 top, 008, 4                -83.5    -4,765     +18.8     25.6%     685
+top, 009a, 3_3             -850.5   -71,465    +1.8      16.0%     417
+top, 009a, 4               -107.2   -5,833     +20.0     15.5%     658
 ========================== ======== ========== ========= ========= ====== =======
 
 The bank group's misses after the tree are all port paths whose registers are
@@ -352,15 +359,20 @@ but puts the tag files into the gap, where the macros wall off the vertical
 wiring, and was dropped (run 007b). With the SRAM in the middle of the gap
 the peak is 121%, down from 149%.
 
-The top's worst paths are the crossing lanes from the strip to the far
-groups, the event stage to the wait table and the lane queues to the wait
-table, each two to nine times its direct distance. A quarter of the die
-overflows, the strip horizontally and the vertical channels where the far
-crossing nets turn into the copy engine's pins (run 008).
+With the channels open to global placement, the top's tracks over capacity
+fell by 43% and the share of the die above 100% from 25.6% to 15.5% (runs 008
+and 009a). The strip is no longer the main overflow. What remains is vertical
+in the two channels, where each band's 632 far crossing nets climb to the copy
+engine's pins, and in the gcells on the partitions' edges. The worst path is
+the event stage of group 1 to ``wake_valid`` (882 um of route for 93 um of
+distance), followed by the crossing lanes to the far groups, whose routes are
+1.2 to 1.8 times their distance. Holding the wait table in the strip, or the
+event registers at the group pins, made both the overflow and the worst
+slack worse, and neither is in the flow (runs 009b to 009d).
 
 The picture of each level is made by its ``place-<level>`` target at
 build/<level>/placed.png: bank group run 006, copy engine run 007e, top run
-008.
+009a.
 
 The scan flops are swapped in, with ``scan_en`` on every enable. The chains are
 not stitched yet, and the check says so.

@@ -36,3 +36,11 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 008,2026-12-20,acb,4,-83.5,-4765.0,18.8,25.6,not run,,42820,7130 hold buffers; crossing lanes and event stage worst; peak 685% in the east channel
 007f,2026-12-20,copy_engine,3_3,-74.0,-2010.4,-12.1,22.4,not run,50.60,31829,as 007e at 62.856 um (trial of the width only); peak 124%
 007f,2026-12-20,copy_engine,4,-71.4,-1915.1,7.4,23.1,not run,51.21,32209,inside the window after the tree; more overflow; peak 124%
+009a,2026-12-20,acb,3_3,-850.5,-71464.6,1.8,16.0,not run,,33794,macro halo 1 um; channels open to global placement; peak 417%
+009a,2026-12-20,acb,4,-107.2,-5832.8,20.0,15.5,not run,,40804,6742 hold buffers; event stage to wake_valid worst; peak 658% at group 2's inner edge
+009b,2026-12-20,acb,3_3,-729.7,-163410.6,1.7,26.9,not run,,35085,009a with wait table and event stage regions; peak 1233%
+009b,2026-12-20,acb,4,-162.4,-32981.3,20.0,25.0,not run,,41095,lane queues to wait table worst; peak 3994% at the engine's south-east corner
+009c,2026-12-20,acb,3_3,-1524.8,-244624.7,1.4,22.5,not run,,33794,009a with event stage regions only; peak 464%
+009c,2026-12-20,acb,4,-232.8,-7983.2,20.0,26.1,not run,,41461,event path 1006 um for 113 um; peak 888%
+009d,2026-12-20,acb,3_3,-1177.3,-355623.5,1.6,39.8,not run,,35377,009b with a wait table box 240 um wide; peak 1453%
+009d,2026-12-20,acb,4,-196.9,-43654.3,18.1,35.4,not run,,40874,peak 2957% at the engine's south-east corner

@@ -35,6 +35,9 @@ export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/../common/scan_swap.tcl
 export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.0
+# The platform's halo of 10 um would block all but 1 um of each channel and
+# the upper 5 um of the strip to global placement
+export MACRO_PLACE_HALO     = 1 1
 export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl
 
 # ------------------------------------------------------------------
