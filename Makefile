@@ -7,7 +7,7 @@ ROOT   := $(abspath .)
 BUILD  := build
 LEVELS := bank_group copy_engine acb
 
-.PHONY: all help ci check-bench check-early check-floorplan signoff clean
+.PHONY: all help ci wake-seeds pictures clean
 
 all: help
 
@@ -17,7 +17,7 @@ help:
 	@echo "make place-LEVEL      floorplan, grid and global placement"
 	@echo "make eq-LEVEL         equivalence of the synthesised netlist with the RTL"
 	@echo "make model            protocol and pipeline models (outside CI)"
-	@echo "make signoff          every level from a clean checkout, then sign-off"
+	@echo "make wake-seeds       workload wake latency over ten seeds (outside CI)"
 
 # ------------------------------------------------------------------
 # Tool and flow includes
@@ -33,6 +33,15 @@ include model/model.mk
 
 ci:
 	bash scripts/ci.sh
+
+wake-seeds:
+	bash scripts/wake_seeds.sh
+
+# The pictures in doc/images are the placed layouts of each level, scaled
+pictures:
+	convert $(BUILD)/acb/placed.png -resize 800x doc/images/acb_placed.png
+	convert $(BUILD)/bank_group/placed.png -resize 600x doc/images/bank_group_placed.png
+	convert $(BUILD)/copy_engine/placed.png -resize 220x doc/images/copy_engine_placed.png
 
 clean:
 	rm -rf $(BUILD)/*

@@ -75,7 +75,10 @@
       "+test=tags",
       "+test=registers",
       "+test=resets",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=barriers",
+      "+test=pressure",
+      "+test=reset_rmw"
     ],
     "timescale": "1ns/1ps"
   },

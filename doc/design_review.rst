@@ -192,8 +192,11 @@ The cases of the second review are listed below.
      - One pin set in a vertical channel cannot carry sector data and crossing
        lanes to both groups on its side.
      - high
-     - Separate copy-engine pin sets facing each group, with fan-out and return
-       merge inside the copy engine (section 6.9).
+     - Separate copy-engine pin sets facing each group. Placement run 002 then
+       showed the fan-out inside the engine too dense to route, so each group's
+       crossing lanes now cross the engine straight at that group's height and
+       the top drives the per-group valids and merges the far returns (section
+       6.9).
      - pin placement and global route of the copy engine and the top,
        ``conflicts`` for the crossing lanes
    * - 5
@@ -210,7 +213,54 @@ The cases of the second review are listed below.
        with an ordering rule (section 6.3).
      - ``copies``
 
-5 Open items from the specification
+5 Findings of placement and simulation
+======================================
+
+Later runs raised the cases below. They were fixed in the RTL and constraints
+before the RTL is frozen, and each is covered by the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - The stall OR sat in the south strip, so a stall in group 3 reached group
+       3's own kill input over a 945 um route, 366 ps late at the slow corner.
+     - high
+     - The OR sits in the copy engine between the groups' bands, with stall and
+       kill pins at band height (section 7.1).
+     - top placement runs after 005, ``conflicts``
+   * - P-2
+     - Group events reached the wait table over 676 um of congested route, 201 ps
+       late.
+     - medium
+     - One register on each group's events before the wait table. The wake
+       takes one cycle more (section 8.2).
+     - top placement runs after 005, ``workload``
+   * - P-3
+     - Bank-group input registers sat behind clock gates enabled straight from
+       input ports, so every bank-group miss after the clock tree started at a
+       port, and a 0 ps minimum input delay drew 4,268 hold buffers.
+     - medium
+     - Flop enables on the input registers, 60 ps minimum input delay on
+       partition inputs.
+     - bank-group placement runs after 004
+   * - P-4
+     - Under other seeds of the workload, a copy's barrier update waits
+       behind a lane read-modify-write to another word of the barrier's bank,
+       and the wake takes 14 cycles against the target of 13.
+     - high
+     - Open. The flush update now leaves with its last sector, which saved a
+       cycle on the nominal path. A bypass of the empty event queue would save
+       another but lengthens a path that is already short of time.
+     - ``make wake-seeds`` (``workload`` at seeds 1 to 10), a listed miss
+
+6 Open items from the specification
 ===================================
 
 The specification lists limits found by reasoning that no fix removes

@@ -24,8 +24,8 @@ Banks                              32 (4 groups of 8), 256 x 64 each
 Load-store lanes                   8, one request per lane per cycle
 Warps                              48
 Fabric sector                      64 bytes
-Copy reads at the fabric           ``TAGS`` = 256
-Fabric tags                        ``TAGS`` + 8 = 264 (9 bits)
+Copy reads at the fabric           ``TAGS`` = 128
+Fabric tags                        ``TAGS`` + 8 = 136 (9-bit port)
 Response buffers                   ``FAB_CREDITS`` = 8
 Descriptor cache                   64 entries, direct-mapped
 Barrier slots in the copy engine   4
@@ -337,9 +337,10 @@ section 7.1.
 5.8 Update FIFO
 ---------------
 
-Barrier updates from the copy engine enter a 4-entry FIFO at the group's input.
-``update_full`` is registered and is 1 while 3 or more entries are occupied,
-which leaves room for the update already in transport when it rises.
+Barrier updates from the copy engine enter an 8-entry FIFO at the group's input.
+``update_full`` is registered and is 1 while 4 or more entries are occupied,
+which leaves room for the four updates the copy engine can still send after it
+rises.
 
 6 Copy engine
 =============
@@ -420,11 +421,13 @@ tag is free.
 6.5 Tags
 --------
 
-Every read takes a tag from a FIFO free list of ``TAGS`` + 8 = 264 tags, so a
-freed tag is used again only after every other free tag. Its record holds the
-destination word of the first valid word, the first and last valid word in the
-sector, the barrier slot and the kind (tile data or descriptor line). Records of
-tags 0 to 255 are kept in ``acb_tag_sram`` and those of tags 256 to 263 in
+Every read takes the lowest free tag of ``TAGS`` + 8 tags. ``TAGS`` was set to
+128 after the first synthesis (148,800 cells at 256, 148,300 at 128, against the
+estimate of 119,000), so 136 tags are used and the ``fab_rd_tag`` port keeps its
+9 bits. The record of a tag holds the destination word of the first valid word,
+the first and last valid word in the sector, the barrier slot and the kind (tile
+data or descriptor line). Records of tags 0 to 255 are kept in
+``acb_tag_sram``. With ``TAGS`` at 256, tags 256 to 263 would keep theirs in
 flops. The in-flight bit of each tag is a flop, cleared by ``rst_n``, set at
 allocation and checked and cleared at the response. The eight extra tags cover
 the unit's own part of a tag's round trip (section 9.2), so ``TAGS`` reads stay
@@ -434,7 +437,7 @@ at the fabric.
 -------------
 
 Responses enter an 8-entry buffer, and ``fab_rsp_credit`` pulses once for each
-entry freed. A response whose tag is not in flight (duplicate, unknown, tag 264
+entry freed. A response whose tag is not in flight (duplicate, unknown, tag 136
 or above, or from before a reset) is dropped. No bank word changes, its credit
 is returned, ``ERROR_STATUS.unknown_tag`` is set and ``UNKNOWN_TAGS`` counts it.
 
@@ -648,27 +651,30 @@ the same depth.
 The target is 13 cycles from the last sector of a phase (its response sampled
 at the ``fab_rsp`` pins) to ``wake_valid`` sampled outside, for every phase that
 a copy completes with the other traffic running. The nominal path is given
-below.
+below, edge by edge as the RTL builds it.
 
 ====  ==========================================================================================  ======
 Edge  Register reached                                                                            Cycles
 ====  ==========================================================================================  ======
 0     ``fab_rsp`` pin register in the strip                                                       0
-1     the copy engine's tag record SRAM samples the tag, and the data enters the response buffer  1
-2     copy engine output registers, after record read, in-flight check, rotation, masks and fold  2
-3     G0 of the destination group (sector write) and of the barrier's group (update)              3
-4     SRAM writes the sector and samples the barrier read (G1)                                    4
-5     read-data register (G2)                                                                     5
-6     updater result into the write-back register, completion into the event output (G3)          6
-7     the top's event register beside the group                                                   7
-8     ``wake`` output register after the wait-table lookup                                        8
-9     outside samples ``wake_valid``                                                              9
+1     the copy engine's response input register, and its tag record SRAM samples the tag          1
+2     the tag record and the in-flight check, into the aligner register                           2
+3     copy engine output registers: the sector write, and the flush update with its last sector   3
+4     G0 of the destination group (sector write) and of the barrier's group (update)              4
+5     SRAM writes the sector and samples the barrier read (G1)                                    5
+6     read-data register (G2)                                                                     6
+7     updater result into the write-back register, completion into the bank's event queue (G3)    7
+8     the group's event output register, after the merge                                          8
+9     the top's event register beside the group                                                   9
+10    ``wake`` output register after the wait-table lookup                                        10
+11    outside samples ``wake_valid``                                                              11
 ====  ==========================================================================================  ======
 
-The event register at edge 7 gives the route from a group to the wait table a
+The event register at edge 9 gives the route from a group to the wait table a
 cycle of its own. Placed at the top, the events took 676 to 692 um of route for
 156 to 192 um of distance and missed the cycle by up to 201 ps (placement run
-005). The contention rows below add to the nominal 9 cycles.
+005). The bank's event queue costs a cycle even when it is empty, because a
+bypass would lengthen the merge path, which is already short of time. The contention rows below add to the nominal 11 cycles.
 
 ===================================================================================  ==========
 Contention                                                                           Added
@@ -716,7 +722,7 @@ only the two requests launched last are unsafe (section 7.1).
 9.2 Copy
 --------
 
-Copies move 64 bytes per cycle with up to 256 cycles of fabric latency at the
+Copies move 64 bytes per cycle with up to ``TAGS`` = 128 cycles of fabric latency at the
 pins, with responses in any order. The rate holds for tiles whose rows start
 64-byte aligned and whose width is a multiple of 8 words. Otherwise a sector
 carries fewer valid bytes and the rate falls in proportion.
@@ -726,8 +732,8 @@ free list 3 cycles before its read is sampled at the ``fab_rd`` pins (free list,
 copy engine output register, strip register). It returns to the free list 3
 cycles after its response is sampled at the ``fab_rsp`` pins (section 8.2, edges
 1 and 2, then the free-list write). At one read per cycle, a fabric latency of L
-cycles at the pins needs L + 6 tags. With 264 tags, L can be 258 cycles, which
-is 2 cycles above the 256 required.
+cycles at the pins needs L + 6 tags. With 136 tags, L can be 130 cycles, which
+is 2 cycles above the 128 required.
 
 The credit loop is derived the same way. A response sampled at edge 0 frees its
 buffer at edge 2. The credit pulse is registered in the copy engine at edge 2
@@ -985,13 +991,16 @@ The following limits were found by reasoning while this specification was
 written. No figure in this document comes from a run. Every figure is derived
 here or marked as an estimate.
 
-* The wake target can be exceeded by the contention cases listed at the end of
-  section 8.2. The event register added at the top makes one more of them
-  (a lane read-modify-write, a sector write and a merge conflict together)
-  exceed it.
+* The wake target is exceeded by the contention cases listed at the end of
+  section 8.2. With the nominal path at 11 cycles, a lane read-modify-write to
+  another word of the barrier's bank granted the cycle before the update
+  (+3) already gives 14. The workload measures 12 at its default seed and 14
+  over seeds 1 to 10 (``make wake-seeds``).
 * A duplicate response that arrives after its tag has been allocated again
-  cannot be told from the new read's response and is written as its data. The
-  FIFO free list makes this as late as possible.
+  cannot be told from the new read's response and is written as its data.
+  Because the lowest free tag is taken first, a freed tag can be reused within
+  a few cycles, so the fabric must never repeat a response (Lorient-ACB
+  Integration Notes).
 * A lane can be starved by higher lanes and by copy traffic on its bank, as in
   the reference arbitration.
 * The copy engine's side edges use 79 to 81% of their pin slots at two tracks

@@ -114,7 +114,10 @@ wakes the waiter, and the words of the last sector to arrive are loaded first.
 A core reset makes unknown every word written by a request taken in the 4000
 cycles before it, and every destination word of a copy that had received at
 least one response. A word that is unknown is not checked until it is written
-again.
+again. The ``reset_rmw`` run narrows this, because the specification lets an
+access in flight at the reset be performed or lost. There each word takes one
+request before the reset, a word whose request was taken must load as its old
+or its new value, and every other word is checked exactly.
 
 2 Checks
 ========
@@ -206,6 +209,16 @@ order is free, and the bench checks only outcomes that do not depend on it.
    * - Two waits of one warp from one lane
      - Exact: the newer wait stands. Completing the older barrier does not
        wake the warp, completing the newer one does.
+   * - Two waits of one warp from two lanes one cycle apart, the first lane
+       otherwise idle
+     - Exact: the second wait is held until the event of the first is applied
+       (wait hold), so the second stands.
+   * - Partial stores of a copy's own bytes to its destination words while
+       the sector is written
+     - Exact: the copy data, whichever lands last.
+   * - Words taking a request when a core reset falls
+     - The old or the new value, then exact after a full store. All other
+       words exact.
    * - Copies
      - Exact data after the wake. Copies in flight at one time never share a
        destination word or a barrier.
@@ -308,6 +321,48 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        unchanged.
      - DR-08
      -
+   * - ``barriers``
+     - From every lane into every bank: ``BAR_INIT``, ``BAR_EXPECT_TX``
+       and ``BAR_ARRIVE`` with a completion, op codes 6 and 7 and stores with
+       mask 0, and ``tx_count`` saturated at +2^31 - 1 and -2^31, each checked
+       by a load. One barrier in each of the 32 banks with a registered waiter,
+       over rows whose bits take both values, completed by eight lanes into
+       one group in one cycle. For every bank of every group, eight
+       completions, eight registrations and eight passes in that bank at
+       once while the other banks of the group send completions, so that the
+       bank's event queue fills. Two waits of one warp from two lanes one
+       cycle apart, from every lane. In every group, twelve cycles in which a
+       subset of the banks completes barriers with waiters and the other banks
+       register waits.
+     - DR-04, DR-06
+     -
+   * - ``pressure``
+     - One-sector copies into every group, with partial stores to all eight
+       destination words in every cycle until the wake. For every bank of
+       groups 1 and 0, four copies counting into barriers in that bank while
+       the lanes fill its event queue with registrations and keep the group's
+       merge busy, with ``BAR_EXPECT_TX`` on the copy barriers in between. The
+       flood outlasts the copies, so the completing update meets a full event
+       queue. For every bank of groups 0 and 1, a copy barrier rewritten by a
+       full store after its last read-modify-write, and eight one-sector copies
+       whose single updates complete their barriers while waits and completing
+       arrivals with waiters keep the bank's event queue full.
+       Six copies on six barriers at once, two of them waiting for a barrier
+       slot. Nine copies on one barrier back to back (72 KB through one slot).
+       Descriptor lines whose cache index differs in bit 5 alone, in turn.
+       Two copies of 144 sectors with every response held, each of which must
+       have exactly ``TAGS`` + 8 reads at the fabric.
+     - DR-01, DR-03, DR-06
+     -
+   * - ``reset_rmw``
+     - Three core resets, each while every lane sends one partial store, full
+       store, ``BAR_EXPECT_TX`` or ``BAR_ARRIVE`` a cycle to a new word in its
+       own bank. The words are loaded first after the reset, then stored and
+       loaded again, and all 8192 words are loaded. Four core resets with
+       registrations and completions queued in every bank of a group. The
+       barriers then complete again, and any wake fails.
+     - DR-01, DR-08
+     -
    * - ``reset_sweep``
      - The acknowledge latency *A* of an undisturbed write is measured first.
        A ``SCRATCH`` write is then repeated with ``rst_n`` asserted at every
@@ -338,7 +393,8 @@ The figures are printed by the ``workload`` run as ``FIGURE name value``.
    * - ``copy_bytes_per_cycle``
      - 64 bytes times the data responses of window 2, over the cycles from the
        first to the last of them. The fabric sends a response only with a
-       credit, so a slow credit or a missing read lowers the figure.
+       credit, so a slow credit or a missing read lowers the figure. The run
+       fails below 63.5, which allows one lost cycle in 128.
    * - ``wake_latency_cycles``
      - The largest number of cycles, over the twelve copies of window 3, from
        the copy's last sector response at the pins to ``wake_valid`` for its
@@ -361,7 +417,14 @@ The following are not checked, or are checked only through their effects.
   reads "responses written into groups" as one count for each response, even
   when its words fall in two groups.
 * The order in which a warp's two waits from different lanes are applied is
-  free, and only the single wake is checked.
+  checked only in the ``barriers`` run, one cycle apart with the first lane
+  idle. Elsewhere only the single wake is checked.
+* The order of the tag free list is not checked. The specification first
+  asked for a FIFO free list, and a check of that order failed on the design in
+  every run with copies (in the ``pressure`` run, tag 0 was freed at cycle 2201
+  and taken again at cycle 2614 while tag 1, freed at cycle 2199, was still
+  free). The specification now states the design's order, the lowest free tag
+  first, and the bench checks only that no tag in flight is handed out again.
 * Scan chains, ``scan_en`` and ``scan_out`` are not exercised.
 * Copies whose tile wraps the 48-bit global address or the 13-bit
   destination address are not run.

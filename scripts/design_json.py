@@ -25,7 +25,8 @@ TOP = [*sources("rtl/acb_top_*.sv"), "rtl/acb.sv"]
 BENCH = ["tb/acb_model.sv", "tb/acb_tb.sv"]
 
 RUNS = ["+test=workload", "+test=conflicts", "+test=hazards", "+test=events", "+test=copies",
-        "+test=tags", "+test=registers", "+test=resets", "+test=reset_sweep"]
+        "+test=tags", "+test=registers", "+test=resets", "+test=reset_sweep", "+test=barriers",
+        "+test=pressure", "+test=reset_rmw"]
 
 CLOCKS = [{"port": "clk", "period_ns": 0.888, "target_ns": 0.888},
           {"port": "cfg_clk", "period_ns": 10.0, "target_ns": 10.0}]

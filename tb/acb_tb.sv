@@ -124,6 +124,7 @@ module acb_tb;
   localparam int CHK_MODEL  = 2;
   localparam int CHK_UPTO   = 3;
   localparam int CHK_AGENT  = 4;
+  localparam int CHK_EITHER = 5;
 
   localparam int WS_NONE     = 0;
   localparam int WS_INFLIGHT = 1;
@@ -147,6 +148,7 @@ module acb_tb;
     bit          model;
     int          check;
     logic [63:0] want;
+    logic [63:0] alt;
     int          aux;
     int          measure;
     int          issue_tick;
@@ -239,6 +241,8 @@ module acb_tb;
   logic [8:0]  rd_hold_tag;
   logic [47:0] hold_addr[$];
   bit    hold_all;
+  bit    hold_data;
+  int    data_read_count;
   int    data_rsp_count;
   int    drop_rsp_count;
   int    first_rsp_tick;
@@ -256,6 +260,7 @@ module acb_tb;
   int    cmd_accept_tick;
 
   // Resets
+  int    forget_span;
   int    rst_fall_tick;
   int    rst_rise_tick;
   bit    in_reset;
@@ -287,7 +292,8 @@ module acb_tb;
     r.mask       = mask;
     r.model      = 1;
     r.check      = CHK_MODEL;
-    r.want     = '0;
+    r.want       = '0;
+    r.alt        = '0;
     r.aux        = 0;
     r.measure    = 0;
     r.issue_tick = 0;
@@ -453,6 +459,12 @@ module acb_tb;
         if (data !== r.want) begin
           fail($sformatf("lane %0d op %0d addr 0x%04h issued at %0d returned 0x%016h, expected 0x%016h",
                          lane, r.op, r.addr, r.issue_tick, data, r.want));
+        end
+      end
+      CHK_EITHER: begin
+        if (data !== r.want && data !== r.alt) begin
+          fail($sformatf("lane %0d load of 0x%04h after a core reset returned 0x%016h, neither the new 0x%016h nor the old 0x%016h",
+                         lane, r.addr, data, r.want, r.alt));
         end
       end
       CHK_UPTO: begin
@@ -672,7 +684,7 @@ module acb_tb;
     r.desc    = model.desc_mem.exists(addr[47:6]);
     r.due     = cycle + fab_latency(r.desc);
     r.copy_id = -1;
-    r.hold    = hold_all;
+    r.hold    = hold_all || (hold_data && !r.desc);
     r.keep    = 0;
     r.inject  = 0;
     r.data    = '0;
@@ -697,6 +709,9 @@ module acb_tb;
       end
     end
     fab_read_count++;
+    if (!r.desc) begin
+      data_read_count++;
+    end
     pend.push_back(r);
   endfunction
 
@@ -1085,7 +1100,7 @@ module acb_tb;
   function automatic void core_reset_model();
     copy_rec c;
     for (int i = 0; i < write_hist_addr.size(); i++) begin
-      if (cycle - write_hist_tick[i] < FORGET_SPAN) begin
+      if (cycle - write_hist_tick[i] < forget_span) begin
         model.forget(write_hist_addr[i]);
       end
     end
@@ -1139,15 +1154,18 @@ module acb_tb;
   endfunction
 
   // Assert rst_n at a point inside the clk period, hold, and release
-  task automatic core_reset(int hold_cycles, real phase, bit first_loads = 0);
+  task automatic core_reset(int hold_cycles, real phase, int first_loads = 0);
     @(negedge clk);
     #(period_ns * phase);
     rst_n    = 1'b0;
     in_reset = 1;
     rst_fall_tick = cycle;
     core_reset_model();
-    if (first_loads) begin
+    if (first_loads == 1) begin
       first_after_reset();
+    end
+    if (first_loads == 2) begin
+      spray_after_reset();
     end
     repeat (hold_cycles) @(negedge clk);
     #(period_ns * phase);
@@ -1343,6 +1361,7 @@ module acb_tb;
       tag_out[t] = 0;
     end
     lane_gap_pct       = 0;
+    forget_span        = FORGET_SPAN;
     rnd_row_lo         = 0;
     rnd_row_hi         = OWN_ROWS - 1;
     rnd_banks          = '1;
@@ -1361,6 +1380,8 @@ module acb_tb;
     fab_pair_count     = 0;
     rd_hold            = 0;
     hold_all           = 0;
+    hold_data          = 0;
+    data_read_count    = 0;
     data_rsp_count     = 0;
     drop_rsp_count     = 0;
     first_rsp_tick     = -1;
@@ -1431,7 +1452,7 @@ module acb_tb;
 
   // Barrier set up on lane 0 so that the copy completes the phase, with a
   // registered waiter; the command goes out once the wait is registered
-  task automatic copy_with_waiter(cmd_t c, int bytes, int warp, int lane);
+  task automatic copy_with_waiter(cmd_t c, int bytes, int warp, int lane, bit send = 1);
     lreq_t r;
     push_urgent(lane, mk(OP_BAR_INIT, warp, c.barrier, 64'd1, 8'hFF));
     push_urgent(lane, mk(OP_BAR_ARRIVE, warp, c.barrier, 64'(bytes), 8'hFF));
@@ -1439,7 +1460,9 @@ module acb_tb;
     push_urgent(lane, r);
     wait_registered(warp, 2000);
     waiter_bar[warp] = int'(c.barrier);
-    cmd_q.push_back(c);
+    if (send) begin
+      cmd_q.push_back(c);
+    end
   endtask
 
   function automatic bit copy_busy_on(int bar, int first_word, int last_word);
@@ -1616,6 +1639,9 @@ module acb_tb;
     wait_lanes(4000);
     copy_bpc = real'(rsp_bytes) / real'(last_rsp_tick - first_rsp_tick + 1);
     $display("FIGURE copy_bytes_per_cycle %0.2f", copy_bpc);
+    if (copy_bpc < 63.5) begin
+      fail($sformatf("aligned copies at %0d cycles of fabric latency moved %0.2f bytes a cycle, below 64", TAGS, copy_bpc));
+    end
     fab_pair_mode = 0;
 
     // Window 3: copies, lane traffic, arrivals and waits together
@@ -2771,6 +2797,771 @@ module acb_tb;
   endtask
 
   // ==========================================================================
+  // Run: barriers
+  // ==========================================================================
+
+  function automatic bit phase_of(logic [12:0] a);
+    return model.mem[a][BAR_PHASE];
+  endfunction
+
+  // Every barrier op, op codes 6 and 7, a store with mask 0 and both
+  // saturation limits, from every lane into every bank
+  task automatic barrier_ops();
+    logic [12:0] a;
+    int          u;
+    int          d;
+    for (int k = 0; k < GROUPS * BANKS; k++) begin
+      for (int l = 0; l < LANES; l++) begin
+        u = (k + 4 * l) % (GROUPS * BANKS);
+        a = word_addr(96 + l, u / BANKS, u % BANKS);
+        d = 8 * (l + 1) + u;
+        push(l, mk(OP_BAR_INIT, l, a, 64'd1, 8'hFF));
+        push(l, mk(OP_BAR_EXPECT_TX, l, a, 64'(d), 8'hFF));
+        push(l, mk(OP_LOAD, l, a, '0, 8'h00));
+        push(l, mk(OP_BAR_ARRIVE, l, a, 64'd0, 8'hFF));
+        push(l, mk(OP_LOAD, l, a, '0, 8'h00));
+        push(l, mk(OP_BAR_EXPECT_TX, l, a, -64'(d), 8'hFF));
+        push(l, mk(OP_LOAD, l, a, '0, 8'h00));
+        push(l, mk(3'd6, l, a, '1, 8'hFF));
+        push(l, mk(3'd7, l, a, '1, 8'h00));
+        push(l, mk(OP_STORE, l, a, '1, 8'h00));
+        push(l, mk(3'd7, l, a, 64'h0123_4567_89AB_CDEF, 8'h0F));
+        push(l, mk(OP_LOAD, l, a, '0, 8'h00));
+
+        push(l, mk(OP_BAR_EXPECT_TX, l, a, 64'h7FFF_FFF0, 8'hFF));
+        push(l, mk(OP_BAR_EXPECT_TX, l, a, 64'(32'h100 + 32'(d)), 8'hFF));
+        push(l, mk(OP_LOAD, l, a, '0, 8'h00));
+        push(l, mk(OP_BAR_EXPECT_TX, l, a, 64'h7FFF_FFFF, 8'hFF));
+        push(l, mk(OP_BAR_EXPECT_TX, l, a, 64'hFFFF_FFFF, 8'hFF));
+        push(l, mk(OP_LOAD, l, a, '0, 8'h00));
+        push(l, mk(OP_BAR_INIT, l, a, 64'd3, 8'hFF));
+        push(l, mk(OP_BAR_EXPECT_TX, l, a, 64'h8000_0010, 8'hFF));
+        push(l, mk(OP_BAR_ARRIVE, l, a, 64'(32'hFFFF_FF00 - 32'(d)), 8'hFF));
+        push(l, mk(OP_LOAD, l, a, '0, 8'h00));
+        push(l, mk(OP_BAR_EXPECT_TX, l, a, 64'h8000_0000, 8'hFF));
+        push(l, mk(OP_BAR_ARRIVE, l, a, 64'd1, 8'hFF));
+        push(l, mk(OP_LOAD, l, a, '0, 8'h00));
+      end
+    end
+    wait_lanes(20000);
+  endtask
+
+  // One barrier in every bank, each with a waiter, over rows of varied bits;
+  // every lane completes one barrier of a group in the same cycle
+  task automatic barrier_spread();
+    logic [12:0] bar[GROUPS * BANKS];
+    int          warp[GROUPS * BANKS];
+    int          row;
+    for (int r = 0; r < 6; r++) begin
+      if (r % 2 == 0) begin
+        for (int u = 0; u < GROUPS * BANKS; u++) begin
+          case (r / 2)
+            0:       row = 8 * (u % BANKS) + u / BANKS;
+            1:       row = 255 - 8 * (u % BANKS) - u / BANKS;
+            default: row = (37 * u + 101) % 256;
+          endcase
+          bar[u] = word_addr(row, u / BANKS, u % BANKS);
+          push(u % LANES, mk(OP_BAR_INIT, 0, bar[u], 64'd1, 8'hFF));
+        end
+        wait_lanes(2000);
+      end
+      for (int u = 0; u < GROUPS * BANKS; u++) begin
+        warp[u] = (13 * u + 7 * r) % WARPS;
+        push((u + r) % LANES, mk_exact(OP_BAR_WAIT, warp[u], bar[u], 64'(phase_of(bar[u])), 64'd0));
+      end
+      wait_lanes(2000);
+      for (int u = 0; u < GROUPS * BANKS; u++) begin
+        wait_registered(warp[u], 200);
+      end
+      ticks(2);
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int l = 0; l < LANES; l++) begin
+          push(l, mk(OP_BAR_ARRIVE, l, bar[BANKS * g + (l + r) % BANKS], 64'd0, 8'hFF));
+        end
+      end
+      wait_lanes(2000);
+      for (int u = 0; u < GROUPS * BANKS; u++) begin
+        wait_warp(warp[u], 200);
+      end
+      for (int u = 0; u < GROUPS * BANKS; u++) begin
+        push(u % LANES, mk(OP_LOAD, 0, bar[u], '0, 8'h00));
+      end
+      wait_lanes(2000);
+    end
+  endtask
+
+  // Completions, registrations and passes in one bank at once, while the
+  // other banks of the group keep the event merge busy with completions.
+  // Barrier k: kind k % 3 is 0 (waiter registered before, arrival in the
+  // burst), 1 (wait registered in the burst) or 2 (wait passes in the burst).
+  task automatic event_storm(int g, int x);
+    logic [12:0] bar[24];
+    logic [12:0] noise[BANKS];
+    int          warp[24];
+    int          l;
+
+    for (int k = 0; k < 24; k++) begin
+      bar[k]  = word_addr((37 * k + 11 * x + 3 * g + 13) % 256, g, x);
+      warp[k] = (29 * k + 7 * x + g) % WARPS;
+      push(k % LANES, mk(OP_BAR_INIT, 0, bar[k], 64'd1, 8'hFF));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      noise[b] = word_addr((8 * x + b + 200) % 256, g, b);
+      if (b != x) begin
+        push(b, mk(OP_BAR_INIT, 0, noise[b], 64'd1, 8'hFF));
+      end
+    end
+    wait_lanes(2000);
+    for (int k = 1; k < 24; k += 2) begin
+      push(k % LANES, mk(OP_BAR_ARRIVE, 0, bar[k], 64'd0, 8'hFF));
+    end
+    wait_lanes(2000);
+    for (int k = 0; k < 24; k += 3) begin
+      push(k % LANES, mk_exact(OP_BAR_WAIT, warp[k], bar[k], 64'(phase_of(bar[k])), 64'd0));
+    end
+    wait_lanes(2000);
+    for (int k = 0; k < 24; k += 3) begin
+      wait_registered(warp[k], 200);
+    end
+
+    // Burst
+    ticks(2);
+    for (int k = 0; k < 24; k++) begin
+      l = k % LANES;
+      case (k % 3)
+        0:       push(l, mk(OP_BAR_ARRIVE, l, bar[k], 64'd0, 8'hFF));
+        1:       push(l, mk_exact(OP_BAR_WAIT, warp[k], bar[k], 64'(phase_of(bar[k])), 64'd0));
+        default: push(l, mk_exact(OP_BAR_WAIT, warp[k], bar[k], 64'(!phase_of(bar[k])), 64'd1));
+      endcase
+      for (int j = 0; j < 4; j++) begin
+        push(l, mk(OP_BAR_ARRIVE, l, noise[(x + 1 + (k + j) % 7) % BANKS], 64'd0, 8'hFF));
+      end
+    end
+    wait_lanes(4000);
+    for (int k = 0; k < 24; k += 3) begin
+      wait_warp(warp[k], 500);
+    end
+    for (int k = 1; k < 24; k += 3) begin
+      if (wstate[warp[k]] != WS_REG) begin
+        fail($sformatf("wait of warp %0d on 0x%04h in the burst is not registered (state %0d)",
+                       warp[k], bar[k], wstate[warp[k]]));
+      end
+    end
+
+    // Release the burst's registrations
+    for (int k = 1; k < 24; k += 3) begin
+      push(k % LANES, mk(OP_BAR_ARRIVE, 0, bar[k], 64'd0, 8'hFF));
+    end
+    wait_lanes(2000);
+    for (int k = 1; k < 24; k += 3) begin
+      wait_warp(warp[k], 500);
+    end
+    for (int k = 0; k < 24; k++) begin
+      push(k % LANES, mk(OP_LOAD, 0, bar[k], '0, 8'h00));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      if (b != x) begin
+        push(b, mk(OP_LOAD, 0, noise[b], '0, 8'h00));
+      end
+    end
+    wait_lanes(2000);
+  endtask
+
+  // A warp waits from lane l on x, whose group is crowded with completions,
+  // then one cycle later from another lane on y. The second wait is held
+  // until the first one's event is applied, so y stands and x no longer wakes.
+  task automatic held_waits();
+    logic [12:0] x;
+    logic [12:0] y;
+    logic [12:0] noise[BANKS];
+    int          w;
+    int          second;
+
+    for (int l = 0; l < LANES; l++) begin
+      for (int v = 0; v < 2; v++) begin
+        w      = (v == 0) ? 16 + l : 40 + l;
+        second = (l + 1 + 2 * v) % LANES;
+        x      = word_addr(150 + l, 1, (l + v) % BANKS);
+        y      = word_addr(160 + l, 3, (l + 2) % BANKS);
+        push(0, mk(OP_BAR_INIT, 0, x, 64'd1, 8'hFF));
+        push(1, mk(OP_BAR_INIT, 0, y, 64'd1, 8'hFF));
+        for (int b = 0; b < BANKS; b++) begin
+          noise[b] = word_addr(170, 1, b);
+          push(b, mk(OP_BAR_INIT, 0, noise[b], 64'd1, 8'hFF));
+        end
+        wait_lanes(200);
+        ticks(2);
+        for (int m = 0; m < LANES; m++) begin
+          if (m != l && m != second) begin
+            for (int j = 0; j < 6; j++) begin
+              push(m, mk(OP_BAR_ARRIVE, m, noise[(m + j + 1 + (l + v) % BANKS) % BANKS], 64'd0, 8'hFF));
+            end
+          end
+        end
+        ticks(3);
+        push(l, mk_exact(OP_BAR_WAIT, w, x, 64'd0, 64'd0));
+        ticks(1);
+        push(second, mk_exact(OP_BAR_WAIT, w, y, 64'd0, 64'd0));
+        wait_lanes(500);
+        ticks(10);
+        wake_count[w] = 0;
+        push(l, mk(OP_BAR_ARRIVE, l, x, 64'd0, 8'hFF));
+        wait_lanes(100);
+        ticks(30);
+        if (wake_count[w] != 0) begin
+          fail($sformatf("warp %0d woken by its wait from lane %0d on 0x%04h, which its wait from lane %0d replaced",
+                         w, l, x, second));
+        end
+        push(second, mk(OP_BAR_ARRIVE, second, y, 64'd0, 8'hFF));
+        wait_warp(w, 200);
+        wait_lanes(100);
+      end
+    end
+  endtask
+
+  // In each trial the banks of one subset complete a barrier with a waiter
+  // and the other banks register a wait, all in one cycle
+  task automatic merge_patterns(int g, int trials);
+    logic [12:0] done_bar[BANKS];
+    logic [12:0] reg_bar[BANKS];
+    int          warp[BANKS];
+    logic [7:0]  subset;
+    int          lane;
+
+    for (int t = 0; t < trials; t++) begin
+      subset = 8'(mix64(64'(100 * g + t)));
+      for (int b = 0; b < BANKS; b++) begin
+        done_bar[b] = word_addr((29 * t + 3 * b + g) % 128, g, b);
+        reg_bar[b]  = word_addr(128 + (29 * t + 5 * b + g) % 128, g, b);
+        warp[b]     = subset[b] ? (5 * b + t) % 24 : 24 + (5 * b + t) % 24;
+        push(b, mk(OP_BAR_INIT, 0, subset[b] ? done_bar[b] : reg_bar[b], 64'd1, 8'hFF));
+      end
+      wait_lanes(200);
+      for (int b = 0; b < BANKS; b++) begin
+        if (subset[b]) begin
+          push(b, mk_exact(OP_BAR_WAIT, warp[b], done_bar[b], 64'(phase_of(done_bar[b])), 64'd0));
+        end
+      end
+      wait_lanes(200);
+      for (int b = 0; b < BANKS; b++) begin
+        if (subset[b]) begin
+          wait_registered(warp[b], 200);
+        end
+      end
+      ticks(2);
+      for (int b = 0; b < BANKS; b++) begin
+        lane = (b + t) % LANES;
+        if (subset[b]) begin
+          push(lane, mk(OP_BAR_ARRIVE, lane, done_bar[b], 64'd0, 8'hFF));
+        end else begin
+          push(lane, mk_exact(OP_BAR_WAIT, warp[b], reg_bar[b], 64'(phase_of(reg_bar[b])), 64'd0));
+        end
+      end
+      wait_lanes(200);
+      for (int b = 0; b < BANKS; b++) begin
+        if (subset[b]) begin
+          wait_warp(warp[b], 200);
+        end else begin
+          wait_registered(warp[b], 200);
+          push(b, mk(OP_BAR_ARRIVE, 0, reg_bar[b], 64'd0, 8'hFF));
+        end
+      end
+      wait_lanes(200);
+      for (int b = 0; b < BANKS; b++) begin
+        wait_warp(warp[b], 200);
+      end
+    end
+  endtask
+
+  task automatic test_barriers();
+    fill_memory(11, 0, 0);
+    barrier_ops();
+    barrier_spread();
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int x = 0; x < BANKS; x++) begin
+        event_storm(g, x);
+      end
+    end
+    held_waits();
+    for (int g = 0; g < GROUPS; g++) begin
+      merge_patterns(g, 12);
+    end
+    drain(2000);
+  endtask
+
+  // ==========================================================================
+  // Run: pressure
+  // ==========================================================================
+
+  function automatic logic [7:0] spray_mask(int n);
+    case (n)
+      0:       return 8'h01;
+      1:       return 8'h02;
+      2:       return 8'h05;
+      3:       return 8'h10;
+      4:       return 8'h41;
+      default: return 8'h54;
+    endcase
+  endfunction
+
+  // A one-sector copy whose eight destination words take partial stores of
+  // their own copy bytes all the while, so the sector write lands on words
+  // under read-modify-write and the result is the copy data in any order.
+  // The stores never touch bytes 3, 5 and 7, which only the sector writes.
+  task automatic sector_spray(int g, int t);
+    cmd_t        c;
+    logic [12:0] dst;
+    logic [12:0] bar;
+    logic [47:0] src;
+    int          n;
+
+    dst = word_addr(COPY_ROW0 + t, g, 0);
+    bar = word_addr(BAR_ROW0 + 1 + t % 4, (g + 1) % GROUPS, (3 * t + g) % BANKS);
+    src = 48'h0015_0000_0000 + 48'(t * 512);
+    c   = mk_cmd(42'h90_0002, 0, t, 0, int'(dst), int'(bar));
+    copy_with_waiter(c, cmd_bytes(c), 40, 0);
+    lane_gap_pct = (t % 2 == 1) ? 40 : 0;
+    n = 0;
+    while (copies_in_flight() != 0) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_q[l].size() < 2) begin
+          push(l, mk(OP_STORE, l, dst + 13'(l), global_word(src + 48'(8 * l)), spray_mask((n + l) % 6)));
+        end
+      end
+      ticks(1);
+      n++;
+      if (n > 3000) begin
+        fail($sformatf("one-sector copy to 0x%04h not finished after %0d cycles", dst, n));
+      end
+    end
+    lane_gap_pct = 0;
+    wait_lanes(2000);
+    for (int l = 0; l < LANES; l++) begin
+      push(l, mk(OP_LOAD, l, dst + 13'(l), '0, 8'h00));
+    end
+    wait_lanes(200);
+  endtask
+
+  // Four copies count into bank x of group g while the lanes fill that bank's
+  // event queue with registrations and keep the group's merge busy with
+  // completions, so the updates wait for room and pile up in the group. The
+  // flood outlasts the copies, so the completing update meets a full queue.
+  task automatic flood_copies(int g, int x);
+    cmd_t        c[4];
+    logic [12:0] bar[4];
+    logic [12:0] reg_bar[6];
+    logic [12:0] noise[BANKS];
+    int          warp[6];
+
+    for (int i = 0; i < 4; i++) begin
+      bar[i] = word_addr(100 + 7 * i + x, g, x);
+      c[i]   = mk_cmd(42'h90_0005, 3 + i, 8 * i + x, 0, COPY_ROW0 * 32 + 256 * i + 1 + i, int'(bar[i]));
+    end
+    for (int j = 0; j < 6; j++) begin
+      reg_bar[j] = word_addr(130 + 11 * j, g, x);
+      warp[j]    = (5 * j + x + 8 * g) % 40;
+      push(j, mk(OP_BAR_INIT, 0, reg_bar[j], 64'd1, 8'hFF));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      noise[b] = word_addr(170 + b, g, b);
+      if (b != x) begin
+        push(b, mk(OP_BAR_INIT, 0, noise[b], 64'd1, 8'hFF));
+      end
+    end
+    wait_lanes(500);
+    for (int i = 0; i < 4; i++) begin
+      copy_with_waiter(c[i], cmd_bytes(c[i]) + 32, 40 + i, 0, 0);
+    end
+
+    // Completions first, then registrations that the merge leaves queued
+    for (int l = 0; l < 6; l++) begin
+      for (int n = 0; n < 80; n++) begin
+        push(l, mk(OP_BAR_ARRIVE, l, noise[(x + 1 + (l + n) % 7) % BANKS], 64'd0, 8'hFF));
+        if (n % 9 == 0) begin
+          push(l, mk(OP_STORE, l, word_addr(60 + l, g, x), mix64(64'(n + 100 * l)), 8'(8'h81 >> (n % 8))));
+        end
+        if (l < 4 && n % 5 == 2 && n < 20) begin
+          push(l, mk(OP_BAR_EXPECT_TX, l, bar[l], -64'sd8, 8'hFF));
+        end
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      cmd_q.push_back(c[i]);
+    end
+    ticks(6);
+    for (int j = 0; j < 6; j++) begin
+      push(6 + j % 2, mk_exact(OP_BAR_WAIT, warp[j], reg_bar[j], 64'(phase_of(reg_bar[j])), 64'd0));
+    end
+    wait_copies(8000);
+    wait_lanes(4000);
+    for (int j = 0; j < 6; j++) begin
+      if (wstate[warp[j]] != WS_REG) begin
+        fail($sformatf("wait of warp %0d on 0x%04h is not registered after the flood", warp[j], reg_bar[j]));
+      end
+      push(j, mk(OP_BAR_ARRIVE, 0, reg_bar[j], 64'd0, 8'hFF));
+    end
+    wait_lanes(500);
+    for (int j = 0; j < 6; j++) begin
+      wait_warp(warp[j], 500);
+    end
+    for (int i = 0; i < 4; i++) begin
+      push(i, mk(OP_LOAD, 0, bar[i], '0, 8'h00));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      push(b, mk(OP_LOAD, 0, noise[b], '0, 8'h00));
+    end
+    wait_lanes(500);
+  endtask
+
+  // Eight one-sector copies, each completing its barrier in bank x with its
+  // only update, while waits and completing arrivals with waiters keep that
+  // bank's event queue full and the other banks crowd the group's merge. A
+  // completing update let in without room would lose an event and a wake.
+  task automatic update_overflow(int g, int x);
+    cmd_t        c[8];
+    logic [12:0] pair_bar[16];
+    logic [12:0] noise[BANKS];
+    int          warp[16];
+
+    for (int k = 0; k < 16; k++) begin
+      pair_bar[k] = word_addr((19 * k + 5 * x + g + 7) % 128, g, x);
+      warp[k]     = (7 * k + x) % 40;
+      push(k % LANES, mk(OP_BAR_INIT, 0, pair_bar[k], 64'd1, 8'hFF));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      noise[b] = word_addr(180 + b, g, b);
+      if (b != x) begin
+        push(b, mk(OP_BAR_INIT, 0, noise[b], 64'd1, 8'hFF));
+      end
+    end
+    wait_lanes(500);
+    for (int i = 0; i < 8; i++) begin
+      c[i] = mk_cmd(42'h90_0002, 0, 64 + 8 * x + i, 0, int'(word_addr(COPY_ROW0 + 16 + i, (g + 1) % GROUPS, 0)),
+                    int'(word_addr(128 + 13 * i + x, g, x)));
+      copy_with_waiter(c[i], cmd_bytes(c[i]), 40 + i, 0, 0);
+    end
+
+    for (int l = 0; l < LANES; l++) begin
+      for (int n = 0; n < 48; n++) begin
+        if (n == 6 || n == 18) begin
+          int k;
+          k = 2 * l + n / 18;
+          push(l, mk_exact(OP_BAR_WAIT, warp[k], pair_bar[k], 64'(phase_of(pair_bar[k])), 64'd0));
+          push(l, mk(OP_BAR_ARRIVE, l, pair_bar[k], 64'd0, 8'hFF));
+        end
+        push(l, mk(OP_BAR_ARRIVE, l, noise[(x + 1 + (l + n) % 7) % BANKS], 64'd0, 8'hFF));
+      end
+    end
+    ticks(10);
+    for (int i = 0; i < 8; i++) begin
+      cmd_q.push_back(c[i]);
+    end
+    wait_copies(4000);
+    wait_lanes(4000);
+    for (int k = 0; k < 16; k++) begin
+      wait_warp(warp[k], 500);
+    end
+    for (int k = 0; k < 16; k++) begin
+      push(k % LANES, mk(OP_LOAD, 0, pair_bar[k], '0, 8'h00));
+    end
+    wait_lanes(500);
+  endtask
+
+  // A copy barrier rewritten by a full store after its last read-modify-write,
+  // so a copy update that took the bank's older in-flight value would miss
+  task automatic stale_update(int g, int b);
+    cmd_t        c;
+    logic [12:0] bar;
+    int          bytes;
+    bar   = word_addr(BAR_ROW0 + 5, g, b);
+    c     = mk_cmd(42'h90_0002, 0, 40 + b, 0, int'(word_addr(COPY_ROW0 + 8 + b, (g + 2) % GROUPS, 0)), int'(bar));
+    bytes = cmd_bytes(c);
+    push_urgent(0, mk(OP_BAR_INIT, 40, bar, 64'd1, 8'hFF));
+    push_urgent(0, mk(OP_BAR_ARRIVE, 40, bar, 64'(bytes + 24), 8'hFF));
+    wait_lanes(200);
+    ticks(12);
+    push_urgent(0, mk(OP_STORE, 40, bar, bar_word(0, 1, 0, 32'(bytes)), 8'hFF));
+    push_urgent(0, mk_exact(OP_BAR_WAIT, 40, bar, 64'd0, 64'd0));
+    wait_registered(40, 2000);
+    waiter_bar[40] = int'(bar);
+    ticks(12);
+    cmd_q.push_back(c);
+    wait_copies(2000);
+    wait_lanes(500);
+    push(1, mk(OP_LOAD, 0, bar, '0, 8'h00));
+    wait_lanes(200);
+  endtask
+
+  // Six copies on six barriers at once: two wait in the command queue for a
+  // free barrier slot
+  task automatic slot_contention(int rep);
+    cmd_t        c[6];
+    logic [12:0] bar;
+    for (int i = 0; i < 6; i++) begin
+      bar  = word_addr(BAR_ROW0 + 2 + i % 4, (i + rep) % GROUPS, (3 * i + rep) % BANKS);
+      c[i] = mk_cmd(42'h90_0003, i % 5, 4 * i + rep, 0, COPY_ROW0 * 32 + 128 * i + 2 + rep, int'(bar));
+      copy_with_waiter(c[i], cmd_bytes(c[i]), 40 + i, 0, 0);
+    end
+    for (int i = 0; i < 6; i++) begin
+      cmd_q.push_back(c[i]);
+    end
+    wait_copies(8000);
+    wait_lanes(2000);
+  endtask
+
+  // Nine identical copies on one barrier, queued back to back, so the slot
+  // never drains between them and more than 64 KB counts through it
+  task automatic long_stream();
+    cmd_t        c;
+    logic [12:0] bar;
+    int          bytes;
+    bar   = word_addr(BAR_ROW0 + 6, 2, 5);
+    c     = mk_cmd(42'h90_0004, 0, 0, 0, COPY_ROW0 * 32, int'(bar));
+    bytes = 9 * cmd_bytes(c);
+    push_urgent(0, mk(OP_BAR_INIT, 40, bar, 64'd1, 8'hFF));
+    push_urgent(0, mk(OP_BAR_ARRIVE, 40, bar, 64'(bytes), 8'hFF));
+    push_urgent(0, mk_exact(OP_BAR_WAIT, 40, bar, 64'd0, 64'd0));
+    wait_registered(40, 2000);
+    waiter_bar[40] = int'(bar);
+    for (int i = 0; i < 9; i++) begin
+      cmd_q.push_back(c);
+    end
+    wait_copies(12000);
+    wait_lanes(4000);
+    push(3, mk(OP_LOAD, 0, bar, '0, 8'h00));
+    wait_lanes(200);
+  endtask
+
+  // Descriptor lines whose cache index differs in bit 5 alone, used in turn
+  task automatic descriptor_pairs();
+    cmd_t c;
+    for (int p = 0; p < 3; p++) begin
+      for (int i = 0; i < 4; i++) begin
+        c = mk_cmd((i % 2 == 0) ? 42'h91_0000 + 42'(p * 31) : 42'h91_0020 + 42'(p * 31), 0, i, 0,
+                   COPY_ROW0 * 32 + 64 * i + p, int'(word_addr(BAR_ROW0 + 4, i, p + 2)));
+        copy_with_waiter(c, cmd_bytes(c), 40 + i, 0);
+      end
+      wait_copies(4000);
+      wait_lanes(1000);
+    end
+  endtask
+
+  // With every response held, reads go out until no tag is free, so exactly
+  // TAGS + 8 reach the fabric. The second copy finds every tag freed again.
+  task automatic tag_capacity();
+    cmd_t c;
+    int   reads_before;
+    for (int i = 0; i < 2; i++) begin
+      c = mk_cmd(42'h90_0006, 0, 20 * i, 0, 64 * i, int'(word_addr(BAR_ROW0 + 7, 1, 3 + i)));
+      hold_data    = 1;
+      reads_before = data_read_count;
+      copy_with_waiter(c, cmd_bytes(c), 40, 0);
+      ticks(500);
+      if (data_read_count - reads_before != ALL_TAGS) begin
+        fail($sformatf("%0d reads at the fabric with every response held, expected %0d", data_read_count - reads_before, ALL_TAGS));
+      end
+      hold_data = 0;
+      foreach (pend[k]) begin
+        pend[k].hold = 0;
+      end
+      wait_copies(4000);
+      wait_lanes(2000);
+    end
+  endtask
+
+  task automatic test_pressure();
+    fill_memory(12, 0, 0);
+    while (cycle < quiet_end_tick) begin
+      ticks(1);
+    end
+    put_desc(42'h90_0001, 48'h0014_0000_0000, 4096, 0, 8, 24, 1);
+    put_desc(42'h90_0002, 48'h0015_0000_0000, 512, 0, 8, 1, 1);
+    put_desc(42'h90_0003, 48'h0016_0000_0008, 1024, 0, 25, 5, 1);
+    put_desc(42'h90_0004, 48'h0017_0000_0000, 512, 0, 64, 16, 1);
+    put_desc(42'h90_0005, 48'h001A_0000_0000, 4096, 0, 8, 8, 1);
+    put_desc(42'h90_0006, 48'h001B_0000_0000, 512, 0, 64, 18, 1);
+    for (int p = 0; p < 3; p++) begin
+      put_desc(42'h91_0000 + 42'(p * 31), 48'h0018_0000_0000 + 48'(p * 4096), 256, 0, 6, 3, 1);
+      put_desc(42'h91_0020 + 42'(p * 31), 48'h0019_0000_0040 + 48'(p * 4096), 512, 0, 5, 4, 1);
+    end
+    fab_lat_min   = 1;
+    fab_lat_max   = 24;
+    fab_ready_pct = 100;
+
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int t = 0; t < 4; t++) begin
+        sector_spray(g, 4 * g + t);
+      end
+    end
+    for (int g = 1; g >= 0; g--) begin
+      for (int x = 0; x < BANKS; x++) begin
+        flood_copies(g, x);
+      end
+    end
+    for (int g = 0; g < 2; g++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        stale_update(g, b);
+      end
+    end
+    for (int g = 0; g < 2; g++) begin
+      for (int x = 0; x < BANKS; x++) begin
+        update_overflow(g, x);
+      end
+    end
+
+    fab_lat_min = 40;
+    fab_lat_max = 256;
+    for (int rep = 0; rep < 3; rep++) begin
+      slot_contention(rep);
+    end
+    fab_lat_min = 100;
+    fab_lat_max = 160;
+    long_stream();
+    fab_lat_min = 1;
+    fab_lat_max = 64;
+    descriptor_pairs();
+    tag_capacity();
+    drain(4000);
+  endtask
+
+  // ==========================================================================
+  // Run: reset_rmw
+  // ==========================================================================
+
+  logic [12:0] spray_addr[$];
+  logic [63:0] spray_old[$];
+  logic [63:0] spray_new[$];
+
+  // A word hit by a request in flight holds its old or its new value
+  function automatic void spray_after_reset();
+    lreq_t r;
+    int    l;
+    for (int i = 0; i < spray_addr.size(); i++) begin
+      if (!model.known[spray_addr[i]]) begin
+        l = i % LANES;
+        r = mk(OP_LOAD, l, spray_addr[i], '0, 8'h00);
+        r.model = 0;
+        r.check = CHK_EITHER;
+        r.want  = spray_new[i];
+        r.alt   = spray_old[i];
+        push_urgent(l, r);
+        push_urgent(l, mk(OP_STORE, l, spray_addr[i], mix64(64'(i)), 8'h3C));
+        push_urgent(l, mk(OP_STORE, l, spray_addr[i], fill_word(spray_addr[i], 14), 8'hFF));
+        push_urgent(l, mk(OP_LOAD, l, spray_addr[i], '0, 8'h00));
+      end
+    end
+  endfunction
+
+  // A core reset while every bank of group g holds queued registrations and
+  // completions: no event from before the reset may reach the wait table
+  task automatic event_leak(int g, int rep);
+    logic [12:0] bar[24];
+    logic [12:0] noise[BANKS];
+    for (int k = 0; k < 24; k++) begin
+      bar[k] = word_addr((41 * k + 7 * rep + 5) % 256, g, k % BANKS);
+      push(k % LANES, mk(OP_BAR_INIT, 0, bar[k], 64'd1, 8'hFF));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      noise[b] = word_addr(190 + b, g, b);
+      push(b, mk(OP_BAR_INIT, 0, noise[b], 64'd1, 8'hFF));
+    end
+    wait_lanes(500);
+    ticks(4);
+    write_hist_addr.delete();
+    write_hist_tick.delete();
+    for (int l = 0; l < LANES; l++) begin
+      for (int n = 0; n < 8; n++) begin
+        push(l, mk(OP_BAR_ARRIVE, l, noise[(l + n) % BANKS], 64'd0, 8'hFF));
+      end
+    end
+    for (int k = 0; k < 24; k++) begin
+      push(k % LANES, mk_exact(OP_BAR_WAIT, (7 * k + rep) % WARPS, bar[k], 64'd0, 64'd0));
+    end
+    ticks(10 + 3 * rep);
+    forget_span = 100;
+    core_reset(3, 0.4 + 0.2 * rep);
+    forget_span = FORGET_SPAN;
+    wait_ready();
+
+    // Every barrier completes again; any wake now is a leaked registration
+    for (int k = 0; k < 24; k++) begin
+      push(k % LANES, mk(OP_BAR_INIT, 0, bar[k], 64'd1, 8'hFF));
+      push(k % LANES, mk(OP_BAR_ARRIVE, 0, bar[k], 64'd0, 8'hFF));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      push(b, mk(OP_BAR_INIT, 0, noise[b], 64'd1, 8'hFF));
+    end
+    wait_lanes(1000);
+    ticks(40);
+    for (int k = 0; k < 24; k++) begin
+      push(k % LANES, mk(OP_LOAD, 0, bar[k], '0, 8'h00));
+    end
+    wait_lanes(500);
+  endtask
+
+  task automatic test_reset_rmw();
+    logic [12:0] a;
+    logic [63:0] data;
+    logic [63:0] value;
+    logic [7:0]  mask;
+    bit          complete;
+    int          u;
+
+    fill_memory(13, 0, 0);
+    for (int rep = 0; rep < 3; rep++) begin
+      wait_lanes(1000);
+      ticks(8);
+      write_hist_addr.delete();
+      write_hist_tick.delete();
+      spray_addr.delete();
+      spray_old.delete();
+      spray_new.delete();
+
+      // One request a word, every lane on its own bank in each cycle
+      for (int s = 0; s < 48; s++) begin
+        for (int l = 0; l < LANES; l++) begin
+          u    = (4 * l + s) % (GROUPS * BANKS);
+          a    = word_addr(64 * rep + s + 8, u / BANKS, u % BANKS);
+          data = mix64(64'(1000 * rep + 10 * s + l));
+          mask = 8'(8'h0F << ((s + l) % 5));
+          case ((s + l) % 4)
+            0: begin
+              value = merge_bytes(model.mem[a], data, mask);
+              push(l, mk(OP_STORE, l, a, data, mask));
+            end
+            1: begin
+              value = data;
+              push(l, mk(OP_STORE, l, a, data, 8'hFF));
+            end
+            2: begin
+              value = bar_update(model.mem[a], 0, data[31:0], complete);
+              push(l, mk(OP_BAR_EXPECT_TX, l, a, data, 8'hFF));
+            end
+            default: begin
+              value = bar_update(model.mem[a], 1, data[31:0], complete);
+              push(l, mk(OP_BAR_ARRIVE, l, a, data, 8'hFF));
+            end
+          endcase
+          spray_addr.push_back(a);
+          spray_old.push_back(model.mem[a]);
+          spray_new.push_back(value);
+        end
+      end
+      forget_span = 100;
+      ticks(18 + 9 * rep);
+      core_reset(8, 0.3 + 0.25 * rep, 2);
+      forget_span = FORGET_SPAN;
+      wait_ready();
+      wait_lanes(4000);
+      check_region(0, MEM_WORDS);
+    end
+    for (int rep = 0; rep < 4; rep++) begin
+      event_leak(rep % GROUPS, rep);
+    end
+    drain(2000);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2785,6 +3576,9 @@ module acb_tb;
     case (test_name)
       "workload":    watchdog_limit = 16000;
       "reset_sweep": watchdog_limit = 30000;
+      "barriers":    watchdog_limit = 60000;
+      "pressure":    watchdog_limit = 60000;
+      "reset_rmw":   watchdog_limit = 30000;
       default:       watchdog_limit = 24000;
     endcase
 
@@ -2799,6 +3593,9 @@ module acb_tb;
       "registers":   test_registers();
       "resets":      test_resets();
       "reset_sweep": test_reset_sweep();
+      "barriers":    test_barriers();
+      "pressure":    test_pressure();
+      "reset_rmw":   test_reset_rmw();
       default:       fail($sformatf("no run named %s", test_name));
     endcase
     $display("cycles %0d, lane requests %0d", cycle, issued_count.sum());
