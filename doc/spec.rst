@@ -482,16 +482,18 @@ during the window.
 
 Lanes whose pins are on the other side of the die reach ports 4 to 7 of a group
 through the copy engine, which carries them between its west and east edges.
-Requests from lanes 0 to 3 (``west_req``, index i is lane i) fan out to ports 4
-to 7 of groups 2 and 3, and requests from lanes 4 to 7 (``east_req``, index i is
-lane 4 + i) fan out to ports 4 to 7 of groups 0 and 1. Slot 4g + k of ``xreq``
-and ``xret`` is port 4 + k of group g. It carries lane 4 + k for groups 0 and 1
-and lane 3 - k for the mirrored groups 2 and 3.
+Each group has its own set: the top drives ``xin_req`` slot 4g + k with the
+request and the per-group valid of the lane that port 4 + k of group g serves,
+and the copy engine passes it straight to ``xreq`` slot 4g + k, and ``xret``
+slot 4g + k straight back to ``xout_ret``. Port 4 + k carries lane 4 + k for
+groups 0 and 1 and lane 3 - k for the mirrored groups 2 and 3. The top merges
+the two far groups' returns of a lane by an AND-OR with one-hot valids.
 
-Inside the copy engine the paths are combinational. The returns of the two
-groups on a side are merged by an AND-OR with one-hot valids into ``west_ret``
-and ``east_ret``. The copy engine has a separate pin set facing each group,
-because one pin set in the vertical channel cannot reach both groups on a side.
+The paths inside the copy engine are combinational, one buffer a bit. The two
+pins of a set stand at the same height on opposite edges, facing the group and
+the far side's channel, so no crossing net runs along the engine. Placement run
+002 showed that a fan-out of one input to both groups of a side inside the
+engine, 117 um apart, left the engine unroutable.
 
 6.10 Lane kill
 --------------
@@ -860,9 +862,11 @@ M7, which is vertical and free over the partitions.
 10.5 Partition port budgets
 ---------------------------
 
-Every partition path across a boundary takes one cycle. The starting budgets
-are listed below as the latest arrival at an input pin and the latest time an
-output must leave its pin, both after the mean clock arrival. The same set holds
+Every partition path across a boundary takes one cycle. The first budgets are
+listed below as the latest arrival at an input pin and the latest time an output
+must leave its pin, both after the mean clock arrival. The crossing rows are
+those in force; the other rows were revised by synthesis and placement, and the
+partition budgets document gives the set in force. The same set holds
 in all four bank-group placements, and flat timing across both levels with each
 partition's parasitics confirms it.
 
@@ -873,10 +877,10 @@ group ``lane_req_*``, ``sector_*``, ``update_*``        560                     
 group ``lane_kill``                                     340                       521 ps to arbitration and SRAM setup
 group ``lane_stall``                                                  100         register at the pin
 group ``lane_ret_*``, ``event_*``, ``update_full``                    220         register at the pin
-copy engine ``west_req_*``, ``east_req_*``              250                       250 ps feedthrough to ``xreq``
-copy engine ``xreq_*``                                                500
-copy engine ``xret_*``                                  250                       250 ps merge to ``west_ret``
-copy engine ``west_ret_*``, ``east_ret_*``                            500
+copy engine ``xin_req_*``                               465                       141 ps feedthrough to ``xreq``
+copy engine ``xreq_*``                                                606
+copy engine ``xret_*``                                  190                       141 ps feedthrough to ``xout_ret``
+copy engine ``xout_ret_*``                                            331
 copy engine ``cmd_*``, ``fab_rsp_*``, ``fab_rd_ready``  400                       461 ps to registers or the tag SRAM
 copy engine other outputs                                             220         register at the pin
 ======================================================  ============  ==========  ====================================
