@@ -50,15 +50,15 @@ been measured.
 gave 148,800 cells at 256 and 148,300 at 128, and the specification asks for
 the value that comes nearest the estimate of 119,000 cells.
 
-The open items and their figures stand in `signoff/pending` and in
-`doc/design_review.rst` (section 5).
+The open items and their figures stand in `signoff/pending` and in the
+Lorient-ACB Design Review, section 5.
 
 ## Building and checking
 
 The project needs the installed sign-off command (`signoff`), the
 OpenROAD-flow-scripts flow in `$FLOW_HOME`, and the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst`, which also says
-which tool runs each step.
+simulation and equivalence tools named in the tool notes in `tools/`, which
+also say which tool runs each step.
 
 | Command | What it does |
 |---|---|
