@@ -93,3 +93,5 @@ each project check on a bad input that it must reject.
 | `doc/` | specification, interface, budgets, floorplan, review, test plan, integration notes |
 | `runs/` | the run table and a record of each deciding run |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
+| `design.json`, `designs/` | the design descriptions of the levels, written by `scripts/design_json.py` |
+| `doc/images/` | the placed layouts, scaled by `make pictures` from the flow's pictures |
