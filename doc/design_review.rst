@@ -255,10 +255,11 @@ before the RTL is frozen, and each is covered by the run named.
        behind a lane read-modify-write to another word of the barrier's bank,
        and the wake takes 14 cycles against the target of 13.
      - high
-     - Open. The flush update now leaves with its last sector, which saved a
-       cycle on the nominal path. A bypass of the empty event queue would save
-       another but lengthens a path that is already short of time.
-     - ``make wake-seeds`` (``workload`` at seeds 1 to 10), a listed miss
+     - The flush update leaves with its last sector, and a response that finds
+       the buffer empty has its tag record read and its tag checked straight
+       from the copy engine's pins. Each saved a cycle on the nominal path,
+       which is now 10 cycles, and the worst over seeds 1 to 10 is 13 (run 011).
+     - ``make wake-seeds`` (``workload`` at seeds 1 to 10)
 
 6 Open items from the specification
 ===================================

@@ -441,13 +441,17 @@ entry freed. A response whose tag is not in flight (duplicate, unknown, tag 136
 or above, or from before a reset) is dropped. No bank word changes, its credit
 is returned, ``ERROR_STATUS.unknown_tag`` is set and ``UNKNOWN_TAGS`` counts it.
 
-Otherwise the in-flight bit is cleared, the record is read in the cycle after
-the response arrives, and the data is rotated. Valid words f to l of the sector
-go to destination words d to d + l - f. They fall in at most two groups, first
-banks d[2:0] to 7 of group d[4:3], row d[12:5], then banks 0 to d[2:0] + l - f -
-8 of the next block of eight words (block d[12:3] + 1, modulo 1024). Each group write
-carries its row and bank mask, and both leave in the same cycle on the pin sets
-facing their groups. A descriptor line goes to the descriptor SRAM instead.
+Otherwise the in-flight bit is cleared, the record is read, and the data is
+rotated. When no earlier response waits in the buffer, the record read and the
+in-flight check take the tag straight from the ``fab_rsp`` pins in the cycle the
+response arrives, while its data is written to the buffer. With a backlog they
+take it from the oldest entry, so responses are served in order of arrival.
+Valid words f to l of the sector go to destination words d to d + l - f. They
+fall in at most two groups, first banks d[2:0] to 7 of group d[4:3], row
+d[12:5], then banks 0 to d[2:0] + l - f - 8 of the next block of eight words
+(block d[12:3] + 1, modulo 1024). Each group write carries its row and bank
+mask, and both leave in the same cycle on the pin sets facing their groups. A
+descriptor line goes to the descriptor SRAM instead.
 
 6.7 Byte counts
 ---------------
@@ -655,28 +659,28 @@ at the ``fab_rsp`` pins) to ``wake_valid`` sampled outside, for every phase that
 a copy completes with the other traffic running. The nominal path is given
 below, edge by edge as the RTL builds it.
 
-====  ==========================================================================================  ======
-Edge  Register reached                                                                            Cycles
-====  ==========================================================================================  ======
-0     ``fab_rsp`` pin register in the strip                                                       0
-1     the copy engine's response input register, and its tag record SRAM samples the tag          1
-2     the tag record and the in-flight check, into the aligner register                           2
-3     copy engine output registers: the sector write, and the flush update with its last sector   3
-4     G0 of the destination group (sector write) and of the barrier's group (update)              4
-5     SRAM writes the sector and samples the barrier read (G1)                                    5
-6     read-data register (G2)                                                                     6
-7     updater result into the write-back register, completion into the bank's event queue (G3)    7
-8     the group's event output register, after the merge                                          8
-9     the top's event register beside the group                                                   9
-10    ``wake`` output register after the wait-table lookup                                        10
-11    outside samples ``wake_valid``                                                              11
-====  ==========================================================================================  ======
+====  =========================================================================================  ======
+Edge  Register reached                                                                           Cycles
+====  =========================================================================================  ======
+0     ``fab_rsp`` pin register in the strip                                                      0
+1     the copy engine's response input register, the tag record SRAM and the in-flight check     1
+2     copy engine output registers: the sector write, and the flush update with its last sector  2
+3     G0 of the destination group (sector write) and of the barrier's group (update)             3
+4     SRAM writes the sector and samples the barrier read (G1)                                   4
+5     read-data register (G2)                                                                    5
+6     updater result into the write-back register, completion into the bank's event queue (G3)   6
+7     the group's event output register, after the merge                                         7
+8     the top's event register beside the group                                                  8
+9     ``wake`` output register after the wait-table lookup                                       9
+10    outside samples ``wake_valid``                                                             10
+====  =========================================================================================  ======
 
-The event register at edge 9 gives the route from a group to the wait table a
+The event register at edge 8 gives the route from a group to the wait table a
 cycle of its own. Placed at the top, the events took 676 to 692 um of route for
 156 to 192 um of distance and missed the cycle by up to 201 ps (placement run
 005). The bank's event queue costs a cycle even when it is empty, because a
-bypass would lengthen the merge path, which is already short of time. The contention rows below add to the nominal 11 cycles.
+bypass would lengthen the merge path, which is already short of time. The
+contention rows below add to the nominal 10 cycles.
 
 ===================================================================================  ==========
 Contention                                                                           Added
@@ -691,14 +695,12 @@ Event merge, with other completions of the group or an older event of the bank  
 ahead of this completion                                                             ahead
 ===================================================================================  ==========
 
-With one write-back and one merge conflict the wake takes 11 cycles. The
-largest combinations within the target are 9 + 3 + 1 = 13, a lane
-read-modify-write ahead of the update with either one sector write or one merge
-conflict. A lane read-modify-write ahead of the update together with both a
-sector write and a merge conflict takes 14 cycles, past the target. Two or more
-sector writes to the barrier's bank during that wait, more than three
-completions ahead in one group's merge, or an event queue without room can also
-take a wake past 13 cycles. These cases need a burst of responses aimed at one
+A lane read-modify-write ahead of the update gives 10 + 3 = 13 cycles, the
+largest single contention within the target. With a sector write to the
+barrier's bank in the same wait it takes 14 cycles, past the target. Two or
+more sector writes to the barrier's bank during that wait, many completions
+ahead in one group's merge, or an event queue without room can also take a wake
+past 13 cycles. These cases need a burst of responses aimed at one
 bank or many barriers completing in one group in one cycle. The workload's
 ``wake_latency_cycles`` figure measures what the traffic gives.
 
@@ -992,14 +994,14 @@ longest chain loads in about 35 us.
 ===============
 
 The following limits were found by reasoning while this specification was
-written. No figure in this document comes from a run. Every figure is derived
-here or marked as an estimate.
+written. Figures are derived here or marked as estimates, except where a run is named.
 
-* The wake target is exceeded by the contention cases listed at the end of
-  section 8.2. With the nominal path at 11 cycles, a lane read-modify-write to
-  another word of the barrier's bank granted the cycle before the update
-  (+3) already gives 14. The workload measures 12 at its default seed and 14
-  over seeds 1 to 10 (``make wake-seeds``).
+* The wake target holds with one contention case at a time. With the nominal
+  path at 10 cycles, a lane read-modify-write to another word of the barrier's
+  bank granted the cycle before the update (+3) gives 13, and any further
+  contention in the same phase (section 8.2) exceeds the target. The workload
+  measures 11 at its default seed and at most 13 over seeds 1 to 10 (run 011,
+  ``make wake-seeds``).
 * A duplicate response that arrives after its tag has been allocated again
   cannot be told from the new read's response and is written as its data.
   Because the lowest free tag is taken first, a freed tag can be reused within

@@ -15,7 +15,7 @@ module acb_ce_response_buffer
   input  logic [SECTOR_W-1:0] fab_rsp_data,
   output logic                fab_rsp_credit,
 
-  // Oldest response, its tag checked this cycle
+  // Next response to serve, its tag checked this cycle
   output logic                head_valid,
   output logic [TAG_W-1:0]    head_tag,
   input  logic                head_take,
@@ -39,8 +39,10 @@ module acb_ce_response_buffer
   logic [POINTER_W-1:0] read_pointer;
   logic [POINTER_W-1:0] free_pointer;
   logic [POINTER_W-1:0] stored;
+  logic [POINTER_W-1:0] write_pointer_next;
   logic [POINTER_W-1:0] read_pointer_next;
   logic [TAG_W-1:0]     head_tag_q;
+  logic                 backlog_q;
   logic                 out_valid_q;
   logic [INDEX_W-1:0]   out_index_q;
   logic                 credit_q;
@@ -82,12 +84,14 @@ module acb_ce_response_buffer
       write_pointer <= '0;
       read_pointer  <= '0;
       free_pointer  <= '0;
+      backlog_q     <= 1'b0;
       out_valid_q   <= 1'b0;
       credit_q      <= 1'b0;
     end else begin
-      write_pointer <= write_pointer + {{(POINTER_W-1){1'b0}}, fab_rsp_valid};
+      write_pointer <= write_pointer_next;
       read_pointer  <= read_pointer_next;
       free_pointer  <= free_pointer + {{(POINTER_W-1){1'b0}}, out_valid_q};
+      backlog_q     <= write_pointer_next != read_pointer_next;
       out_valid_q   <= head_take;
       credit_q      <= out_valid_q;
     end
@@ -99,9 +103,13 @@ module acb_ce_response_buffer
     end
   end
 
-  // The head tag is kept in its own register, so that the tag check starts
-  // from a flop. The new head is an arrival when it lands at the head.
-  assign read_pointer_next = read_pointer + {{(POINTER_W-1){1'b0}}, head_take};
+  // A stored head tag is kept in its own register, so that a backlog's tag
+  // check starts from a flop. The new head is an arrival when it lands at the
+  // head. Without a backlog the arrival is served straight from the pins, and
+  // its entry is written and read out as usual. The backlog flag is a register
+  // of its own, because it selects the tag ahead of the in-flight lookup.
+  assign write_pointer_next = write_pointer + {{(POINTER_W-1){1'b0}}, fab_rsp_valid};
+  assign read_pointer_next  = read_pointer + {{(POINTER_W-1){1'b0}}, head_take};
 
   always_ff @(posedge clk) begin
     if (read_pointer_next == write_pointer) begin
@@ -112,8 +120,8 @@ module acb_ce_response_buffer
   end
 
   assign stored         = write_pointer - free_pointer;
-  assign head_valid     = write_pointer != read_pointer;
-  assign head_tag       = head_tag_q;
+  assign head_valid     = backlog_q || fab_rsp_valid;
+  assign head_tag       = backlog_q ? head_tag_q : fab_rsp_tag;
   assign out_valid      = out_valid_q;
   assign out_data       = entry_data[out_index_q];
   assign fab_rsp_credit = credit_q;
@@ -135,7 +143,8 @@ module acb_ce_response_buffer
   end
 
   no_credit_overflow: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) fab_rsp_valid |-> stored < POINTER_W'(ENTRIES));
-  head_tag_matches: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) head_valid |-> head_tag_q == entry_tag[read_pointer[INDEX_W-1:0]]);
+  backlog_matches: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) backlog_q == (write_pointer != read_pointer));
+  head_tag_matches: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) backlog_q |-> head_tag_q == entry_tag[read_pointer[INDEX_W-1:0]]);
   take_only_when_valid: assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) head_take |-> head_valid);
 `endif
 

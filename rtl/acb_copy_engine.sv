@@ -358,7 +358,8 @@ module acb_copy_engine
   );
 
   // The tag is checked and its record read in the cycle the response is
-  // taken. Data, record and check meet in the aligner one cycle later.
+  // taken, which is its arrival cycle when nothing is waiting. Data, record
+  // and check meet in the aligner one cycle later.
   assign response_take = head_valid_response && !hold;
 
   acb_ce_tag_table #(

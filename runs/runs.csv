@@ -45,4 +45,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 009d,2026-12-20,acb,3_3,-1177.3,-355623.5,1.6,39.8,not run,,35377,009b with a wait table box 240 um wide; peak 1453%
 009d,2026-12-20,acb,4,-196.9,-43654.3,18.1,35.4,not run,,40874,peak 2957% at the engine's south-east corner
 010,2026-12-20,unit,synthesis,,,,,not run,,148319,TAGS 128 (148848 at 256); all levels proved equal to the RTL
-011,2026-12-20,acb,bench,,,,,not run,,,workload wake worst over seeds 1 to 10: 15 before the flush change and 14 after
+011,2026-12-20,acb,bench,,,,,not run,,,workload wake worst over seeds 1 to 10: 15 before the flush change, 14 after it, 13 with the record read from the pins

@@ -22,9 +22,10 @@ constraints and the floorplans of every level exist, and every level has been
 placed and taken through its clock tree at 888 ps. Routing, GDS and the whole
 sign-off run are the next stage and have not been run. The RTL is not frozen.
 Each figure below names the run that made it, and `runs/` holds the records.
-The layout runs 006 to 009 used the RTL of commit 04c5ab6; the later RTL
-change (the copy engine's flush update leaving with its last sector) has been
-simulated and proved equivalent after synthesis but not placed.
+The layout runs 006 to 009 used the RTL of commit 04c5ab6. The two later RTL
+changes on the wake path (the copy engine's flush update leaving with its last
+sector, and its tag record read straight from the response pins) have been
+simulated and proved equivalent after synthesis, but not placed.
 
 The table below lists every target of the specification against what has
 been measured.
@@ -37,7 +38,7 @@ been measured.
 | Load-store rate, conflict-free | >= 64 B/cycle | 64 | bench `test=workload` |
 | Load latency, conflict-free | <= 7 cycles | 6 | bench `test=workload` |
 | Copy rate at `TAGS` cycles of fabric latency | >= 64 B/cycle | 64 | bench `test=workload` |
-| Wake after the last sector | <= 13 cycles | 12 at the default seed; worst 14 over seeds 1 to 10 (a listed miss) | bench `test=workload`; `make wake-seeds` |
+| Wake after the last sector | <= 13 cycles | 11 at the default seed; worst 13 over seeds 1 to 10 | bench `test=workload`; run 011 (`make wake-seeds`) |
 | SLVT share | <= 25% of cells | bank group 10.1%, copy engine 4.8%, top 1.3% | synthesis of run 006 (`scripts/vt_share.py`) |
 | Utilisation after routing | bank group 54%, copy engine 52% | 52.9% and 49.7% at the clock-tree stage | runs 006, 007e |
 | Outline | about 2:1, long side south | 479.7 x 233.3 um (2.06:1) | floorplan |
@@ -50,7 +51,8 @@ been measured.
 gave 148,800 cells at 256 and 148,300 at 128, and the specification asks for
 the value that comes nearest the estimate of 119,000 cells.
 
-The open items and their figures stand in `signoff/pending` and in the
+The open items are the copy engine's and the top's setup and routability
+above. Their causes and the runs behind them are recorded in `runs/` and in the
 Lorient-ACB Design Review, section 5.
 
 ## Building and checking
