@@ -103,6 +103,28 @@ set_input_delay  {*}$outside -min $register_min $copy_in
 set_output_delay {*}$outside -max 700 [get_ports update_full]
 set_output_delay {*}$outside -min   0 [get_ports update_full]
 
+# Far lanes through this group's area. Requests run from the top's lane
+# queues in the strip to the copy engine's crossing set, 253 ps from pin to
+# pin (200 in, 435 out). Returns run from the copy engine's crossing set to
+# the top's return merge, 268 ps from pin to pin (370 in, 250 out).
+set far_req_in  [get_ports {far_req_in_valid far_req_in_op far_req_in_warp far_req_in_row
+                            far_req_in_bank far_req_in_data far_req_in_mask}]
+set far_req_out [get_ports {far_req_out_valid far_req_out_op far_req_out_warp far_req_out_row
+                            far_req_out_bank far_req_out_data far_req_out_mask}]
+set_input_delay  {*}$outside -max 200           $far_req_in
+set_input_delay  {*}$outside -min $register_min $far_req_in
+set_output_delay {*}$outside -max 435 $far_req_out
+set_output_delay {*}$outside -min   0 $far_req_out
+
+# A return comes through the copy engine's crossing straight from the far
+# group's register and takes at least 10 ps over the channels.
+set far_ret_in  [get_ports {far_ret_in_valid far_ret_in_data}]
+set far_ret_out [get_ports {far_ret_out_valid far_ret_out_data}]
+set_input_delay  {*}$outside -max 370 $far_ret_in
+set_input_delay  {*}$outside -min  10 $far_ret_in
+set_output_delay {*}$outside -max 250 $far_ret_out
+set_output_delay {*}$outside -min   0 $far_ret_out
+
 # Events to the top's wait table
 set event_out [get_ports {event_kind event_bank event_row event_phase event_warp}]
 set_output_delay {*}$outside -max 700 $event_out

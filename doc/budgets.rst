@@ -62,8 +62,10 @@ Route                                    Path                                   
 =======================================  ======================================  ========  ========
 strip register to a near group pin       up to 50 um along the strip, 118.5 um   170 um    83 ps
                                          up on M7 to group 1 or 3
-strip register to a copy-engine lane     196 um along the strip, 219 um up the   415 um    249 ps
-pin (crossing lane)                      vertical channel on M5
+strip register to the near group's       up to 12 um up, or 118.5 um up on M7    130 um    70 ps
+``far_req_in`` pin (crossing lane)       to group 1 or 3
+near group, ``far_req_in`` to            up to 194 um along the group and 80 um  274 um    164 ps
+``far_req_out``                          up to its inner edge, on M4 to M6
 copy engine, crossing pin to             48 um straight across                   48 um     29 ps
 group-facing pin
 copy engine or group pin across a        12 um channel, 28 um offset             40 um     24 ps
@@ -82,9 +84,12 @@ farthest partition
 =======================================  ======================================  ========  ========
 
 A crossing lane has its own pair of copy-engine pins for each far group, at
-that group's height, so it crosses the engine straight. The top drives the
-two far copies of a lane from one strip register, splitting the route in the
-vertical channel. On M7 the longest such route takes 217 ps instead of 249.
+that group's height, so it crosses the engine straight. It reaches them
+through the near group on its side: it enters the near group's south edge
+above the lane's pins and leaves the group's inner edge on the track next to
+the group's own ports 4 to 7, facing the copy engine's pins. The top's
+vertical channels then carry no crossing lane, which they could not hold
+(run 013).
 
 4 Budgets
 =========
@@ -98,20 +103,29 @@ group keeps of the 861 ps, and the share outside is what its neighbours use.
 =================================  =========  ========  ======================================================
 Pins                               Delay      Inside    Outside
 =================================  =========  ========  ======================================================
-``lane_req_*``                     in 630     231       top 465 (429 needed), feedthrough 141, channel 24
-                                                        (crossing lanes)
+``lane_req_*``                     in 630     231       top 200, near group 253, channels 24, copy
+                                                        engine 141 (crossing lanes)
 ``lane_kill``                      in 340     521       source group 141, channels 24, copy engine 175
                                                         (section 4.3)
 ``sector_*``, ``update_*``         in 650     211       copy engine 621, channel 29
 ``rst_n``                          in 700     161       top reset register and tree, 421 needed
-``lane_ret_*``                     out 700    161       channel 29, feedthrough 141, copy engine to strip
-                                                        530 (far lanes)
+``lane_ret_*``                     out 700    161       channels 41, copy engine 168, near group 268,
+                                                        strip 250 (far lanes)
 ``lane_stall``                     out 720    141       channels 24, copy engine 175, receiving group 521
 ``update_full``                    out 700    161       channel 29, copy engine 671
 ``event_*``                        out 700    161       the top's event register beside the group's pins
 ``scan_*``                         30%        70%       top 20% and its wire from the west edge
 ``group_mirror``                   async                tied at the top, bounded to 888 ps
+``far_req_in_*``                   in 200     253       strip register 100, wire 70 (170 needed)
+``far_req_out_*``                  out 435              channel 12, copy engine 141, channel 12, far group
+                                                        231, margin 39
+``far_ret_in_*``                   in 370     268       far group 161, channel 29, copy engine 168, channel 12
+``far_ret_out_*``                  out 250              wire 70, merge 40, setup 45 (155 needed)
 =================================  =========  ========  ======================================================
+
+The far sets (``far_*``) carry the crossing lanes of the group across the
+copy engine through this group's area without a register. Their share inside
+is the time from input pin to output pin, for up to 274 um of wire (164 ps).
 
 The near lanes need far less than the budget. A request reaches a near group's
 pin 263 ps after the edge (100 + 80 + 83), and a near return needs 168 ps
@@ -126,12 +140,12 @@ inside is the time from input pin to output pin.
 ===========================================  =========  ========  ==================================================
 Pins                                         Delay      Inside    Outside
 ===========================================  =========  ========  ==================================================
-``xin_req_*``                                in 465     141       strip register 100, lane queue select and group
-                                                                  valid 80, wire 249 (429 needed)
+``xin_req_*``                                in 465     141       strip register 100, wire 70, near group 253,
+                                                                  channel 12 (435 needed)
 ``xreq_*``                                   out 255              channel 24, group 231
 ``xret_*``                                   in 190     141       group 161, channel 29
-``xout_ret_*``                               out 530              wire 249, merges in the top 80, setup 45 (374
-                                                                  needed)
+``xout_ret_*``                               out 530              channel 12, near group 268, wire 70, merge 40,
+                                                                  setup 45 (435 needed)
 ``sector_*``, ``update_*`` (out)             out 240    621       channel 29, group 211
 ``update_full``                              in 190     671       group 161, channel 29
 ``cmd_*``, ``fab_*`` (in)                    in 250     611       strip register 100, wire 60 (160 needed)

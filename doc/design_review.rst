@@ -260,6 +260,16 @@ before the RTL is frozen, and each is covered by the run named.
        from the copy engine's pins. Each saved a cycle on the nominal path,
        which is now 10 cycles, and the worst over seeds 1 to 10 is 13 (run 011).
      - ``make wake-seeds`` (``workload`` at seeds 1 to 10)
+   * - P-5
+     - The far lanes climbed the top's 11.2 um vertical channels from the strip
+       to the copy engine's bands, twice what the channels hold, and the top's
+       global route failed with 15.5% of the die above capacity.
+     - high
+     - Each far set passes through the near group on its side, from the south
+       edge above its lane's pins to the inner edge facing the copy engine's
+       crossing pins (Lorient-ACB Partition Budgets, section 3). A fan-out inside
+       the copy engine was tried and left the engine unroutable.
+     - runs 012, 013 and 014
 
 6 Open items from the specification
 ===================================

@@ -485,19 +485,27 @@ during the window.
 ------------------
 
 Lanes whose pins are on the other side of the die reach ports 4 to 7 of a group
-through the copy engine, which carries them between its west and east edges.
-Each group has its own set: the top drives ``xin_req`` slot 4g + k with the
-request and the per-group valid of the lane that port 4 + k of group g serves,
-and the copy engine passes it straight to ``xreq`` slot 4g + k, and ``xret``
-slot 4g + k straight back to ``xout_ret``. Port 4 + k carries lane 4 + k for
-groups 0 and 1 and lane 3 - k for the mirrored groups 2 and 3. The top merges
-the two far groups' returns of a lane by an AND-OR with one-hot valids.
+through the bank group on their own side and then the copy engine. Group g
+carries four lanes for the group across the engine (group g + 2 mod 4) as a
+far set: the top drives ``far_req_in`` set k of group g with the request and
+the per-group valid of the lane that port 4 + k of the far group serves, and
+group g passes it to ``far_req_out``. The copy engine takes it at
+``xin_req`` slot 4f + k, where f is the far group, and passes it straight to
+``xreq`` slot 4f + k. The return runs the other way, from ``xret`` to
+``xout_ret`` and from ``far_ret_in`` to ``far_ret_out`` of group g. Port
+4 + k carries lane 4 + k for groups 0 and 1 and lane 3 - k for the mirrored
+groups 2 and 3. The top merges the two far groups' returns of a lane by an
+AND-OR with one-hot valids.
 
-The paths inside the copy engine are combinational, one buffer a bit. The two
-pins of a set stand at the same height on opposite edges, facing the group and
-the far side's channel, so no crossing net runs along the engine. Placement run
-002 showed that a fan-out of one input to both groups of a side inside the
-engine, 117 um apart, left the engine unroutable.
+The paths through both partitions are combinational, one buffer a bit in
+each. A far set enters its group's south edge above the lane's pins in the
+strip and leaves its inner edge on the track next to the group's own ports 4
+to 7. The copy engine's pins for that set stand across the channel at the same
+height, with the pins facing the far group on the opposite edge, so no
+crossing net climbs or runs along the top's channels. Runs 002 and 012 showed
+that the copy engine cannot carry a fan-out of one input to both far groups,
+and run 013 that the top's vertical channels cannot carry the climb to the
+engine's bands.
 
 6.10 Lane kill
 --------------
@@ -879,6 +887,10 @@ group ``lane_req_*``, ``sector_*``, ``update_*``        560                     
 group ``lane_kill``                                     340                       521 ps to arbitration and SRAM setup
 group ``lane_stall``                                                  100         register at the pin
 group ``lane_ret_*``, ``event_*``, ``update_full``                    220         register at the pin
+group ``far_req_in_*``                                  200                       253 ps feedthrough to ``far_req_out``
+group ``far_req_out_*``                                               453
+group ``far_ret_in_*``                                  370                       268 ps feedthrough to ``far_ret_out``
+group ``far_ret_out_*``                                               638
 copy engine ``xin_req_*``                               465                       141 ps feedthrough to ``xreq``
 copy engine ``xreq_*``                                                606
 copy engine ``xret_*``                                  190                       141 ps feedthrough to ``xout_ret``

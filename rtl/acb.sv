@@ -164,6 +164,15 @@ module acb
   logic [GROUPS*4*MASK_W-1:0]             xreq_mask;
   logic [GROUPS*4-1:0]                    xret_valid;
   logic [GROUPS*4*WORD_W-1:0]             xret_data;
+  logic [GROUPS*4-1:0]                    xin_req_valid;
+  logic [GROUPS*4*OP_W-1:0]               xin_req_op;
+  logic [GROUPS*4*WARP_W-1:0]             xin_req_warp;
+  logic [GROUPS*4*ROW_W-1:0]              xin_req_row;
+  logic [GROUPS*4*BANK_W-1:0]             xin_req_bank;
+  logic [GROUPS*4*WORD_W-1:0]             xin_req_data;
+  logic [GROUPS*4*MASK_W-1:0]             xin_req_mask;
+  logic [GROUPS*4-1:0]                    xout_ret_valid;
+  logic [GROUPS*4*WORD_W-1:0]             xout_ret_data;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_port
     for (genvar p = 0; p < 4; p++) begin : g_near
@@ -187,6 +196,55 @@ module acb
     assign group_req_mask[g][4*MASK_W +: 4*MASK_W] = xreq_mask[g*4*MASK_W +: 4*MASK_W];
     assign xret_valid[g*4 +: 4]                    = group_ret_valid[g][7:4];
     assign xret_data[g*4*WORD_W +: 4*WORD_W]       = group_ret_data[g][4*WORD_W +: 4*WORD_W];
+  end
+
+  // Far lanes: group g carries four lanes of its own side through its area
+  // to the copy engine, for the group gf across it. Set j is far group gf's
+  // port 4+j, which is lane 4+j for groups 0 and 1 and lane 3-j for the
+  // mirrored groups 2 and 3.
+  logic [GROUPS-1:0][3:0]                 far_in_valid;
+  logic [GROUPS-1:0][4*OP_W-1:0]          far_in_op;
+  logic [GROUPS-1:0][4*WARP_W-1:0]        far_in_warp;
+  logic [GROUPS-1:0][4*ROW_W-1:0]         far_in_row;
+  logic [GROUPS-1:0][4*BANK_W-1:0]        far_in_bank;
+  logic [GROUPS-1:0][4*WORD_W-1:0]        far_in_data;
+  logic [GROUPS-1:0][4*MASK_W-1:0]        far_in_mask;
+  logic [GROUPS-1:0][3:0]                 far_out_valid;
+  logic [GROUPS-1:0][4*OP_W-1:0]          far_out_op;
+  logic [GROUPS-1:0][4*WARP_W-1:0]        far_out_warp;
+  logic [GROUPS-1:0][4*ROW_W-1:0]         far_out_row;
+  logic [GROUPS-1:0][4*BANK_W-1:0]        far_out_bank;
+  logic [GROUPS-1:0][4*WORD_W-1:0]        far_out_data;
+  logic [GROUPS-1:0][4*MASK_W-1:0]        far_out_mask;
+  logic [GROUPS-1:0][3:0]                 far_back_valid;
+  logic [GROUPS-1:0][4*WORD_W-1:0]        far_back_data;
+  logic [GROUPS-1:0][3:0]                 far_home_valid;
+  logic [GROUPS-1:0][4*WORD_W-1:0]        far_home_data;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_far
+    localparam int FAR = (g + 2) % GROUPS;
+
+    for (genvar j = 0; j < 4; j++) begin : g_set
+      localparam int LANE = (FAR < 2) ? 4 + j : 3 - j;
+
+      assign far_in_valid[g][j]                 = lane_valid[LANE][FAR];
+      assign far_in_op[g][j*OP_W +: OP_W]       = lane_op[LANE];
+      assign far_in_warp[g][j*WARP_W +: WARP_W] = lane_warp[LANE];
+      assign far_in_row[g][j*ROW_W +: ROW_W]    = lane_row[LANE];
+      assign far_in_bank[g][j*BANK_W +: BANK_W] = lane_bank[LANE];
+      assign far_in_data[g][j*WORD_W +: WORD_W] = lane_data[LANE];
+      assign far_in_mask[g][j*MASK_W +: MASK_W] = lane_mask[LANE];
+    end
+
+    assign xin_req_valid[FAR*4 +: 4]                 = far_out_valid[g];
+    assign xin_req_op[FAR*4*OP_W +: 4*OP_W]          = far_out_op[g];
+    assign xin_req_warp[FAR*4*WARP_W +: 4*WARP_W]    = far_out_warp[g];
+    assign xin_req_row[FAR*4*ROW_W +: 4*ROW_W]       = far_out_row[g];
+    assign xin_req_bank[FAR*4*BANK_W +: 4*BANK_W]    = far_out_bank[g];
+    assign xin_req_data[FAR*4*WORD_W +: 4*WORD_W]    = far_out_data[g];
+    assign xin_req_mask[FAR*4*MASK_W +: 4*MASK_W]    = far_out_mask[g];
+    assign far_back_valid[g]                         = xout_ret_valid[FAR*4 +: 4];
+    assign far_back_data[g]                          = xout_ret_data[FAR*4*WORD_W +: 4*WORD_W];
   end
 
   // --------------------------------------------------------------------------
@@ -239,7 +297,25 @@ module acb
     .event_bank     (group_event_bank[0*2*BANK_W +: 2*BANK_W]),
     .event_row      (group_event_row[0*2*ROW_W +: 2*ROW_W]),
     .event_phase    (group_event_phase[0*2 +: 2]),
-    .event_warp     (group_event_warp[0*2*WARP_W +: 2*WARP_W])
+    .event_warp     (group_event_warp[0*2*WARP_W +: 2*WARP_W]),
+    .far_req_in_valid  (far_in_valid[0]),
+    .far_req_in_op     (far_in_op[0]),
+    .far_req_in_warp   (far_in_warp[0]),
+    .far_req_in_row    (far_in_row[0]),
+    .far_req_in_bank   (far_in_bank[0]),
+    .far_req_in_data   (far_in_data[0]),
+    .far_req_in_mask   (far_in_mask[0]),
+    .far_req_out_valid (far_out_valid[0]),
+    .far_req_out_op    (far_out_op[0]),
+    .far_req_out_warp  (far_out_warp[0]),
+    .far_req_out_row   (far_out_row[0]),
+    .far_req_out_bank  (far_out_bank[0]),
+    .far_req_out_data  (far_out_data[0]),
+    .far_req_out_mask  (far_out_mask[0]),
+    .far_ret_in_valid  (far_back_valid[0]),
+    .far_ret_in_data   (far_back_data[0]),
+    .far_ret_out_valid (far_home_valid[0]),
+    .far_ret_out_data  (far_home_data[0])
   );
 
   acb_bank_group u_bank_group_1 (
@@ -273,7 +349,25 @@ module acb
     .event_bank     (group_event_bank[1*2*BANK_W +: 2*BANK_W]),
     .event_row      (group_event_row[1*2*ROW_W +: 2*ROW_W]),
     .event_phase    (group_event_phase[1*2 +: 2]),
-    .event_warp     (group_event_warp[1*2*WARP_W +: 2*WARP_W])
+    .event_warp     (group_event_warp[1*2*WARP_W +: 2*WARP_W]),
+    .far_req_in_valid  (far_in_valid[1]),
+    .far_req_in_op     (far_in_op[1]),
+    .far_req_in_warp   (far_in_warp[1]),
+    .far_req_in_row    (far_in_row[1]),
+    .far_req_in_bank   (far_in_bank[1]),
+    .far_req_in_data   (far_in_data[1]),
+    .far_req_in_mask   (far_in_mask[1]),
+    .far_req_out_valid (far_out_valid[1]),
+    .far_req_out_op    (far_out_op[1]),
+    .far_req_out_warp  (far_out_warp[1]),
+    .far_req_out_row   (far_out_row[1]),
+    .far_req_out_bank  (far_out_bank[1]),
+    .far_req_out_data  (far_out_data[1]),
+    .far_req_out_mask  (far_out_mask[1]),
+    .far_ret_in_valid  (far_back_valid[1]),
+    .far_ret_in_data   (far_back_data[1]),
+    .far_ret_out_valid (far_home_valid[1]),
+    .far_ret_out_data  (far_home_data[1])
   );
 
   acb_bank_group u_bank_group_2 (
@@ -307,7 +401,25 @@ module acb
     .event_bank     (group_event_bank[2*2*BANK_W +: 2*BANK_W]),
     .event_row      (group_event_row[2*2*ROW_W +: 2*ROW_W]),
     .event_phase    (group_event_phase[2*2 +: 2]),
-    .event_warp     (group_event_warp[2*2*WARP_W +: 2*WARP_W])
+    .event_warp     (group_event_warp[2*2*WARP_W +: 2*WARP_W]),
+    .far_req_in_valid  (far_in_valid[2]),
+    .far_req_in_op     (far_in_op[2]),
+    .far_req_in_warp   (far_in_warp[2]),
+    .far_req_in_row    (far_in_row[2]),
+    .far_req_in_bank   (far_in_bank[2]),
+    .far_req_in_data   (far_in_data[2]),
+    .far_req_in_mask   (far_in_mask[2]),
+    .far_req_out_valid (far_out_valid[2]),
+    .far_req_out_op    (far_out_op[2]),
+    .far_req_out_warp  (far_out_warp[2]),
+    .far_req_out_row   (far_out_row[2]),
+    .far_req_out_bank  (far_out_bank[2]),
+    .far_req_out_data  (far_out_data[2]),
+    .far_req_out_mask  (far_out_mask[2]),
+    .far_ret_in_valid  (far_back_valid[2]),
+    .far_ret_in_data   (far_back_data[2]),
+    .far_ret_out_valid (far_home_valid[2]),
+    .far_ret_out_data  (far_home_data[2])
   );
 
   acb_bank_group u_bank_group_3 (
@@ -341,22 +453,31 @@ module acb
     .event_bank     (group_event_bank[3*2*BANK_W +: 2*BANK_W]),
     .event_row      (group_event_row[3*2*ROW_W +: 2*ROW_W]),
     .event_phase    (group_event_phase[3*2 +: 2]),
-    .event_warp     (group_event_warp[3*2*WARP_W +: 2*WARP_W])
+    .event_warp     (group_event_warp[3*2*WARP_W +: 2*WARP_W]),
+    .far_req_in_valid  (far_in_valid[3]),
+    .far_req_in_op     (far_in_op[3]),
+    .far_req_in_warp   (far_in_warp[3]),
+    .far_req_in_row    (far_in_row[3]),
+    .far_req_in_bank   (far_in_bank[3]),
+    .far_req_in_data   (far_in_data[3]),
+    .far_req_in_mask   (far_in_mask[3]),
+    .far_req_out_valid (far_out_valid[3]),
+    .far_req_out_op    (far_out_op[3]),
+    .far_req_out_warp  (far_out_warp[3]),
+    .far_req_out_row   (far_out_row[3]),
+    .far_req_out_bank  (far_out_bank[3]),
+    .far_req_out_data  (far_out_data[3]),
+    .far_req_out_mask  (far_out_mask[3]),
+    .far_ret_in_valid  (far_back_valid[3]),
+    .far_ret_in_data   (far_back_data[3]),
+    .far_ret_out_valid (far_home_valid[3]),
+    .far_ret_out_data  (far_home_data[3])
   );
 
   // --------------------------------------------------------------------------
   // Copy engine
   // --------------------------------------------------------------------------
 
-  logic [GROUPS*4-1:0]        xin_req_valid;
-  logic [GROUPS*4*OP_W-1:0]   xin_req_op;
-  logic [GROUPS*4*WARP_W-1:0] xin_req_warp;
-  logic [GROUPS*4*ROW_W-1:0]  xin_req_row;
-  logic [GROUPS*4*BANK_W-1:0] xin_req_bank;
-  logic [GROUPS*4*WORD_W-1:0] xin_req_data;
-  logic [GROUPS*4*MASK_W-1:0] xin_req_mask;
-  logic [GROUPS*4-1:0]        xout_ret_valid;
-  logic [GROUPS*4*WORD_W-1:0] xout_ret_data;
 
   logic                       engine_cmd_valid;
   logic [CMD_W-1:0]           engine_cmd_data;
@@ -378,37 +499,19 @@ module acb
   logic                       copy_done_pulse;
   logic                       sector_pulse;
 
-  // Lanes 0 to 3 reach groups 2 and 3, and lanes 4 to 7 groups 0 and 1,
-  // through the copy engine. Set g feeds group g's port 4+i, which is lane 4+i
-  // for groups 0 and 1 and lane 3-i for the mirrored groups 2 and 3.
-  for (genvar g = 0; g < GROUPS; g++) begin : g_cross
-    for (genvar i = 0; i < 4; i++) begin : g_slot
-      localparam int LANE = (g < 2) ? 4 + i : 3 - i;
-      localparam int SLOT = g * 4 + i;
-
-      assign xin_req_valid[SLOT]                   = lane_valid[LANE][g];
-      assign xin_req_op[SLOT*OP_W +: OP_W]         = lane_op[LANE];
-      assign xin_req_warp[SLOT*WARP_W +: WARP_W]   = lane_warp[LANE];
-      assign xin_req_row[SLOT*ROW_W +: ROW_W]      = lane_row[LANE];
-      assign xin_req_bank[SLOT*BANK_W +: BANK_W]   = lane_bank[LANE];
-      assign xin_req_data[SLOT*WORD_W +: WORD_W]   = lane_data[LANE];
-      assign xin_req_mask[SLOT*MASK_W +: MASK_W]   = lane_mask[LANE];
-    end
-  end
-
-  // Far returns: the two far groups of a lane, merged by AND-OR
+  // Far returns: the two far groups of a lane, each brought home through a
+  // near group, merged by AND-OR
   logic [LANES-1:0]           far_valid;
   logic [LANES*WORD_W-1:0]    far_data;
 
   for (genvar l = 0; l < LANES; l++) begin : g_far_return
-    localparam int GROUP_A = (l < 4) ? 2 : 0;
-    localparam int SLOT_A  = GROUP_A * 4 + ((l < 4) ? 3 - l : l - 4);
-    localparam int SLOT_B  = SLOT_A + 4;
+    localparam int HOME = (l < 4) ? 0 : 2;
+    localparam int SET  = (l < 4) ? 3 - l : l - 4;
 
-    assign far_valid[l] = xout_ret_valid[SLOT_A] | xout_ret_valid[SLOT_B];
+    assign far_valid[l] = far_home_valid[HOME][SET] | far_home_valid[HOME+1][SET];
     assign far_data[l*WORD_W +: WORD_W] =
-        (xout_ret_data[SLOT_A*WORD_W +: WORD_W] & {WORD_W{xout_ret_valid[SLOT_A]}})
-      | (xout_ret_data[SLOT_B*WORD_W +: WORD_W] & {WORD_W{xout_ret_valid[SLOT_B]}});
+        (far_home_data[HOME][SET*WORD_W +: WORD_W] & {WORD_W{far_home_valid[HOME][SET]}})
+      | (far_home_data[HOME+1][SET*WORD_W +: WORD_W] & {WORD_W{far_home_valid[HOME+1][SET]}});
   end
 
   // The copy engine also forms lane_kill, from every group's stalls and the

@@ -43,7 +43,29 @@ module acb_bank_group
   output logic [2*BANK_W-1:0]       event_bank,
   output logic [2*ROW_W-1:0]        event_row,
   output logic [1:0]                event_phase,
-  output logic [2*WARP_W-1:0]       event_warp
+  output logic [2*WARP_W-1:0]       event_warp,
+
+  // Feedthrough of four lanes to and from the group across the copy
+  // engine: requests enter at the south edge and leave at the inner edge,
+  // returns the other way
+  input  logic [3:0]                far_req_in_valid,
+  input  logic [4*OP_W-1:0]         far_req_in_op,
+  input  logic [4*WARP_W-1:0]       far_req_in_warp,
+  input  logic [4*ROW_W-1:0]        far_req_in_row,
+  input  logic [4*BANK_W-1:0]       far_req_in_bank,
+  input  logic [4*WORD_W-1:0]       far_req_in_data,
+  input  logic [4*MASK_W-1:0]       far_req_in_mask,
+  output logic [3:0]                far_req_out_valid,
+  output logic [4*OP_W-1:0]         far_req_out_op,
+  output logic [4*WARP_W-1:0]       far_req_out_warp,
+  output logic [4*ROW_W-1:0]        far_req_out_row,
+  output logic [4*BANK_W-1:0]       far_req_out_bank,
+  output logic [4*WORD_W-1:0]       far_req_out_data,
+  output logic [4*MASK_W-1:0]       far_req_out_mask,
+  input  logic [3:0]                far_ret_in_valid,
+  input  logic [4*WORD_W-1:0]       far_ret_in_data,
+  output logic [3:0]                far_ret_out_valid,
+  output logic [4*WORD_W-1:0]       far_ret_out_data
 );
 
   // --------------------------------------------------------------------------
@@ -61,6 +83,22 @@ module acb_bank_group
 
   assign scan_out    = '0;
   assign unused_scan = ^scan_in;
+
+  // --------------------------------------------------------------------------
+  // Feedthrough
+  // --------------------------------------------------------------------------
+
+  // The far lanes cross this group's area instead of the top's vertical
+  // channels, which cannot carry them up to the copy engine's bands.
+  assign far_req_out_valid = far_req_in_valid;
+  assign far_req_out_op    = far_req_in_op;
+  assign far_req_out_warp  = far_req_in_warp;
+  assign far_req_out_row   = far_req_in_row;
+  assign far_req_out_bank  = far_req_in_bank;
+  assign far_req_out_data  = far_req_in_data;
+  assign far_req_out_mask  = far_req_in_mask;
+  assign far_ret_out_valid = far_ret_in_valid;
+  assign far_ret_out_data  = far_ret_in_data;
 
   // --------------------------------------------------------------------------
   // Lane ports (G0)

@@ -51,6 +51,15 @@ stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow"
 
 # ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "static"
+from   = ["group_mirror"]
+reason = "tied to a constant in the top, 0 for groups 0 and 1 and 1 for the mirrored groups 2 and 3"
+
+# ------------------------------------------------------------------
 # Port budgets, derived in the budget document
 # ------------------------------------------------------------------
 
@@ -87,6 +96,22 @@ output_ns = [0.0, 0.700]
 [[timing.port]]
 name      = "lane_stall"
 output_ns = [0.0, 0.720]
+
+[[timing.port]]
+name     = "far_req_in_*"
+input_ns = [0.060, 0.200]
+
+[[timing.port]]
+name      = "far_req_out_*"
+output_ns = [0.0, 0.435]
+
+[[timing.port]]
+name     = "far_ret_in_*"
+input_ns = [0.010, 0.370]
+
+[[timing.port]]
+name      = "far_ret_out_*"
+output_ns = [0.0, 0.250]
 
 [[timing.port]]
 name      = "event_*"

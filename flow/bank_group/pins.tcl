@@ -24,20 +24,50 @@ proc lane_port_bits {port} {
     [port_slice lane_ret_data  $port 64]]
 }
 
+# Feedthrough bits of one far set, request then return, in the order of
+# the copy engine's crossing sets
+proc far_set_bits {set} {
+  return [concat \
+    [port_slice far_req_in_valid  $set 1] \
+    [port_slice far_req_in_op     $set 3] \
+    [port_slice far_req_in_warp   $set 6] \
+    [port_slice far_req_in_row    $set 8] \
+    [port_slice far_req_in_bank   $set 3] \
+    [port_slice far_req_in_mask   $set 8] \
+    [port_slice far_req_in_data   $set 64] \
+    [port_slice far_ret_out_valid $set 1] \
+    [port_slice far_ret_out_data  $set 64]]
+}
+
+proc far_edge_bits {set} {
+  return [concat \
+    [port_slice far_req_out_valid $set 1] \
+    [port_slice far_req_out_op    $set 3] \
+    [port_slice far_req_out_warp  $set 6] \
+    [port_slice far_req_out_row   $set 8] \
+    [port_slice far_req_out_bank  $set 3] \
+    [port_slice far_req_out_mask  $set 8] \
+    [port_slice far_req_out_data  $set 64] \
+    [port_slice far_ret_in_valid  $set 1] \
+    [port_slice far_ret_in_data   $set 64]]
+}
+
 # ------------------------------------------------------------------
-# South edge: own lanes, control and events, on M5
+# South edge: own lanes, far lanes, control and events, on M5
 # ------------------------------------------------------------------
 
 # M5 alone, so the mirrored copies keep their pins on the top's tracks.
-# The events come last, at the inner corner, where the top's event stage
-# stands in the channel below the group.
+# Port p's lane also feeds the far group through set 3-p, so both stand
+# together above that lane's registers in the strip. The events come last,
+# at the inner corner, where the top's event stage stands in the channel
+# below the group.
 set south {}
 foreach port {0 1} {
-  lappend south {*}[lane_port_bits $port]
+  lappend south {*}[lane_port_bits $port] {*}[far_set_bits [expr {3 - $port}]]
 }
 lappend south clk rst_n scan_en {*}[port_bits scan_in 1] {*}[port_bits scan_out 1] group_mirror
 foreach port {2 3} {
-  lappend south {*}[lane_port_bits $port]
+  lappend south {*}[lane_port_bits $port] {*}[far_set_bits [expr {3 - $port}]]
 }
 set events [concat [port_bits event_kind 3] [port_bits event_bank 5] [port_bits event_row 15] \
   [port_bits event_phase 1] [port_bits event_warp 11]]
@@ -69,6 +99,17 @@ foreach port {4 5 6 7} {
   lappend inner {*}[lane_port_bits $port]
 }
 
-place_on_slots E $inner [group_band_slots $origin_y 0.0 [llength $inner]]
+set slots [group_band_slots $origin_y 0.0 [llength $inner]]
+place_on_slots E $inner $slots
+
+# The far sets leave on the track next to ports 4 to 7, where the copy
+# engine's crossing sets for the group across stand, so every feedthrough
+# net crosses the channel straight.
+set lane_slots [lrange $slots end-[expr {4 * [llength [lane_port_bits 4]] - 1}] end]
+set far {}
+foreach set {0 1 2 3} {
+  lappend far {*}[far_edge_bits $set]
+}
+place_on_slots E $far [partner_slots $lane_slots $slots $origin_y]
 
 check_all_pins_placed

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# feedthrough_release.tcl: crossing buffers free for repair again
+# feedthrough_release.tcl: feedthrough buffers free for repair again
 # ------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -9,4 +9,4 @@ foreach name $::feedthrough_buffers {
   [[$inst findITerm A] getNet] setDoNotTouch 0
   [[$inst findITerm Y] getNet] setDoNotTouch 0
 }
-puts "feedthrough: [llength $::feedthrough_buffers] crossing buffers released"
+puts "feedthrough: [llength $::feedthrough_buffers] feedthrough buffers released"
