@@ -35,7 +35,8 @@ PORT_SIDES = {
     "bank_group": [
         (r"lane_(req_\w+|ret_\w+)", lambda match, bit: lane_side(match, bit)),
         (r"(sector|update)_\w+|lane_(kill|stall)", "E"),
-        (r"(event_\w+|clk|rst_n|scan_\w+|group_mirror)", "S"),
+        (r"(event_\w+|clk|rst_n|scan_\w+|group_mirror|far_req_in_\w+|far_ret_out_\w+)", "S"),
+        (r"(far_req_out_\w+|far_ret_in_\w+)", "E"),
     ],
     "copy_engine": [
         (r"fab_rsp_\w+|lane_(cancel|kill)", "S"),
@@ -534,7 +535,8 @@ def check_scan(level, design, masters, config, report):
     report.figure("scan_enable_open", len(enable))
     if enable:
         report.miss(f"{len(enable)} scan flops have no scan enable, such as {enable[0]}")
-    stitched = "scan_stitch" in config.get("POST_GLOBAL_PLACE_TCL", "")
+    stitched = any("scan_stitch" in config.get(hook, "")
+                   for hook in ("POST_GLOBAL_PLACE_SKIP_IO_TCL", "POST_GLOBAL_PLACE_TCL"))
     if not stitched:
         print("NOTE chains are not stitched in this flow (no stitch step after global placement); "
               "chain order and lengths are not checked")
@@ -545,25 +547,40 @@ def check_scan(level, design, masters, config, report):
 
 
 def check_chains(design, flops, pin_net, report):
-    drivers = {}
-    for net, connections in design["nets"].items():
-        for inst, pin in connections:
-            if pin == "QN" and inst in flops:
-                drivers[net] = inst
+    components = design["components"]
+
+    # Scan inputs reached from a net, through the buffers and inverters that
+    # repair puts on long chain links
+    def scan_inputs(net):
+        found, nets, visited = [], [net], set()
+        while nets:
+            current = nets.pop()
+            if current is None or current in visited:
+                continue
+            visited.add(current)
+            for inst, pin in design["nets"].get(current, []):
+                if pin == "SI" and inst in flops:
+                    found.append(inst)
+                elif pin == "A" and re.match(r"^(BUF|INV|HB|CKINV)", components.get(inst, ("",))[0]):
+                    nets.append(pin_net.get((inst, "Y")))
+        return found
+
     inputs = sorted(n for n in design["pins"] if re.fullmatch(r"scan_in\[\d+\]", n) or n == "scan_in")
     seen = set()
     chains = 0
     for port in inputs:
-        net = design["pins"][port]["net"]
-        following = {inst for inst, pin in design["nets"].get(net, []) if pin == "SI"}
+        following = scan_inputs(design["pins"][port]["net"])
         length = 0
-        current = next(iter(following), None)
+        current = following[0] if len(following) == 1 else None
+        if len(following) > 1:
+            report.miss(f"{port} feeds {len(following)} scan inputs")
         while current is not None and current not in seen:
             seen.add(current)
             length += 1
-            out = pin_net.get((current, "QN"))
-            nxt = [inst for inst, pin in design["nets"].get(out, []) if pin == "SI" and inst in flops]
-            current = nxt[0] if nxt else None
+            nxt = scan_inputs(pin_net.get((current, "QN")))
+            if len(nxt) > 1:
+                report.miss(f"{current} feeds {len(nxt)} scan inputs")
+            current = nxt[0] if len(nxt) == 1 else None
         chains += 1
         report.figure(f"scan_chain_{port}_length", length)
     missed = len(flops) - len(seen)

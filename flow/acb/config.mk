@@ -32,6 +32,7 @@ export DIE_AREA             = 0 0 479.736 233.280
 export CORE_AREA            = 0 0 479.736 233.280
 export FOOTPRINT_TCL        = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/../common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.0
@@ -54,7 +55,7 @@ export MAX_ROUTING_LAYER    = M7
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(DESIGN_DIR)/../common/post_cts.tcl
-export HOLD_SLACK_MARGIN    = 20
+export HOLD_SLACK_MARGIN    = 10
 export SETUP_SLACK_MARGIN   = 0
 
 # ------------------------------------------------------------------

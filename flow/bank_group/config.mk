@@ -31,6 +31,7 @@ export DIE_AREA             = 0 0 196.128 104.736
 export CORE_AREA            = 1.080 1.080 195.048 104.490
 export FOOTPRINT_TCL        = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/../common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.0
@@ -41,6 +42,9 @@ export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl
 # ------------------------------------------------------------------
 
 export PLACE_DENSITY        = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../common/feedthrough_hold.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../common/feedthrough_release.tcl
+export FEEDTHROUGH_BITS     = 632
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
 

@@ -33,6 +33,7 @@ export DIE_AREA             = 0 0 65.016 221.376
 export CORE_AREA            = 1.080 1.080 63.936 220.050
 export FOOTPRINT_TCL        = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/../common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
 export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.0
@@ -46,7 +47,7 @@ export GDS_ALLOW_EMPTY      = fake.*
 
 export PLACE_DENSITY        = 0.40
 export PRE_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/pre_place.tcl
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/feedthrough_release.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/../common/feedthrough_release.tcl
 export FEEDTHROUGH_BITS     = 2528
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M6
