@@ -108,20 +108,19 @@ The descriptor SRAM (fakeram7_64x256, 33.25 x 46.8 um) stands in the middle
 of that gap (x = 15.84 to 49.09 um), with its pins facing west. It is 0.9 um
 taller than the gap, so its ends (and their keep-outs) overlap the last return
 pins of the lower band and the first pins of the upper band. The two tag
-register files (fakeregfile_128x64, 8.36 x 33.6 um) form a facing pair around
-a 4 um column in the upper band's write pins (x = 6.77 to 27.46 um, y =
-129.50 um), where only write pins run out to the edges, 2 um above the SRAM's
-keep-out. A strip of 5.7 um at the west edge lets group 1's write pins escape.
-The placement script finds the band edges from the placed pins, so it follows
-the pin plan.
+register files (fakeregfile_128x64, 8.36 x 33.6 um) stand side by side at the
+north end, flush with the last row, in the middle of the width with an 8 um
+column between them. Both are mirrored, so each file's pins face a column
+of its own. In the upper band's write pins they crowded group 1's writes and
+left 161 routing faults once the scan chains were stitched, and facing each
+other across one column their pins could not all be reached (runs 012 and
+015). The placement script finds the band edges from the placed pins, so it
+follows the pin plan.
 
 Vertical wiring between the south half and the upper band passes the SRAM in
 two corridors, one at each side edge (x = 1.1 to 14.8 um and 50.1 to 63.9
-um). The east corridor leads past the tag files into the open part of the
-upper band, and the west corridor reaches it through the west strip. With the
-SRAM at the east edge (run 002f) all vertical wiring shared the west
-corridor, and the place where it met the tag files' lower edge was the
-engine's worst congestion (run 007).
+um). With the SRAM at the east edge (run 002f) all vertical wiring shared the
+west corridor, and that was the engine's worst congestion (run 007).
 
 The eight ORs of the lane kill are held in a region of 12 x 8 um in the
 middle of the core, at the middle height between the lower and upper stall
@@ -161,8 +160,11 @@ layer and track.
 4.1 Bank group
 --------------
 
-The south edge carries lanes 0 to 3 (ports 0 to 3), the control pins and the
-events. It uses M5 alone, because a mirrored copy keeps its pins on the top's
+The south edge carries lanes 0 to 3 (ports 0 to 3), the far sets that pass
+through the group, the control pins and the events. Each port's pins are
+followed by the far set that carries the same lane to the group across (set
+3 - p after port p), so both stand above that lane's registers in the strip.
+The edge uses M5 alone, because a mirrored copy keeps its pins on the top's
 tracks on one vertical layer only (section 6). The 40 event pins take the
 last 80 slots of the edge (x = 185.9 to 194.1 um), next to the inner corner,
 so that the top's event register of each group can stand in the channel or
@@ -172,17 +174,20 @@ The inner (east) edge carries, packed from y = 10 um upwards, the stall and
 kill pins of the eight ports, the sector writes, the barrier updates and
 ports 4 to 7. The stalls and kills come lowest (y = 10.0 to 10.9 um), where
 the copy engine's pins for the lane-kill OR face them. Sector writes follow,
-because their data enter the copy engine at its south edge.
+because their data enter the copy engine at its south edge. The far sets
+leave on the track next to ports 4 to 7, where the copy engine's crossing
+pins for the group across stand, so each far net crosses the channel
+straight.
 
 The pin counts below are set against the tracks of each edge.
 
 ===== ====== ============================== ======== ===============
 Edge  Layers Ports                          Pins     Tracks
 ===== ====== ============================== ======== ===============
-S     M5     ports 0 to 3, events, clock,   680      3,906 (M5)
-             reset, scan
-E     M4 M6  stall, kill, sector, update,   1,206    2,182 + 1,636
-             ports 4 to 7
+S     M5     ports 0 to 3, far sets,        1,312    3,906 (M5)
+             events, clock, reset, scan
+E     M4 M6  stall, kill, sector, update,   1,838    2,182 + 1,636
+             ports 4 to 7, far sets
 N, W         none                           0
 ===== ====== ============================== ======== ===============
 
@@ -195,7 +200,8 @@ The crossing lanes go straight through the engine. Set g (``xreq_*`` and
 ``xret_*`` at ``[g*4+i]``) faces group g, and its partner set (``xin_req_*``
 and ``xout_ret_*`` at the same index) stands on the opposite edge at the same
 height. Each side edge therefore carries, for each group band, the writes and
-lanes of the group it faces and the partner pins of the group across.
+lanes of the group it faces and the partner pins of the group across. The
+partner pins face the near group's far set across the channel (section 4.1).
 
 ========================== ====== ================================ ========
 Part of one band            Pins   Slots                            Span um

@@ -10,13 +10,16 @@ FLOW_PYTHON   ?= python3
 FLOW_PICTURE  ?= openroad
 
 # The platform sets its own list, so this one goes on the command line.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The platform bars every weak xp cell; this list bars them all but the HB
+# delay cells, which repair hold with fewer cells than buffers (run 014).
+FLOW_WEAK     := A2O1A1I A2O1A1O1I AOI HA INV MAJI NAND NOR O2A1O1I OAI XNOR XOR
+FLOW_DONT_USE := *x1p*_ASAP7* $(addsuffix *xp*_ASAP7*,$(FLOW_WEAK)) SDF* ICG* DFFHQx4_ASAP7*
 
 FLOW_LEVELS   := bank_group copy_engine acb
 
 # Scripts that read a stage and change nothing in it
 FLOW_REPORTS  := $(addprefix $(FLOW_DIR)/common/,abstract.tcl export_def.tcl picture.tcl report_paths.tcl \
-                   placed_checks.tcl report_place.tcl)
+                   placed_checks.tcl report_place.tcl flat_timing.tcl measure_clock.tcl)
 
 # ------------------------------------------------------------------
 # One level: netlist and constraints in, placed DEF and picture out
@@ -98,6 +101,31 @@ timing-cts-$(1): $(FLOW_BUILD)/$(1)/cts.def
 	  --def $(FLOW_BUILD)/$(1)/cts.def --config $(FLOW_DIR)/$(1)/config.mk \
 	  --lefs $(FLOW_BUILD)/$(1)/cts.lefs | grep -E "^FIGURE (core|cell|macro|utilisation)"
 
+# Global route with its repair, detailed route and fill, then the final
+# database, its reports and the GDS. The final report skips extraction,
+# which refuses a layout with a short, so that a faulty layout still gets
+# its GDS; sign-off extracts its own parasitics.
+.PHONY: route-$(1) final-$(1)
+
+route-$(1): $(FLOW_BUILD)/$(1)/cts.def
+	$$(FLOW_ORFS_$(1)) route
+
+final-$(1): $(FLOW_BUILD)/$(1)/final/$(1).def
+
+$(FLOW_BUILD)/$(1)/final/$(1).def: $(FLOW_BUILD)/$(1)/cts.def
+	$$(FLOW_ORFS_$(1)) route
+	$$(FLOW_ORFS_$(1)) finish RCX_RULES=
+	mkdir -p $(FLOW_BUILD)/$(1)/final
+	$$(FLOW_ORFS_$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/export_def.tcl \
+	  RUN_LOG_NAME_STEM=6_export FLOW_STAGE=6_final FLOW_DEF=$$(abspath $$@)
+	cp $$(FLOW_RESULTS_$(1))/6_final.gds $(FLOW_BUILD)/$(1)/final/$(1).gds
+
+# Any read-only script on any stage: make script-LEVEL FLOW_SCRIPT=... FLOW_STAGE=...
+.PHONY: script-$(1)
+script-$(1):
+	$$(FLOW_ORFS_$(1)) run RUN_SCRIPT=$$(abspath $$(FLOW_SCRIPT)) RUN_LOG_NAME_STEM=script_$$(FLOW_STAGE) \
+	  FLOW_STAGE=$$(FLOW_STAGE) FLOW_STAGE_SDC=$$(FLOW_STAGE_SDC)
+
 # Failing paths by start and end, split into logic, buffers and wire
 .PHONY: paths-repair-$(1) paths-cts-$(1)
 
@@ -110,17 +138,18 @@ paths-cts-$(1): $(FLOW_BUILD)/$(1)/cts.def
 	  RUN_LOG_NAME_STEM=4_1_paths FLOW_STAGE=4_1_cts FLOW_STAGE_SDC=4_cts.sdc
 
 # Each corner's view in a session of its own, so that none borrows
-# another's clock-to-output; all come from the repaired clock tree stage.
-# The typical view is for the top's sign-off, not for the layout.
+# another's clock-to-output. The views come from the final routed
+# database once it exists; FLOW_ABSTRACT_STAGE=4_1_cts lets the top start
+# from the clock tree stage. The typical view is for the top's sign-off.
+FLOW_ABSTRACT_STAGE ?= 6_final
+
 abstract-$(1): $(FLOW_BUILD)/$(1)/abstract/.done
 
-$(FLOW_BUILD)/$(1)/abstract/.done: $(FLOW_BUILD)/$(1)/cts.def
-	$$(FLOW_ORFS_$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl CORNERS=slow \
-	  RUN_LOG_NAME_STEM=abstract_slow FLOW_STAGE=4_1_cts FLOW_ABSTRACT=$(abspath $(FLOW_BUILD))/$(1)/abstract
-	$$(FLOW_ORFS_$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl CORNERS=fast \
-	  RUN_LOG_NAME_STEM=abstract_fast FLOW_STAGE=4_1_cts FLOW_ABSTRACT=$(abspath $(FLOW_BUILD))/$(1)/abstract
-	$$(FLOW_ORFS_$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl CORNERS=typical \
-	  RUN_LOG_NAME_STEM=abstract_typical FLOW_STAGE=4_1_cts FLOW_ABSTRACT=$(abspath $(FLOW_BUILD))/$(1)/abstract
+$(FLOW_BUILD)/$(1)/abstract/.done: $$(if $$(filter 6_final,$$(FLOW_ABSTRACT_STAGE)),$(FLOW_BUILD)/$(1)/final/$(1).def,$(FLOW_BUILD)/$(1)/cts.def)
+	rm -rf $(FLOW_BUILD)/$(1)/abstract
+	$$(foreach corner,slow fast typical,$$(FLOW_ORFS_$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/abstract.tcl \
+	  CORNERS=$$(corner) RUN_LOG_NAME_STEM=abstract_$$(corner) FLOW_STAGE=$$(FLOW_ABSTRACT_STAGE) \
+	  FLOW_ABSTRACT=$(abspath $(FLOW_BUILD))/$(1)/abstract &&) true
 	test -s $(FLOW_BUILD)/$(1)/abstract/$$(FLOW_DESIGN_$(1))_slow.lib
 	test -s $(FLOW_BUILD)/$(1)/abstract/$$(FLOW_DESIGN_$(1))_fast.lib
 	test -s $(FLOW_BUILD)/$(1)/abstract/$$(FLOW_DESIGN_$(1))_typical.lib
@@ -138,6 +167,12 @@ placed-checks-$(1): $(FLOW_BUILD)/$(1)/placed.def
 	  FLOW_CHECK_SDC=$$(abspath $$(FLOW_CHECK_SDC_$(1))) \
 	  FLOW_VERDICT=$$(FLOW_RESULTS_$(1))/placed_checks.verdict
 	test "$$$$(cat $$(FLOW_RESULTS_$(1))/placed_checks.verdict 2>/dev/null)" = pass
+
+# The same targets held on the routed design
+.PHONY: check-routed-$(1)
+check-routed-$(1): $(FLOW_BUILD)/$(1)/final/$(1).def
+	$(FLOW_PYTHON) $(FLOW_REPO)/scripts/check_floorplan.py --level $(1) --stage routed \
+	  --def $$< --config $(FLOW_DIR)/$(1)/config.mk --lefs $(FLOW_BUILD)/$(1)/final/$(1).lefs
 
 check-floorplan-$(1): $(FLOW_BUILD)/$(1)/placed.def
 	$(FLOW_PYTHON) $(FLOW_REPO)/scripts/check_floorplan.py --level $(1) \
@@ -171,3 +206,116 @@ check-floorplan-bad-input:
 placed-checks-bad-input:
 	$(MAKE) --no-print-directory placed-checks-bank_group \
 	  FLOW_CHECK_SDC_bank_group=$(FLOW_REPO)/tests/cases/placed_checks_bad/bank_group.sdc
+
+# ------------------------------------------------------------------
+# Flat timing of the top over its partitions
+# ------------------------------------------------------------------
+
+# Each level's netlist and parasitics come from its sign-off folder.
+# The timer is the open one unless the tool include names another.
+FLAT_TIMER        ?= sta
+FLAT_BUILD        ?= $(FLOW_BUILD)/flat
+FLAT_SUMMARY      ?= $(FLAT_BUILD)/summary.csv
+FLAT_CORNERS      := slow fast
+FLAT_MODES        ?= func shift
+FLAT_UNANNOTATED  ?= 8
+
+FLAT_SIGNOFF_acb         ?= $(FLOW_BUILD)/signoff/acb
+FLAT_SIGNOFF_bank_group  ?= $(FLOW_BUILD)/signoff/bank_group
+FLAT_SIGNOFF_copy_engine ?= $(FLOW_BUILD)/signoff/copy_engine
+
+FLAT_TOP          ?= $(FLOW_DESIGN_acb)
+FLAT_NETLISTS     ?= $(FLAT_SIGNOFF_bank_group)/layout/final.v $(FLAT_SIGNOFF_copy_engine)/layout/final.v \
+                     $(FLAT_SIGNOFF_acb)/layout/final.v
+FLAT_BANK_GROUPS  ?= u_bank_group_0 u_bank_group_1 u_bank_group_2 u_bank_group_3
+FLAT_COPY_ENGINES ?= u_copy_engine
+FLAT_SDC_func     ?= $(FLOW_REPO)/constraints/acb_func.sdc
+FLAT_SDC_shift    ?= $(FLOW_REPO)/constraints/acb_shift.sdc
+
+FLAT_BUDGETS_bank_group  ?= $(FLOW_REPO)/signoff/bank_group.toml
+FLAT_BUDGETS_copy_engine ?= $(FLOW_REPO)/signoff/copy_engine.toml
+
+# The platform's own lists of each corner, with the partitions' macros
+FLAT_LIBRARIES_slow := SLOW_LIB_FILES
+FLAT_LIBRARIES_fast := FAST_LIB_FILES
+FLAT_LIBRARY_LEVELS ?= bank_group copy_engine
+
+.PHONY: flat-timing flat-timing-slow flat-timing-fast measure-clocks
+
+# $(1) corner
+define FLAT_CORNER
+
+FLAT_TOP_SPEF_$(1)   ?= $$(FLAT_SIGNOFF_acb)/parasitics/$(1).spef
+FLAT_PARTITIONS_$(1) ?= $$(foreach instance,$$(FLAT_BANK_GROUPS),$$(instance) $$(FLOW_DESIGN_bank_group) \
+                          $$(FLAT_SIGNOFF_bank_group)/parasitics/$(1).spef) \
+                        $$(foreach instance,$$(FLAT_COPY_ENGINES),$$(instance) $$(FLOW_DESIGN_copy_engine) \
+                          $$(FLAT_SIGNOFF_copy_engine)/parasitics/$(1).spef)
+
+flat-timing-$(1):
+	rm -rf $$(FLAT_BUILD)/$(1)
+	mkdir -p $$(FLAT_BUILD)/$(1)
+	set -o pipefail; for level in $$(FLAT_LIBRARY_LEVELS); do \
+	  env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(FLOW_DIR)/$$$$level/config.mk FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+	    print-$$(FLAT_LIBRARIES_$(1)); \
+	done | sed 's/^[A-Z_]*://' | tr ' ' '\n' | awk 'NF && !seen[$$$$0]++' > $$(FLAT_BUILD)/$(1)/libraries.txt
+	set -o pipefail; FLAT_CORNER=$(1) \
+	  FLAT_LIB_LIST=$$(FLAT_BUILD)/$(1)/libraries.txt \
+	  FLAT_TOP='$$(FLAT_TOP)' \
+	  FLAT_NETLISTS='$$(FLAT_NETLISTS)' \
+	  FLAT_TOP_SPEF='$$(FLAT_TOP_SPEF_$(1))' \
+	  FLAT_PARTITIONS='$$(strip $$(FLAT_PARTITIONS_$(1)))' \
+	  FLAT_MODES='$$(foreach mode,$$(FLAT_MODES),$$(mode) $$(FLAT_SDC_$$(mode)))' \
+	  FLAT_UNANNOTATED_MAX=$$(FLAT_UNANNOTATED) \
+	  FLAT_OUT=$$(FLAT_BUILD)/$(1) \
+	  $$(FLAT_TIMER) -no_splash -threads $(FLOW_CORES) -exit $(FLOW_DIR)/common/flat_timing.tcl \
+	  2>&1 | tee $$(FLAT_BUILD)/$(1)/flat.log | grep -E "^(FLAT|MEASURE|Error)"
+
+endef
+
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call FLAT_CORNER,$(corner))))
+
+# Slack of each mode and corner, and every partition port against its
+# budget, in one table
+flat-timing: $(foreach corner,$(FLAT_CORNERS),flat-timing-$(corner))
+	$(FLOW_PYTHON) $(FLOW_REPO)/scripts/flat_budgets.py \
+	  --results $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(corner)) \
+	  --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  --budget $(FLOW_DESIGN_bank_group)=$(FLAT_BUDGETS_bank_group) \
+	  --budget $(FLOW_DESIGN_copy_engine)=$(FLAT_BUDGETS_copy_engine) \
+	  --summary $(FLAT_SUMMARY)
+
+# Insertion delay of each partition against the top's registers at its
+# ports, from the first mode of each corner's flat run
+measure-clocks: $(foreach corner,$(FLAT_CORNERS),flat-timing-$(corner))
+	set -o pipefail; $(FLOW_PYTHON) $(FLOW_REPO)/scripts/measure_clock.py \
+	  $(foreach corner,$(FLAT_CORNERS),--dump $(corner)=$(FLAT_BUILD)/$(corner)/clocks_$(firstword $(FLAT_MODES))_$(corner).tsv) \
+	  --csv $(FLAT_BUILD)/clocks.csv | tee $(FLAT_BUILD)/clocks.rpt
+
+# SLVT share of each level's final netlist, physical cells left out
+.PHONY: $(foreach level,$(FLOW_LEVELS),measure-vt-$(level))
+$(foreach level,$(FLOW_LEVELS),measure-vt-$(level)): measure-vt-%:
+	$(FLOW_PYTHON) $(FLOW_REPO)/scripts/measure_vt_share.py --netlist $(FLAT_SIGNOFF_$*)/layout/final.v
+
+# ------------------------------------------------------------------
+# The flat timing and the measurements on bad inputs, which must fail
+# ------------------------------------------------------------------
+
+FLAT_CASE := $(FLOW_REPO)/tests/cases/flat_missing_instance
+
+# The case's top lacks u_part_1, which the partition list names
+.PHONY: flat-timing-bad-input measure-vt-bad-input measure-clock-bad-input
+flat-timing-bad-input:
+	$(MAKE) --no-print-directory flat-timing-slow FLAT_BUILD=$(FLAT_BUILD)/bad_input \
+	  FLAT_TOP=flat_top FLAT_NETLISTS="$(FLAT_CASE)/part.v $(FLAT_CASE)/top.v" \
+	  FLAT_TOP_SPEF_slow=$(FLAT_CASE)/top.spef \
+	  FLAT_PARTITIONS_slow="u_part_0 flat_part $(FLAT_CASE)/part.spef u_part_1 flat_part $(FLAT_CASE)/part.spef" \
+	  FLAT_MODES=func FLAT_SDC_func=$(FLAT_CASE)/top.sdc
+
+measure-vt-bad-input:
+	$(FLOW_PYTHON) $(FLOW_REPO)/scripts/measure_vt_share.py \
+	  --netlist $(FLOW_REPO)/tests/cases/measure_vt_share_taps/netlist.v
+
+measure-clock-bad-input:
+	$(FLOW_PYTHON) $(FLOW_REPO)/scripts/measure_clock.py \
+	  --dump slow=$(FLOW_REPO)/tests/cases/measure_clock_unclocked/clocks_func_slow.tsv

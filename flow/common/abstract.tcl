@@ -22,7 +22,19 @@ close $out
 set stage $::env(FLOW_STAGE)
 set ::clock_tree_built [string match {[4-6]_*} $stage]
 load_design $stage.odb [file tail $constraints]
-estimate_parasitics -placement
+
+# Routed stages are extracted, earlier ones estimated from placement
+# Extraction refuses a layout with a short. Such a view is then estimated
+# from placement, and says so in the log.
+if {[string match {[56]_*} $stage]} {
+  define_process_corner -ext_model_index 0 X
+  if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+    puts "ABSTRACT: extraction failed ($message), view estimated from placement"
+    estimate_parasitics -placement
+  }
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set folder $::env(FLOW_ABSTRACT)

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# macros.tcl: SRAM between the group bands, tag files above it
+# macros.tcl: SRAM between the group bands, tag files at the north end
 # ------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -27,17 +27,15 @@ proc on_grid {value grid} {
 }
 
 # Group bands from the side-edge pins. Every macro blocks M1 to M4, so
-# none may stand where the crossing lanes run. The write pins of a band
-# need only reach their own edge.
+# none may stand where the crossing lanes run.
 set die_middle [expr {double([[$block getDieArea] yMax]) / $dbu / 2.0}]
 set band_top 0.0
 set band_bottom 1e9
-set writes_top 0.0
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
     continue
   }
-  if {![regexp {^(sector|update|group|xreq|xret|xin_req|xout_ret)_} [$bterm getName] -> kind]} {
+  if {![regexp {^(sector|update|group|xreq|xret|xin_req|xout_ret)_} [$bterm getName]]} {
     continue
   }
   set box [$bterm getBBox]
@@ -46,16 +44,12 @@ foreach bterm [$block getBTerms] {
     set band_top [expr {max($band_top, $y)}]
   } else {
     set band_bottom [expr {min($band_bottom, $y)}]
-    if {$kind in {sector update}} {
-      set writes_top [expr {max($writes_top, $y)}]
-    }
   }
 }
-puts "macros: gap between group bands from $band_top to $band_bottom, upper writes to $writes_top"
+puts "macros: gap between group bands from $band_top to $band_bottom"
 
 # Descriptor SRAM: in the middle of the gap, so that the vertical wiring
-# of each side edge passes it in a corridor of its own. The east corridor
-# leads past the tag files into the open upper band.
+# of each side edge passes it in a corridor of its own.
 set descriptor [macros_of $block fakeram7_64x256 1]
 set master [[$block findInst $descriptor] getMaster]
 set width [expr {double([$master getWidth]) / $dbu}]
@@ -64,24 +58,24 @@ set x [on_grid [expr {($core_x0 + $core_x1 - $width) / 2.0}] $grid]
 set y [on_grid [expr {($band_top + $band_bottom - $height) / 2.0}] $grid]
 place_macro -macro_name $descriptor -location [list $x $y] -orientation R0
 puts "macros: descriptor SRAM at $x $y"
-set descriptor_y $y
-set descriptor_height $height
 
-# Tag files: a facing pair in the upper write band, where only write pins
-# run out to the edges, above the west half of the SRAM and clear of its
-# top keep-out. The strip left at the west edge lets group 1's write pins
-# escape.
+# Tag files: a pair at the north end, in the middle of the width, both
+# facing east. In the upper write band they crowded the write pins of group
+# 1 and, once the scan chains were stitched, left the engine with 161
+# routing faults; at the north end it routes clean, and the record read
+# keeps 51 ps (run 015).
 set tags [macros_of $block fakeregfile_128x64 2]
 set master [[$block findInst [lindex $tags 0]] getMaster]
 set width [expr {double([$master getWidth]) / $dbu}]
 set height [expr {double([$master getHeight]) / $dbu}]
-set column 4.000
-set x_left [on_grid [expr {$core_x0 + 5.7}] $grid]
+set column 8.000
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set pair [expr {2.0 * $width + $column}]
+set x_left [on_grid [expr {($core_x0 + $core_x1 - $pair) / 2.0}] $grid]
 set x_right [on_grid [expr {$x_left + $width + $column}] $grid]
-set y [on_grid [expr {($band_bottom + $writes_top - $height) / 2.0}] $grid]
-set y [expr {max($y, ceil(($descriptor_y + $descriptor_height + 2.0 * $::env(MACRO_ROWS_HALO_Y)) / $grid) * $grid)}]
+set y [on_grid [expr {$core_y1 - $height}] $grid]
 place_macro -macro_name [lindex $tags 0] -location [list $x_left $y] -orientation MY
-place_macro -macro_name [lindex $tags 1] -location [list $x_right $y] -orientation R0
+place_macro -macro_name [lindex $tags 1] -location [list $x_right $y] -orientation MY
 puts "macros: tag files at $x_left and $x_right, y $y"
 
 source [file join [file dirname [info script]] .. common keepout.tcl]
