@@ -52,10 +52,10 @@ signoff_step() {
 }
 
 # ------------------------------------------------------------------
-# Function: lock, design, bench and mutants at every level
+# Function: lock, design, bench, coverage and mutants at every level
 # ------------------------------------------------------------------
 
-FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 for level in acb bank_group copy_engine; do
     step "function-$level" signoff_step "$CI_OUT/function-$level" "signoff/$level.toml" --only "$FUNCTION_CHECKS" -j 8
 done
@@ -71,7 +71,8 @@ done
 step_fails "vt-share-bad-input" python3 scripts/vt_share.py tests/cases/vt_share_all_slvt.v
 
 # ------------------------------------------------------------------
-# Bank group through global placement, its checks and equivalence
+# Bank group through global placement with its scan chains, its checks,
+# equivalence and the shift simulation
 # ------------------------------------------------------------------
 
 step "place-bank_group" make --no-print-directory place-bank_group
@@ -80,6 +81,16 @@ step "floorplan-bank_group" make --no-print-directory check-floorplan-bank_group
 step_fails "floorplan-bad-input" make --no-print-directory check-floorplan-bad-input
 step_fails "placed-checks-bad-input" make --no-print-directory placed-checks-bad-input
 step "eq-placed-bank_group" make --no-print-directory eq-placed-bank_group
+step "scan-sim-bank_group" make --no-print-directory scan-sim-bank_group
+step_fails "scan-sim-bad-input" make --no-print-directory scan-sim-bad-input
+
+# ------------------------------------------------------------------
+# The flat timing and measurement scripts on bad inputs
+# ------------------------------------------------------------------
+
+step_fails "flat-timing-bad-input" make --no-print-directory flat-timing-bad-input
+step_fails "measure-vt-bad-input" make --no-print-directory measure-vt-bad-input
+step_fails "measure-clock-bad-input" make --no-print-directory measure-clock-bad-input
 
 # ------------------------------------------------------------------
 # Early sign-off of every level
