@@ -126,16 +126,18 @@ $(TOOLS_BUILD)/$(1)/eq/equivalent: $(TOOLS_BUILD)/$(1)/synth/$(1).v
 
 eq-placed-$(1): $(TOOLS_BUILD)/$(1)/eq_placed/equivalent
 
-# The placed netlist holds unstitched scan flops, so scan_en is held at 0
+# The placed netlist holds stitched scan chains, so scan_en is held at 0
+# and the chains' outputs are left out on both sides
 $(TOOLS_BUILD)/$(1)/eq_placed/equivalent: $(TOOLS_BUILD)/$(1)/placed.def
 	rm -rf $(TOOLS_BUILD)/$(1)/eq_placed
 	mkdir -p $(TOOLS_BUILD)/$(1)/eq_placed/in
 	$$(SYNTHESIS) ref --top $$(TOP_$(1)) \
 	  $$(foreach lib,$$(SYNTH_CELL_LIBS) $$(MACRO_LIBS_$(1)),--lib $$(lib)) \
-	  $$(foreach box,$$(BOXES_$(1)),--blackbox $$(box)) \
+	  $$(foreach box,$$(BOXES_$(1)),--blackbox $$(box)) --remove-port scan_out \
 	  -o $(TOOLS_BUILD)/$(1)/eq_placed/in/reference.v $$(call uniq,$$(RTL_$(1))) > $(TOOLS_BUILD)/$(1)/eq_placed/reference.log 2>&1 \
 	  || { tail -20 $(TOOLS_BUILD)/$(1)/eq_placed/reference.log; exit 1; }
-	cp $(TOOLS_BUILD)/$(1)/placed.v $(TOOLS_BUILD)/$(1)/eq_placed/in/netlist.v
+	$$(PYTHON) scripts/netlist_drop_port.py $(TOOLS_BUILD)/$(1)/placed.v scan_out \
+	  -o $(TOOLS_BUILD)/$(1)/eq_placed/in/netlist.v
 	$$(call eq_placed_job,$(1)) > $(TOOLS_BUILD)/$(1)/eq_placed/job.yaml
 	cd $$$$(realpath $(TOOLS_BUILD)/$(1)/eq_placed) \
 	  && start=$$$$(date +%s) \
@@ -194,3 +196,87 @@ space := $(empty) $(empty)
 comma := ,
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ------------------------------------------------------------------------------
+# Flat timing
+# ------------------------------------------------------------------------------
+
+# The router's timer reads the flat timing script as sta does, and links and
+# times the whole unit in well under a minute a corner, where sta takes several
+FLAT_TIMER ?= $(OPENROAD_EXE)
+
+# ------------------------------------------------------------------------------
+# Scan shift simulation
+# ------------------------------------------------------------------------------
+
+# Netlist and chain report of each level, the placed ones unless named
+SCAN_SIM_BUILD ?= $(TOOLS_BUILD)/scan_sim
+SCAN_THREADS   ?= 4
+
+SCAN_NETLIST_bank_group  ?= $(TOOLS_BUILD)/bank_group/placed.v
+SCAN_NETLIST_copy_engine ?= $(TOOLS_BUILD)/copy_engine/placed.v
+SCAN_NETLIST_acb         ?= $(TOOLS_BUILD)/acb/placed.v
+SCAN_REPORT_bank_group   ?= $(TOOLS_BUILD)/bank_group/orfs/results/asap7/bank_group/base/scan_chains.rpt
+SCAN_REPORT_copy_engine  ?= $(TOOLS_BUILD)/copy_engine/orfs/results/asap7/copy_engine/base/scan_chains.rpt
+SCAN_REPORT_acb          ?= $(TOOLS_BUILD)/acb/orfs/results/asap7/acb/base/scan_chains.rpt
+
+SCAN_CHAINS_bank_group  = 2
+SCAN_CHAINS_copy_engine = 2
+SCAN_CHAINS_acb         = 12
+
+# The top's chains 0 to 9 run through the partitions' own netlists
+SCAN_PARTS_bank_group  =
+SCAN_PARTS_copy_engine =
+SCAN_PARTS_acb         = bank_group copy_engine
+
+SCAN_MACROS = models/fakeram_256x64.sv models/fakeram7_64x256.sv models/fakeregfile_128x64.sv
+
+# $(1) run name, $(2) top module, $(3) chains, $(4) netlists, $(5) chain
+# report, $(6) partitions' chain reports, $(7) defines
+define scan_sim_run
+rm -rf $(SCAN_SIM_BUILD)/$(1)
+mkdir -p $(SCAN_SIM_BUILD)/$(1)
+for file in $(4) $(5) $(6); do test -s $$file || { echo "scan: missing $$file"; exit 1; }; done
+$(PYTHON) scripts/scan_sim.py cells $(SCAN_SIM_BUILD)/$(1)/cells
+$(PYTHON) scripts/scan_sim.py chains $(5) $(6) -o $(SCAN_SIM_BUILD)/$(1)/chains.txt
+printf '%s\n' $(abspath $(addprefix $(SCAN_SIM_BUILD)/$(1)/cells/cells_,R.v L.v SL.v)) \
+  $(abspath $(SCAN_MACROS) $(4) tb/scan_shift_tb.sv) > $(SCAN_SIM_BUILD)/$(1)/files.f
+$(SIMULATOR) sim -f $(SCAN_SIM_BUILD)/$(1)/files.f --top scan_shift_tb -nospecify \
+  --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) \
+  -D SCAN_DUT=$(2) -D SCAN_CHAINS=$(3) $(7) +chains=$(abspath $(SCAN_SIM_BUILD)/$(1)/chains.txt) \
+  > $(SCAN_SIM_BUILD)/$(1)/sim.log 2>&1; echo $$? > $(SCAN_SIM_BUILD)/$(1)/status
+grep -h "^scan:\|ERROR\|FATAL" $(SCAN_SIM_BUILD)/$(1)/sim.log | head -40
+endef
+
+define scan_rules
+
+.PHONY: scan-sim-$(1)
+
+scan-sim-$(1):
+	$$(call scan_sim_run,$(1),$$(TOP_$(1)),$$(SCAN_CHAINS_$(1)),\
+	  $$(SCAN_NETLIST_$(1)) $$(foreach part,$$(SCAN_PARTS_$(1)),$$(SCAN_NETLIST_$$(part))),\
+	  $$(SCAN_REPORT_$(1)),$$(foreach part,$$(SCAN_PARTS_$(1)),$$(SCAN_REPORT_$$(part))),\
+	  $(if $(filter acb,$(1)),-D SCAN_CFG_CLK))
+	test "$$$$(cat $(SCAN_SIM_BUILD)/$(1)/status)" = 0
+
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+# The case cuts chain 1 with a tied scan input. The target fails when the
+# simulation rejects the case for that chain alone; any other outcome,
+# a pass or a failure for another reason, lets it succeed, which CI then
+# reports as a check that passed its bad input.
+SCAN_CASE = tests/cases/scan_shift_bad
+
+.PHONY: scan-sim-bad-input scan-sim-bad-case
+scan-sim-bad-case:
+	$(call scan_sim_run,bad_input,scan_shift_case,2,$(SCAN_CASE)/netlist.v,$(SCAN_CASE)/scan_chains.rpt,,)
+	test "$$(cat $(SCAN_SIM_BUILD)/bad_input/status)" = 0
+
+scan-sim-bad-input:
+	-$(MAKE) --no-print-directory scan-sim-bad-case
+	if test "$$(cat $(SCAN_SIM_BUILD)/bad_input/status 2>/dev/null)" = 1 \
+	  && grep -q "^scan: chain 0,.* 0 mismatches" $(SCAN_SIM_BUILD)/bad_input/sim.log \
+	  && grep -Eq "^scan: chain 1,.* [1-9][0-9]* mismatches" $(SCAN_SIM_BUILD)/bad_input/sim.log; \
+	then echo "scan: the cut chain was caught"; exit 1; fi
