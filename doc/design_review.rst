@@ -270,6 +270,15 @@ before the RTL is frozen, and each is covered by the run named.
        crossing pins (Lorient-ACB Partition Budgets, section 3). A fan-out inside
        the copy engine was tried and left the engine unroutable.
      - runs 012, 013 and 014
+   * - P-6
+     - The four-state reset simulation showed ``ls_ret_data`` unknown after
+       reset while ``ls_ret_valid`` is 0, against the interface's statement
+       that return data is 0 when not valid. The return registers load only
+       with a valid and have no reset.
+     - low
+     - The interface now defines return data only with its valid, as for
+       every other valid-qualified port. No RTL change.
+     - ``make xprop-sim``
 
 6 Open items from the specification
 ===================================

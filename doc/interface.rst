@@ -34,7 +34,7 @@ Port                Dir   Width    Clock        Budget    Meaning
                                                           ``data[8i+7:8i]``
 ``ls_req_ready``    out   8        ``clk``      315 ps    lane L can take a request (registered)
 ``ls_ret_valid``    out   8        ``clk``      315 ps    lane L return valid
-``ls_ret_data``     out   8 x 64   ``clk``      315 ps    return data, 0 when not valid
+``ls_ret_data``     out   8 x 64   ``clk``      315 ps    return data, defined only with its valid
 ``cmd_valid``       in    1        ``clk``      355 ps    copy command valid
 ``cmd_data``        in    128      ``clk``      355 ps    copy command (Lorient-ACB Specification,
                                                           section 6.1)

@@ -85,12 +85,13 @@ step "scan-sim-bank_group" make --no-print-directory scan-sim-bank_group
 step_fails "scan-sim-bad-input" make --no-print-directory scan-sim-bad-input
 
 # ------------------------------------------------------------------
-# The flat timing and measurement scripts on bad inputs
+# The flat timing, measurement and reset simulation scripts on bad inputs
 # ------------------------------------------------------------------
 
 step_fails "flat-timing-bad-input" make --no-print-directory flat-timing-bad-input
 step_fails "measure-vt-bad-input" make --no-print-directory measure-vt-bad-input
 step_fails "measure-clock-bad-input" make --no-print-directory measure-clock-bad-input
+step_fails "xprop-sim-bad-input" make --no-print-directory xprop-sim-bad-input
 
 # ------------------------------------------------------------------
 # Early sign-off of every level
