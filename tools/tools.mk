@@ -280,3 +280,53 @@ scan-sim-bad-input:
 	  && grep -q "^scan: chain 0,.* 0 mismatches" $(SCAN_SIM_BUILD)/bad_input/sim.log \
 	  && grep -Eq "^scan: chain 1,.* [1-9][0-9]* mismatches" $(SCAN_SIM_BUILD)/bad_input/sim.log; \
 	then echo "scan: the cut chain was caught"; exit 1; fi
+
+# ------------------------------------------------------------------------------
+# Reset X-propagation simulation
+# ------------------------------------------------------------------------------
+
+# The top's netlist holds the partitions as instances, so their own netlists
+# are read with it. The routed ones are used unless named.
+XPROP_BUILD     ?= $(TOOLS_BUILD)/xprop_sim
+XPROP_THREADS   ?= 4
+XPROP_TIMEOUT_S ?= 600
+
+XPROP_NETLIST_acb         ?= $(TOOLS_BUILD)/acb/final/acb.v
+XPROP_NETLIST_bank_group  ?= $(TOOLS_BUILD)/bank_group/final/bank_group.v
+XPROP_NETLIST_copy_engine ?= $(TOOLS_BUILD)/copy_engine/final/copy_engine.v
+
+XPROP_NETLISTS = $(XPROP_NETLIST_acb) $(XPROP_NETLIST_bank_group) $(XPROP_NETLIST_copy_engine)
+
+# $(1) run name, $(2) netlists
+define xprop_sim_run
+rm -rf $(XPROP_BUILD)/$(1)
+mkdir -p $(XPROP_BUILD)/$(1)
+for file in $(2); do test -s $$file || { echo "xprop: missing $$file"; exit 1; }; done
+$(PYTHON) scripts/scan_sim.py cells $(XPROP_BUILD)/$(1)/cells
+printf '%s\n' $(abspath $(addprefix $(XPROP_BUILD)/$(1)/cells/cells_,R.v L.v SL.v)) \
+  $(abspath $(SCAN_MACROS) $(2) tb/xprop_tb.sv) > $(XPROP_BUILD)/$(1)/files.f
+timeout $(XPROP_TIMEOUT_S) $(SIMULATOR) sim -f $(XPROP_BUILD)/$(1)/files.f --top xprop_tb -nospecify \
+  --threads $(XPROP_THREADS) --build-threads $(XPROP_THREADS) \
+  > $(XPROP_BUILD)/$(1)/sim.log 2>&1; echo $$? > $(XPROP_BUILD)/$(1)/status
+grep -h "^xprop:\|ERROR\|FATAL\|rror:" $(XPROP_BUILD)/$(1)/sim.log | head -40
+endef
+
+.PHONY: xprop-sim xprop-sim-bad-input
+
+xprop-sim:
+	$(call xprop_sim_run,acb,$(XPROP_NETLISTS))
+	test "$$(cat $(XPROP_BUILD)/acb/status)" = 0
+	grep -q "^xprop: PASS" $(XPROP_BUILD)/acb/sim.log
+
+# The case's wake_valid register has no reset. The target fails when the
+# simulation rejects the case for wake_valid alone, as CI expects; a pass or
+# a failure for any other reason lets it succeed, which CI reports.
+XPROP_CASE = tests/cases/xprop_no_reset
+
+xprop-sim-bad-input:
+	$(call xprop_sim_run,bad_input,$(XPROP_CASE)/netlist.v)
+	if test "$$(cat $(XPROP_BUILD)/bad_input/status)" = 1 \
+	  && grep -q "xprop: FAIL" $(XPROP_BUILD)/bad_input/sim.log \
+	  && grep -Eq "^xprop: wake_valid, [1-9][0-9]* samples .*, [1-9][0-9]* unknown" $(XPROP_BUILD)/bad_input/sim.log \
+	  && test "$$(grep -Ec "^xprop: [a-z_]+, [1-9][0-9]* samples .*, 0 unknown, 0 set in reset" $(XPROP_BUILD)/bad_input/sim.log)" = 6; \
+	then echo "xprop: the unreset wake_valid was caught"; exit 1; fi
