@@ -95,32 +95,36 @@ set_output_delay {*}$outside -min   0           [get_ports lane_stall]
 set_input_delay  {*}$outside -max 340           [get_ports lane_kill]
 set_input_delay  {*}$outside -min $register_min [get_ports lane_kill]
 
-# Sector writes and barrier updates from the copy engine
-set copy_in [get_ports {sector_valid sector_row sector_mask sector_data
-                        update_valid update_bank update_row update_bytes}]
-set_input_delay  {*}$outside -max 650           $copy_in
-set_input_delay  {*}$outside -min $register_min $copy_in
+# Sector writes and barrier updates from the copy engine. An update's
+# valid enables the update queue's write across its whole width, so it
+# arrives 50 ps earlier than a sector write.
+set sector_in [get_ports {sector_valid sector_row sector_mask sector_data}]
+set update_in [get_ports {update_valid update_bank update_row update_bytes}]
+set_input_delay  {*}$outside -max 650           $sector_in
+set_input_delay  {*}$outside -min $register_min $sector_in
+set_input_delay  {*}$outside -max 600           $update_in
+set_input_delay  {*}$outside -min $register_min $update_in
 set_output_delay {*}$outside -max 700 [get_ports update_full]
 set_output_delay {*}$outside -min   0 [get_ports update_full]
 
 # Far lanes through this group's area. Requests run from the top's lane
 # queues in the strip to the copy engine's crossing set, 253 ps from pin to
-# pin (200 in, 435 out). Returns run from the copy engine's crossing set to
-# the top's return merge, 268 ps from pin to pin (370 in, 250 out).
+# pin (200 in, 465 out). Returns run from the copy engine's crossing set to
+# the top's return merge, 238 ps from pin to pin (400 in, 250 out).
 set far_req_in  [get_ports {far_req_in_valid far_req_in_op far_req_in_warp far_req_in_row
                             far_req_in_bank far_req_in_data far_req_in_mask}]
 set far_req_out [get_ports {far_req_out_valid far_req_out_op far_req_out_warp far_req_out_row
                             far_req_out_bank far_req_out_data far_req_out_mask}]
 set_input_delay  {*}$outside -max 200           $far_req_in
 set_input_delay  {*}$outside -min $register_min $far_req_in
-set_output_delay {*}$outside -max 435 $far_req_out
+set_output_delay {*}$outside -max 465 $far_req_out
 set_output_delay {*}$outside -min   0 $far_req_out
 
 # A return comes through the copy engine's crossing straight from the far
 # group's register and takes at least 10 ps over the channels.
 set far_ret_in  [get_ports {far_ret_in_valid far_ret_in_data}]
 set far_ret_out [get_ports {far_ret_out_valid far_ret_out_data}]
-set_input_delay  {*}$outside -max 370 $far_ret_in
+set_input_delay  {*}$outside -max 400 $far_ret_in
 set_input_delay  {*}$outside -min  10 $far_ret_in
 set_output_delay {*}$outside -max 250 $far_ret_out
 set_output_delay {*}$outside -min   0 $far_ret_out

@@ -100,30 +100,34 @@ set_input_delay  {*}$outside -min $register_min $control_in
 set_output_delay {*}$outside -max 350 $status_out
 set_output_delay {*}$outside -min   0 $status_out
 
-# Sector writes and barrier updates to the groups, across one channel
-set group_out [get_ports {sector_valid sector_row sector_mask sector_data
-                          update_valid update_bank update_row update_bytes}]
-set_output_delay {*}$outside -max 240 $group_out
-set_output_delay {*}$outside -min   0 $group_out
+# Sector writes and barrier updates to the groups, across one channel. An
+# update leaves its register 50 ps earlier, for the group's write enable of
+# its update queue.
+set sector_out [get_ports {sector_valid sector_row sector_mask sector_data}]
+set update_out [get_ports {update_valid update_bank update_row update_bytes}]
+set_output_delay {*}$outside -max 240 $sector_out
+set_output_delay {*}$outside -min   0 $sector_out
+set_output_delay {*}$outside -max 290 $update_out
+set_output_delay {*}$outside -min   0 $update_out
 set_input_delay  {*}$outside -max 190           [get_ports update_full]
 set_input_delay  {*}$outside -min $register_min [get_ports update_full]
 
-# Crossing lane requests, straight across, 141 ps from pin to pin (465 in, 255 out)
+# Crossing lane requests, straight across, 198 ps from pin to pin (435 in, 255 out)
 set crossing_in  [get_ports {xin_req_valid xin_req_op xin_req_warp xin_req_row
                              xin_req_bank xin_req_data xin_req_mask}]
 set crossing_out [get_ports {xreq_valid xreq_op xreq_warp xreq_row xreq_bank
                              xreq_data xreq_mask}]
-set_input_delay  {*}$outside -max 465           $crossing_in
+set_input_delay  {*}$outside -max 435           $crossing_in
 set_input_delay  {*}$outside -min $crossing_min $crossing_in
 set_output_delay {*}$outside -max 255 $crossing_out
 set_output_delay {*}$outside -min   0 $crossing_out
 
-# Crossing lane returns, straight across, 141 ps from pin to pin (190 in, 530 out)
+# Crossing lane returns, straight across, 198 ps from pin to pin (190 in, 500 out)
 set return_in  [get_ports {xret_valid xret_data}]
 set return_out [get_ports {xout_ret_valid xout_ret_data}]
 set_input_delay  {*}$outside -max 190           $return_in
 set_input_delay  {*}$outside -min $crossing_min $return_in
-set_output_delay {*}$outside -max 530 $return_out
+set_output_delay {*}$outside -max 500 $return_out
 set_output_delay {*}$outside -min   0 $return_out
 
 # Lane order, stalls from every group's register to the OR of each lane and
@@ -143,7 +147,7 @@ set_output_delay {*}$outside -max 400           [get_ports lane_kill]
 set_output_delay {*}$outside -min   0           [get_ports lane_kill]
 
 # Reset from the top's synchroniser
-set_input_delay  {*}$outside -max 700           [get_ports rst_n]
+set_input_delay  {*}$outside -max 650           [get_ports rst_n]
 set_input_delay  {*}$outside -min $register_min [get_ports rst_n]
 
 # Scan, at 30% of the period

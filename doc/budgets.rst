@@ -103,13 +103,14 @@ group keeps of the 861 ps, and the share outside is what its neighbours use.
 =================================  =========  ========  ======================================================
 Pins                               Delay      Inside    Outside
 =================================  =========  ========  ======================================================
-``lane_req_*``                     in 630     231       top 200, near group 253, channels 24, copy
-                                                        engine 141 (crossing lanes)
+``lane_req_*``                     in 630     231       top 200, near group 223, channels 24, copy
+                                                        engine 198 (crossing lanes)
 ``lane_kill``                      in 340     521       source group 141, channels 24, copy engine 175
                                                         (section 4.3)
-``sector_*``, ``update_*``         in 650     211       copy engine 621, channel 29
+``sector_*``                       in 650     211       copy engine 621, channel 29
+``update_*``                       in 600     261       copy engine 571, channel 29
 ``rst_n``                          in 700     161       top reset register and tree, 421 needed
-``lane_ret_*``                     out 700    161       channels 41, copy engine 168, near group 268,
+``lane_ret_*``                     out 700    161       channels 41, copy engine 198, near group 238,
                                                         strip 250 (far lanes)
 ``lane_stall``                     out 720    141       channels 24, copy engine 175, receiving group 521
 ``update_full``                    out 700    161       channel 29, copy engine 671
@@ -117,15 +118,18 @@ Pins                               Delay      Inside    Outside
 ``scan_*``                         30%        70%       top 20% and its wire from the west edge
 ``group_mirror``                   async                tied at the top, bounded to 888 ps
 ``far_req_in_*``                   in 200     253       strip register 100, wire 70 (170 needed)
-``far_req_out_*``                  out 435              channel 12, copy engine 141, channel 12, far group
-                                                        231, margin 39
-``far_ret_in_*``                   in 370     268       far group 161, channel 29, copy engine 168, channel 12
+``far_req_out_*``                  out 465              channel 12, copy engine 198, channel 12, far group
+                                                        231, margin 12
+``far_ret_in_*``                   in 400     238       far group 161, channel 29, copy engine 198, channel 12
 ``far_ret_out_*``                  out 250              wire 70, merge 40, setup 45 (155 needed)
 =================================  =========  ========  ======================================================
 
 The far sets (``far_*``) carry the crossing lanes of the group across the
 copy engine through this group's area without a register. Their share inside
 is the time from input pin to output pin, for up to 274 um of wire (164 ps).
+The requests keep 223 ps and the returns 238 ps of it. Both gave 30 ps to the
+copy engine's crossing, whose 141 ps were short by 33 ps at sign-off
+(run 016), while the groups' far sets kept over 130 ps of slack there.
 
 The near lanes need far less than the budget. A request reaches a near group's
 pin 263 ps after the edge (100 + 80 + 83), and a near return needs 168 ps
@@ -140,13 +144,14 @@ inside is the time from input pin to output pin.
 ===========================================  =========  ========  ==================================================
 Pins                                         Delay      Inside    Outside
 ===========================================  =========  ========  ==================================================
-``xin_req_*``                                in 465     141       strip register 100, wire 70, near group 253,
-                                                                  channel 12 (435 needed)
+``xin_req_*``                                in 435     198       strip register 100, wire 70, near group 223,
+                                                                  channel 12 (405 needed)
 ``xreq_*``                                   out 255              channel 24, group 231
-``xret_*``                                   in 190     141       group 161, channel 29
-``xout_ret_*``                               out 530              channel 12, near group 268, wire 70, merge 40,
-                                                                  setup 45 (435 needed)
-``sector_*``, ``update_*`` (out)             out 240    621       channel 29, group 211
+``xret_*``                                   in 190     198       group 161, channel 29
+``xout_ret_*``                               out 500              channel 12, near group 238, wire 70, merge 40,
+                                                                  setup 45 (405 needed)
+``sector_*`` (out)                           out 240    621       channel 29, group 211
+``update_*`` (out)                           out 290    571       channel 29, group 261
 ``update_full``                              in 190     671       group 161, channel 29
 ``cmd_*``, ``fab_*`` (in)                    in 250     611       strip register 100, wire 60 (160 needed)
 other ``cmd_`` and ``fab_`` outputs          out 250    611       wire 60, strip select 100, setup 45 (205 needed)
@@ -157,7 +162,7 @@ other ``cmd_`` and ``fab_`` outputs          out 250    611       wire 60, strip
 ``group_kill``                               out 533              channel 12, receiving group 521
 ``lane_cancel``                              in 130     198       cancel register 100, wire 30
 ``lane_kill``                                out 400    308       wire 145, lane queue 150, setup 45 (340 needed)
-``rst_n``                                    in 700     161       top reset register and tree, 421 needed
+``rst_n``                                    in 650     211       top reset register and tree, 421 needed
 ``scan_*``                                   30%        70%       top 20% and its wire from the west edge
 ===========================================  =========  ========  ==================================================
 

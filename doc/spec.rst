@@ -359,7 +359,7 @@ Bits       Field               Meaning
 89:74      z                   start plane
 102:90     dst                 shared-memory word address of the tile's first word
 115:103    barrier             word address of the barrier that counts the copy's bytes
-127:116    reserved            0
+127:116    reserved            0, ignored by the unit
 =========  ==================  ===========================================================================
 
 6.2 Descriptor
@@ -887,14 +887,14 @@ group ``lane_req_*``, ``sector_*``, ``update_*``        560                     
 group ``lane_kill``                                     340                       521 ps to arbitration and SRAM setup
 group ``lane_stall``                                                  100         register at the pin
 group ``lane_ret_*``, ``event_*``, ``update_full``                    220         register at the pin
-group ``far_req_in_*``                                  200                       253 ps feedthrough to ``far_req_out``
-group ``far_req_out_*``                                               453
-group ``far_ret_in_*``                                  370                       268 ps feedthrough to ``far_ret_out``
+group ``far_req_in_*``                                  200                       223 ps feedthrough to ``far_req_out``
+group ``far_req_out_*``                                               423
+group ``far_ret_in_*``                                  400                       238 ps feedthrough to ``far_ret_out``
 group ``far_ret_out_*``                                               638
-copy engine ``xin_req_*``                               465                       141 ps feedthrough to ``xreq``
+copy engine ``xin_req_*``                               435                       198 ps feedthrough to ``xreq``
 copy engine ``xreq_*``                                                606
-copy engine ``xret_*``                                  190                       141 ps feedthrough to ``xout_ret``
-copy engine ``xout_ret_*``                                            331
+copy engine ``xret_*``                                  190                       198 ps feedthrough to ``xout_ret``
+copy engine ``xout_ret_*``                                            388
 copy engine ``cmd_*``, ``fab_rsp_*``, ``fab_rd_ready``  400                       461 ps to registers or the tag SRAM
 copy engine other outputs                                             220         register at the pin
 ======================================================  ============  ==========  ====================================

@@ -39,9 +39,7 @@ PORT_SIDES = {
         (r"(far_req_out_\w+|far_ret_in_\w+)", "E"),
     ],
     "copy_engine": [
-        (r"fab_rsp_\w+|lane_(cancel|kill)", "S"),
-        (r"fab_rd_\w+", "E"),
-        (r"(cmd_\w+|ce_\w+|\w+_pulse|clk|rst_n|scan_\w+)", "W"),
+        (r"fab_\w+|lane_(cancel|kill)|cmd_\w+|ce_\w+|\w+_pulse|clk|rst_n|scan_\w+", "S"),
         (r"(sector|update)_\w+|group_(stall|kill)", lambda match, bit: engine_group_side(match, bit)),
         (r"(xreq|xret)_\w+", lambda match, bit: engine_lane_side(match, bit)),
         (r"(xin_req|xout_ret)_\w+", lambda match, bit: engine_far_side(match, bit)),

@@ -54,6 +54,17 @@ stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow"
 
 # ------------------------------------------------------------------
+# Reserved command bits
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]", "cmd_data[120]",
+          "cmd_data[121]", "cmd_data[122]", "cmd_data[123]", "cmd_data[124]", "cmd_data[125]",
+          "cmd_data[126]", "cmd_data[127]"]
+reason = "bits 127 to 116 of a copy command are reserved and ignored (Lorient-ACB Specification, section 6.1)"
+
+# ------------------------------------------------------------------
 # Port budgets that the specification sets beside the locked ones
 # ------------------------------------------------------------------
 

@@ -82,7 +82,7 @@ input_ns = [0.060, 0.650]
 
 [[timing.port]]
 name      = "update_*"
-input_ns  = [0.060, 0.650]
+input_ns  = [0.060, 0.600]
 output_ns = [0.0, 0.700]
 
 [[timing.port]]
@@ -103,11 +103,11 @@ input_ns = [0.060, 0.200]
 
 [[timing.port]]
 name      = "far_req_out_*"
-output_ns = [0.0, 0.435]
+output_ns = [0.0, 0.465]
 
 [[timing.port]]
 name     = "far_ret_in_*"
-input_ns = [0.010, 0.370]
+input_ns = [0.010, 0.400]
 
 [[timing.port]]
 name      = "far_ret_out_*"

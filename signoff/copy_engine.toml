@@ -51,6 +51,17 @@ stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow"
 
 # ------------------------------------------------------------------
+# Reserved command bits
+# ------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]", "cmd_data[120]",
+          "cmd_data[121]", "cmd_data[122]", "cmd_data[123]", "cmd_data[124]", "cmd_data[125]",
+          "cmd_data[126]", "cmd_data[127]"]
+reason = "bits 127 to 116 of a copy command are reserved and ignored (Lorient-ACB Specification, section 6.1)"
+
+# ------------------------------------------------------------------
 # Port budgets, derived in the budget document
 # ------------------------------------------------------------------
 
@@ -61,7 +72,7 @@ load_ff  = 4.0
 
 [[timing.port]]
 name     = "xin_req_*"
-input_ns = [0.010, 0.465]
+input_ns = [0.010, 0.435]
 
 [[timing.port]]
 name      = "xreq_*"
@@ -73,7 +84,7 @@ input_ns = [0.010, 0.190]
 
 [[timing.port]]
 name      = "xout_ret_*"
-output_ns = [0.0, 0.530]
+output_ns = [0.0, 0.500]
 
 [[timing.port]]
 name     = "group_stall"
@@ -107,7 +118,7 @@ output_ns = [0.0, 0.240]
 [[timing.port]]
 name      = "update_*"
 input_ns  = [0.060, 0.190]
-output_ns = [0.0, 0.240]
+output_ns = [0.0, 0.290]
 
 [[timing.port]]
 name      = "cmd_*"
@@ -121,7 +132,7 @@ output_ns = [0.0, 0.250]
 
 [[timing.port]]
 name     = "rst_n"
-input_ns = [0.060, 0.700]
+input_ns = [0.060, 0.650]
 
 [[timing.port]]
 name      = "scan_*"

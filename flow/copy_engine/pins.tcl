@@ -63,37 +63,39 @@ proc group_band {west_group east_group shift origin_y} {
 }
 
 # ------------------------------------------------------------------
-# South edge: lane kills and fabric responses on M3 and M5
+# South edge: lane kills, commands and fabric ports on M3 and M5
 # ------------------------------------------------------------------
 
 # Cancels and kills of lanes 0 to 3 at the west end and of lanes 4 to 7 at
-# the east end, over the lane queues of their side of the strip
+# the east end, over the lane queues of their side of the strip. Commands
+# and the engine's control enter west of the fabric response, the fabric
+# read leaves east of it, and the clock enters in the middle, each above its
+# pins and registers in the strip. On the side edges they had to climb the
+# top's vertical channels into a 10 um band (run 016).
 set west_lanes {}
 set east_lanes {}
 foreach lane {0 1 2 3} {
   lappend west_lanes "lane_cancel\[$lane\]" "lane_kill\[$lane\]"
   lappend east_lanes "lane_cancel\[[expr {$lane + 4}]\]" "lane_kill\[[expr {$lane + 4}]\]"
 }
-set south [concat $west_lanes [port_bits fab_rsp_valid] [port_bits fab_rsp_tag 8] \
-  [port_bits fab_rsp_data 511] [port_bits fab_rsp_credit] $east_lanes]
-set slots [band_slots {M3 M5} 1.0 [expr {$width - 1.0}] $origin_x]
-place_on_slots S $south [spread_slots $slots [llength $south] "south edge"]
-
-# ------------------------------------------------------------------
-# Side edges: commands and fabric reads low, then the group bands
-# ------------------------------------------------------------------
-
-set command [concat [port_bits clk] [port_bits rst_n] [port_bits scan_en] \
+set command [concat [port_bits rst_n] [port_bits scan_en] \
   [port_bits scan_in 1] [port_bits scan_out 1] \
   [port_bits ce_enable] [port_bits ce_invalidate] [port_bits ce_busy] [port_bits ce_quiet] \
   [port_bits unknown_tag_pulse] [port_bits copy_done_pulse] [port_bits sector_pulse] \
   [port_bits cmd_valid] [port_bits cmd_data 127] [port_bits cmd_ready]]
-set low_band [band_slots {M4 M6} 0.3 [expr {$::plan(inner_band_low) - 0.2}] $origin_y]
-place_on_slots W $command [packed_slots $low_band [llength $command] "command band"]
-
+set response [concat [port_bits fab_rsp_valid] [port_bits fab_rsp_tag 8] \
+  [port_bits fab_rsp_data 511] [port_bits fab_rsp_credit]]
 set read [concat [port_bits fab_rd_valid] [port_bits fab_rd_addr 47] \
   [port_bits fab_rd_tag 8] [port_bits fab_rd_ready]]
-place_on_slots E $read [packed_slots $low_band [llength $read] "fabric read band"]
+set half [expr {[llength $response] / 2}]
+set south [concat $west_lanes $command [lrange $response 0 [expr {$half - 1}]] clk \
+  [lrange $response $half end] $read $east_lanes]
+set slots [band_slots {M3 M5} 1.0 [expr {$width - 1.0}] $origin_x]
+place_on_slots S $south [spread_slots $slots [llength $south] "south edge"]
+
+# ------------------------------------------------------------------
+# Side edges: the group bands
+# ------------------------------------------------------------------
 
 group_band 0 2 0.0 $origin_y
 group_band 1 3 $::plan(upper_shift) $origin_y
