@@ -45,8 +45,8 @@ wake-seeds:
 
 # The partitions first, their views, then the top on those views
 layouts:
-	$(MAKE) --no-print-directory final-bank_group final-copy_engine
-	$(MAKE) --no-print-directory abstract-bank_group abstract-copy_engine
+	$(MAKE) --no-print-directory -j 2 final-bank_group final-copy_engine
+	$(MAKE) --no-print-directory -j 2 abstract-bank_group abstract-copy_engine
 	$(MAKE) --no-print-directory final-acb
 
 # Each level is signed off whole, the partitions before the top, one run at
