@@ -222,22 +222,24 @@ between the group's own pins. Each partner pin stands one track (48 nm on M4,
 448 nm away on the nearest free track (run 002g). The sector and update pins keep
 their two-track spacing and face their group.
 
-The upper band is the lower band shifted by 116.64 um. The command pins enter
-low on the west edge and the fabric-read pins low on the east edge, below
-y = 9.8 um. The fabric response enters at the south edge, between the cancel
-and kill pins of lanes 0 to 3 at its west end (x = 1.0 to 1.9 um) and those
-of lanes 4 to 7 at its east end (x = 63.1 to 64.0 um), each over the lane
-queues of its side of the strip.
+The upper band is the lower band shifted by 116.64 um. The south edge holds
+every other pin: the cancel and kill pins of lanes 0 to 3 at its west end and
+those of lanes 4 to 7 at its east end, each over the lane queues of its side
+of the strip; the commands, the engine's control and status, reset and scan
+west of the fabric response; the clock in the middle of the response; and the
+fabric read east of it. On the side edges the command and fabric-read pins
+stood in a 10 um band below the lower groups' pins, which their nets reached
+only by climbing the top's vertical channels (run 015).
+
+The pin counts below are set against the slots of each edge.
 
 ===== ====== ============================================ ====== ===============
 Edge  Layers Ports                                        Pins   Tracks
 ===== ====== ============================================ ====== ===============
-S     M3 M5  fabric response, credit, lane cancel and     539    1,806 + 1,354
-             kill
-W     M4 M6  command, control, groups 0 and 1, far sets   3,820  4,612 + 3,459
-             of groups 2 and 3
-E     M4 M6  fabric read, groups 2 and 3, far sets of     3,735  4,612 + 3,459
-             groups 0 and 1
+S     M3 M5  lane cancel and kill, commands, control,     733    1,806 + 1,354
+             fabric response, clock, fabric read
+W     M4 M6  groups 0 and 1, far sets of groups 2 and 3   3,676  4,612 + 3,459
+E     M4 M6  groups 2 and 3, far sets of groups 0 and 1   3,676  4,612 + 3,459
 ===== ====== ============================================ ====== ===============
 
 Each crossing bit passes one buffer between its two pins, which serves as

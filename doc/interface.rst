@@ -327,3 +327,127 @@ Meeting                                                  Outcome
                                                          ``clk`` port and register runs on
 A register access around either reset                    As listed in section 6
 =======================================================  ==================================================================
+
+8 Pin order
+===========
+
+The pin order below is frozen with the RTL. The south edge is the load-store
+neighbour's, which places its own pins in the same order facing these. Pins
+use M3, M5 and M7, two tracks apart or more, and each lane keeps its request
+and return bits together. Positions are the pin centres from the die's
+south-west corner in micrometres, as the floorplan places them. The tables are
+written by ``scripts/pin_order.py`` from the top's placed DEF.
+
+The south edge, from west to east, is listed below.
+
+==============  ==========  ====  =======  =======
+Port            Bits        Pins  From um  To um
+==============  ==========  ====  =======  =======
+ls_req_valid    0 to 0      1     2.169    2.169
+ls_req_op       0 to 2      3     2.508    3.033
+ls_req_warp     0 to 5      6     3.393    4.816
+ls_req_addr     0 to 12     13    5.100    8.784
+ls_req_mask     0 to 7      8     9.040    11.088
+ls_req_data     0 to 63     64    11.344   30.348
+ls_req_ready    0 to 0      1     30.672   30.672
+ls_ret_valid    0 to 0      1     30.928   30.928
+ls_ret_data     0 to 63     64    31.212   50.049
+ls_req_valid    1 to 1      1     50.337   50.337
+ls_req_op       3 to 5      3     50.700   51.408
+ls_req_warp     6 to 11     6     51.664   53.196
+ls_req_addr     13 to 25    13    53.456   57.040
+ls_req_mask     8 to 15     8     57.393   59.344
+ls_req_data     64 to 127   64    59.724   78.636
+ls_req_ready    1 to 1      1     78.928   78.928
+ls_ret_valid    1 to 1      1     79.281   79.281
+ls_ret_data     64 to 127   64    79.568   98.361
+ls_req_valid    2 to 2      1     98.700   98.700
+ls_req_op       6 to 8      3     99.009   99.664
+ls_req_warp     12 to 17    6     99.948   101.456
+ls_req_addr     26 to 38    13    101.712  105.417
+ls_req_mask     16 to 23    8     105.680  107.724
+ls_req_data     128 to 191  64    108.009  127.017
+ls_req_ready    2 to 2      1     127.305  127.305
+ls_ret_valid    2 to 2      1     127.568  127.568
+ls_ret_data     128 to 191  64    127.824  146.673
+ls_req_valid    3 to 3      1     146.961  146.961
+ls_req_op       9 to 11     3     147.249  147.948
+ls_req_warp     18 to 23    6     148.329  149.712
+ls_req_addr     39 to 51    13    149.985  153.680
+ls_req_mask     24 to 31    8     153.945  156.012
+ls_req_data     192 to 255  64    156.300  175.308
+ls_req_ready    3 to 3      1     175.568  175.568
+ls_ret_valid    3 to 3      1     175.833  175.833
+ls_ret_data     192 to 255  64    176.193  194.985
+cmd_valid                   1     196.641  196.641
+cmd_data        0 to 127    128   196.713  203.984
+cmd_ready                   1     204.057  204.057
+wake_valid                  1     204.112  204.112
+wake_mask       0 to 47     48    204.129  206.844
+fab_rsp_valid               1     207.888  207.888
+fab_rsp_tag     0 to 8      9     208.016  208.956
+fab_rsp_data    0 to 251    252   209.097  239.484
+clk                         1     239.676  239.676
+fab_rsp_data    252 to 511  260   240.204  271.596
+fab_rsp_credit              1     271.788  271.788
+fab_rd_valid                1     272.912  272.912
+fab_rd_addr     0 to 47     48    273.084  281.169
+fab_rd_tag      0 to 8      9     281.340  282.780
+fab_rd_ready                1     282.972  282.972
+ls_req_valid    4 to 4      1     284.748  284.748
+ls_req_op       12 to 14    3     285.008  285.561
+ls_req_warp     24 to 29    6     285.849  287.340
+ls_req_addr     52 to 64    13    287.628  291.280
+ls_req_mask     32 to 39    8     291.564  293.697
+ls_req_data     256 to 319  64    294.057  312.876
+ls_req_ready    4 to 4      1     313.164  313.164
+ls_ret_valid    4 to 4      1     313.425  313.425
+ls_ret_data     256 to 319  64    313.740  332.721
+ls_req_valid    5 to 5      1     333.009  333.009
+ls_req_op       15 to 17    3     333.297  333.904
+ls_req_warp     30 to 35    6     334.188  335.601
+ls_req_addr     65 to 77    13    335.889  339.561
+ls_req_mask     40 to 47    8     339.849  341.868
+ls_req_data     320 to 383  64    342.252  361.164
+ls_req_ready    5 to 5      1     361.449  361.449
+ls_ret_valid    5 to 5      1     361.737  361.737
+ls_ret_data     320 to 383  64    362.064  381.008
+ls_req_valid    6 to 6      1     381.264  381.264
+ls_req_op       18 to 20    3     381.612  382.185
+ls_req_warp     36 to 41    6     382.473  383.952
+ls_req_addr     78 to 90    13    384.208  387.920
+ls_req_mask     48 to 55    8     388.176  390.224
+ls_req_data     384 to 447  64    390.537  409.473
+ls_req_ready    6 to 6      1     409.761  409.761
+ls_ret_valid    6 to 6      1     410.049  410.049
+ls_ret_data     384 to 447  64    410.337  429.324
+ls_req_valid    7 to 7      1     429.633  429.633
+ls_req_op       21 to 23    3     429.904  430.476
+ls_req_warp     42 to 47    6     430.764  432.208
+ls_req_addr     91 to 103   13    432.492  436.176
+ls_req_mask     56 to 63    8     436.432  438.489
+ls_req_data     448 to 511  64    438.777  457.785
+ls_req_ready    7 to 7      1     458.064  458.064
+ls_ret_valid    7 to 7      1     458.320  458.320
+ls_ret_data     448 to 511  64    458.604  477.612
+==============  ==========  ====  =======  =======
+
+The west edge, from south to north, holds the register port, the resets and
+the scan ports, on M4 and M6, as listed below.
+
+=========  =======  ====  =======  ======
+Port       Bits     Pins  From um  To um
+=========  =======  ====  =======  ======
+cfg_clk             1     0.528    0.528
+cfg_rst_n           1     0.636    0.636
+cfg_req             1     0.732    0.732
+cfg_write           1     0.828    0.828
+cfg_addr   0 to 7   8     1.020    1.788
+cfg_wdata  0 to 31  32    1.884    5.052
+cfg_ack             1     5.148    5.148
+cfg_rdata  0 to 31  32    5.340    8.604
+rst_n               1     8.720    8.720
+scan_en             1     8.848    8.848
+scan_in    0 to 11  12    8.976    10.140
+scan_out   0 to 11  12    10.256   11.388
+=========  =======  ====  =======  ======
