@@ -72,11 +72,11 @@ signoff: layouts
 	done; \
 	exit $$status
 
-# The pictures in doc/images are the placed layouts of each level, scaled
-pictures:
-	convert $(BUILD)/acb/placed.png -resize 800x doc/images/acb_placed.png
-	convert $(BUILD)/bank_group/placed.png -resize 600x doc/images/bank_group_placed.png
-	convert $(BUILD)/copy_engine/placed.png -resize 220x doc/images/copy_engine_placed.png
+# The pictures in doc/images are the routed layouts of each level, scaled
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).png)
+	convert $(BUILD)/acb/final/acb.png -resize 800x doc/images/acb_routed.png
+	convert $(BUILD)/bank_group/final/bank_group.png -resize 600x doc/images/bank_group_routed.png
+	convert $(BUILD)/copy_engine/final/copy_engine.png -resize 220x doc/images/copy_engine_routed.png
 
 clean:
 	rm -rf $(BUILD)/*

@@ -71,6 +71,10 @@ $(FLOW_BUILD)/$(1)/placed.png: $(FLOW_BUILD)/$(1)/placed.def
 	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$$$$(cat $(FLOW_BUILD)/$(1)/placed.lefs)" \
 	  FLOW_DEF=$$< FLOW_IMAGE=$$@ $(FLOW_PICTURE) -exit -no_splash $(FLOW_DIR)/common/picture.tcl
 
+$(FLOW_BUILD)/$(1)/final/$(1).png: $(FLOW_BUILD)/$(1)/final/$(1).def
+	QT_QPA_PLATFORM=offscreen FLOW_LEFS="$$$$(cat $(FLOW_BUILD)/$(1)/final/$(1).lefs)" \
+	  FLOW_DEF=$$< FLOW_IMAGE=$$@ $(FLOW_PICTURE) -exit -no_splash $(FLOW_DIR)/common/picture.tcl
+
 timing-$(1): $(FLOW_BUILD)/$(1)/placed.def
 	$$(FLOW_ORFS_$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/report_place.tcl \
 	  RUN_LOG_NAME_STEM=3_3_timing FLOW_STAGE=3_3_place_gp FLOW_STAGE_SDC=2_floorplan.sdc

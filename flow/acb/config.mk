@@ -22,6 +22,10 @@ export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) \
                               $(foreach folder,$(ABSTRACTS),$(wildcard $(folder)/*_fast.lib))
 export ADDITIONAL_LEFS      = $(foreach folder,$(ABSTRACTS),$(wildcard $(folder)/*.lef))
 export ADDITIONAL_LIBS      = $(foreach folder,$(ABSTRACTS),$(wildcard $(folder)/*_slow.lib))
+# The partitions' own GDS go into the top's, whose SRAMs have none
+export ADDITIONAL_GDS       = $(FLOW_BUILD)/bank_group/final/bank_group.gds \
+                              $(FLOW_BUILD)/copy_engine/final/copy_engine.gds
+export GDS_ALLOW_EMPTY      = fake.*
 export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/rc.tcl
 
 # ------------------------------------------------------------------
@@ -70,6 +74,8 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_
                               -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 2
+export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/post_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/port_buffers.tcl
 
 # ------------------------------------------------------------------
 # Reports
