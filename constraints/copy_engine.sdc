@@ -82,12 +82,17 @@ set register_min 60
 set crossing_min 10
 
 # Commands and fabric, to and from the top's pin registers in the strip
-set strip_in  [get_ports {cmd_valid cmd_data fab_rd_ready
-                          fab_rsp_valid fab_rsp_tag fab_rsp_data}]
+set strip_in  [get_ports {cmd_valid cmd_data fab_rd_ready}]
 set strip_out [get_ports {cmd_ready fab_rd_valid fab_rd_addr fab_rd_tag
                           fab_rsp_credit}]
 set_input_delay  {*}$outside -max 250           $strip_in
 set_input_delay  {*}$outside -min $register_min $strip_in
+
+# A response's tag reads its record from the tag files at the north end in
+# the cycle it arrives, so the response leaves the strip 40 ps earlier
+set response_in [get_ports {fab_rsp_valid fab_rsp_tag fab_rsp_data}]
+set_input_delay  {*}$outside -max 210           $response_in
+set_input_delay  {*}$outside -min $register_min $response_in
 set_output_delay {*}$outside -max 250 $strip_out
 set_output_delay {*}$outside -min   0 $strip_out
 
@@ -112,14 +117,14 @@ set_output_delay {*}$outside -min   0 $update_out
 set_input_delay  {*}$outside -max 190           [get_ports update_full]
 set_input_delay  {*}$outside -min $register_min [get_ports update_full]
 
-# Crossing lane requests, straight across, 198 ps from pin to pin (435 in, 255 out)
+# Crossing lane requests, straight across, 198 ps from pin to pin (405 in, 285 out)
 set crossing_in  [get_ports {xin_req_valid xin_req_op xin_req_warp xin_req_row
                              xin_req_bank xin_req_data xin_req_mask}]
 set crossing_out [get_ports {xreq_valid xreq_op xreq_warp xreq_row xreq_bank
                              xreq_data xreq_mask}]
-set_input_delay  {*}$outside -max 435           $crossing_in
+set_input_delay  {*}$outside -max 405           $crossing_in
 set_input_delay  {*}$outside -min $crossing_min $crossing_in
-set_output_delay {*}$outside -max 255 $crossing_out
+set_output_delay {*}$outside -max 285 $crossing_out
 set_output_delay {*}$outside -min   0 $crossing_out
 
 # Crossing lane returns, straight across, 198 ps from pin to pin (190 in, 500 out)
@@ -136,7 +141,7 @@ set stall_in  [get_ports group_stall]
 set kill_out  [get_ports group_kill]
 set_input_delay  {*}$outside -max 153           $stall_in
 set_input_delay  {*}$outside -min $register_min $stall_in
-set_output_delay {*}$outside -max 533           $kill_out
+set_output_delay {*}$outside -max 493           $kill_out
 set_output_delay {*}$outside -min   0           $kill_out
 
 # The lanes' cancel registers sit at the engine's south pins, and the kill by

@@ -103,23 +103,23 @@ group keeps of the 861 ps, and the share outside is what its neighbours use.
 =================================  =========  ========  ======================================================
 Pins                               Delay      Inside    Outside
 =================================  =========  ========  ======================================================
-``lane_req_*``                     in 630     231       top 200, near group 223, channels 24, copy
+``lane_req_*``                     in 600     261       top 200, near group 193, channels 24, copy
                                                         engine 198 (crossing lanes)
-``lane_kill``                      in 340     521       source group 141, channels 24, copy engine 175
+``lane_kill``                      in 380     481       source group 141, channels 24, copy engine 215
                                                         (section 4.3)
 ``sector_*``                       in 650     211       copy engine 621, channel 29
 ``update_*``                       in 600     261       copy engine 571, channel 29
 ``rst_n``                          in 700     161       top reset register and tree, 421 needed
 ``lane_ret_*``                     out 700    161       channels 41, copy engine 198, near group 238,
                                                         strip 250 (far lanes)
-``lane_stall``                     out 720    141       channels 24, copy engine 175, receiving group 521
+``lane_stall``                     out 720    141       channels 24, copy engine 215, receiving group 481
 ``update_full``                    out 700    161       channel 29, copy engine 671
-``event_*``                        out 700    161       the top's event register beside the group's pins
+``event_*``                        out 670    191       the top's event register beside the group's pins
 ``scan_*``                         30%        70%       top 20% and its wire from the west edge
 ``group_mirror``                   async                tied at the top, bounded to 888 ps
-``far_req_in_*``                   in 200     253       strip register 100, wire 70 (170 needed)
-``far_req_out_*``                  out 465              channel 12, copy engine 198, channel 12, far group
-                                                        231, margin 12
+``far_req_in_*``                   in 200     193       strip register 100, wire 70 (170 needed)
+``far_req_out_*``                  out 495              channel 12, copy engine 198, channel 12, far group
+                                                        261, margin 12
 ``far_ret_in_*``                   in 400     238       far group 161, channel 29, copy engine 198, channel 12
 ``far_ret_out_*``                  out 250              wire 70, merge 40, setup 45 (155 needed)
 =================================  =========  ========  ======================================================
@@ -127,9 +127,11 @@ Pins                               Delay      Inside    Outside
 The far sets (``far_*``) carry the crossing lanes of the group across the
 copy engine through this group's area without a register. Their share inside
 is the time from input pin to output pin, for up to 274 um of wire (164 ps).
-The requests keep 223 ps and the returns 238 ps of it. Both gave 30 ps to the
-copy engine's crossing, whose 141 ps were short by 33 ps at sign-off
-(run 016), while the groups' far sets kept over 130 ps of slack there.
+The requests keep 193 ps and the returns 238 ps of it. Both gave 30 ps to the
+copy engine's crossing, whose 141 ps were short by 33 ps at sign-off, while
+the groups' far sets kept over 130 ps of slack there; the requests then gave
+another 30 ps to the far group's port registers, which missed by 49 ps
+(runs 016 and 017).
 
 The near lanes need far less than the budget. A request reaches a near group's
 pin 263 ps after the edge (100 + 80 + 83), and a near return needs 168 ps
@@ -144,22 +146,23 @@ inside is the time from input pin to output pin.
 ===========================================  =========  ========  ==================================================
 Pins                                         Delay      Inside    Outside
 ===========================================  =========  ========  ==================================================
-``xin_req_*``                                in 435     198       strip register 100, wire 70, near group 223,
-                                                                  channel 12 (405 needed)
-``xreq_*``                                   out 255              channel 24, group 231
+``xin_req_*``                                in 405     198       strip register 100, wire 70, near group 193,
+                                                                  channel 12 (375 needed)
+``xreq_*``                                   out 285              channel 24, group 261
 ``xret_*``                                   in 190     198       group 161, channel 29
 ``xout_ret_*``                               out 500              channel 12, near group 238, wire 70, merge 40,
                                                                   setup 45 (405 needed)
 ``sector_*`` (out)                           out 240    621       channel 29, group 211
 ``update_*`` (out)                           out 290    571       channel 29, group 261
 ``update_full``                              in 190     671       group 161, channel 29
-``cmd_*``, ``fab_*`` (in)                    in 250     611       strip register 100, wire 60 (160 needed)
+``cmd_*``, ``fab_rd_ready``                  in 250     611       strip register 100, wire 60 (160 needed)
+``fab_rsp_*`` (in)                           in 210     651       strip register 100, wire 60 (160 needed)
 other ``cmd_`` and ``fab_`` outputs          out 250    611       wire 60, strip select 100, setup 45 (205 needed)
 ``ce_enable``, ``ce_invalidate``             in 350     511       register 100, wire 180 (280 needed)
 ``ce_busy``, ``ce_quiet``, ``*_pulse``       out 350    511       wire 180, counter enable 100, setup 45 (325
                                                                   needed)
-``group_stall``                              in 153     175       source group 141, channel 12
-``group_kill``                               out 533              channel 12, receiving group 521
+``group_stall``                              in 153     215       source group 141, channel 12
+``group_kill``                               out 493              channel 12, receiving group 481
 ``lane_cancel``                              in 130     198       cancel register 100, wire 30
 ``lane_kill``                                out 400    308       wire 145, lane queue 150, setup 45 (340 needed)
 ``rst_n``                                    in 650     211       top reset register and tree, 421 needed
@@ -186,12 +189,17 @@ Step                                                           Share     At
 =============================================================  ========  ========
 stall register clock to output and its pin (source group)      141       141
 channel to the copy engine's facing pin                        12        153
-port buffer, wire to the OR, OR5, wire and fan-out to four     175       328
+port buffer, wire to the OR, OR5, wire and fan-out to four     215       368
 group-facing pins (copy engine)
-channel to the receiving group                                 12        340
-pin to every bank's arbiter, grant, SRAM input select and      521       861
+channel to the receiving group                                 12        380
+pin to every bank's arbiter, grant, SRAM input select and      481       861
 SRAM setup (receiving group)
 =============================================================  ========  ========
+
+The copy engine's share was 175 ps until sign-off found it 38 ps short, with
+the port buffers that sign-off asks for on the stall inputs, while the
+receiving group's share kept over 170 ps of slack in the router's timing of
+the routed group (run 017). The group gave 40 ps to the engine.
 
 Each group's ``lane_stall`` and ``lane_kill`` pins stand on its inner edge at
 the height of its band, facing the copy engine's pins across the vertical

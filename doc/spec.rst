@@ -884,15 +884,15 @@ partition's parasitics confirms it.
 Pins                                                    Arrival (ps)  Leave (ps)  Inside the partition
 ======================================================  ============  ==========  ====================================
 group ``lane_req_*``, ``sector_*``, ``update_*``        560                       301 ps to the G0 register
-group ``lane_kill``                                     340                       521 ps to arbitration and SRAM setup
+group ``lane_kill``                                     380                       481 ps to arbitration and SRAM setup
 group ``lane_stall``                                                  100         register at the pin
 group ``lane_ret_*``, ``event_*``, ``update_full``                    220         register at the pin
-group ``far_req_in_*``                                  200                       223 ps feedthrough to ``far_req_out``
-group ``far_req_out_*``                                               423
+group ``far_req_in_*``                                  200                       193 ps feedthrough to ``far_req_out``
+group ``far_req_out_*``                                               393
 group ``far_ret_in_*``                                  400                       238 ps feedthrough to ``far_ret_out``
 group ``far_ret_out_*``                                               638
-copy engine ``xin_req_*``                               435                       198 ps feedthrough to ``xreq``
-copy engine ``xreq_*``                                                606
+copy engine ``xin_req_*``                               405                       198 ps feedthrough to ``xreq``
+copy engine ``xreq_*``                                                603
 copy engine ``xret_*``                                  190                       198 ps feedthrough to ``xout_ret``
 copy engine ``xout_ret_*``                                            388
 copy engine ``cmd_*``, ``fab_rsp_*``, ``fab_rd_ready``  400                       461 ps to registers or the tag SRAM

@@ -246,14 +246,18 @@ FLAT_LIBRARY_LEVELS ?= bank_group copy_engine
 
 .PHONY: flat-timing flat-timing-slow flat-timing-fast measure-clocks
 
+# Sign-off names its parasitics by the kit's corner
+FLAT_SPEF_slow := SS
+FLAT_SPEF_fast := FF
+
 # $(1) corner
 define FLAT_CORNER
 
-FLAT_TOP_SPEF_$(1)   ?= $$(FLAT_SIGNOFF_acb)/parasitics/$(1).spef
+FLAT_TOP_SPEF_$(1)   ?= $$(FLAT_SIGNOFF_acb)/parasitics/$$(FLAT_SPEF_$(1)).spef
 FLAT_PARTITIONS_$(1) ?= $$(foreach instance,$$(FLAT_BANK_GROUPS),$$(instance) $$(FLOW_DESIGN_bank_group) \
-                          $$(FLAT_SIGNOFF_bank_group)/parasitics/$(1).spef) \
+                          $$(FLAT_SIGNOFF_bank_group)/parasitics/$$(FLAT_SPEF_$(1)).spef) \
                         $$(foreach instance,$$(FLAT_COPY_ENGINES),$$(instance) $$(FLOW_DESIGN_copy_engine) \
-                          $$(FLAT_SIGNOFF_copy_engine)/parasitics/$(1).spef)
+                          $$(FLAT_SIGNOFF_copy_engine)/parasitics/$$(FLAT_SPEF_$(1)).spef)
 
 flat-timing-$(1):
 	rm -rf $$(FLAT_BUILD)/$(1)

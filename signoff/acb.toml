@@ -54,15 +54,36 @@ stage  = "layout"
 reason = "scan flops are swapped in and chains stitched by the layout flow"
 
 # ------------------------------------------------------------------
-# Reserved command bits
+# Crossings of the resets and the register port
 # ------------------------------------------------------------------
 
-[[allow]]
-what   = "unread_input"
-names  = ["cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]", "cmd_data[120]",
-          "cmd_data[121]", "cmd_data[122]", "cmd_data[123]", "cmd_data[124]", "cmd_data[125]",
-          "cmd_data[126]", "cmd_data[127]"]
-reason = "bits 127 to 116 of a copy command are reserved and ignored (Lorient-ACB Specification, section 6.1)"
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.stage1"]
+reason = "the core reset passes a two-flop synchroniser in clk before any use"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_reset_sync.stage1"]
+reason = "the register port's reset passes a two-flop synchroniser in cfg_clk before any use"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_port.request", "u_config_port.ack_core"]
+reason = "the register handshake's request into clk and its acknowledge into cfg_clk (Lorient-ACB Interface, section 6)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_port.access_wdata", "u_config_port.access_addr", "u_config_port.access_write"]
+reason = "loaded in cfg_clk only while the request is low and held while it is high; the core acts on them only with the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_port.rdata_core"]
+to     = ["u_config_port.cfg_rdata"]
+reason = "loaded in clk with the access and held while the acknowledge is high; cfg_rdata takes it only with the synchronised acknowledge"
 
 # ------------------------------------------------------------------
 # Port budgets that the specification sets beside the locked ones

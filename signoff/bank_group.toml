@@ -70,11 +70,11 @@ load_ff  = 4.0
 
 [[timing.port]]
 name     = "lane_req_*"
-input_ns = [0.060, 0.630]
+input_ns = [0.060, 0.600]
 
 [[timing.port]]
 name     = "lane_kill"
-input_ns = [0.060, 0.340]
+input_ns = [0.060, 0.380]
 
 [[timing.port]]
 name     = "sector_*"
@@ -103,7 +103,7 @@ input_ns = [0.060, 0.200]
 
 [[timing.port]]
 name      = "far_req_out_*"
-output_ns = [0.0, 0.465]
+output_ns = [0.0, 0.495]
 
 [[timing.port]]
 name     = "far_ret_in_*"
@@ -115,7 +115,7 @@ output_ns = [0.0, 0.250]
 
 [[timing.port]]
 name      = "event_*"
-output_ns = [0.0, 0.700]
+output_ns = [0.0, 0.670]
 
 [[timing.port]]
 name      = "scan_*"

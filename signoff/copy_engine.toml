@@ -72,11 +72,11 @@ load_ff  = 4.0
 
 [[timing.port]]
 name     = "xin_req_*"
-input_ns = [0.010, 0.435]
+input_ns = [0.010, 0.405]
 
 [[timing.port]]
 name      = "xreq_*"
-output_ns = [0.0, 0.255]
+output_ns = [0.0, 0.285]
 
 [[timing.port]]
 name     = "xret_*"
@@ -92,7 +92,7 @@ input_ns = [0.060, 0.153]
 
 [[timing.port]]
 name      = "group_kill"
-output_ns = [0.0, 0.533]
+output_ns = [0.0, 0.493]
 
 [[timing.port]]
 name     = "lane_cancel"
@@ -126,7 +126,12 @@ input_ns  = [0.060, 0.250]
 output_ns = [0.0, 0.250]
 
 [[timing.port]]
-name      = "fab_*"
+name      = "fab_rsp_*"
+input_ns  = [0.060, 0.210]
+output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name      = "fab_rd_*"
 input_ns  = [0.060, 0.250]
 output_ns = [0.0, 0.250]
 

@@ -28,8 +28,11 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMs: M5 straps across the M4 supply pins
+# A halo of 0.5 um keeps the core straps within 1 um of a macro, which the
+# cells beside it need: with 1 um the straps stopped there and the drop
+# next to the macros reached 0.71% (run 017).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $pdn_macros \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {0.5 0.5 0.5 0.5}
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -pitch 2.160 -spacing 0.960 -offset 0.500
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
