@@ -9,51 +9,56 @@ barrier words that wake the warps waiting on them. It is built as a top
 (`acb`) over two hardened partitions: a bank group of eight banks placed four
 times (`bank_group`, two copies mirrored) and a copy engine (`copy_engine`).
 
-![Top level after placement and clock tree (run 009a)](doc/images/acb_placed.png)
-
-The picture shows the top after its clock tree in run 009a: the four bank
-groups in the corners, the copy engine in the middle column, and the top's
-logic in the 12 um channels and the south strip that holds every pin.
-
 ## Status
 
-The design is **not signed off**. The full-size RTL, the testbench, the
-constraints and the floorplans of every level exist, and every level has been
-placed and taken through its clock tree at 888 ps. Routing, GDS and the whole
-sign-off run are the next stage and have not been run. The RTL is not frozen.
-Each figure below names the run that made it, and `runs/` holds the records.
-The layout runs 006 to 009 used the RTL of commit 04c5ab6. The two later RTL
-changes on the wake path (the copy engine's flush update leaving with its last
-sector, and its tag record read straight from the response pins) have been
-simulated and proved equivalent after synthesis, but not placed.
+The design is **not signed off**. Every level has been taken through the whole
+flow at 888 ps in the first full pass (run 017): scan chains stitched, clock
+trees, routing, fill and GDS, the partitions' views from their routed
+layouts, and the whole sign-off run at each level in both modes. The two
+partitions route clean. The top does not: its strip under the copy engine is
+over capacity, so its routed database still holds shorts and opens, and its
+sign-off fails on them (runs 013 to 017). The RTL is frozen at commit
+d9311d9 (the far lanes through the bank groups); a later RTL change needs a reason from a report, a review or a
+failing test.
 
 The table below lists every target of the specification against what has
-been measured.
+been measured. Each figure names the run that made it, and `runs/` holds the
+records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | bank group -9.5 ps, copy engine -61.6 ps, top -107.2 ps (clock-tree stage, placement parasitics) | runs 006, 007e, 009a |
-| Hold at FF, 8 ps uncertainty | >= 0 | bank group +19.2 ps, copy engine +10.2 ps, top +20.0 ps | runs 006, 007e, 009a |
-| Routability (trial global route) | no overflow | bank group 2.4%, copy engine 16.7%, top 15.5% of the die over capacity | runs 006, 007e, 009a |
+| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | bank group -49.2 ps, copy engine -38.0 ps (sign-off); top not timed (its parasitics are unreadable); flat -549.3 ps on the unclosed top | run 017 |
+| Hold at FF, 8 ps uncertainty | >= 0 | bank group +15.2 ps (sign-off); flat -47.6 ps (top inputs of the copy engine) | run 017 |
+| Routing | no open, no rule fault | bank group and copy engine clean; top 49 open nets and 140,378 violations left | run 017 |
+| DRC, LVS | clean | bank group and copy engine pass; top not yet judged | run 017 |
+| Static IR drop | 2.0% top, 0.5% each partition | bank group passes; copy engine 0.705% (VSS); top not run | run 017 |
 | Load-store rate, conflict-free | >= 64 B/cycle | 64 | bench `test=workload` |
 | Load latency, conflict-free | <= 7 cycles | 6 | bench `test=workload` |
 | Copy rate at `TAGS` cycles of fabric latency | >= 64 B/cycle | 64 | bench `test=workload` |
 | Wake after the last sector | <= 13 cycles | 11 at the default seed; worst 13 over seeds 1 to 10 | bench `test=workload`; run 011 (`make wake-seeds`) |
-| SLVT share | <= 25% of cells | bank group 10.1%, copy engine 4.8%, top 1.3% | synthesis of run 006 (`scripts/vt_share.py`) |
-| Utilisation after routing | bank group 54%, copy engine 52% | 52.9% and 49.7% at the clock-tree stage | runs 006, 007e |
+| Coverage | >= 90% of lines and branches | passes at every level | sign-off `coverage`, in CI |
+| Mutants | sign-off's bars | pass at every level | sign-off `mutants`, in CI |
+| SLVT share | <= 25% of cells | bank group 15.4%, copy engine 8.8%, top 11.6% of the routed logic cells | run 017 (`make measure-vt-LEVEL`) |
+| Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 54.04% and 52.76% | run 017 (`make check-routed-LEVEL`) |
 | Outline | about 2:1, long side south | 479.7 x 233.3 um (2.06:1) | floorplan |
-| Top channels | <= 12 um | 11.2 to 11.9 um | `make check-floorplan-acb` |
-| Cells | about 119,000 | 157,700 after synthesis (4 x 28,133 + 25,896 + 19,315) | run 006 |
-| Static IR drop | 2.0% top, 0.5% each partition | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Top channels | <= 12 um | 11.2 to 11.9 um | run 017 (`make check-routed-acb`) |
+| Cells | about 119,000 | 158,000 after synthesis (4 x 28,681 + 23,912 + 19,353) | run 017 |
+| Scan | every chain shifts | 12 chains of the routed top, 0 mismatches | run 017 (`make scan-sim-acb`) |
+| Control outputs after reset | known | all 7 known from clock edge 3 | run 017 (`make xprop-sim`) |
+| Partition clock skew at ports | balanced to the partitions' insertion | partitions' registers 95 to 126 ps (SS) after the top's | run 017 (`make measure-clocks`) |
 
 `TAGS`, the number of copy reads at the fabric, is 128: the first synthesis
 gave 148,800 cells at 256 and 148,300 at 128, and the specification asks for
 the value that comes nearest the estimate of 119,000 cells.
 
-The open items are the copy engine's and the top's setup and routability
-above. Their causes and the runs behind them are recorded in `runs/` and in the
-Lorient-ACB Design Review, section 5.
+The open items are listed in `signoff/pending`, each with its figure, and in
+the Lorient-ACB Design Review, section 5. The largest is the top's routing.
+
+![Top level after routing (run 017)](doc/images/acb_routed.png)
+
+The picture shows the routed top of run 017: the four bank groups in the
+corners, the copy engine in the middle column, and the top's logic in the
+12 um channels and the south strip that holds every pin.
 
 ## Building and checking
 
@@ -70,14 +75,26 @@ also say which tool runs each step.
 | `make place-LEVEL` | floorplan, pins, grid, scan flops and global placement |
 | `make repair-LEVEL`, `make cts-LEVEL` | repair and clock tree |
 | `make check-floorplan-LEVEL`, `make placed-checks-LEVEL` | the floorplan and placement targets |
+| `make route-LEVEL`, `make final-LEVEL` | routing, fill, GDS and the final DEF and netlist |
+| `make abstract-LEVEL` | a partition's LEF and timing views, one corner a session |
+| `make layouts` | every level from synthesis to GDS, the partitions first |
+| `make signoff` | `make layouts`, the sign-off command at every level, and the own checks below |
+| `make check-routed-LEVEL` | utilisation, keep-outs, pins, chains and layers of the routed design |
+| `make scan-sim-LEVEL` | scan shift through every chain of a netlist |
+| `make xprop-sim` | four-state simulation of the top's netlist: every control output known from reset on |
+| `make flat-timing`, `make measure-clocks` | flat timing over all levels with each partition's parasitics, and clock insertion and skew at the partition ports |
+| `make measure-vt-LEVEL` | SLVT share of a final netlist |
 | `make model` | the protocol and pipeline models (outside CI) |
+| `make pictures` | the routed layouts' pictures in `doc/images` |
 | `signoff run signoff/LEVEL.toml` | sign-off of one level |
 
-`make ci` runs, at every level, the sign-off command's lock, design, bench
-and mutant checks; synthesis of every level with the SLVT share; the bank
-group through global placement with its placed checks, the floorplan check
-and equivalence of the placed netlist; the early sign-off of every level; and
-each project check on a bad input that it must reject.
+`make ci` runs, at every level, the sign-off command's lock, design, bench,
+coverage and mutant checks; synthesis of every level with the SLVT share; the
+bank group through global placement with its scan chains, its placed checks,
+the floorplan check, equivalence of the placed netlist and the scan shift
+simulation; the early sign-off of every level; and each project check on a
+bad input that it must reject. `make signoff` is the full rebuild and judgement
+from a clean checkout, and takes a few hours.
 
 ## Layout of the repository
 
