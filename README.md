@@ -54,9 +54,9 @@ the value that comes nearest the estimate of 119,000 cells.
 The open items are listed in `signoff/pending`, each with its figure, and in
 the Lorient-ACB Design Review, section 5. The largest is the top's routing.
 
-![Top level after routing (run 017)](doc/images/acb_routed.png)
+![Top level after routing (run 018)](doc/images/acb_routed.png)
 
-The picture shows the routed top of run 017: the four bank groups in the
+The picture shows the routed top of run 018: the four bank groups in the
 corners, the copy engine in the middle column, and the top's logic in the
 12 um channels and the south strip that holds every pin.
 
@@ -113,4 +113,4 @@ from a clean checkout, and takes a few hours.
 | `runs/` | the run table and a record of each deciding run |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
 | `design.json`, `designs/` | the design descriptions of the levels, written by `scripts/design_json.py` |
-| `doc/images/` | the placed layouts, scaled by `make pictures` from the flow's pictures |
+| `doc/images/` | the routed layouts, scaled by `make pictures` from the final DEFs |
