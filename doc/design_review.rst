@@ -288,3 +288,46 @@ The specification lists limits found by reasoning that no fix removes
 burst of sector writes to the barrier's bank or many completions in one group
 in one cycle, which the ``workload`` figure measures. The copy engine's side
 edges are the densest pin edges, which its pin placement shows.
+
+7 Open items from the full passes
+=================================
+
+The full passes (runs 017 and 018) left the cases below open. Each has its
+figure in the sign-off open items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 45 8 40
+
+   * - ID
+     - Case
+     - Severity
+     - Found by
+   * - F-1
+     - The top's strip under the copy engine holds more horizontal wiring than
+       it has tracks, so the top's route does not close, and sign-off cannot
+       time, power or drop-check it.
+     - high
+     - runs 016 to 018, the router's congestion report
+   * - F-2
+     - The top's tree clocks the partitions' registers 61 to 102 ps (slow
+       corner) after the top's registers at their ports, because it balances
+       each partition by its view's clock tree path, which is shorter than the
+       partition's own insertion.
+     - high
+     - run 018, ``make measure-clocks``
+   * - F-3
+     - The bank group's port registers behind ``lane_req`` miss setup by 48 ps
+       and its return registers by 18 ps at sign-off.
+     - medium
+     - run 018, sign-off ``slack``
+   * - F-4
+     - A clock buffer in a partition's top row beside the macros drops 0.51%
+       (bank group, VSS) and 0.58% (copy engine, VDD) against the 0.5% share.
+     - medium
+     - run 018, sign-off ``ir``
+   * - F-5
+     - The copy engine's utilisation after routing is 53.28%, 0.28 points over
+       its window.
+     - low
+     - run 018, ``make check-routed-copy_engine``

@@ -334,53 +334,35 @@ analysed yet.
 8 Results
 =========
 
-The figures below are at the slow corner with 5% OCV and 27 ps setup and
-8 ps hold uncertainty, from each level's own constraints, with placement
-parasitics. Overflow is the share of the die above what detailed routing can
-fill at a trial global route of that stage. Each row names the run record
-that made it.
+The routed figures below are those of the second full pass (run 018), from
+the project's own scripts on the routed designs and the sign-off runs.
+Earlier placement figures are kept in the run records.
 
-========================== ======== ========== ========= ========= ====== =======
-Level, run, stage          WNS ps   TNS ps     hold fast above     peak   util
-                                               ps        100%      %      %
-========================== ======== ========== ========= ========= ====== =======
-bank group, 006, 3_3       +8.2     0          -11.6     1.6%      107    51.92
-bank group, 006, 4         -9.5     -512.3     +19.2     2.4%      109    52.92
-copy engine, 007e, 3_3     -107.0   -2,116.1   -11.2     18.1%     122    48.88
-copy engine, 007e, 4       -61.6    -1,686.8   +10.2     16.7%     121    49.71
-top, 008, 3_3              -1,097.9 -226,035   +1.3      17.5%     427
-top, 008, 4                -83.5    -4,765     +18.8     25.6%     685
-top, 009a, 3_3             -850.5   -71,465    +1.8      16.0%     417
-top, 009a, 4               -107.2   -5,833     +20.0     15.5%     658
-========================== ======== ========== ========= ========= ====== =======
+============== ============ ============ =============== ==================
+Level          utilisation  violations   overflow at     sign-off items
+               after route  after route  global route    open
+============== ============ ============ =============== ==================
+bank group     53.96%       0            6.1% above 100  setup, IR (VSS)
+copy engine    53.28%       0            16.3% above 100 IR (VDD)
+top            n/a          156,723      8.4% above 100  routing, and the
+                                                         checks that need
+                                                         its parasitics
+============== ============ ============ =============== ==================
 
-The bank group's misses after the tree are all port paths whose registers are
-clocked 26 to 51 ps before the mean arrival that the budgets count from
-(run 006).
+Both partitions route clean with their far sets and scan chains. The copy
+engine's tag files stand at the north end, and its commands and fabric ports
+on its south edge (run 015).
 
-The copy engine's worst path is the lane-kill round trip from a lower group
-to an upper one, which now takes the planned route and misses by the share
-that the budget leaves the engine (run 007e). Its bands are saturated by the
-crossing nets, about 34 nets per um of band height against about as many
-tracks on M4 and M6. Spreading the lanes over the whole band clears the bands
-but puts the tag files into the gap, where the macros wall off the vertical
-wiring, and was dropped (run 007b). With the SRAM in the middle of the gap
-the peak is 121%, down from 149%.
+The top's far lanes no longer climb its vertical channels (run 014). What
+remains over capacity is the strip's middle stretch under the copy engine,
+where the fabric response registers, the command and fabric read registers,
+the hold buffers on their input ports and the wait table meet, and the wait
+table's and event stages' nets that cross the die through the copy engine's
+column (run 016). Holding the wait table in one channel made it seven times
+worse.
 
-With the channels open to global placement, the top's tracks over capacity
-fell by 43% and the share of the die above 100% from 25.6% to 15.5% (runs 008
-and 009a). The strip is no longer the main overflow. What remains is vertical
-in the two channels, where each band's 632 far crossing nets climb to the copy
-engine's pins, and in the gcells on the partitions' edges. The worst path is
-the event stage of group 1 to ``wake_valid`` (882 um of route for 93 um of
-distance), followed by the crossing lanes to the far groups, whose routes are
-1.2 to 1.8 times their distance. Holding the wait table in the strip, or the
-event registers at the group pins, made both the overflow and the worst
-slack worse, and neither is in the flow (runs 009b to 009d).
-
-The picture of each level is made by its ``place-<level>`` target at
-build/<level>/placed.png: bank group run 006, copy engine run 007e, top run
-009a.
-
-The scan flops are swapped in, with ``scan_en`` on every enable. The chains are
-not stitched yet, and the check says so.
+The partitions' registers are clocked 61 to 102 ps (slow corner) after the
+top's registers at their ports (run 018, ``make measure-clocks``): the top's
+tree balances each partition by the clock tree path of its timing view,
+about 210 ps at the slow corner, while its registers sit 258 to 323 ps behind
+its clock pin.

@@ -46,3 +46,23 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 009d,2026-12-20,acb,4,-196.9,-43654.3,18.1,35.4,not run,,40874,peak 2957% at the engine's south-east corner
 010,2026-12-20,unit,synthesis,,,,,not run,,148319,TAGS 128 (148848 at 256); all levels proved equal to the RTL
 011,2026-12-20,acb,bench,,,,,not run,,,workload wake worst over seeds 1 to 10: 15 before the flush change, 14 after it, 13 with the record read from the pins
+012a,2026-12-20,copy_engine,5_route,-72.6,,,18.4,305,,,first detailed route; tag files facing across 4 um
+012b,2026-12-20,copy_engine,5_route,-61.5,,,18.4,382,,,facing tag files across 8 um
+012c,2026-12-20,copy_engine,5_route,-65.1,,,19.4,1,,,both tag files mirrored, pins east
+013,2026-12-20,acb,5_1_grt,,,,15.5,not run,,,far lanes climb the vertical channels; global route fails (134550 tracks over)
+013a,2026-12-20,copy_engine,5_1_grt,-79.8,,,53.1,not run,,,fan-out of the far lanes inside the engine; dropped
+013b,2026-12-20,copy_engine,5_1_grt,-63.8,,,44.2,not run,,,013a with the SRAM at the north end; dropped
+014a,2026-12-20,bank_group,5_route,-61.6,,,5.8,0,,,far lanes through the group
+014b,2026-12-20,bank_group,5_route,-45.6,,,9.2,0,,,far lanes and scan chains
+014c,2026-12-20,acb,5_1_grt,,,,8.6,not run,,,far lanes through the groups; 52298 tracks over
+014d,2026-12-20,acb,5_1_grt,,,,10.1,not run,,,HB cells and hold margin 10 ps; 5125 hold buffers
+015a,2026-12-20,copy_engine,5_route,-57.5,,,14.4,0,,,tag files at the north end
+015b,2026-12-20,copy_engine,5_route,-67.0,,,16.3,0,,,commands and fabric read on the south edge
+016a,2026-12-20,acb,5_1_grt,,,,8.9,not run,,,hold margin 0; 3465 hold buffers; 51275 tracks over
+016b,2026-12-20,acb,5_1_grt,,,,35.8,not run,,,wait table held in the west channel; dropped
+017,2026-12-20,bank_group,signoff,-49.2,,15.2,,0,54.04,28681,first full pass; sign-off FAIL (slack)
+017,2026-12-20,copy_engine,signoff,-38.0,,15.5,,0,52.76,23912,first full pass; sign-off FAIL (slack; IR 0.705%)
+017,2026-12-20,acb,signoff,,,,,140378,,19353,first full pass; route not closed; timing not judged
+018,2026-12-20,bank_group,signoff,-47.8,,,,0,53.96,28559,budgets re-split; sign-off slack and IR (0.510%) open
+018,2026-12-20,copy_engine,signoff,0.0,,,,0,53.28,23959,budgets re-split; slack met; IR VDD 0.580% open
+018,2026-12-20,acb,signoff,,,,,156723,,19353,route not closed; flat setup -740.7 ps and hold -28.7 ps

@@ -12,14 +12,16 @@ times (`bank_group`, two copies mirrored) and a copy engine (`copy_engine`).
 ## Status
 
 The design is **not signed off**. Every level has been taken through the whole
-flow at 888 ps in the first full pass (run 017): scan chains stitched, clock
-trees, routing, fill and GDS, the partitions' views from their routed
-layouts, and the whole sign-off run at each level in both modes. The two
-partitions route clean. The top does not: its strip under the copy engine is
-over capacity, so its routed database still holds shorts and opens, and its
-sign-off fails on them (runs 013 to 017). The RTL is frozen at commit
-d9311d9 (the far lanes through the bank groups); a later RTL change needs a reason from a report, a review or a
-failing test.
+flow at 888 ps twice (runs 017 and 018): scan chains stitched, clock trees,
+routing, fill and GDS, the partitions' views from their routed layouts, and
+the whole sign-off run at each level in both modes. The two partitions route
+clean; the copy engine meets timing at sign-off and the bank group misses by
+48 ps, and both miss the static IR-drop share by a little. The top does not
+route clean: its strip under the copy engine is over capacity, so its routed
+database still holds shorts and opens, and its timing checks cannot read the
+parasitics of that layout. The RTL is frozen at commit d9311d9 (the far lanes
+through the bank groups); a later RTL change needs a reason from a report, a
+review or a failing test.
 
 The table below lists every target of the specification against what has
 been measured. Each figure names the run that made it, and `runs/` holds the
@@ -27,32 +29,35 @@ records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | bank group -49.2 ps, copy engine -38.0 ps (sign-off); top not timed (its parasitics are unreadable); flat -549.3 ps on the unclosed top | run 017 |
-| Hold at FF, 8 ps uncertainty | >= 0 | bank group +15.2 ps (sign-off); flat -47.6 ps (top inputs of the copy engine) | run 017 |
-| Routing | no open, no rule fault | bank group and copy engine clean; top 49 open nets and 140,378 violations left | run 017 |
-| DRC, LVS | clean | bank group and copy engine pass; top not yet judged | run 017 |
-| Static IR drop | 2.0% top, 0.5% each partition | bank group passes; copy engine 0.705% (VSS); top not run | run 017 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | copy engine met; bank group -47.8 ps (157 ends); top not judged (parasitics unreadable), flat -740.7 ps over its unclosed routes | run 018 |
+| Hold at FF, 8 ps uncertainty | >= 0 | both partitions met; flat -35.7 ps | run 018 |
+| Routing | no open, no rule fault | bank group and copy engine clean; top 156,723 violations left | run 018 |
+| DRC, LVS | clean | bank group and copy engine pass; top fails on its routing faults | runs 017, 018 |
+| Static IR drop | 2.0% top, 0.5% each partition | bank group 0.510% (VSS), copy engine 0.580% (VDD); top not run | run 018 |
 | Load-store rate, conflict-free | >= 64 B/cycle | 64 | bench `test=workload` |
 | Load latency, conflict-free | <= 7 cycles | 6 | bench `test=workload` |
 | Copy rate at `TAGS` cycles of fabric latency | >= 64 B/cycle | 64 | bench `test=workload` |
 | Wake after the last sector | <= 13 cycles | 11 at the default seed; worst 13 over seeds 1 to 10 | bench `test=workload`; run 011 (`make wake-seeds`) |
 | Coverage | >= 90% of lines and branches | passes at every level | sign-off `coverage`, in CI |
 | Mutants | sign-off's bars | pass at every level | sign-off `mutants`, in CI |
-| SLVT share | <= 25% of cells | bank group 15.4%, copy engine 8.8%, top 11.6% of the routed logic cells | run 017 (`make measure-vt-LEVEL`) |
-| Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 54.04% and 52.76% | run 017 (`make check-routed-LEVEL`) |
+| SLVT share | <= 25% of cells | bank group 14.5%, copy engine 10.2%, top 12.9% of the routed logic cells | run 018 (`make measure-vt-LEVEL`) |
+| Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 53.96% and 53.28% (over by 0.28) | run 018 (`make check-routed-LEVEL`) |
 | Outline | about 2:1, long side south | 479.7 x 233.3 um (2.06:1) | floorplan |
-| Top channels | <= 12 um | 11.2 to 11.9 um | run 017 (`make check-routed-acb`) |
-| Cells | about 119,000 | 158,000 after synthesis (4 x 28,681 + 23,912 + 19,353) | run 017 |
-| Scan | every chain shifts | 12 chains of the routed top, 0 mismatches | run 017 (`make scan-sim-acb`) |
-| Control outputs after reset | known | all 7 known from clock edge 3 | run 017 (`make xprop-sim`) |
-| Partition clock skew at ports | balanced to the partitions' insertion | partitions' registers 95 to 126 ps (SS) after the top's | run 017 (`make measure-clocks`) |
+| Top channels | <= 12 um | 11.2 to 11.9 um | run 018 (`make check-routed-acb`) |
+| Cells | about 119,000 | 157,548 after synthesis (4 x 28,559 + 23,959 + 19,353) | run 018 |
+| Scan | every chain shifts | 12 chains of the routed top, 0 mismatches | run 018 (`make scan-sim-acb`) |
+| Control outputs after reset | known | all 7 known from clock edge 3 | run 018 (`make xprop-sim`) |
+| Partition clock at its ports | balanced to the partitions' insertion | partitions' registers 61 to 102 ps (SS) after the top's | run 018 (`make measure-clocks`) |
 
 `TAGS`, the number of copy reads at the fabric, is 128: the first synthesis
 gave 148,800 cells at 256 and 148,300 at 128, and the specification asks for
 the value that comes nearest the estimate of 119,000 cells.
 
 The open items are listed in `signoff/pending`, each with its figure, and in
-the Lorient-ACB Design Review, section 5. The largest is the top's routing.
+the Lorient-ACB Design Review, section 5. The largest is the top's routing,
+whose cause is recorded in runs 013 to 016. Where the sign-off command could
+not judge the top (its parasitics), the project's own flat timing
+(`make flat-timing`) stands in, on the router's own extraction of the top.
 
 ![Top level after routing (run 018)](doc/images/acb_routed.png)
 
