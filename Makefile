@@ -61,16 +61,21 @@ signoff: layouts
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
 	  tail -n 3 $(BUILD)/signoff_$$level.log; \
 	done; \
-	for target in scan-sim-bank_group scan-sim-copy_engine scan-sim-acb xprop-sim flat-timing \
+	for target in scan-sim-bank_group scan-sim-copy_engine scan-sim-acb xprop-sim top-spef flat-timing \
 	    measure-clocks measure-vt-bank_group measure-vt-copy_engine measure-vt-acb \
 	    check-routed-bank_group check-routed-copy_engine check-routed-acb; do \
 	  echo "--- $$target"; \
 	  $(MAKE) --no-print-directory $$target \
 	    SCAN_NETLIST_bank_group=$(BUILD)/bank_group/final/bank_group.v \
 	    SCAN_NETLIST_copy_engine=$(BUILD)/copy_engine/final/copy_engine.v \
-	    SCAN_NETLIST_acb=$(BUILD)/acb/final/acb.v || status=1; \
+	    SCAN_NETLIST_acb=$(BUILD)/acb/final/acb.v \
+	    $(SIGNOFF_TOP_SPEF) || status=1; \
 	done; \
 	exit $$status
+
+# The top's route does not close yet, and sign-off's parasitics of it cannot
+# be read (run 017): flat timing takes the router's extraction of the top.
+SIGNOFF_TOP_SPEF = FLAT_TOP_SPEF_slow=$(BUILD)/flat/top.spef FLAT_TOP_SPEF_fast=$(BUILD)/flat/top.spef
 
 # The pictures in doc/images are the routed layouts of each level, scaled
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).png)

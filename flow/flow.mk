@@ -19,7 +19,8 @@ FLOW_LEVELS   := bank_group copy_engine acb
 
 # Scripts that read a stage and change nothing in it
 FLOW_REPORTS  := $(addprefix $(FLOW_DIR)/common/,abstract.tcl export_def.tcl picture.tcl report_paths.tcl \
-                   placed_checks.tcl report_place.tcl flat_timing.tcl measure_clock.tcl)
+                   placed_checks.tcl report_place.tcl flat_timing.tcl measure_clock.tcl \
+                   extract_spef.tcl)
 
 # ------------------------------------------------------------------
 # One level: netlist and constraints in, placed DEF and picture out
@@ -282,6 +283,18 @@ flat-timing-$(1):
 endef
 
 $(foreach corner,$(FLAT_CORNERS),$(eval $(call FLAT_CORNER,$(corner))))
+
+# The router's own extraction of the top, with its connection faults
+# allowed, for flat timing while sign-off's parasitics of the unclosed top
+# cannot be read
+.PHONY: top-spef
+top-spef: $(FLAT_BUILD)/top.spef
+
+$(FLAT_BUILD)/top.spef: $(FLOW_BUILD)/acb/final/acb.def
+	mkdir -p $(FLAT_BUILD)
+	$(FLOW_ORFS_acb) run RUN_SCRIPT=$(FLOW_DIR)/common/extract_spef.tcl RUN_LOG_NAME_STEM=6_spef \
+	  FLOW_SPEF=$(abspath $@)
+	test -s $@
 
 # Slack of each mode and corner, and every partition port against its
 # budget, in one table
