@@ -63,6 +63,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 017,2026-12-20,bank_group,signoff,-49.2,,15.2,,0,54.04,28681,first full pass; sign-off FAIL (slack)
 017,2026-12-20,copy_engine,signoff,-38.0,,15.5,,0,52.76,23912,first full pass; sign-off FAIL (slack; IR 0.705%)
 017,2026-12-20,acb,signoff,,,,,140378,,19353,first full pass; route not closed; timing not judged
-018,2026-12-20,bank_group,signoff,-47.8,,,,0,53.96,28559,budgets re-split; sign-off slack and IR (0.510%) open
-018,2026-12-20,copy_engine,signoff,0.0,,,,0,53.28,23959,budgets re-split; slack met; IR VDD 0.580% open
+018,2026-12-20,bank_group,signoff,-47.8,,17.8,,0,53.96,28559,budgets re-split; sign-off slack and IR (0.510%) open
+018,2026-12-20,copy_engine,signoff,19.5,,13.4,,0,53.28,23959,budgets re-split; slack met; IR VDD 0.580% open
 018,2026-12-20,acb,signoff,,,,,156723,,19353,route not closed; flat setup -740.7 ps and hold -28.7 ps
