@@ -54,7 +54,7 @@ gave 148,800 cells at 256 and 148,300 at 128, and the specification asks for
 the value that comes nearest the estimate of 119,000 cells.
 
 The open items are listed in `signoff/pending`, each with its figure, and in
-the Lorient-ACB Design Review, section 5. The largest is the top's routing,
+the Lorient-ACB Design Review, sections 5 and 7. The largest is the top's routing,
 whose cause is recorded in runs 013 to 016. Where the sign-off command could
 not judge the top (its parasitics), the project's own flat timing
 (`make flat-timing`) stands in, on the router's own extraction of the top.
