@@ -425,7 +425,12 @@ The following are not checked, or are checked only through their effects.
   and taken again at cycle 2614 while tag 1, freed at cycle 2199, was still
   free). The specification now states the design's order, the lowest free tag
   first, and the bench checks only that no tag in flight is handed out again.
-* Scan chains, ``scan_en`` and ``scan_out`` are not exercised.
+* Scan chains, ``scan_en`` and ``scan_out`` are not exercised by this
+  bench. The layout's chains are shifted through by the scan shift
+  simulation of each level's netlist (``make scan-sim-LEVEL``), which checks
+  each chain's length and inversions but not its order; and a short
+  four-state simulation of the routed netlists holds every control output of
+  the top known from reset on (``make xprop-sim``), from idle inputs alone.
 * Copies whose tile wraps the 48-bit global address or the 13-bit
   destination address are not run.
 * ``wake_latency_cycles`` is the worst case over the twelve phases of window 3
