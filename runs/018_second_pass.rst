@@ -38,9 +38,11 @@ bank group     slack: setup -47.8 ps, ``lane_req_mask[57]`` to a port register (
                ir: VSS 0.510% at a clock buffer in the top row beside the SRAMs
 copy engine    slack met in both modes and corners (setup +19.5 ps, hold +13.4 ps);
                ir: VDD 0.580% beside the tag files (VSS now passes)
-top            routing: the route does not close (156,723 violations left by the
-               router); the timing, power and IR checks cannot read the parasitics of
-               the unclosed layout; structure and crossings now pass
+top            routing, DRC and LVS: the route does not close (156,723 violations
+               left by the router); the timing, power and IR checks cannot read the
+               parasitics of the unclosed layout; levels: the partitions are not yet
+               PASS; structure and crossings now pass, as do bench, coverage,
+               mutants, gate-level simulation, equivalence and the RTL comparison
 ============== ======================================================================
 
 Excerpts::
@@ -50,7 +52,8 @@ Excerpts::
     bank_group  ir    drop/VSS: 0.50957 % (at most 0.5), 3.57 mV at clkbuf_leaf_16_clk (66.798, 104.22)
     copy_engine SIGNOFF FAIL (not signed off): 25 passed; failed: slack; open: ir
     copy_engine ir    drop/VDD: 0.57971 % (at most 0.5), 4.06 mV at clkbuf_leaf_2_clk (30.078, 217.89)
-    acb         routing opens and rule faults on every layer, lvs FAIL; parasitics: STA-1670, SPEF not readable
+    acb         SIGNOFF FAIL: drc, lvs, levels failed; routing, parasitics, timing, power and ir open
+    acb         routing opens and rule faults on every layer; parasitics: STA-1670, SPEF not readable
 
 The copy engine's slack item failed only on the two pending rows of run 017,
 which nothing fails under any more; they were removed. Its utilisation after

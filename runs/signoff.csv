@@ -1,4 +1,15 @@
 name,figure,value
+acb,bench_copy_bytes_per_cycle,64
+acb,bench_load_latency_cycles,6
+acb,bench_ls_bytes_per_cycle,64
+acb,bench_mixed_window_end_ns,4689
+acb,bench_mixed_window_start_ns,3570
+acb,bench_wake_latency_cycles,11
+acb,cell_area_um2,4660.93
+acb,core_area_um2,111913
+acb,die_area_um2,111913
+acb,synth_cells,19348
+acb,wire_length_um,733154
 bank_group,bench_copy_bytes_per_cycle,64
 bank_group,bench_load_latency_cycles,6
 bank_group,bench_ls_bytes_per_cycle,64
