@@ -23,12 +23,19 @@ set stage $::env(FLOW_STAGE)
 set ::clock_tree_built [string match {[4-6]_*} $stage]
 load_design $stage.odb [file tail $constraints]
 
-# Routed stages are extracted, earlier ones estimated from placement
-# Extraction refuses a layout with a short. Such a view is then estimated
-# from placement, and says so in the log.
+# Routed stages are extracted, earlier ones estimated from placement.
+# The extraction reaches the timer only through a SPEF: without it the
+# views of run 018 saw no wires, and their clock tree paths were 60 to
+# 120 ps short. Extraction refuses a layout with a short. Such a view is
+# then estimated from placement, and says so in the log.
 if {[string match {[56]_*} $stage]} {
   define_process_corner -ext_model_index 0 X
-  if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+  set parasitics $::env(RESULTS_DIR)/abstract_${corner}.spef
+  if {[catch {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $parasitics
+    read_spef $parasitics
+  } message]} {
     puts "ABSTRACT: extraction failed ($message), view estimated from placement"
     estimate_parasitics -placement
   }
