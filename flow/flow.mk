@@ -110,7 +110,11 @@ timing-cts-$(1): $(FLOW_BUILD)/$(1)/cts.def
 # database, its reports and the GDS. The final report skips extraction,
 # which refuses a layout with a short, so that a faulty layout still gets
 # its GDS; sign-off extracts its own parasitics.
-.PHONY: route-$(1) final-$(1)
+.PHONY: route-$(1) final-$(1) groute-$(1)
+
+# Global route alone, to judge a floorplan before detailed routing
+groute-$(1): $(FLOW_BUILD)/$(1)/cts.def
+	$$(FLOW_ORFS_$(1)) grt
 
 route-$(1): $(FLOW_BUILD)/$(1)/cts.def
 	$$(FLOW_ORFS_$(1)) route
