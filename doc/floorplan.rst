@@ -312,6 +312,15 @@ Each partition has M1 and M2 rails, M5 straps 0.12 um wide and M6 straps
 partition's supply pins. Over each SRAM a macro grid adds M5 straps at 2.16 um
 that cross the SRAM's M4 supply pins.
 
+The cell rows stop 1 um short of each macro, while the core straps keep only
+0.5 um away, so the core strap nearest a macro can fall where no rail runs.
+Every row end beside a macro that lies more than 2.16 um from a strap of
+either net therefore gets an M5 strap of that net just inside it, at least
+0.36 um from the pattern's straps. The bank group has seven of these and the
+copy engine six. Without them the rail ends in the logic columns hung up to
+4.1 um from their net's strap, and the clock buffers there dropped 0.51% and
+0.58% (run 018).
+
 7.2 Top
 -------
 
@@ -334,35 +343,36 @@ analysed yet.
 8 Results
 =========
 
-The routed figures below are those of the second full pass (run 018), from
+The routed figures below are those of the third full pass (run 019), from
 the project's own scripts on the routed designs and the sign-off runs.
-Earlier placement figures are kept in the run records.
+Earlier figures are kept in the run records.
 
 ============== ============ ============ =============== ==================
 Level          utilisation  violations   overflow at     sign-off items
                after route  after route  global route    open
 ============== ============ ============ =============== ==================
-bank group     53.96%       0            6.1% above 100  setup, IR (VSS)
-copy engine    53.28%       0            16.3% above 100 IR (VDD)
-top            n/a          156,723      8.4% above 100  routing, and the
+bank group     54.15%       0            7.0% above 100  setup
+copy engine    53.79%       0            17.9% above 100 none
+top            n/a          66,070       4.9% above 100  routing, and the
                                                          checks that need
                                                          its parasitics
 ============== ============ ============ =============== ==================
 
-Both partitions route clean with their far sets and scan chains. The copy
-engine's tag files stand at the north end, and its commands and fabric ports
-on its south edge (run 015).
+Both partitions route clean with their far sets and scan chains, and both
+rails of both partitions pass the IR share since the row-end straps of
+section 7.1. The copy engine's tag files stand at the north end, and its
+commands and fabric ports on its south edge (run 015).
 
 The top's far lanes no longer climb its vertical channels (run 014). What
 remains over capacity is the strip's middle stretch under the copy engine,
-where the fabric response registers, the command and fabric read registers,
-the hold buffers on their input ports and the wait table meet, and the wait
-table's and event stages' nets that cross the die through the copy engine's
-column (run 016). Holding the wait table in one channel made it seven times
-worse.
+the only way across the die. Of the 579 nets that cross its middle, about
+370 belong to the wait table, which the placer spreads over both halves of
+the die, and about 200 to the fabric response and command ports, whose pins
+span 62 um against the copy engine's 43 um. Moving those pins under the
+engine's own pins, or holding the wait table in a region of the channels,
+made the strip worse (run 019).
 
-The partitions' registers are clocked 61 to 102 ps (slow corner) after the
-top's registers at their ports (run 018, ``make measure-clocks``): the top's
-tree balances each partition by the clock tree path of its timing view,
-about 210 ps at the slow corner, while its registers sit 258 to 323 ps behind
-its clock pin.
+The partitions' timing views now carry their routed wires, and the top's
+tree balances the partitions to within 41 ps of its own registers at the
+slow corner (23 to 41 ps early) and 13 ps at the fast corner (run 019,
+``make measure-clocks``), against 61 to 102 ps late in run 018.
