@@ -292,8 +292,8 @@ edges are the densest pin edges, which its pin placement shows.
 7 Open items from the full passes
 =================================
 
-The full passes (runs 017 and 018) left the cases below open. Each has its
-figure in the sign-off open items.
+The full passes (runs 017 to 019) left the cases below open or closed them.
+Each open case has its figure in the sign-off open items.
 
 .. list-table::
    :header-rows: 1
@@ -302,32 +302,49 @@ figure in the sign-off open items.
    * - ID
      - Case
      - Severity
-     - Found by
+     - Found by, and state
    * - F-1
      - The top's strip under the copy engine holds more horizontal wiring than
        it has tracks, so the top's route does not close, and sign-off cannot
-       time, power or drop-check it.
+       time, power or drop-check it. Of the 579 nets that cross the strip's
+       middle, about 370 belong to the wait table, which the placer spreads
+       over both halves of the die, and about 200 to the fabric response and
+       command ports, whose pins span 62 um against the copy engine's 43 um.
      - high
-     - runs 016 to 018, the router's congestion report
+     - runs 016 to 019, the router's congestion report. Open: 66,070
+       violations left (run 019, from 156,723); pins under the engine's pins,
+       placement regions for the wait table and the engine's commands on its
+       side edges did not relieve the strip (runs 019c to 019p). Proposed fix,
+       for review before any RTL change: hold the wait table in the copy
+       engine, where all four groups' events and both halves of the strip
+       arrive.
    * - F-2
-     - The top's tree clocks the partitions' registers 61 to 102 ps (slow
-       corner) after the top's registers at their ports, because it balances
-       each partition by its view's clock tree path, which is shorter than the
-       partition's own insertion.
+     - The top's tree clocked the partitions' registers 61 to 102 ps (slow
+       corner) after the top's registers at their ports. The partitions'
+       timing views had no wires, so their clock tree paths were 60 to 120 ps
+       short of the routed insertion.
      - high
-     - run 018, ``make measure-clocks``
+     - run 018, ``make measure-clocks``. Closed in run 019: with wires in the
+       views the partitions' registers lie 23 to 41 ps before the top's at the
+       slow corner and within 13 ps at the fast corner.
    * - F-3
-     - The bank group's port registers behind ``lane_req`` miss setup by 48 ps
-       and its return registers by 18 ps at sign-off.
+     - The bank group's port registers behind ``lane_req`` miss setup at
+       sign-off, because they are clocked 37 to 41 ps before the mean arrival
+       that the port budgets count from.
      - medium
-     - run 018, sign-off ``slack``
+     - runs 018 and 019, sign-off ``slack``. Open: -42.1 ps (308 ends) and
+       -6.3 ps at ``lane_ret_data`` (run 019); a skew bound on the group's tree
+       did not move the port registers (run 019m).
    * - F-4
-     - A clock buffer in a partition's top row beside the macros drops 0.51%
-       (bank group, VSS) and 0.58% (copy engine, VDD) against the 0.5% share.
+     - A clock buffer at a row end beside the macros dropped 0.51% (bank
+       group, VSS) and 0.58% (copy engine, VDD) against the 0.5% share, because
+       the rail ends there hung up to 4.1 um from a strap of their net.
      - medium
-     - run 018, sign-off ``ir``
+     - run 018, sign-off ``ir``. Closed in run 019 by M5 straps at those row
+       ends: 0.251% and 0.315%, both rails of both partitions pass.
    * - F-5
-     - The copy engine's utilisation after routing is 53.28%, 0.28 points over
-       its window.
+     - The copy engine's utilisation after routing is over its window of 51
+       to 53%.
      - low
-     - run 018, ``make check-routed-copy_engine``
+     - runs 018 and 019, ``make check-routed-copy_engine``. Open: 53.79%
+       (run 019).

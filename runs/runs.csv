@@ -66,3 +66,22 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 018,2026-12-20,bank_group,signoff,-47.8,,17.8,,0,53.96,28559,budgets re-split; sign-off slack and IR (0.510%) open
 018,2026-12-20,copy_engine,signoff,19.5,,13.4,,0,53.28,23959,budgets re-split; slack met; IR VDD 0.580% open
 018,2026-12-20,acb,signoff,,,,,156723,,19353,route not closed; flat setup -740.7 ps and hold -28.7 ps
+019a,2026-12-21,acb,5_1_grt,-61.2,-6730.7,,4.3,not run,,,views with wires; 3426 hold buffers; detailed route 79104 then 394370 violations after two passes; stopped
+019b,2026-12-21,acb,5_1_grt,-85.4,-21342.5,,3.7,not run,,,019a with the top tree bounded to 30 ps; tree 490 to 664 ps; dropped
+019c,2026-12-21,acb,5_1_grt,-579.0,-69115.3,,23.8,not run,,,019a with command response and read pins under the engine's pins; dropped
+019d,2026-12-21,acb,5_1_grt,-576.6,-89419.0,,25.7,not run,,,019b and 019c; dropped
+019e,2026-12-21,acb,5_1_grt,-201.3,-62549.8,,15.9,not run,,,019d with a wait table region at the west junction; dropped
+019f,2026-12-21,acb,5_1_grt,-340.2,-84249.6,,15.4,not run,,,019e over the west horizontal channel without pending bits; dropped
+019g,2026-12-21,acb,5_1_grt,-2120.8,-1085473.8,,24.6,not run,,,019e over the whole west side; dropped
+019h,2026-12-21,acb,5_1_grt,-307.3,-65741.2,,16.0,not run,,,wait table entries split between both junctions; dropped
+019i,2026-12-21,acb,5_1_grt,-377.3,-99637.6,,13.6,not run,,,019e without timing-driven placement; dropped
+019j,2026-12-21,acb,5_1_grt,-374.2,-69493.0,,12.1,not run,,,019f without timing-driven placement; dropped
+019k,2026-12-21,acb,5_1_grt,-502.6,-284164.6,,35.7,not run,,,019f with pending bits and stored wait; dropped
+019l,2026-12-21,acb,5_1_grt,-93.9,-13796.2,,8.3,not run,,,run 019 partitions; fabric response pins alone under the engine's pins; dropped
+019m,2026-12-21,bank_group,signoff,-51.7,,,,0,54.22,,tree bounded to 30 ps; port registers still 37 ps before the mean; dropped
+019n,2026-12-21,acb,5_1_grt,-45.2,-1194.8,,4.6,not run,,,run 019 partitions; timing-driven placement off; 2531 hold buffers
+019o,2026-12-21,acb,5_1_grt,-186.8,-36515.1,,5.6,not run,,,run 019 partitions; placement density 0.50 for 0.60
+019,2026-12-21,bank_group,signoff,-42.1,,17.3,7.0,0,54.15,28551,row-end straps; IR 0.276/0.251%; sign-off OPEN (setup)
+019,2026-12-21,copy_engine,signoff,18.7,,13.7,17.9,0,53.79,23956,row-end straps; IR 0.315/0.296%; SIGNOFF PASS
+019p,2026-12-21,acb,5_1_grt,-79.0,-14234.1,,5.3,not run,,,copy engine's commands and reads on its side edges below the bands and its response over the whole south edge; the wait table took the freed tracks; dropped
+019,2026-12-21,acb,signoff,,,,4.9,66070,,19348,views with wires; 14 open nets and 474 shorts; sign-off OPEN; flat setup -267.3 ps and hold -16.4 ps

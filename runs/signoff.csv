@@ -5,11 +5,11 @@ acb,bench_ls_bytes_per_cycle,64
 acb,bench_mixed_window_end_ns,4689
 acb,bench_mixed_window_start_ns,3570
 acb,bench_wake_latency_cycles,11
-acb,cell_area_um2,4660.93
+acb,cell_area_um2,4918.68
 acb,core_area_um2,111913
 acb,die_area_um2,111913
 acb,synth_cells,19348
-acb,wire_length_um,733154
+acb,wire_length_um,756709
 bank_group,bench_copy_bytes_per_cycle,64
 bank_group,bench_load_latency_cycles,6
 bank_group,bench_ls_bytes_per_cycle,64

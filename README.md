@@ -12,16 +12,17 @@ times (`bank_group`, two copies mirrored) and a copy engine (`copy_engine`).
 ## Status
 
 The design is **not signed off**. Every level has been taken through the whole
-flow at 888 ps twice (runs 017 and 018): scan chains stitched, clock trees,
-routing, fill and GDS, the partitions' views from their routed layouts, and
-the whole sign-off run at each level in both modes. The two partitions route
-clean; the copy engine meets timing at sign-off and the bank group misses by
-48 ps, and both miss the static IR-drop share by a little. The top does not
-route clean: its strip under the copy engine is over capacity, so its routed
-database still holds shorts and opens, and its timing checks cannot read the
-parasitics of that layout. The RTL is frozen at commit d9311d9 (the far lanes
-through the bank groups); a later RTL change needs a reason from a report, a
-review or a failing test.
+flow at 888 ps three times (runs 017 to 019): scan chains stitched, clock
+trees, routing, fill and GDS, the partitions' views from their routed
+layouts, and the whole sign-off run at each level in both modes. The two
+partitions route clean and pass the IR-drop share. The copy engine passes
+every sign-off check; the bank group misses setup by 42 ps at its lane
+request ports. The top does not route clean: its strip under the copy engine,
+the only way across the die, is over capacity, so its routed database still
+holds shorts and opens, and its timing checks cannot read the parasitics of
+that layout. The RTL is frozen at commit d9311d9 (the far lanes through the
+bank groups); a later RTL change needs a reason from a report, a review or a
+failing test.
 
 The table below lists every target of the specification against what has
 been measured. Each figure names the run that made it, and `runs/` holds the
@@ -29,25 +30,25 @@ records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | copy engine met; bank group -47.8 ps (157 ends); top not judged (parasitics unreadable), flat -740.7 ps over its unclosed routes | run 018 |
-| Hold at FF, 8 ps uncertainty | >= 0 | both partitions met; flat -35.7 ps | run 018 |
-| Routing | no open, no rule fault | bank group and copy engine clean; top 156,723 violations left | run 018 |
-| DRC, LVS | clean | bank group and copy engine pass; top fails on its routing faults | runs 017, 018 |
-| Static IR drop | 2.0% top, 0.5% each partition | bank group 0.510% (VSS), copy engine 0.580% (VDD); top not run | run 018 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | copy engine met; bank group -42.1 ps (308 ends); top not judged (parasitics unreadable), flat -267.3 ps over its unclosed routes | run 019 |
+| Hold at FF, 8 ps uncertainty | >= 0 | both partitions met; flat -11.3 ps at FF and -16.4 ps at SS over the unclosed top | run 019 |
+| Routing | no open, no rule fault | bank group and copy engine clean; top 66,070 violations left | run 019 |
+| DRC, LVS | clean | bank group and copy engine pass; top fails on its routing faults | runs 017 to 019 |
+| Static IR drop | 2.0% top, 0.5% each partition | bank group 0.276% (VDD) and 0.251% (VSS), copy engine 0.315% and 0.296%; top not run | run 019 |
 | Load-store rate, conflict-free | >= 64 B/cycle | 64 | bench `test=workload` |
 | Load latency, conflict-free | <= 7 cycles | 6 | bench `test=workload` |
 | Copy rate at `TAGS` cycles of fabric latency | >= 64 B/cycle | 64 | bench `test=workload` |
 | Wake after the last sector | <= 13 cycles | 11 at the default seed; worst 13 over seeds 1 to 10 | bench `test=workload`; run 011 (`make wake-seeds`) |
 | Coverage | >= 90% of lines and branches | passes at every level | sign-off `coverage`, in CI |
 | Mutants | sign-off's bars | pass at every level | sign-off `mutants`, in CI |
-| SLVT share | <= 25% of cells | bank group 14.5%, copy engine 10.2%, top 12.9% of the routed logic cells | run 018 (`make measure-vt-LEVEL`) |
-| Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 53.96% and 53.28% (over by 0.28) | run 018 (`make check-routed-LEVEL`) |
+| SLVT share | <= 25% of cells | bank group 14.0%, copy engine 13.2%, top 17.8% of the routed logic cells | run 019 (`make measure-vt-LEVEL`) |
+| Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 54.15% and 53.79% (over by 0.79) | run 019 (`make check-routed-LEVEL`) |
 | Outline | about 2:1, long side south | 479.7 x 233.3 um (2.06:1) | floorplan |
-| Top channels | <= 12 um | 11.2 to 11.9 um | run 018 (`make check-routed-acb`) |
+| Top channels | <= 12 um | 11.2 to 11.9 um | run 019 (`make check-routed-acb`) |
 | Cells | about 119,000 | 157,548 after synthesis (4 x 28,559 + 23,959 + 19,353) | run 018 |
-| Scan | every chain shifts | 12 chains of the routed top, 0 mismatches | run 018 (`make scan-sim-acb`) |
-| Control outputs after reset | known | all 7 known from clock edge 3 | run 018 (`make xprop-sim`) |
-| Partition clock at its ports | balanced to the partitions' insertion | partitions' registers 61 to 102 ps (SS) after the top's | run 018 (`make measure-clocks`) |
+| Scan | every chain shifts | 12 chains of the routed top, 0 mismatches | run 019 (`make scan-sim-acb`) |
+| Control outputs after reset | known | all 7 known from clock edge 3 | run 019 (`make xprop-sim`) |
+| Partition clock at its ports | balanced to the partitions' insertion | partitions' registers 23 to 41 ps (SS) before the top's, within 13 ps at FF | run 019 (`make measure-clocks`) |
 
 `TAGS`, the number of copy reads at the fabric, is 128: the first synthesis
 gave 148,800 cells at 256 and 148,300 at 128, and the specification asks for
@@ -55,13 +56,13 @@ the value that comes nearest the estimate of 119,000 cells.
 
 The open items are listed in `signoff/pending`, each with its figure, and in
 the Lorient-ACB Design Review, sections 5 and 7. The largest is the top's routing,
-whose cause is recorded in runs 013 to 016. Where the sign-off command could
+whose cause is recorded in runs 013 to 016 and 019. Where the sign-off command could
 not judge the top (its parasitics), the project's own flat timing
 (`make flat-timing`) stands in, on the router's own extraction of the top.
 
-![Top level after routing (run 018)](doc/images/acb_routed.png)
+![Top level after routing (run 019)](doc/images/acb_routed.png)
 
-The picture shows the routed top of run 018: the four bank groups in the
+The picture shows the routed top of run 019: the four bank groups in the
 corners, the copy engine in the middle column, and the top's logic in the
 12 um channels and the south strip that holds every pin.
 
