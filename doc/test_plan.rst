@@ -261,8 +261,13 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        word in one cycle. Lane 0 stalled in group 0 behind lanes 1 to 7 with
        its next requests in groups 1 to 3. A store stalled in one group and
        an arrival of the same lane completing a phase in another, with a load
-       of the stored word after the wake. Random traffic on two banks per group,
-       then on all banks.
+       of the stored word after the wake. A one-word sector write to bank 0 of
+       group 0 on the row of lane 0's last request there, followed by eight
+       loads of other rows of that bank, each of which must return at the
+       conflict-free latency. A store with mask 0 or op code 6 or 7 from every
+       lane 1 to 7 into each group, beside a load of lane 0 to the same bank in
+       the same cycle, which must return at the conflict-free latency. Random
+       traffic on two banks per group, then on all banks.
      - DR-02, second review case 4
      -
    * - ``hazards``
@@ -291,11 +296,18 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        destination banks, fabric latency 1 to 256 and ``fab_rd_ready`` at
        70%. ``CE_CONTROL.enable`` at 0 holds a command. A descriptor changed
        in memory and invalidated. Two descriptors in one cache entry. An
-       invalidate while a descriptor fetch is at the fabric.
+       invalidate while a descriptor fetch is at the fabric. Four copies on
+       four barriers hold every barrier slot with their data held at the
+       fabric, and a fifth on the first barrier must have all its reads
+       issued within 1000 cycles, while ``COPY_COUNT`` stays unchanged until
+       the data is released.
      - DR-03, second review case 6
      -
    * - ``tags``
-     - Responses with tags 7, 264, 300 and 511 while idle. Every tag of a
+     - Responses with tags 7, 264, 300 and 511 while idle. The first copy
+       after reset, a descriptor fetch and 103 sectors held at the fabric,
+       leaves tag 103 as the next free tag, and ``CE_STATUS`` must read 0 once
+       every response is back. Every tag of a
        finished copy sent again with other data. Twenty copies through the
        free list with tags 264 and above mixed in. Responses held across a
        core reset and sent in the quiet window, with a command accepted in
@@ -333,7 +345,9 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        bank's event queue fills. Two waits of one warp from two lanes one
        cycle apart, from every lane. In every group, twelve cycles in which a
        subset of the banks completes barriers with waiters and the other banks
-       register waits.
+       register waits. In all four groups at once, every pair of banks
+       completes a barrier with a waiter in one cycle, at eight offsets, and
+       both warps must wake in one cycle.
      - DR-04, DR-06
      -
    * - ``pressure``
@@ -402,7 +416,101 @@ The figures are printed by the ``workload`` run as ``FIGURE name value``.
    * - ``mixed_window_start_ns``, ``mixed_window_end_ns``
      - The simulation times that bound window 3, for the power activity.
 
-5 Not checked
+5 Mutants answered by the bench
+===============================
+
+The sign-off mutant check listed the survivors below at its fixed seed. Each
+is answered by the case named in section 3, is argued not to be observable,
+or is listed as not answered. Every new case passes on the RTL and was seen
+to fail once with the mutation written by hand into a copy of the RTL, except
+where the table says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 14 38
+
+   * - Mutant
+     - Change
+     - Run
+     - Answer
+   * - bank group 5
+     - ``one[i] & one[i-distance]`` forced in the completion order of the
+       event merge
+     - none
+     - Equivalent after reset. The forced term is the distance-4 step into
+       bit 14 of the completion order, whose only use is the second-event
+       choice for bit 15. Bit 15 is bank 7 outside ``start_mask``, and
+       ``start_mask`` is loaded with all ones by reset and then shifts left
+       until only bit 7 is left before it reloads, so bit 7 is always set and
+       bit 15 is never set. The mutant changes the ports only from a start
+       with ``start_mask`` cleared and no reset, which is why its proof did
+       not finish. The pairs of completions in the ``barriers`` run check
+       the merge's two slots but cannot reach it. That check was seen to
+       fail with the merge limited by hand to one completion a cycle.
+   * - bank group 11
+     - ``!credits_empty`` forced to 1 in ``update_ok`` of bank 5
+     - none
+     - Not answered. A copy update must reach bank 5 while its event queue
+       has no room, which needs a queue filled by the merge while the copy's
+       flush arrives. No case was written.
+   * - bank group 17
+     - ``in_flight`` forced to 1 in ``sector_to_word`` of bank 0
+     - ``conflicts``
+     - The sector write goes down the pipeline and its write-back holds off
+       a later load, which then returns late.
+   * - bank group 24
+     - ``!sector_to_word`` forced to 1 in ``port_write`` of bank 6
+     - none
+     - Not observable within the specification. The sector is also written
+       to the SRAM word in flight, but every access to that word is
+       forwarded until the write-back writes the newest value, and the port
+       is free because a sector write blocks the write-back and wins the
+       bank. Only a core reset before that write-back can show the early
+       value, and a reset leaves an access in flight performed or not
+       (Lorient-ACB Interface, section 7.3).
+   * - copy engine 2
+     - ``slot_drained`` forced to 1 in ``slot_retire_ready`` of slot 2
+     - ``copies``
+     - ``COPY_COUNT`` must not rise while the data is held.
+   * - copy engine 6
+     - ``state == SETUP_SUM_PLANE_ROW`` forced to 1 for
+       ``setup_start_plane_row``
+     - none
+     - Equivalent. The extra loads happen only in the idle and ready states,
+       where the sum inputs still hold the value loaded in the last sum
+       state. Any other value written in the idle state is replaced in the
+       last sum state before the walker can read the register, which it
+       does only when it takes a ready setup.
+   * - copy engine 16
+     - ``pick_tag == 103`` forced to 0 in ``pick_select``
+     - ``tags``
+     - ``CE_STATUS.busy`` must be 0 with only the held next tag marked.
+   * - copy engine 27
+     - ``slot_match`` forced to 0 for slot 0 in the slot assignment
+     - ``copies``
+     - The fifth command must join the first barrier's slot and be walked.
+   * - top 6
+     - bit 4 of lane 7's warp forced to 0 where the wait table decodes
+       warp 21
+     - none
+     - Not answered. Lane 7's wait of warp 21 no longer sets the warp's
+       hold, so a second wait of warp 21 from another lane can launch before
+       the first one's event is applied. The two waits of one warp in the
+       ``barriers`` run were tried with warps 14 to 21 added (lane 7 with
+       warp 21, then lane 4), and passed with this mutation written by hand,
+       because the first wait's event still came back first. A case must
+       delay the first wait's event by two cycles or more.
+   * - top 10, 11, 28
+     - a bit of an update FIFO entry of bank group 1, the fabric read skid
+       ready, and the test pin of one wait entry's clock gate
+     - none
+     - Not answered. No case was written.
+   * - top 102
+     - ``pin_active`` forced to 1 for port 4 of bank group 2
+     - ``conflicts``
+     - A no-op beside a lower lane's load must not delay the load.
+
+6 Not checked
 =============
 
 The following are not checked, or are checked only through their effects.

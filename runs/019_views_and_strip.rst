@@ -185,8 +185,13 @@ Excerpts::
     acb         parasitics: [ERROR STA-1670] SS.spef line 2822534, syntax error (an open net written without its connections)
     acb         levels: acb_bank_group fail (report.json says OPEN); acb_copy_engine pass (report.json says PASS)
 
-The mutants check passes at both partitions (86.7%) with four survivors
-each, the same as in run 017.
+The mutants check passed at every level (86.7%) with four survivors each,
+the same as in run 017. New testbench cases, added after these runs, kill
+five of the thirteen survivors (Lorient-ACB Test Plan, section 5). With them the
+check reads 90.0% at the bank group, 96.7% at the copy engine and 86.7% at
+the top (``signoff run --only lock,design,bench,coverage,mutants``); two
+survivors are argued not observable at the ports, one is beyond what the
+specification fixes, and five are not yet answered.
 
 The top's route left 66,070 violations after the router's passes, against
 156,723 in run 018, with 4.9% of the die over capacity at global route. The

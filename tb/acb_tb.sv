@@ -453,6 +453,10 @@ module acb_tb;
     if (r.measure == 2) begin
       lat_by_lane[lane] = latency;
     end
+    if (r.measure == 3 && latency != r.aux) begin
+      fail($sformatf("lane %0d load of 0x%04h returned after %0d cycles, expected %0d with nothing at its bank",
+                     lane, r.addr, latency, r.aux));
+    end
 
     case (r.check)
       CHK_EXACT: begin
@@ -1514,6 +1518,14 @@ module acb_tb;
     return 0;
   endfunction
 
+  // Copy number n has been accepted and all its reads are at the fabric
+  function automatic bit reads_issued(int n);
+    if (copies.size() <= n) begin
+      return 0;
+    end
+    return copies[n].reads_left == 0;
+  endfunction
+
   function automatic int copies_in_flight();
     int n;
     n = 0;
@@ -1802,6 +1814,9 @@ module acb_tb;
       wait_lanes(200);
     end
 
+    sector_on_idle_row(base);
+    no_ops_beside_loads(base);
+
     // Random traffic crowded on two banks of each group
     rnd_banks    = 32'h0101_0101 | 32'h2020_2020;
     rnd_load_pct = 40;
@@ -1827,6 +1842,75 @@ module acb_tb;
       rnd_on[l] = 0;
     end
     drain(2000);
+  endtask
+
+  // An idle bank holds the row of port 0's last request as its in-flight
+  // row. A sector write to that row of an idle bank must still write the SRAM
+  // at once, so loads of other rows of the bank that follow it see no conflict.
+  task automatic sector_on_idle_row(int base);
+    cmd_t  c;
+    lreq_t r;
+    int    first;
+    int    due;
+
+    while (cycle < quiet_end_tick) begin
+      ticks(1);
+    end
+    put_desc(42'h58_0001, 48'h0015_0000_0000, 64, 0, 1, 1, 1);
+    for (int rep = 0; rep < 4; rep++) begin
+      wait_lanes(200);
+      push(0, mk(OP_LOAD, 0, word_addr(COPY_ROW0 + 20 + rep, 0, 5), '0, 8'h00));
+      wait_lanes(200);
+      hold_data = 1;
+      first     = copies.size();
+      c = mk_cmd(42'h58_0001, 0, rep, 0, int'(word_addr(COPY_ROW0 + 20 + rep, 0, 0)),
+                 int'(word_addr(BAR_ROW0 + 15, 1, rep)));
+      copy_with_waiter(c, cmd_bytes(c), 30 + rep, 1);
+      while (!reads_issued(first) || pend.size() == 0) begin
+        ticks(1);
+      end
+      ticks(2);
+      hold_data = 0;
+      due       = cycle + 4;
+      foreach (pend[i]) begin
+        pend[i].hold = 0;
+        pend[i].due  = due;
+      end
+      while (cycle < due + 2 + rep % 2) begin
+        ticks(1);
+      end
+      for (int k = 0; k < 8; k++) begin
+        r = mk(OP_LOAD, 2, word_addr(k + 1, 0, 0), '0, 8'h00);
+        r.measure = 3;
+        r.aux     = base;
+        push_urgent(2, r);
+        ticks(1);
+      end
+      wait_copies(2000);
+      wait_lanes(500);
+    end
+  endtask
+
+  // A store with mask 0 and the codes 6 and 7 do not take the bank, so a
+  // load of a lower lane to that bank in the same cycle is not delayed
+  task automatic no_ops_beside_loads(int base);
+    lreq_t r;
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int h = 1; h < LANES; h++) begin
+        wait_lanes(200);
+        ticks(2);
+        case (h % 3)
+          0:       push(h, mk(3'd6, h, word_addr(40 + h, g, h), '1, 8'hFF));
+          1:       push(h, mk(3'd7, h, word_addr(40 + h, g, h), '1, 8'h00));
+          default: push(h, mk(OP_STORE, h, word_addr(40 + h, g, h), '1, 8'h00));
+        endcase
+        r = mk(OP_LOAD, 0, word_addr(48 + h, g, h), '0, 8'h00);
+        r.measure = 3;
+        r.aux     = base;
+        push(0, r);
+      end
+    end
+    wait_lanes(200);
   endtask
 
   // ==========================================================================
@@ -2281,7 +2365,59 @@ module acb_tb;
     c = mk_cmd(42'h53_0011, 1, 0, 0, COPY_ROW0 * 32 + 990, int'(word_addr(BAR_ROW0 + 4, 2, 6)));
     copy_with_waiter(c, cmd_bytes(c), 47, 0);
     wait_copies(2000);
+    slots_full();
     drain(2000);
+  endtask
+
+  // Four barriers hold every slot while their data is held at the fabric. A
+  // fifth command on the first barrier must join its slot and be walked, and
+  // no command may count as finished before its sectors are written.
+  task automatic slots_full();
+    cmd_t        c;
+    logic [31:0] count_before;
+    logic [31:0] value;
+    int          first;
+    int          n;
+
+    ticks(20);
+    reg_read(REG_COPY_COUNT, count_before);
+    put_desc(42'h55_0003, 48'h0014_0000_0000, 512, 0, 8, 2, 1);
+    hold_data = 1;
+    first     = copies.size();
+    for (int i = 0; i < 4; i++) begin
+      c = mk_cmd(42'h55_0003, 0, 2 * i, 0, COPY_ROW0 * 32 + 64 * i, int'(word_addr(BAR_ROW0 + 14, i, i)));
+      copy_with_waiter(c, cmd_bytes(c) * ((i == 0) ? 2 : 1), 40 + i, 0);
+    end
+    c = mk_cmd(42'h55_0003, 0, 8, 0, COPY_ROW0 * 32 + 256, int'(word_addr(BAR_ROW0 + 14, 0, 0)));
+    cmd_q.push_back(c);
+
+    n = 0;
+    while (!reads_issued(first + 4)) begin
+      ticks(1);
+      n++;
+      if (n > 1000) begin
+        fail("a command on the barrier of a busy slot was not walked while the other slots were busy");
+      end
+    end
+    foreach (copies[i]) begin
+      if (i >= first && copies[i].reads_left != 0) begin
+        fail($sformatf("copy %0d still has %0d reads to issue with every slot busy", copies[i].id, copies[i].reads_left));
+      end
+    end
+    ticks(20);
+    reg_read(REG_COPY_COUNT, value);
+    if (value != count_before) begin
+      fail($sformatf("COPY_COUNT went from %0d to %0d while every data response was held", count_before, value));
+    end
+
+    hold_data = 0;
+    foreach (pend[i]) begin
+      pend[i].hold = 0;
+    end
+    wait_copies(2000);
+    wait_lanes(1000);
+    ticks(20);
+    reg_expect(REG_COPY_COUNT, count_before + 32'd5, "COPY_COUNT after the slots drained");
   endtask
 
   // ==========================================================================
@@ -2349,6 +2485,27 @@ module acb_tb;
     reg_write(REG_ERROR_STATUS, 32'h1);
     reg_expect(REG_ERROR_STATUS, 32'h0, "ERROR_STATUS after clearing");
     check_region(0, 64);
+
+    // The first copy after reset takes tag 0 for its descriptor, then tags
+    // 0 to 102 again for 103 sectors, all held, so the next free tag is 103.
+    // Once every response is back the engine must read idle.
+    put_desc(42'h61_0001, 48'h000E_1000_0000, 64, 0, 8, 103, 1);
+    c = mk_cmd(42'h61_0001, 0, 0, 0, COPY_ROW0 * 32, int'(word_addr(BAR_ROW0 + 13, 0, 1)));
+    hold_data = 1;
+    kept      = copies.size();
+    copy_with_waiter(c, cmd_bytes(c), 40, 0);
+    while (!reads_issued(kept)) begin
+      ticks(1);
+    end
+    ticks(10);
+    hold_data = 0;
+    foreach (pend[i]) begin
+      pend[i].hold = 0;
+    end
+    wait_copies(4000);
+    wait_lanes(4000);
+    ticks(20);
+    reg_expect(REG_CE_STATUS, 32'h0, "CE_STATUS after tags 0 to 102 came back");
 
     // One copy to completion, then every tag it used sent again with other
     // data, while nothing is in flight
@@ -3073,6 +3230,58 @@ module acb_tb;
     end
   endtask
 
+  // Two banks of each group complete a phase in one cycle. Both events leave
+  // in one cycle of the group's two slots, so both warps wake together.
+  // Every pair of banks is taken at eight offsets of the merge's rotation.
+  task automatic pair_completions();
+    logic [12:0] bar[GROUPS][2];
+    int          warp[GROUPS][2];
+    int          pair;
+    int          first;
+    int          second;
+
+    for (int t = 0; t < 28 * 8; t++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        pair   = (t / 8 + 7 * g) % 28;
+        first  = 0;
+        second = pair;
+        while (second >= 7 - first) begin
+          second -= 7 - first;
+          first++;
+        end
+        second += first + 1;
+        for (int j = 0; j < 2; j++) begin
+          bar[g][j]  = word_addr(120 + t % 8, g, (j == 0) ? first : second);
+          warp[g][j] = 32 + 2 * g + j;
+          push(2 * g + j, mk(OP_BAR_INIT, 0, bar[g][j], 64'd1, 8'hFF));
+          push(2 * g + j, mk_exact(OP_BAR_WAIT, warp[g][j], bar[g][j], 64'd0, 64'd0));
+        end
+      end
+      wait_lanes(500);
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int j = 0; j < 2; j++) begin
+          wait_registered(warp[g][j], 200);
+        end
+      end
+      ticks(2 + t % 8);
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int j = 0; j < 2; j++) begin
+          push(2 * g + j, mk(OP_BAR_ARRIVE, 2 * g + j, bar[g][j], 64'd0, 8'hFF));
+        end
+      end
+      wait_lanes(500);
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int j = 0; j < 2; j++) begin
+          wait_warp(warp[g][j], 200);
+        end
+        if (wake_tick[warp[g][0]] != wake_tick[warp[g][1]]) begin
+          fail($sformatf("completions of 0x%04h and 0x%04h in one cycle woke their warps at cycles %0d and %0d",
+                         bar[g][0], bar[g][1], wake_tick[warp[g][0]], wake_tick[warp[g][1]]));
+        end
+      end
+    end
+  endtask
+
   task automatic test_barriers();
     fill_memory(11, 0, 0);
     barrier_ops();
@@ -3086,6 +3295,7 @@ module acb_tb;
     for (int g = 0; g < GROUPS; g++) begin
       merge_patterns(g, 12);
     end
+    pair_completions();
     drain(2000);
   endtask
 
