@@ -314,10 +314,10 @@ Each open case has its figure in the sign-off open items.
      - runs 016 to 019, the router's congestion report. Open: 66,070
        violations left (run 019, from 156,723); pins under the engine's pins,
        placement regions for the wait table and the engine's commands on its
-       side edges did not relieve the strip (runs 019c to 019p). Proposed fix,
-       for review before any RTL change: hold the wait table in the copy
-       engine, where all four groups' events and both halves of the strip
-       arrive.
+       side edges did not relieve the strip (runs 019c to 019p). Proposed fix:
+       hold the wait table in the copy engine, where all four groups' events
+       and both halves of the strip arrive (Lorient-ACB Change Proposal: Wait
+       Table in Engine), reviewed in section 8; not yet made.
    * - F-2
      - The top's tree clocked the partitions' registers 61 to 102 ps (slow
        corner) after the top's registers at their ports. The partitions'
@@ -348,3 +348,64 @@ Each open case has its figure in the sign-off open items.
      - low
      - runs 018 and 019, ``make check-routed-copy_engine``. Open: 53.79%
        (run 019).
+
+8 Findings of the review of the wait table change
+=================================================
+
+The change proposed for F-1 (Lorient-ACB Change Proposal: Wait Table in
+Engine) was reviewed against the requirements, the plan and the
+specification before any RTL change. The findings are listed below, each with
+the fix now in the proposal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 45 8 40
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+   * - W-1
+     - The lane stall to lane kill path crosses the engine's full width and
+       keeps about 2 ps of the engine's 215 ps share. A widening of 13 to 19
+       um adds 5.8 to 8.7 ps at 45 ps per 100 um of buffered M6, so the path
+       misses by 4 to 7 ps.
+     - high
+     - 15 ps move from the receiving group to the engine: engine share
+       230 ps, ``lane_kill`` input delay 395 ps, ``group_kill`` output delay
+       478 ps (proposal, section 5).
+   * - W-2
+     - The width was sized on the table's netlist area. With the engine's
+       growth of 30 to 43% from netlist to routed design, a widening of
+       15.12 um routes at 53.9 to 55.0%, above the window of 51 to 53%.
+     - medium
+     - The engine becomes 19.44 um wider, which routes at 51.1 to 52.1%
+       over the whole range (proposal, section 4).
+   * - W-3
+     - The east groups move east, so the pins of lanes 4 to 7 either stand
+       under the engine and the channel or move by the widening, which
+       changes the frozen pin table that the load-store neighbour faces.
+     - medium
+     - The pins of lanes 4 to 7 move with their groups and the pin table is
+       revised with the neighbour (proposal, section 6).
+   * - W-4
+     - The wake pins of the top stand under the west channel, west of the
+       engine's edge, so no engine pin can stand above them.
+     - low
+     - The engine's wake pins go to the west corner of its south edge
+       (proposal, section 3).
+   * - W-5
+     - The strip's capacity was given as about 460 tracks. On M4 and M6 it
+       has about 430, of which about 350 are free of straps. The conclusion
+       holds with about 210 nets left there.
+     - low
+     - The proposal gives both figures (section 2).
+
+Noted without a failing case: the wait-hold round trip has no split of its
+budget yet; the upper groups' events must reach the table through the
+engine's side corridors, whose demand is not yet counted; the engine's tree
+gains about 1,670 flops and the top's tree must be balanced to it again; the
+table adds about 2.7 mW to the engine, mostly at its south end, with no drop
+figure yet; and the wider die changes the outline, which is a locked limit
+once it joins them. The proposal lists these as left to the layout or asked
+for before the RTL changes.

@@ -9,20 +9,20 @@ The sign-off reports of run 017 asked for the following, made in commit
 b2173a2 and taken through the whole flow again (``make layouts``) and a whole
 sign-off run at each level.
 
-=============================================  ===============================================
-Report of run 017                              Change
-=============================================  ===============================================
+==============================================  ===============================================
+Report of run 017                               Change
+==============================================  ===============================================
 copy engine, ``group_stall`` to ``group_kill``  the engine's share of the lane-kill path from
--38.0 ps (32 ends)                             175 to 215 ps, taken from the receiving group,
-                                               whose kill path kept over 170 ps of slack
-copy engine, ``fab_rsp_tag`` to the aligner    the response inputs arrive at 210 ps instead of
--14.7 ps                                       250; the strip needs 160
-bank group, ``lane_req`` to the port           the group's share from 231 to 261 ps; the
-registers -49.2 ps (475 ends)                  crossing requests' near group gives 30 ps
-bank group, event outputs -15.8 ps             the group's share from 161 to 191 ps
-copy engine, IR VSS 0.705%, VDD 0.562%         the macro grids' halo from 1.0 to 0.5 um, so the
-                                               core straps reach the cells beside the macros
-=============================================  ===============================================
+-38.0 ps (32 ends)                              175 to 215 ps, taken from the receiving group,
+                                                whose kill path kept over 170 ps of slack
+copy engine, ``fab_rsp_tag`` to the aligner     the response inputs arrive at 210 ps instead of
+-14.7 ps                                        250; the strip needs 160
+bank group, ``lane_req`` to the port            the group's share from 231 to 261 ps; the
+registers -49.2 ps (475 ends)                   crossing requests' near group gives 30 ps
+bank group, event outputs -15.8 ps              the group's share from 161 to 191 ps
+copy engine, IR VSS 0.705%, VDD 0.562%          the macro grids' halo from 1.0 to 0.5 um, so the
+                                                core straps reach the cells beside the macros
+==============================================  ===============================================
 
 2 Results
 =========

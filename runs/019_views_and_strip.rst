@@ -50,7 +50,7 @@ Run    Change against run 018                            above   wire       WNS 
 019f   019e over the whole west horizontal channel,      15.4%   1,049,675  -340.2   5,219
        without the pending bits
 019g   019e over the whole west side                     24.6%   1,211,646  -2,120.8 7,006
-019h   entries split by number between both junctions   16.0%   1,159,533  -307.3   3,926
+019h   entries split by number between both junctions    16.0%   1,159,533  -307.3   3,926
 019i   019e without timing-driven placement              13.6%   987,855    -377.3   3,351
 019j   019f without timing-driven placement              12.1%   1,002,489  -374.2   3,758
 019k   019f with the pending bits and the stored wait    35.7%   1,512,439  -502.6   4,194

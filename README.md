@@ -56,7 +56,8 @@ the value that comes nearest the estimate of 119,000 cells.
 
 The open items are listed in `signoff/pending`, each with its figure, and in
 the Lorient-ACB Design Review, sections 5 and 7. The largest is the top's routing,
-whose cause is recorded in runs 013 to 016 and 019. Where the sign-off command could
+whose cause is recorded in runs 013 to 016 and 019; the change proposed for
+it, the wait table held in the copy engine, has been reviewed but not made. Where the sign-off command could
 not judge the top (its parasitics), the project's own flat timing
 (`make flat-timing`) stands in, on the router's own extraction of the top.
 
@@ -115,7 +116,7 @@ from a clean checkout, and takes a few hours.
 | `tools/` | the tool include, the synthesis script and the tool notes |
 | `scripts/` | the project's own checks and generators |
 | `signoff/` | the sign-off configurations, the locked limits and the open items |
-| `doc/` | specification, interface, budgets, floorplan, review, test plan, integration notes |
+| `doc/` | specification, interface, budgets, floorplan, review, test plan, integration notes, the change proposal for the wait table |
 | `runs/` | the run table and a record of each deciding run |
 | `tests/cases/` | bad inputs that the project's own checks must reject |
 | `design.json`, `designs/` | the design descriptions of the levels, written by `scripts/design_json.py` |
