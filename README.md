@@ -16,8 +16,8 @@ flow at 888 ps three times (runs 017 to 019): scan chains stitched, clock
 trees, routing, fill and GDS, the partitions' views from their routed
 layouts, and the whole sign-off run at each level in both modes. The two
 partitions route clean and pass the IR-drop share. The copy engine passes
-every sign-off check; the bank group misses setup by 42 ps at its lane
-request ports. The top does not route clean: its strip under the copy engine,
+every sign-off check (SIGNOFF PASS); the bank group misses setup by 42 ps at
+its lane request ports. The top does not route clean: its strip under the copy engine,
 the only way across the die, is over capacity, so its routed database still
 holds shorts and opens, and its timing checks cannot read the parasitics of
 that layout. The RTL is frozen at commit d9311d9 (the far lanes through the
@@ -26,7 +26,10 @@ failing test.
 
 The table below lists every target of the specification against what has
 been measured. Each figure names the run that made it, and `runs/` holds the
-records.
+records. The layouts and sign-off runs of run 019 were made with the flow of
+commit 7dd8fa6; the testbench cases added after them (commit 1b9a08f) were
+judged by the sign-off command's bench, coverage and mutant checks at every
+level.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
