@@ -38,7 +38,6 @@
       "rtl/acb_top_registers.sv",
       "rtl/acb_top_return.sv",
       "rtl/acb_top_skid.sv",
-      "rtl/acb_top_wait_table.sv",
       "rtl/acb.sv",
       "rtl/acb_descriptor_sram.sv",
       "rtl/acb_tag_sram.sv",
@@ -53,6 +52,7 @@
       "rtl/acb_ce_setup.sv",
       "rtl/acb_ce_tag_pool.sv",
       "rtl/acb_ce_tag_table.sv",
+      "rtl/acb_ce_wait_table.sv",
       "rtl/acb_ce_walker.sv",
       "rtl/acb_copy_engine.sv",
       "tb/acb_model.sv",

@@ -17,6 +17,7 @@
     "rtl/acb_ce_setup.sv",
     "rtl/acb_ce_tag_pool.sv",
     "rtl/acb_ce_tag_table.sv",
+    "rtl/acb_ce_wait_table.sv",
     "rtl/acb_ce_walker.sv",
     "rtl/acb_copy_engine.sv"
   ],
@@ -43,7 +44,6 @@
       "rtl/acb_top_registers.sv",
       "rtl/acb_top_return.sv",
       "rtl/acb_top_skid.sv",
-      "rtl/acb_top_wait_table.sv",
       "rtl/acb.sv",
       "rtl/acb_bank_sram.sv",
       "rtl/acb_bg_bank.sv",

@@ -58,6 +58,13 @@ The sizing parameter is ``TAGS``, the number of copy reads that can be at the
 fabric. It is planned at 256 and accepted from 128 to 256. It is fixed after
 the first synthesis at the value whose total comes nearest 119,000 cells.
 
+The wait table of section 7.4, with its event stage and the wake register,
+is held in the copy engine, where the events of all four groups and the
+waits of both halves of the strip arrive at its own edges. It was in the top
+until run 019, where its nets overfilled the strip under the copy engine
+(Lorient-ACB Change Proposal: Wait Table in Engine, section 2). Its function
+and every latency stayed the same.
+
 One strap of each bank group is tied at the top. ``group_mirror`` is 1 for
 groups 2 and 3, which are placed mirrored (section 10). A group does not know
 its own number, because the top adds it to every event address.
@@ -678,13 +685,13 @@ Edge  Register reached                                                          
 5     read-data register (G2)                                                                    5
 6     updater result into the write-back register, completion into the bank's event queue (G3)   6
 7     the group's event output register, after the merge                                         7
-8     the top's event register beside the group                                                  8
+8     the copy engine's event register at its side edge, facing the group                        8
 9     ``wake`` output register after the wait-table lookup                                       9
 10    outside samples ``wake_valid``                                                             10
 ====  =========================================================================================  ======
 
 The event register at edge 8 gives the route from a group to the wait table a
-cycle of its own. Placed at the top, the events took 676 to 692 um of route for
+cycle of its own. Placed at the top without that register, the events took 676 to 692 um of route for
 156 to 192 um of distance and missed the cycle by up to 201 ps (placement run
 005). The bank's event queue costs a cycle even when it is empty, because a
 bypass would lengthen the merge path, which is already short of time. The

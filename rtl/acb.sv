@@ -570,7 +570,19 @@ module acb
     .group_stall       (group_stall),
     .group_kill        (group_kill),
     .lane_cancel       (lane_cancel),
-    .lane_kill         (lane_kill)
+    .lane_kill         (lane_kill),
+    .event_kind        (group_event_kind),
+    .event_bank        (group_event_bank),
+    .event_row         (group_event_row),
+    .event_phase       (group_event_phase),
+    .event_warp        (group_event_warp),
+    .wait_first        (wait_first),
+    .wait_warp         (wait_warp),
+    .wait_addr         (wait_addr),
+    .wait_parity       (wait_parity),
+    .wait_hold         (wait_hold),
+    .wake_valid        (wake_valid),
+    .wake_mask         (wake_mask)
   );
 
   // --------------------------------------------------------------------------
@@ -604,59 +616,6 @@ module acb
     .far_data     (far_data),
     .ls_ret_valid (ls_ret_valid),
     .ls_ret_data  (ls_ret_data)
-  );
-
-  // --------------------------------------------------------------------------
-  // Event stage
-  // --------------------------------------------------------------------------
-
-  // One register stage a group, placed at the group's event pins, so that
-  // the route to the wait table gets a cycle of its own. A wake is one cycle
-  // later for it.
-  logic [GROUPS-1:0][2*EV_KIND_W-1:0]     event_kind;
-  logic [GROUPS-1:0][2*BANK_W-1:0]        event_bank;
-  logic [GROUPS-1:0][2*ROW_W-1:0]         event_row;
-  logic [GROUPS-1:0][1:0]                 event_phase;
-  logic [GROUPS-1:0][2*WARP_W-1:0]        event_warp;
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_event_stage
-    always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
-        event_kind[g] <= {2{EV_NONE}};
-      end else begin
-        event_kind[g] <= group_event_kind[g*2*EV_KIND_W +: 2*EV_KIND_W];
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      event_bank[g]  <= group_event_bank[g*2*BANK_W +: 2*BANK_W];
-      event_row[g]   <= group_event_row[g*2*ROW_W +: 2*ROW_W];
-      event_phase[g] <= group_event_phase[g*2 +: 2];
-      event_warp[g]  <= group_event_warp[g*2*WARP_W +: 2*WARP_W];
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Wait table
-  // --------------------------------------------------------------------------
-
-  acb_top_wait_table u_wait_table (
-    .clk         (clk),
-    .rst_n       (core_rst_n),
-    .port_rst_n  (port_rst_n),
-    .scan_en     (scan_en),
-    .event_kind  (event_kind),
-    .event_bank  (event_bank),
-    .event_row   (event_row),
-    .event_phase (event_phase),
-    .event_warp  (event_warp),
-    .wait_first  (wait_first),
-    .wait_warp   (wait_warp),
-    .wait_addr   (wait_addr),
-    .wait_parity (wait_parity),
-    .wait_hold   (wait_hold),
-    .wake_valid  (wake_valid),
-    .wake_mask   (wake_mask)
   );
 
   // --------------------------------------------------------------------------

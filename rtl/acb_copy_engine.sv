@@ -74,7 +74,25 @@ module acb_copy_engine
   input  logic [GROUPS*LANES-1:0]    group_stall,
   output logic [GROUPS*LANES-1:0]    group_kill,
   input  logic [LANES-1:0]           lane_cancel,
-  output logic [LANES-1:0]           lane_kill
+  output logic [LANES-1:0]           lane_kill,
+
+  // Barrier events, two per group
+  input  logic [GROUPS*2*EV_KIND_W-1:0] event_kind,
+  input  logic [GROUPS*2*BANK_W-1:0]    event_bank,
+  input  logic [GROUPS*2*ROW_W-1:0]     event_row,
+  input  logic [GROUPS*2-1:0]           event_phase,
+  input  logic [GROUPS*2*WARP_W-1:0]    event_warp,
+
+  // Waits offered by the lanes
+  input  logic [LANES-1:0]           wait_first,
+  input  logic [LANES*WARP_W-1:0]    wait_warp,
+  input  logic [LANES*ADDR_W-1:0]    wait_addr,
+  input  logic [LANES-1:0]           wait_parity,
+  output logic [LANES-1:0]           wait_hold,
+
+  // Warp wake
+  output logic                       wake_valid,
+  output logic [WARPS-1:0]           wake_mask
 );
 
   localparam int COMMAND_W    = 116;
@@ -484,6 +502,64 @@ module acb_copy_engine
     .group_kill  (group_kill),
     .lane_cancel (lane_cancel),
     .lane_kill   (lane_kill)
+  );
+
+  // ==========================================================================
+  // Event stage
+  // ==========================================================================
+
+  // One register stage a group at the group's event pins, so that the route
+  // to the wait table gets a cycle of its own. A wake is one cycle later for it.
+  logic [GROUPS-1:0][2*EV_KIND_W-1:0] event_kind_q;
+  logic [GROUPS-1:0][2*BANK_W-1:0]    event_bank_q;
+  logic [GROUPS-1:0][2*ROW_W-1:0]     event_row_q;
+  logic [GROUPS-1:0][1:0]             event_phase_q;
+  logic [GROUPS-1:0][2*WARP_W-1:0]    event_warp_q;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_event_stage
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        event_kind_q[g] <= {2{EV_NONE}};
+      end else begin
+        event_kind_q[g] <= event_kind[g*2*EV_KIND_W +: 2*EV_KIND_W];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      event_bank_q[g]  <= event_bank[g*2*BANK_W +: 2*BANK_W];
+      event_row_q[g]   <= event_row[g*2*ROW_W +: 2*ROW_W];
+      event_phase_q[g] <= event_phase[g*2 +: 2];
+      event_warp_q[g]  <= event_warp[g*2*WARP_W +: 2*WARP_W];
+    end
+  end
+
+  // ==========================================================================
+  // Wait table
+  // ==========================================================================
+
+  // Port registers clear one cycle early, so no port shows a transfer while
+  // the logic behind it is in reset
+  logic port_reset_n;
+
+  assign port_reset_n = rst_n & reset_n;
+
+  acb_ce_wait_table u_wait_table (
+    .clk         (clk),
+    .rst_n       (reset_n),
+    .port_rst_n  (port_reset_n),
+    .scan_en     (scan_en),
+    .event_kind  (event_kind_q),
+    .event_bank  (event_bank_q),
+    .event_row   (event_row_q),
+    .event_phase (event_phase_q),
+    .event_warp  (event_warp_q),
+    .wait_first  (wait_first),
+    .wait_warp   (wait_warp),
+    .wait_addr   (wait_addr),
+    .wait_parity (wait_parity),
+    .wait_hold   (wait_hold),
+    .wake_valid  (wake_valid),
+    .wake_mask   (wake_mask)
   );
 
   // ==========================================================================

@@ -1,8 +1,8 @@
 // ----------------------------------------------------------------------------
-// acb_top_wait_table.sv: warp wait table, wait order and wake
+// acb_ce_wait_table.sv: warp wait table, wait order and wake
 // ----------------------------------------------------------------------------
 
-module acb_top_wait_table
+module acb_ce_wait_table
   import acb_pkg::*;
 (
   input  logic                           clk,
