@@ -38,6 +38,7 @@
       "rtl/acb_top_registers.sv",
       "rtl/acb_top_return.sv",
       "rtl/acb_top_skid.sv",
+      "rtl/acb_top_wait_order.sv",
       "rtl/acb.sv",
       "rtl/acb_descriptor_sram.sv",
       "rtl/acb_tag_sram.sv",

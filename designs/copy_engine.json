@@ -44,6 +44,7 @@
       "rtl/acb_top_registers.sv",
       "rtl/acb_top_return.sv",
       "rtl/acb_top_skid.sv",
+      "rtl/acb_top_wait_order.sv",
       "rtl/acb.sv",
       "rtl/acb_bank_sram.sv",
       "rtl/acb_bg_bank.sv",

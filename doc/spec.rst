@@ -58,12 +58,15 @@ The sizing parameter is ``TAGS``, the number of copy reads that can be at the
 fabric. It is planned at 256 and accepted from 128 to 256. It is fixed after
 the first synthesis at the value whose total comes nearest 119,000 cells.
 
-The wait table of section 7.4, with its event stage and the wake register,
-is held in the copy engine, where the events of all four groups and the
-waits of both halves of the strip arrive at its own edges. It was in the top
-until run 019, where its nets overfilled the strip under the copy engine
-(Lorient-ACB Change Proposal: Wait Table in Engine, section 2). Its function
-and every latency stayed the same.
+The entries of the wait table of section 7.4, with its event stage and the
+wake register, are held in the copy engine, where the events of all four
+groups arrive at its own edges. The order of the lanes' first waits and
+their holds stay in the top, beside the lanes. The engine returns the events
+as it applies them to the top's wait order, and the top sends it the word of
+each winning wait. The table was wholly in the top until run 019, where its
+nets overfilled the strip under the copy engine (Lorient-ACB Change
+Proposal: Wait Table in Engine, section 2). Its function and every latency
+stayed the same.
 
 One strap of each bank group is tied at the top. ``group_mirror`` is 1 for
 groups 2 and 3, which are placed mirrored (section 10). A group does not know

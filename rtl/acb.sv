@@ -475,9 +475,36 @@ module acb
   );
 
   // --------------------------------------------------------------------------
-  // Copy engine
+  // Wait order
   // --------------------------------------------------------------------------
 
+  // The lanes' first waits are ordered here, in the strip beside the lanes,
+  // because a held wait returns to its lane in the same cycle. The wait
+  // entries and the wake are in the copy engine.
+  logic [GROUPS*2*EV_KIND_W-1:0] applied_kind;
+  logic [GROUPS*2*WARP_W-1:0]    applied_warp;
+  logic                          store_valid;
+  logic [WARP_W-1:0]             store_warp;
+  logic [ADDR_W:0]               store_word;
+
+  acb_top_wait_order u_wait_order (
+    .clk          (clk),
+    .rst_n        (core_rst_n),
+    .wait_first   (wait_first),
+    .wait_warp    (wait_warp),
+    .wait_addr    (wait_addr),
+    .wait_parity  (wait_parity),
+    .wait_hold    (wait_hold),
+    .applied_kind (applied_kind),
+    .applied_warp (applied_warp),
+    .store_valid  (store_valid),
+    .store_warp   (store_warp),
+    .store_word   (store_word)
+  );
+
+  // --------------------------------------------------------------------------
+  // Copy engine
+  // --------------------------------------------------------------------------
 
   logic                       engine_cmd_valid;
   logic [CMD_W-1:0]           engine_cmd_data;
@@ -576,11 +603,11 @@ module acb
     .event_row         (group_event_row),
     .event_phase       (group_event_phase),
     .event_warp        (group_event_warp),
-    .wait_first        (wait_first),
-    .wait_warp         (wait_warp),
-    .wait_addr         (wait_addr),
-    .wait_parity       (wait_parity),
-    .wait_hold         (wait_hold),
+    .applied_kind      (applied_kind),
+    .applied_warp      (applied_warp),
+    .store_valid       (store_valid),
+    .store_warp        (store_warp),
+    .store_word        (store_word),
     .wake_valid        (wake_valid),
     .wake_mask         (wake_mask)
   );

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// acb_ce_wait_table.sv: warp wait table, wait order and wake
+// acb_ce_wait_table.sv: warp wait entries and wake
 // ----------------------------------------------------------------------------
 
 module acb_ce_wait_table
@@ -17,12 +17,10 @@ module acb_ce_wait_table
   input  logic [GROUPS*2-1:0]            event_phase,
   input  logic [GROUPS*2*WARP_W-1:0]     event_warp,
 
-  // Waits offered by the lanes
-  input  logic [LANES-1:0]               wait_first,
-  input  logic [LANES*WARP_W-1:0]        wait_warp,
-  input  logic [LANES*ADDR_W-1:0]        wait_addr,
-  input  logic [LANES-1:0]               wait_parity,
-  output logic [LANES-1:0]               wait_hold,
+  // Word of the winning wait, from the top's wait order
+  input  logic                           store_valid,
+  input  logic [WARP_W-1:0]              store_warp,
+  input  logic [ADDR_W:0]                store_word,
 
   // Wake
   output logic                           wake_valid,
@@ -64,82 +62,6 @@ module acb_ce_wait_table
   end
 
   // --------------------------------------------------------------------------
-  // Wait order
-  // --------------------------------------------------------------------------
-
-  // A first wait of a warp is held while an earlier wait of the warp has no
-  // registration or pass applied, because two waits of one warp in different
-  // groups could otherwise register out of order. Only the lowest lane that
-  // offers a first wait may send it, which leaves one write bus for the stored
-  // wait words. A held wait in a lower lane also holds higher lanes' first waits.
-  logic [WARPS-1:0]              pending;
-  logic [WARPS-1:0]              pending_set;
-  logic [WARPS-1:0]              pending_clear;
-  logic [LANES-1:0][WARPS-1:0]   lane_warp;
-  logic [LANES-1:0]              eligible;
-  logic [LANES-1:0]              winner;
-  logic [WARP_W-1:0]             winner_warp;
-  logic [ADDR_W:0]               winner_word;
-  logic                          stored_valid;
-  logic [WARP_W-1:0]             stored_warp;
-  logic [ADDR_W:0]               stored_word;
-
-  for (genvar l = 0; l < LANES; l++) begin : g_lane
-    for (genvar w = 0; w < WARPS; w++) begin : g_warp
-      assign lane_warp[l][w] = wait_warp[l*WARP_W +: WARP_W] == WARP_W'(w);
-    end
-
-    assign eligible[l] = wait_first[l] & ~|(lane_warp[l] & pending);
-
-    if (l == 0) begin : g_first
-      assign winner[l] = eligible[l];
-    end else begin : g_later
-      assign winner[l] = eligible[l] & ~|wait_first[l-1:0];
-    end
-
-    assign wait_hold[l] = wait_first[l] & ~winner[l];
-  end
-
-  always_comb begin
-    winner_warp = '0;
-    winner_word = '0;
-    pending_set = '0;
-    for (int l = 0; l < LANES; l++) begin
-      winner_warp |= wait_warp[l*WARP_W +: WARP_W] & {WARP_W{winner[l]}};
-      winner_word |= {wait_addr[l*ADDR_W +: ADDR_W], wait_parity[l]} & {(ADDR_W+1){winner[l]}};
-      pending_set |= lane_warp[l] & {WARPS{winner[l]}};
-    end
-  end
-
-  // The winning wait's word is stored one cycle after its send, to keep the
-  // clock gate enables off the lane path. Its event comes back five cycles
-  // after the send at the earliest.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stored_valid <= 1'b0;
-    end else begin
-      stored_valid <= |winner;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stored_warp <= winner_warp;
-    stored_word <= winner_word;
-  end
-
-  for (genvar w = 0; w < WARPS; w++) begin : g_pending
-    assign pending_clear[w] = |wait_done[w];
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending <= '0;
-    end else begin
-      pending <= (pending & ~pending_clear) | pending_set;
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // Wait entries
   // --------------------------------------------------------------------------
 
@@ -164,13 +86,13 @@ module acb_ce_wait_table
     // Word of the wait in flight
     acb_clock_gate u_pending_gate (
       .clk         (clk),
-      .enable      (stored_valid && stored_warp == WARP_W'(w)),
+      .enable      (store_valid && store_warp == WARP_W'(w)),
       .test_enable (scan_en),
       .gated_clk   (pending_clk)
     );
 
     always_ff @(posedge pending_clk) begin
-      pending_hold <= stored_word;
+      pending_hold <= store_word;
     end
 
     assign pending_word[w] = pending_hold;
@@ -243,11 +165,6 @@ module acb_ce_wait_table
     end
   end
 
-  for (genvar w = 0; w < WARPS; w++) begin : g_check
-    a_one_wait_event : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-      $onehot0(wait_done[w]));
-  end
-
   for (genvar e = 0; e < EVENTS; e++) begin : g_check_event
     logic [ADDR_W:0] event_word;
 
@@ -259,12 +176,6 @@ module acb_ce_wait_table
     a_registered_word : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       kind[e] == EV_REGISTERED && warp[e] < WARP_W'(WARPS) |-> pending_word[warp[e]] == event_word);
   end
-
-  a_event_pending : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-    (pending_clear & ~pending) == '0);
-
-  a_one_winner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-    $onehot0(winner));
 
   a_wake_mask : assert property (@(posedge clk) disable iff (port_rst_n !== 1'b1 || !reset_seen)
     wake_valid == |wake_mask);

@@ -83,12 +83,14 @@ module acb_copy_engine
   input  logic [GROUPS*2-1:0]           event_phase,
   input  logic [GROUPS*2*WARP_W-1:0]    event_warp,
 
-  // Waits offered by the lanes
-  input  logic [LANES-1:0]           wait_first,
-  input  logic [LANES*WARP_W-1:0]    wait_warp,
-  input  logic [LANES*ADDR_W-1:0]    wait_addr,
-  input  logic [LANES-1:0]           wait_parity,
-  output logic [LANES-1:0]           wait_hold,
+  // Events as the wait table applies them, to the top's wait order
+  output logic [GROUPS*2*EV_KIND_W-1:0] applied_kind,
+  output logic [GROUPS*2*WARP_W-1:0]    applied_warp,
+
+  // Word of the winning wait, from the top's wait order
+  input  logic                       store_valid,
+  input  logic [WARP_W-1:0]          store_warp,
+  input  logic [ADDR_W:0]            store_word,
 
   // Warp wake
   output logic                       wake_valid,
@@ -537,6 +539,10 @@ module acb_copy_engine
   // Wait table
   // ==========================================================================
 
+  // The top's wait order clears a warp's hold on the same events
+  assign applied_kind = event_kind_q;
+  assign applied_warp = event_warp_q;
+
   // Port registers clear one cycle early, so no port shows a transfer while
   // the logic behind it is in reset
   logic port_reset_n;
@@ -553,11 +559,9 @@ module acb_copy_engine
     .event_row   (event_row_q),
     .event_phase (event_phase_q),
     .event_warp  (event_warp_q),
-    .wait_first  (wait_first),
-    .wait_warp   (wait_warp),
-    .wait_addr   (wait_addr),
-    .wait_parity (wait_parity),
-    .wait_hold   (wait_hold),
+    .store_valid (store_valid),
+    .store_warp  (store_warp),
+    .store_word  (store_word),
     .wake_valid  (wake_valid),
     .wake_mask   (wake_mask)
   );
