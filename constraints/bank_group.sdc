@@ -92,7 +92,7 @@ set_output_delay {*}$outside -min   0 $lane_out
 # every group
 set_output_delay {*}$outside -max 720           [get_ports lane_stall]
 set_output_delay {*}$outside -min   0           [get_ports lane_stall]
-set_input_delay  {*}$outside -max 380           [get_ports lane_kill]
+set_input_delay  {*}$outside -max 395           [get_ports lane_kill]
 set_input_delay  {*}$outside -min $register_min [get_ports lane_kill]
 
 # Sector writes and barrier updates from the copy engine. An update's
@@ -129,7 +129,7 @@ set_input_delay  {*}$outside -min  10 $far_ret_in
 set_output_delay {*}$outside -max 250 $far_ret_out
 set_output_delay {*}$outside -min   0 $far_ret_out
 
-# Events to the top's wait table
+# Events to the event stage in the copy engine
 set event_out [get_ports {event_kind event_bank event_row event_phase event_warp}]
 set_output_delay {*}$outside -max 670 $event_out
 set_output_delay {*}$outside -min   0 $event_out

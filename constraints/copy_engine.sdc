@@ -136,12 +136,12 @@ set_output_delay {*}$outside -max 500 $return_out
 set_output_delay {*}$outside -min   0 $return_out
 
 # Lane order, stalls from every group's register to the OR of each lane and
-# kills back to every group's G1, 175 ps from pin to pin (153 in, 533 out)
+# kills back to every group's G1, 230 ps from pin to pin (153 in, 478 out)
 set stall_in  [get_ports group_stall]
 set kill_out  [get_ports group_kill]
 set_input_delay  {*}$outside -max 153           $stall_in
 set_input_delay  {*}$outside -min $register_min $stall_in
-set_output_delay {*}$outside -max 493           $kill_out
+set_output_delay {*}$outside -max 478           $kill_out
 set_output_delay {*}$outside -min   0           $kill_out
 
 # The lanes' cancel registers sit at the engine's south pins, and the kill by
@@ -150,6 +150,25 @@ set_input_delay  {*}$outside -max 130           [get_ports lane_cancel]
 set_input_delay  {*}$outside -min $register_min [get_ports lane_cancel]
 set_output_delay {*}$outside -max 400           [get_ports lane_kill]
 set_output_delay {*}$outside -min   0           [get_ports lane_kill]
+
+# Barrier events from the groups' registers, across one channel into the
+# event stage at the side edges
+set event_in [get_ports {event_kind event_bank event_row event_phase event_warp}]
+set_input_delay  {*}$outside -max 400           $event_in
+set_input_delay  {*}$outside -min $register_min $event_in
+
+# The top's wait order: its store register in the strip feeds the wait
+# entries' clock gates, and the event stage's registers feed its holds
+set store_in    [get_ports {store_valid store_warp store_word}]
+set applied_out [get_ports {applied_kind applied_warp}]
+set_input_delay  {*}$outside -max 300           $store_in
+set_input_delay  {*}$outside -min $register_min $store_in
+set_output_delay {*}$outside -max 500           $applied_out
+set_output_delay {*}$outside -min   0           $applied_out
+
+# Wake from its register to the top's wake pins in the strip
+set_output_delay {*}$outside -max 600 [get_ports {wake_valid wake_mask}]
+set_output_delay {*}$outside -min   0 [get_ports {wake_valid wake_mask}]
 
 # Reset from the top's synchroniser
 set_input_delay  {*}$outside -max 650           [get_ports rst_n]

@@ -66,13 +66,13 @@ strip register to the near group's       up to 12 um up, or 118.5 um up on M7   
 ``far_req_in`` pin (crossing lane)       to group 1 or 3
 near group, ``far_req_in`` to            up to 194 um along the group and 80 um  274 um    164 ps
 ``far_req_out``                          up to its inner edge, on M4 to M6
-copy engine, crossing pin to             48 um straight across                   48 um     29 ps
+copy engine, crossing pin to             63 um straight across                   63 um     38 ps
 group-facing pin
 copy engine or group pin across a        12 um channel, 28 um offset             40 um     24 ps
 channel
-``lane_stall`` pin of group 3 to the     half of 88 um across and 117 um in      103 um    46 ps
+``lane_stall`` pin of group 3 to the     half of 103 um across and 117 um in     110 um    50 ps
 OR of a lane in the copy engine          height, through the engine on M6
-the OR to ``lane_kill`` of group 0       the same, mirrored                      103 um    46 ps
+the OR to ``lane_kill`` of group 0       the same, mirrored                      110 um    50 ps
 the OR to the engine's ``lane_kill``     60 um down the engine on M6 and 196 um  256 um    145 ps
 pin and the lane queue in the strip      along the strip on M4 or M5
 strip register to a copy-engine          across the strip to the south edge or   100 um    60 ps
@@ -105,16 +105,17 @@ Pins                               Delay      Inside    Outside
 =================================  =========  ========  ======================================================
 ``lane_req_*``                     in 600     261       top 200, near group 193, channels 24, copy
                                                         engine 198 (crossing lanes)
-``lane_kill``                      in 380     481       source group 141, channels 24, copy engine 215
+``lane_kill``                      in 395     466       source group 141, channels 24, copy engine 230
                                                         (section 4.3)
 ``sector_*``                       in 650     211       copy engine 621, channel 29
 ``update_*``                       in 600     261       copy engine 571, channel 29
 ``rst_n``                          in 700     161       top reset register and tree, 421 needed
 ``lane_ret_*``                     out 700    161       channels 41, copy engine 198, near group 238,
                                                         strip 250 (far lanes)
-``lane_stall``                     out 720    141       channels 24, copy engine 215, receiving group 481
+``lane_stall``                     out 720    141       channels 24, copy engine 230, receiving group 466
 ``update_full``                    out 700    161       channel 29, copy engine 671
-``event_*``                        out 670    191       the top's event register beside the group's pins
+``event_*``                        out 670    191       channel 24, the copy engine's event register
+                                                        beside its side-edge pins
 ``scan_*``                         30%        70%       top 20% and its wire from the west edge
 ``group_mirror``                   async                tied at the top, bounded to 888 ps
 ``far_req_in_*``                   in 200     193       strip register 100, wire 70 (170 needed)
@@ -161,16 +162,28 @@ other ``cmd_`` and ``fab_`` outputs          out 250    611       wire 60, strip
 ``ce_enable``, ``ce_invalidate``             in 350     511       register 100, wire 180 (280 needed)
 ``ce_busy``, ``ce_quiet``, ``*_pulse``       out 350    511       wire 180, counter enable 100, setup 45 (325
                                                                   needed)
-``group_stall``                              in 153     215       source group 141, channel 12
-``group_kill``                               out 493              channel 12, receiving group 481
+``group_stall``                              in 153     230       source group 141, channel 12
+``group_kill``                               out 478              channel 12, receiving group 466
 ``lane_cancel``                              in 130     198       cancel register 100, wire 30
 ``lane_kill``                                out 400    308       wire 145, lane queue 150, setup 45 (340 needed)
+``event_*``                                  in 400     461       group 191, channel 24 (215 needed)
+``store_*``                                  in 300     561       the top's store register 100, wire 60
+                                                                  (160 needed)
+``applied_*``                                out 500    361       wire 60, hold decode 100, setup 45 (205
+                                                                  needed)
+``wake_*``                                   out 600    261       wire 60, the top's 443 to its wake pins
+                                                                  (ample)
 ``rst_n``                                    in 650     211       top reset register and tree, 421 needed
 ``scan_*``                                   30%        70%       top 20% and its wire from the west edge
 ===========================================  =========  ========  ==================================================
 
 For ``group_stall`` and ``lane_cancel`` the share inside runs to
-``group_kill``, and for ``lane_kill`` it runs from ``group_stall``. The feedthrough needs about 100 ps of its 141 in each direction, 29 ps of wire
+``group_kill``, and for ``lane_kill`` it runs from ``group_stall``. The event
+stage, the wait entries and the wake register lie between the side edges
+and the south edge. The order of the lanes' first waits stays in the top,
+beside the lanes, because a held wait returns to its lane in the same cycle:
+in the copy engine that round trip crossed its south edge twice and missed by
+168 ps (run 020). The feedthrough needs about 110 ps of its 198 in each direction, 38 ps of wire
 across the engine and the port buffers at both ends. The far returns are
 merged in the top, first the two far groups of a lane and then the near ones.
 
@@ -189,22 +202,25 @@ Step                                                           Share     At
 =============================================================  ========  ========
 stall register clock to output and its pin (source group)      141       141
 channel to the copy engine's facing pin                        12        153
-port buffer, wire to the OR, OR5, wire and fan-out to four     215       368
+port buffer, wire to the OR, OR5, wire and fan-out to four     230       383
 group-facing pins (copy engine)
-channel to the receiving group                                 12        380
-pin to every bank's arbiter, grant, SRAM input select and      481       861
+channel to the receiving group                                 12        395
+pin to every bank's arbiter, grant, SRAM input select and      466       861
 SRAM setup (receiving group)
 =============================================================  ========  ========
 
 The copy engine's share was 175 ps until sign-off found it 38 ps short, with
 the port buffers that sign-off asks for on the stall inputs, while the
 receiving group's share kept over 170 ps of slack in the router's timing of
-the routed group (run 017). The group gave 40 ps to the engine.
+the routed group (run 017). The group gave 40 ps to the engine. When the wait
+table's entries moved into the engine, the engine became 15.12 um wider,
+which adds about 7 ps of wire to this path, and the group gave another 15 ps
+(run 020).
 
 Each group's ``lane_stall`` and ``lane_kill`` pins stand on its inner edge at
 the height of its band, facing the copy engine's pins across the vertical
 channel, and the OR of a lane stands in the engine between the two bands. The
-farthest pair of groups (0 and 3) lies 88 um across and 117 um apart in height,
+farthest pair of groups (0 and 3) lies 103 um across and 117 um apart in height,
 so the round trip from pin to pin is about 205 um, of which about 165 um runs
 inside the engine. The channels take 12 ps each, because the facing pins stand
 at equal heights and the route crosses 12 um straight. The engine's share needs

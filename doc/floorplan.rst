@@ -19,15 +19,17 @@ Coordinates are the lower-left corners in micrometres.
 ============== ========= ========= ========= ========= ===========
 Instance       x         y         width     height    orientation
 ============== ========= ========= ========= ========= ===========
-die            0         0         479.736   233.280
+die            0         0         494.856   233.280
 u_bank_group_0 0         11.904    196.128   104.736   R0
 u_bank_group_1 0         128.544   196.128   104.736   R0
-u_copy_engine  207.360   11.904    65.016    221.376   R0
-u_bank_group_2 283.608   11.904    196.128   104.736   MY
-u_bank_group_3 283.608   128.544   196.128   104.736   MY
+u_copy_engine  207.360   11.904    80.136    221.376   R0
+u_bank_group_2 298.728   11.904    196.128   104.736   MY
+u_bank_group_3 298.728   128.544   196.128   104.736   MY
 ============== ========= ========= ========= ========= ===========
 
-The die is 2.06 to 1 with the long side south. The grid pitches fix the
+The die is 2.12 to 1 with the long side south. The copy engine became
+15.12 um wider when the wait table's entries moved into it (run 020), seven
+steps of 2.16 um, so the east groups keep the strap pattern of section 6. The grid pitches fix the
 placements to the nanometre, as section 6 explains.
 
 2 Outlines and utilisation
@@ -167,8 +169,7 @@ followed by the far set that carries the same lane to the group across (set
 The edge uses M5 alone, because a mirrored copy keeps its pins on the top's
 tracks on one vertical layer only (section 6). The 40 event pins take the
 last 80 slots of the edge (x = 185.9 to 194.1 um), next to the inner corner,
-so that the top's event register of each group can stand in the channel or
-strip below them.
+facing the copy engine's event pins across the vertical channel.
 
 The inner (east) edge carries, packed from y = 10 um upwards, the stall and
 kill pins of the eight ports, the sector writes, the barrier updates and
@@ -222,10 +223,15 @@ between the group's own pins. Each partner pin stands one track (48 nm on M4,
 448 nm away on the nearest free track (run 002g). The sector and update pins keep
 their two-track spacing and face their group.
 
-The upper band is the lower band shifted by 116.64 um. The south edge holds
-every other pin: the cancel and kill pins of lanes 0 to 3 at its west end and
-those of lanes 4 to 7 at its east end, each over the lane queues of its side
-of the strip; the commands, the engine's control and status, reset and scan
+The upper band is the lower band shifted by 116.64 um. The events of each
+group enter on the side edge that faces it, in a 9 um band level with the
+group's event pins: the lower groups' at y = 0.5 to 9.5 um, below the lower
+band, and the upper groups' at y = 107.1 to 116.1 um, level with the
+channel between the groups. The south edge holds every other pin: the cancel
+and kill pins of lanes 0 to 3 at its west end and those of lanes 4 to 7 at
+its east end, each over the lane queues of its side of the strip; the warp
+wake at the west corner, nearest the top's wake pins, followed by the events
+as applied and the store word that the top's wait order uses; the commands, the engine's control and status, reset and scan
 west of the fabric response; the clock in the middle of the response; and the
 fabric read east of it. On the side edges the command and fabric-read pins
 stood in a 10 um band below the lower groups' pins, which their nets reached

@@ -39,7 +39,8 @@ PORT_SIDES = {
         (r"(far_req_out_\w+|far_ret_in_\w+)", "E"),
     ],
     "copy_engine": [
-        (r"fab_\w+|lane_(cancel|kill)|cmd_\w+|ce_\w+|\w+_pulse|clk|rst_n|scan_\w+", "S"),
+        (r"fab_\w+|lane_(cancel|kill)|cmd_\w+|ce_\w+|\w+_pulse|clk|rst_n|scan_\w+|store_\w+|applied_\w+|wake_\w+", "S"),
+        (r"event_\w+", lambda match, bit: engine_event_side(match, bit)),
         (r"(sector|update)_\w+|group_(stall|kill)", lambda match, bit: engine_group_side(match, bit)),
         (r"(xreq|xret)_\w+", lambda match, bit: engine_lane_side(match, bit)),
         (r"(xin_req|xout_ret)_\w+", lambda match, bit: engine_far_side(match, bit)),
@@ -74,6 +75,12 @@ def engine_group_side(match, bit):
     widths = {"sector_valid": 1, "sector_row": 8, "sector_mask": 8, "sector_data": 512,
               "update_valid": 1, "update_bank": 3, "update_row": 8, "update_bytes": 16,
               "update_full": 1, "group_stall": 8, "group_kill": 8}
+    group = bit // widths[match.group(0)]
+    return "W" if group < 2 else "E"
+
+
+def engine_event_side(match, bit):
+    widths = {"event_kind": 4, "event_bank": 6, "event_row": 16, "event_phase": 2, "event_warp": 12}
     group = bit // widths[match.group(0)]
     return "W" if group < 2 else "E"
 

@@ -32,8 +32,8 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/rc.tcl
 # Floorplan
 # ------------------------------------------------------------------
 
-export DIE_AREA             = 0 0 479.736 233.280
-export CORE_AREA            = 0 0 479.736 233.280
+export DIE_AREA             = 0 0 494.856 233.280
+export CORE_AREA            = 0 0 494.856 233.280
 export FOOTPRINT_TCL        = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/../common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl

@@ -59,8 +59,8 @@ proc far_edge_bits {set} {
 # M5 alone, so the mirrored copies keep their pins on the top's tracks.
 # Port p's lane also feeds the far group through set 3-p, so both stand
 # together above that lane's registers in the strip. The events come last,
-# at the inner corner, where the top's event stage stands in the channel
-# below the group.
+# at the inner corner, facing the copy engine's event pins across the
+# channel below the group.
 set south {}
 foreach port {0 1} {
   lappend south {*}[lane_port_bits $port] {*}[far_set_bits [expr {3 - $port}]]

@@ -64,6 +64,9 @@ set port_groups {
     sector       {sector_*}
     update       {update_*}
     lane_order   {lane_kill lane_cancel group_*}
+    event        {event_*}
+    wait_order   {store_* applied_*}
+    wake         {wake_*}
     crossing_req {xin_req_* xreq_*}
     crossing_ret {xret_* xout_ret_*}
   }

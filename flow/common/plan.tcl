@@ -6,9 +6,9 @@
 set ::plan(bank_group_0)  {0.000   11.904  R0}
 set ::plan(bank_group_1)  {0.000   128.544 R0}
 set ::plan(copy_engine)   {207.360 11.904  R0}
-set ::plan(bank_group_2)  {283.608 11.904  MY}
-set ::plan(bank_group_3)  {283.608 128.544 MY}
-set ::plan(die)           {479.736 233.280}
+set ::plan(bank_group_2)  {298.728 11.904  MY}
+set ::plan(bank_group_3)  {298.728 128.544 MY}
+set ::plan(die)           {494.856 233.280}
 
 # Height of the upper groups over the lower ones, as the copy engine sees
 # it; a multiple of 4.32 um keeps both group bands on its tracks and clear

@@ -29,8 +29,8 @@ export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/../common/rc.tcl
 # Floorplan
 # ------------------------------------------------------------------
 
-export DIE_AREA             = 0 0 65.016 221.376
-export CORE_AREA            = 1.080 1.080 63.936 220.050
+export DIE_AREA             = 0 0 80.136 221.376
+export CORE_AREA            = 1.080 1.080 79.056 220.050
 export FOOTPRINT_TCL        = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/../common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl

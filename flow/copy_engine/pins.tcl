@@ -62,9 +62,28 @@ proc group_band {west_group east_group shift origin_y} {
   place_on_slots E [lane_set_bits $west_group xin_req xout_ret] $far_slots
 }
 
+# The wake, then the top's wait order: the events as applied and the
+# word of the winning wait
+proc wake_bits {} {
+  return [concat [port_bits wake_valid] [port_bits wake_mask 47] \
+    [port_bits applied_kind 15] [port_bits applied_warp 47] \
+    [port_bits store_valid] [port_bits store_warp 5] [port_bits store_word 13]]
+}
+
+# Events of one group, both slots
+proc event_bits {group} {
+  return [concat [port_slice event_kind $group 4] [port_slice event_bank $group 6] \
+    [port_slice event_row $group 16] [port_slice event_phase $group 2] \
+    [port_slice event_warp $group 12]]
+}
+
 # ------------------------------------------------------------------
-# South edge: lane kills, commands and fabric ports on M3 and M5
+# South edge: lane kills, wake, wait order, commands and fabric ports
+# on M3 and M5
 # ------------------------------------------------------------------
+
+# The wake leaves at the west corner, nearest the top's wake pins, and
+# the wait order's pins follow it.
 
 # Cancels and kills of lanes 0 to 3 at the west end and of lanes 4 to 7 at
 # the east end, over the lane queues of their side of the strip. Commands
@@ -88,8 +107,8 @@ set response [concat [port_bits fab_rsp_valid] [port_bits fab_rsp_tag 8] \
 set read [concat [port_bits fab_rd_valid] [port_bits fab_rd_addr 47] \
   [port_bits fab_rd_tag 8] [port_bits fab_rd_ready]]
 set half [expr {[llength $response] / 2}]
-set south [concat $west_lanes $command [lrange $response 0 [expr {$half - 1}]] clk \
-  [lrange $response $half end] $read $east_lanes]
+set south [concat $west_lanes [wake_bits] $command \
+  [lrange $response 0 [expr {$half - 1}]] clk [lrange $response $half end] $read $east_lanes]
 set slots [band_slots {M3 M5} 1.0 [expr {$width - 1.0}] $origin_x]
 place_on_slots S $south [spread_slots $slots [llength $south] "south edge"]
 
@@ -99,5 +118,15 @@ place_on_slots S $south [spread_slots $slots [llength $south] "south edge"]
 
 group_band 0 2 0.0 $origin_y
 group_band 1 3 $::plan(upper_shift) $origin_y
+
+# Events of each group in a 9 um band level with the strip or channel that
+# the group's event pins face at its inner corner: the lower groups' below
+# the lower band, the upper groups' just under the upper groups' edge
+foreach {west_group east_group low} [list 0 2 0.5 1 3 [expr {$::plan(upper_shift) - 9.5}]] {
+  set slots [band_slots {M4 M6} $low [expr {$low + 9.0}] $origin_y]
+  set count [llength [event_bits $west_group]]
+  place_on_slots W [event_bits $west_group] [spread_slots $slots $count "events of group $west_group"]
+  place_on_slots E [event_bits $east_group] [spread_slots $slots $count "events of group $east_group"]
+}
 
 check_all_pins_placed
