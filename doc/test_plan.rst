@@ -212,7 +212,12 @@ order is free, and the bench checks only outcomes that do not depend on it.
    * - Two waits of one warp from two lanes one cycle apart, the first lane
        otherwise idle
      - Exact: the second wait is held until the event of the first is applied
-       (wait hold), so the second stands.
+       (wait hold), so the second stands. Where the first wait passes, the
+       second stays registered.
+   * - A completion of a warp's registered barrier while a newer wait of the
+       warp is in flight, its registration delayed in a crowded group
+     - Exact: the completion wakes the warp, and the completion of the newer
+       wait's barrier wakes it again.
    * - Partial stores of a copy's own bytes to its destination words while
        the sector is written
      - Exact: the copy data, whichever lands last.
@@ -343,9 +348,14 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        completions, eight registrations and eight passes in that bank at
        once while the other banks of the group send completions, so that the
        bank's event queue fills. Two waits of one warp from two lanes one
-       cycle apart, from every lane. In every group, twelve cycles in which a
-       subset of the banks completes barriers with waiters and the other banks
-       register waits. In all four groups at once, every pair of banks
+       cycle apart, from every lane, the first in a group crowded with
+       completions. The same for warp 21 from lane 7 and warp 10, whose first
+       waits pass, and for warps 18 and 44 in group 2 behind completions that
+       carry their own warp number. Warp 3 registered on one barrier, which
+       completes in the cycle that the warp sends a wait into a crowded group,
+       so that the completion comes before the new registration. In every
+       group, twelve cycles in which a subset of the banks completes barriers
+       with waiters and the other banks register waits. In all four groups at once, every pair of banks
        completes a barrier with a waiter in one cycle, at eight offsets, and
        both warps must wake in one cycle.
      - DR-04, DR-06
@@ -468,11 +478,11 @@ where the table says otherwise.
        bank. Only a core reset before that write-back can show the early
        value, and a reset leaves an access in flight performed or not
        (Lorient-ACB Interface, section 7.3).
-   * - copy engine 2
+   * - copy engine 3
      - ``slot_drained`` forced to 1 in ``slot_retire_ready`` of slot 2
      - ``copies``
      - ``COPY_COUNT`` must not rise while the data is held.
-   * - copy engine 6
+   * - copy engine 7
      - ``state == SETUP_SUM_PLANE_ROW`` forced to 1 for
        ``setup_start_plane_row``
      - none
@@ -481,34 +491,70 @@ where the table says otherwise.
        state. Any other value written in the idle state is replaced in the
        last sum state before the walker can read the register, which it
        does only when it takes a ready setup.
-   * - copy engine 16
+   * - copy engine 8
+     - the test pin of warp 3's registered-word clock gate forced to 1
+     - ``barriers``
+     - Warp 3 is registered on one barrier, which completes in the cycle the
+       warp sends a wait into a crowded group. The registered word must still
+       be the old one when the completion arrives, so the warp is woken.
+   * - copy engine 21
+     - the registration-or-pass test of the wait entries forced to 1 for one
+       warp and event slot
+     - ``barriers``
+     - Warps 18 and 44 wait in group 2 behind completions that carry their
+       own warp numbers. A completion then counts as the warp's pass, its
+       registration is ended, and the completion of its barrier does not
+       wake the warp.
+   * - copy engine 26
+     - ``kind == PASSED`` forced to 1 in the pass test of the wait entries
+       for one warp and event slot
+     - none
+     - Not answered. The effect is that of copy engine 21 on another warp
+       or slot, which the report does not name, and the cases of 21 do not
+       reach it.
+   * - copy engine 28
+     - ``kind == REGISTERED`` forced to 1 in the registration test of the
+       wait entries
+     - none
+     - Not answered. A completion or pass that carries a warp's number makes
+       the word of the warp's last wait its registration, so a later
+       completion of that word wakes a warp that no longer waits on it. No
+       case was written.
+   * - earlier draw, wait order in the copy engine
+     - bit 4 of lane 7's warp forced to 0 where the order decodes warp 21;
+       the registration-or-pass test of the order forced to 1 (two draws);
+       the hold of warp 10 cleared in every cycle
+     - ``barriers``
+     - Warp 21 waits from lane 7 in a crowded group on a parity that passes,
+       then one cycle later from lane 4 in group 3. Without the hold the
+       second wait registers first, the late pass ends that registration, and
+       the completion of its barrier does not wake the warp. Warp 10 does the
+       same from lanes 2 and 6, and warps 18 and 44 as for copy engine 21.
+       The order moved back to the top (``acb_top_wait_order``), and the
+       current draws do not contain these mutants.
+   * - copy engine 17
      - ``pick_tag == 103`` forced to 0 in ``pick_select``
      - ``tags``
      - ``CE_STATUS.busy`` must be 0 with only the held next tag marked.
-   * - copy engine 27
+   * - copy engine, earlier draw
      - ``slot_match`` forced to 0 for slot 0 in the slot assignment
      - ``copies``
      - The fifth command must join the first barrier's slot and be walked.
-   * - top 6
-     - bit 4 of lane 7's warp forced to 0 where the wait table decodes
-       warp 21
-     - none
-     - Not answered. Lane 7's wait of warp 21 no longer sets the warp's
-       hold, so a second wait of warp 21 from another lane can launch before
-       the first one's event is applied. The two waits of one warp in the
-       ``barriers`` run were tried with warps 14 to 21 added (lane 7 with
-       warp 21, then lane 4), and passed with this mutation written by hand,
-       because the first wait's event still came back first. A case must
-       delay the first wait's event by two cycles or more.
-   * - top 10, 11, 28
-     - a bit of an update FIFO entry of bank group 1, the fabric read skid
-       ready, and the test pin of one wait entry's clock gate
+       The current draw does not contain this mutant.
+   * - top 9, 10
+     - a bit of an update FIFO entry of bank group 1, and the fabric read
+       skid ready
      - none
      - Not answered. No case was written.
    * - top 102
      - ``pin_active`` forced to 1 for port 4 of bank group 2
      - ``conflicts``
      - A no-op beside a lower lane's load must not delay the load.
+
+For the wait-table cases, the hand-written mutations were built on the
+table as it first stood in the copy engine, order included, and without the
+table's own assertions. Those assertions fire first in the RTL, but the
+netlist that the mutant check simulates does not contain them.
 
 6 Not checked
 =============
@@ -527,6 +573,15 @@ The following are not checked, or are checked only through their effects.
 * The order in which a warp's two waits from different lanes are applied is
   checked only in the ``barriers`` run, one cycle apart with the first lane
   idle. Elsewhere only the single wake is checked.
+* A warp's entry takes the word of its newest wait sent, not the address of
+  the event, so two registrations of one warp applied out of order leave the
+  same entry and cannot be told apart at the pins. The wait hold is checked
+  through cases whose first wait passes, where a late pass ends the newer
+  registration.
+* The bench tracks each warp's wait state from the returns, so a passed wait
+  whose return comes after a newer wait's return ends the tracking of the
+  newer registration. The directed cases of the ``barriers`` run therefore
+  count the wakes themselves.
 * The order of the tag free list is not checked. The specification first
   asked for a FIFO free list, and a check of that order failed on the design in
   every run with copies (in the ``pressure`` run, tag 0 was freed at cycle 2201

@@ -1267,6 +1267,19 @@ module acb_tb;
     end
   endtask
 
+  // A wake counted since wake_count was cleared, whatever the wait state says
+  task automatic wait_wake(int w, int limit);
+    int n;
+    n = 0;
+    while (wake_count[w] == 0) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        fail($sformatf("warp %0d not woken after %0d cycles", w, limit));
+      end
+    end
+  endtask
+
   task automatic wait_registered(int w, int limit);
     int n;
     n = 0;
@@ -3124,56 +3137,126 @@ module acb_tb;
     wait_lanes(2000);
   endtask
 
-  // A warp waits from lane l on x, whose group is crowded with completions,
-  // then one cycle later from another lane on y. The second wait is held
-  // until the first one's event is applied, so y stands and x no longer wakes.
-  task automatic held_waits();
+  // A warp waits from lane l on x, whose group g is crowded with completions,
+  // then one cycle later from another lane on y in group 3. The second wait is
+  // held until the first one's event is applied, so y stands and x no longer
+  // wakes. A first wait that passes must not end the registration on y. The
+  // crowding arrivals carry noise_warp, or their lane number when it is
+  // negative.
+  task automatic held_wait(int w, int l, int second, int g, int bank, int row, int noise_warp, bit passes = 0);
     logic [12:0] x;
     logic [12:0] y;
     logic [12:0] noise[BANKS];
-    int          w;
-    int          second;
 
-    for (int l = 0; l < LANES; l++) begin
-      for (int v = 0; v < 2; v++) begin
-        w      = (v == 0) ? 16 + l : 40 + l;
-        second = (l + 1 + 2 * v) % LANES;
-        x      = word_addr(150 + l, 1, (l + v) % BANKS);
-        y      = word_addr(160 + l, 3, (l + 2) % BANKS);
-        push(0, mk(OP_BAR_INIT, 0, x, 64'd1, 8'hFF));
-        push(1, mk(OP_BAR_INIT, 0, y, 64'd1, 8'hFF));
-        for (int b = 0; b < BANKS; b++) begin
-          noise[b] = word_addr(170, 1, b);
-          push(b, mk(OP_BAR_INIT, 0, noise[b], 64'd1, 8'hFF));
+    x = word_addr(150 + row, g, bank);
+    y = word_addr(160 + row, 3, (row + 2) % BANKS);
+    push(0, mk(OP_BAR_INIT, 0, x, 64'd1, 8'hFF));
+    push(1, mk(OP_BAR_INIT, 0, y, 64'd1, 8'hFF));
+    for (int b = 0; b < BANKS; b++) begin
+      noise[b] = word_addr(170, g, b);
+      push(b, mk(OP_BAR_INIT, 0, noise[b], 64'd1, 8'hFF));
+    end
+    wait_lanes(200);
+    ticks(2);
+    for (int m = 0; m < LANES; m++) begin
+      if (m != l && m != second) begin
+        for (int j = 0; j < 6; j++) begin
+          push(m, mk(OP_BAR_ARRIVE, (noise_warp < 0) ? m : noise_warp, noise[(m + j + 1 + bank) % BANKS],
+                     64'd0, 8'hFF));
         end
-        wait_lanes(200);
-        ticks(2);
-        for (int m = 0; m < LANES; m++) begin
-          if (m != l && m != second) begin
-            for (int j = 0; j < 6; j++) begin
-              push(m, mk(OP_BAR_ARRIVE, m, noise[(m + j + 1 + (l + v) % BANKS) % BANKS], 64'd0, 8'hFF));
-            end
-          end
-        end
-        ticks(3);
-        push(l, mk_exact(OP_BAR_WAIT, w, x, 64'd0, 64'd0));
-        ticks(1);
-        push(second, mk_exact(OP_BAR_WAIT, w, y, 64'd0, 64'd0));
-        wait_lanes(500);
-        ticks(10);
-        wake_count[w] = 0;
-        push(l, mk(OP_BAR_ARRIVE, l, x, 64'd0, 8'hFF));
-        wait_lanes(100);
-        ticks(30);
-        if (wake_count[w] != 0) begin
-          fail($sformatf("warp %0d woken by its wait from lane %0d on 0x%04h, which its wait from lane %0d replaced",
-                         w, l, x, second));
-        end
-        push(second, mk(OP_BAR_ARRIVE, second, y, 64'd0, 8'hFF));
-        wait_warp(w, 200);
-        wait_lanes(100);
       end
     end
+    ticks(3);
+    push(l, mk_exact(OP_BAR_WAIT, w, x, 64'(passes), 64'(passes)));
+    ticks(1);
+    push(second, mk_exact(OP_BAR_WAIT, w, y, 64'd0, 64'd0));
+    wait_lanes(500);
+    ticks(10);
+    wake_count[w] = 0;
+    push(l, mk(OP_BAR_ARRIVE, l, x, 64'd0, 8'hFF));
+    wait_lanes(100);
+    ticks(30);
+    if (wake_count[w] != 0) begin
+      fail($sformatf("warp %0d woken by its wait from lane %0d on 0x%04h, which its wait from lane %0d replaced",
+                     w, l, x, second));
+    end
+    push(second, mk(OP_BAR_ARRIVE, second, y, 64'd0, 8'hFF));
+    wait_wake(w, 200);
+    wait_warp(w, 200);
+    wait_lanes(100);
+  endtask
+
+  task automatic held_waits();
+    for (int l = 0; l < LANES; l++) begin
+      for (int v = 0; v < 2; v++) begin
+        held_wait((v == 0) ? 16 + l : 40 + l, l, (l + 1 + 2 * v) % LANES, 1, (l + v) % BANKS, l, -1);
+      end
+    end
+
+    // Warps and lanes that the cases above leave out. Warps 21 and 10 wait
+    // first on a parity that passes, because a pass applied late would end
+    // the newer registration. Warps 18 and 44 wait in group 2 behind
+    // completions that carry their own warp number, which must not end the
+    // hold.
+    held_wait(21, 7, 4, 1, 3, 8, -1, 1);
+    held_wait(10, 2, 6, 1, 5, 9, -1, 1);
+    held_wait(18, 5, 1, 2, 2, 10, 18);
+    held_wait(44, 3, 0, 2, 6, 11, 44);
+  endtask
+
+  // Warp 3 is registered on a, then waits on b in a group crowded with
+  // completions while a completes in an idle group in the same cycle. The
+  // entry keeps a until the event of b is applied, so the completion of a
+  // must wake the warp. The wait on b then stands and wakes it again.
+  task automatic replaced_registration();
+    logic [12:0] a;
+    logic [12:0] b;
+    logic [12:0] noise[BANKS];
+    int          w;
+
+    w = 3;
+    a = word_addr(180, 3, 1);
+    b = word_addr(181, 1, 4);
+    push(0, mk(OP_BAR_INIT, 0, a, 64'd1, 8'hFF));
+    push(1, mk(OP_BAR_INIT, 0, b, 64'd1, 8'hFF));
+    for (int k = 0; k < BANKS; k++) begin
+      noise[k] = word_addr(182, 1, k);
+      push(k, mk(OP_BAR_INIT, 0, noise[k], 64'd1, 8'hFF));
+    end
+    wait_lanes(200);
+    push(2, mk_exact(OP_BAR_WAIT, w, a, 64'd0, 64'd0));
+    wait_registered(w, 200);
+    ticks(2);
+
+    wake_free[w]  = 1;
+    wake_count[w] = 0;
+    for (int m = 0; m < LANES; m++) begin
+      if (m != 2 && m != 7) begin
+        for (int j = 0; j < 6; j++) begin
+          push(m, mk(OP_BAR_ARRIVE, m, noise[(m + j + 5) % BANKS], 64'd0, 8'hFF));
+        end
+      end
+    end
+    ticks(3);
+    push(7, mk_exact(OP_BAR_WAIT, w, b, 64'd0, 64'd0));
+    push(2, mk(OP_BAR_ARRIVE, 2, a, 64'd0, 8'hFF));
+    wait_lanes(500);
+    ticks(10);
+    if (wake_count[w] != 1) begin
+      fail($sformatf("warp %0d woken %0d times by the completion of 0x%04h before its wait on 0x%04h was applied, expected once",
+                     w, wake_count[w], a, b));
+    end
+
+    wake_count[w] = 0;
+    push(7, mk(OP_BAR_ARRIVE, 7, b, 64'd0, 8'hFF));
+    wait_wake(w, 200);
+    wait_lanes(100);
+    ticks(30);
+    if (wake_count[w] != 1) begin
+      fail($sformatf("warp %0d woken %0d times by the completion of 0x%04h, expected once", w, wake_count[w], b));
+    end
+    wake_free[w] = 0;
+    wstate[w]    = WS_NONE;
   endtask
 
   // In each trial the banks of one subset complete a barrier with a waiter
@@ -3292,6 +3375,7 @@ module acb_tb;
       end
     end
     held_waits();
+    replaced_registration();
     for (int g = 0; g < GROUPS; g++) begin
       merge_patterns(g, 12);
     end
