@@ -66,14 +66,18 @@ export SETUP_SLACK_MARGIN   = 0
 # Routing
 # ------------------------------------------------------------------
 
-# The top does not yet route clean: its strip under the copy engine stays
-# over capacity (runs 014 to 016). Global routing goes on with the
-# congestion, its repair is skipped, and detailed routing stops after a
-# few iterations, so that the first full pass reaches a GDS and sign-off.
+# Global routing goes on past a few crowded edges at the channel mouths,
+# which detailed routing then clears (run 020). Until run 019 the strip
+# under the copy engine was over capacity and the route stopped after two
+# iterations of detailed routing.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 \
                               -verbose -allow_congestion
+
+# The repair after global routing is skipped: at the top it took seven
+# minutes to insert 101,324 buffers in 79,724 nets, among them on the tie
+# cells of the groups' straps, and left the route 13 million tracks over
+# (run 020). Timing is repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 2
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/post_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/port_buffers.tcl
 

@@ -50,6 +50,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Partitions: their M6 straps meet the top's M7 straps
 # ------------------------------------------------------------------
 
+# The halo keeps the channels' M6 straps 1 um from the partitions' side
+# edges. Without it they ran to 0.1 um of the west groups' and the copy
+# engine's edges, where their ends broke spacing with the wires of the edge
+# pins: 230 faults were left there after detailed routing (run 020).
 define_pdn_grid -name partitions -voltage_domains CORE -macro \
-  -cells {acb_bank_group acb_copy_engine} -halo {0.0 0.0 0.0 0.0}
+  -cells {acb_bank_group acb_copy_engine} -halo {1.0 0.0 1.0 0.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
