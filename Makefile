@@ -49,19 +49,41 @@ layouts:
 	$(MAKE) --no-print-directory -j 2 abstract-bank_group abstract-copy_engine
 	$(MAKE) --no-print-directory final-acb
 
-# Each level is signed off whole, the partitions before the top, one run at
-# a time; then the own checks run on the routed netlists and the sign-off
+# Each level is signed off whole. The partitions' runs start as soon as
+# their layouts are done and go on beside the top's layout; the top's run
+# starts once they have ended, because its levels check reads their
+# reports. Then the own checks run on the routed netlists and the sign-off
 # command's parasitics. A failed item still lets the rest run, and the
 # target fails at the end if any did.
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES_acb         ?= 8
+SIGNOFF_CORES_bank_group  ?= 4
+SIGNOFF_CORES_copy_engine ?= 3
 
-signoff: layouts
+signoff:
+	$(MAKE) --no-print-directory -j 2 final-bank_group final-copy_engine
 	status=0; \
-	for level in bank_group copy_engine acb; do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > $(BUILD)/signoff_$$level.log 2>&1 || status=1; \
-	  tail -n 3 $(BUILD)/signoff_$$level.log; \
+	for level in bank_group copy_engine; do \
+	  cores=$(SIGNOFF_CORES_bank_group); \
+	  [ $$level = copy_engine ] && cores=$(SIGNOFF_CORES_copy_engine); \
+	  ( signoff run signoff/$$level.toml -j $$cores > $(BUILD)/signoff_$$level.log 2>&1; \
+	    echo $$? > $(BUILD)/signoff_$$level.status ) & \
 	done; \
-	for target in scan-sim-bank_group scan-sim-copy_engine scan-sim-acb xprop-sim top-spef flat-timing \
+	$(MAKE) --no-print-directory layouts || status=1; \
+	wait; \
+	signoff run signoff/acb.toml -j $(SIGNOFF_CORES_acb) > $(BUILD)/signoff_acb.log 2>&1; \
+	echo $$? > $(BUILD)/signoff_acb.status; \
+	for level in bank_group copy_engine acb; do \
+	  tail -n 3 $(BUILD)/signoff_$$level.log; \
+	  [ "$$(cat $(BUILD)/signoff_$$level.status)" = 0 ] || status=1; \
+	done; \
+	top_spef=""; \
+	if ! python3 -c 'import json,sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["parasitics"]["status"] != "pass")' \
+	    $(BUILD)/signoff/acb/report.json 2>/dev/null; then \
+	  echo "--- sign-off's parasitics of the top did not pass: flat timing takes the router's extraction"; \
+	  $(MAKE) --no-print-directory top-spef || status=1; \
+	  top_spef="$(ROUTER_TOP_SPEF)"; \
+	fi; \
+	for target in scan-sim-bank_group scan-sim-copy_engine scan-sim-acb xprop-sim flat-timing \
 	    measure-clocks measure-vt-bank_group measure-vt-copy_engine measure-vt-acb \
 	    check-routed-bank_group check-routed-copy_engine check-routed-acb; do \
 	  echo "--- $$target"; \
@@ -69,13 +91,14 @@ signoff: layouts
 	    SCAN_NETLIST_bank_group=$(BUILD)/bank_group/final/bank_group.v \
 	    SCAN_NETLIST_copy_engine=$(BUILD)/copy_engine/final/copy_engine.v \
 	    SCAN_NETLIST_acb=$(BUILD)/acb/final/acb.v \
-	    $(SIGNOFF_TOP_SPEF) || status=1; \
+	    $$top_spef || status=1; \
 	done; \
 	exit $$status
 
-# The top's route does not close yet, and sign-off's parasitics of it cannot
-# be read (run 017): flat timing takes the router's extraction of the top.
-SIGNOFF_TOP_SPEF = FLAT_TOP_SPEF_slow=$(BUILD)/flat/top.spef FLAT_TOP_SPEF_fast=$(BUILD)/flat/top.spef
+# Flat timing takes sign-off's parasitics of every level. Where sign-off
+# could not write the top's (an open net, runs 017 to 019), it takes the
+# router's own extraction of the top instead.
+ROUTER_TOP_SPEF = FLAT_TOP_SPEF_slow=$(BUILD)/flat/top.spef FLAT_TOP_SPEF_fast=$(BUILD)/flat/top.spef
 
 # The pictures in doc/images are the routed layouts of each level, scaled
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).png)
