@@ -65,12 +65,12 @@ signoff:
 	for level in bank_group copy_engine; do \
 	  cores=$(SIGNOFF_CORES_bank_group); \
 	  [ $$level = copy_engine ] && cores=$(SIGNOFF_CORES_copy_engine); \
-	  ( signoff run signoff/$$level.toml -j $$cores > $(BUILD)/signoff_$$level.log 2>&1; \
+	  ( signoff run signoff/$$level.toml -j $$cores --record > $(BUILD)/signoff_$$level.log 2>&1; \
 	    echo $$? > $(BUILD)/signoff_$$level.status ) & \
 	done; \
 	$(MAKE) --no-print-directory layouts || status=1; \
 	wait; \
-	signoff run signoff/acb.toml -j $(SIGNOFF_CORES_acb) > $(BUILD)/signoff_acb.log 2>&1; \
+	signoff run signoff/acb.toml -j $(SIGNOFF_CORES_acb) --record > $(BUILD)/signoff_acb.log 2>&1; \
 	echo $$? > $(BUILD)/signoff_acb.status; \
 	for level in bank_group copy_engine acb; do \
 	  tail -n 3 $(BUILD)/signoff_$$level.log; \
