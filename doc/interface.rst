@@ -338,6 +338,11 @@ and return bits together. Positions are the pin centres from the die's
 south-west corner in micrometres, as the floorplan places them. The tables are
 written by ``scripts/pin_order.py`` from the top's placed DEF.
 
+The order has not changed since the freeze. When the copy engine became
+15.12 um wider (run 020), the fabric pins under it spread over its new width
+and the pins of lanes 4 to 7 moved east with their groups, so the
+load-store neighbour takes these positions.
+
 The south edge, from west to east, is listed below.
 
 ==============  ==========  ====  =======  =======
@@ -384,52 +389,52 @@ cmd_data        0 to 127    128   196.713  203.984
 cmd_ready                   1     204.057  204.057
 wake_valid                  1     204.112  204.112
 wake_mask       0 to 47     48    204.129  206.844
-fab_rsp_valid               1     207.888  207.888
-fab_rsp_tag     0 to 8      9     208.016  208.956
-fab_rsp_data    0 to 251    252   209.097  239.484
-clk                         1     239.676  239.676
-fab_rsp_data    252 to 511  260   240.204  271.596
-fab_rsp_credit              1     271.788  271.788
-fab_rd_valid                1     272.912  272.912
-fab_rd_addr     0 to 47     48    273.084  281.169
-fab_rd_tag      0 to 8      9     281.340  282.780
-fab_rd_ready                1     282.972  282.972
-ls_req_valid    4 to 4      1     284.748  284.748
-ls_req_op       12 to 14    3     285.008  285.561
-ls_req_warp     24 to 29    6     285.849  287.340
-ls_req_addr     52 to 64    13    287.628  291.280
-ls_req_mask     32 to 39    8     291.564  293.697
-ls_req_data     256 to 319  64    294.057  312.876
-ls_req_ready    4 to 4      1     313.164  313.164
-ls_ret_valid    4 to 4      1     313.425  313.425
-ls_ret_data     256 to 319  64    313.740  332.721
-ls_req_valid    5 to 5      1     333.009  333.009
-ls_req_op       15 to 17    3     333.297  333.904
-ls_req_warp     30 to 35    6     334.188  335.601
-ls_req_addr     65 to 77    13    335.889  339.561
-ls_req_mask     40 to 47    8     339.849  341.868
-ls_req_data     320 to 383  64    342.252  361.164
-ls_req_ready    5 to 5      1     361.449  361.449
-ls_ret_valid    5 to 5      1     361.737  361.737
-ls_ret_data     320 to 383  64    362.064  381.008
-ls_req_valid    6 to 6      1     381.264  381.264
-ls_req_op       18 to 20    3     381.612  382.185
-ls_req_warp     36 to 41    6     382.473  383.952
-ls_req_addr     78 to 90    13    384.208  387.920
-ls_req_mask     48 to 55    8     388.176  390.224
-ls_req_data     384 to 447  64    390.537  409.473
-ls_req_ready    6 to 6      1     409.761  409.761
-ls_ret_valid    6 to 6      1     410.049  410.049
-ls_ret_data     384 to 447  64    410.337  429.324
-ls_req_valid    7 to 7      1     429.633  429.633
-ls_req_op       21 to 23    3     429.904  430.476
-ls_req_warp     42 to 47    6     430.764  432.208
-ls_req_addr     91 to 103   13    432.492  436.176
-ls_req_mask     56 to 63    8     436.432  438.489
-ls_req_data     448 to 511  64    438.777  457.785
-ls_req_ready    7 to 7      1     458.064  458.064
-ls_ret_valid    7 to 7      1     458.320  458.320
-ls_ret_data     448 to 511  64    458.604  477.612
+fab_rsp_valid               1     207.900  207.900
+fab_rsp_tag     0 to 8      9     208.017  209.244
+fab_rsp_data    0 to 251    252   209.385  247.056
+clk                         1     247.260  247.260
+fab_rsp_data    252 to 511  260   247.761  286.785
+fab_rsp_credit              1     286.908  286.908
+fab_rd_valid                1     288.081  288.081
+fab_rd_addr     0 to 47     48    288.297  296.433
+fab_rd_tag      0 to 8      9     296.592  297.996
+fab_rd_ready                1     298.128  298.128
+ls_req_valid    4 to 4      1     299.856  299.856
+ls_req_op       12 to 14    3     300.112  300.681
+ls_req_warp     24 to 29    6     300.969  302.460
+ls_req_addr     52 to 64    13    302.748  306.396
+ls_req_mask     32 to 39    8     306.684  308.745
+ls_req_data     256 to 319  64    309.033  328.016
+ls_req_ready    4 to 4      1     328.284  328.284
+ls_ret_valid    4 to 4      1     328.572  328.572
+ls_ret_data     256 to 319  64    328.860  347.868
+ls_req_valid    5 to 5      1     348.156  348.156
+ls_req_op       15 to 17    3     348.444  349.065
+ls_req_warp     30 to 35    6     349.353  350.793
+ls_req_addr     65 to 77    13    351.081  354.753
+ls_req_mask     40 to 47    8     355.024  357.057
+ls_req_data     320 to 383  64    357.328  376.353
+ls_req_ready    5 to 5      1     376.641  376.641
+ls_ret_valid    5 to 5      1     376.912  376.912
+ls_ret_data     320 to 383  64    377.244  396.060
+ls_req_valid    6 to 6      1     396.513  396.513
+ls_req_op       18 to 20    3     396.828  397.392
+ls_req_warp     36 to 41    6     397.665  399.132
+ls_req_addr     78 to 90    13    399.420  403.068
+ls_req_mask     48 to 55    8     403.408  405.441
+ls_req_data     384 to 447  64    405.712  424.737
+ls_req_ready    6 to 6      1     425.025  425.025
+ls_ret_valid    6 to 6      1     425.296  425.296
+ls_ret_data     384 to 447  64    425.552  444.393
+ls_req_valid    7 to 7      1     444.753  444.753
+ls_req_op       21 to 23    3     445.116  445.692
+ls_req_warp     42 to 47    6     445.980  447.440
+ls_req_addr     91 to 103   13    447.708  451.408
+ls_req_mask     56 to 63    8     451.665  453.753
+ls_req_data     448 to 511  64    454.041  473.040
+ls_req_ready    7 to 7      1     473.296  473.296
+ls_ret_valid    7 to 7      1     473.553  473.553
+ls_ret_data     448 to 511  64    473.913  492.732
 ==============  ==========  ====  =======  =======
 
 The west edge, from south to north, holds the register port, the resets and
