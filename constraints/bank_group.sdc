@@ -66,6 +66,12 @@ if {$sdc_mode eq "func"} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# A partition output drives a channel and the neighbour's pin, which its own
+# check of 4 fF does not see. Bounding its slew makes the repair put a
+# driver at the pin: the copy engine's view gave 350 ps at update_bytes[8]
+# at the least load, against the 320 ps limit at the top (run 020).
+set_max_transition 200 [all_outputs]
+
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------

@@ -74,7 +74,7 @@ input_ns = [0.060, 0.600]
 
 [[timing.port]]
 name     = "lane_kill"
-input_ns = [0.060, 0.380]
+input_ns = [0.060, 0.395]
 
 [[timing.port]]
 name     = "sector_*"

@@ -92,7 +92,7 @@ input_ns = [0.060, 0.153]
 
 [[timing.port]]
 name      = "group_kill"
-output_ns = [0.0, 0.493]
+output_ns = [0.0, 0.478]
 
 [[timing.port]]
 name     = "lane_cancel"
@@ -134,6 +134,22 @@ output_ns = [0.0, 0.250]
 name      = "fab_rd_*"
 input_ns  = [0.060, 0.250]
 output_ns = [0.0, 0.250]
+
+[[timing.port]]
+name     = "event_*"
+input_ns = [0.060, 0.400]
+
+[[timing.port]]
+name     = "store_*"
+input_ns = [0.060, 0.300]
+
+[[timing.port]]
+name      = "applied_*"
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name      = "wake_*"
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name     = "rst_n"
