@@ -155,13 +155,20 @@ module acb_ce_wait_table
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
-  // Checks start at the first reset, because the flops start at random
-  // values in simulation
-  bit reset_seen = 1'b0;
+  // Checks start once the reset has been held for four cycles. The flops,
+  // the reset synchroniser among them, start at random values in
+  // simulation, so in the first cycles the reset can read low and then high
+  // before the real reset arrives, while the two levels hold unrelated
+  // state (gate-level simulation of the copy engine, run 020).
+  bit       reset_seen   = 1'b0;
+  bit [1:0] reset_cycles = 2'd0;
 
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
+      reset_cycles <= reset_cycles + ((reset_cycles == 2'd3) ? 2'd0 : 2'd1);
+      reset_seen   <= reset_seen | (reset_cycles == 2'd3);
+    end else begin
+      reset_cycles <= 2'd0;
     end
   end
 

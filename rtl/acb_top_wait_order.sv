@@ -79,24 +79,50 @@ module acb_top_wait_order
   end
 
   always_comb begin
-    winner_warp = '0;
-    winner_word = '0;
     pending_set = '0;
     for (int l = 0; l < LANES; l++) begin
-      winner_warp |= wait_warp[l*WARP_W +: WARP_W] & {WARP_W{winner[l]}};
-      winner_word |= {wait_addr[l*ADDR_W +: ADDR_W], wait_parity[l]} & {(ADDR_W+1){winner[l]}};
       pending_set |= lane_warp[l] & {WARPS{winner[l]}};
     end
   end
 
-  // The winning wait's word is stored one cycle after its send, to keep the
-  // clock gate enables off the lane path. Its event comes back five cycles
-  // after the send at the earliest.
+  // The winning wait's word is stored two cycles after its send: first in a
+  // register of its own lane, then in the store register, because the lanes
+  // span the die and the choice of the winner already crosses it once. The
+  // store register also keeps the clock gate enables off the lane path. The
+  // wait's event comes back five cycles after the send at the earliest.
+  logic [LANES-1:0]              lane_won;
+  logic [LANES-1:0][WARP_W-1:0]  lane_won_warp;
+  logic [LANES-1:0][ADDR_W:0]    lane_won_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_won <= '0;
+    end else begin
+      lane_won <= winner;
+    end
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_won
+    always_ff @(posedge clk) begin
+      lane_won_warp[l] <= wait_warp[l*WARP_W +: WARP_W];
+      lane_won_word[l] <= {wait_addr[l*ADDR_W +: ADDR_W], wait_parity[l]};
+    end
+  end
+
+  always_comb begin
+    winner_warp = '0;
+    winner_word = '0;
+    for (int l = 0; l < LANES; l++) begin
+      winner_warp |= lane_won_warp[l] & {WARP_W{lane_won[l]}};
+      winner_word |= lane_won_word[l] & {(ADDR_W+1){lane_won[l]}};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       store_valid <= 1'b0;
     end else begin
-      store_valid <= |winner;
+      store_valid <= |lane_won;
     end
   end
 
@@ -122,13 +148,20 @@ module acb_top_wait_order
   // --------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
-  // Checks start at the first reset, because the flops start at random
-  // values in simulation
-  bit reset_seen = 1'b0;
+  // Checks start once the reset has been held for four cycles. The flops,
+  // the reset synchroniser among them, start at random values in
+  // simulation, so in the first cycles the reset can read low and then high
+  // before the real reset arrives, while the two levels hold unrelated
+  // state (gate-level simulation of the copy engine, run 020).
+  bit       reset_seen   = 1'b0;
+  bit [1:0] reset_cycles = 2'd0;
 
   always @(posedge clk) begin
     if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
+      reset_cycles <= reset_cycles + ((reset_cycles == 2'd3) ? 2'd0 : 2'd1);
+      reset_seen   <= reset_seen | (reset_cycles == 2'd3);
+    end else begin
+      reset_cycles <= 2'd0;
     end
   end
 
