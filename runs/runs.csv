@@ -45,10 +45,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 009d,2026-12-20,acb,3_3,-1177.3,-355623.5,1.6,39.8,not run,,35377,009b with a wait table box 240 um wide; peak 1453%
 009d,2026-12-20,acb,4,-196.9,-43654.3,18.1,35.4,not run,,40874,peak 2957% at the engine's south-east corner
 010,2026-12-20,unit,synthesis,,,,,not run,,148319,TAGS 128 (148848 at 256); all levels proved equal to the RTL
-011,2026-12-20,acb,bench,,,,,not run,,,workload wake worst over seeds 1 to 10: 15 before the flush change, 14 after it, 13 with the record read from the pins
+011,2026-12-20,acb,bench,,,,,not run,,,"workload wake worst over seeds 1 to 10: 15 before the flush change, 14 after it, 13 with the record read from the pins"
 012a,2026-12-20,copy_engine,5_route,-72.6,,,18.4,305,,,first detailed route; tag files facing across 4 um
 012b,2026-12-20,copy_engine,5_route,-61.5,,,18.4,382,,,facing tag files across 8 um
-012c,2026-12-20,copy_engine,5_route,-65.1,,,19.4,1,,,both tag files mirrored, pins east
+012c,2026-12-20,copy_engine,5_route,-65.1,,,19.4,1,,,"both tag files mirrored, pins east"
 013,2026-12-20,acb,5_1_grt,,,,15.5,not run,,,far lanes climb the vertical channels; global route fails (134550 tracks over)
 013a,2026-12-20,copy_engine,5_1_grt,-79.8,,,53.1,not run,,,fan-out of the far lanes inside the engine; dropped
 013b,2026-12-20,copy_engine,5_1_grt,-63.8,,,44.2,not run,,,013a with the SRAM at the north end; dropped
@@ -85,3 +85,13 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 019,2026-12-21,copy_engine,signoff,18.7,,13.7,17.9,0,53.79,23956,row-end straps; IR 0.315/0.296%; SIGNOFF PASS
 019p,2026-12-21,acb,5_1_grt,-79.0,-14234.1,,5.3,not run,,,copy engine's commands and reads on its side edges below the bands and its response over the whole south edge; the wait table took the freed tracks; dropped
 019,2026-12-21,acb,signoff,,,,4.9,66070,,19348,views with wires; 14 open nets and 474 shorts; sign-off OPEN; flat setup -267.3 ps and hold -16.4 ps
+020a,2026-12-21,copy_engine,6_final,,,,,0,50.27,,whole wait table in the engine; 84.456 um wide; under its window
+020b,2026-12-21,copy_engine,signoff-slack,-167.6,,16.8,,0,51.52,,whole wait table; 82.296 um; wait_warp to wait_hold -167.6 ps (output setup); setup -88.2 ps at the aligner
+020b,2026-12-21,acb,5_1_grt,-21.3,,,0.1,not run,,,whole wait table in the engine; 547418 um of wire; 2478 hold buffers
+020c,2026-12-21,copy_engine,6_final,,,,,0,50.62,,wait entries only (order in the top); 82.296 um; under its window
+020d,2026-12-21,acb,6_final,-43.1,,,0.3,230,,,entries in the engine at 80.136 um; detailed route run to its end stalls at the west channel's edges
+020e,2026-12-21,acb,5_1_grt,,,,,not run,,,020d with the repair after global routing: 101324 buffers; stopped; dropped
+021,2026-12-21,bank_group,signoff-slack,-33.3,,,,0,,,outputs bounded to 200 ps of slew; output setup -22.1 ps (83 ends); partial sign-off
+021,2026-12-21,copy_engine,signoff-slack,19.6,,16.3,,0,52.59,,outputs bounded to 200 ps of slew; slack and electrical pass; partial sign-off
+021,2026-12-21,acb,signoff-slack,-54.4,,-7.6,0.5,0,,,on run 021 partitions; store_word path -54.4 ps; slew 1 pin; partial sign-off
+022,2026-12-21,acb,signoff-slack,-36.3,,-5.3,,0,,,winning word through a lane register; slew passes; lane to group 3 request -36.3 ps (76 ends); partial sign-off
