@@ -113,3 +113,18 @@ upper groups' events through the engine's side corridors are left to the
 layout that follows the review. The outline is a locked limit once it has
 joined them at RTL freeze, so a wider die is a change to the limits and is
 asked for before the RTL changes.
+
+8 Outcome
+=========
+
+The change was made in run 020 with two departures from this proposal. The
+order of the lanes' first waits (the pending bits, the choice of the one
+first wait that may be sent, the wait holds and the store register) stayed
+in the top as ``acb_top_wait_order``, because a held wait returns to its
+lane in the same cycle: with the order in the engine that round trip crossed
+the engine's south edge twice and missed by 168 ps at sign-off. The engine
+returns the events as it applies them (``applied_kind``, ``applied_warp``)
+and takes the winning wait's word (``store_valid``, ``store_warp``,
+``store_word``). The engine became 15.12 um wider, not 19.44 um, since at
+19.44 um it routed at 50.27%. The outline is not among the locked limits, so
+the wider die needed no change to them.

@@ -292,7 +292,7 @@ edges are the densest pin edges, which its pin placement shows.
 7 Open items from the full passes
 =================================
 
-The full passes (runs 017 to 019) left the cases below open or closed them.
+The full passes (runs 017 to 020) left the cases below open or closed them.
 Each open case has its figure in the sign-off open items.
 
 .. list-table::
@@ -311,13 +311,13 @@ Each open case has its figure in the sign-off open items.
        over both halves of the die, and about 200 to the fabric response and
        command ports, whose pins span 62 um against the copy engine's 43 um.
      - high
-     - runs 016 to 019, the router's congestion report. Open: 66,070
-       violations left (run 019, from 156,723); pins under the engine's pins,
-       placement regions for the wait table and the engine's commands on its
-       side edges did not relieve the strip (runs 019c to 019p). Proposed fix:
-       hold the wait table in the copy engine, where all four groups' events
-       and both halves of the strip arrive (Lorient-ACB Change Proposal: Wait
-       Table in Engine), reviewed in section 8; not yet made.
+     - runs 016 to 019, the router's congestion report. Closed in run 020:
+       the wait table's entries, event stage and wake moved into the copy
+       engine (Lorient-ACB Change Proposal: Wait Table in Engine, reviewed in
+       section 8), the order of the lanes' first waits stayed in the top, and
+       the channels' M6 straps keep 1 um from the partitions' side edges. The
+       top's global route has 0.8% of the die above capacity (4.9% in run
+       019) and detailed routing ends with no violation (66,070 in run 019).
    * - F-2
      - The top's tree clocked the partitions' registers 61 to 102 ps (slow
        corner) after the top's registers at their ports. The partitions'
@@ -329,12 +329,35 @@ Each open case has its figure in the sign-off open items.
        slow corner and within 13 ps at the fast corner.
    * - F-3
      - The bank group's port registers behind ``lane_req`` miss setup at
-       sign-off, because they are clocked 37 to 41 ps before the mean arrival
-       that the port budgets count from.
+       sign-off. Their clocks lie within 13 ps of the mean arrival that the
+       port budgets count from, but an input is launched at the reference
+       register's late clock and captured at the port register's early one,
+       about 52 ps apart at the slow corner, which the budgets leave no room
+       for.
      - medium
-     - runs 018 and 019, sign-off ``slack``. Open: -42.1 ps (308 ends) and
-       -6.3 ps at ``lane_ret_data`` (run 019); a skew bound on the group's tree
-       did not move the port registers (run 019m).
+     - runs 018 to 021, sign-off ``slack``. Open: -33.3 ps (223 ends) and
+       -22.1 ps at ``lane_stall`` and ``lane_ret_data`` (run 021). A skew bound
+       on the group's tree (run 019m) and a useful-skew step that delayed the
+       port registers' clocks after the tree (two trial builds: -26.5 and
+       -46.5 ps) did not close it, because hold repair took back the skew on
+       short paths; the useful-skew step was not kept.
+   * - F-6
+     - A partition output drives a channel and its neighbour's pin, which
+       the partition's own check of 4 fF does not see. The copy engine's view
+       gave 350 ps of slew at ``update_bytes[8]`` at the least load, and the
+       top failed slew at nine pins (worst 449 ps against 320).
+     - medium
+     - run 020, sign-off ``electrical`` at the top. Closed in run 022: every
+       partition output is bounded to 200 ps, and the top's slew check
+       passes.
+   * - F-7
+     - Gate-level simulation of the copy engine failed from one random start:
+       the wait order's assertion fired in the first cycles, before the real
+       reset, because the reset synchroniser read low and then high.
+     - low
+     - run 020, sign-off ``gatesim``. Closed in run 022: the wait table's
+       assertions start after four cycles of held reset, and gate-level
+       simulation passes at every start in both partitions.
    * - F-4
      - A clock buffer at a row end beside the macros dropped 0.51% (bank
        group, VSS) and 0.58% (copy engine, VDD) against the 0.5% share, because
@@ -346,8 +369,8 @@ Each open case has its figure in the sign-off open items.
      - The copy engine's utilisation after routing is over its window of 51
        to 53%.
      - low
-     - runs 018 and 019, ``make check-routed-copy_engine``. Open: 53.79%
-       (run 019).
+     - runs 018 and 019, ``make check-routed-copy_engine``. Closed in run
+       020: 52.66% with the wait entries in an engine 15.12 um wider.
 
 8 Findings of the review of the wait table change
 =================================================
@@ -409,3 +432,11 @@ table adds about 2.7 mW to the engine, mostly at its south end, with no drop
 figure yet; and the wider die changes the outline, which is a locked limit
 once it joins them. The proposal lists these as left to the layout or asked
 for before the RTL changes.
+
+The change was built in run 020, and two of its planning figures did not
+hold. At 19.44 um wider the engine routed at 50.27%, under its window, so
+the width was set from the routed area to 15.12 um (52.66%). With the whole
+table in the engine, a held wait's round trip from the lane queues through
+the engine's south edge missed by 168 ps at sign-off, so the order of the
+lanes' first waits stayed in the top, beside the lanes, and the engine
+returns the applied events to it.

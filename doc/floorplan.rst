@@ -237,15 +237,19 @@ fabric read east of it. On the side edges the command and fabric-read pins
 stood in a 10 um band below the lower groups' pins, which their nets reached
 only by climbing the top's vertical channels (run 015).
 
-The pin counts below are set against the slots of each edge.
+The pin counts below are set against the slots of each edge (run 020). The
+south edge's tracks are those of run 019 scaled to the wider engine.
 
 ===== ====== ============================================ ====== ===============
 Edge  Layers Ports                                        Pins   Tracks
 ===== ====== ============================================ ====== ===============
-S     M3 M5  lane cancel and kill, commands, control,     733    1,806 + 1,354
-             fabric response, clock, fabric read
-W     M4 M6  groups 0 and 1, far sets of groups 2 and 3   3,676  4,612 + 3,459
-E     M4 M6  groups 2 and 3, far sets of groups 0 and 1   3,676  4,612 + 3,459
+S     M3 M5  lane cancel and kill, wake, wait order,      867    2,239 + 1,679
+             commands, control, fabric response, clock,
+             fabric read
+W     M4 M6  groups 0 and 1, far sets of groups 2 and 3,  3,756  4,612 + 3,459
+             events of groups 0 and 1
+E     M4 M6  groups 2 and 3, far sets of groups 0 and 1,  3,756  4,612 + 3,459
+             events of groups 2 and 3
 ===== ====== ============================================ ====== ===============
 
 Each crossing bit passes one buffer between its two pins, which serves as
@@ -349,36 +353,29 @@ analysed yet.
 8 Results
 =========
 
-The routed figures below are those of the third full pass (run 019), from
-the project's own scripts on the routed designs and the sign-off runs.
-Earlier figures are kept in the run records.
+The routed figures below come from the project's own scripts and the
+sign-off runs on the routed designs of run 020 (whole sign-off) and runs 021
+and 022 (partial sign-off after the partitions' outputs were bounded in
+slew). Earlier figures are kept in the run records.
 
 ============== ============ ============ =============== ==================
-Level          utilisation  violations   overflow at     sign-off items
-               after route  after route  global route    open
+Level          utilisation  violations   above 100% at   sign-off items
+               after route  after route  global route    open (latest)
 ============== ============ ============ =============== ==================
-bank group     54.15%       0            7.0% above 100  setup
-copy engine    53.79%       0            17.9% above 100 none
-top            n/a          66,070       4.9% above 100  routing, and the
-                                                         checks that need
-                                                         its parasitics
+bank group     53.98%       0            7.4%            setup (run 021)
+copy engine    52.59%       0            17.1%           none in runs 021
+                                                         and 022
+top            n/a          0            0.5%            setup, hold, the
+                                                         group view's
+                                                         period (run 022)
 ============== ============ ============ =============== ==================
 
-Both partitions route clean with their far sets and scan chains, and both
-rails of both partitions pass the IR share since the row-end straps of
-section 7.1. The copy engine's tag files stand at the north end, and its
-commands and fabric ports on its south edge (run 015).
+Every level routes clean since run 020. The top's strip no longer limits its
+route, because the wait table's entries, with their 370 nets across the
+strip, sit in the copy engine. The channels' M6 straps keep 1 um from the
+partitions' side edges, where their ends had broken spacing with the edge
+pins' wires (run 020).
 
-The top's far lanes no longer climb its vertical channels (run 014). What
-remains over capacity is the strip's middle stretch under the copy engine,
-the only way across the die. Of the 579 nets that cross its middle, about
-370 belong to the wait table, which the placer spreads over both halves of
-the die, and about 200 to the fabric response and command ports, whose pins
-span 62 um against the copy engine's 43 um. Moving those pins under the
-engine's own pins, or holding the wait table in a region of the channels,
-made the strip worse (run 019).
-
-The partitions' timing views now carry their routed wires, and the top's
-tree balances the partitions to within 41 ps of its own registers at the
-slow corner (23 to 41 ps early) and 13 ps at the fast corner (run 019,
-``make measure-clocks``), against 61 to 102 ps late in run 018.
+The top's tree clocks the partitions' registers 13 to 35 ps before its own
+at the slow corner and within 9 ps at the fast corner (run 022, ``make
+measure-clocks``).
