@@ -338,7 +338,7 @@ Each open case has its figure in the sign-off open items.
      - runs 018 to 021, sign-off ``slack``. Open: -33.3 ps (223 ends) and
        -22.1 ps at ``lane_stall`` and ``lane_ret_data`` (run 021). A skew bound
        on the group's tree (run 019m) and a useful-skew step that delayed the
-       port registers' clocks after the tree (two trial builds: -26.5 and
+       port registers' clocks after the tree (runs 020s1 and 020s2: -26.5 and
        -46.5 ps) did not close it, because hold repair took back the skew on
        short paths; the useful-skew step was not kept.
    * - F-6
