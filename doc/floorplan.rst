@@ -365,7 +365,7 @@ Level          utilisation  violations   above 100% at   sign-off items
 bank group     53.98%       0            7.4%            setup (run 021)
 copy engine    52.59%       0            17.1%           none in runs 021
                                                          and 022
-top            n/a          0            0.5%            setup, hold, the
+top            n/a          0            0.2%            setup, hold, the
                                                          group view's
                                                          period (run 022)
 ============== ============ ============ =============== ==================

@@ -94,6 +94,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 021,2026-12-21,bank_group,signoff-slack,-33.3,,,,0,,,outputs bounded to 200 ps of slew; output setup -22.1 ps (83 ends); partial sign-off
 021,2026-12-21,copy_engine,signoff-slack,19.6,,16.3,,0,52.59,,outputs bounded to 200 ps of slew; slack and electrical pass; partial sign-off
 021,2026-12-21,acb,signoff-slack,-54.4,,-7.6,0.5,0,,,on run 021 partitions; store_word path -54.4 ps; slew 1 pin; partial sign-off
-022,2026-12-21,acb,signoff-slack,-36.3,,-5.3,,0,,,winning word through a lane register; slew passes; lane to group 3 request -36.3 ps (76 ends); partial sign-off
+022,2026-12-21,acb,signoff-slack,-36.3,,-5.3,0.2,0,,,winning word through a lane register; slew passes; lane to group 3 request -36.3 ps (76 ends); partial sign-off
 020s1,2026-12-21,bank_group,signoff-slack,-26.5,,13.8,,0,54.49,,useful-skew step after the tree (port registers' clocks delayed); run 019 netlist; lane_kill 395; output setup -26.0 ps (89 ends); not kept
 020s2,2026-12-21,bank_group,signoff-slack,-46.5,,17.2,,0,54.35,,020s1 with hold limits on the delay; output setup -41.1 ps (165 ends); hold repair took back the skew; not kept
