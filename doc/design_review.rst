@@ -357,7 +357,16 @@ Each open case has its figure in the sign-off open items.
      - low
      - run 020, sign-off ``gatesim``. Closed in run 022: the wait table's
        assertions start after four cycles of held reset, and gate-level
-       simulation passes at every start in both partitions.
+       simulation passes at every start in both partitions and at the top
+       (run 022, partial).
+   * - F-8
+     - The top's static drop is 2.52% (VDD) and 2.44% (VSS) against its
+       share of 2.0%, worst at the upper groups (98.1, 182.4 um and 396.8,
+       180.2 um), with the grid fed at the M9 bump sites.
+     - high
+     - run 020, sign-off ``ir`` at the top, the first time the top's drop
+       could be read. Open: the grid above the partitions (M7 straps every
+       5.4 um, M8 and M9 every 5 um) is unchanged since.
    * - F-4
      - A clock buffer at a row end beside the macros dropped 0.51% (bank
        group, VSS) and 0.58% (copy engine, VDD) against the 0.5% share, because
