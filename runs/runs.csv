@@ -97,3 +97,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 022,2026-12-21,acb,signoff-slack,-36.3,,-5.3,0.2,0,,,winning word through a lane register; slew passes; lane to group 3 request -36.3 ps (76 ends); partial sign-off
 020s1,2026-12-21,bank_group,signoff-slack,-26.5,,13.8,,0,54.49,,useful-skew step after the tree (port registers' clocks delayed); run 019 netlist; lane_kill 395; output setup -26.0 ps (89 ends); not kept
 020s2,2026-12-21,bank_group,signoff-slack,-46.5,,17.2,,0,54.35,,020s1 with hold limits on the delay; output setup -41.1 ps (165 ends); hold repair took back the skew; not kept
+020,2026-12-21,bank_group,signoff,-39.7,,18.3,7.4,0,54.12,28643,make signoff from a clean clone; IR 0.306/0.266%; sign-off OPEN (setup 421 ends; output setup -38.2 ps)
+020,2026-12-21,copy_engine,signoff,19.0,,12.0,17.1,0,52.66,32703,make signoff from a clean clone; IR 0.315/0.296%; sign-off FAIL (gatesim at one start; budgets missing from its configuration)
+020,2026-12-21,acb,signoff,-12.9,,0.5,0.8,0,89.51,11411,make signoff from a clean clone; routes clean; DRC and LVS pass; IR 2.52/2.44%; sign-off FAIL (gatesim; ir); flat setup -12.8 ps and hold -1.5 ps

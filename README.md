@@ -12,61 +12,70 @@ times (`bank_group`, two copies mirrored) and a copy engine (`copy_engine`).
 ## Status
 
 The design is **not signed off**. Every level has been taken through the whole
-flow at 888 ps three times (runs 017 to 019): scan chains stitched, clock
+flow at 888 ps four times (runs 017 to 020): scan chains stitched, clock
 trees, routing, fill and GDS, the partitions' views from their routed
-layouts, and the whole sign-off run at each level in both modes. The two
-partitions route clean and pass the IR-drop share. The copy engine passes
-every sign-off check (SIGNOFF PASS); the bank group misses setup by 42 ps at
-its lane request ports. The top does not route clean: its strip under the copy engine,
-the only way across the die, is over capacity, so its routed database still
-holds shorts and opens, and its timing checks cannot read the parasitics of
-that layout. The RTL is frozen at commit d9311d9 (the far lanes through the
-bank groups); a later RTL change needs a reason from a report, a review or a
-failing test.
+layouts, and the whole sign-off run at each level in both modes. Since run
+020 the top routes with no violation: the wait table's entries, its event
+stage and the wake moved into the copy engine, whose edges all four groups'
+events reach, and the order of the lanes' first waits stayed in the top
+beside the lanes (Lorient-ACB Change Proposal: Wait Table in Engine). Run 020
+is a whole `make signoff` from a clean clone into an empty build folder.
+
+After run 020 the partitions' outputs were bounded in slew, the wait order
+stores its winning word through a register in each lane, and the wait
+table's assertions start only after a held reset. These were judged by
+partial sign-off runs (runs 021 and 022: parasitics, slack, electrical,
+gate-level simulation, SDC and the function checks), not by a whole run.
+
+The RTL was frozen at commit d9311d9. It changed after the freeze for the
+reasons that the reports gave: the wait table's entries into the copy
+engine (the top's route, review F-1), the wait order back into the top (a
+held wait's round trip, sign-off slack), the store register through the
+lanes (the top's slack), and the assertions' reset guard (gate-level
+simulation). The RTL is frozen again at commit d1e2c09, and the south-edge
+pin order that the load-store neighbour faces is unchanged (Lorient-ACB
+Interface, section 8). A later RTL change needs a reason from a report, a
+review or a failing test.
 
 The table below lists every target of the specification against what has
 been measured. Each figure names the run that made it, and `runs/` holds the
-records. The layouts and sign-off runs of run 019 were made with the flow of
-commit 7dd8fa6; the testbench cases added after them (commit 1b9a08f) were
-judged by the sign-off command's bench, coverage and mutant checks at every
-level.
+records. Run 020 was made with the flow of commit 951a618, runs 021 and 022
+with that of commit d1e2c09.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | copy engine met; bank group -42.1 ps (308 ends); top not judged (parasitics unreadable), flat -267.3 ps over its unclosed routes | run 019 |
-| Hold at FF, 8 ps uncertainty | >= 0 | both partitions met; flat -11.3 ps at FF and -16.4 ps at SS over the unclosed top | run 019 |
-| Routing | no open, no rule fault | bank group and copy engine clean; top 66,070 violations left | run 019 |
-| DRC, LVS | clean | bank group and copy engine pass; top fails on its routing faults | runs 017 to 019 |
-| Static IR drop | 2.0% top, 0.5% each partition | bank group 0.276% (VDD) and 0.251% (VSS), copy engine 0.315% and 0.296%; top not run | run 019 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | copy engine met (+19.6 ps); bank group -33.3 ps (223 ends); top -36.3 ps (76 ends); flat across all levels -24.1 ps | runs 021 and 022 (partial sign-off, `make flat-timing`) |
+| Hold at FF, 8 ps uncertainty | >= 0 | both partitions met (+16.3 and +18.3 ps); top -5.3 ps (15 ends); flat -5.5 ps at FF and -2.0 ps at SS | runs 020 to 022 |
+| Routing | no open, no rule fault | all three levels route with no violation | run 020 |
+| DRC, LVS | clean | pass at every level | run 020 |
+| Slew, capacitance, fanout | within the library's limits | pass at every level | runs 021 and 022 |
+| Static IR drop | 2.0% top, 0.5% each partition | bank group 0.306% (VDD) and 0.266% (VSS), copy engine 0.315% and 0.296%; top 2.52% (VDD) and 2.44% (VSS), over its share | run 020 |
 | Load-store rate, conflict-free | >= 64 B/cycle | 64 | bench `test=workload` |
 | Load latency, conflict-free | <= 7 cycles | 6 | bench `test=workload` |
 | Copy rate at `TAGS` cycles of fabric latency | >= 64 B/cycle | 64 | bench `test=workload` |
 | Wake after the last sector | <= 13 cycles | 11 at the default seed; worst 13 over seeds 1 to 10 | bench `test=workload`; run 011 (`make wake-seeds`) |
 | Coverage | >= 90% of lines and branches | passes at every level | sign-off `coverage`, in CI |
-| Mutants | sign-off's bars | pass at every level | sign-off `mutants`, in CI |
-| SLVT share | <= 25% of cells | bank group 14.0%, copy engine 13.2%, top 17.8% of the routed logic cells | run 019 (`make measure-vt-LEVEL`) |
-| Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 54.15% and 53.79% (over by 0.79) | run 019 (`make check-routed-LEVEL`) |
-| Outline | about 2:1, long side south | 479.7 x 233.3 um (2.06:1) | floorplan |
-| Top channels | <= 12 um | 11.2 to 11.9 um | run 019 (`make check-routed-acb`) |
-| Cells | about 119,000 | 157,548 after synthesis (4 x 28,559 + 23,959 + 19,353) | run 018 |
-| Scan | every chain shifts | 12 chains of the routed top, 0 mismatches | run 019 (`make scan-sim-acb`) |
-| Control outputs after reset | known | all 7 known from clock edge 3 | run 019 (`make xprop-sim`) |
-| Partition clock at its ports | balanced to the partitions' insertion | partitions' registers 23 to 41 ps (SS) before the top's, within 13 ps at FF | run 019 (`make measure-clocks`) |
+| Mutants | sign-off's bars | pass at every level: bank group 90.0%, copy engine 90.0%, top 93.3% | sign-off `mutants`, in CI |
+| Gate-level simulation | the bench passes on the netlists | pass at every level from every start | run 022 (partial sign-off) |
+| SLVT share | <= 25% of cells | bank group 14.0%, copy engine 13.2%, top 17.8% of the routed logic cells | run 022 (`make measure-vt-LEVEL`) |
+| Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 53.98% and 52.59% | run 021 (`make check-routed-LEVEL`) |
+| Outline | about 2:1, long side south | 494.9 x 233.3 um (2.12:1) | floorplan, run 020 |
+| Top channels | <= 12 um | 11.2 to 11.9 um | run 022 (`make check-routed-acb`) |
+| Cells | about 119,000 | 158,910 after synthesis (4 x 28,651 + 32,703 + 11,603) | run 022 |
+| Scan | every chain shifts | 12 chains of the routed top, 0 mismatches | run 022 (`make scan-sim-acb`) |
+| Control outputs after reset | known | all 7 known from reset on | run 022 (`make xprop-sim`) |
+| Partition clock at its ports | balanced to the partitions' insertion | partitions' registers 13 to 35 ps (SS) before the top's, within 9 ps at FF | run 022 (`make measure-clocks`) |
 
 `TAGS`, the number of copy reads at the fabric, is 128: the first synthesis
 gave 148,800 cells at 256 and 148,300 at 128, and the specification asks for
 the value that comes nearest the estimate of 119,000 cells.
 
 The open items are listed in `signoff/pending`, each with its figure, and in
-the Lorient-ACB Design Review, sections 5 and 7. The largest is the top's routing,
-whose cause is recorded in runs 013 to 016 and 019; the change proposed for
-it, the wait table held in the copy engine, has been reviewed but not made. Where the sign-off command could
-not judge the top (its parasitics), the project's own flat timing
-(`make flat-timing`) stands in, on the router's own extraction of the top.
+the Lorient-ACB Design Review, section 7.
 
-![Top level after routing (run 019)](doc/images/acb_routed.png)
+![Top level after routing (run 022)](doc/images/acb_routed.png)
 
-The picture shows the routed top of run 019: the four bank groups in the
+The picture shows the routed top of run 022: the four bank groups in the
 corners, the copy engine in the middle column, and the top's logic in the
 12 um channels and the south strip that holds every pin.
 
@@ -104,7 +113,7 @@ bank group through global placement with its scan chains, its placed checks,
 the floorplan check, equivalence of the placed netlist and the scan shift
 simulation; the early sign-off of every level; and each project check on a
 bad input that it must reject. `make signoff` is the full rebuild and judgement
-from a clean checkout, and takes a few hours.
+from a clean checkout; run 020 took 163 minutes on this machine.
 
 ## Layout of the repository
 
