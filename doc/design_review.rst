@@ -362,7 +362,9 @@ Each open case has its figure in the sign-off open items.
    * - F-8
      - The top's static drop is 2.52% (VDD) and 2.44% (VSS) against its
        share of 2.0%, worst at the upper groups (98.1, 182.4 um and 396.8,
-       180.2 um), with the grid fed at the M9 bump sites.
+       180.2 um). Sign-off fed the grid over all of its M9 straps, not at
+       the bump sites of the Lorient-ACB Specification, section 12.3, which
+       its configuration does not yet name, so the figure is optimistic.
      - high
      - run 020, sign-off ``ir`` at the top, the first time the top's drop
        could be read. Open: the grid above the partitions (M7 straps every

@@ -346,9 +346,15 @@ rules. The flow's own drop analysis reads M8 and M9 with 8.4 and 8.9 mohm/um.
 
 The static drop limit of 2.5% per rail is shared as 2.0% for the top and
 0.5% for each partition, with 3 mW for each bank SRAM and 2 mW for each other
-macro. Sign-off feeds the grid at points on the M9 straps under each bump pad,
-with pads 16 um wide at 50 um pitch for each rail. The drop has not been
-analysed yet.
+macro. The specification places the feed points on the M9 straps under the
+bump pads (Lorient-ACB Specification, section 12.3), but sign-off's
+configuration does not name them yet, so sign-off fed the top's grid over
+all of its M9 straps (49 of VDD and 50 of VSS) and each partition over its
+M6 straps. Both partitions meet their share (bank group 0.306% and 0.266%, copy
+engine 0.315% and 0.296%, run 020). The top's drop, first read in run 020,
+is 2.52% (VDD) and 2.44% (VSS) against its 2.0%, worst over the upper
+groups, where each group's current passes from the M7 straps into its own
+M6 straps (review F-8).
 
 8 Results
 =========
