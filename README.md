@@ -49,7 +49,7 @@ with that of commit d1e2c09.
 | Routing | no open, no rule fault | all three levels route with no violation | run 020 |
 | DRC, LVS | clean | pass at every level | run 020 |
 | Slew, capacitance, fanout | within the library's limits | pass at every level | runs 021 and 022 |
-| Static IR drop | 2.0% top, 0.5% each partition | bank group 0.306% (VDD) and 0.266% (VSS), copy engine 0.315% and 0.296%; top 2.52% (VDD) and 2.44% (VSS), over its share | run 020 |
+| Static IR drop | 2.0% top, 0.5% each partition | bank group 0.306% (VDD) and 0.266% (VSS), copy engine 0.315% and 0.296%; top 2.52% (VDD) and 2.44% (VSS), over its share even when fed over all its M9 straps rather than at the bump sites | run 020 |
 | Load-store rate, conflict-free | >= 64 B/cycle | 64 | bench `test=workload` |
 | Load latency, conflict-free | <= 7 cycles | 6 | bench `test=workload` |
 | Copy rate at `TAGS` cycles of fabric latency | >= 64 B/cycle | 64 | bench `test=workload` |
