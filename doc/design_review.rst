@@ -367,8 +367,14 @@ Each open case has its figure in the sign-off open items.
        its configuration does not yet name, so the figure is optimistic.
      - high
      - run 020, sign-off ``ir`` at the top, the first time the top's drop
-       could be read. Open: the grid above the partitions (M7 straps every
-       5.4 um, M8 and M9 every 5 um) is unchanged since.
+       could be read. Open. The top's own cells drop at most 2.4 mV (VDD)
+       and 2.9 mV (VSS), 0.35% and 0.42%. The drop is read at each
+       partition as one node on one of its straps near its middle: 17.5 and
+       17.7 mV (VDD) at the west groups against 9.3 and 9.5 mV at the east
+       groups, 12.3 to 12.7 mV (VSS) at the west groups against 16.8 and
+       17.1 mV at the east groups, and 3.8 and 4.0 mV at the copy engine.
+       How sign-off spreads a partition's current over its straps has not
+       been looked into; the grid above the partitions is unchanged since.
    * - F-4
      - A clock buffer at a row end beside the macros dropped 0.51% (bank
        group, VSS) and 0.58% (copy engine, VDD) against the 0.5% share, because
