@@ -199,10 +199,19 @@ lane's send slot in the top to the far group's port register (-13.5 ps at
 ``u_bank_group_0``'s crossing set), the path that the bank group's setup
 also misses on its own.
 
+On the layouts of runs 021 and 022 the partitions' whole sign-off was then
+started again. Every check that had finished when the project landed
+passed at the copy engine (23 checks, DRC, LVS, IR, gate-level simulation
+and mutants among them), and at the bank group all but slack (setup -33.3
+ps, output setup -22.1 ps). Their clock, SDC and exception checks, which
+spend over half an hour each in one thread, had not finished; the copy
+engine's SDC and constraint checks passed in a run of their own on the same
+layout.
+
 6 Not checked
 =============
 
-The top's DRC, LVS, IR drop and power, and the bank group's and copy
-engine's DRC, LVS and IR, were judged in run 020 only, not on the layouts
-of runs 021 and 022. The bank group's useful-skew trials (runs 020s1 and
+The top's DRC, LVS, IR drop and power were judged in run 020 only, not on
+the layout of run 022. The partitions' clock and exception checks were not
+finished on the layouts of run 021. The bank group's useful-skew trials (runs 020s1 and
 020s2) were not kept and are not in any layout here.

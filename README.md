@@ -24,8 +24,10 @@ is a whole `make signoff` from a clean clone into an empty build folder.
 After run 020 the partitions' outputs were bounded in slew, the wait order
 stores its winning word through a register in each lane, and the wait
 table's assertions start only after a held reset. These were judged by
-partial sign-off runs (runs 021 and 022: parasitics, slack, electrical,
-gate-level simulation, SDC and the function checks), not by a whole run.
+partial sign-off runs (runs 021 and 022), not by a whole `make signoff`. On
+these layouts every partition check that had finished passed at the copy
+engine (23 checks), and all but setup at the bank group; their clock and
+exception checks had not finished when the project landed.
 
 The RTL was frozen at commit d9311d9. It changed after the freeze for the
 reasons that the reports gave: the wait table's entries into the copy
