@@ -200,18 +200,23 @@ lane's send slot in the top to the far group's port register (-13.5 ps at
 also misses on its own.
 
 On the layouts of runs 021 and 022 the partitions' whole sign-off was then
-started again. Every check that had finished when the project landed
-passed at the copy engine (23 checks, DRC, LVS, IR, gate-level simulation
-and mutants among them), and at the bank group all but slack (setup -33.3
-ps, output setup -22.1 ps). Their clock, SDC and exception checks, which
-spend over half an hour each in one thread, had not finished; the copy
-engine's SDC and constraint checks passed in a run of their own on the same
-layout.
+run again (run 022, without ``--record``). The bank group is OPEN on slack
+alone (27 passed; setup -33.3 ps, output setup -22.1 ps). The copy engine
+passed 27 checks and failed only ``record``, which compares its figures with
+those recorded in ``runs/signoff.csv`` from run 020:
+
+.. code-block:: text
+
+    FAIL  record       19 of 20 items passed
+            fail wire_length_um: 7.5424e+05, recorded as 7.3085e+05 (within 1.46e+04)
+    SIGNOFF FAIL copy_engine (not signed off): 27 passed; failed: record
+
+The slew bound's drivers added 3.2% of wire. A run with ``--record`` at this
+commit, which would record the new figures, was not made.
 
 6 Not checked
 =============
 
 The top's DRC, LVS, IR drop and power were judged in run 020 only, not on
-the layout of run 022. The partitions' clock and exception checks were not
-finished on the layouts of run 021. The bank group's useful-skew trials (runs 020s1 and
+the layout of run 022, and ``runs/signoff.csv`` holds run 020's figures. The bank group's useful-skew trials (runs 020s1 and
 020s2) were not kept and are not in any layout here.

@@ -24,10 +24,12 @@ is a whole `make signoff` from a clean clone into an empty build folder.
 After run 020 the partitions' outputs were bounded in slew, the wait order
 stores its winning word through a register in each lane, and the wait
 table's assertions start only after a held reset. These were judged by
-partial sign-off runs (runs 021 and 022), not by a whole `make signoff`. On
-these layouts every partition check that had finished passed at the copy
-engine (23 checks), and all but setup at the bank group; their clock and
-exception checks had not finished when the project landed.
+partial sign-off runs of the top (runs 021 and 022) and whole runs of the
+partitions (run 022), not by a whole `make signoff`. On these layouts the
+bank group is OPEN on setup alone, and the copy engine passes 27 checks and
+fails only `record`, because its wire length is 3.2% over the figure that
+`runs/signoff.csv` holds from run 020; no run with `--record` was made at
+this commit.
 
 The RTL was frozen at commit d9311d9. It changed after the freeze for the
 reasons that the reports gave: the wait table's entries into the copy
