@@ -100,5 +100,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 020,2026-12-21,bank_group,signoff,-39.7,,18.3,7.4,0,54.12,28643,make signoff from a clean clone; IR 0.306/0.266%; sign-off OPEN (setup 421 ends; output setup -38.2 ps)
 020,2026-12-21,copy_engine,signoff,19.0,,12.0,17.1,0,52.66,32703,make signoff from a clean clone; IR 0.315/0.296%; sign-off FAIL (gatesim at one start; budgets missing from its configuration)
 020,2026-12-21,acb,signoff,-12.9,,0.5,0.8,0,89.51,11411,make signoff from a clean clone; routes clean; DRC and LVS pass; IR 2.52/2.44%; sign-off FAIL (gatesim; ir); flat setup -12.8 ps and hold -1.5 ps
-022,2026-12-21,bank_group,signoff,-33.3,,18.3,7.4,0,53.98,28651,whole sign-off on the run 021 layout; OPEN on slack alone (output setup -22.1 ps)
-022,2026-12-21,copy_engine,signoff,19.6,,16.3,17.1,0,52.59,32703,whole sign-off on the run 021 layout; 27 passed; FAIL on record alone (wire length 754240 um against 730847 recorded from run 020)
+022,2026-12-21,bank_group,signoff,-33.3,,18.0,7.4,0,53.84,28651,whole sign-off on the run 021 layout; OPEN on slack alone (output setup -22.1 ps)
+022,2026-12-21,copy_engine,signoff,19.6,,16.3,17.1,0,52.53,32703,whole sign-off on the run 021 layout; 27 passed; FAIL on record alone (wire length 754240 um against 730847 recorded from run 020)

@@ -49,7 +49,7 @@ with that of commit d1e2c09.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | copy engine met (+19.6 ps); bank group -33.3 ps (223 ends); top -36.3 ps (76 ends); flat across all levels -24.1 ps | runs 021 and 022 (partial sign-off, `make flat-timing`) |
-| Hold at FF, 8 ps uncertainty | >= 0 | both partitions met (+16.3 and +18.3 ps); top -5.3 ps (15 ends); flat -5.5 ps at FF and -2.0 ps at SS | runs 020 to 022 |
+| Hold at FF, 8 ps uncertainty | >= 0 | both partitions met (+16.3 and +18.0 ps); top -5.3 ps (15 ends); flat -5.5 ps at FF and -2.0 ps at SS | runs 020 to 022 |
 | Routing | no open, no rule fault | all three levels route with no violation | run 020 |
 | DRC, LVS | clean | pass at every level | run 020 |
 | Slew, capacitance, fanout | within the library's limits | pass at every level | runs 021 and 022 |
@@ -62,7 +62,7 @@ with that of commit d1e2c09.
 | Mutants | sign-off's bars | pass at every level: bank group 90.0%, copy engine 90.0%, top 93.3% | sign-off `mutants`, in CI |
 | Gate-level simulation | the bench passes on the netlists | pass at every level from every start | run 022 (partial sign-off) |
 | SLVT share | <= 25% of cells | bank group 14.0%, copy engine 13.2%, top 17.8% of the routed logic cells | run 022 (`make measure-vt-LEVEL`) |
-| Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 53.98% and 52.59% | run 021 (`make check-routed-LEVEL`) |
+| Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 53.98% and 52.59% | run 021 (`make check-routed-LEVEL`); 53.84% and 52.53% by sign-off, run 022 |
 | Outline | about 2:1, long side south | 494.9 x 233.3 um (2.12:1) | floorplan, run 020 |
 | Top channels | <= 12 um | 11.2 to 11.9 um | run 022 (`make check-routed-acb`) |
 | Cells | about 119,000 | 158,910 after synthesis (4 x 28,651 + 32,703 + 11,603) | run 022 |
