@@ -305,7 +305,11 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        four barriers hold every barrier slot with their data held at the
        fabric, and a fifth on the first barrier must have all its reads
        issued within 1000 cycles, while ``COPY_COUNT`` stays unchanged until
-       the data is released.
+       the data is released. Four held copies of nine aligned sectors on four
+       barriers of group 1, whose last sectors, all into group 1, are sent
+       on eight consecutive cycles, so that each slot sends two updates
+       while sector writes hold the group's banks and the group's update
+       queue takes more than four entries.
      - DR-03, second review case 6
      -
    * - ``tags``
@@ -357,7 +361,11 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        group, twelve cycles in which a subset of the banks completes barriers
        with waiters and the other banks register waits. In all four groups at once, every pair of banks
        completes a barrier with a waiter in one cycle, at eight offsets, and
-       both warps must wake in one cycle.
+       both warps must wake in one cycle. Arrivals whose warp field names
+       each warp in turn, from two banks of every group in one cycle, first
+       with every warp registered, which must then be woken once, and again
+       with every warp idle, which two later completions of its old barrier
+       must not wake.
      - DR-04, DR-06
      -
    * - ``pressure``
@@ -370,7 +378,11 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        queue. For every bank of groups 0 and 1, a copy barrier rewritten by a
        full store after its last read-modify-write, and eight one-sector copies
        whose single updates complete their barriers while waits and completing
-       arrivals with waiters keep the bank's event queue full.
+       arrivals with waiters keep the bank's event queue full. For every
+       bank of groups 0 and 1, a one-sector copy whose only update completes
+       its barrier in that bank while lanes 6 and 7 register waits in that
+       bank and a second one and lanes 0 to 5 complete barriers in the other
+       six, with the response released at eight offsets into the flood.
        Six copies on six barriers at once, two of them waiting for a barrier
        slot. Nine copies on one barrier back to back (72 KB through one slot).
        Descriptor lines whose cache index differs in bit 5 alone, in turn.
@@ -459,10 +471,17 @@ where the table says otherwise.
        fail with the merge limited by hand to one completion a cycle.
    * - bank group 11
      - ``!credits_empty`` forced to 1 in ``update_ok`` of bank 5
-     - none
-     - Not answered. A copy update must reach bank 5 while its event queue
-       has no room, which needs a queue filled by the merge while the copy's
-       flush arrives. No case was written.
+     - ``pressure``
+     - A one-sector copy's only update reaches each bank of groups 0 and 1
+       while lanes 6 and 7 fill that bank's event queue and another bank's
+       with registrations and lanes 0 to 5 crowd the merge with completions
+       in the other six banks, so the queue pops at most every few cycles.
+       The response is released at eight offsets, and at some of them the
+       update meets the bank with no room and no pop in that cycle. Let in,
+       it overfills the queue or lets the next waits in, a registration is
+       lost and its warp is not woken. In the older cases of this run an
+       update met an empty credit count at bank 5 in two cycles, both behind
+       a read-modify-write in flight to another word, which holds it anyway.
    * - bank group 17
      - ``in_flight`` forced to 1 in ``sector_to_word`` of bank 0
      - ``conflicts``
@@ -507,19 +526,22 @@ where the table says otherwise.
        wake the warp.
    * - copy engine 26
      - ``kind == PASSED`` forced to 1 in the pass test of the wait entries
-       for one warp and event slot
-     - none
-     - Not answered. The effect is that of copy engine 21 on another warp
-       or slot, which the report does not name, and the cases of 21 do not
-       reach it.
+       for warp 44 and slot 1 of group 2
+     - ``barriers``
+     - Arrivals whose warp field names each warp in turn complete barriers
+       in two banks of every group in one cycle, so every warp's number
+       stands in both slots of every group while every warp is registered.
+       A completion naming warp 44 then ends its registration, and the
+       completion of its barrier does not wake it. The cases of copy engine
+       21 did not reach this warp and slot.
    * - copy engine 28
      - ``kind == REGISTERED`` forced to 1 in the registration test of the
-       wait entries
-     - none
-     - Not answered. A completion or pass that carries a warp's number makes
-       the word of the warp's last wait its registration, so a later
-       completion of that word wakes a warp that no longer waits on it. No
-       case was written.
+       wait entries for warp 27 and slot 0 of group 1
+     - ``barriers``
+     - The same arrivals with every warp idle. A completion naming warp 27
+       registers the warp on the word of its last wait, and the second of
+       two later completions of that barrier, on its old parity, wakes the
+       warp although it does not wait.
    * - earlier draw, wait order in the copy engine
      - bit 4 of lane 7's warp forced to 0 where the order decodes warp 21;
        the registration-or-pass test of the order forced to 1 (two draws);
@@ -541,11 +563,31 @@ where the table says otherwise.
      - ``copies``
      - The fifth command must join the first barrier's slot and be walked.
        The current draw does not contain this mutant.
-   * - top 9, 10
-     - a bit of an update FIFO entry of bank group 1, and the fabric read
-       skid ready
+   * - top 9
+     - bit 9 of entry 4 of bank group 1's update FIFO (``entry_bytes[73]``)
+       stuck at 1
+     - ``copies``
+     - Entry 4 holds an update only when five or more are queued. Four held
+       copies into group 1 send eight updates on consecutive cycles behind
+       sector writes to every bank of the group, and the queue reaches six
+       entries. A 64-byte update passes entry 4 and takes 512 bytes more
+       from its barrier, which then never completes, so its copy never
+       finishes.
+   * - top 10
+     - ``~(skid_valid | accept)`` stuck at 0 for ``read_ready`` of the
+       fabric read output
      - none
-     - Not answered. No case was written.
+     - Not observable within the specification. The engine's read ready
+       falls in every cycle in which a read waits at the pins, also with
+       the skid entry empty. The engine then keeps its next read one cycle
+       longer, and once the fabric takes the waiting read, ``fab_rd_valid``
+       is 0 for one cycle before the next read appears. Every read is still
+       issued once, held until taken, and correct in address and tag. The
+       specification allows at most one read per cycle and gives the copy
+       rate with ``fab_rd_ready`` at 1 (Lorient-ACB Specification, sections
+       6.4 and 9.2), where the two designs do not differ. It sets no issue
+       rate while the fabric stalls, so the lost cycle after a stall is
+       within it.
    * - top 102
      - ``pin_active`` forced to 1 for port 4 of bank group 2
      - ``conflicts``
@@ -554,7 +596,13 @@ where the table says otherwise.
 For the wait-table cases, the hand-written mutations were built on the
 table as it first stood in the copy engine, order included, and without the
 table's own assertions. Those assertions fire first in the RTL, but the
-netlist that the mutant check simulates does not contain them.
+netlist that the mutant check simulates does not contain them. The cases
+for bank group 11, copy engine 26 and 28 and top 9 were tried the same way
+on a copy of the RTL at commit 800e779, with the assertions compiled out:
+each mutation passed its run with the bench of that commit and failed it
+with the new case (bank group 11: warp 0 not woken; copy engine 26: warp 44
+not woken; copy engine 28: warp 27 woken with no wait registered; top 9:
+copies not finished).
 
 6 Not checked
 =============
@@ -563,6 +611,13 @@ The following are not checked, or are checked only through their effects.
 
 * A sector write that waits at its bank is seen only through wrong data or a
   lost count, not directly.
+* The bench cannot see a bank's event credits or a group's update queue.
+  That a copy update meets an event queue with no room (``pressure``) and
+  that group 1's update queue passes four entries (``copies``) was seen
+  only in a copy of the RTL with added prints, at commit 800e779: the update
+  met no room and no pop at one to four of the eight offsets of each bank,
+  and the queue reached six entries. A change of pipeline timing can move
+  these cases off their conditions without any check failing.
 * The priority of the copy engine's barrier updates (channel 8) over the lanes
   has no directed test.
 * The saturation of ``UNKNOWN_TAGS`` at 0xFFFFFFFF and the wrapping of the

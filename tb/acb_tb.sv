@@ -2379,7 +2379,92 @@ module acb_tb;
     copy_with_waiter(c, cmd_bytes(c), 47, 0);
     wait_copies(2000);
     slots_full();
+    update_queue_burst();
     drain(2000);
+  endtask
+
+  // Row of a held sector within copies first to first + 3, and which copy
+  function automatic int held_row(rsp_t r, int first, output int copy);
+    for (copy = 0; copy < 4; copy++) begin
+      if (copies[first + copy].id == r.copy_id) begin
+        foreach (copies[first + copy].sectors[k]) begin
+          if (copies[first + copy].sectors[k] == r.addr) begin
+            return k;
+          end
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  // Four copies of nine aligned sectors count into four barriers of group 1,
+  // and rows 0, 4 and 8 of each land in group 1. With every other row
+  // written, each slot is one sector short of an update. Rows 4 and then 8
+  // of the four copies follow on eight consecutive cycles, so every slot
+  // sends an update on its fourth sector and a flush on its last while the
+  // sector writes hold every bank of the group. The group's update queue
+  // then takes more than update_full's four entries.
+  task automatic update_queue_burst();
+    cmd_t    c;
+    int      first;
+    int      copy;
+    int      row;
+    int      n;
+
+    put_desc(42'h56_0009, 48'h001D_0000_0000, 512, 0, 8, 9, 1);
+    hold_data = 1;
+    first     = copies.size();
+    for (int i = 0; i < 4; i++) begin
+      c = mk_cmd(42'h56_0009, 0, 16 * i, 0, int'(word_addr(COPY_ROW0 + 3 * i, 1, 0)),
+                 int'(word_addr(BAR_ROW0 + 9, 1, 2 * i)));
+      copy_with_waiter(c, cmd_bytes(c), 40 + i, 0);
+    end
+    n = 0;
+    while (!reads_issued(first + 3)) begin
+      ticks(1);
+      n++;
+      if (n > 2000) begin
+        fail("reads of the four held copies not all issued");
+      end
+    end
+    hold_data = 0;
+
+    // Every row but 4 and 8
+    n = 0;
+    foreach (pend[j]) begin
+      row = held_row(pend[j], first, copy);
+      if (row < 0) begin
+        fail($sformatf("held response of 0x%012h belongs to none of the four copies", pend[j].addr));
+      end
+      if (row != 4 && row != 8) begin
+        pend[j].hold = 0;
+        pend[j].due  = cycle + 2 + 2 * n;
+        n++;
+      end
+    end
+    n = 0;
+    while (pend.size() > 8) begin
+      ticks(1);
+      n++;
+      if (n > 2000) begin
+        fail($sformatf("%0d responses of the four held copies still at the fabric", pend.size() - 8));
+      end
+    end
+    ticks(30);
+
+    // Rows 4, then rows 8, one a cycle
+    n = cycle + 2;
+    foreach (pend[j]) begin
+      row = held_row(pend[j], first, copy);
+      pend[j].hold = 0;
+      pend[j].due  = n + copy + ((row == 8) ? 4 : 0);
+    end
+    wait_copies(2000);
+    wait_lanes(1000);
+    for (int i = 0; i < 4; i++) begin
+      push(i, mk(OP_LOAD, 0, word_addr(BAR_ROW0 + 9, 1, 2 * i), '0, 8'h00));
+    end
+    wait_lanes(200);
   endtask
 
   // Four barriers hold every slot while their data is held at the fabric. A
@@ -3365,6 +3450,75 @@ module acb_tb;
     end
   endtask
 
+  // Arrivals whose warp field names warp w, two banks of every group in one
+  // cycle, so w stands in both event slots of every group
+  task automatic named_completions(logic [12:0] noise[GROUPS][BANKS]);
+    for (int w = 0; w < WARPS; w++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        push(2 * g, mk(OP_BAR_ARRIVE, w, noise[g][w % BANKS], 64'd0, 8'hFF));
+        push(2 * g + 1, mk(OP_BAR_ARRIVE, w, noise[g][(w + 3) % BANKS], 64'd0, 8'hFF));
+      end
+    end
+    wait_lanes(1000);
+    ticks(20);
+  endtask
+
+  // A completion carries the warp field of the arrival that made it, which
+  // the wait table must ignore. Every warp is registered while completions
+  // naming it pass through both slots of every group, and must still be
+  // woken once. With every warp idle, the same completions must not
+  // register a warp, so two more completions of its old barrier, the second
+  // on its old parity, must not wake it.
+  task automatic warp_named_completions();
+    logic [12:0] bar[WARPS];
+    logic [12:0] noise[GROUPS][BANKS];
+
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        noise[g][b] = word_addr(190, g, b);
+        push(b, mk(OP_BAR_INIT, 0, noise[g][b], 64'd1, 8'hFF));
+      end
+    end
+    for (int w = 0; w < WARPS; w++) begin
+      bar[w] = word_addr(191 + w / 32, w % GROUPS, (w / GROUPS) % BANKS);
+      push(w % LANES, mk(OP_BAR_INIT, 0, bar[w], 64'd1, 8'hFF));
+    end
+    wait_lanes(500);
+    for (int w = 0; w < WARPS; w++) begin
+      push(w % LANES, mk_exact(OP_BAR_WAIT, w, bar[w], 64'(phase_of(bar[w])), 64'd0));
+    end
+    wait_lanes(500);
+    for (int w = 0; w < WARPS; w++) begin
+      wait_registered(w, 200);
+    end
+
+    // Registered warps
+    named_completions(noise);
+    for (int w = 0; w < WARPS; w++) begin
+      wake_count[w] = 0;
+      push(w % LANES, mk(OP_BAR_ARRIVE, 0, bar[w], 64'd0, 8'hFF));
+    end
+    wait_lanes(500);
+    for (int w = 0; w < WARPS; w++) begin
+      wait_warp(w, 200);
+    end
+    ticks(20);
+    for (int w = 0; w < WARPS; w++) begin
+      if (wake_count[w] != 1) begin
+        fail($sformatf("warp %0d woken %0d times by the completion of 0x%04h, expected once", w, wake_count[w], bar[w]));
+      end
+    end
+
+    // Idle warps
+    named_completions(noise);
+    for (int w = 0; w < WARPS; w++) begin
+      push(w % LANES, mk(OP_BAR_ARRIVE, 0, bar[w], 64'd0, 8'hFF));
+      push(w % LANES, mk(OP_BAR_ARRIVE, 0, bar[w], 64'd0, 8'hFF));
+    end
+    wait_lanes(500);
+    ticks(30);
+  endtask
+
   task automatic test_barriers();
     fill_memory(11, 0, 0);
     barrier_ops();
@@ -3380,6 +3534,7 @@ module acb_tb;
       merge_patterns(g, 12);
     end
     pair_completions();
+    warp_named_completions();
     drain(2000);
   endtask
 
@@ -3561,6 +3716,96 @@ module acb_tb;
     wait_lanes(500);
   endtask
 
+  // A one-sector copy completes its barrier in bank x while banks x and y are
+  // flooded with registrations and six other banks crowd the merge with
+  // completions, so x rarely pops and its queue holds no room. The response
+  // is released at a chosen offset into the flood. An update let in there
+  // pushes into a full queue, or lets later waits in, and a wake is lost.
+  task automatic update_at_full_queue(int g, int x, int offset);
+    cmd_t        c;
+    logic [12:0] wait_bar[2][16];
+    logic [12:0] noise[BANKS];
+    int          warp[2][16];
+    int          bank[2];
+    int          first;
+    int          due;
+    int          l;
+    int          waited;
+
+    bank[0] = x;
+    bank[1] = (x + 3) % BANKS;
+    for (int s = 0; s < 2; s++) begin
+      for (int k = 0; k < 16; k++) begin
+        wait_bar[s][k] = word_addr(100 + 16 * s + k, g, bank[s]);
+        warp[s][k]     = 16 * s + k;
+        push(k % LANES, mk(OP_BAR_INIT, 0, wait_bar[s][k], 64'd1, 8'hFF));
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      noise[b] = word_addr(140, g, b);
+      if (b != bank[0] && b != bank[1]) begin
+        push(b, mk(OP_BAR_INIT, 0, noise[b], 64'd1, 8'hFF));
+      end
+    end
+    wait_lanes(500);
+
+    // Copy held at the fabric until the flood is under way
+    c = mk_cmd(42'h90_0002, 0, 96 + 8 * x + offset, 0, int'(word_addr(COPY_ROW0 + 24, (g + 1) % GROUPS, 0)),
+               int'(word_addr(150 + offset, g, x)));
+    hold_data = 1;
+    first     = copies.size();
+    copy_with_waiter(c, cmd_bytes(c), 40, 0);
+    waited = 0;
+    while (!reads_issued(first) || pend.size() == 0) begin
+      ticks(1);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("read of the held copy on 0x%04h not issued", c.barrier));
+      end
+    end
+    ticks(2);
+
+    // Flood: lanes 0 to 5 complete noise barriers, lanes 6 and 7 register
+    l = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (b != bank[0] && b != bank[1]) begin
+        for (int n = 0; n < 60; n++) begin
+          push(l, mk(OP_BAR_ARRIVE, l, noise[b], 64'd0, 8'hFF));
+        end
+        l++;
+      end
+    end
+    for (int s = 0; s < 2; s++) begin
+      for (int k = 0; k < 16; k++) begin
+        push(6 + s, mk_exact(OP_BAR_WAIT, warp[s][k], wait_bar[s][k], 64'(phase_of(wait_bar[s][k])), 64'd0));
+      end
+    end
+    ticks(14);
+    hold_data = 0;
+    due       = cycle + offset;
+    foreach (pend[i]) begin
+      pend[i].hold = 0;
+      pend[i].due  = due;
+    end
+    wait_copies(2000);
+    wait_lanes(2000);
+
+    for (int s = 0; s < 2; s++) begin
+      for (int k = 0; k < 16; k++) begin
+        if (wstate[warp[s][k]] != WS_REG) begin
+          fail($sformatf("wait of warp %0d on 0x%04h is not registered after the flood", warp[s][k], wait_bar[s][k]));
+        end
+        push(k % LANES, mk(OP_BAR_ARRIVE, 0, wait_bar[s][k], 64'd0, 8'hFF));
+      end
+    end
+    wait_lanes(500);
+    for (int s = 0; s < 2; s++) begin
+      for (int k = 0; k < 16; k++) begin
+        wait_warp(warp[s][k], 500);
+      end
+    end
+  endtask
+
   // A copy barrier rewritten by a full store after its last read-modify-write,
   // so a copy update that took the bank's older in-flight value would miss
   task automatic stale_update(int g, int b);
@@ -3700,6 +3945,11 @@ module acb_tb;
     for (int g = 0; g < 2; g++) begin
       for (int x = 0; x < BANKS; x++) begin
         update_overflow(g, x);
+      end
+    end
+    for (int x = 0; x < BANKS; x++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        update_at_full_queue(x % 2, x, offset);
       end
     end
 

@@ -59,7 +59,7 @@ with that of commit d1e2c09.
 | Copy rate at `TAGS` cycles of fabric latency | >= 64 B/cycle | 64 | bench `test=workload` |
 | Wake after the last sector | <= 13 cycles | 11 at the default seed; worst 13 over seeds 1 to 10 | bench `test=workload`; run 011 (`make wake-seeds`) |
 | Coverage | >= 90% of lines and branches | passes at every level | sign-off `coverage`, in CI |
-| Mutants | sign-off's bars | pass at every level: bank group 90.0%, copy engine 90.0%, top 93.3% | sign-off `mutants`, in CI |
+| Mutants | sign-off's bars | pass at every level: bank group 93.3%, copy engine 96.7%, top 96.7% | sign-off `mutants`, in CI |
 | Gate-level simulation | the bench passes on the netlists | pass at every level from every start | run 022 (partial sign-off) |
 | SLVT share | <= 25% of cells | bank group 14.0%, copy engine 13.2%, top 17.8% of the routed logic cells | run 022 (`make measure-vt-LEVEL`) |
 | Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 53.98% and 52.59% | run 021 (`make check-routed-LEVEL`); 53.84% and 52.53% by sign-off, run 022 |
