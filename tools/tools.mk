@@ -14,6 +14,13 @@ PYTHON      ?= python3
 # The layout flow runs on the router's own build of OpenROAD
 export OPENROAD_EXE ?= /usr/local/bin/laypnr
 
+# The router's own repair settings at the top, read by the top's hook
+# after the clock tree. Cells fill a quarter of the top's free rows, so
+# repair may spend area freely, and it closes every end within reach
+# where the worst cannot meet (run 023).
+FLOW_TOOL_SETTINGS_acb = FLOW_TOOL_HOOK=$(abspath tools/repair_acb.tcl)
+FLOW_TOOL_FILES_acb    = tools/repair_acb.tcl
+
 TOOLS_BUILD   ?= build
 SYNTH_THREADS ?= 4
 EQ_THREADS    ?= 4
