@@ -229,11 +229,13 @@ group's event pins: the lower groups' at y = 0.5 to 9.5 um, below the lower
 band, and the upper groups' at y = 107.1 to 116.1 um, level with the
 channel between the groups. The south edge holds every other pin: the cancel
 and kill pins of lanes 0 to 3 at its west end and those of lanes 4 to 7 at
-its east end, each over the lane queues of its side of the strip; the warp
-wake at the west corner, nearest the top's wake pins, followed by the events
-as applied and the store word that the top's wait order uses; the commands, the engine's control and status, reset and scan
-west of the fabric response; the clock in the middle of the response; and the
-fabric read east of it. On the side edges the command and fabric-read pins
+its east end, each over the lane queues of its side of the strip; then the
+engine's control and status, reset and scan, the commands, the warp wake, the
+events as applied and the store word that the top's wait order uses, all west
+of the fabric response; the clock in the middle of the response; and the
+fabric read east of it. The commands and the wake follow the order of the
+top's own south pins, so that the top can place those pins under these
+(section 4.3). On the side edges the command and fabric-read pins
 stood in a 10 um band below the lower groups' pins, which their nets reached
 only by climbing the top's vertical channels (run 015).
 
@@ -261,11 +263,15 @@ pin of a pin-to-pin net.
 -------
 
 The south edge carries, from west to east, lanes 0 to 3 under the west groups,
-the copy command and the warp wake, the fabric response under the copy engine
-with ``clk`` at the middle of the die, the fabric read, and lanes 4 to 7 under
-the east groups. Each interface sits under the partition that takes it, so its
-nets cross the strip straight. The register port, the resets and the scan
-ports are on the west edge beside the strip.
+the copy command, the warp wake, the fabric response with ``clk`` near the
+middle of the die and the fabric read under the copy engine, and lanes 4 to 7
+under the east groups. Each interface sits under the partition that takes it,
+so its nets cross the strip straight. A pin that the copy engine takes stands
+on the free track nearest the engine's pin of the same name, in order. Spread
+evenly over their spans, the commands had crossed the strip up to 30 um east
+of their ports, and the fabric response up to 26 um, and the strip's global
+route was over capacity at the west channel's mouth (run 023). The register
+port, the resets and the scan ports are on the west edge beside the strip.
 
 ===== ========== ======================================== ====== ==========================
 Edge  Layers     Ports                                    Pins   Tracks

@@ -46,11 +46,19 @@ FLOW_ORFS_$(1) = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FL
   FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)' \
   $(if $(OPENROAD_EXE),OPENROAD_EXE=$(OPENROAD_EXE)) \
+  $(FLOW_TOOL_SETTINGS_$(1)) \
   -o $$(FLOW_RESULTS_$(1))/1_2_yosys.v \
   -o $$(FLOW_RESULTS_$(1))/1_2_yosys.sdc
 
-# A new netlist, new constraints or a changed hook start the level over
-$$(FLOW_RESULTS_$(1))/1_2_yosys.v: $$(FLOW_NETLIST_$(1)) $$(FLOW_SDC_$(1)) $$(FLOW_HOOKS_$(1)) $$(FLOW_INPUTS_$(1))
+# The router's own settings are kept in a file that changes only with them
+$(FLOW_BUILD)/$(1)/tool_settings: FORCE
+	mkdir -p $$(@D)
+	echo '$$(FLOW_TOOL_SETTINGS_$(1))' | cmp -s - $$@ || echo '$$(FLOW_TOOL_SETTINGS_$(1))' > $$@
+
+# A new netlist, new constraints, a changed hook or new settings start the
+# level over
+$$(FLOW_RESULTS_$(1))/1_2_yosys.v: $$(FLOW_NETLIST_$(1)) $$(FLOW_SDC_$(1)) $$(FLOW_HOOKS_$(1)) $$(FLOW_INPUTS_$(1)) \
+    $(FLOW_BUILD)/$(1)/tool_settings $(FLOW_TOOL_FILES_$(1))
 	mkdir -p $$(FLOW_RESULTS_$(1))
 	rm -f $$(FLOW_RESULTS_$(1))/1_synth.* $$(FLOW_RESULTS_$(1))/2_* $$(FLOW_RESULTS_$(1))/3_*
 	cp $$(FLOW_SDC_$(1)) $$(FLOW_RESULTS_$(1))/1_2_yosys.sdc
@@ -344,3 +352,7 @@ measure-vt-bad-input:
 measure-clock-bad-input:
 	$(FLOW_PYTHON) $(FLOW_REPO)/scripts/measure_clock.py \
 	  --dump slow=$(FLOW_REPO)/tests/cases/measure_clock_unclocked/clocks_func_slow.tsv
+
+# Settings files are written on every call, and change only with their content
+.PHONY: FORCE
+FORCE:

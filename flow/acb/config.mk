@@ -37,6 +37,7 @@ export CORE_AREA            = 0 0 494.856 233.280
 export FOOTPRINT_TCL        = $(DESIGN_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/../common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/../common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/port_places.tcl
 export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.0
@@ -58,8 +59,10 @@ export MAX_ROUTING_LAYER    = M7
 # ------------------------------------------------------------------
 
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL         = $(DESIGN_DIR)/../common/post_cts.tcl
-export HOLD_SLACK_MARGIN    = 0
+export POST_CTS_TCL         = $(DESIGN_DIR)/post_cts.tcl
+# Sign-off's hold at FF read 5.3 ps worse than the flow's last repair on
+# the lane inputs (run 022), so the repair keeps 10 ps in hand
+export HOLD_SLACK_MARGIN    = 10
 export SETUP_SLACK_MARGIN   = 0
 
 # ------------------------------------------------------------------

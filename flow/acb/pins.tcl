@@ -12,7 +12,6 @@ lassign $::plan(bank_group_0) group_x group_y
 lassign $::plan(copy_engine) engine_x engine_y
 lassign $::plan(bank_group_2) far_x far_y
 set group_width [expr {double([[[ord::get_db] findMaster acb_bank_group] getWidth]) / $dbu}]
-set engine_width [expr {double([[[ord::get_db] findMaster acb_copy_engine] getWidth]) / $dbu}]
 
 # Request, ready and return bits of one load-store lane
 proc lane_bits {lane} {
@@ -41,21 +40,55 @@ foreach lane {0 1 2 3} {
 }
 south_span $west_lanes 2.0 [expr {$group_x + $group_width - 1.0}]
 
-set command [concat [port_bits cmd_valid] [port_bits cmd_data 127] [port_bits cmd_ready] \
-  [port_bits wake_valid] [port_bits wake_mask 47]]
-south_span $command [expr {$group_x + $group_width + 0.5}] [expr {$engine_x - 0.5}]
+# Ports that the copy engine takes go straight under its pins of the
+# same name, on the nearest free slot in order, so that their nets and
+# skid registers cross the strip without a jog. Spread evenly, the
+# commands ran up to 30 um east along the strip to the engine's pins, and
+# the global route went over capacity there (run 023).
+proc engine_pin_x {name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster acb_copy_engine]
+  set term [$master findMTerm $name]
+  if {$term == "NULL"} {
+    error "pins: the copy engine has no pin $name"
+  }
+  set box [[lindex [[lindex [$term getMPins] 0] getGeometry] 0] getBox]
+  set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  return [expr {[lindex $::plan(copy_engine) 0] + $centre}]
+}
 
-set response [concat [port_bits fab_rsp_valid] [port_bits fab_rsp_tag 8] \
-  [port_bits fab_rsp_data 511] [port_bits fab_rsp_credit]]
-set middle [expr {$die_width / 2.0}]
-south_span [lrange $response 0 261] [expr {$engine_x + 0.5}] [expr {$middle - 0.3}]
-south_span [lrange $response 262 end] [expr {$middle + 0.3}] [expr {$engine_x + $engine_width - 0.5}]
-set clock_slot [lindex [band_slots {M5} [expr {$middle - 0.2}] [expr {$middle + 0.2}] 0.0] 0]
-place_on_slots S {clk} [list $clock_slot]
+proc engine_span {names low high} {
+  set slots [band_slots {M3 M5 M7} $low $high 0.0]
+  set chosen {}
+  set next 0
+  foreach name $names {
+    set target [engine_pin_x $name]
+    set best -1
+    for {set i $next} {$i < [llength $slots]} {incr i} {
+      set distance [expr {abs([lindex $slots $i 0] - $target)}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $i
+        set best_distance $distance
+      } elseif {[lindex $slots $i 0] > $target} {
+        break
+      }
+    }
+    if {$best < 0} {
+      error "pins: no slot left for $name between $low and $high"
+    }
+    lappend chosen [lindex $slots $best]
+    set next [expr {$best + 1}]
+  }
+  place_on_slots S $names $chosen
+}
 
-set read [concat [port_bits fab_rd_valid] [port_bits fab_rd_addr 47] \
+set engine [concat [port_bits cmd_valid] [port_bits cmd_data 127] [port_bits cmd_ready] \
+  [port_bits wake_valid] [port_bits wake_mask 47] \
+  [port_bits fab_rsp_valid] [port_bits fab_rsp_tag 8] [port_bits fab_rsp_data 251] \
+  clk [port_bits fab_rsp_data 511 252] [port_bits fab_rsp_credit] \
+  [port_bits fab_rd_valid] [port_bits fab_rd_addr 47] \
   [port_bits fab_rd_tag 8] [port_bits fab_rd_ready]]
-south_span $read [expr {$engine_x + $engine_width + 0.5}] [expr {$far_x - 0.5}]
+engine_span $engine [expr {$group_x + $group_width + 0.5}] [expr {$far_x - 0.5}]
 
 set east_lanes {}
 foreach lane {4 5 6 7} {

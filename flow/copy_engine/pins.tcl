@@ -78,19 +78,17 @@ proc event_bits {group} {
 }
 
 # ------------------------------------------------------------------
-# South edge: lane kills, wake, wait order, commands and fabric ports
+# South edge: lane kills, commands, wake, wait order and fabric ports
 # on M3 and M5
 # ------------------------------------------------------------------
 
-# The wake leaves at the west corner, nearest the top's wake pins, and
-# the wait order's pins follow it.
-
 # Cancels and kills of lanes 0 to 3 at the west end and of lanes 4 to 7 at
-# the east end, over the lane queues of their side of the strip. Commands
-# and the engine's control enter west of the fabric response, the fabric
-# read leaves east of it, and the clock enters in the middle, each above its
-# pins and registers in the strip. On the side edges they had to climb the
-# top's vertical channels into a 10 um band (run 016).
+# the east end, over the lane queues of their side of the strip. The
+# engine's control, the commands, the wake and the wait order's pins lie
+# west of the fabric response, the fabric read leaves east of it, and the
+# clock enters in the middle, each above its pins and registers in the
+# strip. On the side edges they had to climb the top's vertical channels
+# into a 10 um band (run 016).
 set west_lanes {}
 set east_lanes {}
 foreach lane {0 1 2 3} {
@@ -107,7 +105,12 @@ set response [concat [port_bits fab_rsp_valid] [port_bits fab_rsp_tag 8] \
 set read [concat [port_bits fab_rd_valid] [port_bits fab_rd_addr 47] \
   [port_bits fab_rd_tag 8] [port_bits fab_rd_ready]]
 set half [expr {[llength $response] / 2}]
-set south [concat $west_lanes [wake_bits] $command \
+# The commands and the wake come in the order of the top's own south
+# pins, so that the top can place each of those under its pin here. With
+# the wake first and an even spread, the commands crossed the strip up to
+# 30 um east of their ports, and the strip's global route went over its
+# capacity there (run 023).
+set south [concat $west_lanes $command [wake_bits] \
   [lrange $response 0 [expr {$half - 1}]] clk [lrange $response $half end] $read $east_lanes]
 set slots [band_slots {M3 M5} 1.0 [expr {$width - 1.0}] $origin_x]
 place_on_slots S $south [spread_slots $slots [llength $south] "south edge"]
