@@ -7,7 +7,7 @@ ROOT   := $(abspath .)
 BUILD  := build
 LEVELS := bank_group copy_engine acb
 
-.PHONY: all help ci signoff layouts wake-seeds pictures clean
+.PHONY: all help ci signoff layouts wake-seeds pictures bump-sources clean
 
 all: help
 
@@ -20,6 +20,7 @@ help:
 	@echo "make eq-LEVEL         equivalence of the synthesised netlist with the RTL"
 	@echo "make model            protocol and pipeline models (outside CI)"
 	@echo "make wake-seeds       workload wake latency over ten seeds (outside CI)"
+	@echo "make bump-sources     sign-off feed points of the top under its bump pads"
 
 # ------------------------------------------------------------------
 # Tool and flow includes
@@ -99,6 +100,10 @@ signoff:
 # could not write the top's (an open net, runs 017 to 019), it takes the
 # router's own extraction of the top instead.
 ROUTER_TOP_SPEF = FLAT_TOP_SPEF_slow=$(BUILD)/flat/top.spef FLAT_TOP_SPEF_fast=$(BUILD)/flat/top.spef
+
+# The top's feed points for sign-off, from the M9 straps of its routed DEF
+bump-sources: $(BUILD)/acb/final/acb.def
+	$(PYTHON) scripts/bump_sources.py --def $< --out signoff/acb_bumps.toml
 
 # The pictures in doc/images are the routed layouts of each level, scaled
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).png)

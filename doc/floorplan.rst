@@ -352,15 +352,22 @@ rules. The flow's own drop analysis reads M8 and M9 with 8.4 and 8.9 mohm/um.
 
 The static drop limit of 2.5% per rail is shared as 2.0% for the top and
 0.5% for each partition, with 3 mW for each bank SRAM and 2 mW for each other
-macro. The specification places the feed points on the M9 straps under the
-bump pads (Lorient-ACB Specification, section 12.3), but sign-off's
-configuration does not name them yet, so sign-off fed the top's grid over
-all of its M9 straps (49 of VDD and 50 of VSS) and each partition over its
-M6 straps. Both partitions meet their share (bank group 0.306% and 0.266%, copy
-engine 0.315% and 0.296%, run 020). The top's drop, first read in run 020,
-is 2.52% (VDD) and 2.44% (VSS) against its 2.0%, worst over the upper
-groups, where each group's current passes from the M7 straps into its own
-M6 straps (review F-8).
+macro. Sign-off feeds the top's grid at the bump pads (Lorient-ACB
+Specification, section 12.3) through the feed points that
+``scripts/bump_sources.py`` writes from the top's routed DEF (``make
+bump-sources``), and each partition over its M6 straps. Until run 022 the
+top was fed over all of its M9 straps. Both partitions meet their share
+(bank group 0.306% and 0.266%, copy engine 0.315% and 0.296%, run 020).
+
+The top's drop is read with each partition's own sign-off power at the
+typical corner (59.1 mW for a bank group and 31.5 mW for the copy engine,
+run 023), which the configuration names, 277.8 mW in all. Fed at the bump
+pads, it reads 3.74% (VDD) and 4.93% (VSS) against its 2.0%, at the middle
+of the upper groups (run 023d). Sign-off takes a partition's current in
+along one column through the partition's middle, so a bank group's current
+enters the top's grid through the two M7 straps beside that column rather
+than at all of its M7 crossings (review F-8). Fed over all of its M9 straps,
+the top read 2.52% and 2.44% (run 020).
 
 8 Results
 =========

@@ -987,7 +987,12 @@ serves. The first
 
 Sign-off feeds the grid at the bump pitch of 50 um per rail, with 16 um pads.
 The feed points are on the M9 straps under each pad, never at every strap. On the
-452 x 225 um die this gives about 9 x 4 = 36 feed points per rail.
+452 x 225 um die this gives about 9 x 4 = 36 feed points per rail. The pads of
+each rail stand on a square 50 um grid centred on the die, the VSS grid half a
+pitch off the VDD grid both ways, and every pad lies wholly on the die. On the
+494.856 x 233.28 um die this gives 45 VDD pads and 40 VSS pads. Each pad feeds
+the M9 straps of its rail that lie wholly under it, at points 2 um apart along
+each strap.
 
 13 Scan
 =======

@@ -2,7 +2,7 @@
 # acb.toml: sign-off of the top level
 # ------------------------------------------------------------------
 
-include  = ["signoff/acb.limits.toml", "signoff/acb_views_$views.toml"]
+include  = ["signoff/acb.limits.toml", "signoff/acb_views_$views.toml", "signoff/acb_bumps.toml"]
 design   = "design.json"
 patience = 3
 
@@ -42,6 +42,13 @@ model = ["models/fakeram7_64x256.sv"]
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
+
+# Power of each partition at the top's drop check: its own sign-off
+# power at the typical corner (run 023), given here so that the figure
+# does not depend on which of the partitions' runs the build folder holds
+[power]
+macro_mw.acb_bank_group  = 59.1
+macro_mw.acb_copy_engine = 31.5
 
 # ------------------------------------------------------------------
 # Scan
