@@ -7,7 +7,7 @@ ROOT   := $(abspath .)
 BUILD  := build
 LEVELS := bank_group copy_engine acb
 
-.PHONY: all help ci signoff layouts wake-seeds pictures bump-sources clean
+.PHONY: all help ci signoff layouts wake-seeds pictures bump-sources ir-spread ir-spread-bad-input clean
 
 all: help
 
@@ -21,6 +21,7 @@ help:
 	@echo "make model            protocol and pipeline models (outside CI)"
 	@echo "make wake-seeds       workload wake latency over ten seeds (outside CI)"
 	@echo "make bump-sources     sign-off feed points of the top under its bump pads"
+	@echo "make ir-spread        the top's drop with the partitions' current spread (after sign-off)"
 
 # ------------------------------------------------------------------
 # Tool and flow includes
@@ -104,6 +105,39 @@ ROUTER_TOP_SPEF = FLAT_TOP_SPEF_slow=$(BUILD)/flat/top.spef FLAT_TOP_SPEF_fast=$
 # The top's feed points for sign-off, from the M9 straps of its routed DEF
 bump-sources: $(BUILD)/acb/final/acb.def
 	$(PYTHON) scripts/bump_sources.py --def $< --out signoff/acb_bumps.toml
+
+# The top's static drop with each partition's current spread over its
+# columns, where sign-off takes it in along one column (review F-8). It
+# reads the partitions' and the top's sign-off power, so it runs after
+# their sign-off. The bad input feeds each rail at one pad and must fail.
+IR_SPREAD_BUILD ?= $(BUILD)/ir_spread
+IR_SPREAD_KEEP  ?= 0
+
+ir-spread:
+	rm -rf $(IR_SPREAD_BUILD) && mkdir -p $(IR_SPREAD_BUILD)
+	$(PYTHON) scripts/ir_spread_map.py --master acb_bank_group --def $(BUILD)/bank_group/final/bank_group.def \
+	  --power $(BUILD)/signoff/bank_group/power/instances.tsv --limits signoff/bank_group.limits.toml \
+	  --top signoff/acb.toml --out $(IR_SPREAD_BUILD)/bank_group.tcl
+	$(PYTHON) scripts/ir_spread_map.py --master acb_copy_engine --def $(BUILD)/copy_engine/final/copy_engine.def \
+	  --power $(BUILD)/signoff/copy_engine/power/instances.tsv --limits signoff/copy_engine.limits.toml \
+	  --top signoff/acb.toml --out $(IR_SPREAD_BUILD)/copy_engine.tcl
+	for net in VDD VSS; do \
+	  $(PYTHON) scripts/ir_sources.py --toml signoff/acb_bumps.toml --net $$net --keep $(IR_SPREAD_KEEP) \
+	    --out $(IR_SPREAD_BUILD)/$$net.points || exit 1; \
+	done
+	for pass in 1 2; do \
+	  IR_PASS=$$pass IR_LEFS=$(BUILD)/acb/final/acb.lefs IR_DEF=$(BUILD)/acb/final/acb.def \
+	  IR_MAPS="$(abspath $(IR_SPREAD_BUILD))/bank_group.tcl $(abspath $(IR_SPREAD_BUILD))/copy_engine.tcl" \
+	  IR_VOLTS=0.7 IR_COLUMN=10.8 IR_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	  IR_TOP_POWER=$(BUILD)/signoff/acb/power/instances.tsv \
+	  IR_LIMIT_PCT=$$($(PYTHON) -c 'import tomllib; print(tomllib.load(open("signoff/acb.limits.toml", "rb"))["limits"]["ir_drop_pct"])') \
+	  IR_OUT=$(IR_SPREAD_BUILD) openroad -no_splash -threads 4 -exit scripts/ir_spread.tcl \
+	    > $(IR_SPREAD_BUILD)/pass$$pass.log 2>&1 || { tail -n 3 $(IR_SPREAD_BUILD)/pass$$pass.log; exit 1; }; \
+	done
+	cat $(IR_SPREAD_BUILD)/summary.txt
+
+ir-spread-bad-input:
+	! $(MAKE) --no-print-directory ir-spread IR_SPREAD_BUILD=$(BUILD)/ir_spread_bad IR_SPREAD_KEEP=8
 
 # The pictures in doc/images are the routed layouts of each level, scaled
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).png)

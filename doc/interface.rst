@@ -340,8 +340,10 @@ written by ``scripts/pin_order.py`` from the top's placed DEF.
 
 The order has not changed since the freeze. When the copy engine became
 15.12 um wider (run 020), the fabric pins under it spread over its new width
-and the pins of lanes 4 to 7 moved east with their groups, so the
-load-store neighbour takes these positions.
+and the pins of lanes 4 to 7 moved east with their groups. Since run 023 the
+command, wake and fabric pins stand under the copy engine's pins of the same
+names, from 210.2 to 285.7 um, so the load-store neighbour takes these
+positions.
 
 The south edge, from west to east, is listed below.
 
@@ -384,21 +386,21 @@ ls_req_data     192 to 255  64    156.300  175.308
 ls_req_ready    3 to 3      1     175.568  175.568
 ls_ret_valid    3 to 3      1     175.833  175.833
 ls_ret_data     192 to 255  64    176.193  194.985
-cmd_valid                   1     196.641  196.641
-cmd_data        0 to 127    128   196.713  203.984
-cmd_ready                   1     204.057  204.057
-wake_valid                  1     204.112  204.112
-wake_mask       0 to 47     48    204.129  206.844
-fab_rsp_valid               1     207.900  207.900
-fab_rsp_tag     0 to 8      9     208.017  209.244
-fab_rsp_data    0 to 251    252   209.385  247.056
-clk                         1     247.260  247.260
-fab_rsp_data    252 to 511  260   247.761  286.785
-fab_rsp_credit              1     286.908  286.908
-fab_rd_valid                1     288.081  288.081
-fab_rd_addr     0 to 47     48    288.297  296.433
-fab_rd_tag      0 to 8      9     296.592  297.996
-fab_rd_ready                1     298.128  298.128
+cmd_valid                   1     210.249  210.249
+cmd_data        0 to 127    128   210.321  221.724
+cmd_ready                   1     221.820  221.820
+wake_valid                  1     221.913  221.913
+wake_mask       0 to 47     48    221.985  226.161
+fab_rsp_valid               1     233.793  233.793
+fab_rsp_tag     0 to 8      9     233.865  234.657
+fab_rsp_data    0 to 251    252   234.729  257.148
+clk                         1     257.193  257.193
+fab_rsp_data    252 to 511  260   257.244  280.377
+fab_rsp_credit              1     280.449  280.449
+fab_rd_valid                1     280.521  280.521
+fab_rd_addr     0 to 47     48    280.593  284.796
+fab_rd_tag      0 to 8      9     284.892  285.564
+fab_rd_ready                1     285.660  285.660
 ls_req_valid    4 to 4      1     299.856  299.856
 ls_req_op       12 to 14    3     300.112  300.681
 ls_req_warp     24 to 29    6     300.969  302.460
