@@ -342,8 +342,11 @@ copy engine six. Without them the rail ends in the logic columns hung up to
 
 In the strip and channels the top has the same rails and M5 and M6 straps.
 Over the whole die it runs M7 straps 0.544 um wide every 5.4 um, which cross
-every partition's M6 straps wherever it is placed, M8 straps and M9 straps
-1.6 um wide every 5 um. M6 to M7 vias use a cut pitch of 0.34 x 0.08 um and
+every partition's M6 straps wherever it is placed, and M8 and M9 straps
+2 um wide every 2.5 um, VDD and VSS alternating, which is the widest that
+the layers allow. With 1.6 um straps every 5 um the top dropped 2.0% (VDD)
+from the bump pads even with the partitions' current spread over their
+columns (run 023e). M6 to M7 vias use a cut pitch of 0.34 x 0.08 um and
 M8 to M9 vias 0.114 um, because the default arrays break the cut spacing
 rules. The flow's own drop analysis reads M8 and M9 with 8.4 and 8.9 mohm/um.
 

@@ -102,3 +102,11 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 020,2026-12-21,acb,signoff,-12.9,,0.5,0.8,0,89.51,11411,make signoff from a clean clone; routes clean; DRC and LVS pass; IR 2.52/2.44%; sign-off FAIL (gatesim; ir); flat setup -12.8 ps and hold -1.5 ps
 022,2026-12-21,bank_group,signoff,-33.3,,18.0,7.4,0,53.84,28651,whole sign-off on the run 021 layout; OPEN on slack alone (output setup -22.1 ps)
 022,2026-12-21,copy_engine,signoff,19.6,,16.3,17.1,0,52.53,32703,whole sign-off on the run 021 layout; 27 passed; FAIL on record alone (wire length 754240 um against 730847 recorded from run 020)
+023,2026-12-21,acb,signoff-slack,-36.3,,-5.3,0.2,0,,,machine replaced; run 022 rebuilt from commit 800e779; 87 edges over adjusted capacity; partial sign-off
+023a,2026-12-21,acb,signoff-slack,-67.9,,4.5,0.2,0,,,engine and top south pins aligned; send slots one buffer early; hold margin 10 ps; 108 edges over; not kept alone
+023c,2026-12-21,acb,signoff-slack,-33.9,,8.4,0.2,0,,,023a with the router's repair settings; 16 ends; 85 edges over
+023d,2026-12-21,acb,signoff-slack,-6.8,,7.2,0.2,0,,,send slots two buffers early and in-flight bits one; port buffers under their pins; 2 ends; 106 edges over; IR at the bumps 3.74/4.93% (sign-off)
+023e,2026-12-21,acb,signoff-slack,8.7,,6.3,0.2,0,,,group clock pins within 10 ps; 111 edges over; spread IR 2.003/1.324%
+023f,2026-12-21,acb,signoff-slack,5.6,,4.3,0.2,287,,,M8 and M9 2 um every 5 um; M8 wide-metal spacing broken; IR 2.41/2.93% (sign-off) and 0.749/0.652% (spread); not kept
+023g,2026-12-21,acb,signoff-slack,-14.7,,6.4,0.2,0,,,M8 and M9 2 um every 6 um; reset fanout 8 ends; IR 2.50/3.14% (sign-off) and 0.803/0.908% (spread)
+023h,2026-12-21,acb,signoff-slack,1.5,,3.5,0.2,0,,,023g with 15 ps setup margin in the repair; 144 edges over (tightest 112%); kept

@@ -63,7 +63,9 @@ export POST_CTS_TCL         = $(DESIGN_DIR)/post_cts.tcl
 # Sign-off's hold at FF read 5.3 ps worse than the flow's last repair on
 # the lane inputs (run 022), so the repair keeps 10 ps in hand
 export HOLD_SLACK_MARGIN    = 10
-export SETUP_SLACK_MARGIN   = 0
+# The top's last setup misses moved from run to run (a reset fanout, a
+# lane's request) within about 15 ps of sign-off's reading (run 023)
+export SETUP_SLACK_MARGIN   = 15
 
 # ------------------------------------------------------------------
 # Routing

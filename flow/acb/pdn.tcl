@@ -33,8 +33,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 4.320 \
 
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.800 \
   -spacing [plan_strap_spacing M7] -offset [plan_strap_offset M7 0.0 $core_x0]
-add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch 10.000 -spacing 3.400 -offset 2.500
-add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch 10.000 -spacing 3.400 -offset 2.500
+# Straps of 1.6 um every 10 um dropped 2.0% (VDD) from the bump pads with
+# the partitions' current spread (run 023e). At their widest, 2 um, they
+# keep 1 um apart for the wide-metal spacing (run 023f), and drop 0.8%
+# (run 023g).
+add_pdn_stripe -grid core -layer M8 -width 2.000 -pitch 6.000 -spacing 1.000 -offset 2.500
+add_pdn_stripe -grid core -layer M9 -width 2.000 -pitch 6.000 -spacing 1.000 -offset 2.500
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
