@@ -170,12 +170,12 @@ module acb_bank_group
     sector_mask_q <= sector_mask;
   end
 
-  // Flop enables, as at the lane ports, because the enable comes from the pins
+  // The words load in every cycle. A bank reads its word only in the cycle
+  // after a write for it (sector_here), so an enable from sector_valid and
+  // sector_mask, which arrive late, is not needed.
   for (genvar b = 0; b < BANKS; b++) begin : g_sector
     always_ff @(posedge clk) begin
-      if (sector_valid && sector_mask[b]) begin
-        sector_word_q[b] <= sector_data[b*WORD_W +: WORD_W];
-      end
+      sector_word_q[b] <= sector_data[b*WORD_W +: WORD_W];
     end
   end
 
