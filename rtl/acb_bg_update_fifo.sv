@@ -35,6 +35,7 @@ module acb_bg_update_fifo
   logic [DEPTH-1:0][BYTES_W-1:0]  entry_bytes;
 
   logic [DEPTH-1:0] kept;
+  logic [DEPTH-1:0] tail;
   logic [DEPTH-1:0] write;
   logic [DEPTH-1:0] taken_next;
 
@@ -44,15 +45,20 @@ module acb_bg_update_fifo
 
   assign kept = pop ? taken >> 1 : taken;
 
+  // The first free entry takes the pins in every cycle, and push_valid only
+  // marks it taken. An entry that is not taken is never read, and
+  // push_valid arrives too late to enable the whole width.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       if (i == 0) begin
-        write[i] = push_valid && !kept[i];
+        tail[i] = !kept[i];
       end else begin
-        write[i] = push_valid && !kept[i] && kept[i-1];
+        tail[i] = !kept[i] && kept[i-1];
       end
     end
   end
+
+  assign write = {DEPTH{push_valid}} & tail;
 
   assign taken_next = kept | write;
 
@@ -68,7 +74,7 @@ module acb_bg_update_fifo
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (write[i]) begin
+      if (tail[i]) begin
         entry_bank[i]  <= push_bank;
         entry_row[i]   <= push_row;
         entry_bytes[i] <= push_bytes;
