@@ -36,35 +36,18 @@ module acb_bg_lane_port
 );
 
   // --------------------------------------------------------------------------
-  // Op decode at the pins
+  // Validity at the pins
   // --------------------------------------------------------------------------
 
-  logic pin_load;
-  logic pin_wait;
-  logic pin_init;
-  logic pin_full;
-  logic pin_partial;
-  logic pin_arrive;
-  logic pin_expect;
-  logic pin_active;
+  // An unknown op is dropped at the pins. A store with no byte selected is
+  // dropped behind the register through empty_q, because the mask decode
+  // made the valid flop's path from the pins too long.
+  logic pin_known;
+  logic pin_empty;
 
-  assign pin_load    = pin_op == OP_LOAD;
-  assign pin_wait    = pin_op == OP_BAR_WAIT;
-  assign pin_init    = pin_op == OP_BAR_INIT;
-  assign pin_full    = pin_op == OP_STORE && pin_mask == '1;
-  assign pin_partial = pin_op == OP_STORE && pin_mask != '0 && pin_mask != '1;
-  assign pin_arrive  = pin_op == OP_BAR_ARRIVE;
-  assign pin_expect  = pin_op == OP_BAR_EXPECT_TX;
-  assign pin_active  = pin_load | pin_wait | pin_init | pin_full | pin_partial | pin_arrive | pin_expect;
-
-  // BAR_INIT is turned into a full write of the initial barrier word
-  logic [WORD_W-1:0] init_word;
-
-  assign init_word[BAR_TX_HI:BAR_TX_LO]             = '0;
-  assign init_word[BAR_PENDING_HI:BAR_PENDING_LO]   = pin_data[14:0];
-  assign init_word[BAR_EXPECTED_HI:BAR_EXPECTED_LO] = pin_data[14:0];
-  assign init_word[BAR_RESERVED]                    = 1'b0;
-  assign init_word[BAR_PHASE]                       = 1'b0;
+  assign pin_known = pin_op == OP_LOAD || pin_op == OP_BAR_WAIT || pin_op == OP_BAR_INIT
+                  || pin_op == OP_STORE || pin_op == OP_BAR_ARRIVE || pin_op == OP_BAR_EXPECT_TX;
+  assign pin_empty = pin_op == OP_STORE && pin_mask == '0;
 
   // --------------------------------------------------------------------------
   // Hold, kill and stall
@@ -73,11 +56,14 @@ module acb_bg_lane_port
   // A request its bank did not grant stays in the register. The request at
   // the pins in that cycle is not taken, because the stall raised here makes
   // lane_kill 1 in the next cycle and the sender counts it as dropped.
+  logic taken_q;
+  logic empty_q;
   logic hold;
   logic killed;
   logic stall_next;
   logic capture;
 
+  assign req_valid  = taken_q && !empty_q;
   assign hold       = req_valid && !req_granted;
   assign killed     = kill && !stall;
   assign stall_next = hold && !killed;
@@ -85,11 +71,11 @@ module acb_bg_lane_port
 
   always_ff @(posedge clk) begin
     if (in_reset) begin
-      req_valid <= 1'b0;
-      stall     <= 1'b0;
+      taken_q <= 1'b0;
+      stall   <= 1'b0;
     end else begin
-      req_valid <= stall_next || (capture && pin_active && !kill);
-      stall     <= stall_next;
+      taken_q <= stall_next || (capture && pin_known && !kill);
+      stall   <= stall_next;
     end
   end
 
@@ -97,23 +83,54 @@ module acb_bg_lane_port
   // Request register
   // --------------------------------------------------------------------------
 
-  // The enable comes from the pins late in the cycle, so the register holds
-  // through a mux. A clock gate would need it some 150 ps before the flops.
+  // The register takes the pins whenever it is not holding, so its enable
+  // comes from the grant and not from pin_valid, which arrives late. Every
+  // use of its contents is qualified by req_valid.
+  logic [OP_W-1:0]   op_q;
+  logic [WORD_W-1:0] data_q;
+  logic [MASK_W-1:0] mask_q;
+
   always_ff @(posedge clk) begin
-    if (capture) begin
-      req_bank   <= BANKS'(1) << pin_bank;
-      req_row    <= pin_row;
-      req_warp   <= pin_warp;
-      req_data   <= pin_init ? init_word : pin_data;
-      req_mask   <= (pin_init || pin_full) ? '1 : pin_mask;
-      req_load   <= pin_load;
-      req_wait   <= pin_wait;
-      req_write  <= pin_init || pin_full;
-      req_merge  <= pin_partial;
-      req_update <= pin_arrive || pin_expect;
-      req_arrive <= pin_arrive;
+    if (!hold) begin
+      req_bank <= BANKS'(1) << pin_bank;
+      req_row  <= pin_row;
+      req_warp <= pin_warp;
+      op_q     <= pin_op;
+      data_q   <= pin_data;
+      mask_q   <= pin_mask;
+      empty_q  <= pin_empty;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Op decode
+  // --------------------------------------------------------------------------
+
+  logic op_init;
+  logic op_store;
+  logic mask_full;
+
+  assign op_init    = op_q == OP_BAR_INIT;
+  assign op_store   = op_q == OP_STORE;
+  assign mask_full  = mask_q == '1;
+  assign req_load   = op_q == OP_LOAD;
+  assign req_wait   = op_q == OP_BAR_WAIT;
+  assign req_write  = op_init || (op_store && mask_full);
+  assign req_merge  = op_store && mask_q != '0 && !mask_full;
+  assign req_update = op_q == OP_BAR_ARRIVE || op_q == OP_BAR_EXPECT_TX;
+  assign req_arrive = op_q == OP_BAR_ARRIVE;
+
+  // BAR_INIT is turned into a full write of the initial barrier word
+  logic [WORD_W-1:0] init_word;
+
+  assign init_word[BAR_TX_HI:BAR_TX_LO]             = '0;
+  assign init_word[BAR_PENDING_HI:BAR_PENDING_LO]   = data_q[14:0];
+  assign init_word[BAR_EXPECTED_HI:BAR_EXPECTED_LO] = data_q[14:0];
+  assign init_word[BAR_RESERVED]                    = 1'b0;
+  assign init_word[BAR_PHASE]                       = 1'b0;
+
+  assign req_data = op_init ? init_word : data_q;
+  assign req_mask = op_init ? '1 : mask_q;
 
   // --------------------------------------------------------------------------
   // Checks
