@@ -55,7 +55,8 @@ export MAX_ROUTING_LAYER    = M6
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST         = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
                               BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
-export POST_CTS_TCL         = $(DESIGN_DIR)/../common/post_cts.tcl
+export PRE_CTS_TCL          = $(DESIGN_DIR)/sram_clock_detach.tcl
+export POST_CTS_TCL         = $(DESIGN_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN    = 20
 export SETUP_SLACK_MARGIN   = 0
 
