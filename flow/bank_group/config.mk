@@ -58,7 +58,7 @@ export CTS_BUF_LIST         = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7
 export PRE_CTS_TCL          = $(DESIGN_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL         = $(DESIGN_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN    = 20
-export SETUP_SLACK_MARGIN   = 0
+export SETUP_SLACK_MARGIN   = 20
 
 # ------------------------------------------------------------------
 # Global route
