@@ -340,7 +340,13 @@ Each open case has its figure in the sign-off open items.
        on the group's tree (run 019m) and a useful-skew step that delayed the
        port registers' clocks after the tree (runs 020s1 and 020s2: -26.5 and
        -46.5 ps) did not close it, because hold repair took back the skew on
-       short paths; the useful-skew step was not kept.
+       short paths; the useful-skew step was not kept. Partly closed in run
+       024: the port registers take no enable or decode from the pins, the
+       tree is built from SLVT buffers (mean arrival 289 ps down to about
+       175 ps at SS), and the SRAMs are clocked from the register tree.
+       Register setup then passes at every corner (+1.4 ps at SS). Output
+       setup still misses by 20.7 ps on 43 ends (``lane_ret_data``,
+       ``lane_stall``, ``event_*`` and the ``far_req`` feedthrough).
    * - F-6
      - A partition output drives a channel and its neighbour's pin, which
        the partition's own check of 4 fF does not see. The copy engine's view
@@ -360,21 +366,46 @@ Each open case has its figure in the sign-off open items.
        simulation passes at every start in both partitions and at the top
        (run 022, partial).
    * - F-8
-     - The top's static drop is 2.52% (VDD) and 2.44% (VSS) against its
-       share of 2.0%, worst at the upper groups (98.1, 182.4 um and 396.8,
-       180.2 um). Sign-off fed the grid over all of its M9 straps, not at
-       the bump sites of the Lorient-ACB Specification, section 12.3, which
-       its configuration does not yet name, so the figure is optimistic.
+     - The top's static drop is over its share of 2.0%. Fed over all of its
+       M9 straps it read 2.52% (VDD) and 2.44% (VSS). Fed at the bump pads
+       of the Lorient-ACB Specification, section 12.3, with each
+       partition's own power, it read 3.74% and 4.93% on the grid of run
+       022. Sign-off takes each partition's current in along one column
+       through the partition's middle, so a bank group's current enters the
+       top's grid through the two M7 straps beside that column.
      - high
-     - run 020, sign-off ``ir`` at the top, the first time the top's drop
-       could be read. Open. The top's own cells drop at most 2.4 mV (VDD)
-       and 2.9 mV (VSS), 0.35% and 0.42%. The drop is read at each
-       partition as one node on one of its straps near its middle: 17.5 and
-       17.7 mV (VDD) at the west groups against 9.3 and 9.5 mV at the east
-       groups, 12.3 to 12.7 mV (VSS) at the west groups against 16.8 and
-       17.1 mV at the east groups, and 3.8 and 4.0 mV at the copy engine.
-       How sign-off spreads a partition's current over its straps has not
-       been looked into; the grid above the partitions is unchanged since.
+     - runs 020 and 023, sign-off ``ir`` at the top and its current file.
+       Open at sign-off. The M8 and M9 straps are now 2 um wide every 6 um
+       (run 023g), and the top's own check with each partition's current
+       spread over its columns (``make ir-spread``) reads 0.80% (VDD) and
+       0.70% (VSS) on the kept top (run 023h), where sign-off reads 2.50%
+       and 3.14% (run 023g). The pending row names the sign-off reading a
+       tool case.
+   * - F-9
+     - The strip's global route stays over its adjusted capacity at 85 to
+       144 gcell edges, each by one or two tracks. Under lane 1 about 400
+       nets cross the strip's horizontal layers: the lane's return
+       registers, the far groups' returns leaving group 0 at x = 80 to
+       100 um, and the requests to group 0's pins at x = 40 to 60 um, up to
+       20 um from the lane's ports.
+     - medium
+     - run 023, the router's congestion report. Open. Detailed routing ends
+       with no violation in every kept run, and every edge over its
+       adjusted capacity has free tracks. Placing the top's command and
+       fabric pins under the copy engine's (run 023a) removed the hot spot
+       at the west channel's mouth.
+   * - F-10
+     - Every setup miss of the top started at the lanes' send slots,
+       in-flight bits and counts and ended at the far groups' request pins,
+       after a trip through a near group and the copy engine (-36.3 ps, 76
+       ends); hold missed by 5.3 ps at the lane inputs.
+     - high
+     - runs 022 and 023, sign-off ``slack`` at the top. Closed in run 023:
+       the send slots are clocked two buffers early and the in-flight bits
+       one, the groups' clock pins are evened to within 10 ps, and repair
+       keeps 15 ps of setup and 10 ps of hold in hand. The top met setup by
+       1.5 ps and hold by 3.5 ps (run 023h, partial sign-off on the bank
+       group of run 022).
    * - F-4
      - A clock buffer at a row end beside the macros dropped 0.51% (bank
        group, VSS) and 0.58% (copy engine, VDD) against the 0.5% share, because

@@ -110,3 +110,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 023f,2026-12-21,acb,signoff-slack,5.6,,4.3,0.2,287,,,M8 and M9 2 um every 5 um; M8 wide-metal spacing broken; IR 2.41/2.93% (sign-off) and 0.749/0.652% (spread); not kept
 023g,2026-12-21,acb,signoff-slack,-14.7,,6.4,0.2,0,,,M8 and M9 2 um every 6 um; reset fanout 8 ends; IR 2.50/3.14% (sign-off) and 0.803/0.908% (spread)
 023h,2026-12-21,acb,signoff-slack,1.5,,3.5,0.2,0,,,023g with 15 ps setup margin in the repair; 144 edges over (tightest 112%); kept
+024a,2026-12-21,bank_group,signoff-slack,-33.3,,18.0,,,,28651,commit 800e779 rebuilt; output setup -22.1 ps (83 ends); clocks pass; partial sign-off
+024t1,2026-12-21,bank_group,signoff-slack,-54.1,,,,,,28113,raw lane port register with the mask test still in the valid flop; output setup -41.3 ps; not kept
+024t2,2026-12-21,bank_group,signoff-slack,-9.0,,17.8,,,53.41,28050,empty_q behind the register; SLVT tree (166.6 to 179.3 ps); SRAMs on the register tree; output setup -19.6 ps (21 ends)
+024t3,2026-12-21,bank_group,signoff-slack,1.4,,16.1,,,53.45,28050,t2 with 20 ps of setup margin in the repair; output setup -20.7 ps (43 ends)
+024t4,2026-12-21,bank_group,5_route,,,,,30,,28050,output registers 2 um from their pins after global placement; 30 violations left; not kept
+024t5,2026-12-21,bank_group,5_1_grt,,,,17.2,,,28050,output registers alone at 8 um; global route over capacity at the east edge; not kept
+024,2026-12-21,bank_group,signoff-slack,1.4,,16.1,,,53.45,28050,t3 layout rebuilt; register setup met at every corner; output setup -20.7 ps (43 ends); SLVT 13.6%; partial sign-off
