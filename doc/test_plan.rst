@@ -267,7 +267,7 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        its next requests in groups 1 to 3. A store stalled in one group and
        an arrival of the same lane completing a phase in another, with a load
        of the stored word after the wake. A one-word sector write to bank 0 of
-       group 0 on the row of lane 0's last request there, followed by eight
+       group 0 on the row of lane 0's last three requests, followed by eight
        loads of other rows of that bank, each of which must return at the
        conflict-free latency. A store with mask 0 or op code 6 or 7 from every
        lane 1 to 7 into each group, beside a load of lane 0 to the same bank in
@@ -443,9 +443,11 @@ The figures are printed by the ``workload`` run as ``FIGURE name value``.
 
 The sign-off mutant check listed the survivors below at its fixed seed. Each
 is answered by the case named in section 3, is argued not to be observable,
-or is listed as not answered. Every new case passes on the RTL and was seen
-to fail once with the mutation written by hand into a copy of the RTL, except
-where the table says otherwise.
+or is listed as not answered. The bank group's RTL of run 024 gave a new
+draw, whose survivors were 6, 19 and 27. Mutants 6 and 27 are the mutations
+of 5 and 24 below, and 19 is that of 17. Every new case passes on the RTL and
+was seen to fail once with the mutation written by hand into a copy of the
+RTL, except where the table says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -482,11 +484,17 @@ where the table says otherwise.
        lost and its warp is not woken. In the older cases of this run an
        update met an empty credit count at bank 5 in two cycles, both behind
        a read-modify-write in flight to another word, which holds it anyway.
-   * - bank group 17
+   * - bank group 17 (19 in the draw of run 024)
      - ``in_flight`` forced to 1 in ``sector_to_word`` of bank 0
      - ``conflicts``
      - The sector write goes down the pipeline and its write-back holds off
-       a later load, which then returns late.
+       a later load, which then returns late. The sector takes that path only
+       when its row equals the in-flight row, which an idle bank of group 0
+       takes from port 0. Since the lane port's request register follows the
+       pins in every cycle, an idle port shows the row of lane 0's send slot,
+       the oldest of its three queue entries, and not the row of its last
+       request. The case missed 19 for that reason, and lane 0 now loads the
+       row three times before the copy, so every entry names it.
    * - bank group 24
      - ``!sector_to_word`` forced to 1 in ``port_write`` of bank 6
      - none

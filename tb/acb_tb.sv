@@ -1857,9 +1857,12 @@ module acb_tb;
     drain(2000);
   endtask
 
-  // An idle bank holds the row of port 0's last request as its in-flight
-  // row. A sector write to that row of an idle bank must still write the SRAM
-  // at once, so loads of other rows of the bank that follow it see no conflict.
+  // An idle bank of group 0 takes the row at port 0 as its in-flight row,
+  // and an idle port shows the row of lane 0's send slot, which holds the
+  // oldest of its three queue entries. Lane 0 therefore loads the row three
+  // times, so every entry names it. A sector write to that row of an idle
+  // bank must still write the SRAM at once, so loads of other rows of the
+  // bank that follow it see no conflict.
   task automatic sector_on_idle_row(int base);
     cmd_t  c;
     lreq_t r;
@@ -1872,7 +1875,9 @@ module acb_tb;
     put_desc(42'h58_0001, 48'h0015_0000_0000, 64, 0, 1, 1, 1);
     for (int rep = 0; rep < 4; rep++) begin
       wait_lanes(200);
-      push(0, mk(OP_LOAD, 0, word_addr(COPY_ROW0 + 20 + rep, 0, 5), '0, 8'h00));
+      for (int k = 0; k < 3; k++) begin
+        push(0, mk(OP_LOAD, 0, word_addr(COPY_ROW0 + 20 + rep, 0, 5), '0, 8'h00));
+      end
       wait_lanes(200);
       hold_data = 1;
       first     = copies.size();
