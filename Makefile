@@ -85,7 +85,7 @@ signoff:
 	  $(MAKE) --no-print-directory top-spef || status=1; \
 	  top_spef="$(ROUTER_TOP_SPEF)"; \
 	fi; \
-	for target in scan-sim-bank_group scan-sim-copy_engine scan-sim-acb xprop-sim flat-timing \
+	for target in scan-sim-bank_group scan-sim-copy_engine scan-sim-acb xprop-sim flat-timing ir-spread \
 	    measure-clocks measure-vt-bank_group measure-vt-copy_engine measure-vt-acb \
 	    check-routed-bank_group check-routed-copy_engine check-routed-acb; do \
 	  echo "--- $$target"; \
