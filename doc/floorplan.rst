@@ -375,21 +375,19 @@ the top read 2.52% and 2.44% (run 020).
 8 Results
 =========
 
-The routed figures below come from the project's own scripts and the
-sign-off runs on the routed designs of run 020 (whole sign-off) and runs 021
-and 022 (partial sign-off after the partitions' outputs were bounded in
-slew). Earlier figures are kept in the run records.
+The routed figures below come from the project's own scripts and the whole
+sign-off runs of run 025, on the layouts of runs 023 and 024. Earlier figures
+are kept in the run records.
 
 ============== ============ ============ =============== ==================
-Level          utilisation  violations   above 100% at   sign-off items
-               after route  after route  global route    open (latest)
+Level          utilisation  violations   gcell edges     sign-off items
+               after route  after route  over capacity   open
 ============== ============ ============ =============== ==================
-bank group     53.98%       0            7.4%            setup (run 021)
-copy engine    52.59%       0            17.1%           none in runs 021
-                                                         and 022
-top            n/a          0            0.2%            setup, hold, the
-                                                         group view's
-                                                         period (run 022)
+bank group     53.45%       0            n/a             output setup
+copy engine    52.48%       0            n/a             none (PASS)
+top            n/a          0            195             slew at 2 pins,
+                                                         the drop reading
+                                                         (a tool case)
 ============== ============ ============ =============== ==================
 
 Every level routes clean since run 020. The top's strip no longer limits its
@@ -398,6 +396,6 @@ strip, sit in the copy engine. The channels' M6 straps keep 1 um from the
 partitions' side edges, where their ends had broken spacing with the edge
 pins' wires (run 020).
 
-The top's tree clocks the partitions' registers 13 to 35 ps before its own
-at the slow corner and within 9 ps at the fast corner (run 022, ``make
-measure-clocks``).
+The mean clock arrival at the registers at the slow corner is 390.1 ps in
+the top, 372.1 to 386.3 ps in the groups and 368.4 ps in the copy engine
+(run 025, ``make flat-timing``).

@@ -596,6 +596,14 @@ RTL, except where the table says otherwise.
        6.4 and 9.2), where the two designs do not differ. It sets no issue
        rate while the fabric stalls, so the lost cycle after a stall is
        within it.
+   * - top 3 and 100, draw of run 025
+     - ``!empty_q`` forced to 1 in the valid of lane 1's port of group 3;
+       ``!kept[i]`` inverted in the tail of group 1's update queue
+     - none
+     - Not answered. Both are in the bank group's RTL of run 024 (the lane
+       port's dropped empty store and the queue that takes the pins in every
+       cycle), which the top's draw reaches through the groups. No case was
+       written.
    * - top 102
      - ``pin_active`` forced to 1 for port 4 of bank group 2
      - ``conflicts``

@@ -117,3 +117,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 024t4,2026-12-21,bank_group,5_route,,,,,30,,28050,output registers 2 um from their pins after global placement; 30 violations left; not kept
 024t5,2026-12-21,bank_group,5_1_grt,,,,17.2,,,28050,output registers alone at 8 um; global route over capacity at the east edge; not kept
 024,2026-12-21,bank_group,signoff-slack,1.4,,16.1,,,53.45,28050,t3 layout rebuilt; register setup met at every corner; output setup -20.7 ps (43 ends); SLVT 13.6%; partial sign-off
+025,2026-12-21,copy_engine,signoff,15.8,,14.2,,0,52.42,32700,whole sign-off on the layout of run 023 with --record; SIGNOFF PASS (27 passed); IR 0.315%
+025,2026-12-21,bank_group,signoff,-20.7,,16.1,,0,53.31,28042,whole sign-off on the layout of run 024 with --record; OPEN on output setup alone (43 ends); IR 0.298%
+025,2026-12-21,acb,flat,10.7,0.0,0.1,,,,,flat timing over all levels with sign-off parasitics: setup +10.7 ps (SS), hold +5.0 ps (SS) and +0.1 ps (FF)

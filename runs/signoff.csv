@@ -24,34 +24,34 @@ bank_group,bench_ls_bytes_per_cycle,64
 bank_group,bench_mixed_window_end_ns,4689
 bank_group,bench_mixed_window_start_ns,3570
 bank_group,bench_wake_latency_cycles,11
-bank_group,cell_area_um2,5127.52
+bank_group,cell_area_um2,4991.84
 bank_group,core_area_um2,20058.2
 bank_group,die_area_um2,20541.7
-bank_group,excepted_endpoints,9280
+bank_group,excepted_endpoints,9216
 bank_group,exceptions,4
-bank_group,hold_slack_ns,0.018252
+bank_group,hold_slack_ns,0.016084
 bank_group,max_delays_ns,0.888
 bank_group,period_ns,0.888
-bank_group,power_mw,59.1726
-bank_group,setup_slack_ns,-0.039668
-bank_group,synth_cells,28643
-bank_group,timed_endpoints,25494
-bank_group,wire_length_um,514754
+bank_group,power_mw,59.8678
+bank_group,setup_slack_ns,-0.020721
+bank_group,synth_cells,28042
+bank_group,timed_endpoints,25430
+bank_group,wire_length_um,512131
 copy_engine,bench_copy_bytes_per_cycle,64
 copy_engine,bench_load_latency_cycles,6
 copy_engine,bench_ls_bytes_per_cycle,64
 copy_engine,bench_mixed_window_end_ns,4689
 copy_engine,bench_mixed_window_start_ns,3570
 copy_engine,bench_wake_latency_cycles,11
-copy_engine,cell_area_um2,6763.37
+copy_engine,cell_area_um2,6733.47
 copy_engine,core_area_um2,17074.4
 copy_engine,die_area_um2,17740.2
 copy_engine,excepted_endpoints,0
 copy_engine,exceptions,2
-copy_engine,hold_slack_ns,0.011995
+copy_engine,hold_slack_ns,0.014217
 copy_engine,period_ns,0.888
-copy_engine,power_mw,31.5811
-copy_engine,setup_slack_ns,0.018975
+copy_engine,power_mw,31.5079
+copy_engine,setup_slack_ns,0.015786
 copy_engine,synth_cells,32700
 copy_engine,timed_endpoints,44302
-copy_engine,wire_length_um,730847
+copy_engine,wire_length_um,759341

@@ -23,52 +23,65 @@ is a whole `make signoff` from a clean clone into an empty build folder.
 
 After run 020 the partitions' outputs were bounded in slew, the wait order
 stores its winning word through a register in each lane, and the wait
-table's assertions start only after a held reset. These were judged by
-partial sign-off runs of the top (runs 021 and 022) and whole runs of the
-partitions (run 022), not by a whole `make signoff`. On these layouts the
-bank group is OPEN on setup alone, and the copy engine passes 27 checks and
-fails only `record`, because its wire length is 3.2% over the figure that
-`runs/signoff.csv` holds from run 020; no run with `--record` was made at
-this commit.
+table's assertions start only after a held reset (runs 021 and 022).
+
+Runs 023 and 024 were made after the machine was replaced, and every level
+was first rebuilt from the committed files. The top's command, wake and
+fabric pins now stand under the copy engine's pins of the same names; the
+lanes' send slots and in-flight bits are clocked early after the tree and
+the groups' clock pins are evened; the top's M8 and M9 straps are 2 um wide
+every 6 um; and sign-off feeds the top at the bump pads (run 023). The bank
+group's port registers take no enable or decode from the pins, its tree is
+built from SLVT buffers and its SRAMs are clocked from the register tree
+(run 024). On these layouts the top meets setup and hold at partial
+sign-off, and the bank group's registers meet setup at every corner, but
+43 of its outputs miss by up to 20.7 ps. Sign-off reads the top's drop over
+its share because it takes each partition's current in along one column;
+`make ir-spread`, the project's own check with the current spread over each
+partition's columns, reads 0.80% against 2.0% (review F-8). The strip's
+global route is still over its adjusted capacity by a track at up to 195
+gcell edges, although detailed routing closes (review F-9).
 
 The RTL was frozen at commit d9311d9. It changed after the freeze for the
 reasons that the reports gave: the wait table's entries into the copy
 engine (the top's route, review F-1), the wait order back into the top (a
 held wait's round trip, sign-off slack), the store register through the
 lanes (the top's slack), and the assertions' reset guard (gate-level
-simulation). The RTL is frozen again at commit d1e2c09, and the south-edge
-pin order that the load-store neighbour faces is unchanged (Lorient-ACB
-Interface, section 8). A later RTL change needs a reason from a report, a
-review or a failing test.
+simulation), and the bank group's port registers (sign-off slack, review
+F-3, run 024). The RTL is frozen again at commit e091034, and the
+south-edge pin order that the load-store neighbour faces is unchanged
+(Lorient-ACB Interface, section 8). A later RTL change needs a reason from a
+report, a review or a failing test.
 
 The table below lists every target of the specification against what has
 been measured. Each figure names the run that made it, and `runs/` holds the
 records. Run 020 was made with the flow of commit 951a618, runs 021 and 022
-with that of commit d1e2c09.
+with that of commit d1e2c09, and runs 023 and 024 with those of the commits
+their records name.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | copy engine met (+19.6 ps); bank group -33.3 ps (223 ends); top -36.3 ps (76 ends); flat across all levels -24.1 ps | runs 021 and 022 (partial sign-off, `make flat-timing`) |
-| Hold at FF, 8 ps uncertainty | >= 0 | both partitions met (+16.3 and +18.0 ps); top -5.3 ps (15 ends); flat -5.5 ps at FF and -2.0 ps at SS | runs 020 to 022 |
-| Routing | no open, no rule fault | all three levels route with no violation | run 020 |
-| DRC, LVS | clean | pass at every level | run 020 |
-| Slew, capacitance, fanout | within the library's limits | pass at every level | runs 021 and 022 |
-| Static IR drop | 2.0% top, 0.5% each partition | bank group 0.306% (VDD) and 0.266% (VSS), copy engine 0.315% and 0.296%; top 2.52% (VDD) and 2.44% (VSS), over its share even when fed over all its M9 straps rather than at the bump sites | run 020 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | copy engine met (+15.8 ps); bank group registers met, outputs -20.7 ps (43 ends); top met; flat across all levels +10.7 ps | run 025 (whole sign-off of each level, `make flat-timing`) |
+| Hold at FF, 8 ps uncertainty | >= 0 | copy engine +14.2 ps, bank group +16.1 ps, top met; flat +0.1 ps at FF and +5.0 ps at SS | run 025 |
+| Routing | no open, no rule fault | all three levels route with no violation; the top's global route is over its adjusted capacity at up to 195 gcell edges by a track (review F-9) | runs 024 and 025 |
+| DRC, LVS | clean | pass at both partitions (run 025); the top passed in run 020, and its run 025 is in section 4 of that record | run 025 |
+| Slew, capacitance, fanout | within the library's limits | pass at both partitions; the top has 2 pins over the slew limit by 5 and 4 ps | run 025 |
+| Static IR drop | 2.0% top, 0.5% each partition | bank group 0.298%, copy engine 0.315%; top 0.79% (VDD) and 0.73% (VSS) by `make ir-spread`, which stands in for sign-off's 2.50% and 3.14% (review F-8) | run 025 |
 | Load-store rate, conflict-free | >= 64 B/cycle | 64 | bench `test=workload` |
 | Load latency, conflict-free | <= 7 cycles | 6 | bench `test=workload` |
 | Copy rate at `TAGS` cycles of fabric latency | >= 64 B/cycle | 64 | bench `test=workload` |
 | Wake after the last sector | <= 13 cycles | 11 at the default seed; worst 13 over seeds 1 to 10 | bench `test=workload`; run 011 (`make wake-seeds`) |
 | Coverage | >= 90% of lines and branches | passes at every level | sign-off `coverage`, in CI |
-| Mutants | sign-off's bars | pass at every level: bank group 93.3%, copy engine 96.7%, top 96.7% | sign-off `mutants`, in CI |
-| Gate-level simulation | the bench passes on the netlists | pass at every level from every start | run 022 (partial sign-off) |
-| SLVT share | <= 25% of cells | bank group 14.0%, copy engine 13.2%, top 17.8% of the routed logic cells | run 022 (`make measure-vt-LEVEL`) |
-| Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 53.98% and 52.59% | run 021 (`make check-routed-LEVEL`); 53.84% and 52.53% by sign-off, run 022 |
+| Mutants | sign-off's bars | pass at every level: bank group 93.3%, copy engine 96.7%, top 96.7% (draws before run 025; the top's draw of run 025 has two new survivors, listed in the test plan) | sign-off `mutants`, in CI |
+| Gate-level simulation | the bench passes on the netlists | pass at every level | run 025 |
+| SLVT share | <= 25% of cells | bank group 13.6%, copy engine 7.4%, top 16.1% of the routed logic cells | run 025 (`make measure-vt-LEVEL`) |
+| Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 53.45% and 52.48% | run 025 (`make check-routed-LEVEL`); 53.31% and 52.42% by sign-off |
 | Outline | about 2:1, long side south | 494.9 x 233.3 um (2.12:1) | floorplan, run 020 |
-| Top channels | <= 12 um | 11.2 to 11.9 um | run 022 (`make check-routed-acb`) |
-| Cells | about 119,000 | 158,910 after synthesis (4 x 28,651 + 32,703 + 11,603) | run 022 |
-| Scan | every chain shifts | 12 chains of the routed top, 0 mismatches | run 022 (`make scan-sim-acb`) |
-| Control outputs after reset | known | all 7 known from reset on | run 022 (`make xprop-sim`) |
-| Partition clock at its ports | balanced to the partitions' insertion | partitions' registers 13 to 35 ps (SS) before the top's, within 9 ps at FF | run 022 (`make measure-clocks`) |
+| Top channels | <= 12 um | 11.2 to 11.9 um | run 025 (`make check-routed-acb`) |
+| Cells | about 119,000 | 156,506 after synthesis (4 x 28,050 + 32,703 + 11,603) | run 024 |
+| Scan | every chain shifts | all chains of every level, 0 mismatches | run 025 (`make scan-sim-LEVEL`) |
+| Control outputs after reset | known | all 7 known from reset on | run 025 (`make xprop-sim`) |
+| Partition clock at its ports | balanced to the partitions' insertion | mean arrival at SS: top 390.1 ps, groups 372.1 to 386.3 ps, copy engine 368.4 ps | run 025 (`make flat-timing`, `make measure-clocks`) |
 
 `TAGS`, the number of copy reads at the fabric, is 128: the first synthesis
 gave 148,800 cells at 256 and 148,300 at 128, and the specification asks for
@@ -77,9 +90,9 @@ the value that comes nearest the estimate of 119,000 cells.
 The open items are listed in `signoff/pending`, each with its figure, and in
 the Lorient-ACB Design Review, section 7.
 
-![Top level after routing (run 022)](doc/images/acb_routed.png)
+![Top level after routing (run 025)](doc/images/acb_routed.png)
 
-The picture shows the routed top of run 022: the four bank groups in the
+The picture shows the routed top of run 025: the four bank groups in the
 corners, the copy engine in the middle column, and the top's logic in the
 12 um channels and the south strip that holds every pin.
 
@@ -101,12 +114,14 @@ also say which tool runs each step.
 | `make route-LEVEL`, `make final-LEVEL` | routing, fill, GDS and the final DEF and netlist |
 | `make abstract-LEVEL` | a partition's LEF and timing views, one corner a session |
 | `make layouts` | every level from synthesis to GDS, the partitions first |
-| `make signoff` | `make layouts`, the sign-off command at every level, and the own checks below |
+| `make signoff` | `make layouts`, the sign-off command at every level, and the own checks below, `make ir-spread` among them |
 | `make check-routed-LEVEL` | utilisation, keep-outs, pins, chains and layers of the routed design |
 | `make scan-sim-LEVEL` | scan shift through every chain of a netlist |
 | `make xprop-sim` | four-state simulation of the top's netlist: every control output known from reset on |
 | `make flat-timing`, `make measure-clocks` | flat timing over all levels with each partition's parasitics, and clock insertion and skew at the partition ports |
 | `make measure-vt-LEVEL` | SLVT share of a final netlist |
+| `make ir-spread` | the top's static drop with each partition's current spread over its columns, which stands in for sign-off's reading of the top (after sign-off; `make ir-spread-bad-input` must fail) |
+| `make bump-sources` | sign-off's feed points of the top under its bump pads, from the routed DEF |
 | `make model` | the protocol and pipeline models (outside CI) |
 | `make pictures` | the routed layouts' pictures in `doc/images` |
 | `signoff run signoff/LEVEL.toml` | sign-off of one level |
