@@ -346,7 +346,9 @@ Each open case has its figure in the sign-off open items.
        175 ps at SS), and the SRAMs are clocked from the register tree.
        Register setup then passes at every corner (+1.4 ps at SS). Output
        setup still misses by 20.7 ps on 43 ends (``lane_ret_data``,
-       ``lane_stall``, ``event_*`` and the ``far_req`` feedthrough).
+       ``lane_stall``, ``event_*`` and the ``far_req`` feedthrough), while
+       flat timing of the whole unit meets (run 025), so the miss lies in how
+       the period is split at those outputs.
    * - F-6
      - A partition output drives a channel and its neighbour's pin, which
        the partition's own check of 4 fF does not see. The copy engine's view
@@ -405,7 +407,9 @@ Each open case has its figure in the sign-off open items.
        one, the groups' clock pins are evened to within 10 ps, and repair
        keeps 15 ps of setup and 10 ps of hold in hand. The top met setup by
        1.5 ps and hold by 3.5 ps (run 023h, partial sign-off on the bank
-       group of run 022).
+       group of run 022), and meets both again when rebuilt on the bank
+       group of run 024 (run 025); flat timing across all levels meets setup
+       by 10.7 ps and hold by 0.1 ps.
    * - F-4
      - A clock buffer at a row end beside the macros dropped 0.51% (bank
        group, VSS) and 0.58% (copy engine, VDD) against the 0.5% share, because
