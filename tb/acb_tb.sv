@@ -1910,22 +1910,26 @@ module acb_tb;
   endtask
 
   // A store with mask 0 and the codes 6 and 7 do not take the bank, so a
-  // load of a lower lane to that bank in the same cycle is not delayed
+  // load of a lower lane to that bank in the same cycle is not delayed. Each
+  // lane sends every kind into every group, because each group port drops
+  // them on its own.
   task automatic no_ops_beside_loads(int base);
     lreq_t r;
     for (int g = 0; g < GROUPS; g++) begin
       for (int h = 1; h < LANES; h++) begin
-        wait_lanes(200);
-        ticks(2);
-        case (h % 3)
-          0:       push(h, mk(3'd6, h, word_addr(40 + h, g, h), '1, 8'hFF));
-          1:       push(h, mk(3'd7, h, word_addr(40 + h, g, h), '1, 8'h00));
-          default: push(h, mk(OP_STORE, h, word_addr(40 + h, g, h), '1, 8'h00));
-        endcase
-        r = mk(OP_LOAD, 0, word_addr(48 + h, g, h), '0, 8'h00);
-        r.measure = 3;
-        r.aux     = base;
-        push(0, r);
+        for (int kind = 0; kind < 3; kind++) begin
+          wait_lanes(200);
+          ticks(2);
+          case (kind)
+            0:       push(h, mk(3'd6, h, word_addr(40 + h, g, h), '1, 8'hFF));
+            1:       push(h, mk(3'd7, h, word_addr(40 + h, g, h), '1, 8'h00));
+            default: push(h, mk(OP_STORE, h, word_addr(40 + h, g, h), '1, 8'h00));
+          endcase
+          r = mk(OP_LOAD, 0, word_addr(48 + h, g, h), '0, 8'h00);
+          r.measure = 3;
+          r.aux     = base;
+          push(0, r);
+        end
       end
     end
     wait_lanes(200);
