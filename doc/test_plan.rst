@@ -269,10 +269,11 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        of the stored word after the wake. A one-word sector write to bank 0 of
        group 0 on the row of lane 0's last three requests, followed by eight
        loads of other rows of that bank, each of which must return at the
-       conflict-free latency. A store with mask 0 or op code 6 or 7 from every
-       lane 1 to 7 into each group, beside a load of lane 0 to the same bank in
-       the same cycle, which must return at the conflict-free latency. Random
-       traffic on two banks per group, then on all banks.
+       conflict-free latency. A store with mask 0, op code 6 and op code 7
+       from every lane 1 to 7 into each group, each beside a load of lane 0 to
+       the same bank in the same cycle, which must return at the
+       conflict-free latency. Random traffic on two banks per group, then on
+       all banks.
      - DR-02, second review case 4
      -
    * - ``hazards``
@@ -596,14 +597,33 @@ RTL, except where the table says otherwise.
        6.4 and 9.2), where the two designs do not differ. It sets no issue
        rate while the fabric stalls, so the lost cycle after a stall is
        within it.
-   * - top 3 and 100, draw of run 025
-     - ``!empty_q`` forced to 1 in the valid of lane 1's port of group 3;
-       ``!kept[i]`` inverted in the tail of group 1's update queue
+   * - top 3, draw of run 025
+     - ``!empty_q`` forced to 1 in the valid of port 1 of bank group 3
+     - ``conflicts``
+     - A store with mask 0 from lane 6, which is port 1 of the mirrored
+       group 3, is taken as a request and wins the bank over lane 0's load,
+       which then returns a cycle late. The case gave each lane one kind of
+       no-op by its number, and lane 6 sent only op code 6. Every lane 1 to 7
+       now sends all three kinds into every group. With the mutation, lane
+       0's load of 0x06de returned after 7 cycles instead of 6.
+   * - top 100, draw of run 025
+     - ``!kept[i]`` inverted for entry 7 in the tail of bank group 1's update
+       queue
      - none
-     - Not answered. Both are in the bank group's RTL of run 024 (the lane
-       port's dropped empty store and the queue that takes the pins in every
-       cycle), which the top's draw reaches through the groups. No case was
-       written.
+     - Not observable in this unit. The mutated tail differs from the RTL
+       only when seven entries are kept after a pop, where a push is lost
+       instead of written into entry 7, or when all eight are taken, where
+       entry 7 loads the pins. The copy engine registers ``update_full`` and
+       then its update, so a push at edge *k* needs at most three entries
+       after edge *k* - 3, and the queue never holds more than six. The
+       specification lets an engine send four updates after the flag rises
+       (Lorient-ACB Specification, section 5.8), so entries 6 and 7 are
+       needed by it but never filled here, and no stimulus at the pins
+       reaches them. The bank group's own draw uses this bench, so the same
+       holds there. With the mutation written by hand into a copy of the RTL
+       (group 1 only), every run passed. A count added to that copy read at
+       most six entries, in group 1 in the ``copies`` run, and at most three
+       in every other group and run.
    * - top 102
      - ``pin_active`` forced to 1 for port 4 of bank group 2
      - ``conflicts``
@@ -634,6 +654,8 @@ The following are not checked, or are checked only through their effects.
   met no room and no pop at one to four of the eight offsets of each bank,
   and the queue reached six entries. A change of pipeline timing can move
   these cases off their conditions without any check failing.
+* Entries 6 and 7 of each group's update queue are never filled by the
+  copy engine, so no run reaches them (section 5, top 100).
 * The priority of the copy engine's barrier updates (channel 8) over the lanes
   has no directed test.
 * The saturation of ``UNKNOWN_TAGS`` at 0xFFFFFFFF and the wrapping of the
