@@ -24,15 +24,16 @@ Level          Verdict                      Open or failed
 ============== ============================ ==============================================
 copy engine    PASS, 27 passed              none
 bank group     OPEN, 26 passed              slack: output setup -20.7 ps (43 ends)
-top            see section 4                electrical: slew at 2 pins; slack: a pending
-                                            row with nothing under it; ir: open as a tool
-                                            case
+top            FAIL, 25 passed              electrical: slew at 2 pins; slack: a pending
+                                            row with nothing under it; open: ir (a tool
+                                            case), levels
 ============== ============================ ==============================================
 
 .. code-block:: text
 
     SIGNOFF PASS copy_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
     SIGNOFF OPEN bank_group (not signed off): 26 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF FAIL acb (not signed off): 25 passed; failed: slack, electrical; open: ir, levels; not applicable: frozen, antenna, rebuilt, faults, record
 
 The figures of the partitions are listed below.
 
@@ -72,14 +73,20 @@ at its outputs, not from a path of the whole unit that misses.
 4 The top
 =========
 
-The top meets setup and hold at sign-off, and its clocks check passes. Its
+The top meets setup (+14.8 ps) and hold (+0.02 ps) at sign-off, and its
+clocks, routing, DRC, LVS and gate-level simulation pass, the DRC with the
+new M8 and M9 straps. Its
 slew check fails at two pins by 5 and 4 ps, the input of a winning-word
 register in the wait order and a far request into the copy engine, which the flow's
 repair left and no ECO stage on the routed top yet mends. Its slack check
 fails only on the pending row for the bank group's period, which the new
 bank group no longer needs; the row is removed. Sign-off reads its drop at
 2.50% (VDD) and 3.14% (VSS), for the reason that review F-8 gives, and
-``make ir-spread`` stands in.
+``make ir-spread`` stands in. Its levels check found no partition run that
+had judged the partitions' GDS inside the top's: the top's GDS was merged in
+another build folder from copies of those files, whose headers carry their
+own write times. With the pending rows as committed after the run (the
+period row removed, the slew pins listed), its verdict would be OPEN.
 
 The top's mutant check passes, with three survivors: 10 (argued in the
 test plan), and 3 and 100 in the bank group's new lane port and update

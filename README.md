@@ -33,9 +33,13 @@ the groups' clock pins are evened; the top's M8 and M9 straps are 2 um wide
 every 6 um; and sign-off feeds the top at the bump pads (run 023). The bank
 group's port registers take no enable or decode from the pins, its tree is
 built from SLVT buffers and its SRAMs are clocked from the register tree
-(run 024). On these layouts the top meets setup and hold at partial
-sign-off, and the bank group's registers meet setup at every corner, but
-43 of its outputs miss by up to 20.7 ps. Sign-off reads the top's drop over
+(run 024). Each level's sign-off then ran whole (run 025). The copy engine
+is signed off (SIGNOFF PASS). The bank group is OPEN on output setup alone:
+its registers meet setup at every corner, but 43 of its outputs miss by up
+to 20.7 ps, while flat timing of the whole unit meets setup by 10.7 ps and
+hold by 0.1 ps. The top meets setup and hold and passes routing, DRC, LVS
+and gate-level simulation, and fails slew at two pins by 5 and 4 ps, which
+no ECO stage mends yet. Sign-off reads the top's drop over
 its share because it takes each partition's current in along one column;
 `make ir-spread`, the project's own check with the current spread over each
 partition's columns, reads 0.80% against 2.0% (review F-8). The strip's
@@ -61,10 +65,10 @@ their records name.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | copy engine met (+15.8 ps); bank group registers met, outputs -20.7 ps (43 ends); top met; flat across all levels +10.7 ps | run 025 (whole sign-off of each level, `make flat-timing`) |
+| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | copy engine met (+15.8 ps); bank group registers met, outputs -20.7 ps (43 ends); top met (+14.8 ps); flat across all levels +10.7 ps | run 025 (whole sign-off of each level, `make flat-timing`) |
 | Hold at FF, 8 ps uncertainty | >= 0 | copy engine +14.2 ps, bank group +16.1 ps, top met; flat +0.1 ps at FF and +5.0 ps at SS | run 025 |
 | Routing | no open, no rule fault | all three levels route with no violation; the top's global route is over its adjusted capacity at up to 195 gcell edges by a track (review F-9) | runs 024 and 025 |
-| DRC, LVS | clean | pass at both partitions (run 025); the top passed in run 020, and its run 025 is in section 4 of that record | run 025 |
+| DRC, LVS | clean | pass at every level | run 025 |
 | Slew, capacitance, fanout | within the library's limits | pass at both partitions; the top has 2 pins over the slew limit by 5 and 4 ps | run 025 |
 | Static IR drop | 2.0% top, 0.5% each partition | bank group 0.298%, copy engine 0.315%; top 0.79% (VDD) and 0.73% (VSS) by `make ir-spread`, which stands in for sign-off's 2.50% and 3.14% (review F-8) | run 025 |
 | Load-store rate, conflict-free | >= 64 B/cycle | 64 | bench `test=workload` |
@@ -72,7 +76,7 @@ their records name.
 | Copy rate at `TAGS` cycles of fabric latency | >= 64 B/cycle | 64 | bench `test=workload` |
 | Wake after the last sector | <= 13 cycles | 11 at the default seed; worst 13 over seeds 1 to 10 | bench `test=workload`; run 011 (`make wake-seeds`) |
 | Coverage | >= 90% of lines and branches | passes at every level | sign-off `coverage`, in CI |
-| Mutants | sign-off's bars | pass at every level: bank group 93.3%, copy engine 96.7%, top 96.7% (draws before run 025; the top's draw of run 025 has two new survivors, listed in the test plan) | sign-off `mutants`, in CI |
+| Mutants | sign-off's bars | pass at every level: bank group 90.0% in run 025 (93.3% with the later case for mutant 19), copy engine 96.7%, top 96.7% at its earlier draw; the survivors of run 025's draw are answered or argued in the test plan | run 025; sign-off `mutants`, in CI |
 | Gate-level simulation | the bench passes on the netlists | pass at every level | run 025 |
 | SLVT share | <= 25% of cells | bank group 13.6%, copy engine 7.4%, top 16.1% of the routed logic cells | run 025 (`make measure-vt-LEVEL`) |
 | Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 53.45% and 52.48% | run 025 (`make check-routed-LEVEL`); 53.31% and 52.42% by sign-off |
