@@ -76,7 +76,7 @@ their records name.
 | Copy rate at `TAGS` cycles of fabric latency | >= 64 B/cycle | 64 | bench `test=workload` |
 | Wake after the last sector | <= 13 cycles | 11 at the default seed; worst 13 over seeds 1 to 10 | bench `test=workload`; run 011 (`make wake-seeds`) |
 | Coverage | >= 90% of lines and branches | passes at every level | sign-off `coverage`, in CI |
-| Mutants | sign-off's bars | pass at every level: bank group 90.0% in run 025 (93.3% with the later case for mutant 19), copy engine 96.7%, top 96.7% at its earlier draw; the survivors of run 025's draw are answered or argued in the test plan | run 025; sign-off `mutants`, in CI |
+| Mutants | sign-off's bars | pass at every level: bank group 90.0% in run 025 and 93.3% with the later case for its mutant 19, copy engine 96.7%, top 96.7% (control 95.0%) with the case for its mutant 3; the survivors left are argued in the test plan | run 025 and the checks after it; sign-off `mutants`, in CI |
 | Gate-level simulation | the bench passes on the netlists | pass at every level | run 025 |
 | SLVT share | <= 25% of cells | bank group 13.6%, copy engine 7.4%, top 16.1% of the routed logic cells | run 025 (`make measure-vt-LEVEL`) |
 | Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 53.45% and 52.48% | run 025 (`make check-routed-LEVEL`); 53.31% and 52.42% by sign-off |
