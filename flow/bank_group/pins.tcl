@@ -57,17 +57,28 @@ proc far_edge_bits {set} {
 # ------------------------------------------------------------------
 
 # M5 alone, so the mirrored copies keep their pins on the top's tracks.
-# Port p's lane also feeds the far group through set 3-p, so both stand
-# together above that lane's registers in the strip. The events come last,
-# at the inner corner, facing the copy engine's event pins across the
-# channel below the group.
+# Port p's lane also feeds the group across through far set 3-p. The two
+# sets alternate bit by bit, so that each request bit's pins and each
+# return bit's pins stand side by side: the top's lane register that drives
+# both, or the return merge that takes both, then sits over one spot of the
+# strip. Set after set, the two pins of a bit stood 23 um apart, and every
+# bit ran that far along the strip (review F-9). The events come last, at
+# the inner corner, facing the copy engine's event pins across the channel
+# below the group.
+proc paired_bits {port} {
+  set bits {}
+  foreach own [lane_port_bits $port] far [far_set_bits [expr {3 - $port}]] {
+    lappend bits $own $far
+  }
+  return $bits
+}
 set south {}
 foreach port {0 1} {
-  lappend south {*}[lane_port_bits $port] {*}[far_set_bits [expr {3 - $port}]]
+  lappend south {*}[paired_bits $port]
 }
 lappend south clk rst_n scan_en {*}[port_bits scan_in 1] {*}[port_bits scan_out 1] group_mirror
 foreach port {2 3} {
-  lappend south {*}[lane_port_bits $port] {*}[far_set_bits [expr {3 - $port}]]
+  lappend south {*}[paired_bits $port]
 }
 set events [concat [port_bits event_kind 3] [port_bits event_bank 5] [port_bits event_row 15] \
   [port_bits event_phase 1] [port_bits event_warp 11]]
