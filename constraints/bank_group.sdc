@@ -91,12 +91,12 @@ set_input_delay  {*}$outside -min $register_min $lane_in
 
 # Lane returns, near to the top and far through the copy engine merge
 set lane_out [get_ports {lane_ret_valid lane_ret_data}]
-set_output_delay {*}$outside -max 700 $lane_out
+set_output_delay {*}$outside -max 665 $lane_out
 set_output_delay {*}$outside -min   0 $lane_out
 
 # Lane order: stall out to the OR in the copy engine, kill back into G1 of
 # every group
-set_output_delay {*}$outside -max 720           [get_ports lane_stall]
+set_output_delay {*}$outside -max 690           [get_ports lane_stall]
 set_output_delay {*}$outside -min   0           [get_ports lane_stall]
 set_input_delay  {*}$outside -max 395           [get_ports lane_kill]
 set_input_delay  {*}$outside -min $register_min [get_ports lane_kill]
@@ -114,8 +114,8 @@ set_output_delay {*}$outside -max 700 [get_ports update_full]
 set_output_delay {*}$outside -min   0 [get_ports update_full]
 
 # Far lanes through this group's area. Requests run from the top's lane
-# queues in the strip to the copy engine's crossing set, 253 ps from pin to
-# pin (200 in, 495 out). Returns run from the copy engine's crossing set to
+# queues in the strip to the copy engine's crossing set, 223 ps from pin to
+# pin (200 in, 465 out). Returns run from the copy engine's crossing set to
 # the top's return merge, 238 ps from pin to pin (400 in, 250 out).
 set far_req_in  [get_ports {far_req_in_valid far_req_in_op far_req_in_warp far_req_in_row
                             far_req_in_bank far_req_in_data far_req_in_mask}]
@@ -123,7 +123,7 @@ set far_req_out [get_ports {far_req_out_valid far_req_out_op far_req_out_warp fa
                             far_req_out_bank far_req_out_data far_req_out_mask}]
 set_input_delay  {*}$outside -max 200           $far_req_in
 set_input_delay  {*}$outside -min $register_min $far_req_in
-set_output_delay {*}$outside -max 495 $far_req_out
+set_output_delay {*}$outside -max 465 $far_req_out
 set_output_delay {*}$outside -min   0 $far_req_out
 
 # A return comes through the copy engine's crossing straight from the far
@@ -137,7 +137,7 @@ set_output_delay {*}$outside -min   0 $far_ret_out
 
 # Events to the event stage in the copy engine
 set event_out [get_ports {event_kind event_bank event_row event_phase event_warp}]
-set_output_delay {*}$outside -max 670 $event_out
+set_output_delay {*}$outside -max 640 $event_out
 set_output_delay {*}$outside -min   0 $event_out
 
 # Reset from the top's synchroniser

@@ -91,11 +91,11 @@ input_ns = [0.060, 0.700]
 
 [[timing.port]]
 name      = "lane_ret_*"
-output_ns = [0.0, 0.700]
+output_ns = [0.0, 0.665]
 
 [[timing.port]]
 name      = "lane_stall"
-output_ns = [0.0, 0.720]
+output_ns = [0.0, 0.690]
 
 [[timing.port]]
 name     = "far_req_in_*"
@@ -103,7 +103,7 @@ input_ns = [0.060, 0.200]
 
 [[timing.port]]
 name      = "far_req_out_*"
-output_ns = [0.0, 0.495]
+output_ns = [0.0, 0.465]
 
 [[timing.port]]
 name     = "far_ret_in_*"
@@ -115,7 +115,7 @@ output_ns = [0.0, 0.250]
 
 [[timing.port]]
 name      = "event_*"
-output_ns = [0.0, 0.670]
+output_ns = [0.0, 0.640]
 
 [[timing.port]]
 name      = "scan_*"
