@@ -20,6 +20,8 @@ export OPENROAD_EXE ?= /usr/local/bin/laypnr
 # where the worst cannot meet (run 023).
 FLOW_TOOL_SETTINGS_acb = FLOW_TOOL_HOOK=$(abspath tools/repair_acb.tcl)
 FLOW_TOOL_FILES_acb    = tools/repair_acb.tcl
+FLOW_TOOL_SETTINGS_bank_group = FLOW_TOOL_HOOK=$(abspath tools/repair_bank_group.tcl)
+FLOW_TOOL_FILES_bank_group    = tools/repair_bank_group.tcl
 
 TOOLS_BUILD   ?= build
 SYNTH_THREADS ?= 4
