@@ -36,6 +36,9 @@ FLOW_RESULTS_$(1) := $(abspath $(FLOW_BUILD))/$(1)/orfs/results/asap7/$(1)/base
 FLOW_HOOKS_$(1)   := $(filter-out $(FLOW_REPORTS),$(wildcard $(FLOW_DIR)/$(1)/*.tcl $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/common/*.tcl))
 FLOW_INPUTS_$(1)  ?=
 FLOW_DESIGN_$(1)  := $(shell sed -n 's/^export DESIGN_NAME *= *//p' $(FLOW_DIR)/$(1)/config.mk)
+# The repair stage on the routed wires, for a level whose settings give it
+# a slew margin
+FLOW_ECO_$(1)     := $(if $(shell grep -l '^export ECO_SLEW_MARGIN' $(FLOW_DIR)/$(1)/config.mk),$(FLOW_DIR)/eco/routed_eco.tcl)
 
 FLOW_ORFS_$(1) = env -u MAKEFLAGS -u MFLAGS $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
@@ -58,7 +61,7 @@ $(FLOW_BUILD)/$(1)/tool_settings: FORCE
 # A new netlist, new constraints, a changed hook or new settings start the
 # level over
 $$(FLOW_RESULTS_$(1))/1_2_yosys.v: $$(FLOW_NETLIST_$(1)) $$(FLOW_SDC_$(1)) $$(FLOW_HOOKS_$(1)) $$(FLOW_INPUTS_$(1)) \
-    $(FLOW_BUILD)/$(1)/tool_settings $(FLOW_TOOL_FILES_$(1))
+    $$(FLOW_ECO_$(1)) $(FLOW_BUILD)/$(1)/tool_settings $(FLOW_TOOL_FILES_$(1))
 	mkdir -p $$(FLOW_RESULTS_$(1))
 	rm -f $$(FLOW_RESULTS_$(1))/1_synth.* $$(FLOW_RESULTS_$(1))/2_* $$(FLOW_RESULTS_$(1))/3_*
 	cp $$(FLOW_SDC_$(1)) $$(FLOW_RESULTS_$(1))/1_2_yosys.sdc
@@ -114,10 +117,12 @@ timing-cts-$(1): $(FLOW_BUILD)/$(1)/cts.def
 	  --def $(FLOW_BUILD)/$(1)/cts.def --config $(FLOW_DIR)/$(1)/config.mk \
 	  --lefs $(FLOW_BUILD)/$(1)/cts.lefs | grep -E "^FIGURE (core|cell|macro|utilisation)"
 
-# Global route with its repair, detailed route and fill, then the final
-# database, its reports and the GDS. The final report skips extraction,
-# which refuses a layout with a short, so that a faulty layout still gets
-# its GDS; sign-off extracts its own parasitics.
+# Global route with its repair, detailed route and fill, then the repair
+# stage on the routed wires where the level has one (flow/eco, run once for
+# each new route), then the final database, its reports and the GDS. The
+# final report skips extraction, which refuses a layout with a short, so
+# that a faulty layout still gets its GDS; sign-off extracts its own
+# parasitics.
 .PHONY: route-$(1) final-$(1) groute-$(1)
 
 # Global route alone, to judge a floorplan before detailed routing
@@ -131,6 +136,9 @@ final-$(1): $(FLOW_BUILD)/$(1)/final/$(1).def
 
 $(FLOW_BUILD)/$(1)/final/$(1).def: $(FLOW_BUILD)/$(1)/cts.def
 	$$(FLOW_ORFS_$(1)) route
+	$$(if $$(FLOW_ECO_$(1)),test $$(FLOW_RESULTS_$(1))/5_4_eco.odb -nt $$(FLOW_RESULTS_$(1))/5_3_fillcell.odb || \
+	  $$(FLOW_ORFS_$(1)) run RUN_SCRIPT=$$(FLOW_ECO_$(1)) RUN_LOG_NAME_STEM=5_4_eco FLOW_STAGE=5_route)
+	$$(if $$(FLOW_ECO_$(1)),test $$(FLOW_RESULTS_$(1))/5_4_eco.odb -nt $$(FLOW_RESULTS_$(1))/5_3_fillcell.odb)
 	$$(FLOW_ORFS_$(1)) finish RCX_RULES=
 	mkdir -p $(FLOW_BUILD)/$(1)/final
 	$$(FLOW_ORFS_$(1)) run RUN_SCRIPT=$(FLOW_DIR)/common/export_def.tcl \

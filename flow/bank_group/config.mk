@@ -60,6 +60,13 @@ export POST_CTS_TCL         = $(DESIGN_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN    = 20
 export SETUP_SLACK_MARGIN   = 20
 
+# The repair stage on the routed wires (flow/eco): nets within 10% of their
+# slew limit, and setup short of 10 ps at the slow corner on the extracted
+# wires. After the flow's last repair with its 20 ps in hand, sign-off still
+# read six lane inputs 1 to 6 ps short (run 026).
+export ECO_SLEW_MARGIN      = 10
+export ECO_SETUP_MARGIN     = 10
+
 # ------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------
