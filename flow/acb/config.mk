@@ -45,11 +45,14 @@ export MACRO_ROWS_HALO_Y    = 1.0
 # the upper 5 um of the strip to global placement
 export MACRO_PLACE_HALO     = 1 1
 export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(DESIGN_DIR)/post_pdn.tcl
 
 # ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
 
+# A target of 0.50 spread the strip's cells into the channels and put the
+# global route 778 tracks over capacity (run 026e)
 export PLACE_DENSITY        = 0.60
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
@@ -84,6 +87,12 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_
 # (run 020). Timing is repaired after the tree.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/post_route.tcl
+
+# The repair stage on the routed wires (flow/eco) mends every net with a pin
+# within this many percent of its slew limit on the extracted wires. Sign-off
+# had found two nets over by 1.5% and 1.6% (run 025). The top's setup needs
+# no repair there, so the stage leaves it alone.
+export ECO_SLEW_MARGIN      = 10
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../common/port_buffers.tcl
 
 # ------------------------------------------------------------------
