@@ -24,19 +24,19 @@ bank_group,bench_ls_bytes_per_cycle,64
 bank_group,bench_mixed_window_end_ns,4689
 bank_group,bench_mixed_window_start_ns,3570
 bank_group,bench_wake_latency_cycles,11
-bank_group,cell_area_um2,4991.84
+bank_group,cell_area_um2,5007.69
 bank_group,core_area_um2,20058.2
 bank_group,die_area_um2,20541.7
 bank_group,excepted_endpoints,9216
 bank_group,exceptions,4
-bank_group,hold_slack_ns,0.016084
+bank_group,hold_slack_ns,0.016803
 bank_group,max_delays_ns,0.888
 bank_group,period_ns,0.888
-bank_group,power_mw,59.8678
-bank_group,setup_slack_ns,-0.020721
-bank_group,synth_cells,28042
+bank_group,power_mw,59.9891
+bank_group,setup_slack_ns,0.004177
+bank_group,synth_cells,28074
 bank_group,timed_endpoints,25430
-bank_group,wire_length_um,512131
+bank_group,wire_length_um,513768
 copy_engine,bench_copy_bytes_per_cycle,64
 copy_engine,bench_load_latency_cycles,6
 copy_engine,bench_ls_bytes_per_cycle,64
