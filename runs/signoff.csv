@@ -5,19 +5,19 @@ acb,bench_ls_bytes_per_cycle,64
 acb,bench_mixed_window_end_ns,4689
 acb,bench_mixed_window_start_ns,3570
 acb,bench_wake_latency_cycles,11
-acb,cell_area_um2,3298.61
+acb,cell_area_um2,3210.17
 acb,core_area_um2,115440
 acb,die_area_um2,115440
 acb,excepted_endpoints,924
 acb,exceptions,8
-acb,hold_slack_ns,2.2e-05
+acb,hold_slack_ns,0.00747
 acb,max_delays_ns,0.888
 acb,period_ns,0.888
-acb,power_mw,277.857
-acb,setup_slack_ns,0.014784
+acb,power_mw,281.057
+acb,setup_slack_ns,0.039923
 acb,synth_cells,11598
 acb,timed_endpoints,30922
-acb,wire_length_um,483611
+acb,wire_length_um,419095
 bank_group,bench_copy_bytes_per_cycle,64
 bank_group,bench_load_latency_cycles,6
 bank_group,bench_ls_bytes_per_cycle,64
