@@ -163,9 +163,13 @@ layer and track.
 --------------
 
 The south edge carries lanes 0 to 3 (ports 0 to 3), the far sets that pass
-through the group, the control pins and the events. Each port's pins are
-followed by the far set that carries the same lane to the group across (set
-3 - p after port p), so both stand above that lane's registers in the strip.
+through the group, the control pins and the events. Port p's pins alternate
+bit by bit with those of the far set that carries the same lane to the group
+across (set 3 - p), so that each request bit's two pins, and each return
+bit's two pins, stand side by side above the one register or merge gate of
+the strip that serves both. Until run 026 the far set followed the port's
+pins as a block, every bit's two pins stood 23 um apart, and about 160 nets
+of each lane ran that far along the strip (review F-9).
 The edge uses M5 alone, because a mirrored copy keeps its pins on the top's
 tracks on one vertical layer only (section 6). The 40 event pins take the
 last 80 slots of the edge (x = 185.9 to 194.1 um), next to the inner corner,
@@ -270,8 +274,22 @@ so its nets cross the strip straight. A pin that the copy engine takes stands
 on the free track nearest the engine's pin of the same name, in order. Spread
 evenly over their spans, the commands had crossed the strip up to 30 um east
 of their ports, and the fabric response up to 26 um, and the strip's global
-route was over capacity at the west channel's mouth (run 023). The register
-port, the resets and the scan ports are on the west edge beside the strip.
+route was over capacity at the west channel's mouth (run 023).
+
+A lane's pins stand under the near group's pins of the same bits: group 0's
+for lanes 0 to 3 and the mirrored group 2's for lanes 4 to 7. Each pin's
+place is the least-squares fit to its group pin that keeps the frozen order
+and at least 0.25 um between pins (an isotonic fit), taken to the nearest
+free slot. In the west groups the fit puts each pin within a few um of its
+group pin. The mirrored groups present each lane's bits in the reverse
+order, returns west of requests, so there the fit gathers the lane's pins
+round the middle of its group pins. The ready and the group bits of the
+address, which no group pin takes, keep their neighbour's place. Spread
+evenly over each side, the lanes' pins had stood up to 20 um from the group
+pins that they feed (review F-9, runs 025 and 026).
+
+The register port, the resets and the scan ports are on the west edge beside
+the strip.
 
 ===== ========== ======================================== ====== ==========================
 Edge  Layers     Ports                                    Pins   Tracks
@@ -340,7 +358,14 @@ copy engine six. Without them the rail ends in the logic columns hung up to
 7.2 Top
 -------
 
-In the strip and channels the top has the same rails and M5 and M6 straps.
+In the strip and channels the top has the same rails and M5 and M6 straps,
+except that the strip keeps only the lowest M6 strap of each net (VSS at
+1.008 um and VDD at 3.168 um). The four above them are taken out with their
+vias and the supply pins at their ends (``flow/acb/post_pdn.tcl``), so that
+the lanes' wires along the strip, and the partitions' pin nets where they
+turn in its upper half, have every M6 track there. Every M5 strap of the
+strip runs its full height and crosses both kept straps, which cross every
+M7 strap (run 026).
 Over the whole die it runs M7 straps 0.544 um wide every 5.4 um, which cross
 every partition's M6 straps wherever it is placed, and M8 and M9 straps
 2 um wide every 2.5 um, VDD and VSS alternating, which is the widest that
@@ -360,42 +385,50 @@ Specification, section 12.3) through the feed points that
 ``scripts/bump_sources.py`` writes from the top's routed DEF (``make
 bump-sources``), and each partition over its M6 straps. Until run 022 the
 top was fed over all of its M9 straps. Both partitions meet their share
-(bank group 0.306% and 0.266%, copy engine 0.315% and 0.296%, run 020).
+(bank group 0.349% and 0.262%, run 026; copy engine 0.315% and 0.296%, run
+025).
 
 The top's drop is read with each partition's own sign-off power at the
-typical corner (59.1 mW for a bank group and 31.5 mW for the copy engine,
-run 023), which the configuration names, 277.8 mW in all. Fed at the bump
-pads, it reads 3.74% (VDD) and 4.93% (VSS) against its 2.0%, at the middle
-of the upper groups (run 023d). Sign-off takes a partition's current in
-along one column through the partition's middle, so a bank group's current
-enters the top's grid through the two M7 straps beside that column rather
-than at all of its M7 crossings (review F-8). Fed over all of its M9 straps,
-the top read 2.52% and 2.44% (run 020).
+typical corner (60.0 mW for a bank group, run 026, and 31.5 mW for the copy
+engine, run 025), which the configuration names. Fed at the bump pads, it
+reads 2.54% (VDD) and 3.18% (VSS) against its 2.0%, at the middle of a group
+(run 026). Sign-off takes a partition's current in along one column through
+the partition's middle, so a bank group's current enters the top's grid
+through the two M7 straps beside that column rather than at all of its M7
+crossings (review F-8). With each partition's current spread over its
+columns, ``make ir-spread`` reads 0.87% (VDD) and 0.93% (VSS) (run 026).
+Before the M8 and M9 straps were widened (run 023), the top read 3.74% and
+4.93% at the bump pads, and fed over all of its M9 straps 2.52% and 2.44%
+(run 020).
 
 8 Results
 =========
 
 The routed figures below come from the project's own scripts and the whole
-sign-off runs of run 025, on the layouts of runs 023 and 024. Earlier figures
-are kept in the run records.
+sign-off runs of run 026 (bank group and top) and run 025 (copy engine, whose
+layout of run 023 is kept). Earlier figures are kept in the run records.
 
 ============== ============ ============ =============== ==================
 Level          utilisation  violations   gcell edges     sign-off items
                after route  after route  over capacity   open
 ============== ============ ============ =============== ==================
-bank group     53.45%       0            n/a             output setup
+bank group     53.53%       0            n/a             none (PASS)
 copy engine    52.48%       0            n/a             none (PASS)
-top            n/a          0            195             slew at 2 pins,
-                                                         the drop reading
-                                                         (a tool case)
+top            n/a          0            2, one track    the drop reading
+                                         each            (a tool case)
 ============== ============ ============ =============== ==================
 
 Every level routes clean since run 020. The top's strip no longer limits its
 route, because the wait table's entries, with their 370 nets across the
-strip, sit in the copy engine. The channels' M6 straps keep 1 um from the
-partitions' side edges, where their ends had broken spacing with the edge
-pins' wires (run 020).
+strip, sit in the copy engine. Since run 026 the bank group's lane and far
+pins stand in pairs, the top's lane pins under them, and the strip keeps one
+M6 strap of each net; the top's global route is over its adjusted capacity
+at two gcell edges, by one track each and both with free tracks, in the
+strip's upper rows under the copy engine's south-east corner and under lane
+4 (review F-9). The channels' M6 straps keep 1 um from the partitions' side
+edges, where their ends had broken spacing with the edge pins' wires (run
+020).
 
-The mean clock arrival at the registers at the slow corner is 390.1 ps in
-the top, 372.1 to 386.3 ps in the groups and 368.4 ps in the copy engine
-(run 025, ``make flat-timing``).
+The mean clock arrival at the registers at the slow corner is 330.7 ps in
+the top, 361.2 to 389.5 ps in the groups and 358.7 ps in the copy engine
+(run 026, ``make flat-timing``).

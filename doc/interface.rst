@@ -343,49 +343,51 @@ The order has not changed since the freeze. When the copy engine became
 and the pins of lanes 4 to 7 moved east with their groups. Since run 023 the
 command, wake and fabric pins stand under the copy engine's pins of the same
 names, from 210.2 to 285.7 um, so the load-store neighbour takes these
-positions.
+positions. Since run 026 each lane's pins stand under the pins of the near
+bank group that they feed, in the same order (Lorient-ACB Floorplan, section
+4.3), so the lanes' spans moved by up to 20 um.
 
 The south edge, from west to east, is listed below.
 
 ==============  ==========  ====  =======  =======
 Port            Bits        Pins  From um  To um
 ==============  ==========  ====  =======  =======
-ls_req_valid    0 to 0      1     2.169    2.169
-ls_req_op       0 to 2      3     2.508    3.033
-ls_req_warp     0 to 5      6     3.393    4.816
-ls_req_addr     0 to 12     13    5.100    8.784
-ls_req_mask     0 to 7      8     9.040    11.088
-ls_req_data     0 to 63     64    11.344   30.348
-ls_req_ready    0 to 0      1     30.672   30.672
-ls_ret_valid    0 to 0      1     30.928   30.928
-ls_ret_data     0 to 63     64    31.212   50.049
-ls_req_valid    1 to 1      1     50.337   50.337
-ls_req_op       3 to 5      3     50.700   51.408
-ls_req_warp     6 to 11     6     51.664   53.196
-ls_req_addr     13 to 25    13    53.456   57.040
-ls_req_mask     8 to 15     8     57.393   59.344
-ls_req_data     64 to 127   64    59.724   78.636
-ls_req_ready    1 to 1      1     78.928   78.928
-ls_ret_valid    1 to 1      1     79.281   79.281
-ls_ret_data     64 to 127   64    79.568   98.361
-ls_req_valid    2 to 2      1     98.700   98.700
-ls_req_op       6 to 8      3     99.009   99.664
-ls_req_warp     12 to 17    6     99.948   101.456
-ls_req_addr     26 to 38    13    101.712  105.417
-ls_req_mask     16 to 23    8     105.680  107.724
-ls_req_data     128 to 191  64    108.009  127.017
-ls_req_ready    2 to 2      1     127.305  127.305
-ls_ret_valid    2 to 2      1     127.568  127.568
-ls_ret_data     128 to 191  64    127.824  146.673
-ls_req_valid    3 to 3      1     146.961  146.961
-ls_req_op       9 to 11     3     147.249  147.948
-ls_req_warp     18 to 23    6     148.329  149.712
-ls_req_addr     39 to 51    13    149.985  153.680
-ls_req_mask     24 to 31    8     153.945  156.012
-ls_req_data     192 to 255  64    156.300  175.308
-ls_req_ready    3 to 3      1     175.568  175.568
-ls_ret_valid    3 to 3      1     175.833  175.833
-ls_ret_data     192 to 255  64    176.193  194.985
+ls_req_valid    0 to 0      1     2.028    2.028
+ls_req_op       0 to 2      3     2.316    2.817
+ls_req_warp     0 to 5      6     3.084    4.620
+ls_req_addr     0 to 12     13    5.049    8.016
+ls_req_mask     0 to 7      8     8.289    10.188
+ls_req_data     0 to 63     64    10.448   28.449
+ls_req_ready    0 to 0      1     28.716   28.716
+ls_ret_valid    0 to 0      1     28.953   28.953
+ls_ret_data     0 to 63     64    29.169   47.385
+ls_req_valid    1 to 1      1     47.673   47.673
+ls_req_op       3 to 5      3     47.916   48.492
+ls_req_warp     6 to 11     6     48.876   50.220
+ls_req_addr     13 to 25    13    50.697   53.712
+ls_req_mask     8 to 15     8     53.937   55.788
+ls_req_data     64 to 127   64    56.076   74.097
+ls_req_ready    1 to 1      1     74.385   74.385
+ls_ret_valid    1 to 1      1     74.601   74.601
+ls_ret_data     64 to 127   64    74.892   93.036
+ls_req_valid    2 to 2      1     94.544   94.544
+ls_req_op       6 to 8      3     94.800   95.340
+ls_req_warp     12 to 17    6     95.625   97.104
+ls_req_addr     26 to 38    13    97.488   100.449
+ls_req_mask     16 to 23    8     100.737  102.480
+ls_req_data     128 to 191  64    102.924  120.897
+ls_req_ready    2 to 2      1     121.185  121.185
+ls_ret_valid    2 to 2      1     121.424  121.424
+ls_ret_data     128 to 191  64    121.680  139.884
+ls_req_valid    3 to 3      1     140.172  140.172
+ls_req_op       9 to 11     3     140.409  140.940
+ls_req_warp     18 to 23    6     141.228  142.764
+ls_req_addr     39 to 51    13    143.148  146.169
+ls_req_mask     24 to 31    8     146.412  148.304
+ls_req_data     192 to 255  64    148.560  166.572
+ls_req_ready    3 to 3      1     166.833  166.833
+ls_ret_valid    3 to 3      1     167.052  167.052
+ls_ret_data     192 to 255  64    167.337  185.484
 cmd_valid                   1     210.249  210.249
 cmd_data        0 to 127    128   210.321  221.724
 cmd_ready                   1     221.820  221.820
@@ -401,42 +403,42 @@ fab_rd_valid                1     280.521  280.521
 fab_rd_addr     0 to 47     48    280.593  284.796
 fab_rd_tag      0 to 8      9     284.892  285.564
 fab_rd_ready                1     285.660  285.660
-ls_req_valid    4 to 4      1     299.856  299.856
-ls_req_op       12 to 14    3     300.112  300.681
-ls_req_warp     24 to 29    6     300.969  302.460
-ls_req_addr     52 to 64    13    302.748  306.396
-ls_req_mask     32 to 39    8     306.684  308.745
-ls_req_data     256 to 319  64    309.033  328.016
-ls_req_ready    4 to 4      1     328.284  328.284
-ls_ret_valid    4 to 4      1     328.572  328.572
-ls_ret_data     256 to 319  64    328.860  347.868
-ls_req_valid    5 to 5      1     348.156  348.156
-ls_req_op       15 to 17    3     348.444  349.065
-ls_req_warp     30 to 35    6     349.353  350.793
-ls_req_addr     65 to 77    13    351.081  354.753
-ls_req_mask     40 to 47    8     355.024  357.057
-ls_req_data     320 to 383  64    357.328  376.353
-ls_req_ready    5 to 5      1     376.641  376.641
-ls_ret_valid    5 to 5      1     376.912  376.912
-ls_ret_data     320 to 383  64    377.244  396.060
-ls_req_valid    6 to 6      1     396.513  396.513
-ls_req_op       18 to 20    3     396.828  397.392
-ls_req_warp     36 to 41    6     397.665  399.132
-ls_req_addr     78 to 90    13    399.420  403.068
-ls_req_mask     48 to 55    8     403.408  405.441
-ls_req_data     384 to 447  64    405.712  424.737
-ls_req_ready    6 to 6      1     425.025  425.025
-ls_ret_valid    6 to 6      1     425.296  425.296
-ls_ret_data     384 to 447  64    425.552  444.393
-ls_req_valid    7 to 7      1     444.753  444.753
-ls_req_op       21 to 23    3     445.116  445.692
-ls_req_warp     42 to 47    6     445.980  447.440
-ls_req_addr     91 to 103   13    447.708  451.408
-ls_req_mask     56 to 63    8     451.665  453.753
-ls_req_data     448 to 511  64    454.041  473.040
-ls_req_ready    7 to 7      1     473.296  473.296
-ls_ret_valid    7 to 7      1     473.553  473.553
-ls_ret_data     448 to 511  64    473.913  492.732
+ls_req_valid    4 to 4      1     312.201  312.201
+ls_req_op       12 to 14    3     312.489  312.993
+ls_req_warp     24 to 29    6     313.212  314.448
+ls_req_addr     52 to 64    13    314.721  317.724
+ls_req_mask     32 to 39    8     317.961  319.740
+ls_req_data     256 to 319  64    319.977  335.745
+ls_req_ready    4 to 4      1     335.961  335.961
+ls_ret_valid    4 to 4      1     336.208  336.208
+ls_ret_data     256 to 319  64    336.465  352.233
+ls_req_valid    5 to 5      1     357.852  357.852
+ls_req_op       15 to 17    3     358.137  358.620
+ls_req_warp     30 to 35    6     358.864  360.144
+ls_req_addr     65 to 77    13    360.369  363.393
+ls_req_mask     40 to 47    8     363.612  365.392
+ls_req_data     320 to 383  64    365.628  381.392
+ls_req_ready    5 to 5      1     381.648  381.648
+ls_ret_valid    5 to 5      1     381.897  381.897
+ls_ret_data     320 to 383  64    382.140  397.881
+ls_req_valid    6 to 6      1     404.688  404.688
+ls_req_op       18 to 20    3     404.937  405.441
+ls_req_warp     36 to 41    6     405.660  406.953
+ls_req_addr     78 to 90    13    407.169  410.192
+ls_req_mask     48 to 55    8     410.448  412.188
+ls_req_data     384 to 447  64    412.425  428.193
+ls_req_ready    6 to 6      1     428.412  428.412
+ls_ret_valid    6 to 6      1     428.697  428.697
+ls_ret_data     384 to 447  64    428.913  444.681
+ls_req_valid    7 to 7      1     450.369  450.369
+ls_req_op       21 to 23    3     450.588  451.089
+ls_req_warp     42 to 47    6     451.356  452.601
+ls_req_addr     91 to 103   13    452.817  455.841
+ls_req_mask     56 to 63    8     456.060  457.857
+ls_req_data     448 to 511  64    458.076  473.841
+ls_req_ready    7 to 7      1     474.108  474.108
+ls_ret_valid    7 to 7      1     474.345  474.345
+ls_ret_data     448 to 511  64    474.588  490.332
 ==============  ==========  ====  =======  =======
 
 The west edge, from south to north, holds the register port, the resets and

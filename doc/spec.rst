@@ -508,9 +508,9 @@ groups 2 and 3. The top merges the two far groups' returns of a lane by an
 AND-OR with one-hot valids.
 
 The paths through both partitions are combinational, one buffer a bit in
-each. A far set enters its group's south edge above the lane's pins in the
-strip and leaves its inner edge on the track next to the group's own ports 4
-to 7. The copy engine's pins for that set stand across the channel at the same
+each. A far set enters its group's south edge among the lane's pins, each of
+its bits beside the port pin of the same bit, and leaves its inner edge on
+the track next to the group's own ports 4 to 7. The copy engine's pins for that set stand across the channel at the same
 height, with the pins facing the far group on the opposite edge, so no
 crossing net climbs or runs along the top's channels. Runs 002 and 012 showed
 that the copy engine cannot carry a fan-out of one input to both far groups,
