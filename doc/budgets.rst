@@ -110,16 +110,16 @@ Pins                               Delay      Inside    Outside
 ``sector_*``                       in 650     211       copy engine 621, channel 29
 ``update_*``                       in 600     261       copy engine 571, channel 29
 ``rst_n``                          in 700     161       top reset register and tree, 421 needed
-``lane_ret_*``                     out 700    161       channels 41, copy engine 198, near group 238,
+``lane_ret_*``                     out 665    196       channels 41, copy engine 198, near group 238,
                                                         strip 250 (far lanes)
-``lane_stall``                     out 720    141       channels 24, copy engine 230, receiving group 466
+``lane_stall``                     out 690    171       channels 24, copy engine 230, receiving group 466
 ``update_full``                    out 700    161       channel 29, copy engine 671
-``event_*``                        out 670    191       channel 24, the copy engine's event register
+``event_*``                        out 640    221       channel 24, the copy engine's event register
                                                         beside its side-edge pins
 ``scan_*``                         30%        70%       top 20% and its wire from the west edge
 ``group_mirror``                   async                tied at the top, bounded to 888 ps
 ``far_req_in_*``                   in 200     193       strip register 100, wire 70 (170 needed)
-``far_req_out_*``                  out 495              channel 12, copy engine 198, channel 12, far group
+``far_req_out_*``                  out 465              channel 12, copy engine 198, channel 12, far group
                                                         261, margin 12
 ``far_ret_in_*``                   in 400     238       far group 161, channel 29, copy engine 198, channel 12
 ``far_ret_out_*``                  out 250              wire 70, merge 40, setup 45 (155 needed)
@@ -133,6 +133,18 @@ copy engine's crossing, whose 141 ps were short by 33 ps at sign-off, while
 the groups' far sets kept over 130 ps of slack there; the requests then gave
 another 30 ps to the far group's port registers, which missed by 49 ps
 (runs 016 and 017).
+
+Run 026 moved four of the group's output budgets inward, by 35 ps for
+``lane_ret_*``, 30 ps for ``lane_stall``, 30 ps for ``event_*`` and 30 ps for
+``far_req_out_*``. The outside column keeps the derivation that the earlier
+figures came from. The group had missed these outputs by up to 20.7 ps at 43
+ends, from registers and a feedthrough that meet their own setup, while
+flat timing across all levels with sign-off's parasitics found at least
+70.2, 67.0, 467 and 80.3 ps of slack on the outside parts of the same
+paths in every placement (run 025, ``make flat-timing``). The moves take
+half of that or less. On the layouts of run 026 flat timing found the
+outside parts within the moved budgets by at least 48.3, 35.1, 411 and
+10.3 ps, and each whole path with at least 43 ps of slack.
 
 The near lanes need far less than the budget. A request reaches a near group's
 pin 263 ps after the edge (100 + 80 + 83), and a near return needs 168 ps
