@@ -348,7 +348,13 @@ Each open case has its figure in the sign-off open items.
        setup still misses by 20.7 ps on 43 ends (``lane_ret_data``,
        ``lane_stall``, ``event_*`` and the ``far_req`` feedthrough), while
        flat timing of the whole unit meets (run 025), so the miss lies in how
-       the period is split at those outputs.
+       the period is split at those outputs. Run 026 moved four output
+       budgets inward by 30 to 35 ps, half or less of the outside slack that
+       flat timing found, and the repair stage on the routed wires resized 58
+       cells where six lane inputs still missed by up to 6.4 ps. Closed in
+       run 026: the group's whole sign-off passes (SIGNOFF PASS, setup
+       +4.2 ps, hold +16.8 ps), and flat timing meets setup by 10.7 ps and
+       hold by 7.4 ps.
    * - F-6
      - A partition output drives a channel and its neighbour's pin, which
        the partition's own check of 4 fF does not see. The copy engine's view
@@ -357,7 +363,10 @@ Each open case has its figure in the sign-off open items.
      - medium
      - run 020, sign-off ``electrical`` at the top. Closed in run 022: every
        partition output is bounded to 200 ps, and the top's slew check
-       passes.
+       passes. Run 025 found two nets over again by 1.5% and 1.6%, one of
+       them a group pin into the copy engine across the channel. Since run
+       026 a repair stage on the routed wires buffers such a net beside the
+       partition's pin, and the top's slew check passes.
    * - F-7
      - Gate-level simulation of the copy engine failed from one random start:
        the wait order's assertion fired in the first cycles, before the real
@@ -382,7 +391,9 @@ Each open case has its figure in the sign-off open items.
        spread over its columns (``make ir-spread``) reads 0.80% (VDD) and
        0.70% (VSS) on the kept top (run 023h), where sign-off reads 2.50%
        and 3.14% (run 023g). The pending row names the sign-off reading a
-       tool case.
+       tool case. Tried again in run 026 with the bank group's new power:
+       sign-off reads 2.54% and 3.18%, the same case, and ``make ir-spread``
+       reads 0.87% and 0.93%.
    * - F-9
      - The strip's global route stays over its adjusted capacity at 85 to
        144 gcell edges, each by one or two tracks. Under lane 1 about 400
@@ -391,11 +402,17 @@ Each open case has its figure in the sign-off open items.
        100 um, and the requests to group 0's pins at x = 40 to 60 um, up to
        20 um from the lane's ports.
      - medium
-     - run 023, the router's congestion report. Open. Detailed routing ends
-       with no violation in every kept run, and every edge over its
-       adjusted capacity has free tracks. Placing the top's command and
+     - run 023, the router's congestion report. Placing the top's command and
        fabric pins under the copy engine's (run 023a) removed the hot spot
-       at the west channel's mouth.
+       at the west channel's mouth. Run 026: the bank group's south edge
+       pairs each lane bit's pin with its far set's, the top's lane pins
+       stand under the group pins in the frozen order, and the strip keeps
+       one M6 strap of each net. The top's global route went from 71 edges
+       over capacity by 72 tracks (run 025) to 2 edges by one track each,
+       both with free tracks, in the strip's upper rows under the copy
+       engine's south-east corner and under lane 4; one trial in between
+       read none (run 026c). Detailed routing ends with no violation. Open
+       while those two edges stay over.
    * - F-10
      - Every setup miss of the top started at the lanes' send slots,
        in-flight bits and counts and ended at the far groups' request pins,

@@ -27,24 +27,28 @@ table's assertions start only after a held reset (runs 021 and 022).
 
 Runs 023 and 024 were made after the machine was replaced, and every level
 was first rebuilt from the committed files. The top's command, wake and
-fabric pins now stand under the copy engine's pins of the same names; the
-lanes' send slots and in-flight bits are clocked early after the tree and
-the groups' clock pins are evened; the top's M8 and M9 straps are 2 um wide
-every 6 um; and sign-off feeds the top at the bump pads (run 023). The bank
-group's port registers take no enable or decode from the pins, its tree is
-built from SLVT buffers and its SRAMs are clocked from the register tree
-(run 024). Each level's sign-off then ran whole (run 025). The copy engine
-is signed off (SIGNOFF PASS). The bank group is OPEN on output setup alone:
-its registers meet setup at every corner, but 43 of its outputs miss by up
-to 20.7 ps, while flat timing of the whole unit meets setup by 10.7 ps and
-hold by 0.1 ps. The top meets setup and hold and passes routing, DRC, LVS
-and gate-level simulation, and fails slew at two pins by 5 and 4 ps, which
-no ECO stage mends yet. Sign-off reads the top's drop over
-its share because it takes each partition's current in along one column;
-`make ir-spread`, the project's own check with the current spread over each
-partition's columns, reads 0.80% against 2.0% (review F-8). The strip's
-global route is still over its adjusted capacity by a track at up to 195
-gcell edges, although detailed routing closes (review F-9).
+fabric pins stand under the copy engine's pins of the same names; the lanes'
+send slots and in-flight bits are clocked early after the tree and the
+groups' clock pins are evened; the top's M8 and M9 straps are 2 um wide every
+6 um; sign-off feeds the top at the bump pads (run 023); and the bank group's
+port registers take no enable or decode from the pins (run 024). The copy
+engine was signed off in run 025 (SIGNOFF PASS), and its layout is kept.
+
+Run 026 took on the strip's route and the last misses. The bank group's
+south edge pairs each lane bit's pin with its far set's, each of the top's
+lane pins stands under the group pin that it feeds, and the strip keeps one
+M6 strap of each net: the top's global route went from 71 gcell edges over
+its adjusted capacity to 2, each by one track, and detailed routing stays
+clean (review F-9). Four of the bank group's output budgets moved inward,
+within the outside slack that flat timing had found, and a new stage on the
+routed wires mends the nets near their slew limit and, in the bank group,
+the last setup misses by resizing. The bank group is signed off (SIGNOFF
+PASS: setup +4.2 ps, hold +16.8 ps). The top's whole run passes every check
+but the drop: sign-off takes each partition's current in along one column
+and reads 2.54% (VDD) and 3.18% (VSS) against the top's 2.0%, a case of the
+tool that stays pending; `make ir-spread`, the project's own check with the
+current spread over each partition's columns, reads 0.87% and 0.93% (review
+F-8). Flat timing over all levels meets setup by 10.7 ps and hold by 7.4 ps.
 
 The RTL was frozen at commit d9311d9. It changed after the freeze for the
 reasons that the reports gave: the wait table's entries into the copy
@@ -54,38 +58,40 @@ lanes (the top's slack), and the assertions' reset guard (gate-level
 simulation), and the bank group's port registers (sign-off slack, review
 F-3, run 024). The RTL is frozen again at commit e091034, and the
 south-edge pin order that the load-store neighbour faces is unchanged
-(Lorient-ACB Interface, section 8). A later RTL change needs a reason from a
+(Lorient-ACB Interface, section 8); run 026 moved the lanes' pins along the
+edge by up to 20 um, in that order. A later RTL change needs a reason from a
 report, a review or a failing test.
 
 The table below lists every target of the specification against what has
 been measured. Each figure names the run that made it, and `runs/` holds the
 records. Run 020 was made with the flow of commit 951a618, runs 021 and 022
-with that of commit d1e2c09, and runs 023 and 024 with those of the commits
-their records name.
+with that of commit d1e2c09, runs 023 and 024 with those of the commits
+their records name, and run 026 with that of commit e4a40cc (the copy
+engine's layout of run 023 kept).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | copy engine met (+15.8 ps); bank group registers met, outputs -20.7 ps (43 ends); top met (+14.8 ps); flat across all levels +10.7 ps | run 025 (whole sign-off of each level, `make flat-timing`) |
-| Hold at FF, 8 ps uncertainty | >= 0 | copy engine +14.2 ps, bank group +16.1 ps, top met; flat +0.1 ps at FF and +5.0 ps at SS | run 025 |
-| Routing | no open, no rule fault | all three levels route with no violation; the top's global route is over its adjusted capacity at up to 195 gcell edges by a track (review F-9) | runs 024 and 025 |
-| DRC, LVS | clean | pass at every level | run 025 |
-| Slew, capacitance, fanout | within the library's limits | pass at both partitions; the top has 2 pins over the slew limit by 5 and 4 ps | run 025 |
-| Static IR drop | 2.0% top, 0.5% each partition | bank group 0.298%, copy engine 0.315%; top 0.79% (VDD) and 0.73% (VSS) by `make ir-spread`, which stands in for sign-off's 2.50% and 3.14% (review F-8) | run 025 |
+| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | copy engine +15.8 ps (run 025); bank group +4.2 ps; top +39.9 ps; flat across all levels +10.7 ps | run 026 (whole sign-off of the bank group and the top, `make flat-timing`); run 025 |
+| Hold at FF, 8 ps uncertainty | >= 0 | copy engine +14.2 ps (run 025), bank group +16.8 ps, top +7.5 ps; flat +7.4 ps at FF and +24.9 ps at SS | run 026; run 025 |
+| Routing | no open, no rule fault | all three levels route with no violation; the top's global route is over its adjusted capacity at 2 gcell edges by one track each, both with free tracks (review F-9) | run 026 |
+| DRC, LVS | clean | pass at every level | run 026 (bank group, top); run 025 (copy engine) |
+| Slew, capacitance, fanout | within the library's limits | pass at every level, the top after its repair stage on the routed wires | run 026; run 025 (copy engine) |
+| Static IR drop | 2.0% top, 0.5% each partition | bank group 0.349%, copy engine 0.315%; top 0.87% (VDD) and 0.93% (VSS) by `make ir-spread`, which stands in for sign-off's 2.54% and 3.18% (review F-8) | run 026; run 025 (copy engine) |
 | Load-store rate, conflict-free | >= 64 B/cycle | 64 | bench `test=workload` |
 | Load latency, conflict-free | <= 7 cycles | 6 | bench `test=workload` |
 | Copy rate at `TAGS` cycles of fabric latency | >= 64 B/cycle | 64 | bench `test=workload` |
 | Wake after the last sector | <= 13 cycles | 11 at the default seed; worst 13 over seeds 1 to 10 | bench `test=workload`; run 011 (`make wake-seeds`) |
 | Coverage | >= 90% of lines and branches | passes at every level | sign-off `coverage`, in CI |
-| Mutants | sign-off's bars | pass at every level: bank group 90.0% in run 025 and 93.3% with the later case for its mutant 19, copy engine 96.7%, top 96.7% (control 95.0%) with the case for its mutant 3; the survivors left are argued in the test plan | run 025 and the checks after it; sign-off `mutants`, in CI |
-| Gate-level simulation | the bench passes on the netlists | pass at every level | run 025 |
-| SLVT share | <= 25% of cells | bank group 13.6%, copy engine 7.4%, top 16.1% of the routed logic cells | run 025 (`make measure-vt-LEVEL`) |
-| Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 53.45% and 52.48% | run 025 (`make check-routed-LEVEL`); 53.31% and 52.42% by sign-off |
+| Mutants | sign-off's bars | pass at every level: bank group 93.3%, copy engine 96.7%, top 96.7% (control 95.0%); the survivors left are argued in the test plan | run 026; run 025 (copy engine); sign-off `mutants`, in CI |
+| Gate-level simulation | the bench passes on the netlists | pass at every level | run 026; run 025 (copy engine) |
+| SLVT share | <= 25% of cells | bank group 15.2%, copy engine 7.4%, top 13.9% of the routed logic cells | run 026 (`make measure-vt-LEVEL`); run 025 (copy engine) |
+| Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 53.53% and 52.48% | run 026 and run 025 (`make check-routed-LEVEL`); 53.39% and 52.42% by sign-off |
 | Outline | about 2:1, long side south | 494.9 x 233.3 um (2.12:1) | floorplan, run 020 |
-| Top channels | <= 12 um | 11.2 to 11.9 um | run 025 (`make check-routed-acb`) |
-| Cells | about 119,000 | 156,506 after synthesis (4 x 28,050 + 32,703 + 11,603) | run 024 |
-| Scan | every chain shifts | all chains of every level, 0 mismatches | run 025 (`make scan-sim-LEVEL`) |
-| Control outputs after reset | known | all 7 known from reset on | run 025 (`make xprop-sim`) |
-| Partition clock at its ports | balanced to the partitions' insertion | mean arrival at SS: top 390.1 ps, groups 372.1 to 386.3 ps, copy engine 368.4 ps | run 025 (`make flat-timing`, `make measure-clocks`) |
+| Top channels | <= 12 um | 11.2 to 11.9 um | run 026 (`make check-routed-acb`) |
+| Cells | about 119,000 | 156,634 after synthesis (4 x 28,082 + 32,703 + 11,603) | run 026 (bank group), run 024 |
+| Scan | every chain shifts | all chains of every level, 0 mismatches | run 026 (`make scan-sim-LEVEL`); run 025 (copy engine) |
+| Control outputs after reset | known | all 7 known from reset on | run 026 (`make xprop-sim`) |
+| Partition clock at its ports | balanced to the partitions' insertion | mean arrival at SS: top 330.7 ps, groups 361.2 to 389.5 ps, copy engine 358.7 ps | run 026 (`make flat-timing`, `make measure-clocks`) |
 
 `TAGS`, the number of copy reads at the fabric, is 128: the first synthesis
 gave 148,800 cells at 256 and 148,300 at 128, and the specification asks for
@@ -94,9 +100,9 @@ the value that comes nearest the estimate of 119,000 cells.
 The open items are listed in `signoff/pending`, each with its figure, and in
 the Lorient-ACB Design Review, section 7.
 
-![Top level after routing (run 025)](doc/images/acb_routed.png)
+![Top level after routing (run 026)](doc/images/acb_routed.png)
 
-The picture shows the routed top of run 025: the four bank groups in the
+The picture shows the routed top of run 026: the four bank groups in the
 corners, the copy engine in the middle column, and the top's logic in the
 12 um channels and the south strip that holds every pin.
 
