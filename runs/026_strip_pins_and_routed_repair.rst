@@ -201,5 +201,10 @@ power, so its pending row stays, with the new figures.
 * The top's global route is over its adjusted capacity at 2 gcell edges by
   one track each (review F-9). Run 026c read none; the kept layouts and the
   trials after them read 2 to 5 (a placement of the lane pins at the group
-  pins' pitch, 0.286 um, against 0.25 um, read 5 in run 026i; not kept).
+  pins' pitch, 0.286 um, against 0.25 um, read 5 in run 026i; a global route
+  that weighs no net by its slack read 2 in run 026j; neither kept). One of
+  the two edges, at (285.6, 9.7) um under the copy engine's south-east
+  corner, where the lanes' kill and return-merge gates meet the fabric
+  read's registers, is over on one layer in every layout of the run. The
+  layer adjustment of the capacity was left at the platform's value.
 * The top's drop at sign-off stays a tool case (review F-8).

@@ -132,3 +132,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 026,2026-12-21,acb,signoff,39.9,,7.5,0.0,0,89.43,11598,whole sign-off of commit e4a40cc's layout with --record; SIGNOFF OPEN (28 passed; ir on its tool row); 2 gcell edges over capacity by one track; ir-spread 0.87/0.93%
 026,2026-12-21,acb,flat,10.7,0.0,7.4,,,,,flat timing over all levels with sign-off parasitics: setup +10.7 ps (SS), hold +24.9 ps (SS) and +7.4 ps (FF)
 026i,2026-12-21,acb,5_1_grt,,,,,,,,lane pins at the group pins' pair pitch (0.286 um): 5 edges over capacity by 5 tracks; not kept
+026j,2026-12-21,acb,5_1_grt,,,,,,,,global route without slack weights (critical nets 0%): 2 edges over capacity by one track; not kept
