@@ -119,7 +119,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 024,2026-12-21,bank_group,signoff-slack,1.4,,16.1,,,53.45,28050,t3 layout rebuilt; register setup met at every corner; output setup -20.7 ps (43 ends); SLVT 13.6%; partial sign-off
 025,2026-12-21,copy_engine,signoff,15.8,,14.2,,0,52.42,32700,whole sign-off on the layout of run 023 with --record; SIGNOFF PASS (27 passed); IR 0.315%
 025,2026-12-21,bank_group,signoff,-20.7,,16.1,,0,53.31,28042,whole sign-off on the layout of run 024 with --record; OPEN on output setup alone (43 ends); IR 0.298%
-025,2026-12-21,acb,flat,10.7,0.0,0.1,,,,,flat timing over all levels with sign-off parasitics: setup +10.7 ps (SS), hold +5.0 ps (SS) and +0.1 ps (FF)
+025,2026-12-21,acb,flat,10.7,0.0,0.1,,,,,flat timing over all levels with sign-off parasitics: setup +10.7 ps (SS); hold +5.0 ps (SS) and +0.1 ps (FF)
 026a,2026-12-21,acb,eco,,,,,0,,,repair stage on run 025's routed top: blanket repair_design 230 buffers and -64 ps setup (not kept); targeted: 1 resized and 3 new buffers; 0 pins over the slew limit after
 026b,2026-12-21,acb,5_1_grt,33.8,,8.4,0.0,,,,paired group pins and lane pins under them: 2 edges over capacity by 2 tracks (71 by 72 in run 025); top slack and electrical by sign-off; bank group outputs -9.0 ps (7 ends)
 026c,2026-12-21,acb,5_1_grt,,,,0.0,,,,strip without the M6 straps at 5.328 and 11.808 um: no edge over capacity; detailed route not read
@@ -130,6 +130,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 026h,2026-12-21,acb,5_1_grt,,,,0.0,,,,every second M5 strap also out of the strip: still 2 edges by one track; not kept
 026,2026-12-21,bank_group,signoff,4.2,,16.8,,0,53.39,28074,whole sign-off of commit e4a40cc's layout with --record; SIGNOFF PASS (27 passed); IR 0.349%; SLVT 15.2%
 026,2026-12-21,acb,signoff,39.9,,7.5,0.0,0,89.43,11598,whole sign-off of commit e4a40cc's layout with --record; SIGNOFF OPEN (28 passed; ir on its tool row); 2 gcell edges over capacity by one track; ir-spread 0.87/0.93%
-026,2026-12-21,acb,flat,10.7,0.0,7.4,,,,,flat timing over all levels with sign-off parasitics: setup +10.7 ps (SS), hold +24.9 ps (SS) and +7.4 ps (FF)
+026,2026-12-21,acb,flat,10.7,0.0,7.4,,,,,flat timing over all levels with sign-off parasitics: setup +10.7 ps (SS); hold +24.9 ps (SS) and +7.4 ps (FF)
 026i,2026-12-21,acb,5_1_grt,,,,,,,,lane pins at the group pins' pair pitch (0.286 um): 5 edges over capacity by 5 tracks; not kept
 026j,2026-12-21,acb,5_1_grt,,,,,,,,global route without slack weights (critical nets 0%): 2 edges over capacity by one track; not kept
