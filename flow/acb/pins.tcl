@@ -246,10 +246,21 @@ proc engine_span {names low high} {
 set engine [concat [port_bits cmd_valid] [port_bits cmd_data 127] [port_bits cmd_ready] \
   [port_bits wake_valid] [port_bits wake_mask 47] \
   [port_bits fab_rsp_valid] [port_bits fab_rsp_tag 8] [port_bits fab_rsp_data 251] \
-  clk [port_bits fab_rsp_data 511 252] [port_bits fab_rsp_credit] \
-  [port_bits fab_rd_valid] [port_bits fab_rd_addr 47] \
+  clk [port_bits fab_rsp_data 511 252] [port_bits fab_rsp_credit]]
+set engine_width [expr {double([[[ord::get_db] findMaster acb_copy_engine] getWidth]) / $dbu}]
+set engine_east [expr {$engine_x + $engine_width}]
+engine_span $engine [expr {$group_x + $group_width + 0.5}] [expr {$engine_east - 0.5}]
+
+# The fabric read leaves the engine at its south-east corner through the
+# top's output stage, whose cells the full strip under the engine pushes
+# into the east channel. Under the engine's pins, each read port took its
+# net back west across the channel's mouth, where the strip's upper rows
+# were one track over capacity (run 026); under the channel, the stage's
+# nets run straight down to them.
+set read [concat [port_bits fab_rd_valid] [port_bits fab_rd_addr 47] \
   [port_bits fab_rd_tag 8] [port_bits fab_rd_ready]]
-engine_span $engine [expr {$group_x + $group_width + 0.5}] [expr {$far_x - 0.5}]
+set slots [band_slots {M3 M5 M7} [expr {$engine_east + 0.5}] [expr {$far_x - 0.5}] 0.0]
+place_on_slots S $read [spread_slots $slots [llength $read] "east channel's mouth"]
 
 set east_lanes {}
 foreach lane {4 5 6 7} {
