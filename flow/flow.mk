@@ -20,7 +20,7 @@ FLOW_LEVELS   := bank_group copy_engine acb
 # Scripts that read a stage and change nothing in it
 FLOW_REPORTS  := $(addprefix $(FLOW_DIR)/common/,abstract.tcl export_def.tcl picture.tcl report_paths.tcl \
                    placed_checks.tcl report_place.tcl flat_timing.tcl measure_clock.tcl \
-                   extract_spef.tcl)
+                   extract_spef.tcl strip_cut.tcl)
 
 # ------------------------------------------------------------------
 # One level: netlist and constraints in, placed DEF and picture out
@@ -315,6 +315,14 @@ $(FLAT_BUILD)/top.spef: $(FLOW_BUILD)/acb/final/acb.def
 	$(FLOW_ORFS_acb) run RUN_SCRIPT=$(FLOW_DIR)/common/extract_spef.tcl RUN_LOG_NAME_STEM=6_spef \
 	  FLOW_SPEF=$(abspath $@)
 	test -s $@
+
+# Nets that cross the top's strip at the given x (um), from its global
+# route (review F-9)
+STRIP_CUTS ?= 264.75 285.85
+.PHONY: strip-cut
+strip-cut:
+	STRIP_CUTS="$(STRIP_CUTS)" $(FLOW_ORFS_acb) run RUN_SCRIPT=$(FLOW_DIR)/common/strip_cut.tcl \
+	  RUN_LOG_NAME_STEM=5_1_strip_cut FLOW_STAGE=5_1_grt
 
 # Slack of each mode and corner, and every partition port against its
 # budget, in one table
