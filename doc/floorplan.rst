@@ -267,14 +267,23 @@ pin of a pin-to-pin net.
 -------
 
 The south edge carries, from west to east, lanes 0 to 3 under the west groups,
-the copy command, the warp wake, the fabric response with ``clk`` near the
-middle of the die and the fabric read under the copy engine, and lanes 4 to 7
-under the east groups. Each interface sits under the partition that takes it,
-so its nets cross the strip straight. A pin that the copy engine takes stands
-on the free track nearest the engine's pin of the same name, in order. Spread
-evenly over their spans, the commands had crossed the strip up to 30 um east
-of their ports, and the fabric response up to 26 um, and the strip's global
-route was over capacity at the west channel's mouth (run 023).
+the copy command, the warp wake and the fabric response with ``clk`` near the
+middle of the die under the copy engine, the fabric read under the east
+channel's mouth, and lanes 4 to 7 under the east groups. Each interface sits
+under the part of the unit that takes it, so its nets cross the strip
+straight. A pin that the copy engine takes stands on the free track nearest
+the engine's pin of the same name, in order. Spread evenly over their spans,
+the commands had crossed the strip up to 30 um east of their ports, and the
+fabric response up to 26 um, and the strip's global route was over capacity
+at the west channel's mouth (run 023).
+
+The fabric read leaves the engine at its south-east corner through the top's
+output stage, whose cells the full strip under the engine pushes into the
+east channel. Under the engine's pins, each read port's net ran back west
+across the channel's mouth from that stage, and the strip's upper rows there
+were over capacity (run 026). The 59 read pins are spread evenly over the
+channel's mouth, from 288.1 to 298.1 um, in their frozen order; the nets that
+cross x = 285.85 um in the strip fell from 390 to 311 (run 027).
 
 A lane's pins stand under the near group's pins of the same bits: group 0's
 for lanes 0 to 3 and the mirrored group 2's for lanes 4 to 7. Each pin's

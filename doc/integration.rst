@@ -25,22 +25,22 @@ to east as listed below, with x measured from the west edge. The ranges line up
 with the regions above them, so that each interface enters the part of the unit
 that uses it.
 
-==========================================  ============  =====  ====================
-Group, west to east                         x (um)        Pins   Lies under
-==========================================  ============  =====  ====================
-lanes 0 to 3                                0 to 190      644    ``u_bank_group_0``
-copy command and warp wake                  190 to 202    179    west vertical channel
-fabric response, with ``clk`` at x = 226    202 to 250    524    ``u_copy_engine``
-fabric read                                 250 to 262    59     east vertical channel
-lanes 4 to 7                                262 to 452    644    ``u_bank_group_2``
-==========================================  ============  =====  ====================
+==========================================  ==============  =====  =====================
+Group, west to east                         x (um)          Pins   Lies under
+==========================================  ==============  =====  =====================
+lanes 0 to 3                                2.0 to 185.5    644    ``u_bank_group_0``
+copy command and warp wake                  210.2 to 226.2  179    ``u_copy_engine``
+fabric response, with ``clk`` at x = 257.2  233.8 to 280.4  524    ``u_copy_engine``
+fabric read                                 288.1 to 298.1  59     east vertical channel
+lanes 4 to 7                                312.2 to 490.3  644    ``u_bank_group_2``
+==========================================  ==============  =====  =====================
 
 Each lane keeps its request and return bits together, in about 47 um. Within a
 lane the bits run west to east as ``ls_req_valid``, ``ls_req_ready``,
 ``ls_req_op``, ``ls_req_warp``, ``ls_req_addr``, ``ls_req_mask``,
 ``ls_req_data``, ``ls_ret_valid`` and ``ls_ret_data``, each bus least
 significant bit first. Lanes run in lane order in both halves. The fabric
-response pins are split around ``clk``, which sits at the middle of the edge.
+response pins are split around ``clk``, which sits near the middle of the edge.
 The order is fixed as the load-store neighbour's pin order at RTL freeze, and
 the final pin positions come from the unit's LEF.
 

@@ -345,7 +345,9 @@ command, wake and fabric pins stand under the copy engine's pins of the same
 names, from 210.2 to 285.7 um, so the load-store neighbour takes these
 positions. Since run 026 each lane's pins stand under the pins of the near
 bank group that they feed, in the same order (Lorient-ACB Floorplan, section
-4.3), so the lanes' spans moved by up to 20 um.
+4.3), so the lanes' spans moved by up to 20 um. Since run 027 the fabric read
+pins stand under the east channel's mouth, from 288.1 to 298.1 um, in the same
+order.
 
 The south edge, from west to east, is listed below.
 
@@ -399,10 +401,10 @@ fab_rsp_data    0 to 251    252   234.729  257.148
 clk                         1     257.193  257.193
 fab_rsp_data    252 to 511  260   257.244  280.377
 fab_rsp_credit              1     280.449  280.449
-fab_rd_valid                1     280.521  280.521
-fab_rd_addr     0 to 47     48    280.593  284.796
-fab_rd_tag      0 to 8      9     284.892  285.564
-fab_rd_ready                1     285.660  285.660
+fab_rd_valid                1     288.081  288.081
+fab_rd_addr     0 to 47     48    288.297  296.433
+fab_rd_tag      0 to 8      9     296.592  297.996
+fab_rd_ready                1     298.128  298.128
 ls_req_valid    4 to 4      1     312.201  312.201
 ls_req_op       12 to 14    3     312.489  312.993
 ls_req_warp     24 to 29    6     313.212  314.448
