@@ -411,8 +411,15 @@ Each open case has its figure in the sign-off open items.
        over capacity by 72 tracks (run 025) to 2 edges by one track each,
        both with free tracks, in the strip's upper rows under the copy
        engine's south-east corner and under lane 4; one trial in between
-       read none (run 026c). Detailed routing ends with no violation. Open
-       while those two edges stay over.
+       read none (run 026c). Detailed routing ends with no violation. Run
+       027: the fabric read ports stand under the east channel's mouth, where
+       the read stage's cells stand, and the nets across the strip at
+       x = 285.85 um fell from 390 to 311 (``make strip-cut``); one edge
+       stays over by one track, at (264.5, 8.0) um under the copy engine,
+       where 353 nets cross the strip, most of them the wait order's logic.
+       Eight trials that added capacity or asked the placer for room moved
+       or multiplied the edge (runs 027b to 027i). Open while that edge
+       stays over.
    * - F-10
      - Every setup miss of the top started at the lanes' send slots,
        in-flight bits and counts and ended at the far groups' request pins,

@@ -133,3 +133,14 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 026,2026-12-21,acb,flat,10.7,0.0,7.4,,,,,flat timing over all levels with sign-off parasitics: setup +10.7 ps (SS); hold +24.9 ps (SS) and +7.4 ps (FF)
 026i,2026-12-21,acb,5_1_grt,,,,,,,,lane pins at the group pins' pair pitch (0.286 um): 5 edges over capacity by 5 tracks; not kept
 026j,2026-12-21,acb,5_1_grt,,,,,,,,global route without slack weights (critical nets 0%): 2 edges over capacity by one track; not kept
+027a,2026-12-21,acb,5_1_grt,,,,0.0,,,,fabric read ports under the east channel's mouth: 1 edge over capacity by one track; tightest 103%; 311 nets across the strip at x = 285.85 um (390 in run 026); kept as run 027
+027b,2026-12-21,acb,5_1_grt,,,,0.0,,,,partial placement blockage (60%) over the strip's upper rows between the groups: 92 edges over by 94 tracks; tightest 110% in the lower rows; not kept
+027c,2026-12-21,acb,5_1_grt,,,,0.0,,,,fabric response and command clock gates one buffer early: 2335 hold buffers (2309 in 027a); 1 edge over by one track; tightest 101%; not kept
+027d,2026-12-21,acb,5_1_grt,,,,0.0,,,,no M2 rails (M1 rails joined to the M5 straps): M2 resources +15%; 2 edges over by one track; tightest 100%; 100 rounds end at round 10 alike; not kept
+027e,2026-12-21,acb,5_1_grt,,,,0.0,,,,027d with every second M5 strap out of the strip: 1 edge over by one track; tightest 104%; not kept
+027f,2026-12-21,acb,5_1_grt,,,,0.0,,,,placer's routability target 90%: 1 edge over by one track; tightest 101%; 2949 hold buffers; not kept
+027g,2026-12-21,acb,5_1_grt,,,,0.0,,,,fabric response and command registers moved over their ports: 7 edges over; tightest 103%; not kept
+027h,2026-12-21,acb,5_1_grt,,,,0.0,,,,wait order's eligibility as a select of the pending bit (RTL trial): 251 edges over; tightest 110%; not kept
+027i,2026-12-21,acb,5_1_grt,,,,0.0,,,,strip's top 2 um at a capacity adjustment of 0.4: 78 edges over; tightest 104%; not kept
+027,2026-12-21,acb,signoff,22.4,,6.1,0.0,0,89.49,11598,whole sign-off of commit cf4a166's top on run 026's partitions with --record; SIGNOFF OPEN (28 passed; ir on its tool row); 1 gcell edge over capacity by one track; ir-spread 0.95/0.99%
+027,2026-12-21,acb,flat,10.7,0.0,6.0,,,,,flat timing over all levels with sign-off parasitics: setup +10.7 ps (SS); hold +19.6 ps (SS) and +6.0 ps (FF)

@@ -5,19 +5,19 @@ acb,bench_ls_bytes_per_cycle,64
 acb,bench_mixed_window_end_ns,4689
 acb,bench_mixed_window_start_ns,3570
 acb,bench_wake_latency_cycles,11
-acb,cell_area_um2,3210.17
+acb,cell_area_um2,3284.39
 acb,core_area_um2,115440
 acb,die_area_um2,115440
 acb,excepted_endpoints,924
 acb,exceptions,8
-acb,hold_slack_ns,0.00747
+acb,hold_slack_ns,0.006106
 acb,max_delays_ns,0.888
 acb,period_ns,0.888
-acb,power_mw,281.057
-acb,setup_slack_ns,0.039923
+acb,power_mw,281.219
+acb,setup_slack_ns,0.022385
 acb,synth_cells,11598
 acb,timed_endpoints,30922
-acb,wire_length_um,419095
+acb,wire_length_um,419136
 bank_group,bench_copy_bytes_per_cycle,64
 bank_group,bench_load_latency_cycles,6
 bank_group,bench_ls_bytes_per_cycle,64
