@@ -87,18 +87,24 @@ set outside [at_mean_arrival clk]
 set register_min 60
 set crossing_min 10
 
+# The top's command and response registers take ports with a minimum of 0
+# and are clocked near the mean arrival, so 60 ps here would leave their
+# hold padding in the strip under the engine. The engine pads these inputs
+# itself down to 20 ps.
+set strip_min 20
+
 # Commands and fabric, to and from the top's pin registers in the strip
 set strip_in  [get_ports {cmd_valid cmd_data fab_rd_ready}]
 set strip_out [get_ports {cmd_ready fab_rd_valid fab_rd_addr fab_rd_tag
                           fab_rsp_credit}]
 set_input_delay  {*}$outside -max 250           $strip_in
-set_input_delay  {*}$outside -min $register_min $strip_in
+set_input_delay  {*}$outside -min $strip_min $strip_in
 
 # A response's tag reads its record from the tag files at the north end in
 # the cycle it arrives, so the response leaves the strip 40 ps earlier
 set response_in [get_ports {fab_rsp_valid fab_rsp_tag fab_rsp_data}]
 set_input_delay  {*}$outside -max 210           $response_in
-set_input_delay  {*}$outside -min $register_min $response_in
+set_input_delay  {*}$outside -min $strip_min $response_in
 set_output_delay {*}$outside -max 250 $strip_out
 set_output_delay {*}$outside -min   0 $strip_out
 

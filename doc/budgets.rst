@@ -272,10 +272,20 @@ Minimum input delay                                          60
 ===========================================================  ========
 
 This applies to ``lane_req_*``, ``lane_kill``, ``sector_*``, ``update_*`` and
-``rst_n`` of the bank group and to ``cmd_*``, ``fab_*``, ``ce_*``,
-``update_full``, ``group_stall``, ``lane_cancel`` and ``rst_n`` of the copy
-engine. With a minimum of 0 the hold repair of the bank group added 4,268
-buffers on its input paths (partition run 004), which then cost setup.
+``rst_n`` of the bank group and to ``ce_*``, ``update_full``, ``group_stall``,
+``lane_cancel`` and ``rst_n`` of the copy engine. With a minimum of 0 the hold
+repair of the bank group added 4,268 buffers on its input paths (partition run
+004), which then cost setup.
+
+The copy engine's command and fabric inputs (``cmd_*``, ``fab_rd_ready`` and
+``fab_rsp_*``) take 20 ps instead. Their registers in the top's strip also
+take the unit's ports, whose minimum is 0, so each of them must meet both hold
+checks. With 60 ps here the top padded every response bit with a port buffer
+and 1.4 hold cells, 1,061 hold cells in the strip under the engine (run 027),
+where the strip is fullest. At 20 ps the engine pads these inputs inside its
+own outline, which has room (321 more hold cells there, run 028), and the top
+clocks the gates of these registers one buffer early, close to the mean clock
+arrival.
 
 The copy engine's crossing inputs (``xin_req_*`` and ``xret_*``) take 10 ps
 instead. Their paths cross the engine by wire alone, so their hold is decided

@@ -122,17 +122,17 @@ output_ns = [0.0, 0.290]
 
 [[timing.port]]
 name      = "cmd_*"
-input_ns  = [0.060, 0.250]
+input_ns  = [0.020, 0.250]
 output_ns = [0.0, 0.250]
 
 [[timing.port]]
 name      = "fab_rsp_*"
-input_ns  = [0.060, 0.210]
+input_ns  = [0.020, 0.210]
 output_ns = [0.0, 0.250]
 
 [[timing.port]]
 name      = "fab_rd_*"
-input_ns  = [0.060, 0.250]
+input_ns  = [0.020, 0.250]
 output_ns = [0.0, 0.250]
 
 [[timing.port]]
