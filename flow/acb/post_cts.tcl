@@ -44,6 +44,13 @@ proc clock_early {block pattern levels expected} {
 clock_early $block {*u_lane.send_slot*} 2 24
 clock_early $block {*u_lane.in_flight*} 1 8
 
+# The command and fabric response registers take ports with a minimum of 0,
+# and behind their clock gates they came out 30 ps after the mean arrival at
+# the fast corner. That took 1.4 hold cells a bit in the strip under the
+# engine (run 027), so their gates are clocked one buffer early.
+clock_early $block {u_fabric_response.u_data_gate.u_cell} 1 1
+clock_early $block {u_command.u_*_gate.u_cell} 1 2
+
 # The groups' clock pins came out up to 30 ps apart, the west groups'
 # early, and the east groups' stalls missed setup at the west groups' kill
 # pins by 7 ps through the copy engine (run 023). A group pin more than
