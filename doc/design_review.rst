@@ -393,7 +393,9 @@ Each open case has its figure in the sign-off open items.
        and 3.14% (run 023g). The pending row names the sign-off reading a
        tool case. Tried again in run 026 with the bank group's new power:
        sign-off reads 2.54% and 3.18%, the same case, and ``make ir-spread``
-       reads 0.87% and 0.93%.
+       reads 0.87% and 0.93%. Tried again in run 028 on the new copy engine:
+       sign-off reads the same 2.54% and 3.18%, and ``make ir-spread``
+       reads 0.92% and 0.97%.
    * - F-9
      - The strip's global route stays over its adjusted capacity at 85 to
        144 gcell edges, each by one or two tracks. Under lane 1 about 400
@@ -418,8 +420,16 @@ Each open case has its figure in the sign-off open items.
        stays over by one track, at (264.5, 8.0) um under the copy engine,
        where 353 nets cross the strip, most of them the wait order's logic.
        Eight trials that added capacity or asked the placer for room moved
-       or multiplied the edge (runs 027b to 027i). Open while that edge
-       stays over.
+       or multiplied the edge (runs 027b to 027i). Run 028: the copy engine
+       pads its command and fabric inputs inside its own outline (minimum
+       input delay 20 ps in place of 60 ps), and the top clocks those
+       registers' gates one buffer early; the hold cells in the strip under
+       the engine fell from 1,061 to 841, and the top's global route ends
+       with no gcell edge over its adjusted capacity (tightest window 102%).
+       Closed by run 028 for the design of record, with a thin margin: the
+       same design placed with the placer's seeds 2 and 3 leaves one and
+       three edges (run 028e), and the strip under the engine still carries
+       about 330 nets.
    * - F-10
      - Every setup miss of the top started at the lanes' send slots,
        in-flight bits and counts and ended at the far groups' request pins,

@@ -144,3 +144,19 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 027i,2026-12-21,acb,5_1_grt,,,,0.0,,,,strip's top 2 um at a capacity adjustment of 0.4: 78 edges over; tightest 104%; not kept
 027,2026-12-21,acb,signoff,22.4,,6.1,0.0,0,89.49,11598,whole sign-off of commit cf4a166's top on run 026's partitions with --record; SIGNOFF OPEN (28 passed; ir on its tool row); 1 gcell edge over capacity by one track; ir-spread 0.95/0.99%
 027,2026-12-21,acb,flat,10.7,0.0,6.0,,,,,flat timing over all levels with sign-off parasitics: setup +10.7 ps (SS); hold +19.6 ps (SS) and +6.0 ps (FF)
+028a,2026-12-21,acb,5_1_grt,,,,0.0,,,,run 027's design placed with the placer's seeds 2 and 3: one edge over by one track on each; tightest 106%
+028b,2026-12-21,acb,5_1_grt,,,,0.0,,,10935,wait order looks up only the lowest offering lane's warp (RTL trial): 17 edges over (16 in the channels' crossing bands); wire 512 mm against 471 mm; not kept
+028c,2026-12-21,acb,5_1_grt,,,,0.0,,,10775,028b with the winning word registered once: 20 edges over; wire 527 mm; not kept
+028d,2026-12-21,acb,5_1_grt,,,,0.0,,,,HB1xp67 barred at the top: 2 / 0 / 4 edges over on seeds 1 / 2 / 3; not kept
+028e,2026-12-22,acb,5_1_grt,,,,0.0,,,,copy engine pads its command and fabric inputs (minimum 20 ps) and the top clocks their registers' gates one buffer early: 0 / 1 / 3 edges over on seeds 1 / 2 / 3; tightest 102% to 104%; kept as run 028
+028f,2026-12-22,acb,5_1_grt,,,,0.0,,,,028e with HB4xp67 delay cells as the response and command port buffers: 2 / 0 / 2 edges over; not kept
+028g,2026-12-22,acb,5_1_grt,,,,0.0,,,,028f with the pending bits in a region beside the engine's event pins: tightest 140% to 200%; 6544 and 8184 edges over on seeds 2 and 3; not kept
+028h,2026-12-22,acb,5_1_grt,,,,0.0,,,11449,028f with the winning word registered once (RTL trial): 2 and 0 edges over on seeds 1 and 3; not kept
+028i,2026-12-22,acb,5_1_grt,,,,0.0,,,10950,028h with one lookup for each half of the lanes (RTL trial): 1 / 0 / 1 edges over; tightest 100% to 101%; not kept
+028j,2026-12-22,acb,5_1_grt,,,,0.0,,,10915,028i with each half's word selected on its side (RTL trial): 0 / 2 / 2 edges over; wire 510 to 516 mm; not kept
+028k,2026-12-22,acb,5_1_grt,,,,0.0,,,10930,028j with the lookup written as a decode (RTL trial): 5 edges over on seed 1; wire 536 mm; not kept
+028l,2026-12-22,acb,5_1_grt,,,,0.0,,,10930,028k with the straight crossings between partitions kept from repair: 51 and 23 edges over on seeds 1 and 2; not kept
+028,2026-12-22,acb,5_1_grt,,,,0.0,,,,no gcell edge over the adjusted capacity; tightest 102% at (248.5 8.0) um; wire 470.9 mm; nets across the strip 331 at x = 264.75 um and 327 at x = 285.85 um
+028,2026-12-22,copy_engine,signoff,12.5,,13.2,,0,52.93,32700,whole sign-off of commit 75796fe's copy engine with --record; SIGNOFF PASS (27 passed); mutants 96.7% (control 100%); drop 0.315%; power 31.7 mW
+028,2026-12-22,acb,signoff,21.8,,5.1,0.0,0,89.59,11598,whole sign-off of commit 75796fe's top on run 026's bank group and run 028's copy engine with --record; SIGNOFF OPEN (28 passed; ir on its tool row); a first whole run started before the copy engine's own run had judged its new GDS and failed levels alone; ir-spread 0.92/0.97%
+028,2026-12-22,acb,flat,21.8,0.0,7.0,,,,,flat timing over all levels with sign-off parasitics: setup +21.8 ps (SS); hold +18.9 ps (SS) and +7.0 ps (FF)

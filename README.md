@@ -61,6 +61,21 @@ engine carries 353 nets at that cut, most of them the wait order's logic
 but the drop (setup +22.4 ps, hold +6.1 ps), and flat timing meets setup by
 10.7 ps and hold by 6.0 ps.
 
+Run 028 took the hold padding of the fabric response and command inputs out
+of the strip under the copy engine, where the strip is fullest. The copy
+engine now pads its command and fabric inputs inside its own outline (a
+minimum input delay of 20 ps in place of 60 ps, Lorient-ACB Partition
+Budgets, section 4.4), and the top clocks the gates of those registers one
+buffer early: the hold cells in the strip under the engine fell from 1,061
+to 841, and the top's global route ends with no gcell edge over its
+adjusted capacity (review F-9). The margin is thin: the same design placed
+with two other seeds of the placer leaves one and three edges. Ten other
+trials, six of them of the wait order's RTL, were judged at global route and
+not kept (runs 028b to 028l). The copy engine is signed off again on its new
+layout (SIGNOFF PASS: setup +12.5 ps, hold +13.2 ps); the top's whole
+sign-off passes every check but the drop (setup +21.8 ps, hold +5.1 ps), and
+flat timing over all levels meets setup by 21.8 ps and hold by 7.0 ps.
+
 The RTL was frozen at commit d9311d9. It changed after the freeze for the
 reasons that the reports gave: the wait table's entries into the copy
 engine (the top's route, review F-1), the wait order back into the top (a
@@ -79,32 +94,33 @@ been measured. Each figure names the run that made it, and `runs/` holds the
 records. Run 020 was made with the flow of commit 951a618, runs 021 and 022
 with that of commit d1e2c09, runs 023 and 024 with those of the commits
 their records name, run 026 with that of commit e4a40cc (the copy
-engine's layout of run 023 kept), and run 027's top with that of commit
-cf4a166 on run 026's partitions.
+engine's layout of run 023 kept), run 027's top with that of commit
+cf4a166 on run 026's partitions, and run 028's copy engine and top with
+that of commit 75796fe on run 026's bank group.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | copy engine +15.8 ps (run 025); bank group +4.2 ps (run 026); top +22.4 ps; flat across all levels +10.7 ps | run 027 (whole sign-off of the top, `make flat-timing`); run 026 (bank group); run 025 |
-| Hold at FF, 8 ps uncertainty | >= 0 | copy engine +14.2 ps (run 025), bank group +16.8 ps (run 026), top +6.1 ps; flat +6.0 ps at FF and +19.6 ps at SS | run 027; run 026; run 025 |
-| Routing | no open, no rule fault | all three levels route with no violation; the top's global route is over its adjusted capacity at one gcell edge by one track, with free tracks (review F-9) | run 027 (top); run 026; run 025 (copy engine) |
-| DRC, LVS | clean | pass at every level | run 027 (top); run 026 (bank group); run 025 (copy engine) |
-| Slew, capacitance, fanout | within the library's limits | pass at every level, the top after its repair stage on the routed wires | run 027 (top); run 026; run 025 (copy engine) |
-| Static IR drop | 2.0% top, 0.5% each partition | bank group 0.349%, copy engine 0.315%; top 0.95% (VDD) and 0.99% (VSS) by `make ir-spread`, which stands in for sign-off's 2.54% and 3.18% (review F-8) | run 027 (top); run 026; run 025 (copy engine) |
+| Setup at SS, 5% OCV, 27 ps uncertainty | WNS >= 0 | copy engine +12.5 ps, bank group +4.2 ps (run 026), top +21.8 ps; flat across all levels +21.8 ps | run 028 (whole sign-off of the copy engine and the top, `make flat-timing`); run 026 (bank group) |
+| Hold at FF, 8 ps uncertainty | >= 0 | copy engine +13.2 ps, bank group +16.8 ps (run 026), top +5.1 ps; flat +7.0 ps at FF and +18.9 ps at SS | run 028; run 026 |
+| Routing | no open, no rule fault | all three levels route with no violation; the top's global route has no gcell edge over its adjusted capacity (tightest window 102%, review F-9) | run 028 (top, copy engine); run 026 (bank group) |
+| DRC, LVS | clean | pass at every level | run 028 (top, copy engine); run 026 (bank group) |
+| Slew, capacitance, fanout | within the library's limits | pass at every level, the top after its repair stage on the routed wires | run 028 (top, copy engine); run 026 |
+| Static IR drop | 2.0% top, 0.5% each partition | bank group 0.349% (run 026), copy engine 0.315%; top 0.92% (VDD) and 0.97% (VSS) by `make ir-spread`, which stands in for sign-off's 2.54% and 3.18% (review F-8) | run 028 (top, copy engine); run 026 |
 | Load-store rate, conflict-free | >= 64 B/cycle | 64 | bench `test=workload` |
 | Load latency, conflict-free | <= 7 cycles | 6 | bench `test=workload` |
 | Copy rate at `TAGS` cycles of fabric latency | >= 64 B/cycle | 64 | bench `test=workload` |
 | Wake after the last sector | <= 13 cycles | 11 at the default seed; worst 13 over seeds 1 to 10 | bench `test=workload`; run 011 (`make wake-seeds`) |
 | Coverage | >= 90% of lines and branches | passes at every level | sign-off `coverage`, in CI |
-| Mutants | sign-off's bars | pass at every level: bank group 93.3%, copy engine 96.7%, top 96.7% (control 95.0%); the survivors left are argued in the test plan | run 027 (top); run 026; run 025 (copy engine); sign-off `mutants`, in CI |
-| Gate-level simulation | the bench passes on the netlists | pass at every level | run 027 (top); run 026; run 025 (copy engine) |
-| SLVT share | <= 25% of cells | bank group 15.2%, copy engine 7.4%, top 16.8% of the routed logic cells | run 027 (top, `make measure-vt-LEVEL`); run 026; run 025 (copy engine) |
-| Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 53.53% and 52.48% | run 026 and run 025 (`make check-routed-LEVEL`); 53.39% and 52.42% by sign-off |
+| Mutants | sign-off's bars | pass at every level: bank group 93.3% (run 026), copy engine 96.7%, top 96.7% (control 95.0%); the survivors left are argued in the test plan | run 028 (top, copy engine); run 026; sign-off `mutants`, in CI |
+| Gate-level simulation | the bench passes on the netlists | pass at every level | run 028 (top, copy engine); run 026 |
+| SLVT share | <= 25% of cells | bank group 15.2% (run 026), copy engine 7.8%, top 20.6% of the routed logic cells | run 028 (`make measure-vt-LEVEL`); run 026 |
+| Utilisation after routing | bank group 54%, copy engine 52%, each within 1 point | 53.53% and 52.99% | run 026 and run 028 (`make check-routed-LEVEL`); 53.39% and 52.93% by sign-off |
 | Outline | about 2:1, long side south | 494.9 x 233.3 um (2.12:1) | floorplan, run 020 |
-| Top channels | <= 12 um | 11.2 to 11.9 um | run 027 (`make check-routed-acb`) |
+| Top channels | <= 12 um | 11.2 to 11.9 um | run 028 (`make check-routed-acb`) |
 | Cells | about 119,000 | 156,634 after synthesis (4 x 28,082 + 32,703 + 11,603) | run 026 (bank group), run 024 |
-| Scan | every chain shifts | all chains of every level, 0 mismatches | run 027 (top, `make scan-sim-LEVEL`); run 026; run 025 (copy engine) |
-| Control outputs after reset | known | all 7 known from reset on | run 027 (`make xprop-sim`) |
-| Partition clock at its ports | balanced to the partitions' insertion | mean arrival at SS: top 379.0 ps, groups 359.5 to 406.8 ps, copy engine 383.1 ps | run 027 (`make flat-timing`, `make measure-clocks`) |
+| Scan | every chain shifts | all chains of every level, 0 mismatches | run 028 (top, copy engine, `make scan-sim-LEVEL`); run 026 |
+| Control outputs after reset | known | all 7 known from reset on | run 028 (`make xprop-sim`) |
+| Partition clock at its ports | balanced to the partitions' insertion | mean arrival at SS: top 384.2 ps, groups 359.3 to 398.0 ps, copy engine 375.6 ps | run 028 (`make flat-timing`, `make measure-clocks`) |
 
 `TAGS`, the number of copy reads at the fabric, is 128: the first synthesis
 gave 148,800 cells at 256 and 148,300 at 128, and the specification asks for
@@ -113,9 +129,9 @@ the value that comes nearest the estimate of 119,000 cells.
 The open items are listed in `signoff/pending`, each with its figure, and in
 the Lorient-ACB Design Review, section 7.
 
-![Top level after routing (run 027)](doc/images/acb_routed.png)
+![Top level after routing (run 028)](doc/images/acb_routed.png)
 
-The picture shows the routed top of run 027: the four bank groups in the
+The picture shows the routed top of run 028: the four bank groups in the
 corners, the copy engine in the middle column, and the top's logic in the
 12 um channels and the south strip that holds every pin.
 
