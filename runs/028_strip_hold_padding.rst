@@ -60,8 +60,8 @@ Run     Result
         place of a comparison for each lane (RTL, proved equal to the old
         module by induction): 668 cells fewer at synthesis, but the hold
         path to the lanes grew deeper, the placer drew the lanes' send logic
-        toward the middle, and the wire grew by 41 mm, to 512 mm: 17 edges over, most of
-        them in the channels' crossing bands. Not kept.
+        toward the middle, and the wire grew by 41 mm, to 512 mm: 17 edges
+        over, most of them in the channels' crossing bands. Not kept.
 028c    028b with the winning word registered once instead of in each lane:
         20 edges over. Not kept.
 028d    The smallest hold cell (``HB1xp67``) barred at the top: 2, 0 and 4
@@ -77,8 +77,9 @@ Run     Result
         Not kept.
 028i    028h with one lookup for each half of the lanes, which keeps the hold
         path nearly as shallow as before: 1, 0 and 1 edges, tightest 100% to
-        101%, the strip under the engine down to 125 to 176 nets; the edges
-        moved to lane 4 and to the east channel's crossing band. Not kept.
+        101%, the strip under the engine down to 125 to 176 nets at
+        x = 260 to 295 um; the edges moved to lane 4 and to the east
+        channel's crossing band. Not kept.
 028j    028i with each half's word selected on its side: 0, 2 and 2 edges,
         and 16 to 22 mm more wire. Not kept.
 028k    028j with the lookup written as a decode, the same logic: 5 edges on
@@ -89,8 +90,8 @@ Run     Result
 ======  ================================================================================
 
 The RTL trials (028b, 028c and 028h to 028l) were each proved equal to the
-committed wait order by induction, with a deliberately broken copy seen to
-fail. Their results moved by several edges from one seed to the next, and
+committed wait order by induction (Yosys ``equiv_induct``), and the proof
+was seen to fail on deliberately broken copies. Their results moved by several edges from one seed to the next, and
 the wire by up to 60 mm, which a change to the wait order's form alone does
 not explain: the top's placement is near the edge of its strip, and the
 placer's answer to the timing of the lanes' paths decides where the last
@@ -157,6 +158,31 @@ SLVT share                              top 20.6%, copy engine 7.8%
 routed floorplan checks                 0 misses at the top and in the copy engine; widest channel
                                         11.904 um; copy engine utilisation 52.99% (window 51 to 53%)
 ======================================= ==============================================================
+
+Excerpts of the two runs' logs follow, the copy engine's first.
+
+.. code-block:: text
+
+    PASS  lvs          7 of 7 items passed, 160 s
+    PASS  electrical   13 of 13 items passed, 854 s
+    PASS  slack        36 of 36 items passed, 854 s
+    PASS  ir           2 of 2 items passed, 1077 s
+    PASS  drc          3 of 3 items passed, 1482 s
+    PASS  mutants      2 of 2 items passed, 1679 s
+    SIGNOFF PASS copy_engine: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. code-block:: text
+
+    PASS  electrical   13 of 13 items passed, 84 s
+    PASS  slack        36 of 36 items passed, 84 s
+    OPEN  ir           0 of 2 items passed, 798 s
+            fail drop/VDD: 2.5423 % (at most 2), 17.8 mV at u_bank_group_0 (98.064, 65.808) [open: tool: ...]
+            fail drop/VSS: 3.1846 % (at most 2), 22.3 mV at u_bank_group_3 (396.792, 180.192) [open: tool: ...]
+    PASS  mutants      2 of 2 items passed, 1227 s
+    PASS  lvs          7 of 7 items passed, 1832 s
+    PASS  drc          3 of 3 items passed, 2495 s
+    PASS  levels       2 of 2 items passed, 0 s
+    SIGNOFF OPEN acb (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 The copy engine lost 3.3 ps of setup and 1.0 ps of hold against run 025,
 and sits 0.01 points under the top of its utilisation window. The top's SLVT

@@ -158,5 +158,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 028l,2026-12-22,acb,5_1_grt,,,,0.0,,,10930,028k with the straight crossings between partitions kept from repair: 51 and 23 edges over on seeds 1 and 2; not kept
 028,2026-12-22,acb,5_1_grt,,,,0.0,,,,no gcell edge over the adjusted capacity; tightest 102% at (248.5 8.0) um; wire 470.9 mm; nets across the strip 331 at x = 264.75 um and 327 at x = 285.85 um
 028,2026-12-22,copy_engine,signoff,12.5,,13.2,,0,52.93,32700,whole sign-off of commit 75796fe's copy engine with --record; SIGNOFF PASS (27 passed); mutants 96.7% (control 100%); drop 0.315%; power 31.7 mW
-028,2026-12-22,acb,signoff,21.8,,5.1,0.0,0,89.59,11598,whole sign-off of commit 75796fe's top on run 026's bank group and run 028's copy engine with --record; SIGNOFF OPEN (28 passed; ir on its tool row); a first whole run started before the copy engine's own run had judged its new GDS and failed levels alone; ir-spread 0.92/0.97%
+028,2026-12-22,acb,signoff,21.8,,5.1,0.0,0,89.49,11598,whole sign-off of commit 75796fe's top on run 026's bank group and run 028's copy engine with --record; SIGNOFF OPEN (28 passed; ir on its tool row); a first whole run started before the copy engine's own run had judged its new GDS and failed levels alone; ir-spread 0.92/0.97%
 028,2026-12-22,acb,flat,21.8,0.0,7.0,,,,,flat timing over all levels with sign-off parasitics: setup +21.8 ps (SS); hold +18.9 ps (SS) and +7.0 ps (FF)

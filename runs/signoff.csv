@@ -5,19 +5,19 @@ acb,bench_ls_bytes_per_cycle,64
 acb,bench_mixed_window_end_ns,4689
 acb,bench_mixed_window_start_ns,3570
 acb,bench_wake_latency_cycles,11
-acb,cell_area_um2,3284.39
+acb,cell_area_um2,3276.39
 acb,core_area_um2,115440
 acb,die_area_um2,115440
 acb,excepted_endpoints,924
 acb,exceptions,8
-acb,hold_slack_ns,0.006106
+acb,hold_slack_ns,0.005114
 acb,max_delays_ns,0.888
 acb,period_ns,0.888
-acb,power_mw,281.219
-acb,setup_slack_ns,0.022385
+acb,power_mw,281.211
+acb,setup_slack_ns,0.021807
 acb,synth_cells,11598
 acb,timed_endpoints,30922
-acb,wire_length_um,419136
+acb,wire_length_um,419929
 bank_group,bench_copy_bytes_per_cycle,64
 bank_group,bench_load_latency_cycles,6
 bank_group,bench_ls_bytes_per_cycle,64
@@ -43,15 +43,15 @@ copy_engine,bench_ls_bytes_per_cycle,64
 copy_engine,bench_mixed_window_end_ns,4689
 copy_engine,bench_mixed_window_start_ns,3570
 copy_engine,bench_wake_latency_cycles,11
-copy_engine,cell_area_um2,6733.47
+copy_engine,cell_area_um2,6820.13
 copy_engine,core_area_um2,17074.4
 copy_engine,die_area_um2,17740.2
 copy_engine,excepted_endpoints,0
 copy_engine,exceptions,2
-copy_engine,hold_slack_ns,0.014217
+copy_engine,hold_slack_ns,0.013231
 copy_engine,period_ns,0.888
-copy_engine,power_mw,31.5079
-copy_engine,setup_slack_ns,0.015786
+copy_engine,power_mw,31.7456
+copy_engine,setup_slack_ns,0.01245
 copy_engine,synth_cells,32700
 copy_engine,timed_endpoints,44302
-copy_engine,wire_length_um,759341
+copy_engine,wire_length_um,748419
