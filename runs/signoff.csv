@@ -32,7 +32,7 @@ bank_group,exceptions,4
 bank_group,hold_slack_ns,0.016803
 bank_group,max_delays_ns,0.888
 bank_group,period_ns,0.888
-bank_group,power_mw,59.9891
+bank_group,power_mw,35.9891
 bank_group,setup_slack_ns,0.004177
 bank_group,synth_cells,28074
 bank_group,timed_endpoints,25430

@@ -44,12 +44,12 @@ name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
 # Power of each partition at the top's drop check: its own sign-off
-# power at the typical corner (bank group run 026, copy engine run 025),
-# given here so that the figure does not depend on which of the
-# partitions' runs the build folder holds
+# power at the typical corner with the SRAMs at their Liberty power alone
+# (run 029: 35.99 and 25.75 mW), given here so that the figure does not
+# depend on which of the partitions' runs the build folder holds
 [power]
-macro_mw.acb_bank_group  = 60.0
-macro_mw.acb_copy_engine = 31.5
+macro_mw.acb_bank_group  = 36.0
+macro_mw.acb_copy_engine = 25.7
 
 # ------------------------------------------------------------------
 # Scan
