@@ -18,6 +18,7 @@ help:
 	@echo "make synth-LEVEL      synthesis of acb, bank_group or copy_engine"
 	@echo "make place-LEVEL      floorplan, grid and global placement"
 	@echo "make eq-LEVEL         equivalence of the synthesised netlist with the RTL"
+	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of every level (after layouts)"
 	@echo "make model            protocol and pipeline models (outside CI)"
 	@echo "make wake-seeds       workload wake latency over ten seeds (outside CI)"
 	@echo "make bump-sources     sign-off feed points of the top under its bump pads"

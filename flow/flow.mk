@@ -20,7 +20,7 @@ FLOW_LEVELS   := bank_group copy_engine acb
 # Scripts that read a stage and change nothing in it
 FLOW_REPORTS  := $(addprefix $(FLOW_DIR)/common/,abstract.tcl export_def.tcl picture.tcl report_paths.tcl \
                    placed_checks.tcl report_place.tcl flat_timing.tcl measure_clock.tcl \
-                   extract_spef.tcl strip_cut.tcl)
+                   extract_spef.tcl strip_cut.tcl handoff.tcl)
 
 # ------------------------------------------------------------------
 # One level: netlist and constraints in, placed DEF and picture out
@@ -368,6 +368,132 @@ measure-vt-bad-input:
 measure-clock-bad-input:
 	$(FLOW_PYTHON) $(FLOW_REPO)/scripts/measure_clock.py \
 	  --dump slow=$(FLOW_REPO)/tests/cases/measure_clock_unclocked/clocks_func_slow.tsv
+
+# ------------------------------------------------------------------
+# Hand-off views of every level
+# ------------------------------------------------------------------
+
+# Each level's views come from one routed database. Views that the flow
+# has already made from it are copied, and the rest are written from it in
+# a session for each corner and one for each mode and corner. The
+# database, the files made with it and the output folder are variables, so
+# that the views of an ECO'd database can be built into a folder of their
+# own.
+HANDOFF_BUILD   ?= $(FLOW_BUILD)/handoff
+HANDOFF_CORES   ?= 2
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES   := func shift
+
+# The kit's names of the corners
+HANDOFF_KIT_slow    := SS
+HANDOFF_KIT_typical := TT
+HANDOFF_KIT_fast    := FF
+
+# The partitions' abstracts are reused; the top has none of its own
+HANDOFF_ABSTRACT_bank_group  ?= $(FLOW_BUILD)/bank_group/abstract
+HANDOFF_ABSTRACT_copy_engine ?= $(FLOW_BUILD)/copy_engine/abstract
+HANDOFF_ABSTRACT_acb         ?=
+
+# The top's macros are its partitions, at each corner their hand-off view
+HANDOFF_PARTITIONS_acb := bank_group copy_engine
+
+# $(1) level
+define HANDOFF_LEVEL
+
+HANDOFF_OUT_$(1)           ?= $(HANDOFF_BUILD)/$(1)
+HANDOFF_DB_$(1)            ?= $$(FLOW_RESULTS_$(1))/6_final.odb
+HANDOFF_GDS_$(1)           ?= $(FLOW_BUILD)/$(1)/final/$(1).gds
+HANDOFF_NETLIST_$(1)       ?= $(FLOW_BUILD)/$(1)/final/$(1).v
+HANDOFF_ABSTRACT_LOGS_$(1) ?= $$(foreach corner,$(HANDOFF_CORNERS),$$(FLOW_WORK_$(1))/logs/asap7/$(1)/base/abstract_$$(corner).log)
+
+HANDOFF_NAME_$(1)   = $$(abspath $$(HANDOFF_OUT_$(1)))/$$(FLOW_DESIGN_$(1))
+HANDOFF_VIEWS_$(1)  = $$(addprefix $$(HANDOFF_NAME_$(1)),.gds .lef .v \
+                        $$(foreach corner,$(HANDOFF_CORNERS),_$$(HANDOFF_KIT_$$(corner)).lib _$$(HANDOFF_KIT_$$(corner)).spef) \
+                        $$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),_$$(mode)_$$(HANDOFF_KIT_$$(corner)).sdc)))
+HANDOFF_REUSED_$(1) = $$(if $$(HANDOFF_ABSTRACT_$(1)),$$(HANDOFF_ABSTRACT_$(1))/$$(FLOW_DESIGN_$(1)).lef \
+                        $$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_ABSTRACT_$(1))/$$(FLOW_DESIGN_$(1))_$$(corner).lib))
+HANDOFF_MACROS_$(1) = $$(if $$(HANDOFF_PARTITIONS_$(1)),$$(foreach corner,$(HANDOFF_CORNERS),'HANDOFF_MACROS_$$(corner)=$$(strip \
+                        $$(foreach part,$$(HANDOFF_PARTITIONS_$(1)),$$(HANDOFF_NAME_$$(part))_$$(HANDOFF_KIT_$$(corner)).lib))'))
+HANDOFF_RUN_$(1)    = $$(FLOW_ORFS_$(1)) run NUM_CORES=$(HANDOFF_CORES) RUN_SCRIPT=$(FLOW_DIR)/common/handoff.tcl \
+                        HANDOFF_DB=$$(abspath $$(HANDOFF_DB_$(1))) $$(HANDOFF_MACROS_$(1))
+
+.PHONY: handoff-$(1)
+handoff-$(1): $$(HANDOFF_OUT_$(1))/SHA256SUMS
+
+$$(HANDOFF_OUT_$(1))/SHA256SUMS: $$(HANDOFF_DB_$(1)) $$(HANDOFF_GDS_$(1)) $$(HANDOFF_NETLIST_$(1)) $$(HANDOFF_REUSED_$(1)) \
+    $$(foreach part,$$(HANDOFF_PARTITIONS_$(1)),$$(HANDOFF_OUT_$$(part))/SHA256SUMS $$(HANDOFF_GDS_$$(part))) \
+    $$(FLOW_SDC_$(1)) $$(foreach mode,$(HANDOFF_MODES),$(FLOW_REPO)/constraints/$(1)_$$(mode).sdc) \
+    $(FLOW_DIR)/common/handoff.tcl
+	rm -rf $$(HANDOFF_OUT_$(1))
+	mkdir -p $$(HANDOFF_OUT_$(1))
+
+# Files made with the database
+	for file in $$(HANDOFF_GDS_$(1)) $$(HANDOFF_NETLIST_$(1)) $$(HANDOFF_REUSED_$(1)); do \
+	  test ! $$$$file -ot $$(HANDOFF_DB_$(1)) || { echo "handoff: $$$$file is older than $$(HANDOFF_DB_$(1))"; exit 1; }; \
+	done
+	$$(foreach part,$$(HANDOFF_PARTITIONS_$(1)),test ! $$(HANDOFF_GDS_$(1)) -ot $$(HANDOFF_GDS_$$(part)) \
+	  || { echo "handoff: $$(HANDOFF_GDS_$(1)) is older than $$(HANDOFF_GDS_$$(part)), which it holds"; exit 1; };)
+	cp $$(HANDOFF_GDS_$(1)) $$(HANDOFF_NAME_$(1)).gds
+	cp $$(HANDOFF_NETLIST_$(1)) $$(HANDOFF_NAME_$(1)).v
+
+# Reused abstract, once its logs show that it was written from this
+# database's extracted wires
+	$$(if $$(HANDOFF_ABSTRACT_$(1)),for log in $$(HANDOFF_ABSTRACT_LOGS_$(1)); do \
+	  grep -qx "read_db .*/$$(notdir $$(HANDOFF_DB_$(1)))" $$$$log && ! grep -q "^ABSTRACT: extraction failed" $$$$log \
+	    || { echo "handoff: $$$$log does not show a view of the extracted $$(notdir $$(HANDOFF_DB_$(1)))"; exit 1; }; \
+	done)
+	$$(if $$(HANDOFF_ABSTRACT_$(1)),cp $$(HANDOFF_ABSTRACT_$(1))/$$(FLOW_DESIGN_$(1)).lef $$(HANDOFF_NAME_$(1)).lef)
+	$$(if $$(HANDOFF_ABSTRACT_$(1)),$$(foreach corner,$(HANDOFF_CORNERS),cp $$(HANDOFF_ABSTRACT_$(1))/$$(FLOW_DESIGN_$(1))_$$(corner).lib \
+	  $$(HANDOFF_NAME_$(1))_$$(HANDOFF_KIT_$$(corner)).lib &&) true)
+
+# Parasitics of each corner, with its timing view and the LEF where
+# no abstract is reused
+	$$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_RUN_$(1)) RUN_LOG_NAME_STEM=handoff_$$(corner) \
+	  HANDOFF_STEP=views HANDOFF_CORNER=$$(corner) HANDOFF_SPEF=$$(HANDOFF_NAME_$(1))_$$(HANDOFF_KIT_$$(corner)).spef \
+	  HANDOFF_LIB=$$(if $$(HANDOFF_ABSTRACT_$(1)),,$$(HANDOFF_NAME_$(1))_$$(HANDOFF_KIT_$$(corner)).lib) \
+	  HANDOFF_LEF=$$(if $$(HANDOFF_ABSTRACT_$(1))$$(filter-out slow,$$(corner)),,$$(HANDOFF_NAME_$(1)).lef) &&) true
+
+# Constraints of each mode at each corner
+	$$(foreach mode,$(HANDOFF_MODES),$$(foreach corner,$(HANDOFF_CORNERS),$$(HANDOFF_RUN_$(1)) \
+	  RUN_LOG_NAME_STEM=handoff_$$(mode)_$$(corner) HANDOFF_STEP=mode HANDOFF_CORNER=$$(corner) \
+	  HANDOFF_SPEF=$$(HANDOFF_NAME_$(1))_$$(HANDOFF_KIT_$$(corner)).spef \
+	  HANDOFF_MODE_SDC=$(FLOW_REPO)/constraints/$(1)_$$(mode).sdc \
+	  HANDOFF_SDC=$$(HANDOFF_NAME_$(1))_$$(mode)_$$(HANDOFF_KIT_$$(corner)).sdc &&)) true
+
+# Every view present and not empty
+	status=0; for view in $$(HANDOFF_VIEWS_$(1)); do \
+	  test -s $$$$view || { echo "handoff: $$$$view is missing or empty"; status=1; }; \
+	done; exit $$$$status
+	cd $$(HANDOFF_OUT_$(1)) && sha256sum $$(notdir $$(HANDOFF_VIEWS_$(1))) > SHA256SUMS.part && mv SHA256SUMS.part SHA256SUMS
+
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call HANDOFF_LEVEL,$(level))))
+
+.PHONY: handoff
+handoff: $(foreach level,$(FLOW_LEVELS),handoff-$(level))
+
+# ------------------------------------------------------------------
+# The bank group's views over an abstract with an empty typical view,
+# which must fail
+# ------------------------------------------------------------------
+
+# The target fails when the views are rejected for that view alone; a
+# pass, or a failure for another reason, lets it succeed.
+HANDOFF_CASE := $(FLOW_BUILD)/handoff_bad_input
+
+.PHONY: handoff-bad-input
+handoff-bad-input:
+	rm -rf $(HANDOFF_CASE)
+	mkdir -p $(HANDOFF_CASE)
+	cp -rp $(HANDOFF_ABSTRACT_bank_group) $(HANDOFF_CASE)/abstract
+	: > $(HANDOFF_CASE)/abstract/$(FLOW_DESIGN_bank_group)_typical.lib
+	-$(MAKE) --no-print-directory handoff-bank_group HANDOFF_OUT_bank_group=$(HANDOFF_CASE)/views \
+	  HANDOFF_ABSTRACT_bank_group=$(HANDOFF_CASE)/abstract > $(HANDOFF_CASE)/make.log 2>&1
+	if test ! -e $(HANDOFF_CASE)/views/SHA256SUMS \
+	  && test "$$(grep -c '^handoff: ' $(HANDOFF_CASE)/make.log)" = 1 \
+	  && grep -q "^handoff: .*/$(FLOW_DESIGN_bank_group)_TT.lib is missing or empty" $(HANDOFF_CASE)/make.log; \
+	then echo "handoff: the empty typical view was caught"; exit 1; fi
 
 # Settings files are written on every call, and change only with their content
 .PHONY: FORCE
