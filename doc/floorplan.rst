@@ -375,10 +375,14 @@ the lanes' wires along the strip, and the partitions' pin nets where they
 turn in its upper half, have every M6 track there. Every M5 strap of the
 strip runs its full height and crosses both kept straps, which cross every
 M7 strap (run 026).
-Over the whole die it runs M7 straps 0.544 um wide every 5.4 um, which cross
-every partition's M6 straps wherever it is placed, and M8 and M9 straps
-2 um wide every 2.5 um, VDD and VSS alternating, which is the widest that
-the layers allow. With 1.6 um straps every 5 um the top dropped 2.0% (VDD)
+Over the whole die it runs M7 straps 0.544 um wide, VDD and VSS
+alternating every 5.4 um (each net every 10.8 um), which cross every
+partition's M6 straps wherever it is placed, and M8 and M9 straps 2 um wide
+with each net every 6 um, VDD and VSS alternating every 3 um, which is the
+widest that the layers allow with 1 um between them. M7 straps of each net
+every 5.4 um would halve the distance from any column to its net's strap,
+but cost the strip's global route (runs 029d and 029e), so they are not
+used. With 1.6 um straps every 5 um the top dropped 2.0% (VDD)
 from the bump pads even with the partitions' current spread over their
 columns (run 023e). M6 to M7 vias use a cut pitch of 0.34 x 0.08 um and
 M8 to M9 vias 0.114 um, because the default arrays break the cut spacing

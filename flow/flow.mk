@@ -181,8 +181,8 @@ $(FLOW_BUILD)/$(1)/abstract/.done: $$(if $$(filter 6_final,$$(FLOW_ABSTRACT_STAG
 	test -s $(FLOW_BUILD)/$(1)/abstract/$$(FLOW_DESIGN_$(1)).lef
 	touch $$@
 
-# Constraints, macros and supplies of the placed database. The flow's
-# run target hides the tool's exit status, so the script leaves a verdict.
+# Constraints, macros and supplies of the placed database. The session
+# ends normally when a check fails, so the script leaves a verdict.
 .PHONY: placed-checks-$(1)
 placed-checks-$(1): FLOW_CHECK_SDC_$(1) ?= $$(FLOW_SDC_$(1))
 placed-checks-$(1): $(FLOW_BUILD)/$(1)/placed.def
