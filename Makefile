@@ -19,6 +19,7 @@ help:
 	@echo "make place-LEVEL      floorplan, grid and global placement"
 	@echo "make eq-LEVEL         equivalence of the synthesised netlist with the RTL"
 	@echo "make model            protocol and pipeline models (outside CI)"
+	@echo "make eco-tree         the error-bit ECO's patches on a copy of rtl/ and tb/ in build/eco"
 	@echo "make wake-seeds       workload wake latency over ten seeds (outside CI)"
 	@echo "make bump-sources     sign-off feed points of the top under its bump pads"
 	@echo "make ir-spread        the top's drop with the partitions' current spread (after sign-off)"
@@ -30,6 +31,7 @@ help:
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------
 # Checks on every landing

@@ -160,7 +160,9 @@ byte count of ``BAR_ARRIVE`` and ``BAR_EXPECT_TX`` in bits 31:0 (signed), and
 the parity of ``BAR_WAIT`` in bit 0. ``warp`` is used only by ``BAR_WAIT``. A
 ``LOAD`` returns the word. A ``BAR_WAIT`` returns 1 (passed) or 0 (registered).
 The barrier word and the effect of each op are given in the specification
-(Lorient-ACB Specification, sections 4.2 to 4.4).
+(Lorient-ACB Specification, sections 4.2 to 4.5). After the error-bit ECO,
+bit 62 of a barrier word that ``LOAD`` returns is its error bit, and no port
+or event encoding changes.
 
 4 Resets at the ports
 =====================
@@ -282,6 +284,11 @@ Two read-modify-writes to different words of one bank    The second waits until 
 A full write and a read-modify-write of one word         Applied in grant order. A full write after the read-modify-write
                                                          replaces its result
 A sector write to a barrier word                         The word is replaced like any full write. Its counts are lost
+An update that leaves pending 0 and tx_count below 0     After the error-bit ECO, the error bit is set and the phase is
+                                                         held. Waits on that phase register and are not woken until
+                                                         software clears the bit (Lorient-ACB Specification, section
+                                                         4.5). The signed-off design leaves the phase waiting for
+                                                         tx_count to return to 0
 Two copies or copy and lane store to one destination     The order is free
 Two ``BAR_WAIT`` of one warp                             The second is launched only after the first's event is applied.
                                                          From two lanes in one cycle, the lower lane goes first. The

@@ -47,15 +47,19 @@ that every write changes the word and a lost one shows.
 ``barrier_messages.m`` is the message level: warps, two barriers in different
 banks, each bank's ordered event queue, the top's wait hold and wait table, and
 the copy engine with its fabric. Each bank performs an op atomically on the
-latest word, which is what the bank pipeline model shows. The sizes are given
-in the following table.
+latest word, which is what the bank pipeline model shows. Since the error-bit
+ECO (Lorient-ACB Specification, section 4.5) the model also holds the error
+bit of each barrier, a short byte count from warp 1 and the software that
+repairs X, and ``ERROR_RULE`` set to false gives the signed-off updater. The
+sizes are given in the following table.
 
 ======================  ======================================================
 Item                    Size
 ======================  ======================================================
 Barriers                X and Y, in different banks, ``expected`` = 1
 Warp 0                  up to two ``BAR_WAIT``\ s on X or Y
-Warp 1                  ``BAR_ARRIVE`` on X with the copy's byte count, ``BAR_ARRIVE`` on Y, then up to one ``BAR_WAIT``
+Warp 1                  ``BAR_ARRIVE`` on X with the copy's byte count or a short count of 2 sectors (``SHORT_COUNT``), ``BAR_ARRIVE`` on Y, then up to one ``BAR_WAIT``
+Software                once X's error bit is set, adds the missing bytes once at any time, and repairs X once every copy is counted (a store of pending 0, count 0 and no error, then an update of 0 bytes)
 Copy commands           two to X, of 3 and 2 sectors, the second accepted at any time
 Tags                    2, so tags are reused
 Fold                    every 4 sectors, flush on the last read of the last command
@@ -90,6 +94,9 @@ barrier messages   no wake lost                                                a
 barrier messages   a newer wait is never replaced by an older one              wait events of a warp are applied in issue order
 barrier messages   no unexpected event                                         a REGISTERED or PASSED event finds its warp's wait hold set
 barrier messages   no deadlock                                                 every state without a move is the quiescent end state
+barrier messages   the error bit is set only by a short count                  invariant: X's bit implies a short arrival, Y's bit is never set
+barrier messages   no phase completes on a short count but through the repair  assertion at every completion of X
+barrier messages   a warp asleep through the error is woken by the repair      no deadlock, with no warp asleep and no error bit at the end
 =================  ==========================================================  ===============================================
 
 Deadlock is checked by rumur's ``stuck`` detection. The end state of the
@@ -100,14 +107,16 @@ reported.
 3 Results
 =========
 
-The figures below come from one ``make model`` run on the project's build host
-with ``MODEL_THREADS`` = 4.
+The figures below come from one ``make model MODEL_THREADS=2`` run, after the
+error bit was added to the message model. Before it, the message model had
+194,474 states and 868,473 rules fired, and the bank pipeline took 55 s with
+``MODEL_THREADS`` = 4.
 
 =================  ==========  ============  ========  =============
 Model              States      Rules fired   Time      Result
 =================  ==========  ============  ========  =============
-barrier messages   194,474     868,473       1 s       no error
-bank pipeline      2,153,028   40,903,904    55 s      no error
+barrier messages   418,920     1,877,190     1 s       no error
+bank pipeline      2,153,028   40,903,904    100 s     no error
 =================  ==========  ============  ========  =============
 
 4 Findings
@@ -178,6 +187,18 @@ its tag is free, which is the case that the in-flight bit detects. The
 testbench case for unknown and duplicate tags must repeat a response before
 the tag is reissued, and must not count a later repeat as a unit failure.
 
+4.4 Short count equal to a folded part
+--------------------------------------
+
+With ``SHORT_COUNT`` set to 3 or 4, the short count equals the bytes of the
+first copy update (3 sectors when the first command is flushed alone, 4 at the
+fold). That update leaves X at pending 0 and count 0, so X completes with
+sectors still unwritten (9 and 12 steps), and the error bit is never set. The
+error bit catches only a count that goes below 0, and this case behaves as in
+the signed-off design. It is listed as a limit in the Lorient-ACB
+Specification, section 14. No testbench case repeats it, because the unit
+sees a correct completion there.
+
 5 Broken-rule runs
 ==================
 
@@ -196,6 +217,10 @@ barrier messages   bytes counted at read issue, flush on the last read issued   
 barrier messages   one bank's events applied newest first                        registered warp not in the wait table at completion      5
 barrier messages   no flush on the last read                                     deadlock (X never completes)                             24
 barrier messages   wait hold removed                                             older wait replaces a newer one                          5
+barrier messages   ``ERROR_RULE`` false (the signed-off updater), short count    deadlock (X never completes, warps stay asleep)          25
+barrier messages   completion does not test the error bit                        phase completes on a short count                         16
+barrier messages   error bit set on a negative count alone, pending not tested   error bit only after a short count (invariant)           7
+barrier messages   repair before every copy is counted                           phase completes before its data is written               11
 =================  ============================================================  =======================================================  ======
 
 With the first row's rule removed the bank's own one-word assertion fails
@@ -228,6 +253,8 @@ choice given.
   counts), so a sector write is performed at its response.
 * A warp's requests pass through one lane in order, and its ``BAR_WAIT``
   outcome is known to the warp when the bank performs it.
+* Software repairs X's error bit only once every copy on X is counted, as the
+  specification asks, and adds the missing bytes at most once.
 
 7 Not covered
 =============
@@ -252,3 +279,7 @@ listed as a limit.
 * The copy engine while ``update_full`` is 1, when a slot keeps accumulating.
   The bank model bounds sector writes to 2 in a row and 2 per waiting update
   instead.
+* The error bit's field arithmetic (saturation at the negative limit, a store
+  of bit 62, ``BAR_INIT`` as the repair) and an error on Y. The testbench's
+  barriers run covers them. The bank pipeline model has no error bit, because
+  the ECO leaves the updater's pipeline as it was.

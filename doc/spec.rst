@@ -173,7 +173,8 @@ Bits    Field         Meaning
 31:0    tx_count      signed byte count still expected, saturating
 46:32   pending       arrivals still expected in this phase
 61:47   expected      arrivals per phase, reloaded into pending on completion
-62      reserved      written 0 by every barrier op
+62      reserved      written 0 by every barrier op. After the error-bit ECO, the
+                      error bit (section 4.5)
 63      phase         phase parity
 ======  ============  ===========================================================
 
@@ -211,12 +212,67 @@ a copy update) whose result has pending and tx_count both 0, the bank flips
 phase, reloads pending from expected and sends a completion event for (address,
 old phase) to the top. ``BAR_INIT`` never completes a phase by itself. Note that
 a barrier with expected 0 completes on every update that leaves tx_count at 0.
+After the error-bit ECO, the word's error bit must also be 0 (section 4.5).
 
 A wait is resolved at the bank on the word's newest value. A passed wait sends a
 PASSED event for its warp, and a registered wait sends a REGISTERED event
 (warp, address, P). Every wait produces exactly one event. Each bank's events
 leave in the order of its grants, so the wait table sees a registration before
 any completion of that barrier that the bank performed after it.
+
+4.5 Error bit (ECO)
+-------------------
+
+An ECO after sign-off makes bit 62 of the barrier word an error bit. It changes
+the bank group's barrier updater alone (section 5.9), and the partition's
+outline, pins and event encoding stay as signed off. This section gives the
+behaviour after the ECO. Sections 4.2 to 4.4 hold for both designs, except
+where this section replaces them, and the signed-off design writes bit 62 as 0
+on every barrier update.
+
+A read-modify-write barrier update (``BAR_ARRIVE``, ``BAR_EXPECT_TX`` or a copy
+update) whose result has pending 0 and tx_count below 0 sets the error bit. It
+writes the new pending and tx_count, keeps phase and expected, does not reload
+pending and sends no completion event. Either count can lead there:
+
+* the last arrival brings pending to 0 while tx_count is already negative,
+  because more bytes were counted than the phase expected, or
+* with pending already 0, an arrival, a ``BAR_EXPECT_TX`` or a copy update
+  takes tx_count below 0.
+
+A negative tx_count while arrivals are still pending is not an error, because
+a later arrival can still bring the bytes that it expects. The saturated
+tx_count is the one tested, so a sum that saturates at the positive limit is
+not negative.
+
+The completion of section 4.4 also needs the error bit of the word before the
+update to be 0. While the bit is set, every update changes pending and
+tx_count as section 4.3 gives, but none flips the phase, reloads pending or
+sends an event, even one that leaves both counts at 0. Only a write clears the
+bit. The other ops behave as listed below.
+
+=================  =============================================================================
+Op                 With the error bit set
+=================  =============================================================================
+``LOAD``           returns the word with bit 62 set
+``STORE``          writes bit 62 like any data bit, so a store can set or clear it. A set bit
+                   acts as if an update had set it
+``BAR_INIT``       writes phase 0, error 0, expected and pending = data[14:0] and tx_count 0
+``BAR_WAIT``       passes or registers on the phase as in section 4.4. A wait on the current
+                   parity registers and is not woken while the bit is set
+=================  =============================================================================
+
+Warps that wait on the barrier stay waiting, and software finds the error by a
+``LOAD``. To clear the bit and release those warps, software waits until every
+copy counted on the barrier has finished (section 6.7), stores the word with
+error 0, pending 0, tx_count 0 and the same phase and expected, and then sends
+``BAR_EXPECT_TX`` with 0 bytes. That update completes the phase as in section
+4.4, so the waiting warps are woken and pending is reloaded. A copy update that
+lands after the store counts into the repaired phase, where it sets the bit
+again or completes the phase early. ``BAR_INIT`` also clears the bit, but it
+sets phase 0, so it releases only the warps that wait on parity 0, at the next
+completion. Warps that wait on parity 1 stay registered until a phase of
+parity 1 completes.
 
 5 Bank group
 ============
@@ -351,6 +407,34 @@ Barrier updates from the copy engine enter an 8-entry FIFO at the group's input.
 ``update_full`` is registered and is 1 while 4 or more entries are occupied,
 which leaves room for the four updates the copy engine can still send after it
 rises.
+
+5.9 Updater after the error-bit ECO
+-----------------------------------
+
+The error bit of section 4.5 is formed in each bank's updater (``acb_bg_updater``)
+from signals that it already has, and the updater's signals that the ECO adds
+or changes are listed below. The update stays in G3, from the read-data
+register to the write-back register in one cycle, and the bank's event queue
+and credits follow the updater's ``complete`` output as before.
+
+===============  ==========================================================================
+Signal           After the ECO
+===============  ==========================================================================
+``error``        bit 62 of the old word
+``tx_negative``  the sign bit of the 33-bit sum ahead of saturation, which is also the sign
+                 of the saturated tx_count
+``error_next``   ``error`` or (``pending_zero`` and ``tx_negative``), written to bit 62 of
+                 every barrier update
+``complete``     ``update`` and ``pending_zero`` and ``tx_zero`` and not ``error``
+===============  ==========================================================================
+
+``error`` comes straight from the read-data register. ``tx_negative`` is taken
+from the sum that already feeds tx_count, and the bit gains one gate after it,
+beside the saturation mux that tx_count already has. The timing of the
+changed loop is judged by the ECO's own sign-off. Each of a group's eight
+updaters gains a few gates.
+The ECO may touch (add, remove, resize or move) at most 3% of the bank group's
+placed instances.
 
 6 Copy engine
 =============
@@ -1041,3 +1125,8 @@ written. Figures are derived here or marked as estimates, except where a run is 
   horizontal tracks (section 10.4).
 * Every SRAM delay, the utilisation range and the power estimate rest on
   estimates and on a typical-only SRAM model.
+* After the error-bit ECO, a byte count that falls short by exactly the bytes
+  of copy updates still to come reaches 0 at an earlier update instead of
+  going below 0. The phase then completes before the rest of the copy is
+  written, as in the signed-off design, because the error bit catches only a
+  count that goes below 0 (Lorient-ACB Model Checking, section 4.4).

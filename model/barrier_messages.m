@@ -21,6 +21,14 @@ const
   -- the fabric may repeat a response after its tag has been issued again
   LATE_DUPLICATE : false;
 
+  -- an update that leaves pending 0 and a negative count sets the error bit
+  -- and holds the phase (the ECO)
+  ERROR_RULE     : true;
+
+  -- warp 1 may arrive on X with this count in place of the copy's bytes;
+  -- 0 turns the short arrival off
+  SHORT_COUNT    : 2;
+
 -- ============================================================================
 -- Types
 -- ============================================================================
@@ -36,9 +44,10 @@ type
 
   -- expected is 1 for both barriers; tx counts sectors
   Barrier : record
-    phase   : Bit;
-    pending : Bit;
-    tx      : Bytes;
+    phase     : Bit;
+    pending   : Bit;
+    tx        : Bytes;
+    error_bit : boolean;
   end;
 
   Kind : enum { ARRIVE, WAIT };
@@ -131,6 +140,11 @@ var
   last_answer : Response;
   duplicates  : 0..1;
 
+  -- software: a short count on X, the missing bytes and the repair
+  short       : boolean;
+  topped_up   : boolean;
+  repairing   : boolean;
+
   -- ghost
   written     : array [Sector] of boolean;
 
@@ -193,19 +207,31 @@ begin
   lane[w].count := lane[w].count + 1;
 end;
 
--- completion after an update at the bank
+-- completion or error after an update at the bank
 procedure complete_check(b : Bank);
 begin
-  if barrier[b].pending = 0 & barrier[b].tx = 0 then
+  if barrier[b].pending = 0 & barrier[b].tx = 0 & !barrier[b].error_bit then
     if b = BARRIER_X then
       for s : Sector do
         assert written[s] "phase completes before its data is written";
       end;
+      assert !short | repairing "phase completes on a short count";
     end;
     push_event(b, COMPLETE_EVENT, 0, barrier[b].phase, 0);
     barrier[b].phase := 1 - barrier[b].phase;
     barrier[b].pending := 1;
   end;
+  if ERROR_RULE & barrier[b].pending = 0 & barrier[b].tx < 0 then
+    barrier[b].error_bit := true;
+  end;
+end;
+
+-- every copy written and counted, and warp 1's arrivals performed
+function copies_counted() : boolean;
+begin
+  return commands = 2 & walked = SECTORS & outstanding = 0 & folded = 0
+         & updates.count = 0 & arrived[BARRIER_X] & arrived[BARRIER_Y]
+         & lane[1].count = 0;
 end;
 
 -- folded count leaves every FOLD sectors and when the last read of the last
@@ -230,6 +256,7 @@ begin
     barrier[b].phase := 0;
     barrier[b].pending := 1;
     barrier[b].tx := 0;
+    barrier[b].error_bit := false;
     undefine events[b].entry;
     events[b].count := 0;
     arrived[b] := false;
@@ -265,6 +292,9 @@ begin
   undefine last_answer;
   last_answer.valid := false;
   duplicates := 1;
+  short := false;
+  topped_up := false;
+  repairing := false;
   for s : Sector do
     written[s] := false;
   end;
@@ -274,9 +304,9 @@ end;
 -- Warps
 -- ============================================================================
 
--- Warp 0 only waits.  Warp 1 arrives on X with the copy's byte count and on
--- Y, then may wait once.  Every wait names parity 0, the only phase that
--- completes.
+-- Warp 0 only waits.  Warp 1 arrives on X with the copy's byte count, or
+-- with SHORT_COUNT, and on Y, then may wait once.  Every wait names parity 0,
+-- the only phase that completes.
 
 ruleset w : Warp; b : Bank do
   rule "warp issues a wait"
@@ -308,6 +338,51 @@ ruleset b : Bank do
     end;
     arrived[b] := true;
   end;
+end;
+
+rule "warp 1 arrives on X with a short count"
+  SHORT_COUNT > 0 & !asleep[1] & !arrived[BARRIER_X] & lane[1].count < LANE_DEPTH
+==>
+begin
+  push_lane(1, ARRIVE, BARRIER_X, SHORT_COUNT);
+  arrived[BARRIER_X] := true;
+  short := true;
+end;
+
+-- ============================================================================
+-- Software repair of the error bit
+-- ============================================================================
+
+-- Software may add the missing bytes at any time after the error bit is set,
+-- which must not complete the phase.  Once every copy on X is counted, it
+-- stores X with the error bit clear, pending 0 and count 0 in the same phase,
+-- then completes that phase with an update of 0 bytes.
+
+rule "software adds the missing bytes"
+  barrier[BARRIER_X].error_bit & !topped_up
+==>
+begin
+  barrier[BARRIER_X].tx := barrier[BARRIER_X].tx + SECTORS - SHORT_COUNT;
+  topped_up := true;
+  complete_check(BARRIER_X);
+end;
+
+rule "software clears the error bit"
+  barrier[BARRIER_X].error_bit & !repairing & copies_counted()
+==>
+begin
+  barrier[BARRIER_X].error_bit := false;
+  barrier[BARRIER_X].pending := 0;
+  barrier[BARRIER_X].tx := 0;
+  repairing := true;
+end;
+
+rule "software completes the repaired phase"
+  repairing
+==>
+begin
+  complete_check(BARRIER_X);
+  repairing := false;
 end;
 
 -- ============================================================================
@@ -487,7 +562,11 @@ rule "quiescent"
   & updates.count = 0
   & arrived[BARRIER_X] & arrived[BARRIER_Y]
   & (forall w : Warp do lane[w].count = 0 & !asleep[w] & !wait_sent[w] end)
-  & (forall b : Bank do events[b].count = 0 & barrier[b].phase = 1 end)
+  & !repairing
+  & (forall b : Bank do events[b].count = 0 & barrier[b].phase = 1 & !barrier[b].error_bit end)
 ==>
 begin
 end;
+
+invariant "error bit only after a short count"
+  (barrier[BARRIER_X].error_bit -> short) & !barrier[BARRIER_Y].error_bit;

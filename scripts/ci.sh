@@ -61,6 +61,17 @@ for level in acb bank_group copy_engine; do
 done
 
 # ------------------------------------------------------------------
+# The error-bit ECO on a copy of the sources
+# ------------------------------------------------------------------
+
+step "eco-tree" make --no-print-directory eco-tree
+for level in acb bank_group; do
+    step "function-${level}_eco" signoff_step "$CI_OUT/function-${level}_eco" "signoff/${level}_eco.toml" --only lock,design,bench -j 8
+done
+# Its bench cases must fail on the signed-off updater
+step "eco-cases-fail-unpatched" make --no-print-directory eco-cases-fail-unpatched
+
+# ------------------------------------------------------------------
 # Synthesis of every level
 # ------------------------------------------------------------------
 
