@@ -395,7 +395,16 @@ Each open case has its figure in the sign-off open items.
        sign-off reads 2.54% and 3.18%, the same case, and ``make ir-spread``
        reads 0.87% and 0.93%. Tried again in run 028 on the new copy engine:
        sign-off reads the same 2.54% and 3.18%, and ``make ir-spread``
-       reads 0.92% and 0.97%.
+       reads 0.92% and 0.97%. Run 029: the limits take each SRAM's power
+       from its Liberty alone, which the specification's estimate already
+       is; at the partitions' new power sign-off reads 1.53% (VDD) and
+       1.91% (VSS), within the limit, and the pending row is removed. VSS
+       stays the weaker rail: the VDD pads stand over every partition's
+       centre column and the VSS pads 25 um off it, VSS has 40 pads
+       against 45, and at the east groups the nearest VSS M7 strap is
+       4.8 um from the column against 0.6 um for VDD. Denser M7 straps
+       mend that but cost the strip's route (runs 029d and 029e) and were
+       not kept, so VSS meets the limit by 0.09 points only.
    * - F-9
      - The strip's global route stays over its adjusted capacity at 85 to
        144 gcell edges, each by one or two tracks. Under lane 1 about 400
@@ -429,7 +438,18 @@ Each open case has its figure in the sign-off open items.
        Closed by run 028 for the design of record, with a thin margin: the
        same design placed with the placer's seeds 2 and 3 leaves one and
        three edges (run 028e), and the strip under the engine still carries
-       about 330 nets.
+       about 330 nets. Run 029 traced the rise of the hold cells east of the
+       engine to the lanes' queue entries, which stand behind their entry
+       gates up to 35 ps after the mean arrival at the fast corner and take
+       the load-store ports at a minimum of 0; the flow pads them about
+       16 ps beyond sign-off's need (median hold slack +26.5 ps against a
+       margin of 10 ps), and the count of hold cells swings by up to 1,000
+       with each placement's clock tree. Three changes (entry gates early,
+       denser M7, response and command gates two buffers early; runs 029a
+       to 029c) left one to four edges on seeds 1 to 3, none better than
+       the design of record, which stays. Open as a margin: a firm one
+       needs more height in the strip or port registers outside a gate's
+       subtree.
    * - F-10
      - Every setup miss of the top started at the lanes' send slots,
        in-flight bits and counts and ended at the far groups' request pins,

@@ -160,3 +160,11 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 028,2026-12-22,copy_engine,signoff,12.5,,13.2,,0,52.93,32700,whole sign-off of commit 75796fe's copy engine with --record; SIGNOFF PASS (27 passed); mutants 96.7% (control 100%); drop 0.315%; power 31.7 mW
 028,2026-12-22,acb,signoff,21.8,,5.1,0.0,0,89.49,11598,whole sign-off of commit 75796fe's top on run 026's bank group and run 028's copy engine with --record; SIGNOFF OPEN (28 passed; ir on its tool row); a first whole run started before the copy engine's own run had judged its new GDS and failed levels alone; ir-spread 0.92/0.97%
 028,2026-12-22,acb,flat,21.8,0.0,7.0,,,,,flat timing over all levels with sign-off parasitics: setup +21.8 ps (SS); hold +18.9 ps (SS) and +7.0 ps (FF)
+029,2026-12-22,bank_group,signoff,4.2,,16.8,,0,53.39,28074,whole sign-off of run 026's layout with the limits of commit 515ada0 (SRAM power from Liberty alone; outline goal) and --record; SIGNOFF PASS (28 passed); power 35.99 mW; drop 0.349%/0.262%
+029,2026-12-22,copy_engine,signoff,12.5,,13.2,,0,52.93,32700,whole sign-off of run 028's layout with the limits of commit 515ada0 and --record; SIGNOFF PASS (28 passed); power 25.75 mW; drop 0.238%/0.242%
+029,2026-12-22,acb,signoff,,,,,,,,sign-off's drop check alone on run 028's top at the partitions' run 029 power: 1.53% (VDD) and 1.91% (VSS) against 2.0%; pending row removed
+029a,2026-12-22,acb,5_1_grt,,,,0.0,,,,lanes' 24 entry gates clocked one buffer early: 2 1 and 4 edges over the adjusted capacity on seeds 1 to 3; hold cells at the tree 2216 1951 2832; not kept
+029b,2026-12-22,acb,5_1_grt,,,,0.0,,,,029a with M7 straps of each net every 5.4 um: 3 2 and 1 edges; not kept
+029c,2026-12-22,acb,5_1_grt,,,,0.0,,,,029b with the response and command gates two buffers early: 2 0 and 4 edges; the response registers still 9 ps after the mean; not kept
+029d,2026-12-22,acb,5_1_grt,,,,0.0,,,,M7 straps of each net every 5.4 um alone: 3 2 and 6 edges; not kept
+029e,2026-12-22,acb,5_1_grt,,,,0.0,,,,M7 every 5.4 um over the partitions only: no edge over the adjusted capacity but 39 42 and 42 M7 edges with more wires than free tracks; not kept

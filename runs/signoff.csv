@@ -50,7 +50,7 @@ copy_engine,excepted_endpoints,0
 copy_engine,exceptions,2
 copy_engine,hold_slack_ns,0.013231
 copy_engine,period_ns,0.888
-copy_engine,power_mw,31.7456
+copy_engine,power_mw,25.7456
 copy_engine,setup_slack_ns,0.01245
 copy_engine,synth_cells,32700
 copy_engine,timed_endpoints,44302
