@@ -66,12 +66,12 @@ model = ["models/fakeram7_64x256.sv"]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
-# The partitions' power as signed off (bank group run 026, copy engine run
-# 025). The ECO adds a few gates to each bank's updater, which the bank
-# group's own ECO run measures.
+# The partitions' power as signed off with the SRAMs at their Liberty power
+# alone (run 029). The ECO adds a few gates to each bank's updater, which
+# the bank group's own ECO run measures.
 [power]
-macro_mw.acb_bank_group  = 60.0
-macro_mw.acb_copy_engine = 31.5
+macro_mw.acb_bank_group  = 36.0
+macro_mw.acb_copy_engine = 25.7
 
 # ------------------------------------------------------------------
 # Scan
