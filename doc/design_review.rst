@@ -546,3 +546,70 @@ table in the engine, a held wait's round trip from the lane queues through
 the engine's south edge missed by 168 ps at sign-off, so the order of the
 lanes' first waits stayed in the top, beside the lanes, and the engine
 returns the applied events to it.
+
+9 Findings of the review of the error-bit ECO
+=============================================
+
+The error-bit ECO (Lorient-ACB Specification, sections 4.5 and 5.9) was
+reviewed against the requirements and the changed specification alone, with
+concrete sequences on one barrier word. The findings are listed below with
+the fix now in the specification and the case that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - A copy update leaves pending 1 and tx_count -64; the next cycle's
+       ``BAR_ARRIVE`` of 0 bytes takes pending to 0 and sets the error bit;
+       the cycle after, ``BAR_EXPECT_TX`` of +64 brings tx_count to 0. Read
+       as section 5.9 first stood, the error bit came from the read-data
+       register before forwarding, so the third update saw it clear,
+       completed the phase and woke the waiters.
+     - high
+     - Section 5.9 states that the read-data register holds the old word
+       after forwarding, where pending and tx_count are taken, so the next
+       update sees the bit. The patched updater already takes it there.
+     - ECO bench, run ``barriers``: an arrival that sets the bit followed
+       in the next cycle by a count that brings tx_count to 0, and a store
+       of bit 62 followed by updates; both pass on the patched RTL
+   * - E-2
+     - On a barrier with expected 0, ``BAR_EXPECT_TX`` of +256 and a copy
+       whose one update takes 256 bytes are issued in that order, but lanes
+       1 to 7 hold lane 0 off its bank and the copy update lands first:
+       tx_count -256 with pending 0 sets the error bit, and the count then
+       returns to 0 without a completion. The signed-off design completed
+       the phase.
+     - medium
+     - Section 4.5 gives software the rule to raise a count before a copy
+       update that it covers can land once pending can be 0; section 4.4's
+       note on expected 0 and section 14 name it; the interface's section
+       7.1 lists the lane-and-copy order as free with both outcomes.
+     - the specification's rule; not tested by the bench, whose copies
+       raise their counts first
+   * - E-3
+     - After an error, software sees ``COPY_COUNT`` count the last copy and
+       repairs the word, while that copy's update still waits in the group's
+       update FIFO behind sector writes. It lands in the repaired phase with
+       pending 1, shows no error, and a later phase completes before its
+       data is written.
+     - medium
+     - The repair in section 4.5 waits for ``CE_STATUS.busy`` at 0 and 128
+       cycles with no lane request to the group, and section 14 lists the
+       missing status.
+     - the specification's rule; not tested by the bench
+   * - E-4
+     - The repair's store and its ``BAR_EXPECT_TX`` of 0 bytes go out on
+       two lanes, and the count is performed first: the word is repaired
+       but nothing completes the phase.
+     - low
+     - Section 4.5 sends the two from one lane, or the count only after a
+       ``LOAD`` has returned the stored word.
+     - ECO bench, run ``barriers``: a store that clears the bit, a
+       ``LOAD`` and a 0-byte ``BAR_EXPECT_TX`` from one lane complete the
+       phase and wake the warp once

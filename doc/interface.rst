@@ -289,6 +289,12 @@ An update that leaves pending 0 and tx_count below 0     After the error-bit ECO
                                                          software clears the bit (Lorient-ACB Specification, section
                                                          4.5). The signed-off design leaves the phase waiting for
                                                          tx_count to return to 0
+A lane's ``BAR_ARRIVE`` or ``BAR_EXPECT_TX`` and a copy    Applied in grant order, which is free between the lane and the
+update on one barrier                                    copy port. After the error-bit ECO, with pending 0, a copy
+                                                         update that takes tx_count below 0 before the lane's count
+                                                         lands sets the error bit, and the phase is held; in the other
+                                                         order the phase completes (Lorient-ACB Specification, section
+                                                         4.5)
 Two copies or copy and lane store to one destination     The order is free
 Two ``BAR_WAIT`` of one warp                             The second is launched only after the first's event is applied.
                                                          From two lanes in one cycle, the lower lane goes first. The

@@ -211,7 +211,9 @@ After any read-modify-write barrier update (``BAR_ARRIVE``, ``BAR_EXPECT_TX`` or
 a copy update) whose result has pending and tx_count both 0, the bank flips
 phase, reloads pending from expected and sends a completion event for (address,
 old phase) to the top. ``BAR_INIT`` never completes a phase by itself. Note that
-a barrier with expected 0 completes on every update that leaves tx_count at 0.
+a barrier with expected 0 completes on every update that leaves tx_count at 0,
+and after the error-bit ECO a copy update that lands before the bytes it
+covers are counted sets its error bit instead (section 4.5).
 After the error-bit ECO, the word's error bit must also be 0 (section 4.5).
 
 A wait is resolved at the bank on the word's newest value. A passed wait sends a
@@ -245,6 +247,17 @@ a later arrival can still bring the bytes that it expects. The saturated
 tx_count is the one tested, so a sum that saturates at the positive limit is
 not negative.
 
+Once pending is 0 (a barrier with expected 0, or after the phase's last
+arrival), a ``BAR_EXPECT_TX`` no longer rescues a count that has gone below 0.
+The order between a lane's update and a copy update on one word is free
+(Lorient-ACB Interface, section 7.1), and so is the order between two lanes.
+Software must therefore raise every byte count before any copy update that
+it covers can land once pending can be 0: it carries the bytes on the
+arrival itself (``BAR_ARRIVE`` with a positive count), or it issues the copy
+command, or the phase's last arrival, only after a ``LOAD`` of the barrier
+has returned the raised tx_count. A barrier with expected 0 that takes its
+bytes by ``BAR_EXPECT_TX`` must follow the second rule.
+
 The completion of section 4.4 also needs the error bit of the word before the
 update to be 0. While the bit is set, every update changes pending and
 tx_count as section 4.3 gives, but none flips the phase, reloads pending or
@@ -263,16 +276,28 @@ Op                 With the error bit set
 =================  =============================================================================
 
 Warps that wait on the barrier stay waiting, and software finds the error by a
-``LOAD``. To clear the bit and release those warps, software waits until every
-copy counted on the barrier has finished (section 6.7), stores the word with
-error 0, pending 0, tx_count 0 and the same phase and expected, and then sends
-``BAR_EXPECT_TX`` with 0 bytes. That update completes the phase as in section
-4.4, so the waiting warps are woken and pending is reloaded. A copy update that
-lands after the store counts into the repaired phase, where it sets the bit
-again or completes the phase early. ``BAR_INIT`` also clears the bit, but it
-sets phase 0, so it releases only the warps that wait on parity 0, at the next
-completion. Warps that wait on parity 1 stay registered until a phase of
-parity 1 completes.
+``LOAD``. Before it repairs the word, every copy update counted on the barrier
+must have reached its bank. ``COPY_COUNT`` counts a copy when its last update
+leaves the copy engine, and the update can then still wait in the group's
+update FIFO (section 5.8) while lanes or sector writes hold channel 8 off the
+bank, without bound under the fixed priority (section 14). Software therefore
+repairs only after ``COPY_COUNT`` has counted every copy on the barrier and
+``CE_STATUS.busy`` reads 0, so that no fabric read and no sector write is
+left, and after no lane request has reached the barrier's group for 128
+cycles. With channel 8 alone at the banks, an update to a word other than
+the one in flight waits at most for the write-back, about four cycles, so
+the FIFO's eight entries drain well inside that time. It then stores
+the word with error 0, pending 0, tx_count 0 and the same phase and expected,
+and sends ``BAR_EXPECT_TX`` with 0 bytes after the store: from the same lane,
+whose requests are performed in order, or from another lane only after a
+``LOAD`` has returned the stored word. That update completes the phase as in
+section 4.4, so the waiting warps are woken and pending is reloaded. A copy
+update that lands after the repair counts into the repaired phase or a later
+one, where it sets the bit again or completes a phase early, and no error
+shows the second case. ``BAR_INIT`` also clears the bit, but it sets phase 0,
+so it releases only the warps that wait on parity 0, at the next completion.
+Warps that wait on parity 1 stay registered until a phase of parity 1
+completes.
 
 5 Bank group
 ============
@@ -428,7 +453,10 @@ Signal           After the ECO
 ``complete``     ``update`` and ``pending_zero`` and ``tx_zero`` and not ``error``
 ===============  ==========================================================================
 
-``error`` comes straight from the read-data register. ``tx_negative`` is taken
+``error`` is taken from the read-data register, which holds the old word after
+forwarding (section 5.4), where pending and tx_count are taken too. An update
+in the cycle after one that set the bit therefore sees it set, and so does an
+update after a store that set it. ``tx_negative`` is taken
 from the sum that already feeds tx_count, and the bit gains one gate after it,
 beside the saturation mux that tx_count already has. The timing of the
 changed loop is judged by the ECO's own sign-off. Each of a group's eight
@@ -1130,3 +1158,10 @@ written. Figures are derived here or marked as estimates, except where a run is 
   going below 0. The phase then completes before the rest of the copy is
   written, as in the signed-off design, because the error bit catches only a
   count that goes below 0 (Lorient-ACB Model Checking, section 4.4).
+* After the error-bit ECO, a copy update that lands before the byte count it
+  covers has been raised, once pending is 0, sets the error bit and holds the
+  phase, where the signed-off design completed it later. Software orders the
+  two as section 4.5 gives.
+* The repair of an errored barrier rests on software's quiet period after
+  ``CE_STATUS.busy`` reads 0 (section 4.5). The unit has no status that shows
+  a counted copy update still waiting in a group's update FIFO.
