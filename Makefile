@@ -22,6 +22,7 @@ help:
 	@echo "make wake-seeds       workload wake latency over ten seeds (outside CI)"
 	@echo "make bump-sources     sign-off feed points of the top under its bump pads"
 	@echo "make ir-spread        the top's drop with the partitions' current spread (after sign-off)"
+	@echo "make size-tables      cells of each unit and of each routed level"
 
 # ------------------------------------------------------------------
 # Tool and flow includes
@@ -138,6 +139,41 @@ ir-spread:
 
 ir-spread-bad-input:
 	! $(MAKE) --no-print-directory ir-spread IR_SPREAD_BUILD=$(BUILD)/ir_spread_bad IR_SPREAD_KEEP=8
+
+# ------------------------------------------------------------------
+# Size of each level
+# ------------------------------------------------------------------
+
+# Cells of each unit, from every level synthesised with its hierarchy
+# kept, and of each routed layout against the netlist it was built from.
+# The synthesis target writes flat netlists, so the kept ones are read
+# from SIZE_HIER_BUILD. The bad input instantiates a module that its
+# netlist does not hold, and must fail.
+SIZE_BUILD        ?= $(BUILD)/sizes
+SIZE_HIER_BUILD   ?= $(BUILD)/hier
+SIZE_ROUTED_BUILD ?= $(BUILD)
+SIZE_BOXES        := --box acb_bank_group --box acb_copy_engine
+
+SIZE_LABEL_bank_group  := bank group
+SIZE_LABEL_copy_engine := copy engine
+SIZE_LABEL_acb         := top
+
+.PHONY: size-tables size-tables-bad-input
+
+size-tables:
+	rm -rf $(SIZE_BUILD) && mkdir -p $(SIZE_BUILD)
+	$(foreach level,$(LEVELS),$(PYTHON) scripts/level_sizes.py modules --top $(TOP_$(level)) $(SIZE_BOXES) \
+	  $(SIZE_HIER_BUILD)/$(level)/synth/$(level).v > $(SIZE_BUILD)/units_$(level).rst &&) true
+	$(PYTHON) scripts/level_sizes.py routed $(SIZE_BOXES) \
+	  $(foreach level,$(LEVELS),--level '$(SIZE_LABEL_$(level))' $(TOP_$(level)) \
+	    $(SIZE_ROUTED_BUILD)/$(level)/orfs/results/asap7/$(level)/base/1_2_yosys.v \
+	    $(SIZE_ROUTED_BUILD)/$(level)/final/$(level).def) > $(SIZE_BUILD)/routed.rst
+	for table in $(addprefix $(SIZE_BUILD)/units_,$(addsuffix .rst,$(LEVELS))) $(SIZE_BUILD)/routed.rst; do \
+	  cat $$table; echo; \
+	done
+
+size-tables-bad-input:
+	$(PYTHON) scripts/level_sizes.py modules --top flat_top tests/cases/flat_missing_instance/top.v
 
 # The pictures in doc/images are the routed layouts of each level, scaled
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/$(level).png)

@@ -39,18 +39,23 @@ specification (Lorient-ACB Interface).
 ======================
 
 The unit is hierarchical. Two hardened partitions are placed under a top whose
-logic lives in the channels between them. The cell counts below are estimates,
-and the ceiling of each level is twice its estimate.
+logic lives in the channels between them. Each level has an estimated cell
+count, a ceiling of twice the estimate and a planned size. The planned size is
+the cell count of the level's synthesis, buffers and ties included and macros
+excluded (section 2.1). The levels are listed below.
 
-===============  ===================  ===================================  =========  =======  ===========================================
-Level            Module               Instances                            Estimate   Ceiling  Macros per instance
-===============  ===================  ===================================  =========  =======  ===========================================
-top              ``acb``              1                                    12,000     24,000   none
-bank group       ``acb_bank_group``   ``u_bank_group_0`` to ``_3``         22,000     44,000   8 x ``fakeram_256x64``
-copy engine      ``acb_copy_engine``  ``u_copy_engine``                    19,000     38,000   1 x ``fakeram7_64x256``, 2 x ``fakeregfile_128x64``
-===============  ===================  ===================================  =========  =======  ===========================================
+===============  ===================  ===================================  =========  =======  =======  ===========================================
+Level            Module               Instances                            Estimate   Ceiling  Planned  Macros per instance
+===============  ===================  ===================================  =========  =======  =======  ===========================================
+top              ``acb``              1                                    12,000     24,000   11,598   none
+bank group       ``acb_bank_group``   ``u_bank_group_0`` to ``_3``         22,000     44,000   28,074   8 x ``fakeram_256x64``
+copy engine      ``acb_copy_engine``  ``u_copy_engine``                    19,000     38,000   32,700   1 x ``fakeram7_64x256``, 2 x ``fakeregfile_128x64``
+===============  ===================  ===================================  =========  =======  =======  ===========================================
 
-The unit has about 119,000 cells and 35 macros. The macros sit behind the
+With the bank group counted four times, the estimates add up to about 119,000
+cells and the planned sizes to 156,594, which is 32% more. The ceiling is the
+count given to each level's sign-off size check, and every level lies under
+it, the copy engine at 86%. The unit has 35 macros. The macros sit behind the
 wrappers ``acb_bank_sram``, ``acb_descriptor_sram`` and ``acb_tag_sram``.
 Synchronisers and clock gates sit behind ``acb_sync`` and ``acb_clock_gate``.
 
@@ -71,6 +76,135 @@ stayed the same.
 One strap of each bank group is tied at the top. ``group_mirror`` is 1 for
 groups 2 and 3, which are placed mirrored (section 10). A group does not know
 its own number, because the top adds it to every event address.
+
+2.1 Planned size
+----------------
+
+The planned sizes are a hierarchical count of the synthesis at the current
+commit (515ada0). Each level was synthesised as ``make synth-LEVEL`` does,
+with its RTL modules kept as units and the logic still optimised across their
+borders, so that each level's count equals that of its flat synthesis. Each
+row counts a unit with the modules below it. A module that the synthesis
+merged into its parent is counted with the parent: the updater and priority
+mux in the bank, and the feedthrough and lane kill in the copy engine's own
+logic. The tables of this
+section are printed by ``make size-tables``. The synthesis target writes flat
+netlists, so the netlists with the hierarchy kept are read from the folder
+that ``SIZE_HIER_BUILD`` names.
+
+Nothing was added to reach a size and nothing was cut to meet an estimate. Two
+kinds of cell make up three quarters of the 37,594 cells by which the planned
+sizes exceed the estimates:
+
+* inverters behind registers, 21,363 in the unit. ASAP7's flip-flops have an
+  inverted output alone, so a register whose true value is read costs an
+  inverter. The column "Behind a register" counts the inverters whose input is
+  a register output.
+* port buffers, 6,636 in the unit, nearly all on the bits of the crossing
+  lanes' feedthroughs and of the copy engine's sector data to the four groups.
+
+The bank group's units are listed below.
+
+====================  ======================  =========  ======  =========  =========  =================  =======
+Unit                  Module                  Instances  Cells   Registers  Inverters  Behind a register  Buffers
+====================  ======================  =========  ======  =========  =========  =================  =======
+``g_bank[*].u_bank``  ``acb_bg_bank``         8          16,547  3,320      3,659      1,896              0
+``u_return_xbar``     ``acb_bg_return_xbar``  1          3,161   520        64         9                  0
+``g_lane[*].u_port``  ``acb_bg_lane_port``    8          2,350   800        668        610                0
+``u_update_fifo``     ``acb_bg_update_fifo``  1          868     225        207        194                0
+``u_event_merge``     ``acb_bg_event_merge``  1          228     49         15         1                  0
+own logic                                     1          4,920   530        1,564      1,337              634
+level                                                    28,074  5,444      6,177      4,047              634
+====================  ======================  =========  ======  =========  =========  =================  =======
+
+The bank group is 6,074 cells over its estimate. The 4,047 inverters behind
+its registers make up two thirds of that, and the 632 port buffers of the far
+sets (``far_req_in`` to ``far_req_out`` and ``far_ret_in`` to
+``far_ret_out``) another tenth. The eight banks hold 59% of the group, about
+2,070 cells and 415 registers each. The group's own logic holds the 512 sector
+word registers, the far sets' buffers and the decode that offers each lane's
+request to the banks.
+
+The copy engine's units are listed below.
+
+======================  ===========================  =========  ======  =========  =========  =================  =======
+Unit                    Module                       Instances  Cells   Registers  Inverters  Behind a register  Buffers
+======================  ===========================  =========  ======  =========  =========  =================  =======
+``u_wait_table``        ``acb_ce_wait_table``        1          7,616   1,441      1,048      843                0
+``u_response_buffer``   ``acb_ce_response_buffer``   1          4,319   4,195      16         3                  0
+``u_aligner``           ``acb_ce_aligner``           1          4,072   583        286        0                  0
+``u_walker``            ``acb_ce_walker``            1          2,328   313        382        133                0
+``u_byte_fold``         ``acb_ce_byte_fold``         1          2,147   424        285        87                 0
+``u_setup``             ``acb_ce_setup``             1          1,976   471        345        228                0
+``u_descriptor_cache``  ``acb_ce_descriptor_cache``  1          1,175   320        126        86                 0
+``u_tag_pool``          ``acb_ce_tag_pool``          1          1,116   157        184        132                0
+``u_command_queue``     ``acb_ce_command_queue``     1          484     237        5          2                  0
+``u_read_port``         ``acb_ce_read_port``         1          231     90         10         5                  0
+``u_tag_table``         ``acb_ce_tag_table``         1          9       1          2          1                  0
+own logic                                            1          7,227   175        1,977      1,797              4,098
+level                                                           32,700  8,407      4,666      3,317              4,098
+======================  ===========================  =========  ======  =========  =========  =================  =======
+
+The copy engine is 13,700 cells over its estimate, which was made with the
+wait table in the top. The wait table's entries, event stage and wake
+register (``u_wait_table``, 7,616 cells) came into the engine in run 020.
+Without them the engine is 6,084 cells over its estimate, about what its port
+buffers and the inverters behind the registers of its other units come to
+(4,098 and 2,474). The port buffers stand in its own logic: 2,528 on the
+crossing lanes, 1,536 on the sector data, whose 512 bits leave on the pin sets
+of four groups, and 34 on the kills and the scan outputs. The response buffer
+holds its 8 entries of 523 bits in registers, 4,184 of its 4,195.
+
+The top's units are listed below.
+
+=====================  ===========================  =========  ======  =========  =========  =================  =======
+Unit                   Module                       Instances  Cells   Registers  Inverters  Behind a register  Buffers
+=====================  ===========================  =========  ======  =========  =========  =================  =======
+``g_lane[*].u_lane``   ``acb_top_lane``             8          2,793   2,392      102        65                 0
+``u_return``           ``acb_top_return``           1          1,568   520        0          0                  0
+``u_wait_order``       ``acb_top_wait_order``       1          1,088   237        95         0                  0
+``u_registers``        ``acb_top_registers``        1          687     166        114        53                 0
+``u_fabric_response``  ``acb_top_fabric_response``  1          526     523        0          0                  0
+``u_command``          ``acb_top_skid``             1          525     259        128        128                0
+``u_fabric_read``      ``acb_top_fabric_read``      1          354     117        59         57                 0
+``u_config_port``      ``acb_top_config_port``      1          286     113        54         38                 0
+``u_cfg_reset_sync``   ``acb_sync``                 1          3       2          1          1                  0
+``u_reset_sync``       ``acb_sync``                 1          3       2          1          1                  0
+own logic                                           1          3,765   1          2,328      1,515              2
+level                                                          11,598  4,332      2,882      1,858              2
+=====================  ===========================  =========  ======  =========  =========  =================  =======
+
+The top is 402 cells under its estimate, which counted the wait table's
+entries. Its lanes' queues and pin registers hold 2,392 of its 4,332
+registers. Its own logic holds the AND-OR merge of the far returns and 1,515
+inverters behind the registers of its units.
+
+2.2 Routed size
+---------------
+
+The layout adds the clock tree, hold cells, repair and port buffers, taps,
+decap and fill to the synthesised cells, and removes or replaces a few of
+them. The cells of the routed layouts in force are counted below: the bank
+group of run 026, and the copy engine and the top of run 028. Each layout is
+read against the netlist that it was built from, which has the planned size
+of its level. A cell of that netlist is found by its name, and a cell that the
+layout added is classed by the name the router gave it. "Kept" counts the
+synthesised cells still in the layout, under their names, and "Placed" counts
+the cells with logic (kept, buffers and repair, hold and clock tree). The
+decap and fill cells fill the free sites of the rows and carry no logic, and
+the top's counts do not include its partitions.
+
+===========  =========  ======  ==================  =====  ==========  ======  =====  ======  ======
+Level        Synthesis  Kept    Buffers and repair  Hold   Clock tree  Placed  Taps   Decap   Fill
+===========  =========  ======  ==================  =====  ==========  ======  =====  ======  ======
+bank group   28,074     27,687  5,045               3,910  224         36,866  2,833  36,651  21,366
+copy engine  32,700     30,931  8,856               8,733  552         49,072  3,387  39,144  31,436
+top          11,598     11,568  9,006               2,709  289         23,572  4,079  36,988  14,526
+===========  =========  ======  ==================  =====  ==========  ======  =====  ======  ======
+
+The placed cells exceed the planned size by 31% in the bank group, 50% in the
+copy engine and 103% in the top. The unit holds 220,108 placed cells, and
+238,906 with the taps.
 
 3 Clocks, resets and modes
 ==========================
@@ -937,31 +1071,61 @@ synchroniser or is qualified data.
 12.1 Power estimate
 -------------------
 
-The power estimate behind the IR-drop split is built from the macro estimates
-and the cell counts at 1.125 GHz and 0.70 V. Every figure in this section is an
-estimate. The assumptions per cell are:
+The power estimate behind the IR-drop split is built from the planned size of
+each level (section 2) and the macro estimates, at 1.125 GHz and 0.70 V. Every
+figure in this section is an estimate unless a run is named. The assumptions
+are:
 
 * logic, 2 fF switched per cell at an activity of 0.10, so 0.10 x 2 fF x
   (0.70 V)^2 x 1.125 GHz = 0.11 uW per cell,
-* clock tree, 30% of cells are flops and each flop's clock pin with its share of
-  the tree switches 2 fF every cycle, so 2 fF x (0.70 V)^2 x 1.125 GHz = 1.10 uW
-  per flop, with no credit for clock gating,
-* leakage, 0.05 uW per cell.
+* clock tree, each register's clock pin with its share of the tree switches
+  2 fF every cycle, so 2 fF x (0.70 V)^2 x 1.125 GHz = 1.10 uW per register,
+  with no credit for clock gating. The registers are those of the synthesis
+  (section 2.1),
+* leakage, 0.05 uW per cell,
+* macros, 3 mW for each bank SRAM and 2 mW for each other macro, with its clock
+  running. The SRAMs' Liberty views carry their power, so sign-off adds no
+  estimate on top of them.
 
 The resulting estimate per level is listed below in mW. The total column counts
 the four bank groups.
 
-=============  =======  ===========  =====  =====  =======  ============  =====
-Level          Cells    Macros       Logic  Clock  Leakage  Instance      Total
-=============  =======  ===========  =====  =====  =======  ============  =====
-top            12,000   0            1.3    4.0    0.6      5.9           5.9
-bank group     22,000   8 x 3 = 24   2.4    7.3    1.1      34.8          139.1
-copy engine    19,000   3 x 2 = 6    2.1    6.3    1.0      15.3          15.3
-unit           119,000  102          13.1   39.3   6.0                    160.3
-=============  =======  ===========  =====  =====  =======  ============  =====
+=============  =======  =========  ===========  =====  =====  =======  ========  =====
+Level          Cells    Registers  Macros       Logic  Clock  Leakage  Instance  Total
+=============  =======  =========  ===========  =====  =====  =======  ========  =====
+top            11,598   4,332      0            1.3    4.8    0.6      6.6       6.6
+bank group     28,074   5,444      8 x 3 = 24   3.1    6.0    1.4      34.5      138.0
+copy engine    32,700   8,407      3 x 2 = 6    3.6    9.3    1.6      20.5      20.5
+unit           156,594  34,515     102          17.3   38.1   7.8                165.1
+=============  =======  =========  ===========  =====  =====  =======  ========  =====
 
-At 0.70 V the unit draws about 229 mA on each rail, 1.58 W/mm2 over the
-0.1017 mm2 die.
+At 0.70 V the unit draws about 236 mA on each rail, 1.43 W/mm2 over the
+0.1154 mm2 die. The first estimate, from the estimated cell counts with 30% of
+them taken as registers, was 160.3 mW. The planned size has 32% more cells,
+but its registers are 22% of them, so the estimate rises by 3%.
+
+The sign-off power of each level, at the typical corner with the activity of
+the workload test, is listed below in mW against the estimate. The top's own
+figure leaves out its partitions, and the unit's adds the four bank groups.
+
+=============  ========  ========  ==========  ======  ===============================================
+Level          Estimate  Sign-off  Cells and   Macros  Run
+                                   clock tree
+=============  ========  ========  ==========  ======  ===============================================
+top            6.6       9.7       9.7         0       run 028
+bank group     34.5      36.0      10.6        25.4    run 026's layout, signed off at commit 515ada0
+copy engine    20.5      25.7      10.2        15.5    run 028's layout, signed off at commit 515ada0
+unit           165.1     179.4     62.3        117.1
+=============  ========  ========  ==========  ======  ===============================================
+
+The cells and the clock tree come within 2% of the estimate in the unit (62.3
+against 63.1 mW), but the macros draw 15% more (117.1 against 102 mW). Each
+macro's Liberty view charges 1.345 pJ on each clock edge, 3.0 mW for a clock
+at 1.125 GHz. A bank SRAM reads 3.2 mW, close to its 3 mW. The copy engine's
+macros draw 15.5 mW against the 6 mW of the estimate, because the descriptor
+SRAM reads 3.2 mW and each tag register file 6.2 mW on its separate read and
+write clocks. The unit therefore draws 8.6% more than the estimate, about
+256 mA on each rail.
 
 12.2 IR-drop split
 ------------------
@@ -971,16 +1135,51 @@ partition sees the drop of the top's grid at its partition's feed plus the drop
 of the partition's own grid, so the two shares must add to 2.5%. The limit is
 shared as 2.0% (14.0 mV) for the top and 0.5% (3.5 mV) for each partition.
 
-The top takes the larger share because it carries all 229 mA from the feed points
-through M9, M8 and its M7 straps, over up to half a feed pitch (25 um) in each
-direction. A partition's grid carries only its own current (50 mA for a bank
-group, 22 mA for the copy engine), and it is fed at every crossing of the top's
-vertical M7 straps with its own M6 straps, so its current travels only a
-fraction of the M7 strap pitch on M6 and below. Each of about 36 feed points per
-rail carries about 6.4 mA, so the top's grid may have no more than about 2.2
-ohm of effective resistance between a feed point and the partition feeds that it
-serves. The first
-``ir`` check of each level confirms the split.
+The top takes the larger share because it carries all 236 mA from the feed
+points through M9, M8 and its M7 straps, over up to half a feed pitch (25 um)
+in each direction. A partition's grid carries only its own current (49 mA for
+a bank group, 29 mA for the copy engine), and it is fed at every crossing of
+the top's vertical M7 straps with its own M6 straps, so its current travels
+only a fraction of the M7 strap pitch on M6 and below. Each of the 40 VSS pads
+(section 12.3) carries about 5.9 mA, so the top's grid may have no more than
+about 2.4 ohm of effective resistance between a pad and the partition feeds
+that it serves. At the sign-off power of section 12.1 the currents are 256 mA
+for the unit, 51 mA for a bank group and 37 mA for the copy engine, and the
+top's grid may have 2.2 ohm.
+
+The drops read at sign-off are listed below against each share. The
+partitions' rows are their sign-off at commit 515ada0. The top's rows take
+each partition at a fixed power that the top's sign-off configuration gives
+it, 60.0 mW for a bank group and 31.5 mW for the copy engine. The trial sets
+it to the partitions' own sign-off power instead.
+
+======================================  ======  ===================  ========  ========
+Reading                                 Share   Power                VDD       VSS
+======================================  ======  ===================  ========  ========
+bank group, sign-off                    0.5%    36.0 mW              0.35%     0.26%
+copy engine, sign-off                   0.5%    25.7 mW              0.24%     0.24%
+top, sign-off (run 028)                 2.0%    281.2 mW (unit)      2.54%     3.18%
+top, ``make ir-spread`` (run 028)       2.0%    281.2 mW (unit)      0.92%     0.97%
+top, ``make ir-spread`` (trial)         2.0%    179.4 mW (unit)      0.73%     0.87%
+======================================  ======  ===================  ========  ========
+
+The split holds on every reading but sign-off's own check of the top. Each
+partition uses at most 70% of its 0.5%, and the top's spread readings at most
+49% of its 2.0%. With the partitions at their
+sign-off power, the worst partition and the top add up to 1.2% (0.35% and
+0.87%) against the 2.5% limit. Two problems remain open:
+
+* sign-off's own drop check of the top reads over 2.0% on both rails, because
+  it takes each partition's current in along one column through its middle.
+  It stays open in run 028 and was not run again with the partitions' present
+  power.
+* the top's sign-off configuration gives the partitions 60.0 and 31.5 mW, from
+  runs that added the macro estimates on top of the SRAMs' Liberty views. That
+  is 101.8 mW more than the partitions draw at sign-off, so both of the top's
+  readings in run 028 overstate its current by 57%. The trial ran
+  ``make ir-spread``'s scripts on run 028's top with a copy of that
+  configuration holding 35.99 and 25.75 mW. The configuration itself still
+  holds the former figures.
 
 12.3 Feed points
 ----------------
