@@ -24,6 +24,7 @@ set libs       [setting SYNTH_LIBS]
 set out        [setting SYNTH_OUT]
 set threads    [setting SYNTH_THREADS 4]
 set blackboxes [setting SYNTH_BLACKBOXES none]
+set hierarchy  [setting SYNTH_KEEP_HIERARCHY 0]
 
 file mkdir $out
 set_thread_count $threads
@@ -95,6 +96,12 @@ set_layout_estimate -figures {latency 0}
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
+
+# Kept hierarchy only for the size tables of the specification; the flat
+# netlist of the layout has the same cells
+if {$hierarchy} {
+  set_keep_hierarchy -all -across
+}
 
 synthesize -stages $out/stages
 

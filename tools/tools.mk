@@ -25,6 +25,7 @@ FLOW_TOOL_FILES_bank_group    = tools/repair_bank_group.tcl
 
 TOOLS_BUILD   ?= build
 SYNTH_THREADS ?= 4
+SYNTH_KEEP_HIERARCHY ?= 0
 EQ_THREADS    ?= 4
 EQ_BUDGET_S   ?= 3600
 
@@ -100,6 +101,7 @@ $(TOOLS_BUILD)/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1).sdc $$(RTL_$(
 	SYNTH_BLACKBOXES="$$(or $$(BOXES_$(1)),none)" \
 	SYNTH_OUT=$(TOOLS_BUILD)/$(1)/synth \
 	SYNTH_THREADS=$$(SYNTH_THREADS) \
+	SYNTH_KEEP_HIERARCHY=$$(SYNTH_KEEP_HIERARCHY) \
 	$$(SYNTHESIS) tools/synth.tcl > $(TOOLS_BUILD)/$(1)/synth/synth.log 2>&1 \
 	  || { tail -20 $(TOOLS_BUILD)/$(1)/synth/synth.log; exit 1; }
 	grep -h "FLOW-040" $(TOOLS_BUILD)/$(1)/synth/synth.log
