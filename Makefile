@@ -149,9 +149,10 @@ ir-spread-bad-input:
 
 # Cells of each unit, from every level synthesised with its hierarchy
 # kept, and of each routed layout against the netlist it was built from.
-# The synthesis target writes flat netlists, so the kept ones are read
-# from SIZE_HIER_BUILD. The bad input instantiates a module that its
-# netlist does not hold, and must fail.
+# The levels are synthesised again with their hierarchy kept into
+# SIZE_HIER_BUILD, which gives the same cells as the flat netlists. The bad
+# input instantiates a module that its netlist does not hold, and must
+# fail.
 SIZE_BUILD        ?= $(BUILD)/sizes
 SIZE_HIER_BUILD   ?= $(BUILD)/hier
 SIZE_ROUTED_BUILD ?= $(BUILD)
@@ -164,6 +165,8 @@ SIZE_LABEL_acb         := top
 .PHONY: size-tables size-tables-bad-input
 
 size-tables:
+	$(foreach level,$(LEVELS),$(MAKE) --no-print-directory synth-$(level) TOOLS_BUILD=$(SIZE_HIER_BUILD) \
+	  SYNTH_KEEP_HIERARCHY=1 &&) true
 	rm -rf $(SIZE_BUILD) && mkdir -p $(SIZE_BUILD)
 	$(foreach level,$(LEVELS),$(PYTHON) scripts/level_sizes.py modules --top $(TOP_$(level)) $(SIZE_BOXES) \
 	  $(SIZE_HIER_BUILD)/$(level)/synth/$(level).v > $(SIZE_BUILD)/units_$(level).rst &&) true

@@ -1020,24 +1020,31 @@ pins and grids in detail. The outlines, sizes and margins are derived here.
 10.1 Outlines
 -------------
 
-The die is 452 x 225 um, long side south (aspect 2.01). The partitions tile it
-with 12 um channels, which hold the top's logic. The regions are listed below.
+The die is 494.856 x 233.280 um, long side south (aspect 2.12). The
+partitions tile it with channels of at most 12 um, which hold the top's logic.
+The regions are listed below as built (``flow/common/plan.tcl``). The outline
+is frozen with the RTL, and the limits hold each level's die area to it
+(bank group at most 20,600 um2, copy engine at most 17,800 um2, top at most
+115,500 um2).
 
-======================  ============  ============  ===========
-Region                  x (um)        y (um)        Orientation
-======================  ============  ============  ===========
-south strip (top)       0 to 452      0 to 12
-``u_bank_group_0``      0 to 190      12 to 112.5   R0
-``u_bank_group_1``      0 to 190      124.5 to 225  R0
-``u_copy_engine``       202 to 250    12 to 225     R0
-``u_bank_group_2``      262 to 452    12 to 112.5   MY
-``u_bank_group_3``      262 to 452    124.5 to 225  MY
-======================  ============  ============  ===========
+======================  ==================  ==================  ===========
+Region                  x (um)              y (um)              Orientation
+======================  ==================  ==================  ===========
+south strip (top)       0 to 494.856        0 to 11.904
+``u_bank_group_0``      0 to 196.128        11.904 to 116.640   R0
+``u_bank_group_1``      0 to 196.128        128.544 to 233.280  R0
+``u_copy_engine``       207.360 to 287.496  11.904 to 233.280   R0
+``u_bank_group_2``      298.728 to 494.856  11.904 to 116.640   MY
+``u_bank_group_3``      298.728 to 494.856  128.544 to 233.280  MY
+======================  ==================  ==================  ===========
 
-The widths add to 190 + 12 + 48 + 12 + 190 = 452 um and the heights to 12 +
-100.5 + 12 + 100.5 = 225 um. Vertical channels run at x 190 to 202 and 250 to
-262, and horizontal channels at y 112.5 to 124.5 on each side. Outlines are
-confirmed at the first placement and frozen at RTL freeze.
+The vertical channels run at x 196.128 to 207.360 and 287.496 to 298.728
+(11.232 um), and the horizontal channels at y 116.640 to 128.544 (11.904 um)
+on each side. The first plan (452 x 225 um, bank groups of 190 x 100.5 um and
+a copy engine of 48 x 213 um) grew at the first placements to meet the
+utilisation targets (run 003), and the copy engine by 15.12 um more when the
+wait table moved into it (run 020, Lorient-ACB Change Proposal: Wait Table in
+Engine). The derivation in section 10.2 is that of the first plan.
 
 10.2 Sizes and utilisation
 --------------------------
@@ -1260,10 +1267,12 @@ for the unit, 51 mA for a bank group and 37 mA for the copy engine, and the
 top's grid may have 2.2 ohm.
 
 The drops read at sign-off are listed below against each share. The
-partitions' rows are their sign-off at commit 515ada0. The top's rows take
-each partition at a fixed power that the top's sign-off configuration gives
-it, 60.0 mW for a bank group and 31.5 mW for the copy engine. The trial sets
-it to the partitions' own sign-off power instead.
+partitions' rows are their sign-off at commit 515ada0 (run 029). The top's
+rows take each partition at the power that the top's sign-off configuration
+gives it, which since run 029 is the partition's own sign-off power (36.0 mW
+for a bank group, 25.7 mW for the copy engine). Run 028's top readings had
+60.0 and 31.5 mW from runs that added the macro estimates on top of the
+SRAMs' Liberty views, 101.8 mW more than the partitions draw.
 
 ======================================  ======  ===================  ========  ========
 Reading                                 Share   Power                VDD       VSS
@@ -1271,34 +1280,28 @@ Reading                                 Share   Power                VDD       V
 bank group, sign-off                    0.5%    36.0 mW              0.35%     0.26%
 copy engine, sign-off                   0.5%    25.7 mW              0.24%     0.24%
 top, sign-off (run 028)                 2.0%    281.2 mW (unit)      2.54%     3.18%
+top, sign-off (run 029)                 2.0%    179.4 mW (unit)      1.53%     1.91%
 top, ``make ir-spread`` (run 028)       2.0%    281.2 mW (unit)      0.92%     0.97%
 top, ``make ir-spread`` (trial)         2.0%    179.4 mW (unit)      0.73%     0.87%
 ======================================  ======  ===================  ========  ========
 
-The split holds on every reading but sign-off's own check of the top. Each
-partition uses at most 70% of its 0.5%, and the top's spread readings at most
-49% of its 2.0%. With the partitions at their
-sign-off power, the worst partition and the top add up to 1.2% (0.35% and
-0.87%) against the 2.5% limit. Two problems remain open:
-
-* sign-off's own drop check of the top reads over 2.0% on both rails, because
-  it takes each partition's current in along one column through its middle.
-  It stays open in run 028 and was not run again with the partitions' present
-  power.
-* the top's sign-off configuration gives the partitions 60.0 and 31.5 mW, from
-  runs that added the macro estimates on top of the SRAMs' Liberty views. That
-  is 101.8 mW more than the partitions draw at sign-off, so both of the top's
-  readings in run 028 overstate its current by 57%. The trial ran
-  ``make ir-spread``'s scripts on run 028's top with a copy of that
-  configuration holding 35.99 and 25.75 mW. The configuration itself still
-  holds the former figures.
+The split holds on every reading. Each partition uses at most 70% of its
+0.5%. Sign-off's own check of the top takes each partition's current in along
+one column through its middle and reads 1.91% on VSS, 96% of the top's share;
+the readings with the current spread over the partitions' columns use at
+most 49% of it. With the partitions at their sign-off power, the worst
+partition and the top add up to 2.26% by sign-off's reading (0.35% and
+1.91%) and 1.2% by the spread one (0.35% and 0.87%), against the 2.5% limit.
+VSS is the weaker rail at sign-off because the VDD pads stand over every
+partition's centre column and the VSS pads 25 um off it, and because the top's
+M7 straps stand 4.8 um from the east groups' column on VSS against 0.6 um on
+VDD (run 029).
 
 12.3 Feed points
 ----------------
 
 Sign-off feeds the grid at the bump pitch of 50 um per rail, with 16 um pads.
-The feed points are on the M9 straps under each pad, never at every strap. On the
-452 x 225 um die this gives about 9 x 4 = 36 feed points per rail. The pads of
+The feed points are on the M9 straps under each pad, never at every strap. The pads of
 each rail stand on a square 50 um grid centred on the die, the VSS grid half a
 pitch off the VDD grid both ways, and every pad lies wholly on the die. On the
 494.856 x 233.28 um die this gives 45 VDD pads and 40 VSS pads. Each pad feeds

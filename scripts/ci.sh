@@ -80,6 +80,7 @@ for level in bank_group copy_engine acb; do
 done
 
 step_fails "vt-share-bad-input" python3 scripts/vt_share.py tests/cases/vt_share_all_slvt.v
+step_fails "size-tables-bad-input" make --no-print-directory size-tables-bad-input
 
 # ------------------------------------------------------------------
 # Bank group through global placement with its scan chains, its checks,
