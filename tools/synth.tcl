@@ -87,6 +87,12 @@ if {$blackboxes ne "none"} {
 }
 read_rtl -top $top {*}$boxes {*}$files
 
+# Kept hierarchy only for the size tables of the specification; the flat
+# netlist of the layout has the same cells
+if {$hierarchy} {
+  set_keep_hierarchy -all -across
+}
+
 read_sdc -read_dir /opt/signoff $sdc
 
 # Port budgets count from the registers' mean clock arrival, so the estimate
@@ -96,12 +102,6 @@ set_layout_estimate -figures {latency 0}
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-
-# Kept hierarchy only for the size tables of the specification; the flat
-# netlist of the layout has the same cells
-if {$hierarchy} {
-  set_keep_hierarchy -all -across
-}
 
 synthesize -stages $out/stages
 
