@@ -207,6 +207,68 @@ comma := ,
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # ------------------------------------------------------------------------------
+# Equivalence of mutants
+# ------------------------------------------------------------------------------
+
+# Survivors of the sign-off mutant check that are argued equal to their
+# module. Each case's sed script writes the mutant into a copy of the RTL
+# file, and the proof compares the original module with the mutant's
+# netlist from a reset held for four cycles, the shortest one allowed.
+MUTANT_PROOFS       = event_merge
+MUTANT_BUILD       ?= $(TOOLS_BUILD)/mutant_proof
+MUTANT_PACKAGE      = rtl/acb_pkg.sv
+MUTANT_RESET_CYCLES = 4
+
+MUTANT_FILE_event_merge  = rtl/acb_bg_event_merge.sv
+MUTANT_TOP_event_merge   = acb_bg_event_merge
+MUTANT_RESET_event_merge = in_reset=1
+
+# Survivors that are not equal to their modules, kept as listed misses:
+# their targets fail with the difference
+MUTANT_OPEN = setup_plane_row update_fifo_tail
+
+MUTANT_FILE_setup_plane_row  = rtl/acb_ce_setup.sv
+MUTANT_TOP_setup_plane_row   = acb_ce_setup
+MUTANT_RESET_setup_plane_row = reset_n=0
+
+MUTANT_FILE_update_fifo_tail  = rtl/acb_bg_update_fifo.sv
+MUTANT_TOP_update_fifo_tail   = acb_bg_update_fifo
+MUTANT_RESET_update_fifo_tail = in_reset=1
+
+# $(1) case folder, $(2) the case's name in MUTANT_PROOFS or MUTANT_OPEN, $(3) work folder
+define mutant_proof_run
+SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) MUTANT_LIBS="$(SYNTH_CELL_LIBS)" \
+MUTANT_PACKAGE=$(MUTANT_PACKAGE) MUTANT_RESET_CYCLES=$(MUTANT_RESET_CYCLES) \
+EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) \
+bash tools/mutant_proof.sh $(1) $(MUTANT_FILE_$(2)) $(MUTANT_TOP_$(2)) $(MUTANT_RESET_$(2)) $(3)
+endef
+
+define mutant_rules
+
+.PHONY: mutant-proof-$(1)
+
+mutant-proof-$(1):
+	$$(call mutant_proof_run,tests/cases/mutant_$(1),$(1),$(MUTANT_BUILD)/$(1))
+
+endef
+
+$(foreach proof,$(MUTANT_PROOFS) $(MUTANT_OPEN),$(eval $(call mutant_rules,$(proof))))
+
+.PHONY: mutant-proofs mutant-proof-bad-input
+
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
+
+# The case writes the same pair term into bit 7 of the order, which the
+# start mask keeps in use. The target fails when the checker finds the
+# difference (exit 1); a proof or a failure for any other reason lets it
+# succeed, which CI reports as a check that passed its bad input.
+mutant-proof-bad-input:
+	-$(call mutant_proof_run,tests/cases/mutant_event_merge_bad,event_merge,$(MUTANT_BUILD)/bad_input)
+	if test "$$(cat $(MUTANT_BUILD)/bad_input/status 2>/dev/null)" = 1 \
+	  && grep -q "Verdict: NOT-EQUIVALENT" $(MUTANT_BUILD)/bad_input/check.log; \
+	then echo "mutant proof: the mutant of bit 7 was caught"; exit 1; fi
+
+# ------------------------------------------------------------------------------
 # Flat timing
 # ------------------------------------------------------------------------------
 
