@@ -101,7 +101,10 @@ copy's effect on memory and on its barrier is given in the specification
 ----------------
 
 The read port is valid/ready. Once ``fab_rd_valid`` is 1, the unit holds it and
-the address and tag unchanged until the read is taken, unless ``rst_n`` falls. ``fab_rd_addr`` is a
+the address and tag unchanged until the read is taken, unless ``rst_n`` falls.
+A read that the unit issues while one waits is held behind it and is valid at
+the edge after the waiting read is taken, so a stall costs no further cycle
+(Lorient-ACB Specification, section 6.4). ``fab_rd_addr`` is a
 64-byte aligned byte address. Every read is either a 64-byte sector of a tile or
 a descriptor line. Tags are described in the specification (Lorient-ACB
 Specification, section 6.5). No read is issued while the ``clk`` domain is in
@@ -323,6 +326,10 @@ Meeting                                                  Outcome
                                                          cleared (Lorient-ACB Specification, section 3.2). Warps that
                                                          were registered are not woken. The register port completes its
                                                          handshake (section 6)
+``rst_n`` while responses write a bank in every cycle    The bank's pending write-back is lost with every write that it
+                                                         holds, a sector write to its word included, and the word keeps
+                                                         its value from before it came in flight (Lorient-ACB
+                                                         Specification, section 3.2)
 ``cfg_rst_n`` alone in mid-traffic                       Only the register port's ``cfg_clk`` side is reset. Every
                                                          ``clk`` port and register runs on
 A register access around either reset                    As listed in section 6

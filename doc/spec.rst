@@ -127,8 +127,17 @@ Reset              Cleared                                                      
 =================  ==========================================================  ==========================================
 
 An access in flight when ``rst_n`` falls may or may not be performed. A
-read-modify-write whose write-back is still pending is lost. Software
-re-initialises the barriers that it needs after a reset. The fabric is reset by
+write-back that is still pending when the reset clears the groups is lost,
+and with it every write to its word that it has not yet written, including
+full writes and sector writes taken while the word was in flight (section
+5.4, rule 2). A pending write-back waits only behind sector writes to its bank. If
+sector writes take the bank's port in every cycle from the one after its word
+came in flight, the write-back never reaches the SRAM and the word keeps the
+value it had before it came in flight. The sectors of responses sampled up to
+the fall of ``rst_n`` reach their banks until the groups are cleared, so a
+fabric that sends one response a cycle into the bank up to the fall keeps
+the write-back pending to the end. Software re-initialises the barriers that
+it needs after a reset. The fabric is reset by
 the same ``rst_n`` and discards reads in flight, and section 6.8 covers a
 fabric that does not. The load-store neighbour is reset by the same ``rst_n``.
 
@@ -315,8 +324,9 @@ result of every access granted before it.
 A sector write carries a row, a bank mask and 512 bits of data already rotated
 so that bank b's word is ``sector_data[64b+63:64b]``. It is granted at every
 masked bank in the cycle it reaches G1. At a bank whose in-flight word is the
-written word, it takes the path of rule 2 in section 5.4. At any other bank it
-writes the SRAM, and a pending write-back of that bank waits a cycle.
+written word, it takes the path of rule 2 in section 5.4 and reaches the SRAM
+only through the write-back. At any other bank it writes the SRAM, and a
+pending write-back of that bank waits a cycle.
 
 5.6 Events
 ----------
@@ -427,6 +437,13 @@ row of width words starting at byte s covers floor((s + 8 x width - 1) / 64) -
 floor(s / 64) + 1 sectors, at most 33. A read waits at the pins while
 ``fab_rd_ready`` is 0, and none is issued during the quiet window or while no
 tag is free.
+
+The unit holds one more read behind the one that waits at the pins, so a
+stall costs no cycle beyond its own length. Once the fabric takes the waiting
+read, a read that the unit issued during the wait is valid at the next edge.
+While a command still has sectors to read, a read whose tag was freed by a
+response sampled 6 or more cycles before the waiting read is taken has been
+issued by then, because that is the round trip of a tag (section 9.2).
 
 6.5 Tags
 --------

@@ -117,7 +117,10 @@ least one response. A word that is unknown is not checked until it is written
 again. The ``reset_rmw`` run narrows this, because the specification lets an
 access in flight at the reset be performed or lost. There each word takes one
 request before the reset, a word whose request was taken must load as its old
-or its new value, and every other word is checked exactly.
+or its new value, and every other word is checked exactly. Where a case
+holds a word's write-back with sector writes until the reset, the model gives
+the word back the value it had before it came in flight (Lorient-ACB
+Specification, section 3.2), and that word is checked exactly.
 
 2 Checks
 ========
@@ -159,7 +162,9 @@ The checks below are made on every cycle of every run.
        below ``TAGS`` + 8 that is not outstanding. Every expected read arrives.
    * - Fabric read handshake
      - While ``fab_rd_valid`` is 1 and ``fab_rd_ready`` is 0, valid, address
-       and tag hold until the read is taken.
+       and tag hold until the read is taken. Where a case has freed a tag 6
+       or more cycles before a read that waited is taken, the next read is
+       valid at the next edge.
    * - Credits
      - A ``fab_rsp_credit`` pulse with all 8 credits at the fabric fails.
        All 8 are back when the run drains.
@@ -224,6 +229,9 @@ order is free, and the bench checks only outcomes that do not depend on it.
    * - Words taking a request when a core reset falls
      - The old or the new value, then exact after a full store. All other
        words exact.
+   * - A word whose write-back sector writes hold until a core reset
+     - Exact: the value before the word came in flight, also where a sector
+       write to it was taken.
    * - Copies
      - Exact data after the wake. Copies in flight at one time never share a
        destination word or a barrier.
@@ -319,7 +327,12 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        leaves tag 103 as the next free tag, and ``CE_STATUS`` must read 0 once
        every response is back. Every tag of a
        finished copy sent again with other data. Twenty copies through the
-       free list with tags 264 and above mixed in. Responses held across a
+       free list with tags 264 and above mixed in. A copy of 140 one-word
+       sectors with every response held, so the engine has no tag left: one
+       response frees a tag whose read then waits at the pins with the fabric
+       stalled, a second frees another during the stall, and 20 cycles later
+       the fabric takes the first read, which the second must follow at the
+       next edge. Responses held across a
        core reset and sent in the quiet window, with a command accepted in
        the window. Checks ``UNKNOWN_TAGS``, ``ERROR_STATUS``, credits and the
        destination words.
@@ -397,7 +410,11 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        own bank. The words are loaded first after the reset, then stored and
        loaded again, and all 8192 words are loaded. Four core resets with
        registrations and completions queued in every bank of a group. The
-       barriers then complete again, and any wake fails.
+       barriers then complete again, and any wake fails. Twice, a partial
+       store from lane 0 puts a word of bank 6 of group 0 in flight, and
+       aligned sectors into group 0 arrive in every cycle from the next one
+       until a core reset, the sixth of them to that word. The word must then
+       load its value from before the store.
      - DR-01, DR-08
      -
    * - ``reset_sweep``
@@ -443,12 +460,19 @@ The figures are printed by the ``workload`` run as ``FIGURE name value``.
 ===============================
 
 The sign-off mutant check listed the survivors below at its fixed seed. Each
-is answered by the case named in section 3, is argued not to be observable,
-or is listed as not answered. The bank group's RTL of run 024 gave a new
-draw, whose survivors were 6, 19 and 27. Mutants 6 and 27 are the mutations
-of 5 and 24 below, and 19 is that of 17. Every new case passes on the RTL and
-was seen to fail once with the mutation written by hand into a copy of the
-RTL, except where the table says otherwise.
+is answered by a case of section 3, by a proof of the mutated module against
+the original, or is listed as not answered with its reason. The bank group's
+RTL of run 024 gave a new draw, in which 5, 17 and 24 below became 6, 19 and
+27. The current draws leave bank group 6 and 27, copy engine 7 and top 10 and
+100. Every new case passes on the RTL and was seen to fail once with the
+mutation written by hand into a copy of the RTL, except where the table says
+otherwise. A proof is run by ``make mutant-proof-NAME``, which writes the
+mutant from the sed script in ``tests/cases/mutant_NAME`` into a copy of the
+module's file and fails unless the checker proves the mutant equal to the
+original from a reset of four cycles, the shortest that the specification
+allows. ``make mutant-proof-bad-input`` gives it the same term written into bit
+7 of the event merge's order, which the start mask keeps in use, and the
+checker finds the difference.
 
 .. list-table::
    :header-rows: 1
@@ -458,20 +482,20 @@ RTL, except where the table says otherwise.
      - Change
      - Run
      - Answer
-   * - bank group 5
-     - ``one[i] & one[i-distance]`` forced in the completion order of the
-       event merge
-     - none
-     - Equivalent after reset. The forced term is the distance-4 step into
-       bit 14 of the completion order, whose only use is the second-event
-       choice for bit 15. Bit 15 is bank 7 outside ``start_mask``, and
-       ``start_mask`` is loaded with all ones by reset and then shifts left
-       until only bit 7 is left before it reloads, so bit 7 is always set and
-       bit 15 is never set. The mutant changes the ports only from a start
-       with ``start_mask`` cleared and no reset, which is why its proof did
-       not finish. The pairs of completions in the ``barriers`` run check
-       the merge's two slots but cannot reach it. That check was seen to
-       fail with the merge limited by hand to one completion a cycle.
+   * - bank group 6 (5 before run 024)
+     - ``one[i]`` taken as 1 in ``one[i] & one[i-distance]``, the
+       distance-4 step into bit 14 of the completion order of the event merge
+     - proof
+     - Equivalent after reset, proved by ``make mutant-proof-event_merge``
+       (about a second). The term's only use is the second-event choice for
+       bit 15, which is bank 7 outside ``start_mask``. Reset loads
+       ``start_mask`` with all ones, and it then shifts left until only bit 7
+       is left before it reloads, so bit 7 is always set and bit 15 never. The
+       sign-off proof starts from zeros without a reset, where ``start_mask``
+       stays 0, which is why it did not finish. With a reset of one cycle the
+       checker finds a difference, because the event registers, which have no
+       reset, load in that cycle from the start mask that the reset has not
+       yet set.
    * - bank group 11
      - ``!credits_empty`` forced to 1 in ``update_ok`` of bank 5
      - ``pressure``
@@ -496,16 +520,20 @@ RTL, except where the table says otherwise.
        the oldest of its three queue entries, and not the row of its last
        request. The case missed 19 for that reason, and lane 0 now loads the
        row three times before the copy, so every entry names it.
-   * - bank group 24
+   * - bank group 27 (24 before run 024)
      - ``!sector_to_word`` forced to 1 in ``port_write`` of bank 6
-     - none
-     - Not observable within the specification. The sector is also written
-       to the SRAM word in flight, but every access to that word is
-       forwarded until the write-back writes the newest value, and the port
-       is free because a sector write blocks the write-back and wins the
-       bank. Only a core reset before that write-back can show the early
-       value, and a reset leaves an access in flight performed or not
-       (Lorient-ACB Interface, section 7.3).
+     - ``reset_rmw``
+     - The sector is also written to the SRAM word in flight. Every access to
+       that word is forwarded until the write-back writes the newest value,
+       so only a core reset before that write-back shows the early value.
+       The specification left that open and now settles it (Lorient-ACB
+       Specification, section 3.2): a write-back held by sector writes until
+       the reset is lost with the sector write that it holds. Lane 0's partial
+       store puts a word of bank 6 of group 0 in flight, sectors into group 0
+       follow in every cycle until the reset, the sixth of them to that word,
+       and the word must load its value from before the store. With the
+       mutation, lane 5's load of 0x18a6 returned the sector's
+       0x72113806bab1f7f8 instead of 0x2b70c412a16cae90.
    * - copy engine 3
      - ``slot_drained`` forced to 1 in ``slot_retire_ready`` of slot 2
      - ``copies``
@@ -514,11 +542,19 @@ RTL, except where the table says otherwise.
      - ``state == SETUP_SUM_PLANE_ROW`` forced to 1 for
        ``setup_start_plane_row``
      - none
-     - Equivalent. The extra loads happen only in the idle and ready states,
-       where the sum inputs still hold the value loaded in the last sum
-       state. Any other value written in the idle state is replaced in the
-       last sum state before the walker can read the register, which it
-       does only when it takes a ready setup.
+     - Not answered. The mutant is not equal to its module, and no stimulus
+       at the unit's pins shows it. The extra loads happen in the idle and
+       ready states. In the ready state the adder's inputs still hold the
+       values of the last sum state, so the register keeps its value while
+       ``setup_valid`` is 1, the only time the walker reads it. After a reset
+       that cuts a setup short, or from power-up, the idle state loads another
+       value, and ``make mutant-proof-setup_plane_row`` fails with a
+       difference on ``setup_start_plane_row[0]`` after a reset taken in the
+       row product. The next command reloads the register in its last sum state
+       before ``setup_valid`` rises. A proof of the whole copy engine, the
+       original against the mutant from the same reset, was tried once and
+       ended inconclusive after 826 s with no relation found between the
+       registers.
    * - copy engine 8
      - the test pin of warp 3's registered-word clock gate forced to 1
      - ``barriers``
@@ -585,18 +621,17 @@ RTL, except where the table says otherwise.
    * - top 10
      - ``~(skid_valid | accept)`` stuck at 0 for ``read_ready`` of the
        fabric read output
-     - none
-     - Not observable within the specification. The engine's read ready
-       falls in every cycle in which a read waits at the pins, also with
-       the skid entry empty. The engine then keeps its next read one cycle
-       longer, and once the fabric takes the waiting read, ``fab_rd_valid``
-       is 0 for one cycle before the next read appears. Every read is still
-       issued once, held until taken, and correct in address and tag. The
-       specification allows at most one read per cycle and gives the copy
-       rate with ``fab_rd_ready`` at 1 (Lorient-ACB Specification, sections
-       6.4 and 9.2), where the two designs do not differ. It sets no issue
-       rate while the fabric stalls, so the lost cycle after a stall is
-       within it.
+     - ``tags``
+     - The engine's read ready falls in every cycle in which a read waits at
+       the pins, also with the skid entry empty, so a read issued during the
+       stall is kept in the engine and ``fab_rd_valid`` is 0 for one cycle
+       after the waiting read is taken. The specification set no issue rate
+       during a stall and now settles it (Lorient-ACB Specification, section
+       6.4, and Lorient-ACB Interface, section 2.3): a read issued during the
+       wait follows the waiting read at the next edge. The case stalls the
+       fabric with the engine idle and frees a tag during the stall. With the
+       mutation: no fabric read in the cycle after a stalled read was taken,
+       with a tag freed 20 cycles before.
    * - top 3, draw of run 025
      - ``!empty_q`` forced to 1 in the valid of port 1 of bank group 3
      - ``conflicts``
@@ -610,20 +645,23 @@ RTL, except where the table says otherwise.
      - ``!kept[i]`` inverted for entry 7 in the tail of bank group 1's update
        queue
      - none
-     - Not observable in this unit. The mutated tail differs from the RTL
-       only when seven entries are kept after a pop, where a push is lost
-       instead of written into entry 7, or when all eight are taken, where
-       entry 7 loads the pins. The copy engine registers ``update_full`` and
-       then its update, so a push at edge *k* needs at most three entries
-       after edge *k* - 3, and the queue never holds more than six. The
-       specification lets an engine send four updates after the flag rises
-       (Lorient-ACB Specification, section 5.8), so entries 6 and 7 are
-       needed by it but never filled here, and no stimulus at the pins
-       reaches them. The bank group's own draw uses this bench, so the same
-       holds there. With the mutation written by hand into a copy of the RTL
-       (group 1 only), every run passed. A count added to that copy read at
-       most six entries, in group 1 in the ``copies`` run, and at most three
-       in every other group and run.
+     - Not answered. The mutant is not equal to its module, and no stimulus
+       at the unit's pins reaches it. The mutated tail differs only when
+       seven entries are kept after a pop, where a push is lost instead of
+       written into entry 7, or when all eight are taken, where entry 7 loads
+       the pins. ``make mutant-proof-update_fifo_tail`` fails with a
+       difference, because the queue's own pins can fill it. In the unit the copy engine
+       registers ``update_full`` and then its update, so a push at edge *k*
+       was decided on a flag that showed at most three entries after edge
+       *k* - 3, and the queue never holds more than six. The specification
+       lets an engine send four updates after the flag rises (Lorient-ACB
+       Specification, section 5.8), so entries 6 and 7 are part of the
+       queue's contract but are never filled here. The bank group's own draw
+       uses this bench, so the same holds there. A count added to a copy of
+       the RTL read at most six entries, in group 1 in the ``copies`` run,
+       three in group 1 in the ``pressure`` run and at most two in every other
+       group and run. With the mutation written into that copy for group 1
+       alone, every run passed.
    * - top 102
      - ``pin_active`` forced to 1 for port 4 of bank group 2
      - ``conflicts``
@@ -639,6 +677,17 @@ each mutation passed its run with the bench of that commit and failed it
 with the new case (bank group 11: warp 0 not woken; copy engine 26: warp 44
 not woken; copy engine 28: warp 27 woken with no wait registered; top 9:
 copies not finished).
+
+The sign-off mutant check was rerun at each level with the bench of these
+cases (``--only mutants``). The top caught 30 of 30 and 19 of 20, top 10 in
+the ``tags`` run, with top 100 left. The bank group caught 29 of 30 and 20 of
+20, 27 in the ``reset_rmw`` run, with 6 left to its proof. The copy engine
+caught 29 of 30 and 20 of 20, with 7 left.
+
+For bank group 27, top 10 and top 100, the mutations were written into one
+copy of the RTL at the instances of their draws, each switched on by a
+plusarg, and built without the RTL's assertions, as in the netlist that the
+mutant check simulates. Without a plusarg, every run of that build passed.
 
 6 Not checked
 =============
@@ -656,6 +705,9 @@ The following are not checked, or are checked only through their effects.
   these cases off their conditions without any check failing.
 * Entries 6 and 7 of each group's update queue are never filled by the
   copy engine, so no run reaches them (section 5, top 100).
+* The tile setup's ``setup_start_plane_row`` is seen only through the
+  walker, which reads it while ``setup_valid`` is 1. Its value at other
+  times is not checked (section 5, copy engine 7).
 * The priority of the copy engine's barrier updates (channel 8) over the lanes
   has no directed test.
 * The saturation of ``UNKNOWN_TAGS`` at 0xFFFFFFFF and the wrapping of the

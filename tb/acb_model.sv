@@ -107,6 +107,20 @@ package acb_model_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
+  // Fabric reads
+  // --------------------------------------------------------------------------
+
+  // A freed tag is back in the free list 3 cycles after its response, and
+  // its read reaches the pins 3 cycles after that
+  localparam int TAG_TURN_CYCLES = 6;
+
+  // A read whose tag was freed this long before a stalled read is taken
+  // waits behind it in the unit, and follows it at the next edge
+  function automatic bit read_behind_stall(int freed_tick, int taken_tick);
+    return freed_tick >= 0 && taken_tick - freed_tick >= TAG_TURN_CYCLES;
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Descriptors and commands
   // --------------------------------------------------------------------------
 
@@ -230,6 +244,7 @@ package acb_model_pkg;
     bit           dc_valid[DESC_LINES];
     logic [35:0]  dc_tag[DESC_LINES];
     logic [255:0] desc_mem[logic [41:0]];
+    logic [63:0]  held_value[logic [12:0]];
 
     function new();
       for (int i = 0; i < MEM_WORDS; i++) begin
@@ -253,6 +268,19 @@ package acb_model_pkg;
 
     function void forget(logic [12:0] a);
       known[a] = 0;
+    endfunction
+
+    // A word whose write-back sector writes hold from now until a core
+    // reset: the reset loses every write that it holds
+    function void hold_word(logic [12:0] a);
+      held_value[a] = mem[a];
+    endfunction
+
+    function void drop_held_writes();
+      foreach (held_value[a]) begin
+        set(a, held_value[a]);
+      end
+      held_value.delete();
     endfunction
 
     // Lookup at command acceptance; a miss fills the entry

@@ -239,6 +239,8 @@ module acb_tb;
   bit    rd_hold;
   logic [47:0] rd_hold_addr;
   logic [8:0]  rd_hold_tag;
+  int    rd_freed_tick;
+  bit    rd_behind_check;
   logic [47:0] hold_addr[$];
   bit    hold_all;
   bit    hold_data;
@@ -891,6 +893,16 @@ module acb_tb;
       fail("fab_rsp_credit is unknown");
     end
 
+    // A read that waited behind a stalled one follows it at once
+    if (rd_behind_check) begin
+      if (fab_rd_valid !== 1'b1) begin
+        fail($sformatf("no fabric read in the cycle after a stalled read was taken, with a tag freed %0d cycles before",
+                       cycle - 1 - rd_freed_tick));
+      end
+      rd_behind_check = 0;
+      rd_freed_tick   = -1;
+    end
+
     // Fabric reads: held stable while not taken
     if (fab_rd_valid === 1'b1) begin
       if (fab_rd_addr[5:0] != 6'd0) begin
@@ -921,6 +933,9 @@ module acb_tb;
     fab_rd_ready = (!in_reset && $urandom_range(99, 0) < fab_ready_pct) ? 1'b1 : 1'b0;
     if (!in_reset && fab_rd_valid === 1'b1) begin
       if (fab_rd_ready) begin
+        if (rd_hold && read_behind_stall(rd_freed_tick, cycle)) begin
+          rd_behind_check = 1;
+        end
         take_read(fab_rd_addr, fab_rd_tag);
         rd_hold = 0;
       end else begin
@@ -1145,15 +1160,18 @@ module acb_tb;
         pend.delete(i);
       end
     end
+    model.drop_held_writes();
     exp_reads.delete();
     for (int t = 0; t < 512; t++) begin
       tag_out[t] = 0;
     end
     cmd_q.delete();
-    cmd_cur_valid = 0;
-    rd_hold       = 0;
-    credits       = FAB_CREDITS;
-    wake_cycles   = 0;
+    cmd_cur_valid   = 0;
+    rd_hold         = 0;
+    rd_freed_tick   = -1;
+    rd_behind_check = 0;
+    credits         = FAB_CREDITS;
+    wake_cycles     = 0;
     model.invalidate();
   endfunction
 
@@ -1396,6 +1414,8 @@ module acb_tb;
     fab_read_count     = 0;
     fab_pair_count     = 0;
     rd_hold            = 0;
+    rd_freed_tick      = -1;
+    rd_behind_check    = 0;
     hold_all           = 0;
     hold_data          = 0;
     data_read_count    = 0;
@@ -2564,6 +2584,63 @@ module acb_tb;
     wait_lanes(2000);
   endtask
 
+  // With every tag held at the fabric the engine has no read to issue. One
+  // response frees a tag, and its read then waits at the pins while the
+  // fabric stalls with the engine idle. A second response frees another tag
+  // during the stall, and that read must follow the first at the next edge
+  // once the fabric takes it.
+  task automatic stalled_read_pair();
+    cmd_t c;
+    int   n;
+
+    put_desc(42'h62_0005, 48'h000E_2000_0000, 64, 0, 1, 140, 1);
+    c = mk_cmd(42'h62_0005, 0, 0, 0, COPY_ROW0 * 32 + 300, int'(word_addr(BAR_ROW0 + 12, 2, 4)));
+    hold_data = 1;
+    copy_with_waiter(c, cmd_bytes(c), 41, 0);
+    n = 0;
+    while (pend.size() < ALL_TAGS) begin
+      ticks(1);
+      n++;
+      if (n > 2000) begin
+        fail($sformatf("only %0d reads of the held copy at the fabric", pend.size()));
+      end
+    end
+    ticks(20);
+
+    fab_ready_pct = 0;
+    pend[0].hold = 0;
+    pend[0].due  = cycle;
+    n = 0;
+    while (!rd_hold) begin
+      ticks(1);
+      n++;
+      if (n > 100) begin
+        fail("no fabric read for the tag freed by one response");
+      end
+    end
+    ticks(8);
+    pend[0].hold  = 0;
+    pend[0].due   = cycle;
+    rd_freed_tick = cycle + 1;
+    ticks(20);
+    fab_ready_pct = 100;
+    n = 0;
+    while (rd_freed_tick >= 0) begin
+      ticks(1);
+      n++;
+      if (n > 20) begin
+        fail("the stalled read was not taken");
+      end
+    end
+
+    hold_data = 0;
+    foreach (pend[i]) begin
+      pend[i].hold = 0;
+    end
+    wait_copies(4000);
+    wait_lanes(2000);
+  endtask
+
   task automatic test_tags();
     cmd_t        c;
     int          dropped;
@@ -2659,6 +2736,9 @@ module acb_tb;
     wait_lanes(2000);
     wait_credits(400);
     reg_expect(REG_UNKNOWN_TAGS, 32'(dropped), "UNKNOWN_TAGS after out-of-range tags");
+
+    // A read issued while the fabric stalls the one ahead of it
+    stalled_read_pair();
 
     // Responses from before a core reset, sent in the quiet window after it
     region = COPY_ROW0 * 32 + 768;
@@ -4052,6 +4132,67 @@ module acb_tb;
     wait_lanes(500);
   endtask
 
+  // A partial store from lane 0 puts a word of bank 6 of group 0 in flight,
+  // and aligned sectors into group 0 reach its banks in every cycle from
+  // the next one until the core reset, so the bank's write-back never gets
+  // the port. The sector of row 5 writes that word and joins the
+  // write-back. The reset clears it, and the word must load its value from
+  // before the store.
+  task automatic sector_held_word(int rep);
+    cmd_t        c;
+    logic [12:0] word;
+    int          first;
+    int          n;
+    int          k;
+
+    while (cycle < quiet_end_tick) begin
+      ticks(1);
+    end
+    wait_lanes(1000);
+    put_desc(42'h70_0001, 48'h000C_0000_0000, 256, 0, 32, 16, 1);
+    c = mk_cmd(42'h70_0001, 0, 0, 0, int'(word_addr(COPY_ROW0 + 16 * rep, 0, 0)),
+               int'(word_addr(BAR_ROW0 + 12, 1, 3)));
+    word      = word_addr(COPY_ROW0 + 16 * rep + 5, 0, 6);
+    hold_data = 1;
+    first     = copies.size();
+    copy_with_waiter(c, cmd_bytes(c), 40, 1);
+    n = 0;
+    while (!reads_issued(first) || pend.size() < 64) begin
+      ticks(1);
+      n++;
+      if (n > 2000) begin
+        fail("reads of the held copy not all at the fabric");
+      end
+    end
+    ticks(20);
+    if (!model.known[word]) begin
+      fail($sformatf("word 0x%04h is not known before the held write-back", word));
+    end
+
+    // Group 0's sectors, one a cycle in row order, from the next edge
+    foreach (pend[i]) begin
+      if (pend[i].addr[7:6] == 2'd0) begin
+        pend[i].hold = 0;
+        pend[i].due  = cycle + 1 + int'(pend[i].addr[11:8]);
+      end
+    end
+    ticks(1);
+    model.hold_word(word);
+    push_urgent(0, mk(OP_STORE, 0, word, mix64(64'(700 + rep)), 8'h0F));
+    ticks(8);
+    core_reset(6, 0.3 + 0.4 * rep);
+    wait_ready();
+    hold_data = 0;
+
+    for (int r = 0; r < 16; r++) begin
+      k = r % LANES;
+      push(k, mk(OP_LOAD, k, word_addr(COPY_ROW0 + 16 * rep + r, 0, 6), '0, 8'h00));
+    end
+    wait_lanes(1000);
+    push(0, mk(OP_STORE, 0, word, fill_word(word, 13), 8'hFF));
+    wait_lanes(200);
+  endtask
+
   task automatic test_reset_rmw();
     logic [12:0] a;
     logic [63:0] data;
@@ -4110,6 +4251,9 @@ module acb_tb;
     end
     for (int rep = 0; rep < 4; rep++) begin
       event_leak(rep % GROUPS, rep);
+    end
+    for (int rep = 0; rep < 2; rep++) begin
+      sector_held_word(rep);
     end
     drain(2000);
   endtask
