@@ -81,6 +81,8 @@ done
 
 step_fails "vt-share-bad-input" python3 scripts/vt_share.py tests/cases/vt_share_all_slvt.v
 step_fails "size-tables-bad-input" make --no-print-directory size-tables-bad-input
+step "mutant-proofs" make --no-print-directory mutant-proofs
+step_fails "mutant-proof-bad-input" make --no-print-directory mutant-proof-bad-input
 
 # ------------------------------------------------------------------
 # Bank group through global placement with its scan chains, its checks,
