@@ -168,3 +168,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 029c,2026-12-22,acb,5_1_grt,,,,0.0,,,,029b with the response and command gates two buffers early: 2 0 and 4 edges; the response registers still 9 ps after the mean; not kept
 029d,2026-12-22,acb,5_1_grt,,,,0.0,,,,M7 straps of each net every 5.4 um alone: 3 2 and 6 edges; not kept
 029e,2026-12-22,acb,5_1_grt,,,,0.0,,,,M7 every 5.4 um over the partitions only: no edge over the adjusted capacity but 39 42 and 42 M7 edges with more wires than free tracks; not kept
+030,2026-12-22,bank_group,signoff,4.2,,16.8,,0,53.53,28074,make signoff from a clean clone of commit 21232ba into an empty build folder (130 min); SIGNOFF PASS (28 passed); DEF equal to run 026's
+030,2026-12-22,copy_engine,signoff,12.5,,13.2,,0,52.99,32700,make signoff of commit 21232ba; SIGNOFF PASS (28 passed); DEF equal to run 028's
+030,2026-12-22,acb,signoff,21.8,,5.1,0.0,0,89.59,11598,make signoff of commit 21232ba; SIGNOFF PASS (29 passed); drop 1.53%/1.91%; power 179.41 mW; every own check passed
+030,2026-12-22,acb,flat,21.8,0.0,7.0,,,,,flat timing over all levels with sign-off parasitics: setup +21.8 ps (SS); hold +18.9 ps (SS) and +7.0 ps (FF)

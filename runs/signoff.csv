@@ -13,7 +13,7 @@ acb,exceptions,8
 acb,hold_slack_ns,0.005114
 acb,max_delays_ns,0.888
 acb,period_ns,0.888
-acb,power_mw,281.211
+acb,power_mw,179.411
 acb,setup_slack_ns,0.021807
 acb,synth_cells,11598
 acb,timed_endpoints,30922
