@@ -7,7 +7,7 @@ ROOT   := $(abspath .)
 BUILD  := build
 LEVELS := bank_group copy_engine acb
 
-.PHONY: all help ci signoff layouts wake-seeds pictures bump-sources ir-spread ir-spread-bad-input clean
+.PHONY: all help ci signoff eco-signoff layouts wake-seeds pictures bump-sources ir-spread ir-spread-bad-input clean
 
 all: help
 
@@ -20,6 +20,9 @@ help:
 	@echo "make eq-LEVEL         equivalence of the synthesised netlist with the RTL"
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of every level (after layouts)"
 	@echo "make model            protocol and pipeline models (outside CI)"
+	@echo "make eco-layout       the ECO's synthesis, patch and layout on the routed bank group"
+	@echo "make eco-signoff      the ECO's layout, views, sign-off of both levels and own checks"
+	@echo "make eco-touched      cells that the ECO touched, against the specification's share"
 	@echo "make eco-tree         the error-bit ECO's patches on a copy of rtl/ and tb/ in build/eco"
 	@echo "make wake-seeds       workload wake latency over ten seeds (outside CI)"
 	@echo "make bump-sources     sign-off feed points of the top under its bump pads"
@@ -34,6 +37,8 @@ include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
 include eco/eco.mk
+include flow/eco/eco_layout.mk
+include flow/eco/eco_top.mk
 
 # ------------------------------------------------------------------
 # Checks on every landing
@@ -98,6 +103,34 @@ signoff:
 	    SCAN_NETLIST_copy_engine=$(BUILD)/copy_engine/final/copy_engine.v \
 	    SCAN_NETLIST_acb=$(BUILD)/acb/final/acb.v \
 	    $$top_spef || status=1; \
+	done; \
+	echo "--- eco-signoff"; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+# The error-bit ECO on the closed design's databases: its layout stage on
+# the routed bank group, the bank group's views and the top's GDS over it,
+# the sign-off of both, and the own checks on the ECO'd netlists. The top's
+# run starts once the bank group's has judged the new GDS.
+ECO_FLAT_BUILD ?= $(BUILD)/flat_eco
+
+eco-signoff:
+	status=0; \
+	$(MAKE) --no-print-directory eco-layout eco-abstract eco-top-gds || exit 1; \
+	signoff run signoff/bank_group_eco.toml -j $(SIGNOFF_CORES_acb) --record > $(BUILD)/signoff_bank_group_eco.log 2>&1; \
+	echo $$? > $(BUILD)/signoff_bank_group_eco.status; \
+	signoff run signoff/acb_eco.toml -j $(SIGNOFF_CORES_acb) --record > $(BUILD)/signoff_acb_eco.log 2>&1; \
+	echo $$? > $(BUILD)/signoff_acb_eco.status; \
+	for level in bank_group_eco acb_eco; do \
+	  tail -n 3 $(BUILD)/signoff_$$level.log; \
+	  [ "$$(cat $(BUILD)/signoff_$$level.status)" = 0 ] || status=1; \
+	done; \
+	for target in scan-sim-bank_group flat-timing; do \
+	  echo "--- $$target (ECO)"; \
+	  $(MAKE) --no-print-directory $$target \
+	    SCAN_NETLIST_bank_group=$(ECO_TREE)/bank_group/final/bank_group.v SCAN_SIM_BUILD=$(BUILD)/scan_sim_eco \
+	    FLAT_BUILD=$(ECO_FLAT_BUILD) FLAT_SIGNOFF_bank_group=$(BUILD)/signoff/bank_group_eco \
+	    FLAT_SIGNOFF_acb=$(BUILD)/signoff/acb_eco || status=1; \
 	done; \
 	exit $$status
 

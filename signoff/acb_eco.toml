@@ -18,13 +18,12 @@ tree = "build/eco"
 # again with the bank group's ECO layout.
 [files]
 synth = "build/acb/synth/acb.v"
-def   = "build/acb/final/acb.def"
+def   = "build/eco/acb/final/acb.def"
 gds   = "build/eco/acb/final/acb.gds"
 
-[frozen]
-start  = "build/acb/final/acb.def"
-keep   = ["pins", "pin_order", "outline"]
-reason = "the ECO stays inside the bank group, whose pins and outline are frozen with it"
+# The top's DEF is the closed top's, copied unchanged by make eco-top-gds,
+# so no [frozen] table is given: sign-off refuses one whose start is the
+# final layout itself. The ECO's own record compares the two files.
 
 [[macro]]
 name = "acb_bank_group"
