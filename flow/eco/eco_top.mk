@@ -41,3 +41,17 @@ $(ECO_TOP_DIR)/final/acb.gds: $(ECO_TOP_BG)/final/bank_group.gds $(FLOW_BUILD)/a
 	mkdir -p $(@D)
 	cp $(FLOW_BUILD)/acb/final/acb.def $(FLOW_BUILD)/acb/final/acb.v $(@D)/
 	cp $(ECO_TOP_RESULTS)/6_final.gds $@
+
+# Hand-off views of every level after the ECO: the bank group from its ECO
+# database and views, the copy engine as closed, and the top over them
+ECO_HANDOFF_BUILD ?= $(FLOW_BUILD)/handoff_eco
+
+.PHONY: eco-handoff
+eco-handoff: eco-abstract eco-top-gds
+	$(MAKE) --no-print-directory handoff HANDOFF_BUILD=$(ECO_HANDOFF_BUILD) \
+	  HANDOFF_DB_bank_group=$(ECO_TOP_BG_WORK)/results/asap7/bank_group/base/6_final.odb \
+	  HANDOFF_GDS_bank_group=$(ECO_TOP_BG)/final/bank_group.gds \
+	  HANDOFF_NETLIST_bank_group=$(ECO_TOP_BG)/final/bank_group.v \
+	  HANDOFF_ABSTRACT_bank_group=$(ECO_TOP_BG)/abstract \
+	  HANDOFF_ABSTRACT_LOGS_bank_group="$(foreach corner,slow typical fast,$(ECO_TOP_BG_WORK)/logs/asap7/bank_group/base/abstract_$(corner).log)" \
+	  HANDOFF_GDS_acb=$(ECO_TOP_DIR)/final/acb.gds
