@@ -30,6 +30,8 @@ name = "acb_bank_group"
 lef  = "build/eco/bank_group/abstract/acb_bank_group.lef"
 gds  = "build/eco/bank_group/final/bank_group.gds"
 lib  = { slow = "build/eco/bank_group/abstract/acb_bank_group_slow.lib", fast = "build/eco/bank_group/abstract/acb_bank_group_fast.lib", typical = "build/eco/bank_group/abstract/acb_bank_group_typical.lib" }
+# The bank group's own run after the ECO, under its configuration's name
+report = "build/signoff/bank_group_eco/report.json"
 
 [[macro]]
 name = "acb_copy_engine"
