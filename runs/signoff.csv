@@ -55,3 +55,42 @@ copy_engine,setup_slack_ns,0.01245
 copy_engine,synth_cells,32700
 copy_engine,timed_endpoints,44302
 copy_engine,wire_length_um,748419
+acb_eco,bench_copy_bytes_per_cycle,64
+acb_eco,bench_load_latency_cycles,6
+acb_eco,bench_ls_bytes_per_cycle,64
+acb_eco,bench_mixed_window_end_ns,4689
+acb_eco,bench_mixed_window_start_ns,3570
+acb_eco,bench_wake_latency_cycles,11
+acb_eco,cell_area_um2,3276.39
+acb_eco,core_area_um2,115440
+acb_eco,die_area_um2,115440
+acb_eco,excepted_endpoints,924
+acb_eco,exceptions,8
+acb_eco,hold_slack_ns,0.005104
+acb_eco,max_delays_ns,0.888
+acb_eco,period_ns,0.888
+acb_eco,power_mw,179.411
+acb_eco,setup_slack_ns,0.021807
+acb_eco,synth_cells,11598
+acb_eco,timed_endpoints,30922
+acb_eco,wire_length_um,419929
+bank_group_eco,bench_copy_bytes_per_cycle,64
+bank_group_eco,bench_load_latency_cycles,6
+bank_group_eco,bench_ls_bytes_per_cycle,64
+bank_group_eco,bench_mixed_window_end_ns,4689
+bank_group_eco,bench_mixed_window_start_ns,3570
+bank_group_eco,bench_wake_latency_cycles,11
+bank_group_eco,cell_area_um2,5015.46
+bank_group_eco,core_area_um2,20058.2
+bank_group_eco,die_area_um2,20541.7
+bank_group_eco,eco_touched_pct,0.346433
+bank_group_eco,excepted_endpoints,9216
+bank_group_eco,exceptions,4
+bank_group_eco,hold_slack_ns,0.017449
+bank_group_eco,max_delays_ns,0.888
+bank_group_eco,period_ns,0.888
+bank_group_eco,power_mw,35.9965
+bank_group_eco,setup_slack_ns,0.004451
+bank_group_eco,synth_cells,28055
+bank_group_eco,timed_endpoints,25430
+bank_group_eco,wire_length_um,515529

@@ -20,9 +20,13 @@ every pin.
 The closed design is **signed off**. Run 030, one `make signoff` from a
 clean clone into an empty build folder at commit 21232ba, gave SIGNOFF PASS
 at the bank group, the copy engine and the top, and every one of the
-project's own checks passed. The error-bit ECO is specified, reviewed and
-patched with its bench cases (`eco/`); its layout stage, its sign-off and
-release 1.0 are not done yet.
+project's own checks passed. The error-bit ECO (an update that leaves no
+pending arrivals and a negative byte count sets bit 62 of the barrier word)
+is specified, reviewed, patched with its bench cases (`eco/`) and laid into
+the signed-off bank group, touching 128 of its 36,866 cells (0.347%); the
+bank group and the top over it both give SIGNOFF PASS after it (run 031,
+`runs/031_error_bit_eco.rst`). Release 1.0 is not made: the
+release runs have not been made on either database.
 
 ## Targets and results
 
@@ -66,9 +70,9 @@ Open, each with its record:
   M7 straps would mend it but cost the strip's route (run 029, review F-8).
 * Two surviving mutants are not answered by a test or a proof (copy engine
   7, top control 100); `signoff/pending` lists them with their reasons.
-* The error-bit ECO: the specification, review (E-1 to E-4), models, patches
-  and bench cases are in; its layout stage on the signed-off bank group, the
-  ECO's sign-off at every level, and release 1.0 are not yet done.
+* The error-bit ECO's sign-off (run 031) was made step by step on run 030's
+  build; `make eco-signoff`, now part of `make signoff`, has not yet run
+  whole from a clean clone, and no release run has been made.
 
 The bench grew after run 030 by two cases that kill mutant survivors, so the
 bench, coverage and mutant figures at the head are those of CI.
@@ -87,6 +91,8 @@ versions and the steps that each runs. `make help` lists every target.
 | `make signoff` | `make layouts`, the sign-off command at every level, and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of every level, after `make layouts` |
 | `make eco-tree` | the error-bit ECO's RTL, reference model and bench, patched into a copy under `build/eco` |
+| `make eco-signoff` | the ECO's layout stage on the routed bank group, its views, the top's GDS over it, and sign-off of both (after `make signoff`'s closed design) |
+| `make eco-handoff` | every level's hand-off views after the ECO |
 | `signoff run signoff/LEVEL.toml` | sign-off of one level |
 
 The specification, interface, budgets, floorplan, design review, test plan
