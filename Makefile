@@ -14,7 +14,7 @@ all: help
 help:
 	@echo "make ci               checks that run on every landing"
 	@echo "make layouts          every level from synthesis to GDS"
-	@echo "make signoff          layouts, the sign-off command at every level and the own checks"
+	@echo "make signoff          layouts, sign-off at every level (release bars), own checks, ECO, hand-off views"
 	@echo "make synth-LEVEL      synthesis of acb, bank_group or copy_engine"
 	@echo "make place-LEVEL      floorplan, grid and global placement"
 	@echo "make eq-LEVEL         equivalence of the synthesised netlist with the RTL"
@@ -64,9 +64,14 @@ layouts:
 # their layouts are done and go on beside the top's layout; the top's run
 # starts once they have ended, because its levels check reads their
 # reports. Then the own checks run on the routed netlists and the sign-off
-# command's parasitics. A failed item still lets the rest run, and the
-# target fails at the end if any did.
+# command's parasitics, then the error-bit ECO's layout and sign-off, and
+# last the hand-off views of every level before and after the ECO. A
+# failed item still lets the rest run, and the target fails at the end if
+# any did.
 SIGNOFF_CORES_acb         ?= 8
+# Every level's run records its figures in runs/signoff.csv and applies
+# the release bars, under which an open item fails the level.
+SIGNOFF_RUN_FLAGS         ?= --record --release
 SIGNOFF_CORES_bank_group  ?= 4
 SIGNOFF_CORES_copy_engine ?= 3
 
@@ -76,12 +81,12 @@ signoff:
 	for level in bank_group copy_engine; do \
 	  cores=$(SIGNOFF_CORES_bank_group); \
 	  [ $$level = copy_engine ] && cores=$(SIGNOFF_CORES_copy_engine); \
-	  ( signoff run signoff/$$level.toml -j $$cores --record > $(BUILD)/signoff_$$level.log 2>&1; \
+	  ( signoff run signoff/$$level.toml -j $$cores $(SIGNOFF_RUN_FLAGS) > $(BUILD)/signoff_$$level.log 2>&1; \
 	    echo $$? > $(BUILD)/signoff_$$level.status ) & \
 	done; \
 	$(MAKE) --no-print-directory layouts || status=1; \
 	wait; \
-	signoff run signoff/acb.toml -j $(SIGNOFF_CORES_acb) --record > $(BUILD)/signoff_acb.log 2>&1; \
+	signoff run signoff/acb.toml -j $(SIGNOFF_CORES_acb) $(SIGNOFF_RUN_FLAGS) > $(BUILD)/signoff_acb.log 2>&1; \
 	echo $$? > $(BUILD)/signoff_acb.status; \
 	for level in bank_group copy_engine acb; do \
 	  tail -n 3 $(BUILD)/signoff_$$level.log; \
@@ -106,6 +111,10 @@ signoff:
 	done; \
 	echo "--- eco-signoff"; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	for target in handoff eco-handoff; do \
+	  echo "--- $$target"; \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
 	exit $$status
 
 # The error-bit ECO on the closed design's databases: its layout stage on
@@ -117,9 +126,9 @@ ECO_FLAT_BUILD ?= $(BUILD)/flat_eco
 eco-signoff:
 	status=0; \
 	$(MAKE) --no-print-directory eco-layout eco-abstract eco-top-gds || exit 1; \
-	signoff run signoff/bank_group_eco.toml -j $(SIGNOFF_CORES_acb) --record > $(BUILD)/signoff_bank_group_eco.log 2>&1; \
+	signoff run signoff/bank_group_eco.toml -j $(SIGNOFF_CORES_acb) $(SIGNOFF_RUN_FLAGS) > $(BUILD)/signoff_bank_group_eco.log 2>&1; \
 	echo $$? > $(BUILD)/signoff_bank_group_eco.status; \
-	signoff run signoff/acb_eco.toml -j $(SIGNOFF_CORES_acb) --record > $(BUILD)/signoff_acb_eco.log 2>&1; \
+	signoff run signoff/acb_eco.toml -j $(SIGNOFF_CORES_acb) $(SIGNOFF_RUN_FLAGS) > $(BUILD)/signoff_acb_eco.log 2>&1; \
 	echo $$? > $(BUILD)/signoff_acb_eco.status; \
 	for level in bank_group_eco acb_eco; do \
 	  tail -n 3 $(BUILD)/signoff_$$level.log; \

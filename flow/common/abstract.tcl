@@ -4,6 +4,10 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
+# One corner a session: the make rule calls this script once for each
+# corner with CORNERS naming that corner alone, so that the fast view
+# gets no slow delays (with several corners loaded it would, and hold
+# misses at the top would hide).
 # The view is written from constraints without driving cells, because
 # the clock port's driver would otherwise be counted into every arc.
 set corner $::env(CORNERS)
