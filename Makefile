@@ -69,9 +69,12 @@ layouts:
 # failed item still lets the rest run, and the target fails at the end if
 # any did.
 SIGNOFF_CORES_acb         ?= 8
-# Every level's run records its figures in runs/signoff.csv and applies
-# the release bars, under which an open item fails the level.
-SIGNOFF_RUN_FLAGS         ?= --record --release
+# Every level's run applies the release bars: an open item fails the
+# level, and its main figures must lie within the specification's share of
+# those recorded in runs/signoff.csv. After a change that moves them, run
+# once with SIGNOFF_RUN_FLAGS=--record and commit the file; the sign-off
+# command refuses both flags in one run.
+SIGNOFF_RUN_FLAGS         ?= --release
 SIGNOFF_CORES_bank_group  ?= 4
 SIGNOFF_CORES_copy_engine ?= 3
 
