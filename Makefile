@@ -7,7 +7,7 @@ ROOT   := $(abspath .)
 BUILD  := build
 LEVELS := bank_group copy_engine acb
 
-.PHONY: all help ci signoff eco-signoff layouts wake-seeds pictures bump-sources ir-spread ir-spread-bad-input clean
+.PHONY: all help ci signoff eco-signoff eco-checks layouts wake-seeds pictures bump-sources ir-spread ir-spread-bad-input clean
 
 all: help
 
@@ -60,41 +60,52 @@ layouts:
 	$(MAKE) --no-print-directory -j 2 abstract-bank_group abstract-copy_engine
 	$(MAKE) --no-print-directory final-acb
 
-# Each level is signed off whole. The partitions' runs start as soon as
-# their layouts are done and go on beside the top's layout; the top's run
-# starts once they have ended, because its levels check reads their
+# Each level is signed off whole, and the runs overlap where their inputs
+# allow. The partitions' runs start as soon as their layouts are done and
+# go on beside the top's layout, the error-bit ECO's layout stage on the
+# routed bank group and the ECO'd bank group's run. The two top runs (the
+# closed top, and the top over the ECO'd bank group) start together once
+# the partitions' runs have ended, because their levels checks read those
 # reports. Then the own checks run on the routed netlists and the sign-off
-# command's parasitics, then the error-bit ECO's layout and sign-off, and
-# last the hand-off views of every level before and after the ECO. A
-# failed item still lets the rest run, and the target fails at the end if
-# any did.
-SIGNOFF_CORES_acb         ?= 8
+# command's parasitics, before and after the ECO, and last the hand-off
+# views of every level before and after the ECO. A failed item still lets
+# the rest run, and the target fails at the end if any did.
+SIGNOFF_CORES_acb            ?= 8
+SIGNOFF_CORES_acb_eco        ?= 7
+SIGNOFF_CORES_bank_group     ?= 4
+SIGNOFF_CORES_copy_engine    ?= 5
+SIGNOFF_CORES_bank_group_eco ?= 4
 # Every level's run applies the release bars: an open item fails the
 # level, and its main figures must lie within the specification's share of
 # those recorded in runs/signoff.csv. After a change that moves them, run
 # once with SIGNOFF_RUN_FLAGS=--record and commit the file; the sign-off
 # command refuses both flags in one run.
-SIGNOFF_RUN_FLAGS         ?= --release
-SIGNOFF_CORES_bank_group  ?= 4
-SIGNOFF_CORES_copy_engine ?= 3
+SIGNOFF_RUN_FLAGS            ?= --release
+SIGNOFF_LEVEL_RUN = run_level() { \
+	  signoff run signoff/$$1.toml -j $$2 $(SIGNOFF_RUN_FLAGS) > $(BUILD)/signoff_$$1.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff_$$1.status; }
+SIGNOFF_LEVEL_VERDICTS = for level in $$levels; do \
+	  echo "--- sign-off of $$level"; \
+	  tail -n 3 $(BUILD)/signoff_$$level.log 2>/dev/null || echo "no log: the run did not start"; \
+	  [ "$$(cat $(BUILD)/signoff_$$level.status 2>/dev/null)" = 0 ] || status=1; \
+	done
 
 signoff:
 	$(MAKE) --no-print-directory -j 2 final-bank_group final-copy_engine
-	status=0; \
-	for level in bank_group copy_engine; do \
-	  cores=$(SIGNOFF_CORES_bank_group); \
-	  [ $$level = copy_engine ] && cores=$(SIGNOFF_CORES_copy_engine); \
-	  ( signoff run signoff/$$level.toml -j $$cores $(SIGNOFF_RUN_FLAGS) > $(BUILD)/signoff_$$level.log 2>&1; \
-	    echo $$? > $(BUILD)/signoff_$$level.status ) & \
-	done; \
-	$(MAKE) --no-print-directory layouts || status=1; \
+	status=0; eco=1; $(SIGNOFF_LEVEL_RUN); \
+	rm -f $(BUILD)/signoff_*.status; \
+	run_level bank_group $(SIGNOFF_CORES_bank_group) & \
+	run_level copy_engine $(SIGNOFF_CORES_copy_engine) & \
+	$(MAKE) --no-print-directory layouts || { status=1; eco=0; }; \
+	if [ $$eco = 1 ]; then \
+	  $(MAKE) --no-print-directory eco-layout eco-abstract eco-top-gds || { status=1; eco=0; }; \
+	fi; \
+	if [ $$eco = 1 ]; then run_level bank_group_eco $(SIGNOFF_CORES_bank_group_eco); fi; \
 	wait; \
-	signoff run signoff/acb.toml -j $(SIGNOFF_CORES_acb) $(SIGNOFF_RUN_FLAGS) > $(BUILD)/signoff_acb.log 2>&1; \
-	echo $$? > $(BUILD)/signoff_acb.status; \
-	for level in bank_group copy_engine acb; do \
-	  tail -n 3 $(BUILD)/signoff_$$level.log; \
-	  [ "$$(cat $(BUILD)/signoff_$$level.status)" = 0 ] || status=1; \
-	done; \
+	run_level acb $(SIGNOFF_CORES_acb) & \
+	if [ $$eco = 1 ]; then run_level acb_eco $(SIGNOFF_CORES_acb_eco); fi; \
+	wait; \
+	levels="bank_group copy_engine acb bank_group_eco acb_eco"; $(SIGNOFF_LEVEL_VERDICTS); \
 	top_spef=""; \
 	if ! python3 -c 'import json,sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["parasitics"]["status"] != "pass")' \
 	    $(BUILD)/signoff/acb/report.json 2>/dev/null; then \
@@ -112,31 +123,33 @@ signoff:
 	    SCAN_NETLIST_acb=$(BUILD)/acb/final/acb.v \
 	    $$top_spef || status=1; \
 	done; \
-	echo "--- eco-signoff"; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	for target in handoff eco-handoff; do \
 	  echo "--- $$target"; \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
 
-# The error-bit ECO on the closed design's databases: its layout stage on
-# the routed bank group, the bank group's views and the top's GDS over it,
-# the sign-off of both, and the own checks on the ECO'd netlists. The top's
+# The error-bit ECO on the closed design's databases alone, after the
+# closed design's layouts and partition runs: its layout stage on the
+# routed bank group, the bank group's views and the top's GDS over it, the
+# sign-off of both, and the own checks on the ECO'd netlists. The top's
 # run starts once the bank group's has judged the new GDS.
 ECO_FLAT_BUILD ?= $(BUILD)/flat_eco
 
 eco-signoff:
-	status=0; \
+	status=0; $(SIGNOFF_LEVEL_RUN); \
 	$(MAKE) --no-print-directory eco-layout eco-abstract eco-top-gds || exit 1; \
-	signoff run signoff/bank_group_eco.toml -j $(SIGNOFF_CORES_acb) $(SIGNOFF_RUN_FLAGS) > $(BUILD)/signoff_bank_group_eco.log 2>&1; \
-	echo $$? > $(BUILD)/signoff_bank_group_eco.status; \
-	signoff run signoff/acb_eco.toml -j $(SIGNOFF_CORES_acb) $(SIGNOFF_RUN_FLAGS) > $(BUILD)/signoff_acb_eco.log 2>&1; \
-	echo $$? > $(BUILD)/signoff_acb_eco.status; \
-	for level in bank_group_eco acb_eco; do \
-	  tail -n 3 $(BUILD)/signoff_$$level.log; \
-	  [ "$$(cat $(BUILD)/signoff_$$level.status)" = 0 ] || status=1; \
-	done; \
+	rm -f $(BUILD)/signoff_bank_group_eco.status $(BUILD)/signoff_acb_eco.status; \
+	run_level bank_group_eco $(SIGNOFF_CORES_acb); \
+	run_level acb_eco $(SIGNOFF_CORES_acb); \
+	levels="bank_group_eco acb_eco"; $(SIGNOFF_LEVEL_VERDICTS); \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# The own checks on the ECO'd netlists and sign-off's parasitics
+eco-checks:
+	status=0; \
 	for target in scan-sim-bank_group flat-timing; do \
 	  echo "--- $$target (ECO)"; \
 	  $(MAKE) --no-print-directory $$target \
