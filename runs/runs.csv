@@ -174,3 +174,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 030,2026-12-22,acb,flat,21.8,0.0,7.0,,,,,flat timing over all levels with sign-off parasitics: setup +21.8 ps (SS); hold +18.9 ps (SS) and +7.0 ps (FF)
 031,2026-12-22,bank_group,signoff,4.5,,17.4,,0,53.53,28055,error-bit ECO on run 030's routed bank group by make eco-layout: 105 cells added and 23 removed (0.347%); SIGNOFF PASS bank_group_eco (29 passed)
 031,2026-12-22,acb,signoff,21.8,,5.1,0.0,0,89.59,11598,top over the ECO'd bank group (closed top DEF and GDS merged again): SIGNOFF PASS acb_eco (29 passed) after naming the bank group's ECO run for levels; flat setup +21.8 ps hold +16.4 ps SS / +7.0 ps FF
+032,2026-12-22,bank_group,signoff,4.2,,16.8,,0,,28074,make signoff from a clean clone of 4843283 under the release bars: SIGNOFF PASS bank_group (29 passed; record 21 of 21 within 2%)
+032,2026-12-22,copy_engine,signoff,12.5,,13.2,,0,,32700,same run: SIGNOFF PASS copy_engine under the release bars (29 passed; record 20 of 20)
+032,2026-12-22,bank_group,signoff,4.5,,17.4,,0,,28055,same run: SIGNOFF PASS bank_group_eco under the release bars (30 passed; record 22 of 22; 0.346% touched); the two top runs were stopped at the landing time

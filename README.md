@@ -25,8 +25,12 @@ pending arrivals and a negative byte count sets bit 62 of the barrier word)
 is specified, reviewed, patched with its bench cases (`eco/`) and laid into
 the signed-off bank group, touching 128 of its 36,866 cells (0.347%); the
 bank group and the top over it both give SIGNOFF PASS after it (run 031,
-`runs/031_error_bit_eco.rst`). Release 1.0 is not made: the
-release runs have not been made on either database.
+`runs/031_error_bit_eco.rst`). Release 1.0 is not made. From commit
+4843283, `make signoff` signs off every level of both databases under the
+release bars; its first run from a clean clone gave SIGNOFF PASS under those
+bars for the bank group, the copy engine and the ECO'd bank group, each
+within 2% of the recorded figures, and was stopped while the two top runs
+were still going (run 032, `runs/032_release_bars.rst`).
 
 ## Targets and results
 
@@ -71,8 +75,9 @@ Open, each with its record:
 * Two surviving mutants are not answered by a test or a proof (copy engine
   7, top control 100); `signoff/pending` lists them with their reasons.
 * The error-bit ECO's sign-off (run 031) was made step by step on run 030's
-  build; `make eco-signoff`, now part of `make signoff`, has not yet run
-  whole from a clean clone, and no release run has been made.
+  build. The whole `make signoff` with the ECO and the release bars has not
+  yet run to its end: run 032 stopped before the tops' verdicts, the own
+  checks after them and the hand-off views, so release 1.0 is not made.
 
 The bench grew after run 030 by two cases that kill mutant survivors, so the
 bench, coverage and mutant figures at the head are those of CI.
@@ -88,12 +93,12 @@ versions and the steps that each runs. `make help` lists every target.
 |---|---|
 | `make ci` | the checks of every landing (the test command) |
 | `make layouts` | every level from synthesis to GDS, the partitions first |
-| `make signoff` | `make layouts`, the sign-off command at every level, and the project's own checks |
+| `make signoff` | `make layouts`, the ECO's layout stage, the sign-off command at every level of both databases under the release bars, the project's own checks on both, and the hand-off views of both |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of every level, after `make layouts` |
 | `make eco-tree` | the error-bit ECO's RTL, reference model and bench, patched into a copy under `build/eco` |
-| `make eco-signoff` | the ECO's layout stage on the routed bank group, its views, the top's GDS over it, and sign-off of both (after `make signoff`'s closed design) |
+| `make eco-signoff` | the ECO alone: its layout stage on the routed bank group, its views, the top's GDS over it, sign-off of both and the own checks after it (once the closed design is laid out and its partitions signed off) |
 | `make eco-handoff` | every level's hand-off views after the ECO |
-| `signoff run signoff/LEVEL.toml` | sign-off of one level |
+| `signoff run signoff/LEVEL.toml` | sign-off of one level; `make signoff SIGNOFF_RUN_FLAGS=--record` renews `runs/signoff.csv` after a change that moves the figures |
 
 The specification, interface, budgets, floorplan, design review, test plan
 and integration notes are in `doc/`, the record of every deciding run in
