@@ -295,7 +295,8 @@ section to meet the 8 ps hold uncertainty without repair.
 A register that launches earlier than the mean clock arrival, which the clock
 rule allows by up to 30 ps, takes that time off the minimum. The flat timing of
 the top, with the partitions' timing views, is the check of hold across every
-boundary. The scan ports keep a minimum of 0.
+boundary, and it fails on any budget exceeded (Lorient-ACB Test Plan, section
+6). The scan ports keep a minimum of 0.
 
 5 Top-level ports
 =================

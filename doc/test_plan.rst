@@ -739,6 +739,12 @@ The following are not checked, or are checked only through their effects.
   each chain's length and inversions but not its order; and a short
   four-state simulation of the routed netlists holds every control output of
   the top known from reset on (``make xprop-sim``), from idle inputs alone.
+* Timing is not checked by this bench. Flat timing of the routed unit with
+  sign-off's parasitics (``make flat-timing``) times both modes at SS and FF
+  and fails on any negative setup or hold WNS, and on any partition port
+  budget that is exceeded inside or outside the partition or has no timed path
+  to judge it. It is seen to fail on one mode and corner with both WNS negative
+  and two budgets exceeded (``make flat-budgets-bad-input``).
 * Copies whose tile wraps the 48-bit global address or the 13-bit
   destination address are not run.
 * ``wake_latency_cycles`` is the worst case over the twelve phases of window 3

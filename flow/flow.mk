@@ -325,7 +325,9 @@ strip-cut:
 	  RUN_LOG_NAME_STEM=5_1_strip_cut FLOW_STAGE=5_1_grt
 
 # Slack of each mode and corner, and every partition port against its
-# budget, in one table
+# budget, in one table. The corner runs stop only on a structural fault, so
+# the figures are judged here: a negative setup or hold WNS, or a budget row
+# over or untimed, fails the target.
 flat-timing: $(foreach corner,$(FLAT_CORNERS),flat-timing-$(corner))
 	$(FLOW_PYTHON) $(FLOW_REPO)/scripts/flat_budgets.py \
 	  --results $(foreach corner,$(FLAT_CORNERS),$(FLAT_BUILD)/$(corner)) \
@@ -360,6 +362,40 @@ flat-timing-bad-input:
 	  FLAT_TOP_SPEF_slow=$(FLAT_CASE)/top.spef \
 	  FLAT_PARTITIONS_slow="u_part_0 flat_part $(FLAT_CASE)/part.spef u_part_1 flat_part $(FLAT_CASE)/part.spef" \
 	  FLAT_MODES=func FLAT_SDC_func=$(FLAT_CASE)/top.sdc
+
+# Results of one mode and corner in the format of the corner runs, with the
+# figures set by hand. The bad case misses setup (-400.1 ps) and hold
+# (-50.3 ps), and its output y goes over the setup budget inside and the hold
+# budget outside. The bad target fails only when the script exits 1 with a
+# FAIL line for each, so a crash or a pass shows in CI as a bad input let
+# through. The script appends its table to the report, so each case runs on
+# a copy.
+FLAT_BUDGET_BAD  := $(FLOW_REPO)/tests/cases/flat_negative_slack
+FLAT_BUDGET_GOOD := $(FLOW_REPO)/tests/cases/flat_slack_met
+
+.PHONY: flat-budgets-bad-input flat-budgets-good-input
+flat-budgets-bad-input:
+	rm -rf $(FLAT_BUILD)/budgets_bad
+	mkdir -p $(FLAT_BUILD)/budgets_bad
+	cp $(FLAT_BUDGET_BAD)/*.tsv $(FLAT_BUDGET_BAD)/*.rpt $(FLAT_BUILD)/budgets_bad
+	status=0; log=$(FLAT_BUILD)/budgets_bad/budgets.log; \
+	$(FLOW_PYTHON) $(FLOW_REPO)/scripts/flat_budgets.py --results $(FLAT_BUILD)/budgets_bad \
+	  --modes func --corners slow --budget flat_part=$(FLAT_BUDGET_BAD)/budgets.toml \
+	  --summary $(FLAT_BUILD)/budgets_bad/summary.csv > $$log 2>&1 || status=$$?; \
+	cat $$log; \
+	if [ $$status = 1 ] && grep -q "^FAIL func slow setup WNS -400.1 ps" $$log \
+	  && grep -q "^FAIL func slow hold WNS -50.3 ps" $$log \
+	  && grep -q "^FAIL func slow u_part_0 y output setup: inside over" $$log \
+	  && grep -q "^FAIL func slow u_part_0 y output hold: outside over" $$log; \
+	then echo "flat budgets: the misses were caught"; exit 1; fi
+
+flat-budgets-good-input:
+	rm -rf $(FLAT_BUILD)/budgets_good
+	mkdir -p $(FLAT_BUILD)/budgets_good
+	cp $(FLAT_BUDGET_GOOD)/*.tsv $(FLAT_BUDGET_GOOD)/*.rpt $(FLAT_BUILD)/budgets_good
+	$(FLOW_PYTHON) $(FLOW_REPO)/scripts/flat_budgets.py --results $(FLAT_BUILD)/budgets_good \
+	  --modes func --corners slow --budget flat_part=$(FLAT_BUDGET_GOOD)/budgets.toml \
+	  --summary $(FLAT_BUILD)/budgets_good/summary.csv
 
 measure-vt-bad-input:
 	$(FLOW_PYTHON) $(FLOW_REPO)/scripts/measure_vt_share.py \

@@ -69,7 +69,7 @@ def read_table(path, columns):
 
 
 def number(text, path):
-    if text == "":
+    if text is None or text == "":
         return None
     try:
         value = float(text)
@@ -77,6 +77,13 @@ def number(text, path):
         raise InputError(f"{path}: '{text}' is not a number")
     if not math.isfinite(value) or abs(value) > 1e20:
         raise InputError(f"{path}: {text} is not a finite time")
+    return value
+
+
+def needed(text, path, name):
+    value = number(text, path)
+    if value is None:
+        raise InputError(f"{path}: {name} is empty")
     return value
 
 
@@ -109,8 +116,9 @@ def uncertainty_of(clocks, clock, mode, source):
 # budget is the latest (setup) or earliest (hold) arrival at the pin; for
 # an output it is the time left inside before the outside's share.
 def judge(row, bounds, uncertainty, path):
-    latency = number(row["latency_ps"], path)
-    period = number(row["clk_period_ps"], path)
+    where = f"{row['instance']}/{row['port']}"
+    latency = needed(row["latency_ps"], path, f"latency_ps of {where}")
+    period = needed(row["clk_period_ps"], path, f"clk_period_ps of {where}")
     low, high = bounds
     hold_uncertainty, setup_uncertainty = uncertainty
     results = {}
@@ -119,9 +127,14 @@ def judge(row, bounds, uncertainty, path):
         arrival = number(row[f"arrival_{side}_ps"], path)
         required = number(row[f"required_{side}_ps"], path)
         slack = number(row[f"slack_{side}_ps"], path)
-        if arrival is None or required is None:
+
+        # The timer leaves all three empty where no path arrives; a row
+        # with only some of them is not one that it wrote
+        if arrival is None and required is None and slack is None:
             results[check] = None
             continue
+        if arrival is None or required is None or slack is None:
+            raise InputError(f"{path}: {where} has only some of its {check} times")
         arrival -= latency
         required -= latency
         if row["direction"] == "input":
@@ -153,6 +166,9 @@ def gather(rows, path, budgets, clocks, mode, used, unbudgeted):
         module = row["module"]
         if module not in budgets:
             raise InputError(f"{path}: no budget file was given for module {module}")
+        if row["direction"] not in ("input", "output"):
+            raise InputError(f"{path}: {row['instance']}/{row['port']} has direction '{row['direction']}', "
+                             "not input or output")
         base = row["port"].split("[")[0]
         entry, bounds = budget_of(budgets[module], base, row["direction"], mode)
         if entry is None:
@@ -243,8 +259,8 @@ def main():
                 if len(design) != 1 or design[0]["mode"] != mode or design[0]["corner"] != corner:
                     raise InputError(f"{design_path} does not hold exactly the row of {name}")
                 for check in ("setup", "hold"):
-                    wns = number(design[0][f"{check}_wns_ps"], design_path)
-                    tns = number(design[0][f"{check}_tns_ps"], design_path)
+                    wns = needed(design[0][f"{check}_wns_ps"], design_path, f"{check}_wns_ps")
+                    tns = needed(design[0][f"{check}_tns_ps"], design_path, f"{check}_tns_ps")
                     records.append({"record": "design", "mode": mode, "corner": corner, "instance": "top",
                                     "group": "all", "ports": "", "direction": "", "check": check, "bits": "",
                                     "untimed_bits": "", "worst_slack_ps": f"{wns:.1f}", "tns_ps": f"{tns:.1f}",
@@ -313,6 +329,30 @@ def main():
     if unbudgeted:
         print(f"NOTE ports without a budget, not compared: {', '.join(sorted(unbudgeted))}")
     print(f"flat_budgets: summary in {arguments.summary}")
+
+    # Misses and verdict
+    misses = []
+    for record in records:
+        if record["verdict"] == "met":
+            continue
+        if record["record"] == "design":
+            misses.append(f"{record['mode']} {record['corner']} {record['check']} WNS "
+                          f"{record['worst_slack_ps']} ps (TNS {record['tns_ps']} ps)")
+        elif record["verdict"] == "untimed":
+            misses.append(f"{record['mode']} {record['corner']} {record['instance']} {record['ports']} "
+                          f"{record['direction']} {record['check']}: untimed, no path through its "
+                          f"{record['bits']} bits to judge the budget")
+        else:
+            misses.append(f"{record['mode']} {record['corner']} {record['instance']} {record['ports']} "
+                          f"{record['direction']} {record['check']}: {record['verdict']} (outside "
+                          f"{record['outside_margin_ps']}, inside {record['inside_margin_ps']} ps)")
+    for miss in misses:
+        print(f"FAIL {miss}")
+    if misses:
+        print(f"flat_budgets: FAIL, {len(misses)} {'miss' if len(misses) == 1 else 'misses'}")
+        return 1
+    designs = sum(1 for record in records if record["record"] == "design")
+    print(f"flat_budgets: PASS, {designs} WNS figures at or above 0 and {len(records) - designs} budget rows met")
     return 0
 
 
