@@ -37,9 +37,9 @@ lanes 4 to 7                                312.2 to 490.3  644    ``u_bank_grou
 ==========================================  ==============  =====  =====================
 
 Each lane keeps its request and return bits together, in about 47 um. Within a
-lane the bits run west to east as ``ls_req_valid``, ``ls_req_ready``,
-``ls_req_op``, ``ls_req_warp``, ``ls_req_addr``, ``ls_req_mask``,
-``ls_req_data``, ``ls_ret_valid`` and ``ls_ret_data``, each bus least
+lane the bits run west to east as ``ls_req_valid``, ``ls_req_op``,
+``ls_req_warp``, ``ls_req_addr``, ``ls_req_mask``, ``ls_req_data``,
+``ls_req_ready``, ``ls_ret_valid`` and ``ls_ret_data``, each bus least
 significant bit first. Lanes run in lane order in both halves. The fabric
 response pins are split around ``clk``, which sits near the middle of the edge.
 The order is fixed as the load-store neighbour's pin order at RTL freeze, and
@@ -204,15 +204,17 @@ VDD    45    47.428 + 50i, i = 0 to 8        16.640 + 50j, j = 0 to 4
 VSS    40    22.428 + 50i, i = 0 to 9        41.640 + 50j, j = 0 to 3
 =====  ====  ==============================  ==============================
 
-The unit draws 281.2 mW at TT on the workload test, about 400 mA on each rail
-(sign-off of run 028). Of that, 271.5 mW is the partitions' own sign-off power,
-60.0 mW for each bank group (run 026) and 31.5 mW for the copy engine (run
-025). The static drop limit is 2.5% per rail, 2.0% for the top's grid and 0.5%
-for each partition's (Lorient-ACB Specification, section 12.2). Fed at these
-pads, the top's grid drops 0.92% (VDD) and 0.97% (VSS) with each partition's
-current spread over its columns (``make ir-spread``, run 028), the bank group's
-0.349% (run 026) and the copy engine's 0.315% (run 028). The drop in the chip's
-own grid, bumps and package is outside the unit's limit.
+The unit draws 179.41 mW at TT on the workload test, about 256 mA on each rail
+(sign-off of run 030). Of that, 169.71 mW is the partitions' own sign-off
+power, 35.99 mW for each bank group and 25.75 mW for the copy engine. The
+static drop limit is 2.5% per rail, 2.0% for the top's grid and 0.5% for each
+partition's (Lorient-ACB Specification, section 12.2). Fed at these pads, the
+top's grid drops 1.53% (VDD) and 1.91% (VSS) at sign-off, which takes each
+partition's current in along one column through its middle, and 0.725% and
+0.869% with the current spread over the partitions' columns. The bank group's
+grid drops 0.349% (VDD) and 0.262% (VSS), and the copy engine's 0.238% and
+0.242% (all run 030). The drop in the chip's own grid, bumps and package is
+outside the unit's limit.
 
 8 Scan hook-up
 ==============
@@ -400,7 +402,3 @@ The views carry the limits below.
   run 028, and +4.2 ps, run 026), and flat timing across the unit met setup by
   21.8 ps (run 028). The difference lies between the two timers and was not
   traced.
-* Sign-off takes each partition's current in along one column through its
-  middle, and there reads the top's drop as 2.54% (VDD) and 3.18% (VSS) from
-  the bump pads, over the 2.0% limit (review F-8, run 028). The figures of
-  section 7 spread the current over each partition's columns.

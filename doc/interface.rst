@@ -92,10 +92,10 @@ specification (Lorient-ACB Specification, section 8.1).
 
 The command port is valid/ready with the same transfer rule. ``cmd_ready`` is a
 register. It is 0 while the ``clk`` domain is in reset, while
-``CE_CONTROL.enable`` is 0, and while the command queue is full. Commands are
-performed in order, and a command is finished when ``COPY_COUNT`` counts it. A
-copy's effect on memory and on its barrier is given in the specification
-(Lorient-ACB Specification, sections 6.4 to 6.7).
+``CE_CONTROL.enable`` is 0, and while the two command registers at the pins are
+full. Commands are performed in order, and a command is finished when
+``COPY_COUNT`` counts it. A copy's effect on memory and on its barrier is given
+in the specification (Lorient-ACB Specification, sections 6.4 to 6.7).
 
 2.3 Fabric reads
 ----------------
@@ -143,8 +143,9 @@ The requester sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, then raises
 access in the ``clk`` domain and raises ``cfg_ack``. For a read, ``cfg_rdata``
 is valid when ``cfg_ack`` is 1 and stays valid while it is 1. The requester
 then drops ``cfg_req``, and the unit drops ``cfg_ack``. A new request starts
-only after ``cfg_ack`` is 0. There is no reject and no time-out. The latency
-is given in the specification (Lorient-ACB Specification, section 8.3).
+only after ``cfg_ack`` is 0. There is no reject and no time-out. ``cfg_clk``
+may stop while ``cfg_req`` and ``cfg_ack`` are both 0. The latency is given in
+the specification (Lorient-ACB Specification, section 8.3).
 
 2.7 Scan
 --------
@@ -205,8 +206,9 @@ Index  Name                Access             Reset       Fields
                                                           of every descriptor cache entry, reads 0. Other bits read 0
 0x02   ``CE_STATUS``       RO                 0x00000000  [0] busy, a command, descriptor fetch or fabric read is in
                                                           flight or a barrier count is not flushed. [1] quiet, the
-                                                          post-reset quiet window is running, so the register reads
-                                                          0x00000002 from the end of reset until the window ends
+                                                          post-reset quiet window is running. If no command is taken
+                                                          and no response arrives during the window, the register
+                                                          reads 0x00000002 from the end of reset until the window ends
 0x03   ``ERROR_STATUS``    RW1C               0x00000000  [0] unknown_tag, a response arrived for a tag not in flight
 0x04   ``UNKNOWN_TAGS``    RO, write clears   0x00000000  dropped responses, saturates at 0xFFFFFFFF
 0x05   ``COPY_COUNT``      RO, write clears   0x00000000  copy commands finished, wraps
@@ -303,7 +305,10 @@ Two ``BAR_WAIT`` of one warp                             The second is launched 
                                                          From two lanes in one cycle, the lower lane goes first. The
                                                          newest wait replaces the warp's registration, and a passed wait
                                                          clears it
-Completions of several barriers in one cycle             Their warps are woken in one ``wake_mask``
+Completions of several barriers in one cycle             The warps of the completions that reach the wait table in one
+                                                         cycle, at most two from each group, are woken in one
+                                                         ``wake_mask``. Further completions of a group follow at up to
+                                                         two a cycle
 =======================================================  ==================================================================
 
 7.2 Fabric and descriptors
@@ -325,7 +330,8 @@ A descriptor changed in memory                           Commands keep using the
                                                          read the new descriptor. A command looked up before it keeps the
                                                          old one
 An invalidate during a descriptor fetch                  The fetched line is used by the command that asked for it but
-                                                         is not marked valid
+                                                         is not marked valid. A fetch is in flight from its command's
+                                                         lookup miss until its line is written
 =======================================================  ==================================================================
 
 7.3 Resets

@@ -249,15 +249,17 @@ instead.
 The effect of each reset alone is given below.
 
 =================  ==========================================================  ==========================================
-Reset              Cleared                                                      Kept
+Reset              Cleared                                                     Kept
 =================  ==========================================================  ==========================================
 ``rst_n``          wait table, warp wait holds, lane queues, every group's     SRAM contents, the ``clk``-side register
                    pipeline, write-back registers, event queues and update     acknowledge flop, the register read-data
                    FIFOs, the copy engine (command queue, descriptor valid     hold register, every ``cfg_clk`` flop
                    bits, tag in-flight bits, free list, barrier slots,
                    response buffer), the register block
-``cfg_rst_n``      ``cfg_clk`` input registers, the registered request,        every ``clk`` flop, so the registers and
-                   the acknowledge synchroniser and ``cfg_ack``                 the whole datapath run on
+``cfg_rst_n``      the registered request, the flag that holds a new request   the ``cfg_clk`` input registers, the
+                   until the synchronised acknowledge has been low,            acknowledge synchroniser and every ``clk``
+                   ``cfg_ack`` and ``cfg_rdata``                               flop, so the registers and the whole
+                                                                               datapath run on
 =================  ==========================================================  ==========================================
 
 An access in flight when ``rst_n`` falls may or may not be performed. A
@@ -662,23 +664,28 @@ An invalidation takes effect in the cycle the register write is performed,
 before ``cfg_ack`` rises. A command whose lookup happened earlier keeps the
 descriptor it read, and commands accepted after ``cfg_ack`` use the new one. A
 fetch in flight when the invalidation arrives is written but not marked valid,
-and the command that asked for it still uses it. Software that changes a
+and the command that asked for it still uses it. A fetch is in flight from
+its command's lookup miss until its line is written. Software that changes a
 descriptor in memory writes ``invalidate`` before it issues commands that name
 it.
 
 6.4 Tile walk
 -------------
 
-The command queue holds two commands, one being walked and one waiting. For
-plane p, row r and word w of the tile, the source and destination are
+The unit takes up to seven commands before ``cmd_ready`` falls: two in the
+registers at the pins, two in the copy engine's command queue, and one each in
+descriptor lookup, set-up and the walk. While the first command waits for its
+descriptor, five are taken. For plane p, row r and word w of the tile, the
+source and destination are
 
 * source byte address = base + (z + p) x plane pitch + (y + r) x row pitch +
   (x + w) x 8, modulo 2^48,
 * destination word = dst + (p x rows + r) x width + w, modulo 8192.
 
 The walker goes plane by plane and row by row, and within a row through the
-aligned 64-byte sectors that the row covers in ascending address. It issues at
-most one read per cycle. A
+aligned 64-byte sectors that the row covers in the order of its words, so a row
+that wraps past byte address 2^48 continues at address 0. It issues at most one
+read per cycle. A
 row of width words starting at byte s covers floor((s + 8 x width - 1) / 64) -
 floor(s / 64) + 1 sectors, at most 33. A read waits at the pins while
 ``fab_rd_ready`` is 0, and none is issued during the quiet window or while no
@@ -694,12 +701,14 @@ issued by then, because that is the round trip of a tag (section 9.2).
 6.5 Tags
 --------
 
-Every read takes the lowest free tag of ``TAGS`` + 8 tags. ``TAGS`` was set to
-128 after the first synthesis (148,800 cells at 256, 148,300 at 128, against the
-estimate of 119,000), so 136 tags are used and the ``fab_rd_tag`` port keeps its
-9 bits. The record of a tag holds the destination word of the first valid word,
-the first and last valid word in the sector, the barrier slot and the kind (tile
-data or descriptor line). Records of tags 0 to 255 are kept in
+Reads take their tags from ``TAGS`` + 8 tags. The free list holds its next tag
+ready, so a read takes the lowest tag that was free when the previous read took
+its tag, and after the unit has been idle a read can take tag 1 while tag 0 is
+free. ``TAGS`` was set to 128 after the first synthesis (148,800 cells at 256,
+148,300 at 128, against the estimate of 119,000), so 136 tags are used and the
+``fab_rd_tag`` port keeps its 9 bits. The record of a tag holds the destination
+word of the first valid word, the first and last valid word in the sector, the
+barrier slot and the kind (tile data or descriptor line). Records of tags 0 to 255 are kept in
 ``acb_tag_sram``. With ``TAGS`` at 256, tags 256 to 263 would keep theirs in
 flops. The in-flight bit of each tag is a flop, cleared by ``rst_n``, set at
 allocation and checked and cleared at the response. The eight extra tags cover
@@ -814,17 +823,16 @@ address bits 4:3 and sends each launched request to the four groups with one
 valid for the addressed group (ports 0 to 3 directly, ports 4 to 7 through the
 copy engine).
 
-Each lane has a queue of 4 entries, which holds every request received and not
+Each lane has a queue of 3 entries, which holds every request received and not
 yet safe. A request launched at edge s is dropped when the lane's ``lane_kill``
 is 1 in the cycle after edge s or in the cycle after edge s + 1. Otherwise it is
 safe at edge s + 2 and leaves the queue. ``lane_kill`` of a lane is the OR of
 the four groups' ``lane_stall`` for that lane, formed combinationally in the
 copy engine (section 6.10) and sent to every group and to the lane's queue in
-the same cycle. The top launches nothing for a lane in a cycle
-whose ``lane_kill`` is 1, and re-sends the dropped requests in order once it
-falls. ``ls_req_ready`` is a register, loaded with 1 when the queue holds 2
-entries or fewer after the edge, so conflict-free traffic runs at one request
-per cycle.
+the same cycle. What a lane launches in a cycle whose ``lane_kill`` is 1 is
+dropped, and the top re-sends the dropped requests in order once it falls.
+``ls_req_ready`` is a register, loaded with 1 when the queue holds 2 entries or
+fewer after the edge, so conflict-free traffic runs at one request per cycle.
 
 The timing of one stall is shown below for lane L, with request A to group 0
 stalled once and requests B and C following it.
@@ -837,12 +845,12 @@ Edge  Event
 1-2   A is not granted in group 0
 2     group 0 ``lane_stall`` = 1 for L. B reaches its group. C is sampled and launched
 2-3   ``lane_kill`` = 1 for L. Group 0 keeps A, which is granted. B and C are dropped
-3     group 0 ``lane_stall`` = 0. The top launches nothing
-4     the top re-launches B, then C at edge 5
+3     group 0 ``lane_stall`` = 0. The top re-launches B
+4     the top re-launches C
 ====  ========================================================================================
 
 A lane's requests are therefore performed in order, and its returns never meet
-in one cycle. Each replay costs three cycles on that lane.
+in one cycle. Each replay costs two cycles on that lane.
 
 7.2 Wait hold
 -------------
@@ -985,13 +993,23 @@ past 13 cycles. These cases need a burst of responses aimed at one
 bank or many barriers completing in one group in one cycle. The workload's
 ``wake_latency_cycles`` figure measures what the traffic gives.
 
+A completion that waits in its bank's event queue and the group's merge, and a
+lane's barrier op that waits for room in its bank's event queue, have no bound
+while other banks of the group keep sending events. All of them are served once
+that traffic stops.
+
 8.3 Other latencies
 -------------------
 
-A replay after a stall costs 3 cycles on the lane (section 7.1). A ``BAR_WAIT``
+A replay after a stall costs 2 cycles on the lane (section 7.1). A ``BAR_WAIT``
 produces its event at the wait table 6 cycles after it is sampled, so a warp can
-have a new wait launched every 7 cycles (section 7.2). A register access takes about
-2 ``cfg_clk`` and 3 ``clk`` cycles to ``cfg_ack``.
+have a new wait launched every 7 cycles (section 7.2).
+
+A register access is acknowledged at a fixed ``cfg_clk`` edge while ``clk`` runs
+at its functional period (888 ps) and is out of reset. Counted from the edge at
+which ``cfg_req`` is first sampled at 1 (edge 0), the requester samples
+``cfg_ack`` at edge 4, or at edge 7 counted from the edge at which ``cfg_rst_n``
+is first sampled at 1 if that is later.
 
 9 Throughput
 ============
@@ -1362,9 +1380,10 @@ written. Figures are derived here or marked as estimates, except where a run is 
   ``make wake-seeds``).
 * A duplicate response that arrives after its tag has been allocated again
   cannot be told from the new read's response and is written as its data.
-  Because the lowest free tag is taken first, a freed tag can be reused within
-  a few cycles, so the fabric must never repeat a response (Lorient-ACB
-  Integration Notes).
+  Because a freed tag returns to the free list 3 cycles after its response
+  (section 9.2) and the free list picks its next tag by lowest number, a freed
+  tag can be reused within a few cycles, so the fabric must never repeat a
+  response (Lorient-ACB Integration Notes).
 * A lane can be starved by higher lanes and by copy traffic on its bank, as in
   the reference arbitration.
 * The copy engine's side edges use 79 to 81% of their pin slots at two tracks

@@ -40,8 +40,8 @@ unless the row names another run.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | >= 0 | bank group +4.2 ps, copy engine +12.5 ps, top +21.8 ps; flat over all levels +21.8 ps |
-| Hold, 8 ps uncertainty | >= 0 | bank group +16.8 ps, copy engine +13.2 ps, top +5.1 ps (FF); flat +18.9 ps (SS), +7.0 ps (FF) |
+| Setup at SS, 5% OCV, 27 ps uncertainty | >= 0 | bank group +4.2 ps, copy engine +12.5 ps, top +21.8 ps; flat over all levels +21.8 ps; estimates, since the SRAM views are typical only with a 10% derate (specification, section 3.1) |
+| Hold, 8 ps uncertainty | >= 0 | bank group +16.8 ps, copy engine +13.2 ps, top +5.1 ps (FF); flat +18.9 ps (SS), +7.0 ps (FF); estimates, since the SRAM views are typical only with a 10% derate (specification, section 3.1) |
 | Routing, DRC, LVS | clean | pass at every level |
 | Slew, capacitance, fanout | library limits | pass at every level |
 | Static IR drop, 2.5% per rail | 2.0% top, 0.5% each partition | top 1.53% (VDD), 1.91% (VSS); bank group 0.35%; copy engine 0.24% |
@@ -55,7 +55,7 @@ unless the row names another run.
 | Utilisation after routing | 54% and 52%, within 1 point | bank group 53.53%, copy engine 52.99% |
 | Outline | about 2:1, long side south | 494.856 x 233.280 um (2.12:1), at the frozen die areas |
 | Top channels | <= 12 um | 11.904 um widest |
-| Cells | about 119,000 | 156,594 at synthesis, the planned size (specification, section 2) |
+| Cells | about 119,000 | 220,108 placed in the routed layouts, 238,906 with the taps (specification, section 2.2); 156,594 at synthesis |
 | Scan | every chain shifts | every chain of every level (12 at the top), 0 mismatches |
 | Control outputs after reset | known | all 7 |
 
