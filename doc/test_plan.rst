@@ -219,6 +219,12 @@ order is free, and the bench checks only outcomes that do not depend on it.
      - Exact: the second wait is held until the event of the first is applied
        (wait hold), so the second stands. Where the first wait passes, the
        second stays registered.
+   * - Waits of one warp in the order they were taken, the older in a lane
+       that replays after losing a bank, or several from one lane
+     - Exact: every wait returns, in take order (the earlier edge first, the
+       lower lane first within an edge) and at least 7 cycles after the
+       warp's wait before it. The newest wait decides whether the completion
+       of the registered barrier wakes the warp.
    * - A completion of a warp's registered barrier while a newer wait of the
        warp is in flight, its registration delayed in a crowded group
      - Exact: the completion wakes the warp, and the completion of the newer
@@ -318,7 +324,12 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        barriers of group 1, whose last sectors, all into group 1, are sent
        on eight consecutive cycles, so that each slot sends two updates
        while sector writes hold the group's banks and the group's update
-       queue takes more than four entries.
+       queue takes more than four entries. Five copies of two 8-word rows,
+       each on its own barrier and with a descriptor that is not cached, are
+       taken back to back with the fabric at 150 cycles, and
+       ``CE_CONTROL.enable`` is written 0 while they are queued. All five
+       must land within 3000 cycles, with ``COPY_COUNT`` counting five and
+       ``CE_STATUS.busy`` back at 0.
      - DR-03, second review case 6
      -
    * - ``tags``
@@ -379,7 +390,16 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        each warp in turn, from two banks of every group in one cycle, first
        with every warp registered, which must then be woken once, and again
        with every warp idle, which two later completions of its old barrier
-       must not wake.
+       must not wake. Three passing waits of warp 38 from lane 2, two edges
+       and then one edge apart, with a load behind them, and a wait of the
+       warp from lane 6 after them. Waits of warps 0 to 7 from every lane
+       into the banks of group 0 in one edge, and a second wait of warp 7
+       from lane 7 into group 1 an edge later, which must stand. Two waits of
+       one warp from two lanes, one of which loses a bank to a higher lane
+       and replays, with either wait registering: seven directed rounds with
+       the other wait in the same edge or up to two edges later, and 40
+       rounds whose lanes, gaps, roles, warps and banks come from a fixed
+       sequence. Every return must arrive within 300 cycles.
      - DR-04, DR-06
      -
    * - ``pressure``
@@ -427,6 +447,42 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        at least three resets must fall after the acknowledge.
      - DR-08
      -
+
+3.1 Cases that fail on the RTL
+------------------------------
+
+The cases below were added for three faults of the RTL and fail on it at
+commit 922f821. They stay in the runs until the RTL is mended. The lines of
+the copies case and of the first barriers case were read from the sign-off
+command's bench check of that RTL. The ``barriers`` run ends at its first
+failure, so the lines of the later barriers cases come from a copy of the
+bench, outside the repository, that ran each case alone on the same RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Run
+     - Case
+     - Failing line
+   * - ``barriers``
+     - Three waits of warp 38 from lane 2 (``waits_in_one_lane``)
+     - three waits of warp 38 and a load from lane 2: 3 returns due and 0
+       requests not taken after 300 cycles
+   * - ``barriers``
+     - Waits from every lane, a second from lane 7 (``waits_across_lanes``)
+     - waits of warps 0 to 7 from every lane and a second wait of warp 7: 2
+       returns due and 0 requests not taken after 300 cycles
+   * - ``barriers``
+     - Two waits of one warp around a replay (``wait_order_cases``,
+       ``wait_order_random``)
+     - lane 1 an edge after replaying lane 3, newer registers: the newer wait
+       of warp 26, from lane 1, returned 7 cycles before the older one from
+       lane 3
+   * - ``copies``
+     - Five queued commands and a disable (``disable_with_queue``)
+     - copies taken before CE_CONTROL.enable fell not done 3001 cycles later:
+       3 of 5 counted, CE_STATUS 0x00000001
 
 4 Figures
 =========
@@ -717,7 +773,10 @@ The following are not checked, or are checked only through their effects.
   when its words fall in two groups.
 * The order in which a warp's two waits from different lanes are applied is
   checked only in the ``barriers`` run, one cycle apart with the first lane
-  idle. Elsewhere only the single wake is checked.
+  idle, and within five edges of a replay in either lane. Elsewhere only the
+  single wake is checked. The order is read from the returns, which relies on
+  a wait's event being applied no earlier than its return is sampled
+  (Lorient-ACB Specification, section 8.3).
 * A warp's entry takes the word of its newest wait sent, not the address of
   the event, so two registrations of one warp applied out of order leave the
   same entry and cannot be told apart at the pins. The wait hold is checked

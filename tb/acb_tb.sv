@@ -133,6 +133,8 @@ module acb_tb;
   localparam int RESET_IGNORE = 6;
   localparam int FORGET_SPAN  = 4000;
   localparam int WAIT_LIMIT   = 2000;
+  localparam int WAIT_SPACING = 7;
+  localparam int LOGGED       = 4;
 
   // Row plan: lane-owned data, copy destinations, barriers
   localparam int OWN_ROWS  = 192;
@@ -165,6 +167,22 @@ module acb_tb;
     bit          inject;
     logic [SECTOR_W-1:0] data;
   } rsp_t;
+
+  typedef struct {
+    int          lane;
+    int          warp;
+    logic [2:0]  op;
+    logic [12:0] addr;
+    int          taken;
+    int          returned;
+    logic [63:0] data;
+  } ret_rec_t;
+
+  typedef struct {
+    int    offset;
+    int    lane;
+    lreq_t req;
+  } timed_t;
 
   acb_model model;
   copy_rec  copies[$];
@@ -206,6 +224,7 @@ module acb_tb;
   int    wake_tick[WARPS];
   int    wake_cycles;
   bit    wake_free[WARPS];
+  ret_rec_t order_log[$];
 
   // Warp agents: arrive and wait loops on barriers
   int    ag_bar[WARPS];
@@ -458,6 +477,10 @@ module acb_tb;
     if (r.measure == 3 && latency != r.aux) begin
       fail($sformatf("lane %0d load of 0x%04h returned after %0d cycles, expected %0d with nothing at its bank",
                      lane, r.addr, latency, r.aux));
+    end
+    if (r.measure == LOGGED) begin
+      order_log.push_back('{lane: lane, warp: w, op: r.op, addr: r.addr, taken: r.issue_tick, returned: cycle,
+                            data: data});
     end
 
     case (r.check)
@@ -1306,6 +1329,59 @@ module acb_tb;
       n++;
       if (n > limit) begin
         fail($sformatf("wait of warp %0d not registered after %0d cycles", w, limit));
+      end
+    end
+  endtask
+
+  // A request whose return goes to the order log
+  function automatic lreq_t logged(lreq_t r);
+    r.measure = LOGGED;
+    return r;
+  endfunction
+
+  // Each request is presented from its offset in edges after the call, and
+  // held until its lane takes it
+  task automatic send_timed(timed_t plan[$]);
+    int last;
+    last = 0;
+    foreach (plan[i]) begin
+      if (plan[i].offset > last) begin
+        last = plan[i].offset;
+      end
+    end
+    for (int e = 0; e <= last; e++) begin
+      foreach (plan[i]) begin
+        if (plan[i].offset == e) begin
+          push(plan[i].lane, plan[i].req);
+        end
+      end
+      ticks(1);
+    end
+  endtask
+
+  // Every request taken and every return in within the limit, else a
+  // failure that lists what is missing
+  task automatic wait_returns(int limit, string what);
+    int n;
+    int missing;
+    int waiting;
+    n = 0;
+    while (!lanes_idle()) begin
+      @(posedge clk);
+      n++;
+      if (n > limit) begin
+        missing = 0;
+        waiting = 0;
+        for (int l = 0; l < LANES; l++) begin
+          missing += ret_q[l].size();
+          waiting += lane_q[l].size() + urgent_q[l].size() + (cur_valid[l] ? 1 : 0);
+          foreach (ret_q[l][i]) begin
+            $display("lane %0d: op %0d of warp %0d on 0x%04h taken at cycle %0d has not returned", l,
+                     ret_q[l][i].op, ret_q[l][i].warp, ret_q[l][i].addr, ret_q[l][i].issue_tick);
+          end
+        end
+        fail($sformatf("%s: %0d returns due and %0d requests not taken after %0d cycles", what, missing, waiting,
+                       limit));
       end
     end
   endtask
@@ -2346,6 +2422,7 @@ module acb_tb;
     reg_write(REG_CE_CONTROL, 32'hFFFF_FFFD);
     reg_expect(REG_CE_CONTROL, 32'h1, "CE_CONTROL enabled");
     wait_copies(2000);
+    disable_with_queue();
 
     // Outdated descriptor: changed in memory, invalidated, then used again
     put_desc(42'h50_0007, 48'h000A_0000_0018, 128, 0, 6, 5, 1);
@@ -2410,6 +2487,83 @@ module acb_tb;
     slots_full();
     update_queue_burst();
     drain(2000);
+  endtask
+
+  // Five commands whose descriptors are not cached are taken back to back
+  // with the fabric at 150 cycles, and CE_CONTROL.enable is written 0 while
+  // they are still queued. A command taken before the write must still be
+  // performed, so every copy lands and COPY_COUNT counts all five.
+  task automatic disable_with_queue();
+    cmd_t        c[5];
+    logic [12:0] bar;
+    logic [31:0] count_before;
+    logic [31:0] count;
+    logic [31:0] status;
+    int          latency_min;
+    int          latency_max;
+    int          ready_pct;
+    int          first;
+    int          n;
+
+    ticks(20);
+    reg_read(REG_COPY_COUNT, count_before);
+    latency_min   = fab_lat_min;
+    latency_max   = fab_lat_max;
+    ready_pct     = fab_ready_pct;
+    fab_lat_min   = 150;
+    fab_lat_max   = 150;
+    fab_ready_pct = 100;
+
+    for (int i = 0; i < 5; i++) begin
+      put_desc(42'h57_0010 + 42'(i), 48'h0022_0000_0000 + 48'(4096 * i), 512, 0, 8, 2, 1);
+      bar  = word_addr(BAR_ROW0 + 16, i % GROUPS, (3 * i) % BANKS);
+      c[i] = mk_cmd(42'h57_0010 + 42'(i), 0, 0, 0, COPY_ROW0 * 32 + 300 + 16 * i, int'(bar));
+      push(0, mk(OP_BAR_INIT, 0, bar, 64'd0, 8'hFF));
+      push(0, mk(OP_BAR_EXPECT_TX, 0, bar, 64'd128, 8'hFF));
+      push(0, mk(OP_LOAD, 0, bar, '0, 8'h00));
+      push(0, mk_exact(OP_BAR_WAIT, 40 + i, bar, 64'd0, 64'd0));
+    end
+    wait_lanes(500);
+    for (int i = 0; i < 5; i++) begin
+      wait_registered(40 + i, 200);
+      waiter_bar[40 + i] = int'(c[i].barrier);
+    end
+
+    first = copies.size();
+    for (int i = 0; i < 5; i++) begin
+      cmd_q.push_back(c[i]);
+    end
+    n = 0;
+    while (copies.size() < first + 5) begin
+      ticks(1);
+      n++;
+      if (n > 1000) begin
+        fail($sformatf("%0d of five copy commands taken after %0d cycles", copies.size() - first, n));
+      end
+    end
+    $display("BENCH NOTE five commands taken at cycles %0d to %0d", copies[first].accept_tick,
+             copies[first + 4].accept_tick);
+    reg_write(REG_CE_CONTROL, 32'h0);
+
+    n = 0;
+    while (!copies_idle()) begin
+      ticks(1);
+      n++;
+      if (n > 3000) begin
+        reg_read(REG_COPY_COUNT, count);
+        reg_read(REG_CE_STATUS, status);
+        fail($sformatf("copies taken before CE_CONTROL.enable fell not done %0d cycles later: %0d of 5 counted, CE_STATUS 0x%08h",
+                       n, count - count_before, status));
+      end
+    end
+    wait_lanes(1000);
+    ticks(20);
+    reg_expect(REG_COPY_COUNT, count_before + 32'd5, "COPY_COUNT after a disable with five commands queued");
+    reg_expect(REG_CE_STATUS, 32'h0, "CE_STATUS idle after a disable with five commands queued");
+    reg_write(REG_CE_CONTROL, 32'h1);
+    fab_lat_min   = latency_min;
+    fab_lat_max   = latency_max;
+    fab_ready_pct = ready_pct;
   endtask
 
   // Row of a held sector within copies first to first + 3, and which copy
@@ -3433,6 +3587,289 @@ module acb_tb;
     wstate[w]    = WS_NONE;
   endtask
 
+  // The waits of warp w in the order log return in the order they were
+  // taken, the earlier edge first and the lower lane first within an edge,
+  // each at least WAIT_SPACING cycles after the one before
+  function automatic void check_wait_order(int w, string what);
+    ret_rec_t waits[$];
+    string    seen;
+    int       apart;
+
+    foreach (order_log[i]) begin
+      if (order_log[i].warp == w && order_log[i].op == OP_BAR_WAIT) begin
+        waits.push_back(order_log[i]);
+      end
+    end
+    waits.sort() with (item.taken * LANES + item.lane);
+    seen = "";
+    foreach (waits[i]) begin
+      seen = {seen, $sformatf(" lane %0d taken %0d returned %0d;", waits[i].lane, waits[i].taken, waits[i].returned)};
+    end
+    $display("BENCH NOTE %s, warp %0d:%s", what, w, seen);
+
+    for (int i = 1; i < waits.size(); i++) begin
+      apart = waits[i].returned - waits[i - 1].returned;
+      if (apart < 0) begin
+        fail($sformatf("%s: the newer wait of warp %0d, from lane %0d, returned %0d cycles before the older one from lane %0d",
+                       what, w, waits[i].lane, -apart, waits[i - 1].lane));
+      end else if (apart < WAIT_SPACING) begin
+        fail($sformatf("%s: the newer wait of warp %0d, from lane %0d, returned %0d cycles after the older one, expected %0d or more",
+                       what, w, waits[i].lane, apart, WAIT_SPACING));
+      end
+    end
+  endfunction
+
+  // Three passing waits of warp 38 from lane 2, two edges and then one edge
+  // apart, and a load behind them. Each wait is held until the event of the
+  // one before is applied, and a later wait of the warp from another lane
+  // must not be held for ever either.
+  task automatic waits_in_one_lane();
+    logic [12:0] a;
+    timed_t      plan[$];
+    int          w;
+
+    a = 13'h123;
+    w = 38;
+    push(0, mk(OP_BAR_INIT, 0, a, 64'd1, 8'hFF));
+    wait_lanes(200);
+    ticks(4);
+    order_log.delete();
+    plan.push_back('{0, 2, logged(mk_exact(OP_BAR_WAIT, w, a, 64'd1, 64'd1))});
+    plan.push_back('{2, 2, logged(mk_exact(OP_BAR_WAIT, w, a, 64'd1, 64'd1))});
+    plan.push_back('{3, 2, logged(mk_exact(OP_BAR_WAIT, w, a, 64'd1, 64'd1))});
+    plan.push_back('{4, 2, logged(mk(OP_LOAD, 0, a, '0, 8'h00))});
+    send_timed(plan);
+    wait_returns(300, "three waits of warp 38 and a load from lane 2");
+    check_wait_order(w, "three waits from lane 2");
+
+    push(6, mk_exact(OP_BAR_WAIT, w, a, 64'd0, 64'd0));
+    wait_returns(200, "a wait of warp 38 from lane 6 after its three waits from lane 2");
+    push(6, mk(OP_BAR_ARRIVE, 6, a, 64'd0, 8'hFF));
+    wait_warp(w, 200);
+    wait_lanes(100);
+  endtask
+
+  // Every lane registers a wait of its own warp in its own bank of group 0
+  // in one edge, and lane 7 waits again on a barrier of group 1 at the next
+  // edge. Both of lane 7's waits return, and the newer one stands: the
+  // completion of the older barrier does not wake warp 7, that of the newer
+  // one does.
+  task automatic waits_across_lanes();
+    logic [12:0] first[LANES];
+    logic [12:0] second;
+    timed_t      plan[$];
+    string       seen;
+
+    for (int l = 0; l < LANES; l++) begin
+      first[l] = 13'h140 + 13'(l);
+      push(l, mk(OP_BAR_INIT, 0, first[l], 64'd1, 8'hFF));
+    end
+    second = 13'h16F;
+    push(0, mk(OP_BAR_INIT, 0, second, 64'd1, 8'hFF));
+    wait_lanes(200);
+    ticks(4);
+    order_log.delete();
+    for (int l = 0; l < LANES; l++) begin
+      plan.push_back('{0, l, logged(mk_exact(OP_BAR_WAIT, l, first[l], 64'd0, 64'd0))});
+    end
+    plan.push_back('{1, 7, logged(mk_exact(OP_BAR_WAIT, 7, second, 64'd0, 64'd0))});
+    send_timed(plan);
+    wait_returns(300, "waits of warps 0 to 7 from every lane and a second wait of warp 7");
+    seen = "";
+    foreach (order_log[i]) begin
+      seen = {seen, $sformatf(" lane %0d at %0d;", order_log[i].lane, order_log[i].returned)};
+    end
+    $display("BENCH NOTE waits from every lane taken at cycle %0d, returned:%s", order_log[0].taken, seen);
+    check_wait_order(7, "two waits from lane 7");
+
+    wake_count[7] = 0;
+    push(0, mk(OP_BAR_ARRIVE, 0, first[7], 64'd0, 8'hFF));
+    wait_lanes(100);
+    ticks(30);
+    if (wake_count[7] != 0) begin
+      fail($sformatf("warp 7 woken by the completion of 0x%04h, which its newer wait on 0x%04h replaced",
+                     first[7], second));
+    end
+    push(1, mk(OP_BAR_ARRIVE, 1, second, 64'd0, 8'hFF));
+    wait_wake(7, 200);
+    for (int l = 0; l < LANES - 1; l++) begin
+      push(l, mk(OP_BAR_ARRIVE, l, first[l], 64'd0, 8'hFF));
+    end
+    wait_lanes(200);
+    for (int l = 0; l < LANES; l++) begin
+      wait_warp(l, 200);
+    end
+  endtask
+
+  localparam int ORDER_ROW = 146;
+
+  typedef struct {
+    int warp;
+    int slow;
+    int slow_rival;
+    int other;
+    int other_rival;
+    int gap;
+    bit newer_registers;
+    int banks;
+  } order_case_t;
+
+  function automatic logic [12:0] unit_word(int unit, int row);
+    return word_addr(row, unit / BANKS, unit % BANKS);
+  endfunction
+
+  // Two waits of one warp from two lanes. Lane slow loads a bank at edge 0
+  // beside its rival, a higher lane, so it loses the bank and replays its
+  // loads of edges 1 and 2 and its wait of edge 3. Lane other waits at edge
+  // 3 + gap, after the same pattern when it has a rival (other_rival not
+  // negative). One wait registers on the barrier done_bar and the other
+  // passes on pass_bar; newer_registers says which, in take order. The older
+  // wait must be applied first, so the newer one decides the warp's entry,
+  // and the completion of done_bar wakes the warp exactly when that one
+  // registered. The eight banks come from the banks number.
+  task automatic wait_order_round(order_case_t t, string what);
+    int          unit[8];
+    int          step;
+    logic [12:0] done_bar;
+    logic [12:0] pass_bar;
+    timed_t      plan[$];
+    ret_rec_t    waits[$];
+    bit          slow_older;
+    int          done_lane;
+    bit          wake_expected;
+
+    step = 2 * ((t.banks / 32) % 16) + 1;
+    for (int k = 0; k < 8; k++) begin
+      unit[k] = (t.banks + k * step) % 32;
+    end
+    done_bar   = unit_word(unit[6], ORDER_ROW);
+    pass_bar   = unit_word(unit[7], ORDER_ROW);
+    slow_older = (t.gap > 0) || (t.gap == 0 && t.slow < t.other);
+    if (t.newer_registers) begin
+      done_lane = slow_older ? t.other : t.slow;
+    end else begin
+      done_lane = slow_older ? t.slow : t.other;
+    end
+
+    wait_lanes(200);
+    ticks(4);
+    order_log.delete();
+    plan.push_back('{0, t.slow, logged(mk(OP_LOAD, 0, unit_word(unit[0], 40), '0, 8'h00))});
+    plan.push_back('{0, t.slow_rival, mk(OP_LOAD, 0, unit_word(unit[0], 41), '0, 8'h00)});
+    plan.push_back('{1, t.slow, mk(OP_LOAD, 0, unit_word(unit[2], 42), '0, 8'h00)});
+    plan.push_back('{2, t.slow, mk(OP_LOAD, 0, unit_word(unit[3], 43), '0, 8'h00)});
+    if (t.other_rival >= 0) begin
+      plan.push_back('{0, t.other, mk(OP_LOAD, 0, unit_word(unit[1], 44), '0, 8'h00)});
+      plan.push_back('{0, t.other_rival, mk(OP_LOAD, 0, unit_word(unit[1], 45), '0, 8'h00)});
+      plan.push_back('{1, t.other, mk(OP_LOAD, 0, unit_word(unit[4], 46), '0, 8'h00)});
+      plan.push_back('{2, t.other, mk(OP_LOAD, 0, unit_word(unit[5], 47), '0, 8'h00)});
+    end
+    for (int k = 0; k < 2; k++) begin
+      int lane;
+      lane = (k == 0) ? t.slow : t.other;
+      if (lane == done_lane) begin
+        plan.push_back('{3 + ((k == 0) ? 0 : t.gap), lane,
+                         logged(mk_exact(OP_BAR_WAIT, t.warp, done_bar, 64'(phase_of(done_bar)), 64'd0))});
+      end else begin
+        plan.push_back('{3 + ((k == 0) ? 0 : t.gap), lane,
+                         logged(mk_exact(OP_BAR_WAIT, t.warp, pass_bar, 64'(!phase_of(pass_bar)), 64'd1))});
+      end
+    end
+    send_timed(plan);
+    wait_returns(300, what);
+    check_wait_order(t.warp, what);
+
+    // The newer wait in take order decides the wake
+    foreach (order_log[i]) begin
+      if (order_log[i].warp == t.warp && order_log[i].op == OP_BAR_WAIT) begin
+        waits.push_back(order_log[i]);
+      end
+    end
+    waits.sort() with (item.taken * LANES + item.lane);
+    wake_expected = (waits[waits.size() - 1].addr == done_bar);
+
+    wake_free[t.warp]  = 1;
+    wake_count[t.warp] = 0;
+    push(t.slow_rival, mk(OP_BAR_ARRIVE, t.slow_rival, done_bar, 64'd0, 8'hFF));
+    wait_lanes(100);
+    ticks(30);
+    if (wake_expected && wake_count[t.warp] != 1) begin
+      fail($sformatf("%s: warp %0d woken %0d times when 0x%04h completed, where its newer wait registered",
+                     what, t.warp, wake_count[t.warp], done_bar));
+    end
+    if (!wake_expected && wake_count[t.warp] != 0) begin
+      fail($sformatf("%s: warp %0d woken when 0x%04h completed, although its newer wait passed on 0x%04h",
+                     what, t.warp, done_bar, pass_bar));
+    end
+    wake_free[t.warp] = 0;
+    wstate[t.warp]    = WS_NONE;
+  endtask
+
+  task automatic init_order_barriers();
+    for (int u = 0; u < GROUPS * BANKS; u++) begin
+      push(u % LANES, mk(OP_BAR_INIT, 0, unit_word(u, ORDER_ROW), 64'd1, 8'hFF));
+    end
+    wait_lanes(500);
+  endtask
+
+  // The directed rounds: lane 3 replays behind lane 7, and lane 1 or 5
+  // waits in the same edge or later, with either wait registering
+  task automatic wait_order_cases();
+    init_order_barriers();
+    wait_order_round('{26, 3, 7, 1, -1, 1, 1, 128}, "lane 1 an edge after replaying lane 3, newer registers");
+    wait_order_round('{26, 3, 7, 1, -1, 1, 0, 128}, "lane 1 an edge after replaying lane 3, older registers");
+    wait_order_round('{26, 3, 7, 5, -1, 0, 1, 128}, "lane 5 with replaying lane 3, newer registers");
+    wait_order_round('{26, 3, 7, 5, -1, 0, 0, 128}, "lane 5 with replaying lane 3, older registers");
+    wait_order_round('{26, 3, 7, 1, -1, 0, 1, 128}, "lane 1 with replaying lane 3, newer registers");
+    wait_order_round('{26, 3, 7, 1, -1, 2, 1, 128}, "lane 1 two edges after replaying lane 3, newer registers");
+    wait_order_round('{26, 3, 7, 1, 6, 1, 1, 128}, "replaying lane 1 an edge after replaying lane 3, newer registers");
+  endtask
+
+  // Rounds of the same pattern with lanes, rivals, gaps, roles, warps and
+  // banks drawn from a fixed sequence
+  task automatic wait_order_random(int rounds);
+    order_case_t t;
+    logic [63:0] draw;
+    int          slow_older;
+    int          same_edge;
+
+    init_order_barriers();
+    slow_older = 0;
+    same_edge  = 0;
+    for (int n = 0; n < rounds; n++) begin
+      draw          = mix64(64'(32'h0DE7_0000 + n));
+      t.warp        = 24 + int'(draw[31:28]);
+      t.slow        = int'(draw[2:0]) % 7;
+      t.slow_rival  = t.slow + 1 + int'(draw[7:4]) % (7 - t.slow);
+      t.other       = int'(draw[11:8]) % LANES;
+      while (t.other == t.slow || t.other == t.slow_rival) begin
+        t.other = (t.other + 1) % LANES;
+      end
+      t.other_rival = -1;
+      if (draw[13:12] == 2'd0) begin
+        for (int l = LANES - 1; l > t.other; l--) begin
+          if (t.other_rival < 0 && l != t.slow && l != t.slow_rival) begin
+            t.other_rival = l;
+          end
+        end
+      end
+      t.gap             = (t.other_rival >= 0) ? int'(draw[21:20]) : int'(draw[24:22]) % 6 - 2;
+      t.newer_registers = draw[25];
+      t.banks           = int'(draw[40:32]);
+      if (t.gap > 0 || (t.gap == 0 && t.slow < t.other)) begin
+        slow_older++;
+      end
+      if (t.gap == 0) begin
+        same_edge++;
+      end
+      wait_order_round(t, $sformatf("round %0d: lanes %0d (rival %0d) and %0d (rival %0d), gap %0d, %s registers",
+                                    n, t.slow, t.slow_rival, t.other, t.other_rival, t.gap,
+                                    t.newer_registers ? "newer" : "older"));
+    end
+    $display("BENCH NOTE wait order: %0d rounds, the replaying lane's wait older in %0d, both in one edge in %0d",
+             rounds, slow_older, same_edge);
+  endtask
+
   // In each trial the banks of one subset complete a barrier with a waiter
   // and the other banks register a wait, all in one cycle
   task automatic merge_patterns(int g, int trials);
@@ -3619,6 +4056,10 @@ module acb_tb;
     end
     held_waits();
     replaced_registration();
+    waits_in_one_lane();
+    waits_across_lanes();
+    wait_order_cases();
+    wait_order_random(40);
     for (int g = 0; g < GROUPS; g++) begin
       merge_patterns(g, 12);
     end
