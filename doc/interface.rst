@@ -201,9 +201,10 @@ All are in the ``clk`` domain and are reset by ``rst_n`` only.
 Index  Name                Access             Reset       Fields
 =====  ==================  ================== ==========  =================================================================
 0x00   ``ID``              RO                 0x41434201  identification
-0x01   ``CE_CONTROL``      RW                 0x00000001  [0] enable, when 0 ``cmd_ready`` stays 0 and work in flight
-                                                          completes. [1] invalidate, a write of 1 clears the valid bit
-                                                          of every descriptor cache entry, reads 0. Other bits read 0
+0x01   ``CE_CONTROL``      RW                 0x00000001  [0] enable, when 0 ``cmd_ready`` stays 0 and every command
+                                                          already taken is performed. [1] invalidate, a write of 1
+                                                          clears the valid bit of every descriptor cache entry, reads 0.
+                                                          Other bits read 0
 0x02   ``CE_STATUS``       RO                 0x00000000  [0] busy, a command, descriptor fetch or fabric read is in
                                                           flight or a barrier count is not flushed. [1] quiet, the
                                                           post-reset quiet window is running. If no command is taken
@@ -227,7 +228,8 @@ The access rules are as follows.
 * A response split over two groups counts once in ``SECTOR_COUNT``. A dropped
   response counts in ``UNKNOWN_TAGS`` only.
 * A write of 0 to ``CE_CONTROL.enable`` lowers ``cmd_ready`` from the next
-  edge. A command taken at the edge of the write is performed.
+  edge. Every command taken up to and including the edge of the write is
+  performed, and ``CE_STATUS.busy`` falls once the last of them is finished.
 
 6 Register handshake and resets
 ===============================
@@ -301,10 +303,11 @@ update on one barrier                                    copy port. After the er
                                                          order the phase completes (Lorient-ACB Specification, section
                                                          4.5)
 Two copies or copy and lane store to one destination     The order is free
-Two ``BAR_WAIT`` of one warp                             The second is launched only after the first's event is applied.
-                                                         From two lanes in one cycle, the lower lane goes first. The
-                                                         newest wait replaces the warp's registration, and a passed wait
-                                                         clears it
+Two ``BAR_WAIT`` of one warp                             They are applied in the order in which they were taken: the
+                                                         earlier edge first, and within one edge the lower lane first.
+                                                         The second is launched only after the first's event is
+                                                         applied. The newest wait replaces the warp's registration, and
+                                                         a passed wait clears it
 Completions of several barriers in one cycle             The warps of the completions that reach the wait table in one
                                                          cycle, at most two from each group, are woken in one
                                                          ``wake_mask``. Further completions of a group follow at up to

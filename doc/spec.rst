@@ -852,15 +852,28 @@ Edge  Event
 A lane's requests are therefore performed in order, and its returns never meet
 in one cycle. Each replay costs two cycles on that lane.
 
-7.2 Wait hold
--------------
+7.2 Wait order
+--------------
 
-The top holds a lane's ``BAR_WAIT`` for warp w in its queue while an earlier
-``BAR_WAIT`` of w has been launched and its PASSED or REGISTERED event has not
-yet been applied to the wait table. The held wait launches at the earliest on
-the edge after that event is applied. A replayed wait keeps its warp's hold. If
-two lanes present waits of one warp for launch in the same cycle, the lower lane
-goes first. A warp's wait events therefore reach the wait table in issue order.
+Every ``BAR_WAIT`` gets a ticket in the order in which the waits are taken:
+the earlier edge first, and within one edge the lower lane first. The top
+launches the waits of the whole unit in ticket order, at most one per cycle. A
+lane keeps a wait that is not next in this order at the head of its queue,
+unsent, with its later requests behind it.
+
+The wait that is next is held while an earlier ``BAR_WAIT`` of its warp has
+been launched and that wait's PASSED or REGISTERED event has not yet been
+applied to the wait table. A held wait is launched and cancelled through its
+lane's ``lane_kill`` in the next cycle, so it is retried every two cycles, and
+it launches at the earliest on the edge after that event is applied. A wait
+takes its place in the order only when it is launched in a cycle whose
+``lane_kill`` is 0. A replay of a wait that has taken its place passes the
+hold. A warp's wait events therefore reach the wait table in the order in
+which its waits were taken.
+
+The order is one for the whole unit, so a held wait also holds the later waits
+of other warps. The next wait is known one cycle after a launch, so waits of
+different lanes launch every two cycles.
 
 7.3 Return merge
 ----------------
@@ -1002,8 +1015,11 @@ that traffic stops.
 -------------------
 
 A replay after a stall costs 2 cycles on the lane (section 7.1). A ``BAR_WAIT``
-produces its event at the wait table 6 cycles after it is sampled, so a warp can
-have a new wait launched every 7 cycles (section 7.2).
+that is next in the wait order when it is sampled, and whose warp has no wait in
+flight, produces its event at the wait table 6 cycles after it is sampled. The
+next wait of the same warp launches 7 or 8 cycles after it, because a held wait
+is retried every two cycles. Waits of different lanes launch two cycles apart
+(section 7.2).
 
 A register access is acknowledged at a fixed ``cfg_clk`` edge while ``clk`` runs
 at its functional period (888 ps) and is out of reset. Counted from the edge at

@@ -448,15 +448,15 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
      - DR-08
      -
 
-3.1 Cases that fail on the RTL
-------------------------------
+3.1 Cases of mended faults
+--------------------------
 
-The cases below were added for three faults of the RTL and fail on it at
-commit 922f821. They stay in the runs until the RTL is mended. The lines of
-the copies case and of the first barriers case were read from the sign-off
-command's bench check of that RTL. The ``barriers`` run ends at its first
-failure, so the lines of the later barriers cases come from a copy of the
-bench, outside the repository, that ran each case alone on the same RTL.
+The cases below check three faults of the RTL at commit 922f821, on which
+they fail with the lines given, and they pass on the RTL that mends them. The
+lines of the copies case and of the first barriers case were read from the
+sign-off command's bench check of that RTL. The ``barriers`` run ends at its
+first failure, so the lines of the later barriers cases come from a copy of
+the bench, outside the repository, that ran each case alone on the same RTL.
 
 .. list-table::
    :header-rows: 1

@@ -90,13 +90,19 @@ module acb
   // Lanes
   // --------------------------------------------------------------------------
 
+  localparam int TICKET_W = 5;
+
   logic [LANES-1:0]                lane_kill;
   logic [LANES-1:0]                lane_cancel;
+  logic [LANES-1:0]                take_wait;
+  logic [LANES-1:0]                take_turn;
+  logic [LANES-1:0]                wait_turn;
   logic [LANES-1:0]                wait_first;
   logic [LANES*WARP_W-1:0]         wait_warp;
   logic [LANES*ADDR_W-1:0]         wait_addr;
   logic [LANES-1:0]                wait_parity;
   logic [LANES-1:0]                wait_hold;
+  logic [LANES-1:0]                wait_won;
   logic [LANES-1:0][GROUPS-1:0]    lane_valid;
   logic [LANES-1:0][OP_W-1:0]      lane_op;
   logic [LANES-1:0][WARP_W-1:0]    lane_warp;
@@ -107,30 +113,34 @@ module acb
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     acb_top_lane u_lane (
-      .clk        (clk),
-      .rst_n      (core_rst_n),
-      .port_rst_n (port_rst_n),
-      .scan_en    (scan_en),
-      .req_valid  (ls_req_valid[l]),
-      .req_op     (ls_req_op[l*OP_W +: OP_W]),
-      .req_warp   (ls_req_warp[l*WARP_W +: WARP_W]),
-      .req_addr   (ls_req_addr[l*ADDR_W +: ADDR_W]),
-      .req_data   (ls_req_data[l*WORD_W +: WORD_W]),
-      .req_mask   (ls_req_mask[l*MASK_W +: MASK_W]),
-      .req_ready  (ls_req_ready[l]),
-      .kill       (lane_kill[l]),
-      .wait_hold  (wait_hold[l]),
-      .wait_first (wait_first[l]),
-      .wait_warp  (wait_warp[l*WARP_W +: WARP_W]),
-      .wait_addr  (wait_addr[l*ADDR_W +: ADDR_W]),
-      .cancel     (lane_cancel[l]),
-      .send_valid (lane_valid[l]),
-      .send_op    (lane_op[l]),
-      .send_warp  (lane_warp[l]),
-      .send_row   (lane_row[l]),
-      .send_bank  (lane_bank[l]),
-      .send_data  (lane_data[l]),
-      .send_mask  (lane_mask[l])
+      .clk         (clk),
+      .rst_n       (core_rst_n),
+      .port_rst_n  (port_rst_n),
+      .scan_en     (scan_en),
+      .req_valid   (ls_req_valid[l]),
+      .req_op      (ls_req_op[l*OP_W +: OP_W]),
+      .req_warp    (ls_req_warp[l*WARP_W +: WARP_W]),
+      .req_addr    (ls_req_addr[l*ADDR_W +: ADDR_W]),
+      .req_data    (ls_req_data[l*WORD_W +: WORD_W]),
+      .req_mask    (ls_req_mask[l*MASK_W +: MASK_W]),
+      .req_ready   (ls_req_ready[l]),
+      .kill        (lane_kill[l]),
+      .take_wait   (take_wait[l]),
+      .take_turn   (take_turn[l]),
+      .wait_turn   (wait_turn[l]),
+      .wait_hold   (wait_hold[l]),
+      .wait_won    (wait_won[l]),
+      .wait_first  (wait_first[l]),
+      .wait_warp   (wait_warp[l*WARP_W +: WARP_W]),
+      .wait_addr   (wait_addr[l*ADDR_W +: ADDR_W]),
+      .cancel      (lane_cancel[l]),
+      .send_valid  (lane_valid[l]),
+      .send_op     (lane_op[l]),
+      .send_warp   (lane_warp[l]),
+      .send_row    (lane_row[l]),
+      .send_bank   (lane_bank[l]),
+      .send_data   (lane_data[l]),
+      .send_mask   (lane_mask[l])
     );
 
     assign wait_parity[l] = lane_data[l][0];
@@ -487,14 +497,21 @@ module acb
   logic [WARP_W-1:0]             store_warp;
   logic [ADDR_W:0]               store_word;
 
-  acb_top_wait_order u_wait_order (
+  acb_top_wait_order #(
+    .TICKET_W (TICKET_W)
+  ) u_wait_order (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .take_wait    (take_wait),
+    .take_turn    (take_turn),
+    .kill         (lane_kill),
     .wait_first   (wait_first),
     .wait_warp    (wait_warp),
     .wait_addr    (wait_addr),
     .wait_parity  (wait_parity),
+    .wait_turn    (wait_turn),
     .wait_hold    (wait_hold),
+    .wait_won     (wait_won),
     .applied_kind (applied_kind),
     .applied_warp (applied_warp),
     .store_valid  (store_valid),

@@ -10,7 +10,6 @@ module acb_ce_command_queue
 (
   input  logic                 clk,
   input  logic                 reset_n,
-  input  logic                 enable,
 
   // Command port
   input  logic                 cmd_valid,
@@ -39,7 +38,9 @@ module acb_ce_command_queue
   // Pointers and ready
   // ==========================================================================
 
-  // Ready is registered, so it is computed from the count after this edge
+  // Ready is registered, so it is computed from the count after this edge.
+  // It ignores CE_CONTROL.enable: the top stops taking commands at the pins,
+  // and every command it has already taken must still be performed.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= 1'b0;
@@ -50,7 +51,7 @@ module acb_ce_command_queue
       write_pointer <= write_pointer ^ push;
       read_pointer  <= read_pointer ^ head_pop;
       count         <= count_next;
-      ready_q       <= enable & (count_next != 2'd2);
+      ready_q       <= count_next != 2'd2;
     end
   end
 

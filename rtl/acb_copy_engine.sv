@@ -110,7 +110,6 @@ module acb_copy_engine
   // ==========================================================================
 
   logic               reset_n;
-  logic               enable_q;
   logic               invalidate_q;
   logic [QUIET_W-1:0] quiet_count;
   logic               quiet_q;
@@ -121,10 +120,8 @@ module acb_copy_engine
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      enable_q     <= 1'b0;
       invalidate_q <= 1'b0;
     end else begin
-      enable_q     <= ce_enable;
       invalidate_q <= ce_invalidate;
     end
   end
@@ -164,7 +161,6 @@ module acb_copy_engine
   ) u_command_queue (
     .clk          (clk),
     .reset_n      (reset_n),
-    .enable       (enable_q),
     .cmd_valid    (cmd_valid),
     .cmd_data     (cmd_data),
     .cmd_ready    (cmd_ready),
@@ -575,5 +571,12 @@ module acb_copy_engine
 
   assign scan_out    = '0;
   assign unused_scan = ^scan_in;
+
+  // The top holds cmd_ready low at the pins while CE_CONTROL.enable is 0,
+  // so the engine performs every command it is offered. The pin stays in
+  // the frozen pin plan.
+  logic unused_enable;
+
+  assign unused_enable = ce_enable;
 
 endmodule

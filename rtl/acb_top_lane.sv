@@ -21,7 +21,11 @@ module acb_top_lane
 
   // Lane order
   input  logic                    kill,
+  output logic                    take_wait,
+  input  logic                    take_turn,
+  input  logic                    wait_turn,
   input  logic                    wait_hold,
+  input  logic                    wait_won,
   output logic                    wait_first,
   output logic [WARP_W-1:0]       wait_warp,
   output logic [ADDR_W-1:0]       wait_addr,
@@ -49,9 +53,14 @@ module acb_top_lane
   logic [DEPTH-1:0][ENTRY_W-1:0] entry;
   logic [DEPTH-1:0]              entry_clk;
   logic [DEPTH-1:0]              entry_sent;
+  logic                          fresh_turn;
+  logic                          order_turn;
+  logic                          offered;
+  logic                          turn;
   logic [DEPTH-1:0]              write_slot;
   logic [DEPTH-1:0]              head_slot;
   logic [DEPTH-1:0]              send_slot;
+  logic [DEPTH-1:0]              sent_slot;
   logic [1:0]                    count;
   logic                          in_flight;
 
@@ -62,13 +71,15 @@ module acb_top_lane
   logic [1:0]                    count_next;
   logic [ENTRY_W-1:0]            send_entry;
   logic                          send_entry_sent;
+  logic                          wait_unsent;
   logic [ADDR_W-1:0]             send_addr;
 
   // --------------------------------------------------------------------------
   // Queue storage
   // --------------------------------------------------------------------------
 
-  assign accept = req_valid & req_ready;
+  assign accept    = req_valid & req_ready;
+  assign take_wait = accept & (req_op == OP_BAR_WAIT);
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic [ENTRY_W-1:0] word;
@@ -106,16 +117,23 @@ module acb_top_lane
 
   assign candidate = in_flight ? (count > 2'd1) : (count != 2'd0);
 
-  // A wait that was sent once and dropped is replayed past its own pending bit
-  assign wait_first = candidate & (send_op == OP_BAR_WAIT) & ~send_entry_sent;
-  assign wait_warp  = send_warp;
-  assign wait_addr  = send_addr;
+  // A wait keeps its place in the order once it has won it, and is replayed
+  // past its own pending bit. A wait that has not won is the lane's oldest,
+  // and it waits unsent until its turn, so that waits that cannot launch take
+  // no bank from the one that can. The turn of a wait taken at the last edge
+  // comes with it. The wait order's turn may still name a wait that the lane
+  // offered in the last cycle, so it is ignored in the cycle after an offer.
+  assign turn        = (order_turn | fresh_turn) & ~offered;
+  assign wait_unsent = candidate & (send_op == OP_BAR_WAIT) & ~send_entry_sent;
+  assign wait_first  = wait_unsent & turn;
+  assign wait_warp   = send_warp;
+  assign wait_addr   = send_addr;
 
-  // The head is sent whether or not it is a wait that must be held. The hold
-  // is decided in the same cycle and a held wait is cancelled through the
-  // lane kill in the next, which keeps the pending lookup off the path to
-  // the groups.
-  assign send = candidate;
+  // A wait in its turn is sent whether or not its warp's pending bit holds
+  // it. The hold is decided in the same cycle and a held wait is cancelled
+  // through the lane kill in the next, which keeps the pending lookup off the
+  // path to the groups.
+  assign send = candidate & ~(wait_unsent & ~turn);
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     assign send_valid[g] = send & (send_addr[4:3] == 2'(g));
@@ -136,11 +154,18 @@ module acb_top_lane
       write_slot <= 3'b001;
       head_slot  <= 3'b001;
       send_slot  <= 3'b001;
+      sent_slot  <= '0;
       count      <= 2'd0;
       in_flight  <= 1'b0;
       cancel     <= 1'b0;
       entry_sent <= '0;
+      fresh_turn <= 1'b0;
+      order_turn <= 1'b0;
+      offered    <= 1'b0;
     end else begin
+      fresh_turn <= take_wait & take_turn;
+      order_turn <= wait_turn;
+      offered    <= wait_first & ~kill;
       if (accept) begin
         write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
       end
@@ -152,13 +177,17 @@ module acb_top_lane
       end else if (send) begin
         send_slot <= {send_slot[DEPTH-2:0], send_slot[DEPTH-1]};
       end
-      count     <= count_next;
-      in_flight <= send & ~kill;
-      cancel    <= send & wait_hold & ~kill;
+      sent_slot  <= send_slot;
+      count      <= count_next;
+      in_flight  <= send & ~kill;
+      cancel     <= send & wait_hold & ~kill;
+      // A wait is marked in the cycle after it wins, from the wait order's
+      // register, to keep the pending lookup off these flops. The lane
+      // presents other entries in that cycle.
       for (int i = 0; i < DEPTH; i++) begin
         if (accept && write_slot[i]) begin
           entry_sent[i] <= 1'b0;
-        end else if (send && !wait_hold && send_slot[i]) begin
+        end else if (wait_won && sent_slot[i]) begin
           entry_sent[i] <= 1'b1;
         end
       end

@@ -4,16 +4,26 @@
 
 module acb_top_wait_order
   import acb_pkg::*;
+#(
+  parameter int TICKET_W = 5
+)
 (
   input  logic                           clk,
   input  logic                           rst_n,
 
+  // Waits taken at the pins
+  input  logic [LANES-1:0]               take_wait,
+  output logic [LANES-1:0]               take_turn,
+
   // Waits offered by the lanes
+  input  logic [LANES-1:0]               kill,
   input  logic [LANES-1:0]               wait_first,
   input  logic [LANES*WARP_W-1:0]        wait_warp,
   input  logic [LANES*ADDR_W-1:0]        wait_addr,
   input  logic [LANES-1:0]               wait_parity,
+  output logic [LANES-1:0]               wait_turn,
   output logic [LANES-1:0]               wait_hold,
+  output logic [LANES-1:0]               wait_won,
 
   // Events as the wait table applies them, two per group
   input  logic [GROUPS*2*EV_KIND_W-1:0]  applied_kind,
@@ -45,19 +55,127 @@ module acb_top_wait_order
   end
 
   // --------------------------------------------------------------------------
+  // Take order
+  // --------------------------------------------------------------------------
+
+  // Every wait gets a ticket, in the order of the edges at which the waits
+  // are taken and, within an edge, of the lanes. A lane can present a wait
+  // cycles after a later wait of another lane, behind its own replays, so
+  // the launch order is taken from the tickets, and a lane offers a wait
+  // only in its turn. At most 24 waits are queued, so five bits never wrap
+  // onto a queued ticket.
+  localparam int QUEUED = 3;
+
+  logic [LANES-1:0]              take_last;
+  logic [TICKET_W-1:0]           take_count;
+  logic [TICKET_W-1:0]           won_count;
+  logic [TICKET_W-1:0]           next_ticket;
+  logic                          idle;
+  logic [LANES-1:0]              lane_won;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_last  <= '0;
+      take_count <= '0;
+    end else begin
+      take_last  <= take_wait;
+      take_count <= take_count + TICKET_W'($countones(take_last));
+    end
+  end
+
+  // A wait taken while none is queued is in its turn in the next cycle,
+  // unless a lower lane takes one at the same edge
+  assign idle = (take_count == next_ticket) & ~|take_last;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_take
+    if (l == 0) begin : g_first
+      assign take_turn[l] = idle;
+    end else begin : g_later
+      assign take_turn[l] = idle & ~|take_wait[l-1:0];
+    end
+  end
+
+  // Each lane's tickets wait here in its order, written in the cycle after
+  // the take, when the lower lanes' takes are registered, and read out when
+  // the lane's wait wins. The lane registers its turn from the ticket at the
+  // head. The turn lags a launch by a cycle, which only delays a wait,
+  // because the launch count never passes a ticket that has not won, and the
+  // lane ignores it in the cycle after it has offered a wait.
+  logic [LANES-1:0][QUEUED-1:0][TICKET_W-1:0] ticket;
+  logic [LANES-1:0][QUEUED-1:0]               ticket_valid;
+  logic [LANES-1:0][QUEUED-1:0]               ticket_write;
+  logic [LANES-1:0][QUEUED-1:0]               ticket_read;
+  logic [LANES-1:0][TICKET_W-1:0]             ticket_new;
+  logic [LANES-1:0][QUEUED-1:0]               read_next;
+  logic [LANES-1:0][QUEUED-1:0]               valid_next;
+  logic [LANES-1:0][TICKET_W-1:0]             ticket_head;
+  logic [LANES-1:0]                           head_valid;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_ticket
+    always_comb begin
+      ticket_new[l] = take_count;
+      for (int k = 0; k < l; k++) begin
+        ticket_new[l] += TICKET_W'(take_last[k]);
+      end
+    end
+
+    // The head after this edge
+    assign read_next[l]  = lane_won[l] ? {ticket_read[l][QUEUED-2:0], ticket_read[l][QUEUED-1]} : ticket_read[l];
+    assign valid_next[l] = (ticket_write[l] & {QUEUED{take_last[l]}})
+                         | (ticket_valid[l] & ~(ticket_read[l] & {QUEUED{lane_won[l]}}));
+    assign head_valid[l] = |(valid_next[l] & read_next[l]);
+
+    always_comb begin
+      ticket_head[l] = '0;
+      for (int q = 0; q < QUEUED; q++) begin
+        ticket_head[l] |= ticket[l][q] & {TICKET_W{read_next[l][q]}};
+      end
+      if (|(read_next[l] & ticket_write[l]) && take_last[l]) begin
+        ticket_head[l] = ticket_new[l];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ticket_valid[l] <= '0;
+        ticket_write[l] <= QUEUED'(1);
+        ticket_read[l]  <= QUEUED'(1);
+      end else begin
+        ticket_valid[l] <= valid_next[l];
+        ticket_read[l]  <= read_next[l];
+        if (take_last[l]) begin
+          ticket_write[l] <= {ticket_write[l][QUEUED-2:0], ticket_write[l][QUEUED-1]};
+        end
+      end
+    end
+
+    assign wait_turn[l] = head_valid[l] & (ticket_head[l] == next_ticket);
+
+    always_ff @(posedge clk) begin
+      for (int q = 0; q < QUEUED; q++) begin
+        if (take_last[l] && ticket_write[l][q]) begin
+          ticket[l][q] <= ticket_new[l];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Wait order
   // --------------------------------------------------------------------------
 
-  // A first wait of a warp is held while an earlier wait of the warp has no
-  // registration or pass applied, because two waits of one warp in different
-  // groups could otherwise register out of order. Only the lowest lane that
-  // offers a first wait may send it, which leaves one write bus for the stored
-  // wait words. A held wait in a lower lane also holds higher lanes' first waits.
+  // The wait with the next ticket launches while its warp has no earlier
+  // wait without a registration or pass applied, because two waits of one
+  // warp in different groups could otherwise register out of order. One
+  // launch a cycle leaves one write bus for the stored wait words. A wait
+  // wins its place only in a cycle in which its lane is not killed, because
+  // a killed wait is not performed. The kill is applied behind the winner's
+  // registers: a killed winner's pending bit is set and cleared again in the
+  // next cycle, which keeps the copy engine's kill off the pending path.
   logic [WARPS-1:0]              pending;
   logic [WARPS-1:0]              pending_set;
   logic [WARPS-1:0]              pending_clear;
   logic [LANES-1:0][WARPS-1:0]   lane_warp;
-  logic [LANES-1:0]              eligible;
   logic [LANES-1:0]              winner;
   logic [WARP_W-1:0]             winner_warp;
   logic [ADDR_W:0]               winner_word;
@@ -67,14 +185,7 @@ module acb_top_wait_order
       assign lane_warp[l][w] = wait_warp[l*WARP_W +: WARP_W] == WARP_W'(w);
     end
 
-    assign eligible[l] = wait_first[l] & ~|(lane_warp[l] & pending);
-
-    if (l == 0) begin : g_first
-      assign winner[l] = eligible[l];
-    end else begin : g_later
-      assign winner[l] = eligible[l] & ~|wait_first[l-1:0];
-    end
-
+    assign winner[l]    = wait_first[l] & ~|(lane_warp[l] & pending);
     assign wait_hold[l] = wait_first[l] & ~winner[l];
   end
 
@@ -90,15 +201,33 @@ module acb_top_wait_order
   // span the die and the choice of the winner already crosses it once. The
   // store register also keeps the clock gate enables off the lane path. The
   // wait's event comes back five cycles after the send at the earliest.
-  logic [LANES-1:0]              lane_won;
+  logic [LANES-1:0]              lane_lost;
+  logic [WARP_W-1:0]             lost_warp;
+  logic [WARPS-1:0]              pending_undo;
   logic [LANES-1:0][WARP_W-1:0]  lane_won_warp;
   logic [LANES-1:0][ADDR_W:0]    lane_won_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lane_won <= '0;
+      lane_won  <= '0;
+      lane_lost <= '0;
     end else begin
-      lane_won <= winner;
+      lane_won  <= winner & ~kill;
+      lane_lost <= winner & kill;
+    end
+  end
+
+  assign wait_won = lane_won;
+
+  // The count of launched waits lags one cycle to keep it off the winner's
+  // path, and the last cycle's winner is added back here
+  assign next_ticket = won_count + TICKET_W'(|lane_won);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      won_count <= '0;
+    end else begin
+      won_count <= next_ticket;
     end
   end
 
@@ -112,9 +241,11 @@ module acb_top_wait_order
   always_comb begin
     winner_warp = '0;
     winner_word = '0;
+    lost_warp   = '0;
     for (int l = 0; l < LANES; l++) begin
       winner_warp |= lane_won_warp[l] & {WARP_W{lane_won[l]}};
       winner_word |= lane_won_word[l] & {(ADDR_W+1){lane_won[l]}};
+      lost_warp   |= lane_won_warp[l] & {WARP_W{lane_lost[l]}};
     end
   end
 
@@ -131,6 +262,10 @@ module acb_top_wait_order
     store_word <= winner_word;
   end
 
+  for (genvar w = 0; w < WARPS; w++) begin : g_undo
+    assign pending_undo[w] = |lane_lost && lost_warp == WARP_W'(w);
+  end
+
   for (genvar w = 0; w < WARPS; w++) begin : g_pending
     assign pending_clear[w] = |wait_done[w];
   end
@@ -139,7 +274,7 @@ module acb_top_wait_order
     if (!rst_n) begin
       pending <= '0;
     end else begin
-      pending <= (pending & ~pending_clear) | pending_set;
+      pending <= (pending & ~pending_clear & ~pending_undo) | pending_set;
     end
   end
 
@@ -175,6 +310,26 @@ module acb_top_wait_order
 
   a_one_winner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $onehot0(winner));
+
+  a_tickets_fit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    TICKET_W'(take_count + TICKET_W'($countones(take_last)) - next_ticket) <= TICKET_W'(LANES * QUEUED));
+
+  for (genvar l = 0; l < LANES; l++) begin : g_ticket_check
+    a_ticket_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      take_last[l] |-> (ticket_write[l] & ticket_valid[l] & ~(ticket_read[l] & {QUEUED{lane_won[l]}})) == '0);
+
+    logic [TICKET_W-1:0] won_ticket;
+
+    always_comb begin
+      won_ticket = '0;
+      for (int q = 0; q < QUEUED; q++) begin
+        won_ticket |= ticket[l][q] & {TICKET_W{ticket_read[l][q]}};
+      end
+    end
+
+    a_won_in_turn : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+      lane_won[l] |-> |(ticket_valid[l] & ticket_read[l]) && won_ticket == TICKET_W'(next_ticket - 1'b1));
+  end
 `endif
 
 endmodule
