@@ -61,6 +61,11 @@ names  = ["cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]", "c
           "cmd_data[126]", "cmd_data[127]"]
 reason = "bits 127 to 116 of a copy command are reserved and ignored (Lorient-ACB Specification, section 6.1)"
 
+[[allow]]
+what   = "unread_input"
+names  = ["ce_enable"]
+reason = "the top holds cmd_ready low at its pins while CE_CONTROL.enable is 0, and the engine performs every command it has taken (Lorient-ACB Interface, section 5); the pin stays in the frozen pin plan"
+
 # ------------------------------------------------------------------
 # Port budgets, derived in the budget document
 # ------------------------------------------------------------------
