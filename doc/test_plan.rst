@@ -376,7 +376,12 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        one group in one cycle. For every bank of every group, eight
        completions, eight registrations and eight passes in that bank at
        once while the other banks of the group send completions, so that the
-       bank's event queue fills. Two waits of one warp from two lanes one
+       bank's event queue fills. Four barriers of alternating parity in bank
+       0 of group 0, each with its own registered warp, complete behind
+       filler completions of that bank while the other banks of the group
+       send completions, so the bank's event queue holds all four at once,
+       and each completion must carry its own old phase and wake its warp
+       exactly once. Two waits of one warp from two lanes one
        cycle apart, from every lane, the first in a group crowded with
        completions. The same for warp 21 from lane 7 and warp 10, whose first
        waits pass, and for warps 18 and 44 in group 2 behind completions that

@@ -4,7 +4,7 @@
 
 --- a/tb/acb_tb.sv
 +++ b/tb/acb_tb.sv
-@@ -4045,6 +4045,283 @@
+@@ -4110,6 +4110,283 @@
      ticks(30);
    endtask
  
@@ -288,7 +288,7 @@
    task automatic test_barriers();
      fill_memory(11, 0, 0);
      barrier_ops();
-@@ -4065,6 +4342,7 @@
+@@ -4131,6 +4408,7 @@
      end
      pair_completions();
      warp_named_completions();

@@ -3465,6 +3465,71 @@ module acb_tb;
     wait_lanes(2000);
   endtask
 
+  // Four barriers of bank 0 in group 0, of alternating parity, complete one
+  // after another behind filler completions of that bank, while the other
+  // banks of the group fill the event merge with completions. The events
+  // wait together in the bank's event queue, and each completion must still
+  // carry its own old phase and wake its own warp exactly once.
+  task automatic queued_parities();
+    logic [12:0] bar[4];
+    logic [12:0] filler;
+    logic [12:0] noise[BANKS];
+    int          warp[4];
+    int          n;
+
+    filler = word_addr(240, 0, 0);
+    push(0, mk(OP_BAR_INIT, 0, filler, 64'd1, 8'hFF));
+    for (int k = 0; k < 4; k++) begin
+      bar[k]  = word_addr(241 + k, 0, 0);
+      warp[k] = 40 + k;
+      push(0, mk(OP_BAR_INIT, 0, bar[k], 64'd1, 8'hFF));
+      if (k % 2 == 1) begin
+        push(0, mk(OP_BAR_ARRIVE, 0, bar[k], 64'd0, 8'hFF));
+      end
+    end
+    for (int b = 1; b < BANKS; b++) begin
+      noise[b] = word_addr(240, 0, b);
+      push(b, mk(OP_BAR_INIT, 0, noise[b], 64'd1, 8'hFF));
+    end
+    wait_lanes(500);
+    for (int k = 0; k < 4; k++) begin
+      push(0, mk_exact(OP_BAR_WAIT, warp[k], bar[k], 64'(phase_of(bar[k])), 64'd0));
+    end
+    wait_lanes(500);
+    for (int k = 0; k < 4; k++) begin
+      wait_registered(warp[k], 200);
+      wake_count[warp[k]] = 0;
+    end
+
+    // Burst
+    for (int b = 1; b < BANKS; b++) begin
+      for (int j = 0; j < 16; j++) begin
+        push(b, mk(OP_BAR_ARRIVE, b, noise[b], 64'd0, 8'hFF));
+      end
+    end
+    ticks(4);
+    for (int j = 0; j < 4; j++) begin
+      push(0, mk(OP_BAR_ARRIVE, 0, filler, 64'd0, 8'hFF));
+    end
+    for (int k = 0; k < 4; k++) begin
+      push(0, mk(OP_BAR_ARRIVE, 0, bar[k], 64'd0, 8'hFF));
+    end
+    wait_lanes(1000);
+    n = 0;
+    while (n < 200 && (wake_count[warp[0]] == 0 || wake_count[warp[1]] == 0 || wake_count[warp[2]] == 0
+                       || wake_count[warp[3]] == 0)) begin
+      ticks(1);
+      n++;
+    end
+    ticks(30);
+    for (int k = 0; k < 4; k++) begin
+      if (wake_count[warp[k]] != 1) begin
+        fail($sformatf("warp %0d woken %0d times by the completion of 0x%04h on parity %0d, queued in group 0 bank 0 between completions of the other parity, expected once",
+                       warp[k], wake_count[warp[k]], bar[k], k % 2));
+      end
+    end
+  endtask
+
   // A warp waits from lane l on x, whose group g is crowded with completions,
   // then one cycle later from another lane on y in group 3. The second wait is
   // held until the first one's event is applied, so y stands and x no longer
@@ -4054,6 +4119,7 @@ module acb_tb;
         event_storm(g, x);
       end
     end
+    queued_parities();
     held_waits();
     replaced_registration();
     waits_in_one_lane();
