@@ -128,9 +128,11 @@ def judge(row, bounds, uncertainty, path):
         required = number(row[f"required_{side}_ps"], path)
         slack = number(row[f"slack_{side}_ps"], path)
 
-        # The timer leaves all three empty where no path arrives; a row
-        # with only some of them is not one that it wrote
-        if arrival is None and required is None and slack is None:
+        # The timer leaves all three empty where no path arrives, and the
+        # required time and slack empty where a path arrives but nothing
+        # captures it (an output bit that the top leaves unread). Both are
+        # untimed bits. Any other mix is not a row that it wrote.
+        if required is None and slack is None:
             results[check] = None
             continue
         if arrival is None or required is None or slack is None:
