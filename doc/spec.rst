@@ -47,13 +47,13 @@ excluded (section 2.1). The levels are listed below.
 ===============  ===================  ===================================  =========  =======  =======  ===========================================
 Level            Module               Instances                            Estimate   Ceiling  Planned  Macros per instance
 ===============  ===================  ===================================  =========  =======  =======  ===========================================
-top              ``acb``              1                                    12,000     24,000   11,598   none
+top              ``acb``              1                                    12,000     24,000   13,027   none
 bank group       ``acb_bank_group``   ``u_bank_group_0`` to ``_3``         22,000     44,000   28,074   8 x ``fakeram_256x64``
-copy engine      ``acb_copy_engine``  ``u_copy_engine``                    19,000     38,000   32,700   1 x ``fakeram7_64x256``, 2 x ``fakeregfile_128x64``
+copy engine      ``acb_copy_engine``  ``u_copy_engine``                    19,000     38,000   32,645   1 x ``fakeram7_64x256``, 2 x ``fakeregfile_128x64``
 ===============  ===================  ===================================  =========  =======  =======  ===========================================
 
 With the bank group counted four times, the estimates add up to about 119,000
-cells and the planned sizes to 156,594, which is 32% more. The ceiling is the
+cells and the planned sizes to 157,968, which is 33% more. The ceiling is the
 count given to each level's sign-off size check, and every level lies under
 it, the copy engine at 86%. The unit has 35 macros. The macros sit behind the
 wrappers ``acb_bank_sram``, ``acb_descriptor_sram`` and ``acb_tag_sram``.
@@ -80,23 +80,22 @@ its own number, because the top adds it to every event address.
 2.1 Planned size
 ----------------
 
-The planned sizes are a hierarchical count of the synthesis at the current
-commit (515ada0). Each level was synthesised as ``make synth-LEVEL`` does,
-with its RTL modules kept as units and the logic still optimised across their
-borders, so that each level's count equals that of its flat synthesis. Each
-row counts a unit with the modules below it. A module that the synthesis
-merged into its parent is counted with the parent: the updater and priority
-mux in the bank, and the feedthrough and lane kill in the copy engine's own
-logic. The tables of this
+The planned sizes are a hierarchical count of the synthesis of run 033. Each
+level was synthesised as ``make synth-LEVEL`` does, with its RTL modules kept
+as units and the logic still optimised across their borders, so that each
+level's count equals that of its flat synthesis. Each row counts a unit with
+the modules below it. A module that the synthesis merged into its parent is
+counted with the parent: the updater and priority mux in the bank, and the
+feedthrough and lane kill in the copy engine's own logic. The tables of this
 section are printed by ``make size-tables``. The synthesis target writes flat
 netlists, so the netlists with the hierarchy kept are read from the folder
 that ``SIZE_HIER_BUILD`` names.
 
 Nothing was added to reach a size and nothing was cut to meet an estimate. Two
-kinds of cell make up three quarters of the 37,594 cells by which the planned
-sizes exceed the estimates:
+kinds of cell make up nearly three quarters of the 38,968 cells by which the
+planned sizes exceed the estimates:
 
-* inverters behind registers, 21,363 in the unit. ASAP7's flip-flops have an
+* inverters behind registers, 21,434 in the unit. ASAP7's flip-flops have an
   inverted output alone, so a register whose true value is read costs an
   inverter. The column "Behind a register" counts the inverters whose input is
   a register output.
@@ -130,27 +129,27 @@ The copy engine's units are listed below.
 ======================  ===========================  =========  ======  =========  =========  =================  =======
 Unit                    Module                       Instances  Cells   Registers  Inverters  Behind a register  Buffers
 ======================  ===========================  =========  ======  =========  =========  =================  =======
-``u_wait_table``        ``acb_ce_wait_table``        1          7,616   1,441      1,048      843                0
-``u_response_buffer``   ``acb_ce_response_buffer``   1          4,319   4,195      16         3                  0
-``u_aligner``           ``acb_ce_aligner``           1          4,072   583        286        0                  0
-``u_walker``            ``acb_ce_walker``            1          2,328   313        382        133                0
-``u_byte_fold``         ``acb_ce_byte_fold``         1          2,147   424        285        87                 0
-``u_setup``             ``acb_ce_setup``             1          1,976   471        345        228                0
-``u_descriptor_cache``  ``acb_ce_descriptor_cache``  1          1,175   320        126        86                 0
-``u_tag_pool``          ``acb_ce_tag_pool``          1          1,116   157        184        132                0
-``u_command_queue``     ``acb_ce_command_queue``     1          484     237        5          2                  0
-``u_read_port``         ``acb_ce_read_port``         1          231     90         10         5                  0
-``u_tag_table``         ``acb_ce_tag_table``         1          9       1          2          1                  0
-own logic                                            1          7,227   175        1,977      1,797              4,098
-level                                                           32,700  8,407      4,666      3,317              4,098
+``u_wait_table``        ``acb_ce_wait_table``        1          7,660   1,441      1,076      846                0
+``u_response_buffer``   ``acb_ce_response_buffer``   1          4,316   4,195      14         2                  0
+``u_aligner``           ``acb_ce_aligner``           1          4,053   583        265        0                  0
+``u_walker``            ``acb_ce_walker``            1          2,309   313        396        148                0
+``u_byte_fold``         ``acb_ce_byte_fold``         1          2,154   424        295        89                 0
+``u_setup``             ``acb_ce_setup``             1          1,943   471        314        210                0
+``u_descriptor_cache``  ``acb_ce_descriptor_cache``  1          1,184   320        126        85                 0
+``u_tag_pool``          ``acb_ce_tag_pool``          1          1,122   157        191        135                0
+``u_command_queue``     ``acb_ce_command_queue``     1          482     237        3          1                  0
+``u_read_port``         ``acb_ce_read_port``         1          207     90         7          3                  0
+``u_tag_table``         ``acb_ce_tag_table``         1          12      1          5          4                  0
+own logic                                            1          7,203   174        1,959      1,776              4,098
+level                                                           32,645  8,406      4,651      3,299              4,098
 ======================  ===========================  =========  ======  =========  =========  =================  =======
 
-The copy engine is 13,700 cells over its estimate, which was made with the
+The copy engine is 13,645 cells over its estimate, which was made with the
 wait table in the top. The wait table's entries, event stage and wake
-register (``u_wait_table``, 7,616 cells) came into the engine in run 020.
-Without them the engine is 6,084 cells over its estimate, about what its port
+register (``u_wait_table``, 7,660 cells) came into the engine in run 020.
+Without them the engine is 5,985 cells over its estimate, about what its port
 buffers and the inverters behind the registers of its other units come to
-(4,098 and 2,474). The port buffers stand in its own logic: 2,528 on the
+(4,098 and 2,453). The port buffers stand in its own logic: 2,528 on the
 crossing lanes, 1,536 on the sector data, whose 512 bits leave on the pin sets
 of four groups, and 34 on the kills and the scan outputs. The response buffer
 holds its 8 entries of 523 bits in registers, 4,184 of its 4,195.
@@ -160,51 +159,54 @@ The top's units are listed below.
 =====================  ===========================  =========  ======  =========  =========  =================  =======
 Unit                   Module                       Instances  Cells   Registers  Inverters  Behind a register  Buffers
 =====================  ===========================  =========  ======  =========  =========  =================  =======
-``g_lane[*].u_lane``   ``acb_top_lane``             8          2,793   2,392      102        65                 0
+``g_lane[*].u_lane``   ``acb_top_lane``             8          3,069   2,440      124        70                 0
+``u_wait_order``       ``acb_top_wait_order``       1          1,855   455        161        3                  0
 ``u_return``           ``acb_top_return``           1          1,568   520        0          0                  0
-``u_wait_order``       ``acb_top_wait_order``       1          1,088   237        95         0                  0
-``u_registers``        ``acb_top_registers``        1          687     166        114        53                 0
+``u_registers``        ``acb_top_registers``        1          692     166        102        63                 0
 ``u_fabric_response``  ``acb_top_fabric_response``  1          526     523        0          0                  0
-``u_command``          ``acb_top_skid``             1          525     259        128        128                0
-``u_fabric_read``      ``acb_top_fabric_read``      1          354     117        59         57                 0
-``u_config_port``      ``acb_top_config_port``      1          286     113        54         38                 0
+``u_command``          ``acb_top_skid``             1          526     259        130        128                0
+``u_fabric_read``      ``acb_top_fabric_read``      1          354     117        60         57                 0
+``u_config_port``      ``acb_top_config_port``      1          304     113        71         38                 0
 ``u_cfg_reset_sync``   ``acb_sync``                 1          3       2          1          1                  0
 ``u_reset_sync``       ``acb_sync``                 1          3       2          1          1                  0
-own logic                                           1          3,765   1          2,328      1,515              2
-level                                                          11,598  4,332      2,882      1,858              2
+own logic                                           1          4,127   1          2,472      1,586              2
+level                                                          13,027  4,598      3,122      1,947              2
 =====================  ===========================  =========  ======  =========  =========  =================  =======
 
-The top is 402 cells under its estimate, which counted the wait table's
-entries. Its lanes' queues and pin registers hold 2,392 of its 4,332
-registers. Its own logic holds the AND-OR merge of the far returns and 1,515
-inverters behind the registers of its units.
+The top is 1,027 cells over its estimate, although the estimate counted the
+wait table's entries. Its lanes' queues and pin registers hold 2,440 of its
+4,598 registers. The wait order, which launches the waits of the whole unit in
+ticket order (section 7.2), comes next among its units with 1,855 cells and
+455 registers. The top's own logic holds the AND-OR merge of the far returns
+and 1,586 inverters behind the registers of its units.
 
 2.2 Routed size
 ---------------
 
 The layout adds the clock tree, hold cells, repair and port buffers, taps,
-decap and fill to the synthesised cells, and removes or replaces a few of
-them. The cells of the routed layouts in force are counted below: the bank
-group of run 026, and the copy engine and the top of run 028. Each layout is
-read against the netlist that it was built from, which has the planned size
-of its level. A cell of that netlist is found by its name, and a cell that the
-layout added is classed by the name the router gave it. "Kept" counts the
-synthesised cells still in the layout, under their names, and "Placed" counts
-the cells with logic (kept, buffers and repair, hold and clock tree). The
-decap and fill cells fill the free sites of the rows and carry no logic, and
-the top's counts do not include its partitions.
+decap and fill to the synthesised cells, and removes or replaces a few of them.
+The cells of the routed layouts in force are counted below: the bank group of
+run 026, which run 033 laid out again with an equal DEF, and the copy engine
+and the top of run 033. Each layout is read against the netlist that it was
+built from, which has the planned size of its level. A cell of that netlist is
+found by its name, and a cell that the layout added is classed by the name the
+router gave it. "Kept" counts the synthesised cells still in the layout, under
+their names, and "Placed" counts the cells with logic (kept, buffers and
+repair, hold and clock tree). The decap and fill cells fill the free sites of
+the rows and carry no logic, and the top's counts do not include its
+partitions.
 
 ===========  =========  ======  ==================  =====  ==========  ======  =====  ======  ======
 Level        Synthesis  Kept    Buffers and repair  Hold   Clock tree  Placed  Taps   Decap   Fill
 ===========  =========  ======  ==================  =====  ==========  ======  =====  ======  ======
 bank group   28,074     27,687  5,045               3,910  224         36,866  2,833  36,651  21,366
-copy engine  32,700     30,931  8,856               8,733  552         49,072  3,387  39,144  31,436
-top          11,598     11,568  9,006               2,709  289         23,572  4,079  36,988  14,526
+copy engine  32,645     30,674  9,138               8,755  517         49,084  3,387  38,972  31,437
+top          13,027     13,002  8,974               2,841  323         25,140  4,079  36,267  14,342
 ===========  =========  ======  ==================  =====  ==========  ======  =====  ======  ======
 
 The placed cells exceed the planned size by 31% in the bank group, 50% in the
-copy engine and 103% in the top. The unit holds 220,108 placed cells, and
-238,906 with the taps.
+copy engine and 93% in the top. The unit holds 221,688 placed cells, and
+240,486 with the taps.
 
 3 Clocks, resets and modes
 ==========================
@@ -1263,39 +1265,43 @@ the four bank groups.
 =============  =======  =========  ===========  =====  =====  =======  ========  =====
 Level          Cells    Registers  Macros       Logic  Clock  Leakage  Instance  Total
 =============  =======  =========  ===========  =====  =====  =======  ========  =====
-top            11,598   4,332      0            1.3    4.8    0.6      6.6       6.6
+top            13,027   4,598      0            1.4    5.1    0.7      7.2       7.2
 bank group     28,074   5,444      8 x 3 = 24   3.1    6.0    1.4      34.5      138.0
-copy engine    32,700   8,407      3 x 2 = 6    3.6    9.3    1.6      20.5      20.5
-unit           156,594  34,515     102          17.3   38.1   7.8                165.1
+copy engine    32,645   8,406      3 x 2 = 6    3.6    9.3    1.6      20.5      20.5
+unit           157,968  34,780     102          17.4   38.3   7.9                165.7
 =============  =======  =========  ===========  =====  =====  =======  ========  =====
 
-At 0.70 V the unit draws about 236 mA on each rail, 1.43 W/mm2 over the
+At 0.70 V the unit draws about 237 mA on each rail, 1.44 W/mm2 over the
 0.1154 mm2 die. The first estimate, from the estimated cell counts with 30% of
-them taken as registers, was 160.3 mW. The planned size has 32% more cells,
+them taken as registers, was 160.3 mW. The planned size has 33% more cells,
 but its registers are 22% of them, so the estimate rises by 3%.
 
 The sign-off power of each level, at the typical corner with the activity of
-the workload test, is listed below in mW against the estimate. The top's own
-figure leaves out its partitions, and the unit's adds the four bank groups.
+the workload test, is listed below in mW against the estimate (run 033). The
+top's own figure is its sign-off power less the power that its sign-off gives
+its partitions, and the unit's adds the four bank groups.
 
 =============  ========  ========  ==========  ======  ===============================================
 Level          Estimate  Sign-off  Cells and   Macros  Run
                                    clock tree
 =============  ========  ========  ==========  ======  ===============================================
-top            6.6       9.7       9.7         0       run 028
-bank group     34.5      36.0      10.6        25.4    run 026's layout, signed off at commit 515ada0
-copy engine    20.5      25.7      10.2        15.5    run 028's layout, signed off at commit 515ada0
-unit           165.1     179.4     62.3        117.1
+top            7.2       9.6       9.6         0       run 033
+bank group     34.5      35.7      10.3        25.4    run 026's layout, run 033's sign-off
+copy engine    20.5      25.5      10.0        15.5    run 033
+unit           165.7     177.7     60.7        117.1
 =============  ========  ========  ==========  ======  ===============================================
 
-The cells and the clock tree come within 2% of the estimate in the unit (62.3
-against 63.1 mW), but the macros draw 15% more (117.1 against 102 mW). Each
+The cells and the clock tree come within 5% of the estimate in the unit (60.7
+against 63.7 mW), but the macros draw 15% more (117.1 against 102 mW). Each
 macro's Liberty view charges 1.345 pJ on each clock edge, 3.0 mW for a clock
 at 1.125 GHz. A bank SRAM reads 3.2 mW, close to its 3 mW. The copy engine's
 macros draw 15.5 mW against the 6 mW of the estimate, because the descriptor
 SRAM reads 3.2 mW and each tag register file 6.2 mW on its separate read and
-write clocks. The unit therefore draws 8.6% more than the estimate, about
-256 mA on each rail.
+write clocks. The unit therefore draws 7.3% more than the estimate, about
+254 mA on each rail. The top's sign-off reads 179.25 mW for the unit, 1.5 mW
+more, because it holds each partition at its configured power (36.0 mW for a
+bank group and 25.7 mW for the copy engine, 169.7 mW in all) and not at the
+partitions' own figures of run 033.
 
 12.2 IR-drop split
 ------------------
@@ -1305,7 +1311,7 @@ partition sees the drop of the top's grid at its partition's feed plus the drop
 of the partition's own grid, so the two shares must add to 2.5%. The limit is
 shared as 2.0% (14.0 mV) for the top and 0.5% (3.5 mV) for each partition.
 
-The top takes the larger share because it carries all 236 mA from the feed
+The top takes the larger share because it carries all 237 mA from the feed
 points through M9, M8 and its M7 straps, over up to half a feed pitch (25 um)
 in each direction. A partition's grid carries only its own current (49 mA for
 a bank group, 29 mA for the copy engine), and it is fed at every crossing of
@@ -1313,25 +1319,26 @@ the top's vertical M7 straps with its own M6 straps, so its current travels
 only a fraction of the M7 strap pitch on M6 and below. Each of the 40 VSS pads
 (section 12.3) carries about 5.9 mA, so the top's grid may have no more than
 about 2.4 ohm of effective resistance between a pad and the partition feeds
-that it serves. At the sign-off power of section 12.1 the currents are 256 mA
-for the unit, 51 mA for a bank group and 37 mA for the copy engine, and the
-top's grid may have 2.2 ohm.
+that it serves. At the sign-off power of section 12.1 (run 033) the currents
+are 254 mA for the unit, 51 mA for a bank group and 36 mA for the copy engine,
+and the top's grid may have 2.2 ohm.
 
 The drops read at sign-off are listed below against each share. The
-partitions' rows are their sign-off at commit 515ada0 (run 029). The top's
-rows take each partition at the power that the top's sign-off configuration
-gives it, which since run 029 is the partition's own sign-off power (36.0 mW
-for a bank group, 25.7 mW for the copy engine). Run 028's top readings had
-60.0 and 31.5 mW from runs that added the macro estimates on top of the
-SRAMs' Liberty views, 101.8 mW more than the partitions draw.
+partitions' rows are their sign-off of run 033. The top's rows take each
+partition at the power that the top's sign-off configuration gives it. Since
+run 029 that is 36.0 mW for a bank group and 25.7 mW for the copy engine,
+their sign-off power in that run, 0.3 and 0.2 mW above their figures of run
+033. Run 028's top readings had 60.0 and 31.5 mW from runs that added the
+macro estimates on top of the SRAMs' Liberty views, 101.8 mW more than these
+configured powers.
 
 ======================================  ======  ===================  ========  ========
 Reading                                 Share   Power                VDD       VSS
 ======================================  ======  ===================  ========  ========
-bank group, sign-off                    0.5%    36.0 mW              0.35%     0.26%
-copy engine, sign-off                   0.5%    25.7 mW              0.24%     0.24%
+bank group, sign-off                    0.5%    35.7 mW              0.35%     0.26%
+copy engine, sign-off                   0.5%    25.5 mW              0.31%     0.22%
 top, sign-off (run 028)                 2.0%    281.2 mW (unit)      2.54%     3.18%
-top, sign-off (run 029)                 2.0%    179.4 mW (unit)      1.53%     1.91%
+top, sign-off (run 033)                 2.0%    179.3 mW (unit)      1.53%     1.91%
 top, ``make ir-spread`` (run 028)       2.0%    281.2 mW (unit)      0.92%     0.97%
 top, ``make ir-spread`` (trial)         2.0%    179.4 mW (unit)      0.73%     0.87%
 ======================================  ======  ===================  ========  ========

@@ -177,3 +177,15 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 032,2026-12-22,bank_group,signoff,4.2,,16.8,,0,,28074,make signoff from a clean clone of 4843283 under the release bars: SIGNOFF PASS bank_group (29 passed; record 21 of 21 within 2%)
 032,2026-12-22,copy_engine,signoff,12.5,,13.2,,0,,32700,same run: SIGNOFF PASS copy_engine under the release bars (29 passed; record 20 of 20)
 032,2026-12-22,bank_group,signoff,4.5,,17.4,,0,,28055,same run: SIGNOFF PASS bank_group_eco under the release bars (30 passed; record 22 of 22; 0.346% touched); the two top runs were stopped at the landing time
+033r,2026-12-23,acb,5_1_grt,10.3,,2.4,0.0,0,,11603,RTL of 922f821 rebuilt as the reference for the wait order trials: no gcell edge over the adjusted capacity; router setup and hold after its routed repair
+033a,2026-12-23,acb,4_1_cts,-68.6,,,,,,,tickets from the pins into every lane entry: 3187 edges over the adjusted capacity and 603029 um of wire at global route; ticket logic placed in the centre channel; not kept
+033b,2026-12-23,acb,5_4_eco,-11.9,,-4.0,,0,,12650,tickets written a cycle after the take: 3198 edges over; five pins over the slew limit; not kept
+033c,2026-12-23,acb,5_1_grt,,,,,,,13130,a decoder per lane for the killed winner: 654822 um of wire; stopped before timing
+033d,2026-12-23,acb,4_1_cts,-65.6,,,,,,13042,tickets queued in the wait order with the turn registered there: 976 edges over; wait_turn to the groups' lane_req_valid; stopped
+033e,2026-12-23,acb,5_4_eco,18.9,,2.1,,0,,13032,turn registered in the lane: 342 edges over with free tracks; 536960 um; kept for run 033
+033f,2026-12-23,acb,5_3_route,,,,,4,,13229,a registered block per lane entry: 617 edges over; four nets left shorted by the router; not kept
+033,2026-12-23,bank_group,signoff,4.2,,16.8,,0,53.53,28074,make signoff SIGNOFF_RUN_FLAGS=--record from a clean clone of 7b1de76: SIGNOFF PASS (28 passed); DEF equal to run 026's
+033,2026-12-23,copy_engine,signoff,21.8,,12.0,,0,52.91,32645,same run: SIGNOFF PASS copy_engine (28 passed) with the mended command queue
+033,2026-12-23,bank_group,signoff,4.5,,17.4,,0,,28055,same run: SIGNOFF PASS bank_group_eco (29 passed; 0.346% touched)
+033,2026-12-23,acb,signoff,25.2,,3.5,,0,89.80,13027,same run: SIGNOFF PASS acb and acb_eco (29 passed each); drop 1.53%/1.91%; power 179.25 mW; 342 edges over the adjusted capacity at global route
+033,2026-12-23,acb,flat,26.5,0.0,6.2,,,,,flat timing over all levels: setup +26.5 ps (SS) hold +17.8 ps (SS) and +6.2 ps (FF); 184 of 696 port budget rows over so the check fails
