@@ -147,6 +147,8 @@ clocks                     partition skew -5.3 to +23.5 ps (SS), +1.3 to +30.4 p
 SLVT share                 bank group 15.2%, copy engine 8.3%, top 12.2%
 routed layout              0 misses at every level; utilisation 53.53% and 52.91%; widest top
                            channel 11.904 um
+hand-off views             GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of every level,
+                           before and after the ECO, each folder with its SHA256SUMS
 =========================  ======================================================================
 
 The flat budget rows were read from this run's flat results
@@ -166,7 +168,8 @@ top captures. Their lines begin as follows.
 ========================
 
 * Flat timing fails on its partition port budgets, as listed in section 6,
-  and ``make signoff`` therefore exits 1. The budget script could not fail
+  before and after the ECO, and ``make signoff`` therefore ended with an
+  error (exit 2) after building every hand-off view. The budget script could not fail
   before commit 8fd2918, and run 033's flat-timing target stopped on a row it
   took as malformed (an arrival with no required time at the copy engine's
   output ``applied_kind[0]``, which the top leaves unread). The figures of
