@@ -177,9 +177,10 @@ top captures. Their lines begin as follows.
   33cd504, which counts such a bit as untimed.
 * Run 033 recorded its figures and did not apply the release bars.
 * The top's control survivor 94 (the phase field of group 0 bank 0's event
-  queue) survived this run's bench and is killed by a case added after it;
-  its kill was seen on a mutated copy of the RTL on the simulator, not yet
-  in the sign-off command's draw.
+  queue) survived this run's bench and is killed by a case added after it.
+  The sign-off command's mutant check of the top on a clean clone of commit
+  d835295 (the CI checks, run on this machine) leaves survivor 102 alone,
+  control 95.0%.
 * A warp's next wait launches 7 or 8 cycles after the previous one (8 in
   the bench's case of three waits from one lane), since a held wait is
   retried every two cycles.
