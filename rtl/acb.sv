@@ -103,6 +103,7 @@ module acb
   logic [LANES-1:0]                wait_parity;
   logic [LANES-1:0]                wait_hold;
   logic [LANES-1:0]                wait_won;
+  logic                            wait_free;
   logic [LANES-1:0][GROUPS-1:0]    lane_valid;
   logic [LANES-1:0][OP_W-1:0]      lane_op;
   logic [LANES-1:0][WARP_W-1:0]    lane_warp;
@@ -130,6 +131,7 @@ module acb
       .wait_turn   (wait_turn[l]),
       .wait_hold   (wait_hold[l]),
       .wait_won    (wait_won[l]),
+      .wait_free   (wait_free),
       .wait_first  (wait_first[l]),
       .wait_warp   (wait_warp[l*WARP_W +: WARP_W]),
       .wait_addr   (wait_addr[l*ADDR_W +: ADDR_W]),
@@ -512,6 +514,7 @@ module acb
     .wait_turn    (wait_turn),
     .wait_hold    (wait_hold),
     .wait_won     (wait_won),
+    .wait_free    (wait_free),
     .applied_kind (applied_kind),
     .applied_warp (applied_warp),
     .store_valid  (store_valid),

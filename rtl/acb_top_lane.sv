@@ -26,6 +26,7 @@ module acb_top_lane
   input  logic                    wait_turn,
   input  logic                    wait_hold,
   input  logic                    wait_won,
+  input  logic                    wait_free,
   output logic                    wait_first,
   output logic [WARP_W-1:0]       wait_warp,
   output logic [ADDR_W-1:0]       wait_addr,
@@ -56,6 +57,9 @@ module acb_top_lane
   logic                          fresh_turn;
   logic                          order_turn;
   logic                          offered;
+  logic                          held;
+  logic                          held_next;
+  logic                          blocked;
   logic                          turn;
   logic [DEPTH-1:0]              write_slot;
   logic [DEPTH-1:0]              head_slot;
@@ -123,7 +127,11 @@ module acb_top_lane
   // no bank from the one that can. The turn of a wait taken at the last edge
   // comes with it. The wait order's turn may still name a wait that the lane
   // offered in the last cycle, so it is ignored in the cycle after an offer.
-  assign turn        = (order_turn | fresh_turn) & ~offered;
+  // A wait that was held is offered again only once its warp is free, in
+  // the cycle after the warp's earlier event is applied, so that its launch
+  // does not wait for the next of a fixed cadence of retries. The lane is
+  // blocked while it holds such a wait and its warp is not free.
+  assign turn        = (order_turn | fresh_turn) & ~offered & ~blocked;
   assign wait_unsent = candidate & (send_op == OP_BAR_WAIT) & ~send_entry_sent;
   assign wait_first  = wait_unsent & turn;
   assign wait_warp   = send_warp;
@@ -134,6 +142,10 @@ module acb_top_lane
   // through the lane kill in the next, which keeps the pending lookup off the
   // path to the groups.
   assign send = candidate & ~(wait_unsent & ~turn);
+
+  // A held wait is cancelled in the next cycle and stays held until the lane
+  // offers it again
+  assign held_next = (send & wait_hold & ~kill) | (held & ~wait_first);
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     assign send_valid[g] = send & (send_addr[4:3] == 2'(g));
@@ -162,10 +174,14 @@ module acb_top_lane
       fresh_turn <= 1'b0;
       order_turn <= 1'b0;
       offered    <= 1'b0;
+      held       <= 1'b0;
+      blocked    <= 1'b0;
     end else begin
       fresh_turn <= take_wait & take_turn;
       order_turn <= wait_turn;
       offered    <= wait_first & ~kill;
+      held       <= held_next;
+      blocked    <= held_next & ~wait_free;
       if (accept) begin
         write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
       end
@@ -232,6 +248,10 @@ module acb_top_lane
 
   a_cancel_kills : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     cancel |-> kill);
+
+  // A held wait offered once its warp is free wins its place
+  a_release_wins : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    held && !blocked && wait_first |-> !wait_hold);
 `endif
 
 endmodule

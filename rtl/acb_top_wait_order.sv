@@ -24,6 +24,7 @@ module acb_top_wait_order
   output logic [LANES-1:0]               wait_turn,
   output logic [LANES-1:0]               wait_hold,
   output logic [LANES-1:0]               wait_won,
+  output logic                           wait_free,
 
   // Events as the wait table applies them, two per group
   input  logic [GROUPS*2*EV_KIND_W-1:0]  applied_kind,
@@ -270,13 +271,57 @@ module acb_top_wait_order
     assign pending_clear[w] = |wait_done[w];
   end
 
+  logic [WARPS-1:0]              pending_kept;
+
+  assign pending_kept = pending & ~pending_clear & ~pending_undo;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
     end else begin
-      pending <= (pending & ~pending_clear & ~pending_undo) | pending_set;
+      pending <= pending_kept | pending_set;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Release of held waits
+  // --------------------------------------------------------------------------
+
+  // A lane whose wait was held keeps it unsent until the warp of that wait
+  // is free: its pending bit as it stands after this cycle's events is
+  // clear. The lane registers this, so the wait is offered again in the
+  // first cycle in which it can win, whenever the warp's earlier event is
+  // applied. Only the lane whose wait is next in the order offers a wait,
+  // and it offers no other until the held one, so one held warp serves every
+  // lane. No other wait of the held warp can win meanwhile, so the bits set
+  // in this cycle are left out.
+  logic [LANES-1:0]              hold_taken;
+  logic [WARP_W-1:0]             hold_warp;
+  logic [WARP_W-1:0]             held_warp;
+  logic [WARPS-1:0]              held_kept;
+
+  assign hold_taken = wait_hold & ~kill;
+
+  always_comb begin
+    hold_warp = '0;
+    for (int l = 0; l < LANES; l++) begin
+      hold_warp |= wait_warp[l*WARP_W +: WARP_W] & {WARP_W{hold_taken[l]}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_warp <= '0;
+    end else if (|hold_taken) begin
+      held_warp <= hold_warp;
+    end
+  end
+
+  for (genvar w = 0; w < WARPS; w++) begin : g_held
+    assign held_kept[w] = pending_kept[w] && held_warp == WARP_W'(w);
+  end
+
+  assign wait_free = ~|held_kept;
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -310,6 +355,9 @@ module acb_top_wait_order
 
   a_one_winner : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     $onehot0(winner));
+
+  a_one_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
+    $onehot0(hold_taken));
 
   a_tickets_fit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     TICKET_W'(take_count + TICKET_W'($countones(take_last)) - next_ticket) <= TICKET_W'(LANES * QUEUED));

@@ -3714,6 +3714,107 @@ module acb_tb;
     wait_lanes(100);
   endtask
 
+  // The waits of warp w in the order log were taken at the given cycle
+  // offsets from the first, and each returns exactly WAIT_SPACING cycles
+  // after the one before: a wait held by the warp's earlier wait launches in
+  // the cycle after that wait's event is applied
+  function automatic void check_wait_spacing(int w, int taken_apart[$], string what);
+    ret_rec_t waits[$];
+    string    seen;
+
+    foreach (order_log[i]) begin
+      if (order_log[i].warp == w && order_log[i].op == OP_BAR_WAIT) begin
+        waits.push_back(order_log[i]);
+      end
+    end
+    waits.sort() with (item.taken * LANES + item.lane);
+    seen = "";
+    foreach (waits[i]) begin
+      seen = {seen, $sformatf(" lane %0d taken %0d returned %0d;", waits[i].lane, waits[i].taken, waits[i].returned)};
+    end
+    $display("BENCH NOTE %s, warp %0d:%s", what, w, seen);
+
+    if (waits.size() != taken_apart.size()) begin
+      fail($sformatf("%s: %0d waits of warp %0d in the order log, expected %0d", what, waits.size(), w,
+                     taken_apart.size()));
+      return;
+    end
+    for (int i = 1; i < waits.size(); i++) begin
+      if (waits[i].taken - waits[0].taken != taken_apart[i]) begin
+        fail($sformatf("%s: wait %0d of warp %0d taken %0d cycles after the first, the input asks %0d",
+                       what, i, w, waits[i].taken - waits[0].taken, taken_apart[i]));
+      end else if (waits[i].returned - waits[i - 1].returned != WAIT_SPACING) begin
+        fail($sformatf("%s: wait %0d of warp %0d, from lane %0d, returned %0d cycles after the one before, expected exactly %0d",
+                       what, i, w, waits[i].lane, waits[i].returned - waits[i - 1].returned, WAIT_SPACING));
+      end
+    end
+  endfunction
+
+  // A warp's held waits launch one every WAIT_SPACING cycles, from one lane
+  // and across lanes. Input A: three passing waits of warp 5 from lane 2 at
+  // consecutive edges. Input B: a passing wait of warp 6 from lane 1 and one
+  // from lane 4 an edge later. Each input starts from idle.
+  task automatic wait_spacing_exact();
+    logic [12:0] a;
+    timed_t      plan[$];
+
+    a = 13'h123;
+    push(0, mk(OP_BAR_INIT, 0, a, 64'd1, 8'hFF));
+    wait_lanes(200);
+    ticks(20);
+    order_log.delete();
+    plan.push_back('{0, 2, logged(mk_exact(OP_BAR_WAIT, 5, a, 64'd1, 64'd1))});
+    plan.push_back('{1, 2, logged(mk_exact(OP_BAR_WAIT, 5, a, 64'd1, 64'd1))});
+    plan.push_back('{2, 2, logged(mk_exact(OP_BAR_WAIT, 5, a, 64'd1, 64'd1))});
+    send_timed(plan);
+    wait_returns(300, "input A: three waits of warp 5 from lane 2 at consecutive edges");
+    check_wait_spacing(5, '{0, 1, 2}, "input A, three waits from lane 2");
+
+    ticks(20);
+    order_log.delete();
+    plan.delete();
+    plan.push_back('{0, 1, logged(mk_exact(OP_BAR_WAIT, 6, a, 64'd1, 64'd1))});
+    plan.push_back('{1, 4, logged(mk_exact(OP_BAR_WAIT, 6, a, 64'd1, 64'd1))});
+    send_timed(plan);
+    wait_returns(300, "input B: waits of warp 6 from lanes 1 and 4 an edge apart");
+    check_wait_spacing(6, '{0, 1}, "input B, waits from lanes 1 and 4");
+
+    // Input C: two waits of warp 5 and then one of warp 9 from lane 2 at
+    // consecutive edges. The held second wait launches 7 cycles after the
+    // first, and the wait of warp 9, which nothing holds, two cycles after
+    // the second: the release follows the warp that was held, not the one
+    // that the lane presents next.
+    ticks(20);
+    order_log.delete();
+    plan.delete();
+    plan.push_back('{0, 2, logged(mk_exact(OP_BAR_WAIT, 5, a, 64'd1, 64'd1))});
+    plan.push_back('{1, 2, logged(mk_exact(OP_BAR_WAIT, 5, a, 64'd1, 64'd1))});
+    plan.push_back('{2, 2, logged(mk_exact(OP_BAR_WAIT, 9, a, 64'd1, 64'd1))});
+    send_timed(plan);
+    wait_returns(300, "input C: two waits of warp 5 and one of warp 9 from lane 2 at consecutive edges");
+    check_wait_spacing(5, '{0, 1}, "input C, two waits of warp 5 from lane 2");
+    begin
+      int second;
+      int third;
+      second = -1;
+      third  = -1;
+      foreach (order_log[i]) begin
+        if (order_log[i].warp == 5) begin
+          second = order_log[i].returned;
+        end else if (order_log[i].warp == 9) begin
+          third = order_log[i].returned;
+        end
+      end
+      $display("BENCH NOTE input C, wait of warp 9 from lane 2 returned at %0d, the second wait of warp 5 at %0d",
+               third, second);
+      if (third - second != 2) begin
+        fail($sformatf("input C: the wait of warp 9 returned %0d cycles after the second wait of warp 5, expected exactly 2",
+                       third - second));
+      end
+    end
+    wait_lanes(100);
+  endtask
+
   // Every lane registers a wait of its own warp in its own bank of group 0
   // in one edge, and lane 7 waits again on a barrier of group 1 at the next
   // edge. Both of lane 7's waits return, and the newer one stands: the
@@ -4124,6 +4225,7 @@ module acb_tb;
     replaced_registration();
     waits_in_one_lane();
     waits_across_lanes();
+    wait_spacing_exact();
     wait_order_cases();
     wait_order_random(40);
     for (int g = 0; g < GROUPS; g++) begin
