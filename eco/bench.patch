@@ -4,7 +4,7 @@
 
 --- a/tb/acb_tb.sv
 +++ b/tb/acb_tb.sv
-@@ -4110,6 +4110,283 @@
+@@ -4211,6 +4211,283 @@
      ticks(30);
    endtask
  
@@ -288,7 +288,7 @@
    task automatic test_barriers();
      fill_memory(11, 0, 0);
      barrier_ops();
-@@ -4131,6 +4408,7 @@
+@@ -4233,6 +4510,7 @@
      end
      pair_completions();
      warp_named_completions();
