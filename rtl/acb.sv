@@ -507,6 +507,7 @@ module acb
     .take_wait    (take_wait),
     .take_turn    (take_turn),
     .kill         (lane_kill),
+    .cancel       (lane_cancel),
     .wait_first   (wait_first),
     .wait_warp    (wait_warp),
     .wait_addr    (wait_addr),

@@ -17,6 +17,7 @@ module acb_top_wait_order
 
   // Waits offered by the lanes
   input  logic [LANES-1:0]               kill,
+  input  logic [LANES-1:0]               cancel,
   input  logic [LANES-1:0]               wait_first,
   input  logic [LANES*WARP_W-1:0]        wait_warp,
   input  logic [LANES*ADDR_W-1:0]        wait_addr,
@@ -271,15 +272,11 @@ module acb_top_wait_order
     assign pending_clear[w] = |wait_done[w];
   end
 
-  logic [WARPS-1:0]              pending_kept;
-
-  assign pending_kept = pending & ~pending_clear & ~pending_undo;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
     end else begin
-      pending <= pending_kept | pending_set;
+      pending <= (pending & ~pending_clear & ~pending_undo) | pending_set;
     end
   end
 
@@ -293,32 +290,35 @@ module acb_top_wait_order
   // first cycle in which it can win, whenever the warp's earlier event is
   // applied. Only the lane whose wait is next in the order offers a wait,
   // and it offers no other until the held one, so one held warp serves every
-  // lane. No other wait of the held warp can win meanwhile, so the bits set
-  // in this cycle are left out.
-  logic [LANES-1:0]              hold_taken;
+  // lane. It is taken from the lanes' cancels, which are registered from the
+  // holds, and from the warps registered beside them, to keep the winner's
+  // path free of it. No other wait of the held warp can win meanwhile, and a
+  // killed winner's bit is cleared before its lane can be blocked, so only
+  // the events are applied to the bit here.
   logic [WARP_W-1:0]             hold_warp;
+  logic [WARP_W-1:0]             held_now;
   logic [WARP_W-1:0]             held_warp;
   logic [WARPS-1:0]              held_kept;
-
-  assign hold_taken = wait_hold & ~kill;
 
   always_comb begin
     hold_warp = '0;
     for (int l = 0; l < LANES; l++) begin
-      hold_warp |= wait_warp[l*WARP_W +: WARP_W] & {WARP_W{hold_taken[l]}};
+      hold_warp |= lane_won_warp[l] & {WARP_W{cancel[l]}};
     end
   end
+
+  assign held_now = |cancel ? hold_warp : held_warp;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_warp <= '0;
-    end else if (|hold_taken) begin
-      held_warp <= hold_warp;
+    end else begin
+      held_warp <= held_now;
     end
   end
 
   for (genvar w = 0; w < WARPS; w++) begin : g_held
-    assign held_kept[w] = pending_kept[w] && held_warp == WARP_W'(w);
+    assign held_kept[w] = pending[w] && !pending_clear[w] && held_now == WARP_W'(w);
   end
 
   assign wait_free = ~|held_kept;
@@ -357,7 +357,7 @@ module acb_top_wait_order
     $onehot0(winner));
 
   a_one_hold : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
-    $onehot0(hold_taken));
+    $onehot0(cancel));
 
   a_tickets_fit : assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     TICKET_W'(take_count + TICKET_W'($countones(take_last)) - next_ticket) <= TICKET_W'(LANES * QUEUED));
