@@ -674,9 +674,10 @@ it.
 6.4 Tile walk
 -------------
 
-The unit takes up to seven commands before ``cmd_ready`` falls: two in the
-registers at the pins, two in the copy engine's command queue, and one each in
-descriptor lookup, set-up and the walk. While the first command waits for its
+The unit takes up to ten commands before ``cmd_ready`` falls: two in the
+registers at the pins, two in the copy engine's command queue, one each in
+descriptor lookup, set-up and the walk, and up to three whose reads have all
+been issued and wait in the read registers ahead of the pins. While the first command waits for its
 descriptor, five are taken. For plane p, row r and word w of the tile, the
 source and destination are
 
