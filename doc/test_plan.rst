@@ -225,6 +225,10 @@ order is free, and the bench checks only outcomes that do not depend on it.
        lower lane first within an edge) and at least 7 cycles after the
        warp's wait before it. The newest wait decides whether the completion
        of the registered barrier wakes the warp.
+   * - A warp's waits from one lane at consecutive edges, or from two lanes
+       an edge apart, each held by the one before, from idle
+     - Exact: each returns 7 cycles after the one before, and a wait of
+       another warp behind them on the lane 2 cycles after the last.
    * - A completion of a warp's registered barrier while a newer wait of the
        warp is in flight, its registration delayed in a crowded group
      - Exact: the completion wakes the warp, and the completion of the newer
@@ -453,15 +457,8 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
      - DR-08
      -
 
-3.1 Cases of mended faults
---------------------------
-
-The cases below check three faults of the RTL at commit 922f821, on which
-they fail with the lines given, and they pass on the RTL that mends them. The
-lines of the copies case and of the first barriers case were read from the
-sign-off command's bench check of that RTL. The ``barriers`` run ends at its
-first failure, so the lines of the later barriers cases come from a copy of
-the bench, outside the repository, that ran each case alone on the same RTL.
+3.1 Cases of the wait order and the disable
+-------------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -469,25 +466,39 @@ the bench, outside the repository, that ran each case alone on the same RTL.
 
    * - Run
      - Case
-     - Failing line
+     - What it checks
    * - ``barriers``
      - Three waits of warp 38 from lane 2 (``waits_in_one_lane``)
-     - three waits of warp 38 and a load from lane 2: 3 returns due and 0
-       requests not taken after 300 cycles
+     - Waits two edges and then one edge apart, with a load behind them, all
+       return, in take order and at least 7 cycles apart, and a later wait of
+       the warp from lane 6 returns too.
    * - ``barriers``
      - Waits from every lane, a second from lane 7 (``waits_across_lanes``)
-     - waits of warps 0 to 7 from every lane and a second wait of warp 7: 2
-       returns due and 0 requests not taken after 300 cycles
+     - Waits of warps 0 to 7 taken at one edge and a second wait of warp 7 at
+       the next all return, and the newer wait of warp 7 stands: the
+       completion of the older barrier does not wake the warp, that of the
+       newer one does.
+   * - ``barriers``
+     - Held waits launched on their release (``wait_spacing_exact``)
+     - Three passing waits of warp 5 from lane 2 at consecutive edges (input
+       A), and waits of warp 6 from lanes 1 and 4 an edge apart (input B),
+       return exactly 7 cycles apart. Two waits of warp 5 and then one of
+       warp 9 from lane 2 at consecutive edges (input C): the second wait of
+       warp 5 returns 7 cycles after the first, and the wait of warp 9
+       exactly 2 cycles after it.
    * - ``barriers``
      - Two waits of one warp around a replay (``wait_order_cases``,
        ``wait_order_random``)
-     - lane 1 an edge after replaying lane 3, newer registers: the newer wait
-       of warp 26, from lane 1, returned 7 cycles before the older one from
-       lane 3
+     - Seven directed rounds and 40 fixed-sequence rounds: the two waits
+       return in take order, at least 7 cycles apart, and the newer one
+       decides whether the completion of the registered barrier wakes the
+       warp.
    * - ``copies``
      - Five queued commands and a disable (``disable_with_queue``)
-     - copies taken before CE_CONTROL.enable fell not done 3001 cycles later:
-       3 of 5 counted, CE_STATUS 0x00000001
+     - Five commands whose descriptors are not cached, taken back to back
+       with the fabric answering after 150 cycles, with CE_CONTROL.enable
+       written 0 while they are queued: every copy lands, COPY_COUNT counts
+       all five and CE_STATUS reads 0 afterwards.
 
 4 Figures
 =========

@@ -10,7 +10,7 @@ warp's waits, a warp's wait taken behind a lane's replays was overtaken by a
 later wait of the same warp on another lane, and copy commands taken before
 a write of 0 to ``CE_CONTROL.enable`` were never performed. The bench cases
 that show each fault fail on the RTL of commit 922f821 and pass on the
-mended RTL (Lorient-ACB Test Plan, section 3.1). The mended top was judged at
+mended RTL (section 2.1 below). The mended top was judged at
 global route and at the router's own timing in six trials on this machine,
 then the whole design was laid out and signed off by one
 ``make signoff SIGNOFF_RUN_FLAGS=--record`` from a fresh clone of commit
@@ -37,6 +37,30 @@ launch count and a lane's sent mark come from the registered winner with the
 lane's kill applied, and a killed winner's pending bit is cleared again in
 the next cycle. The copy engine's command queue takes its ready from its
 count alone, because the top already holds ``cmd_ready`` low at its pins.
+
+2.1 Bench cases on the RTL before the mend
+------------------------------------------
+
+The bench cases of the mend fail on the RTL of commit 922f821 with the lines
+below, and pass on the mended RTL. The lines of the copies case and of the
+first barriers case were read from the sign-off command's bench check of
+that RTL. The ``barriers`` run ends at its first failure, so the lines of the
+later barriers cases come from a copy of the bench, outside the repository,
+that ran each case alone on the same RTL.
+
+==========  ===============================  ==================================================================
+Run         Case                             Failing line
+==========  ===============================  ==================================================================
+barriers    ``waits_in_one_lane``            three waits of warp 38 and a load from lane 2: 3 returns due and 0
+                                             requests not taken after 300 cycles
+barriers    ``waits_across_lanes``           waits of warps 0 to 7 from every lane and a second wait of warp 7:
+                                             2 returns due and 0 requests not taken after 300 cycles
+barriers    ``wait_order_cases``,            lane 1 an edge after replaying lane 3, newer registers: the newer
+            ``wait_order_random``            wait of warp 26, from lane 1, returned 7 cycles before the older
+                                             one from lane 3
+copies      ``disable_with_queue``           copies taken before CE_CONTROL.enable fell not done 3001 cycles
+                                             later: 3 of 5 counted, CE_STATUS 0x00000001
+==========  ===============================  ==================================================================
 
 3 Layout trials of the top
 ==========================
