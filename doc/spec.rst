@@ -867,8 +867,8 @@ unsent, with its later requests behind it.
 The wait that is next is held while an earlier ``BAR_WAIT`` of its warp has
 been launched and that wait's PASSED or REGISTERED event has not yet been
 applied to the wait table. A held wait is launched and cancelled through its
-lane's ``lane_kill`` in the next cycle, so it is retried every two cycles, and
-it launches at the earliest on the edge after that event is applied. A wait
+lane's ``lane_kill`` in the next cycle. Its lane then keeps it unsent until
+that event is applied, and launches it again in the next cycle. A wait
 takes its place in the order only when it is launched in a cycle whose
 ``lane_kill`` is 0. A replay of a wait that has taken its place passes the
 hold. A warp's wait events therefore reach the wait table in the order in
@@ -1020,9 +1020,8 @@ that traffic stops.
 A replay after a stall costs 2 cycles on the lane (section 7.1). A ``BAR_WAIT``
 that is next in the wait order when it is sampled, and whose warp has no wait in
 flight, produces its event at the wait table 6 cycles after it is sampled. The
-next wait of the same warp launches 7 or 8 cycles after it, because a held wait
-is retried every two cycles. Waits of different lanes launch two cycles apart
-(section 7.2).
+next wait of the same warp, from its lane or another, launches 7 cycles after
+it. Waits of different lanes launch two cycles apart (section 7.2).
 
 A register access is acknowledged at a fixed ``cfg_clk`` edge while ``clk`` runs
 at its functional period (888 ps) and is out of reset. Counted from the edge at
