@@ -189,3 +189,11 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 033,2026-12-23,bank_group,signoff,4.5,,17.4,,0,,28055,same run: SIGNOFF PASS bank_group_eco (29 passed; 0.346% touched)
 033,2026-12-23,acb,signoff,25.2,,3.5,,0,89.80,13027,same run: SIGNOFF PASS acb and acb_eco (29 passed each); drop 1.53%/1.91%; power 179.25 mW; 342 edges over the adjusted capacity at global route
 033,2026-12-23,acb,flat,26.5,0.0,6.2,,,,,flat timing over all levels: setup +26.5 ps (SS) hold +17.8 ps (SS) and +6.2 ps (FF); 184 of 696 port budget rows over so the check fails
+034a,2026-12-23,acb,5_2_route,,,,,,,13473,held wait released by a held warp and a release flop per lane in the wait order: 1959 gcell edges over the adjusted capacity at global route (249 short of tracks) and 564456 um of wire; stopped in detailed routing
+034b,2026-12-23,acb,5_4_eco,-16.9,,4.3,,0,,13276,one held warp captured from the holds and a block flop per lane: 1679 edges over with free tracks; the winner's path to the pending bits -16.9 ps (+31.4 in run 033); not kept
+034c,2026-12-23,acb,5_4_eco,12.9,,5.3,,0,,12898,held warp taken from the lanes' registered cancels: 341 edges over with free tracks; 530829 um of wire; kept for run 034
+034,2026-12-23,bank_group,signoff,4.2,,16.8,,0,53.53,28074,make signoff SIGNOFF_RUN_FLAGS=--record from a clean clone of 0ae2306: SIGNOFF PASS (28 passed); DEF equal to run 026's
+034,2026-12-23,copy_engine,signoff,21.8,,12.0,,0,52.91,32645,same run: SIGNOFF PASS copy_engine (28 passed); DEF equal to run 033's
+034,2026-12-23,bank_group,signoff,4.5,,17.4,,0,,28055,same run: SIGNOFF PASS bank_group_eco (29 passed; 0.346% touched)
+034,2026-12-23,acb,signoff,31.0,,5.9,,0,89.76,12893,same run: SIGNOFF PASS acb and acb_eco (29 passed each); drop 1.53%/1.91%; power 179.30 mW; 341 edges over the adjusted capacity at global route
+034,2026-12-23,acb,flat,26.5,0.0,5.6,,,,,flat timing over all levels: setup +26.5 ps (SS) hold +22.3 ps (SS) and +5.6 ps (FF); 173 of 696 port budget rows over so the check fails

@@ -5,38 +5,38 @@ acb,bench_ls_bytes_per_cycle,64
 acb,bench_mixed_window_end_ns,4759
 acb,bench_mixed_window_start_ns,3570
 acb,bench_wake_latency_cycles,11
-acb,cell_area_um2,3516.58
+acb,cell_area_um2,3475
 acb,core_area_um2,115440
 acb,die_area_um2,115440
 acb,excepted_endpoints,924
 acb,exceptions,8
-acb,hold_slack_ns,0.003521
+acb,hold_slack_ns,0.005861
 acb,max_delays_ns,0.888
 acb,period_ns,0.888
-acb,power_mw,179.252
-acb,setup_slack_ns,0.025193
-acb,synth_cells,13027
-acb,timed_endpoints,31984
-acb,wire_length_um,479291
+acb,power_mw,179.3
+acb,setup_slack_ns,0.03098
+acb,synth_cells,12893
+acb,timed_endpoints,32072
+acb,wire_length_um,472270
 acb_eco,bench_copy_bytes_per_cycle,64
 acb_eco,bench_load_latency_cycles,6
 acb_eco,bench_ls_bytes_per_cycle,64
 acb_eco,bench_mixed_window_end_ns,4759
 acb_eco,bench_mixed_window_start_ns,3570
 acb_eco,bench_wake_latency_cycles,11
-acb_eco,cell_area_um2,3516.58
+acb_eco,cell_area_um2,3475
 acb_eco,core_area_um2,115440
 acb_eco,die_area_um2,115440
 acb_eco,excepted_endpoints,924
 acb_eco,exceptions,8
-acb_eco,hold_slack_ns,0.003521
+acb_eco,hold_slack_ns,0.005857
 acb_eco,max_delays_ns,0.888
 acb_eco,period_ns,0.888
-acb_eco,power_mw,179.252
-acb_eco,setup_slack_ns,0.025193
-acb_eco,synth_cells,13027
-acb_eco,timed_endpoints,31984
-acb_eco,wire_length_um,479291
+acb_eco,power_mw,179.3
+acb_eco,setup_slack_ns,0.03098
+acb_eco,synth_cells,12893
+acb_eco,timed_endpoints,32072
+acb_eco,wire_length_um,472270
 bank_group,bench_copy_bytes_per_cycle,64
 bank_group,bench_load_latency_cycles,6
 bank_group,bench_ls_bytes_per_cycle,64
