@@ -204,18 +204,18 @@ VDD    45    47.428 + 50i, i = 0 to 8        16.640 + 50j, j = 0 to 4
 VSS    40    22.428 + 50i, i = 0 to 9        41.640 + 50j, j = 0 to 3
 =====  ====  ==============================  ==============================
 
-The unit draws 179.25 mW at TT on the workload test, about 256 mA on each rail
-(the top's sign-off of run 033). Of that, 169.7 mW is the power at which the
+The unit draws 179.30 mW at TT on the workload test, about 256 mA on each rail
+(the top's sign-off of run 034). Of that, 169.7 mW is the power at which the
 top's sign-off takes its partitions, 36.0 mW for each bank group and 25.7 mW
-for the copy engine. Their own sign-off of run 033 puts them at 35.66 mW and
+for the copy engine. Their own sign-off of run 034 puts them at 35.66 mW and
 25.55 mW, 1.5 mW less for the four groups and the copy engine together. The
 static drop limit is 2.5% per rail, 2.0% for the top's grid and 0.5% for each
 partition's (Lorient-ACB Specification, section 12.2). Fed at these pads, the
 top's grid drops 1.53% (VDD) and 1.91% (VSS) at sign-off, which takes each
-partition's current in along one column through its middle, and 0.798% and
-1.013% with the current spread over the partitions' columns (``make
+partition's current in along one column through its middle, and 0.687% and
+0.905% with the current spread over the partitions' columns (``make
 ir-spread``). The bank group's grid drops 0.349% (VDD) and 0.262%
-(VSS), and the copy engine's 0.305% and 0.223% (run 033). The drop in the
+(VSS), and the copy engine's 0.305% and 0.223% (run 034). The drop in the
 chip's own grid, bumps and package is outside the unit's limit.
 
 8 Scan hook-up

@@ -80,10 +80,11 @@ its own number, because the top adds it to every event address.
 2.1 Planned size
 ----------------
 
-The planned sizes are a hierarchical count of the synthesis of run 033. Each
+The planned sizes are a hierarchical count of the synthesis of run 034. Each
 level was synthesised as ``make synth-LEVEL`` does, with its RTL modules kept
 as units and the logic still optimised across their borders, so that each
-level's count equals that of its flat synthesis. Each row counts a unit with
+level's count is that of its flat synthesis or within a few cells of it (the
+top's 12,893 against 12,898 in run 034's flat synthesis). Each row counts a unit with
 the modules below it. A module that the synthesis merged into its parent is
 counted with the parent: the updater and priority mux in the bank, and the
 feedthrough and lane kill in the copy engine's own logic. The tables of this
@@ -92,10 +93,10 @@ netlists, so the netlists with the hierarchy kept are read from the folder
 that ``SIZE_HIER_BUILD`` names.
 
 Nothing was added to reach a size and nothing was cut to meet an estimate. Two
-kinds of cell make up nearly three quarters of the 38,968 cells by which the
+kinds of cell make up nearly three quarters of the 38,834 cells by which the
 planned sizes exceed the estimates:
 
-* inverters behind registers, 21,434 in the unit. ASAP7's flip-flops have an
+* inverters behind registers, 21,450 in the unit. ASAP7's flip-flops have an
   inverted output alone, so a register whose true value is read costs an
   inverter. The column "Behind a register" counts the inverters whose input is
   a register output.
@@ -159,26 +160,26 @@ The top's units are listed below.
 =====================  ===========================  =========  ======  =========  =========  =================  =======
 Unit                   Module                       Instances  Cells   Registers  Inverters  Behind a register  Buffers
 =====================  ===========================  =========  ======  =========  =========  =================  =======
-``g_lane[*].u_lane``   ``acb_top_lane``             8          3,069   2,440      124        70                 0
-``u_wait_order``       ``acb_top_wait_order``       1          1,855   455        161        3                  0
+``g_lane[*].u_lane``   ``acb_top_lane``             8          3,057   2,456      89         57                 0
 ``u_return``           ``acb_top_return``           1          1,568   520        0          0                  0
-``u_registers``        ``acb_top_registers``        1          692     166        102        63                 0
+``u_wait_order``       ``acb_top_wait_order``       1          1,247   461        112        6                  0
+``u_registers``        ``acb_top_registers``        1          676     166        87         64                 0
 ``u_fabric_response``  ``acb_top_fabric_response``  1          526     523        0          0                  0
 ``u_command``          ``acb_top_skid``             1          526     259        130        128                0
-``u_fabric_read``      ``acb_top_fabric_read``      1          354     117        60         57                 0
-``u_config_port``      ``acb_top_config_port``      1          304     113        71         38                 0
+``u_fabric_read``      ``acb_top_fabric_read``      1          355     117        60         57                 0
+``u_config_port``      ``acb_top_config_port``      1          304     113        72         40                 0
 ``u_cfg_reset_sync``   ``acb_sync``                 1          3       2          1          1                  0
 ``u_reset_sync``       ``acb_sync``                 1          3       2          1          1                  0
-own logic                                           1          4,127   1          2,472      1,586              2
-level                                                          13,027  4,598      3,122      1,947              2
+own logic                                           1          4,628   1          2,553      1,609              2
+level                                                          12,893  4,620      3,105      1,963              2
 =====================  ===========================  =========  ======  =========  =========  =================  =======
 
-The top is 1,027 cells over its estimate, although the estimate counted the
-wait table's entries. Its lanes' queues and pin registers hold 2,440 of its
-4,598 registers. The wait order, which launches the waits of the whole unit in
-ticket order (section 7.2), comes next among its units with 1,855 cells and
-455 registers. The top's own logic holds the AND-OR merge of the far returns
-and 1,586 inverters behind the registers of its units.
+The top is 893 cells over its estimate, although the estimate counted the
+wait table's entries. Its lanes' queues and pin registers hold 2,456 of its
+4,620 registers. The wait order, which launches the waits of the whole unit in
+ticket order (section 7.2), has 1,247 cells and 461 registers. The top's own
+logic holds the AND-OR merge of the far returns and 1,609 inverters behind the
+registers of its units.
 
 2.2 Routed size
 ---------------
@@ -186,8 +187,9 @@ and 1,586 inverters behind the registers of its units.
 The layout adds the clock tree, hold cells, repair and port buffers, taps,
 decap and fill to the synthesised cells, and removes or replaces a few of them.
 The cells of the routed layouts in force are counted below: the bank group of
-run 026, which run 033 laid out again with an equal DEF, and the copy engine
-and the top of run 033. Each layout is read against the netlist that it was
+run 026, which runs 033 and 034 laid out again with an equal DEF, the copy
+engine of run 033, which run 034 laid out again with an equal DEF, and the top
+of run 034. Each layout is read against the netlist that it was
 built from, which has the planned size of its level. A cell of that netlist is
 found by its name, and a cell that the layout added is classed by the name the
 router gave it. "Kept" counts the synthesised cells still in the layout, under
@@ -201,12 +203,12 @@ Level        Synthesis  Kept    Buffers and repair  Hold   Clock tree  Placed  T
 ===========  =========  ======  ==================  =====  ==========  ======  =====  ======  ======
 bank group   28,074     27,687  5,045               3,910  224         36,866  2,833  36,651  21,366
 copy engine  32,645     30,674  9,138               8,755  517         49,084  3,387  38,972  31,437
-top          13,027     13,002  8,974               2,841  323         25,140  4,079  36,267  14,342
+top          12,893     12,810  9,091               2,343  385         24,629  4,079  36,431  13,979
 ===========  =========  ======  ==================  =====  ==========  ======  =====  ======  ======
 
 The placed cells exceed the planned size by 31% in the bank group, 50% in the
-copy engine and 93% in the top. The unit holds 221,688 placed cells, and
-240,486 with the taps.
+copy engine and 91% in the top. The unit holds 221,177 placed cells, and
+239,975 with the taps.
 
 3 Clocks, resets and modes
 ==========================
@@ -1277,7 +1279,7 @@ them taken as registers, was 160.3 mW. The planned size has 33% more cells,
 but its registers are 22% of them, so the estimate rises by 3%.
 
 The sign-off power of each level, at the typical corner with the activity of
-the workload test, is listed below in mW against the estimate (run 033). The
+the workload test, is listed below in mW against the estimate (run 034). The
 top's own figure is its sign-off power less the power that its sign-off gives
 its partitions, and the unit's adds the four bank groups.
 
@@ -1285,10 +1287,10 @@ its partitions, and the unit's adds the four bank groups.
 Level          Estimate  Sign-off  Cells and   Macros  Run
                                    clock tree
 =============  ========  ========  ==========  ======  ===============================================
-top            7.2       9.6       9.6         0       run 033
-bank group     34.5      35.7      10.3        25.4    run 026's layout, run 033's sign-off
-copy engine    20.5      25.5      10.0        15.5    run 033
-unit           165.7     177.7     60.7        117.1
+top            7.2       9.6       9.6         0       run 034
+bank group     34.5      35.7      10.3        25.4    run 026's layout, run 034's sign-off
+copy engine    20.5      25.5      10.0        15.5    run 033's layout, run 034's sign-off
+unit           165.7     177.8     60.7        117.1
 =============  ========  ========  ==========  ======  ===============================================
 
 The cells and the clock tree come within 5% of the estimate in the unit (60.7
@@ -1298,10 +1300,10 @@ at 1.125 GHz. A bank SRAM reads 3.2 mW, close to its 3 mW. The copy engine's
 macros draw 15.5 mW against the 6 mW of the estimate, because the descriptor
 SRAM reads 3.2 mW and each tag register file 6.2 mW on its separate read and
 write clocks. The unit therefore draws 7.3% more than the estimate, about
-254 mA on each rail. The top's sign-off reads 179.25 mW for the unit, 1.5 mW
+254 mA on each rail. The top's sign-off reads 179.30 mW for the unit, 1.5 mW
 more, because it holds each partition at its configured power (36.0 mW for a
 bank group and 25.7 mW for the copy engine, 169.7 mW in all) and not at the
-partitions' own figures of run 033.
+partitions' own figures of run 034.
 
 12.2 IR-drop split
 ------------------
@@ -1319,16 +1321,16 @@ the top's vertical M7 straps with its own M6 straps, so its current travels
 only a fraction of the M7 strap pitch on M6 and below. Each of the 40 VSS pads
 (section 12.3) carries about 5.9 mA, so the top's grid may have no more than
 about 2.4 ohm of effective resistance between a pad and the partition feeds
-that it serves. At the sign-off power of section 12.1 (run 033) the currents
+that it serves. At the sign-off power of section 12.1 (run 034) the currents
 are 254 mA for the unit, 51 mA for a bank group and 36 mA for the copy engine,
 and the top's grid may have 2.2 ohm.
 
 The drops read at sign-off are listed below against each share. The
-partitions' rows are their sign-off of run 033. The top's rows take each
+partitions' rows are their sign-off of run 034. The top's rows take each
 partition at the power that the top's sign-off configuration gives it. Since
 run 029 that is 36.0 mW for a bank group and 25.7 mW for the copy engine,
 their sign-off power in that run, 0.3 and 0.2 mW above their figures of run
-033. Run 028's top readings had 60.0 and 31.5 mW from runs that added the
+034. Run 028's top readings had 60.0 and 31.5 mW from runs that added the
 macro estimates on top of the SRAMs' Liberty views, 101.8 mW more than these
 configured powers.
 
@@ -1338,18 +1340,18 @@ Reading                                 Share   Power                VDD       V
 bank group, sign-off                    0.5%    35.7 mW              0.35%     0.26%
 copy engine, sign-off                   0.5%    25.5 mW              0.31%     0.22%
 top, sign-off (run 028)                 2.0%    281.2 mW (unit)      2.54%     3.18%
-top, sign-off (run 033)                 2.0%    179.3 mW (unit)      1.53%     1.91%
+top, sign-off (run 034)                 2.0%    179.3 mW (unit)      1.53%     1.91%
 top, ``make ir-spread`` (run 028)       2.0%    281.2 mW (unit)      0.92%     0.97%
-top, ``make ir-spread`` (trial)         2.0%    179.4 mW (unit)      0.73%     0.87%
+top, ``make ir-spread`` (run 034)       2.0%    179.3 mW (unit)      0.69%     0.91%
 ======================================  ======  ===================  ========  ========
 
 The split holds on every reading. Each partition uses at most 70% of its
 0.5%. Sign-off's own check of the top takes each partition's current in along
 one column through its middle and reads 1.91% on VSS, 96% of the top's share;
 the readings with the current spread over the partitions' columns use at
-most 49% of it. With the partitions at their sign-off power, the worst
+most 46% of it. With the partitions at their sign-off power, the worst
 partition and the top add up to 2.26% by sign-off's reading (0.35% and
-1.91%) and 1.2% by the spread one (0.35% and 0.87%), against the 2.5% limit.
+1.91%) and 1.3% by the spread one (0.35% and 0.91%), against the 2.5% limit.
 VSS is the weaker rail at sign-off because the VDD pads stand over every
 partition's centre column and the VSS pads 25 um off it, and because the top's
 M7 straps stand 4.8 um from the east groups' column on VSS against 0.6 um on

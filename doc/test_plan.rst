@@ -535,8 +535,8 @@ The sign-off mutant check listed the survivors below at its fixed seed. Each
 is answered by a case of section 3, by a proof of the mutated module against
 the original, or is listed as not answered with its reason. The bank group's
 RTL of run 024 gave a new draw, in which 5, 17 and 24 below became 6, 19 and
-27. The current draws leave bank group 6 and 27, copy engine 7 and top 10 and
-100. Every new case passes on the RTL and was seen to fail once with the
+27. The draws of run 034 leave bank group 6 and 12, copy engine 7 and top
+102. Every new case passes on the RTL and was seen to fail once with the
 mutation written by hand into a copy of the RTL, except where the table says
 otherwise. A proof is run by ``make mutant-proof-NAME``, which writes the
 mutant from the sed script in ``tests/cases/mutant_NAME`` into a copy of the
@@ -581,6 +581,8 @@ checker finds the difference.
        lost and its warp is not woken. In the older cases of this run an
        update met an empty credit count at bank 5 in two cycles, both behind
        a read-modify-write in flight to another word, which holds it anyway.
+       In the draws of runs 033 and 034 this mutation is bank group 12, and
+       it survives the bench: not answered (``signoff/pending``).
    * - bank group 17 (19 in the draw of run 024)
      - ``in_flight`` forced to 1 in ``sector_to_word`` of bank 0
      - ``conflicts``

@@ -9,7 +9,7 @@ barrier words that wake the warps waiting on them. It is built as a top
 (`acb`) over two hardened partitions: a bank group of eight banks placed four
 times (`bank_group`, two copies mirrored) and a copy engine (`copy_engine`).
 
-![Top level after routing (run 033)](doc/images/acb_routed.png)
+![Top level after routing (run 034)](doc/images/acb_routed.png)
 
 The four bank groups stand in the corners, the copy engine in the middle
 column, and the top's logic in the channels and the south strip that holds
@@ -17,33 +17,28 @@ every pin.
 
 ## Status
 
-The design as it stands is laid out and signed off at every level, except
-that the project's own flat timing check fails on its partition port budgets.
-Run 033, one `make signoff` from a clean clone into an empty build folder at
-commit 7b1de76, laid out the mended top and copy engine again, and gave
-SIGNOFF PASS at the bank group, the copy engine, the top and, for the
-error-bit ECO (an update that leaves no pending arrivals and a negative byte
-count sets bit 62 of the barrier word), the ECO'd bank group and the top over
-it (`runs/033_wait_order_relayout.rst`). The mend orders a warp's waits by the
-edge and lane at which they were taken, takes a wait's place in that order
-only in a cycle in which its lane is not killed, and performs every copy
-command taken before CE_CONTROL.enable falls. The bank group's layout is that
-of run 026, unchanged.
-
-Run 033 recorded its figures (`--record`), so it did not apply the release
-bars; release 1.0 is not made.
+The design is laid out and signed off at every level, except that the
+project's own flat timing check fails on its partition port budgets. Run
+034, one `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean clone into an
+empty build folder at commit 0ae2306, gave SIGNOFF PASS at the bank group,
+the copy engine, the top and, for the error-bit ECO (an update that leaves no
+pending arrivals and a negative byte count sets bit 62 of the barrier word),
+the ECO'd bank group and the top over it (`runs/034_held_wait_release.rst`).
+The bank group's layout is that of run 026 and the copy engine's that of run
+033, each laid out again by run 034 with an equal DEF. Run 034 recorded its
+figures, so it did not apply the release bars, and release 1.0 is not made.
 
 ## Targets and results
 
-Every figure below comes from run 033 (`runs/033_wait_order_relayout.rst`)
+Every figure below comes from run 034 (`runs/034_held_wait_release.rst`)
 unless the row names another run. Setup and hold are estimates, since the
 SRAM views are typical only with a 10% derate (specification, section 3.1).
 
 | Target | Limit | Measured |
 |---|---|---|
-| Setup at SS, 5% OCV, 27 ps uncertainty | >= 0 | bank group +4.2 ps, copy engine +21.8 ps, top +25.2 ps; flat over all levels +26.5 ps |
-| Hold, 8 ps uncertainty | >= 0 | bank group +16.8 ps, copy engine +12.0 ps, top +3.5 ps (FF); flat +17.8 ps (SS), +6.2 ps (FF) |
-| Partition port budgets, flat | every row met | 184 of 696 rows over (worst -330.0 ps); not met, see below |
+| Setup at SS, 5% OCV, 27 ps uncertainty | >= 0 | bank group +4.2 ps, copy engine +21.8 ps, top +31.0 ps; flat over all levels +26.5 ps |
+| Hold, 8 ps uncertainty | >= 0 | bank group +16.8 ps, copy engine +12.0 ps, top +5.9 ps (FF); flat +22.3 ps (SS), +5.6 ps (FF) |
+| Partition port budgets, flat | every row met | 173 of 696 rows over (worst -352.7 ps); not met, see below |
 | Routing, DRC, LVS | clean | pass at every level |
 | Slew, capacitance, fanout | library limits | pass at every level |
 | Static IR drop, 2.5% per rail | 2.0% top, 0.5% each partition | top 1.53% (VDD), 1.91% (VSS); bank group 0.35%; copy engine 0.31% |
@@ -52,43 +47,41 @@ SRAM views are typical only with a 10% derate (specification, section 3.1).
 | Load latency, conflict-free | <= 7 cycles | 6 |
 | Copy rate at 128 cycles of fabric latency | >= 64 B/cycle | 64 |
 | Wake after the last sector | <= 13 cycles | 11 (worst 13 over seeds 1 to 10, run 011) |
-| Mutants | sign-off's bars | bank group 93.3%, copy engine 96.7%, top 100% (control 90.0%) |
-| SLVT share | <= 25% | bank group 15.2%, copy engine 8.3%, top 12.2% |
+| A warp's next wait after a held one | the specification's 7 cycles (section 8.3) | 7, from one lane and across lanes (bench case `wait_spacing_exact`) |
+| Mutants | sign-off's bars | bank group 93.3%, copy engine 96.7%, top 100% (control 95.0%) |
+| SLVT share | <= 25% | bank group 15.2%, copy engine 8.3%, top 15.1% |
 | Utilisation after routing | 54% and 52%, within 1 point | bank group 53.53%, copy engine 52.91% |
 | Outline | about 2:1, long side south | 494.856 x 233.280 um (2.12:1), at the frozen die areas |
 | Top channels | <= 12 um | 11.904 um widest |
-| Cells | about 119,000 | 221,688 placed in the routed layouts, 240,486 with the taps (specification, section 2.2); 157,968 at synthesis |
+| Cells | about 119,000 | 221,177 placed in the routed layouts, 239,975 with the taps (specification, section 2.2); 157,834 at synthesis |
 | Scan | every chain shifts | every chain of every level (12 at the top), 0 mismatches |
 | Control outputs after reset | known | all 7 |
 
 ## Closed and open
 
-Closed at commit 7b1de76 (run 033): sign-off of every level of the closed
+Closed at commit 0ae2306 (run 034): sign-off of every level of the closed
 design and of the error-bit ECO, and the own checks other than the port
-budgets of flat timing.
+budgets of flat timing. No script or patch of an ECO or a metal change was
+left unneeded by the new layout: the error-bit ECO runs on the unchanged bank
+group as before, and the top's flow has no patches of its own instances.
 
 Open, each with its record:
 
-* Flat timing fails on its port budgets: 184 of 696 partition port budget
-  rows are over (109 in the functional mode, 75 in shift), although setup and
-  hold are met across the hierarchy in both modes at SS and FF. The check
-  could not fail before commit 8fd2918, so the budgets were never judged;
-  they are neither re-derived nor met (`signoff/pending`, row flat-budgets).
-* The top's global route has 342 gcell edges over their adjusted capacity on
+* Flat timing fails on its port budgets: 173 of 696 partition port budget
+  rows are over (102 in the functional mode, 71 in shift), although setup and
+  hold are met across the hierarchy in both modes at SS and FF. The budgets
+  are neither re-derived nor met (`signoff/pending`, row flat-budgets).
+* The top's global route has 341 gcell edges over their adjusted capacity on
   the placer's seed of record (none in run 030), all with free tracks, nearly
   all in the south strip between x = 150 and 250 um, west of the copy engine;
-  detailed routing is clean. Seeds 2 and
-  3 were not tried on this layout (run 033, review F-9).
+  detailed routing is clean. Seeds 2 and 3 were not tried on this layout
+  (review F-9).
 * VSS meets the top's drop share by 0.09 points (1.91% against 2.0%); denser
   M7 straps would mend it but cost the strip's route (run 029, review F-8).
-* Two surviving mutants are not answered by a test or a proof (copy engine
-  7, top control 102); `signoff/pending` lists them with their reasons. The
-  top's control survivor 94 of run 033 is killed by a bench case added after
-  the run, so the bench, coverage and mutant figures at the head are those
-  of CI.
-* A warp's next wait launches 7 or 8 cycles after the previous one, since a
-  held wait is retried every two cycles (specification, section 8.3).
-* Release 1.0 is not made: run 033 recorded its figures and did not apply the
+* Three surviving mutants are not answered by a test or a proof (bank group
+  12, copy engine 7, top control 102); `signoff/pending` lists them with
+  their reasons.
+* Release 1.0 is not made: run 034 recorded its figures and did not apply the
   release bars.
 
 ## Building
