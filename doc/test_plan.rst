@@ -403,7 +403,11 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        and then one edge apart, with a load behind them, and a wait of the
        warp from lane 6 after them. Waits of warps 0 to 7 from every lane
        into the banks of group 0 in one edge, and a second wait of warp 7
-       from lane 7 into group 1 an edge later, which must stand. Two waits of
+       from lane 7 into group 1 an edge later, which must stand. Passing
+       waits of one warp from idle, three from lane 2 at consecutive edges and
+       two from lanes 1 and 4 an edge apart, each exactly 7 cycles after the
+       one before, and a wait of another warp behind two of them on lane 2
+       exactly 2 cycles after the second. Two waits of
        one warp from two lanes, one of which loses a bank to a higher lane
        and replays, with either wait registering: seven directed rounds with
        the other wait in the same edge or up to two edges later, and 40
