@@ -430,6 +430,10 @@ section 4 (cases 1 to 6 of the second review). The runs are listed below.
        its barrier in that bank while lanes 6 and 7 register waits in that
        bank and a second one and lanes 0 to 5 complete barriers in the other
        six, with the response released at eight offsets into the flood.
+       For every group, a one-sector copy whose only update completes its
+       barrier in bank 5 while lane 5 completes a barrier in that bank, lane
+       6 registers waits there and lanes 0 to 4 and 7 complete barriers in
+       six other banks, with the response released at four offsets.
        Six copies on six barriers at once, two of them waiting for a barrier
        slot. Nine copies on one barrier back to back (72 KB through one slot).
        Descriptor lines whose cache index differs in bit 5 alone, in turn.
@@ -586,7 +590,24 @@ checker finds the difference.
        update met an empty credit count at bank 5 in two cycles, both behind
        a read-modify-write in flight to another word, which holds it anyway.
        In the draws of runs 033 and 034 this mutation is bank group 12, and
-       it survives the bench: not answered (``signoff/pending``).
+       the case above no longer kills it: with added prints in a copy of the
+       RTL, bank 5 of group 1 still held three credits when the update
+       arrived at each of the eight offsets, so registrations from one lane
+       did not fill the queue. A further case in the same run fills
+       bank 5 of every group with completions instead. Lane 5 completes a
+       barrier in that bank 24 times, lane 6 registers 16 waits there, and
+       lanes 0 to 4 and 7 complete barriers in six other banks, while a
+       one-sector copy's only update is released at offsets 0 to 3. Bank 5
+       then pops in pairs a few cycles apart and its read-modify-writes
+       leave the pipeline in between, so the update meets it with no credit,
+       no pop and nothing in flight. With the mutation written by hand into
+       bank 5 of each group and the RTL's assertions compiled out, the update
+       is let in at the first offset of group 0, its completion is pushed
+       into the full queue and lost, and the run fails (copies not finished
+       after 2000 cycles). Offsets 0 to 2 each failed alone in groups 0 and
+       2. The sign-off mutant check of the bank group, rerun with this
+       bench, lists 12 as caught in ``pressure`` (29 of 30, with 6 left to
+       its proof).
    * - bank group 17 (19 in the draw of run 024)
      - ``in_flight`` forced to 1 in ``sector_to_word`` of bank 0
      - ``conflicts``

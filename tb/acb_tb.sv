@@ -4606,6 +4606,80 @@ module acb_tb;
     end
   endtask
 
+  // A one-sector copy completes its barrier in bank 5 of group g while lane 5
+  // floods that bank with completions and lane 6 with registrations, and six
+  // other banks crowd the merge with completions. Bank 5 pops in pairs a few
+  // cycles apart and its arrivals leave the pipeline in between, so the
+  // update can meet the bank with no credit, no pop and no read-modify-write
+  // in flight. An update let in there pushes into a full queue, and the
+  // copy's completion or a registration is lost.
+  task automatic update_without_credit(int g, int offset);
+    cmd_t        c;
+    logic [12:0] wait_bar[16];
+    logic [12:0] noise[BANKS];
+    int          warp[16];
+    int          first;
+    int          due;
+    int          waited;
+
+    for (int k = 0; k < 16; k++) begin
+      wait_bar[k] = word_addr(100 + k, g, 5);
+      warp[k]     = k;
+      push(k % LANES, mk(OP_BAR_INIT, 0, wait_bar[k], 64'd1, 8'hFF));
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      noise[b] = word_addr(140, g, b);
+      push(b, mk(OP_BAR_INIT, 0, noise[b], 64'd1, 8'hFF));
+    end
+    wait_lanes(500);
+
+    c = mk_cmd(42'h90_0002, 0, 160 + 8 * g + offset, 0, int'(word_addr(COPY_ROW0 + 26, (g + 1) % GROUPS, 0)),
+               int'(word_addr(150 + offset, g, 5)));
+    hold_data = 1;
+    first     = copies.size();
+    copy_with_waiter(c, cmd_bytes(c), 40, 0);
+    waited = 0;
+    while (!reads_issued(first) || pend.size() == 0) begin
+      ticks(1);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("read of the held copy on 0x%04h not issued", c.barrier));
+      end
+    end
+    ticks(2);
+
+    for (int l = 0; l < LANES; l++) begin
+      if (l != 6) begin
+        for (int n = 0; n < 24; n++) begin
+          push(l, mk(OP_BAR_ARRIVE, l, noise[l], 64'd0, 8'hFF));
+        end
+      end
+    end
+    for (int k = 0; k < 16; k++) begin
+      push(6, mk_exact(OP_BAR_WAIT, warp[k], wait_bar[k], 64'(phase_of(wait_bar[k])), 64'd0));
+    end
+    ticks(14);
+    hold_data = 0;
+    due       = cycle + offset;
+    foreach (pend[i]) begin
+      pend[i].hold = 0;
+      pend[i].due  = due;
+    end
+    wait_copies(2000);
+    wait_lanes(2000);
+
+    for (int k = 0; k < 16; k++) begin
+      if (wstate[warp[k]] != WS_REG) begin
+        fail($sformatf("wait of warp %0d on 0x%04h is not registered after the flood", warp[k], wait_bar[k]));
+      end
+      push(k % LANES, mk(OP_BAR_ARRIVE, 0, wait_bar[k], 64'd0, 8'hFF));
+    end
+    wait_lanes(500);
+    for (int k = 0; k < 16; k++) begin
+      wait_warp(warp[k], 500);
+    end
+  endtask
+
   task automatic test_pressure();
     fill_memory(12, 0, 0);
     while (cycle < quiet_end_tick) begin
@@ -4648,6 +4722,11 @@ module acb_tb;
     for (int x = 0; x < BANKS; x++) begin
       for (int offset = 0; offset < 8; offset++) begin
         update_at_full_queue(x % 2, x, offset);
+      end
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int offset = 0; offset < 4; offset++) begin
+        update_without_credit(g, offset);
       end
     end
 
