@@ -544,7 +544,7 @@ is answered by a case of section 3, by a proof of the mutated module against
 the original, or is listed as not answered with its reason. The bank group's
 RTL of run 024 gave a new draw, in which 5, 17 and 24 below became 6, 19 and
 27. The draws of run 034 leave bank group 6 and 12, copy engine 7 and top
-102. Every new case passes on the RTL and was seen to fail once with the
+102, and the bench at the head kills bank group 12. Every new case passes on the RTL and was seen to fail once with the
 mutation written by hand into a copy of the RTL, except where the table says
 otherwise. A proof is run by ``make mutant-proof-NAME``, which writes the
 mutant from the sed script in ``tests/cases/mutant_NAME`` into a copy of the

@@ -191,5 +191,6 @@ The flat-timing lines begin as follows.
 * The top's global route has 341 gcell edges over their adjusted capacity
   (342 in run 033), all with free tracks; the placer's seeds 2 and 3 were not
   tried.
-* Bank group survivor 12 (the credit check of bank 5's update) survives the
-  bench in runs 033 and 034, and no case or proof answers it.
+* Bank group survivor 12 (the credit check of bank 5's update) survived the
+  bench of runs 033 and 034. A case of the pressure run added after this run
+  kills it (Lorient-ACB Test Plan, section 5).

@@ -48,7 +48,7 @@ SRAM views are typical only with a 10% derate (specification, section 3.1).
 | Copy rate at 128 cycles of fabric latency | >= 64 B/cycle | 64 |
 | Wake after the last sector | <= 13 cycles | 11 (worst 13 over seeds 1 to 10, run 011) |
 | A warp's next wait after a held one | the specification's 7 cycles (section 8.3) | 7, from one lane and across lanes (bench case `wait_spacing_exact`) |
-| Mutants | sign-off's bars | bank group 93.3%, copy engine 96.7%, top 100% (control 95.0%) |
+| Mutants | sign-off's bars | bank group 93.3% (96.7% with the bench at the head, whose pressure run kills survivor 12), copy engine 96.7%, top 100% (control 95.0%) |
 | SLVT share | <= 25% | bank group 15.2%, copy engine 8.3%, top 15.1% |
 | Utilisation after routing | 54% and 52%, within 1 point | bank group 53.53%, copy engine 52.91% |
 | Outline | about 2:1, long side south | 494.856 x 233.280 um (2.12:1), at the frozen die areas |
@@ -78,9 +78,11 @@ Open, each with its record:
   (review F-9).
 * VSS meets the top's drop share by 0.09 points (1.91% against 2.0%); denser
   M7 straps would mend it but cost the strip's route (run 029, review F-8).
-* Three surviving mutants are not answered by a test or a proof (bank group
-  12, copy engine 7, top control 102); `signoff/pending` lists them with
-  their reasons.
+* Two surviving mutants are not answered by a test or a proof (copy engine
+  7, top control 102); `signoff/pending` lists them with their reasons. Bank
+  group survivor 12 of run 034 is killed by a case of the pressure run added
+  after the run, so the bank group's bench and mutant figures at the head are
+  those of the sign-off command's function checks (test plan, section 5).
 * Release 1.0 is not made: run 034 recorded its figures and did not apply the
   release bars.
 
