@@ -870,11 +870,12 @@ The wait that is next is held while an earlier ``BAR_WAIT`` of its warp has
 been launched and that wait's PASSED or REGISTERED event has not yet been
 applied to the wait table. A held wait is launched and cancelled through its
 lane's ``lane_kill`` in the next cycle. Its lane then keeps it unsent until
-that event is applied, and launches it again in the next cycle. A wait
-takes its place in the order only when it is launched in a cycle whose
-``lane_kill`` is 0. A replay of a wait that has taken its place passes the
-hold. A warp's wait events therefore reach the wait table in the order in
-which its waits were taken.
+that event is applied, and launches it again in the next cycle, or in the
+cycle after the cancel when the event was applied in the cycle of the held
+launch. A wait takes its place in the order only when it is launched in a
+cycle whose ``lane_kill`` is 0. A replay of a wait that has taken its place
+passes the hold. A warp's wait events therefore reach the wait table in the
+order in which its waits were taken.
 
 The order is one for the whole unit, so a held wait also holds the later waits
 of other warps. The next wait is known one cycle after a launch, so waits of
@@ -1023,7 +1024,9 @@ A replay after a stall costs 2 cycles on the lane (section 7.1). A ``BAR_WAIT``
 that is next in the wait order when it is sampled, and whose warp has no wait in
 flight, produces its event at the wait table 6 cycles after it is sampled. The
 next wait of the same warp, from its lane or another, launches 7 cycles after
-it. Waits of different lanes launch two cycles apart (section 7.2).
+it, or 8 when it is first launched 6 cycles after it, in the cycle in which that
+wait's event is applied. Waits of different lanes launch two cycles apart
+(section 7.2).
 
 A register access is acknowledged at a fixed ``cfg_clk`` edge while ``clk`` runs
 at its functional period (888 ps) and is out of reset. Counted from the edge at

@@ -544,9 +544,9 @@ is answered by a case of section 3, by a proof of the mutated module against
 the original, or is listed as not answered with its reason. The bank group's
 RTL of run 024 gave a new draw, in which 5, 17 and 24 below became 6, 19 and
 27. The draws of run 034 leave bank group 6 and 12, copy engine 7 and top
-102, and the bench at the head kills bank group 12. Every new case passes on the RTL and was seen to fail once with the
-mutation written by hand into a copy of the RTL, except where the table says
-otherwise. A proof is run by ``make mutant-proof-NAME``, which writes the
+102, and the bench at the head kills bank group 12. Every new case passes on
+the RTL and was seen to fail once with the mutation written by hand into a
+copy of the RTL, except where the table says otherwise. A proof is run by ``make mutant-proof-NAME``, which writes the
 mutant from the sed script in ``tests/cases/mutant_NAME`` into a copy of the
 module's file and fails unless the checker proves the mutant equal to the
 original from a reset of four cycles, the shortest that the specification
@@ -576,38 +576,22 @@ checker finds the difference.
        checker finds a difference, because the event registers, which have no
        reset, load in that cycle from the start mask that the reset has not
        yet set.
-   * - bank group 11
+   * - bank group 12 (11 before run 033)
      - ``!credits_empty`` forced to 1 in ``update_ok`` of bank 5
      - ``pressure``
-     - A one-sector copy's only update reaches each bank of groups 0 and 1
-       while lanes 6 and 7 fill that bank's event queue and another bank's
-       with registrations and lanes 0 to 5 crowd the merge with completions
-       in the other six banks, so the queue pops at most every few cycles.
-       The response is released at eight offsets, and at some of them the
-       update meets the bank with no room and no pop in that cycle. Let in,
-       it overfills the queue or lets the next waits in, a registration is
-       lost and its warp is not woken. In the older cases of this run an
-       update met an empty credit count at bank 5 in two cycles, both behind
-       a read-modify-write in flight to another word, which holds it anyway.
-       In the draws of runs 033 and 034 this mutation is bank group 12, and
-       the case above no longer kills it: with added prints in a copy of the
-       RTL, bank 5 of group 1 still held three credits when the update
-       arrived at each of the eight offsets, so registrations from one lane
-       did not fill the queue. A further case in the same run fills
-       bank 5 of every group with completions instead. Lane 5 completes a
-       barrier in that bank 24 times, lane 6 registers 16 waits there, and
-       lanes 0 to 4 and 7 complete barriers in six other banks, while a
-       one-sector copy's only update is released at offsets 0 to 3. Bank 5
-       then pops in pairs a few cycles apart and its read-modify-writes
-       leave the pipeline in between, so the update meets it with no credit,
-       no pop and nothing in flight. With the mutation written by hand into
-       bank 5 of each group and the RTL's assertions compiled out, the update
-       is let in at the first offset of group 0, its completion is pushed
-       into the full queue and lost, and the run fails (copies not finished
-       after 2000 cycles). Offsets 0 to 2 each failed alone in groups 0 and
-       2. The sign-off mutant check of the bank group, rerun with this
-       bench, lists 12 as caught in ``pressure`` (29 of 30, with 6 left to
-       its proof).
+     - Case ``update_without_credit`` fills bank 5 of every group: lane 5
+       completes a barrier in that bank 24 times and lane 6 registers 16
+       waits there, while lanes 0 to 4 and 7 complete barriers in six other
+       banks and a one-sector copy's only update is released at offsets 0 to
+       3. Bank 5 then pops in pairs a few cycles apart and its
+       read-modify-writes leave the pipeline in between, so the update meets
+       it with no credit, no pop and nothing in flight. The RTL holds the
+       update there; the mutant lets it in, its completion is pushed into the
+       full queue and lost, and the run fails (copies not finished after 2000
+       cycles). Seen so with the mutation written by hand into bank 5 of each
+       group and the RTL's assertions compiled out. The sign-off mutant check
+       of the bank group, run with this bench, lists 12 as caught in
+       ``pressure`` (29 of 30, with 6 left to its proof).
    * - bank group 17 (19 in the draw of run 024)
      - ``in_flight`` forced to 1 in ``sector_to_word`` of bank 0
      - ``conflicts``

@@ -192,5 +192,13 @@ The flat-timing lines begin as follows.
   (342 in run 033), all with free tracks; the placer's seeds 2 and 3 were not
   tried.
 * Bank group survivor 12 (the credit check of bank 5's update) survived the
-  bench of runs 033 and 034. A case of the pressure run added after this run
-  kills it (Lorient-ACB Test Plan, section 5).
+  bench of runs 033 and 034. The pressure run's older case, whose update
+  meets banks that lanes 6 and 7 fill with registrations, no longer reached
+  it: with added prints in a copy of the RTL, bank 5 of group 1 still held
+  three credits when the update arrived at each of its eight offsets, so
+  registrations from one lane did not fill the queue. A case added after this
+  run (``update_without_credit``) fills bank 5 with completions instead. With
+  the mutation written by hand into bank 5 of each group and the RTL's
+  assertions compiled out, offsets 0 to 2 each failed alone in groups 0 and
+  2, and the sign-off mutant check of the bank group, rerun with that bench,
+  lists 12 as caught (Lorient-ACB Test Plan, section 5).

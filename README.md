@@ -47,7 +47,7 @@ SRAM views are typical only with a 10% derate (specification, section 3.1).
 | Load latency, conflict-free | <= 7 cycles | 6 |
 | Copy rate at 128 cycles of fabric latency | >= 64 B/cycle | 64 |
 | Wake after the last sector | <= 13 cycles | 11 (worst 13 over seeds 1 to 10, run 011) |
-| A warp's next wait after a held one | the specification's 7 cycles (section 8.3) | 7, from one lane and across lanes (bench case `wait_spacing_exact`) |
+| A warp's next wait after a held one | the specification's 7 cycles, or 8 when first launched in the cycle of the earlier wait's event (section 8.3) | 7, from one lane and across lanes (bench case `wait_spacing_exact`); 8 when first launched 6 cycles after the earlier one |
 | Mutants | sign-off's bars | bank group 93.3% (96.7% with the bench at the head, whose pressure run kills survivor 12), copy engine 96.7%, top 100% (control 95.0%) |
 | SLVT share | <= 25% | bank group 15.2%, copy engine 8.3%, top 15.1% |
 | Utilisation after routing | 54% and 52%, within 1 point | bank group 53.53%, copy engine 52.91% |
