@@ -389,6 +389,25 @@ flat-budgets-bad-input:
 	  && grep -q "^FAIL func slow u_part_0 y output hold: outside over" $$log; \
 	then echo "flat budgets: the misses were caught"; exit 1; fi
 
+# Two placements of one partition share the budget of input a. One
+# arrives 100 ps after it and the other is required 50 ps before it, so no
+# one budget fits both. The target fails only when the script says so.
+FLAT_BUDGET_NO_FIT := $(FLOW_REPO)/tests/cases/flat_budget_no_fit
+
+.PHONY: flat-budgets-no-fit-input
+flat-budgets-no-fit-input:
+	rm -rf $(FLAT_BUILD)/budgets_no_fit
+	mkdir -p $(FLAT_BUILD)/budgets_no_fit
+	cp $(FLAT_BUDGET_NO_FIT)/*.tsv $(FLAT_BUDGET_NO_FIT)/*.rpt $(FLAT_BUILD)/budgets_no_fit
+	status=0; log=$(FLAT_BUILD)/budgets_no_fit/budgets.log; \
+	$(FLOW_PYTHON) $(FLOW_REPO)/scripts/flat_budgets.py --results $(FLAT_BUILD)/budgets_no_fit \
+	  --modes func --corners slow --budget flat_part=$(FLAT_BUDGET_NO_FIT)/budgets.toml \
+	  --summary $(FLAT_BUILD)/budgets_no_fit/summary.csv > $$log 2>&1 || status=$$?; \
+	cat $$log; \
+	if [ $$status = 1 ] && grep -q "^RESPLIT flat_part a input setup: no one budget fits, 150.0 ps short" $$log \
+	  && grep -q "^FIGURE budget_shares_over_that_fit 0" $$log; \
+	then echo "flat budgets: no one budget fits, as it should not"; exit 1; fi
+
 flat-budgets-good-input:
 	rm -rf $(FLAT_BUILD)/budgets_good
 	mkdir -p $(FLAT_BUILD)/budgets_good

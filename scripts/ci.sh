@@ -104,6 +104,7 @@ step_fails "scan-sim-bad-input" make --no-print-directory scan-sim-bad-input
 
 step_fails "flat-timing-bad-input" make --no-print-directory flat-timing-bad-input
 step_fails "flat-budgets-bad-input" make --no-print-directory flat-budgets-bad-input
+step_fails "flat-budgets-no-fit-input" make --no-print-directory flat-budgets-no-fit-input
 step "flat-budgets-good-input" make --no-print-directory flat-budgets-good-input
 step_fails "measure-vt-bad-input" make --no-print-directory measure-vt-bad-input
 step_fails "measure-clock-bad-input" make --no-print-directory measure-clock-bad-input

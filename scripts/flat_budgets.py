@@ -180,7 +180,8 @@ def gather(rows, path, budgets, clocks, mode, used, unbudgeted):
         uncertainty = uncertainty_of(clocks[module], "clk", mode, f"the budget file of {module}")
         for check, result in judge(row, bounds, uncertainty, path).items():
             key = (row["instance"], entry, row["direction"], check)
-            group = groups.setdefault(key, {"group": set(), "bits": 0, "untimed": 0, "results": []})
+            group = groups.setdefault(key, {"module": module, "group": set(), "bits": 0, "untimed": 0,
+                                            "results": []})
             group["group"].add(row["group"])
             group["bits"] += 1
             if result is None:
@@ -188,6 +189,22 @@ def gather(rows, path, budgets, clocks, mode, used, unbudgeted):
             else:
                 group["results"].append(result)
     return groups
+
+
+# Every instance of a module, in every mode and corner, shares one budget
+# for each port group and check. Giving the outside share d ps more adds d
+# to each outside margin and takes d from each inside one, so one budget
+# fits every bit only if d can be at least the worst outside shortfall and
+# at most the worst inside margin.
+def resplit(groups, shares):
+    for (instance, entry, direction, check), group in groups.items():
+        if group["results"]:
+            share = shares.setdefault((group["module"], entry, direction, check),
+                                      {"outside": [], "inside": [], "over": False})
+            share["outside"].extend(result["outside"] for result in group["results"])
+            share["inside"].extend(result["inside"] for result in group["results"])
+            share["over"] |= any(verdict(result["outside"], result["inside"]) != "met"
+                                 for result in group["results"])
 
 
 def worst(results, key, pick):
@@ -245,6 +262,7 @@ def main():
             clocks[module] = clock_entries
 
         records = []
+        shares = {}
         used = {}
         unbudgeted = set()
         reports = []
@@ -272,7 +290,9 @@ def main():
                 rows = read_table(ports_path, PORT_COLUMNS)
                 if any(row["mode"] != mode or row["corner"] != corner for row in rows):
                     raise InputError(f"{ports_path} holds rows of another mode or corner")
-                found = summarise(gather(rows, ports_path, budgets, clocks, mode, used, unbudgeted), mode, corner)
+                groups = gather(rows, ports_path, budgets, clocks, mode, used, unbudgeted)
+                resplit(groups, shares)
+                found = summarise(groups, mode, corner)
                 if not found:
                     raise InputError(f"{ports_path} has no port with a budget")
                 records.extend(found)
@@ -330,6 +350,22 @@ def main():
               f"{record['outside_margin_ps'] or '-'}, inside {record['inside_margin_ps'] or '-'})")
     if unbudgeted:
         print(f"NOTE ports without a budget, not compared: {', '.join(sorted(unbudgeted))}")
+
+    # Budgets over somewhere, and whether moving them alone would serve
+    fitting = 0
+    over_shares = {key: share for key, share in shares.items() if share["over"]}
+    for (module, entry, direction, check), share in sorted(over_shares.items()):
+        least = -min(share["outside"])
+        most = min(share["inside"])
+        if least <= most:
+            fitting += 1
+            print(f"RESPLIT {module} {entry} {direction} {check}: one budget fits, the outside share "
+                  f"changed by {least:+.1f} to {most:+.1f} ps")
+        else:
+            print(f"RESPLIT {module} {entry} {direction} {check}: no one budget fits, {least - most:.1f} ps "
+                  f"short (outside needs {least:.1f}, inside has {most:.1f})")
+    print(f"FIGURE budget_shares_over {len(over_shares)}")
+    print(f"FIGURE budget_shares_over_that_fit {fitting}")
     print(f"flat_budgets: summary in {arguments.summary}")
 
     # Misses and verdict
