@@ -830,7 +830,11 @@ The following are not checked, or are checked only through their effects.
   and fails on any negative setup or hold WNS, and on any partition port
   budget that is exceeded inside or outside the partition or has no timed path
   to judge it. It is seen to fail on one mode and corner with both WNS negative
-  and two budgets exceeded (``make flat-budgets-bad-input``).
+  and two budgets exceeded (``make flat-budgets-bad-input``). For each port
+  group over its budget it also reports whether one budget could serve every
+  placement, bit, mode and corner if the budget were moved alone, and it is
+  seen to report a group that no one budget fits
+  (``make flat-budgets-no-fit-input``).
 * Copies whose tile wraps the 48-bit global address or the 13-bit
   destination address are not run.
 * ``wake_latency_cycles`` is the worst case over the twelve phases of window 3

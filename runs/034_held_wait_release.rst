@@ -187,6 +187,12 @@ The flat-timing lines begin as follows.
   before and after the ECO, and ``make signoff`` therefore ended with an
   error (``make: *** [Makefile:95: signoff] Error 1``) after building every
   hand-off view.
+* The budget script of commit 6c18610, run again on this run's flat results,
+  finds 39 port groups over somewhere. Moving the budget alone would serve 27
+  of them, and 12 fit no one budget over the four bank-group placements and
+  all their bits. The worst is the near group's ``far_req_in_*`` setup,
+  189.7 ps short, where the outside needs 309.3 ps more and the inside has
+  119.6 ps to spare.
 * Run 034 recorded its figures and did not apply the release bars.
 * The top's global route has 341 gcell edges over their adjusted capacity
   (342 in run 033), all with free tracks; the placer's seeds 2 and 3 were not

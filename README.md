@@ -70,7 +70,14 @@ Open, each with its record:
 * Flat timing fails on its port budgets: 173 of 696 partition port budget
   rows are over (102 in the functional mode, 71 in shift), although setup and
   hold are met across the hierarchy in both modes at SS and FF. The budgets
-  are neither re-derived nor met (`signoff/pending`, row flat-budgets).
+  are neither re-derived nor met (`signoff/pending`, row flat-budgets). Read
+  again by the budget script of commit 6c18610, run 034's flat results have 39
+  port groups over somewhere, of which 27 would fit with their budget moved
+  alone. The other 12 fit no one budget over the four bank-group placements
+  and all their bits: the eight port groups of the crossing lanes, the bank
+  group's `lane_req_*` (setup and hold), the engine's `applied_*` (setup) and
+  its `sector_*` outputs (hold, 7.5 ps short). Those need a split by lane or
+  placement, or a change of the paths.
 * The top's global route has 341 gcell edges over their adjusted capacity on
   the placer's seed of record (none in run 030), all with free tracks, nearly
   all in the south strip between x = 150 and 250 um, west of the copy engine;
