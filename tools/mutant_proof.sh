@@ -5,13 +5,16 @@
 
 set -euo pipefail
 
-# Case folder, RTL file, module, reset as name=value, and work folder. The
-# tools, libraries and budgets come from tools/tools.mk.
+# Case folder, RTL file, top module, reset as name=value, and work folder. The
+# tools, libraries and budgets come from tools/tools.mk. MUTANT_EXTRA_FILES
+# names the RTL read unchanged beside the file on both sides, such as the
+# modules around it and a wrapper that is the top.
 case_dir=$1
 file=$2
 top=$3
 reset=$4
 out=$5
+extra=${MUTANT_EXTRA_FILES:-}
 
 rm -rf "$out"
 mkdir -p "$out/in"
@@ -36,10 +39,10 @@ cat "$out/mutation.diff"
 # Reference of the original and netlist of the mutant
 # ------------------------------------------------------------------------------
 
-$SYNTHESIS ref --top "$top" -o "$out/in/reference.v" "$MUTANT_PACKAGE" "$out/original.sv" \
+$SYNTHESIS ref --top "$top" -o "$out/in/reference.v" "$MUTANT_PACKAGE" "$out/original.sv" $extra \
     > "$out/reference.log" 2>&1 || { tail -20 "$out/reference.log"; exit 1; }
 
-MUTANT_TOP=$top MUTANT_FILES="$MUTANT_PACKAGE $out/mutant.sv" MUTANT_NETLIST=$out/in/mutant.v \
+MUTANT_TOP=$top MUTANT_FILES="$MUTANT_PACKAGE $out/mutant.sv $extra" MUTANT_NETLIST=$out/in/mutant.v \
     $SYNTHESIS tools/mutant_synth.tcl > "$out/synth.log" 2>&1 || { tail -20 "$out/synth.log"; exit 1; }
 
 # ------------------------------------------------------------------------------

@@ -216,6 +216,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # module. Each case's sed script writes the mutant into a copy of the RTL
 # file, and the proof compares the original module with the mutant's
 # netlist from a reset held for four cycles, the shortest one allowed.
+# MUTANT_EXTRA_NAME, where a case sets it, lists RTL read unchanged on both
+# sides beside the mutated file, and MUTANT_TOP_NAME may then be a wrapper
+# of the case's folder that holds the module in its context.
 MUTANT_PROOFS       = event_merge
 MUTANT_BUILD       ?= $(TOOLS_BUILD)/mutant_proof
 MUTANT_PACKAGE      = rtl/acb_pkg.sv
@@ -241,7 +244,7 @@ MUTANT_RESET_update_fifo_tail = in_reset=1
 define mutant_proof_run
 SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) MUTANT_LIBS="$(SYNTH_CELL_LIBS)" \
 MUTANT_PACKAGE=$(MUTANT_PACKAGE) MUTANT_RESET_CYCLES=$(MUTANT_RESET_CYCLES) \
-EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) \
+EQ_THREADS=$(EQ_THREADS) EQ_BUDGET_S=$(EQ_BUDGET_S) MUTANT_EXTRA_FILES="$(MUTANT_EXTRA_$(2))" \
 bash tools/mutant_proof.sh $(1) $(MUTANT_FILE_$(2)) $(MUTANT_TOP_$(2)) $(MUTANT_RESET_$(2)) $(3)
 endef
 
