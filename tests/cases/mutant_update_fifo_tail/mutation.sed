@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# mutation.sed: top mutant 100 in a group's update queue
+# mutation.sed: top survivor 102 in a group's update queue
 # ------------------------------------------------------------------------------
 
 # Entry 7 takes the pins when it is already taken instead of when it is free
