@@ -219,7 +219,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # MUTANT_EXTRA_NAME, where a case sets it, lists RTL read unchanged on both
 # sides beside the mutated file, and MUTANT_TOP_NAME may then be a wrapper
 # of the case's folder that holds the module in its context.
-MUTANT_PROOFS       = event_merge
+MUTANT_PROOFS       = event_merge update_fifo_tail
 MUTANT_BUILD       ?= $(TOOLS_BUILD)/mutant_proof
 MUTANT_PACKAGE      = rtl/acb_pkg.sv
 MUTANT_RESET_CYCLES = 4
@@ -228,17 +228,22 @@ MUTANT_FILE_event_merge  = rtl/acb_bg_event_merge.sv
 MUTANT_TOP_event_merge   = acb_bg_event_merge
 MUTANT_RESET_event_merge = in_reset=1
 
+# The queue's own pins can fill it, so it is proved inside a wrapper that
+# feeds it from the copy engine's byte fold, whose registered full flag
+# decides every push. One reset input stands for the engine's and the
+# group's reset stages, which both register the top's synchronized reset.
+MUTANT_FILE_update_fifo_tail  = rtl/acb_bg_update_fifo.sv
+MUTANT_EXTRA_update_fifo_tail = rtl/acb_ce_byte_fold.sv tests/cases/mutant_update_fifo_tail/update_path.sv
+MUTANT_TOP_update_fifo_tail   = update_path
+MUTANT_RESET_update_fifo_tail = reset_n=0
+
 # Survivors that are not equal to their modules, kept as listed misses:
 # their targets fail with the difference
-MUTANT_OPEN = setup_plane_row update_fifo_tail
+MUTANT_OPEN = setup_plane_row
 
 MUTANT_FILE_setup_plane_row  = rtl/acb_ce_setup.sv
 MUTANT_TOP_setup_plane_row   = acb_ce_setup
 MUTANT_RESET_setup_plane_row = reset_n=0
-
-MUTANT_FILE_update_fifo_tail  = rtl/acb_bg_update_fifo.sv
-MUTANT_TOP_update_fifo_tail   = acb_bg_update_fifo
-MUTANT_RESET_update_fifo_tail = in_reset=1
 
 # $(1) case folder, $(2) the case's name in MUTANT_PROOFS or MUTANT_OPEN, $(3) work folder
 define mutant_proof_run
@@ -259,7 +264,7 @@ endef
 
 $(foreach proof,$(MUTANT_PROOFS) $(MUTANT_OPEN),$(eval $(call mutant_rules,$(proof))))
 
-.PHONY: mutant-proofs mutant-proof-bad-input
+.PHONY: mutant-proofs mutant-proof-bad-input mutant-proof-update_fifo_tail-bad-input
 
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 
@@ -272,6 +277,15 @@ mutant-proof-bad-input:
 	if test "$$(cat $(MUTANT_BUILD)/bad_input/status 2>/dev/null)" = 1 \
 	  && grep -q "Verdict: NOT-EQUIVALENT" $(MUTANT_BUILD)/bad_input/check.log; \
 	then echo "mutant proof: the mutant of bit 7 was caught"; exit 1; fi
+
+# The case inverts the tail term of entry 5 in the same wrapper. The byte
+# fold lets the queue reach six entries, so a push into entry 5 is lost. The
+# target fails when the checker finds the difference, as above.
+mutant-proof-update_fifo_tail-bad-input:
+	-$(call mutant_proof_run,tests/cases/mutant_update_fifo_tail_bad,update_fifo_tail,$(MUTANT_BUILD)/update_fifo_tail_bad)
+	if test "$$(cat $(MUTANT_BUILD)/update_fifo_tail_bad/status 2>/dev/null)" = 1 \
+	  && grep -q "Verdict: NOT-EQUIVALENT" $(MUTANT_BUILD)/update_fifo_tail_bad/check.log; \
+	then echo "mutant proof: the mutant of entry 5 was caught"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Flat timing
