@@ -83,6 +83,7 @@ step_fails "vt-share-bad-input" python3 scripts/vt_share.py tests/cases/vt_share
 step_fails "size-tables-bad-input" make --no-print-directory size-tables-bad-input
 step "mutant-proofs" make --no-print-directory mutant-proofs
 step_fails "mutant-proof-bad-input" make --no-print-directory mutant-proof-bad-input
+step_fails "mutant-proof-update_fifo_tail-bad-input" make --no-print-directory mutant-proof-update_fifo_tail-bad-input
 
 # ------------------------------------------------------------------
 # Bank group through global placement with its scan chains, its checks,
