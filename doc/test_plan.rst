@@ -544,13 +544,17 @@ is answered by a case of section 3, by a proof of the mutated module against
 the original, or is listed as not answered with its reason. The bank group's
 RTL of run 024 gave a new draw, in which 5, 17 and 24 below became 6, 19 and
 27. The draws of run 034 leave bank group 6 and 12, copy engine 7 and top
-102, and the bench at the head kills bank group 12. Every new case passes on
+102. The bench at the head kills bank group 12, and a proof in its context
+answers top 102. Every new case passes on
 the RTL and was seen to fail once with the mutation written by hand into a
-copy of the RTL, except where the table says otherwise. A proof is run by ``make mutant-proof-NAME``, which writes the
-mutant from the sed script in ``tests/cases/mutant_NAME`` into a copy of the
-module's file and fails unless the checker proves the mutant equal to the
-original from a reset of four cycles, the shortest that the specification
-allows. ``make mutant-proof-bad-input`` gives it the same term written into bit
+copy of the RTL, except where the table says otherwise. A proof is run by
+``make mutant-proof-NAME``, which writes the mutant from the sed script in
+``tests/cases/mutant_NAME`` into a copy of the module's file and fails unless
+the checker proves the mutant equal to the original from a reset of four
+cycles, the shortest that the specification allows. Where the module alone is
+not equal, the proof's top is a wrapper in the case's folder that holds the
+module with the unchanged RTL that drives it, and leaves every other input
+free. ``make mutant-proof-bad-input`` gives it the same term written into bit
 7 of the event merge's order, which the start mask keeps in use, and the
 checker finds the difference.
 
@@ -724,28 +728,36 @@ checker finds the difference.
        no-op by its number, and lane 6 sent only op code 6. Every lane 1 to 7
        now sends all three kinds into every group. With the mutation, lane
        0's load of 0x06de returned after 7 cycles instead of 6.
-   * - top 100, draw of run 025
+   * - top 102 (100 in the draw of run 025)
      - ``!kept[i]`` inverted for entry 7 in the tail of bank group 1's update
        queue
-     - none
-     - Not answered. The mutant is not equal to its module, and no stimulus
-       at the unit's pins reaches it. The mutated tail differs only when
-       seven entries are kept after a pop, where a push is lost instead of
-       written into entry 7, or when all eight are taken, where entry 7 loads
-       the pins. ``make mutant-proof-update_fifo_tail`` fails with a
-       difference, because the queue's own pins can fill it. In the unit the copy engine
-       registers ``update_full`` and then its update, so a push at edge *k*
-       was decided on a flag that showed at most three entries after edge
-       *k* - 3, and the queue never holds more than six. The specification
-       lets an engine send four updates after the flag rises (Lorient-ACB
-       Specification, section 5.8), so entries 6 and 7 are part of the
-       queue's contract but are never filled here. The bank group's own draw
-       uses this bench, so the same holds there. A count added to a copy of
-       the RTL read at most six entries, in group 1 in the ``copies`` run,
-       three in group 1 in the ``pressure`` run and at most two in every other
-       group and run. With the mutation written into that copy for group 1
-       alone, every run passed.
-   * - top 102
+     - proof
+     - Equivalent after reset in its context, proved by ``make
+       mutant-proof-update_fifo_tail`` (26 s on three threads at commit
+       3248597). The mutated tail differs only when seven entries are kept
+       after a pop, where a push is lost instead of written into entry 7, or
+       when all eight are taken, where entry 7 loads the pins. The queue alone is not equal to the mutant, because its own pins
+       can fill it, so the proof's top is the wrapper ``update_path`` in the
+       case's folder. It holds the copy engine's byte fold
+       (``acb_ce_byte_fold``), which registers ``update_full`` and then its
+       update, and group 1's queue (``acb_bg_update_fifo``), both unchanged
+       and joined as the engine and the top join them, with nothing between.
+       Every other input is free: the byte fold's slot, issue, walk and write
+       inputs from the rest of the engine, the full flags of groups 0, 2 and
+       3, and the queue's ``pop`` from the banks. The engine and the group
+       each register the top's synchronized reset once, and the wrapper cuts
+       both stages at one reset input, held for four cycles. A push at edge
+       *k* was then decided on a flag that showed at most three entries after
+       edge *k* - 3, so the queue never holds more than six and entries 6 and
+       7 are never filled. The specification lets an engine send four updates
+       after the flag rises (Lorient-ACB Specification, section 5.8), so
+       those entries are part of the queue's contract but unused here. ``make
+       mutant-proof-update_fifo_tail-bad-input`` inverts the same term for
+       entry 5, and the checker finds the difference on ``update_full_1``
+       (53 s). With the two reset stages as separate inputs, both held for
+       the four cycles, the checker gave no answer in 30 minutes and was
+       stopped.
+   * - top 102, earlier draw
      - ``pin_active`` forced to 1 for port 4 of bank group 2
      - ``conflicts``
      - A no-op beside a lower lane's load must not delay the load.
@@ -787,7 +799,9 @@ The following are not checked, or are checked only through their effects.
   and the queue reached six entries. A change of pipeline timing can move
   these cases off their conditions without any check failing.
 * Entries 6 and 7 of each group's update queue are never filled by the
-  copy engine, so no run reaches them (section 5, top 100).
+  copy engine, so no run reaches them. The proof of section 5 (top 102)
+  shows this for group 1's queue. Groups 0, 2 and 3 have the same queue and
+  the same byte fold logic, but their tails were not proved.
 * The tile setup's ``setup_start_plane_row`` is seen only through the
   walker, which reads it while ``setup_valid`` is 1. Its value at other
   times is not checked (section 5, copy engine 7).

@@ -85,11 +85,14 @@ Open, each with its record:
   (review F-9).
 * VSS meets the top's drop share by 0.09 points (1.91% against 2.0%); denser
   M7 straps would mend it but cost the strip's route (run 029, review F-8).
-* Two surviving mutants are not answered by a test or a proof (copy engine
-  7, top control 102); `signoff/pending` lists them with their reasons. Bank
-  group survivor 12 of run 034 is killed by a case of the pressure run added
-  after the run, so the bank group's bench and mutant figures at the head are
-  those of the sign-off command's function checks (test plan, section 5).
+* One surviving mutant is not answered by a test or a proof (copy engine
+  7); `signoff/pending` lists it with its reason. Top control survivor 102,
+  entry 7 of bank group 1's update queue, is proved equal to the RTL after
+  reset in a wrapper that feeds the queue from the copy engine's byte fold
+  (`make mutant-proof-update_fifo_tail`, run in CI). Bank group survivor 12
+  of run 034 is killed by a case of the pressure run added after the run, so
+  the bank group's bench and mutant figures at the head are those of the
+  sign-off command's function checks (test plan, section 5).
 * Release 1.0 is not made: run 034 recorded its figures and did not apply the
   release bars.
 
