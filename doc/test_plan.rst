@@ -734,7 +734,7 @@ checker finds the difference.
      - proof
      - Equivalent after reset in its context, proved by ``make
        mutant-proof-update_fifo_tail`` (26 s on three threads at commit
-       3248597). The mutated tail differs only when seven entries are kept
+       1e906ff). The mutated tail differs only when seven entries are kept
        after a pop, where a push is lost instead of written into entry 7, or
        when all eight are taken, where entry 7 loads the pins. The queue alone is not equal to the mutant, because its own pins
        can fill it, so the proof's top is the wrapper ``update_path`` in the
