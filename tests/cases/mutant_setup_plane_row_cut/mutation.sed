@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# mutation.sed: copy engine mutant 7 in the cut setup and walker
+# mutation.sed: copy engine mutant 7 in the cut wrapper
 # ------------------------------------------------------------------------------
 
 # The same change as the setup and walker case, compared in a wrapper where

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// setup_walker_cut.sv: tile setup and walker joined by the plane row alone
+// setup_walker_cut.sv: setup and walker joined by the plane row alone
 // ----------------------------------------------------------------------------
 
 module setup_walker_cut
