@@ -237,13 +237,22 @@ MUTANT_EXTRA_update_fifo_tail = rtl/acb_ce_byte_fold.sv tests/cases/mutant_updat
 MUTANT_TOP_update_fifo_tail   = update_path
 MUTANT_RESET_update_fifo_tail = reset_n=0
 
-# Survivors that are not equal to their modules, kept as listed misses:
-# their targets fail with the difference
-MUTANT_OPEN = setup_plane_row
+# Survivors that are not proved equal, kept as listed misses: their targets
+# fail with the difference or with no answer from the checker
+MUTANT_OPEN = setup_plane_row setup_plane_row_cut
 
+# The tile setup's mutant is compared in a wrapper with the walker, the only
+# reader of setup_start_plane_row, with every other input of the two free.
+# The cut wrapper joins the two by setup_valid and that register alone.
 MUTANT_FILE_setup_plane_row  = rtl/acb_ce_setup.sv
-MUTANT_TOP_setup_plane_row   = acb_ce_setup
+MUTANT_EXTRA_setup_plane_row = rtl/acb_ce_walker.sv tests/cases/mutant_setup_plane_row/setup_walker.sv
+MUTANT_TOP_setup_plane_row   = setup_walker
 MUTANT_RESET_setup_plane_row = reset_n=0
+
+MUTANT_FILE_setup_plane_row_cut  = rtl/acb_ce_setup.sv
+MUTANT_EXTRA_setup_plane_row_cut = rtl/acb_ce_walker.sv tests/cases/mutant_setup_plane_row_cut/setup_walker_cut.sv
+MUTANT_TOP_setup_plane_row_cut   = setup_walker_cut
+MUTANT_RESET_setup_plane_row_cut = reset_n=0
 
 # $(1) case folder, $(2) the case's name in MUTANT_PROOFS or MUTANT_OPEN, $(3) work folder
 define mutant_proof_run
@@ -264,7 +273,8 @@ endef
 
 $(foreach proof,$(MUTANT_PROOFS) $(MUTANT_OPEN),$(eval $(call mutant_rules,$(proof))))
 
-.PHONY: mutant-proofs mutant-proof-bad-input mutant-proof-update_fifo_tail-bad-input
+.PHONY: mutant-proofs mutant-proof-bad-input mutant-proof-update_fifo_tail-bad-input \
+        mutant-proof-setup_plane_row-bad-input
 
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROOFS))
 
@@ -286,6 +296,16 @@ mutant-proof-update_fifo_tail-bad-input:
 	if test "$$(cat $(MUTANT_BUILD)/update_fifo_tail_bad/status 2>/dev/null)" = 1 \
 	  && grep -q "Verdict: NOT-EQUIVALENT" $(MUTANT_BUILD)/update_fifo_tail_bad/check.log; \
 	then echo "mutant proof: the mutant of entry 5 was caught"; exit 1; fi
+
+# The case loads setup_start_plane_row in the ready state, an edge after the
+# walker takes the tile. The target fails when the checker finds the
+# difference at a walker output, as above.
+mutant-proof-setup_plane_row-bad-input:
+	-$(call mutant_proof_run,tests/cases/mutant_setup_plane_row_bad,setup_plane_row,$(MUTANT_BUILD)/setup_plane_row_bad)
+	if test "$$(cat $(MUTANT_BUILD)/setup_plane_row_bad/status 2>/dev/null)" = 1 \
+	  && grep -q "Verdict: NOT-EQUIVALENT" $(MUTANT_BUILD)/setup_plane_row_bad/check.log \
+	  && grep -q "Found difference for PO: read_" $(MUTANT_BUILD)/setup_plane_row_bad/check.log; \
+	then echo "mutant proof: the plane row loaded in the ready state was caught"; exit 1; fi
 
 # ------------------------------------------------------------------------------
 # Flat timing
