@@ -84,6 +84,7 @@ step_fails "size-tables-bad-input" make --no-print-directory size-tables-bad-inp
 step "mutant-proofs" make --no-print-directory mutant-proofs
 step_fails "mutant-proof-bad-input" make --no-print-directory mutant-proof-bad-input
 step_fails "mutant-proof-update_fifo_tail-bad-input" make --no-print-directory mutant-proof-update_fifo_tail-bad-input
+step_fails "mutant-proof-setup_plane_row-bad-input" make --no-print-directory mutant-proof-setup_plane_row-bad-input
 
 # ------------------------------------------------------------------
 # Bank group through global placement with its scan chains, its checks,
