@@ -545,17 +545,17 @@ the original, or is listed as not answered with its reason. The bank group's
 RTL of run 024 gave a new draw, in which 5, 17 and 24 below became 6, 19 and
 27. The draws of run 034 leave bank group 6 and 12, copy engine 7 and top
 102. The bench at the head kills bank group 12, and a proof in its context
-answers top 102. Every new case passes on
-the RTL and was seen to fail once with the mutation written by hand into a
-copy of the RTL, except where the table says otherwise. A proof is run by
+answers top 102. Every new case passes on the RTL and was seen to fail once
+with the mutation written by hand into a copy of the RTL, except where the
+table says otherwise. A proof is run by
 ``make mutant-proof-NAME``, which writes the mutant from the sed script in
 ``tests/cases/mutant_NAME`` into a copy of the module's file and fails unless
 the checker proves the mutant equal to the original from a reset of four
 cycles, the shortest that the specification allows. Where the module alone is
 not equal, the proof's top is a wrapper in the case's folder that holds the
-module with the unchanged RTL that drives it, and leaves every other input
-free. ``make mutant-proof-bad-input`` gives it the same term written into bit
-7 of the event merge's order, which the start mask keeps in use, and the
+module with the unchanged RTL that drives or reads it, and leaves every other
+input free. ``make mutant-proof-bad-input`` gives it the same term written
+into bit 7 of the event merge's order, which the start mask keeps in use, and the
 checker finds the difference.
 
 .. list-table::
@@ -629,19 +629,38 @@ checker finds the difference.
      - ``state == SETUP_SUM_PLANE_ROW`` forced to 1 for
        ``setup_start_plane_row``
      - none
-     - Not answered. The mutant is not equal to its module, and no stimulus
-       at the unit's pins shows it. The extra loads happen in the idle and
-       ready states. In the ready state the adder's inputs still hold the
-       values of the last sum state, so the register keeps its value while
-       ``setup_valid`` is 1, the only time the walker reads it. After a reset
-       that cuts a setup short, or from power-up, the idle state loads another
-       value, and ``make mutant-proof-setup_plane_row`` fails with a
+     - Not answered. The mutant is not equal to its module, no stimulus at
+       the unit's pins shows it, and no proof in the walker's context has
+       decided. The extra loads happen in the idle and ready states. The
+       walker, the register's only reader in the copy engine, loads it only
+       while ``setup_valid`` is 1, in the ready state, which is entered only
+       from the last sum state, where both load the same sum. In the ready
+       state the adder's inputs still hold the values of the last sum state,
+       so the register keeps its value. Both modules take the engine's
+       registered reset, so a reset that cuts a setup short also resets the
+       walker, and the next command reloads the register before
+       ``setup_valid`` rises. After such a reset, or from power-up, the idle
+       state loads another value, and the module alone fails with a
        difference on ``setup_start_plane_row[0]`` after a reset taken in the
-       row product. The next command reloads the register in its last sum state
-       before ``setup_valid`` rises. A proof of the whole copy engine, the
-       original against the mutant from the same reset, was tried once and
-       ended inconclusive after 826 s with no relation found between the
-       registers.
+       row product.
+
+       ``make mutant-proof-setup_plane_row`` compares the two in a wrapper
+       that holds the setup and the walker unchanged, joined as in the copy
+       engine. Every other input of the two is free (``read_issued`` and
+       ``reset_n`` included), and every output of both is shown except
+       ``setup_start_plane_row``. The checker ended inconclusive (exit 2)
+       after 1446 s, with no relation found between the registers and no run
+       found in which the designs part. The proof needs the register to
+       equal the adder's sum throughout the ready state, which is not a
+       relation between two registers. ``make
+       mutant-proof-setup_plane_row_cut`` also frees the walker's other tile
+       inputs and the setup's ``setup_take``, so that ``setup_valid`` and the
+       register alone join the two, and ended the same way after 1201 s. Both
+       ran with three threads. A proof of the whole copy engine ended
+       inconclusive after 826 s. ``make
+       mutant-proof-setup_plane_row-bad-input`` loads the register in the
+       ready state instead, an edge after the walker takes the tile, and the
+       checker finds the difference at ``read_first[0]`` in 11 s.
    * - copy engine 8
      - the test pin of warp 3's registered-word clock gate forced to 1
      - ``barriers``
@@ -804,7 +823,8 @@ The following are not checked, or are checked only through their effects.
   the same byte fold logic, but their tails were not proved.
 * The tile setup's ``setup_start_plane_row`` is seen only through the
   walker, which reads it while ``setup_valid`` is 1. Its value at other
-  times is not checked (section 5, copy engine 7).
+  times is not checked, and that the walker never sees survivor 7 is argued
+  from the RTL but not proved (section 5, copy engine 7).
 * The priority of the copy engine's barrier updates (channel 8) over the lanes
   has no directed test.
 * The saturation of ``UNKNOWN_TAGS`` at 0xFFFFFFFF and the wrapping of the

@@ -86,7 +86,9 @@ Open, each with its record:
 * VSS meets the top's drop share by 0.09 points (1.91% against 2.0%); denser
   M7 straps would mend it but cost the strip's route (run 029, review F-8).
 * One surviving mutant is not answered by a test or a proof (copy engine
-  7); `signoff/pending` lists it with its reason. Top control survivor 102,
+  7); `signoff/pending` lists it with its reason. Its comparison in a
+  wrapper with the walker, the only reader of its register, with every other
+  input of the two free, ends inconclusive. Top control survivor 102,
   entry 7 of bank group 1's update queue, is proved equal to the RTL after
   reset in a wrapper that feeds the queue from the copy engine's byte fold
   (`make mutant-proof-update_fifo_tail`, run in CI). Bank group survivor 12
