@@ -656,8 +656,12 @@ checker finds the difference.
        mutant-proof-setup_plane_row_cut`` also frees the walker's other tile
        inputs and the setup's ``setup_take``, so that ``setup_valid`` and the
        register alone join the two, and ended the same way after 1201 s. Both
-       ran with three threads. A proof of the whole copy engine ended
-       inconclusive after 826 s. ``make
+       ran with three threads. The first comparison, run by hand on copies of
+       its job with the registers that no reset sets powered up alike in both
+       designs, and then free to take any value after the reset, ended the
+       same way after 1116 s and 902 s, so the power-up values of those
+       registers are not what stops the proof. A proof of the whole copy
+       engine ended inconclusive after 826 s. ``make
        mutant-proof-setup_plane_row-bad-input`` loads the register in the
        ready state instead, an edge after the walker takes the tile, and the
        checker finds the difference at ``read_first[0]`` in 11 s.
