@@ -24,6 +24,7 @@ help:
 	@echo "make eco-signoff      the ECO's layout, views, sign-off of both levels and own checks"
 	@echo "make eco-touched      cells that the ECO touched, against the specification's share"
 	@echo "make eco-tree         the error-bit ECO's patches on a copy of rtl/ and tb/ in build/eco"
+	@echo "make mutant-induction-setup_plane_row  copy engine survivor 7 proved equal by induction"
 	@echo "make wake-seeds       workload wake latency over ten seeds (outside CI)"
 	@echo "make bump-sources     sign-off feed points of the top under its bump pads"
 	@echo "make ir-spread        the top's drop with the partitions' current spread (after sign-off)"
@@ -36,6 +37,7 @@ help:
 include tools/tools.mk
 include flow/flow.mk
 include model/model.mk
+include tests/proofs.mk
 include eco/eco.mk
 include flow/eco/eco_layout.mk
 include flow/eco/eco_top.mk

@@ -544,8 +544,8 @@ is answered by a case of section 3, by a proof of the mutated module against
 the original, or is listed as not answered with its reason. The bank group's
 RTL of run 024 gave a new draw, in which 5, 17 and 24 below became 6, 19 and
 27. The draws of run 034 leave bank group 6 and 12, copy engine 7 and top
-102. The bench at the head kills bank group 12, and a proof in its context
-answers top 102. Every new case passes on the RTL and was seen to fail once
+102. The bench at the head kills bank group 12, a proof in its context
+answers top 102, and a proof by induction answers copy engine 7. Every new case passes on the RTL and was seen to fail once
 with the mutation written by hand into a copy of the RTL, except where the
 table says otherwise. A proof is run by
 ``make mutant-proof-NAME``, which writes the mutant from the sed script in
@@ -628,43 +628,50 @@ checker finds the difference.
    * - copy engine 7
      - ``state == SETUP_SUM_PLANE_ROW`` forced to 1 for
        ``setup_start_plane_row``
-     - none
-     - Not answered. The mutant is not equal to its module, no stimulus at
-       the unit's pins shows it, and no proof in the walker's context has
-       decided. The extra loads happen in the idle and ready states. The
-       walker, the register's only reader in the copy engine, loads it only
-       while ``setup_valid`` is 1, in the ready state, which is entered only
-       from the last sum state, where both load the same sum. In the ready
-       state the adder's inputs still hold the values of the last sum state,
-       so the register keeps its value. Both modules take the engine's
-       registered reset, so a reset that cuts a setup short also resets the
-       walker, and the next command reloads the register before
-       ``setup_valid`` rises. After such a reset, or from power-up, the idle
-       state loads another value, and the module alone fails with a
-       difference on ``setup_start_plane_row[0]`` after a reset taken in the
-       row product.
+     - none; proof by induction
+     - Proved equal to the RTL at every output of the tile setup and the
+       walker after a reset. The extra loads happen in the idle and ready
+       states. The walker, the register's only reader in the copy engine,
+       loads it only while ``setup_valid`` is 1, in the ready state, which is
+       entered only from the last sum state, where both load the same sum. In
+       the ready state the adder's inputs still hold the values of the last
+       sum state, so the register keeps its value. The module alone is not
+       equal: after a reset taken in the row product, or from power-up, the
+       idle state loads another value into ``setup_start_plane_row[0]``.
 
-       ``make mutant-proof-setup_plane_row`` compares the two in a wrapper
-       that holds the setup and the walker unchanged, joined as in the copy
-       engine. Every other input of the two is free (``read_issued`` and
-       ``reset_n`` included), and every output of both is shown except
-       ``setup_start_plane_row``. The checker ended inconclusive (exit 2)
-       after 1446 s, with no relation found between the registers and no run
-       found in which the designs part. The proof needs the register to
-       equal the adder's sum throughout the ready state, which is not a
-       relation between two registers. ``make
-       mutant-proof-setup_plane_row_cut`` also frees the walker's other tile
-       inputs and the setup's ``setup_take``, so that ``setup_valid`` and the
-       register alone join the two, and ended the same way after 1201 s. Both
-       ran with three threads. The first comparison, run by hand on copies of
-       its job with the registers that no reset sets powered up alike in both
-       designs, and then free to take any value after the reset, ended the
-       same way after 1116 s and 902 s, so the power-up values of those
-       registers are not what stops the proof. A proof of the whole copy
-       engine ended inconclusive after 826 s. ``make
-       mutant-proof-setup_plane_row-bad-input`` loads the register in the
-       ready state instead, an edge after the walker takes the tile, and the
-       checker finds the difference at ``read_first[0]`` in 11 s.
+       ``make mutant-induction-setup_plane_row`` builds a miter of two copies
+       of the setup and the walker, joined as in the copy engine, one with
+       the mutated setup, that share every input. Both take a reset in the
+       first cycle and power up alike, registers that no reset sets included;
+       after it every input is free, ``reset_n`` and ``read_issued`` too. The
+       model checker proves four assertions by k-induction at depth 4: every
+       output equal except ``setup_start_plane_row``; every register of the
+       two copies equal except that one; and, in each copy, the register
+       equal to the adder's sum (``sum_q + carry_q``) in the ready state. It
+       took 11 s on one thread for the base case and one for the induction.
+       The modules' own simulation assertions are left out (``SYNTHESIS``),
+       since they assume the copy engine around them. ``make
+       mutant-induction-setup_plane_row-bad-input`` loads the register in the
+       ready state instead of the last sum state; a bounded check of 12
+       cycles from the reset finds that the register differs from the sum in
+       the first ready cycle (assertion ``ready_sum_mutant``, step 8) in
+       65 s, before any output differs.
+
+       The equivalence checker's comparisons were tried first and did not
+       decide. ``make mutant-proof-setup_plane_row`` compares the two in a
+       wrapper that holds the setup and the walker, with every other input
+       free and every output shown except ``setup_start_plane_row``, and
+       ended inconclusive (exit 2) after 1446 s with no relation found
+       between the registers, since the one needed is between a register and
+       the adder's sum. ``make mutant-proof-setup_plane_row_cut``, in which
+       ``setup_valid`` and the register alone join the two, ended the same
+       way after 1201 s, both with three threads; so did the first
+       comparison with the registers that no reset sets powered up alike, or
+       free after the reset (1116 s and 902 s), and a proof of the whole
+       copy engine (826 s). Both wrappers stay as open cases outside CI.
+       ``make mutant-proof-setup_plane_row-bad-input`` loads the register in
+       the ready state, and that checker finds the difference at
+       ``read_first[0]`` in 11 s.
    * - copy engine 8
      - the test pin of warp 3's registered-word clock gate forced to 1
      - ``barriers``
@@ -827,8 +834,9 @@ The following are not checked, or are checked only through their effects.
   the same byte fold logic, but their tails were not proved.
 * The tile setup's ``setup_start_plane_row`` is seen only through the
   walker, which reads it while ``setup_valid`` is 1. Its value at other
-  times is not checked, and that the walker never sees survivor 7 is argued
-  from the RTL but not proved (section 5, copy engine 7).
+  times is not checked; that the walker never sees survivor 7 is proved in
+  the miter of the setup and the walker alone, not in the whole copy engine
+  (section 5, copy engine 7).
 * The priority of the copy engine's barrier updates (channel 8) over the lanes
   has no directed test.
 * The saturation of ``UNKNOWN_TAGS`` at 0xFFFFFFFF and the wrapping of the

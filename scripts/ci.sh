@@ -85,6 +85,8 @@ step "mutant-proofs" make --no-print-directory mutant-proofs
 step_fails "mutant-proof-bad-input" make --no-print-directory mutant-proof-bad-input
 step_fails "mutant-proof-update_fifo_tail-bad-input" make --no-print-directory mutant-proof-update_fifo_tail-bad-input
 step_fails "mutant-proof-setup_plane_row-bad-input" make --no-print-directory mutant-proof-setup_plane_row-bad-input
+step "mutant-induction-setup_plane_row" make --no-print-directory mutant-induction-setup_plane_row
+step_fails "mutant-induction-setup_plane_row-bad-input" make --no-print-directory mutant-induction-setup_plane_row-bad-input
 
 # ------------------------------------------------------------------
 # Bank group through global placement with its scan chains, its checks,

@@ -85,16 +85,20 @@ Open, each with its record:
   (review F-9).
 * VSS meets the top's drop share by 0.09 points (1.91% against 2.0%); denser
   M7 straps would mend it but cost the strip's route (run 029, review F-8).
-* One surviving mutant is not answered by a test or a proof (copy engine
-  7); `signoff/pending` lists it with its reason. Its comparison in a
-  wrapper with the walker, the only reader of its register, with every other
-  input of the two free, ends inconclusive. Top control survivor 102,
-  entry 7 of bank group 1's update queue, is proved equal to the RTL after
-  reset in a wrapper that feeds the queue from the copy engine's byte fold
-  (`make mutant-proof-update_fifo_tail`, run in CI). Bank group survivor 12
-  of run 034 is killed by a case of the pressure run added after the run, so
-  the bank group's bench and mutant figures at the head are those of the
-  sign-off command's function checks (test plan, section 5).
+* Every surviving mutant of run 034 is answered. Copy engine survivor 7
+  (`setup_start_plane_row` loaded in the idle and ready states) is proved
+  equal to the RTL at every output of the tile setup and the walker after a
+  reset, by k-induction in a miter of the two with lemmas on the register
+  (`make mutant-induction-setup_plane_row`, run in CI); the equivalence
+  checker's own comparisons of it ended inconclusive and stay listed as open
+  cases. The proof covers the setup and the walker, not the whole copy
+  engine. Top control survivor 102, entry 7 of bank group 1's update queue,
+  is proved equal to the RTL after reset in a wrapper that feeds the queue
+  from the copy engine's byte fold (`make mutant-proof-update_fifo_tail`,
+  run in CI). Bank group survivor 12 of run 034 is killed by a case of the
+  pressure run added after the run, so the bank group's bench and mutant
+  figures at the head are those of the sign-off command's function checks
+  (test plan, section 5).
 * Release 1.0 is not made: run 034 recorded its figures and did not apply the
   release bars.
 
@@ -103,7 +107,8 @@ Open, each with its record:
 The project needs the installed sign-off command (`signoff`), the
 OpenROAD-flow-scripts flow in `$FLOW_HOME`, and the synthesis, layout,
 simulation and equivalence tools that `tools/README.rst` names with their
-versions and the steps that each runs. `make help` lists every target.
+versions and the steps that each runs, and SymbiYosys with Yices for the
+proof by induction of `tests/proofs.mk`. `make help` lists every target.
 
 | Command | What it does |
 |---|---|
