@@ -237,8 +237,9 @@ MUTANT_EXTRA_update_fifo_tail = rtl/acb_ce_byte_fold.sv tests/cases/mutant_updat
 MUTANT_TOP_update_fifo_tail   = update_path
 MUTANT_RESET_update_fifo_tail = reset_n=0
 
-# Survivors that are not proved equal, kept as listed misses: their targets
-# fail with the difference or with no answer from the checker
+# Comparisons that this checker does not decide, kept as listed misses:
+# their targets fail with the difference or with no answer from the checker.
+# The tile setup's survivor is proved by induction in tests/proofs.mk.
 MUTANT_OPEN = setup_plane_row setup_plane_row_cut
 
 # The tile setup's mutant is compared in a wrapper with the walker, the only
