@@ -648,14 +648,15 @@ checker finds the difference.
        output equal except ``setup_start_plane_row``; every register of the
        two copies equal except that one; and, in each copy, the register
        equal to the adder's sum (``sum_q + carry_q``) in the ready state. It
-       took 11 s on one thread for the base case and one for the induction.
+       took 11 s on one thread for the base case and one for the induction,
+       and the bounded check below 65 s, both measured at commit 93bfba2.
        The modules' own simulation assertions are left out (``SYNTHESIS``),
        since they assume the copy engine around them. ``make
        mutant-induction-setup_plane_row-bad-input`` loads the register in the
        ready state instead of the last sum state; a bounded check of 12
        cycles from the reset finds that the register differs from the sum in
-       the first ready cycle (assertion ``ready_sum_mutant``, step 8) in
-       65 s, before any output differs.
+       the first ready cycle (assertion ``ready_sum_mutant``, step 8),
+       before any output differs.
 
        The equivalence checker's comparisons were tried first and did not
        decide. ``make mutant-proof-setup_plane_row`` compares the two in a
