@@ -7,7 +7,7 @@ ROOT   := $(abspath .)
 BUILD  := build
 LEVELS := bank_group copy_engine acb
 
-.PHONY: all help ci signoff eco-signoff eco-checks layouts wake-seeds pictures bump-sources ir-spread ir-spread-bad-input clean
+.PHONY: all help ci signoff signoff-checks eco-signoff eco-checks layouts wake-seeds pictures bump-sources ir-spread ir-spread-bad-input clean
 
 all: help
 
@@ -21,6 +21,7 @@ help:
 	@echo "make handoff          GDS, LEF, Liberty, netlist, SPEF and SDC of every level (after layouts)"
 	@echo "make model            protocol and pipeline models (outside CI)"
 	@echo "make eco-layout       the ECO's synthesis, patch and layout on the routed bank group"
+	@echo "make signoff-checks   the own checks and hand-off views after the sign-off runs"
 	@echo "make eco-signoff      the ECO's layout, views, sign-off of both levels and own checks"
 	@echo "make eco-touched      cells that the ECO touched, against the specification's share"
 	@echo "make eco-tree         the error-bit ECO's patches on a copy of rtl/ and tb/ in build/eco"
@@ -66,12 +67,15 @@ layouts:
 # allow. The partitions' runs start as soon as their layouts are done and
 # go on beside the top's layout, the error-bit ECO's layout stage on the
 # routed bank group and the ECO'd bank group's run. The two top runs (the
-# closed top, and the top over the ECO'd bank group) start together once
-# the partitions' runs have ended, because their levels checks read those
-# reports. Then the own checks run on the routed netlists and the sign-off
-# command's parasitics, before and after the ECO, and last the hand-off
-# views of every level before and after the ECO. A failed item still lets
-# the rest run, and the target fails at the end if any did.
+# closed top, and the top over the ECO'd bank group) start once the
+# partitions' runs have ended, because their levels checks read those
+# reports, and run one after the other: side by side they need more than
+# the machine's 48 GiB, and the closed top's run was killed for memory in
+# its layout-versus-schematic step. Then signoff-checks runs the own checks
+# on the routed netlists and the sign-off command's parasitics, before and
+# after the ECO, and last the hand-off views of every level before and
+# after the ECO. A failed item still lets the rest run, and the target
+# fails at the end if any did.
 SIGNOFF_CORES_acb            ?= 8
 SIGNOFF_CORES_acb_eco        ?= 7
 SIGNOFF_CORES_bank_group     ?= 4
@@ -104,11 +108,16 @@ signoff:
 	fi; \
 	if [ $$eco = 1 ]; then run_level bank_group_eco $(SIGNOFF_CORES_bank_group_eco); fi; \
 	wait; \
-	run_level acb $(SIGNOFF_CORES_acb) & \
+	run_level acb $(SIGNOFF_CORES_acb); \
 	if [ $$eco = 1 ]; then run_level acb_eco $(SIGNOFF_CORES_acb_eco); fi; \
-	wait; \
 	levels="bank_group copy_engine acb bank_group_eco acb_eco"; $(SIGNOFF_LEVEL_VERDICTS); \
-	top_spef=""; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+# The own checks and hand-off views after the sign-off runs of every
+# level, which they read; make signoff runs it last
+signoff-checks:
+	status=0; top_spef=""; \
 	if ! python3 -c 'import json,sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["parasitics"]["status"] != "pass")' \
 	    $(BUILD)/signoff/acb/report.json 2>/dev/null; then \
 	  echo "--- sign-off's parasitics of the top did not pass: flat timing takes the router's extraction"; \
