@@ -391,7 +391,8 @@ flat-budgets-bad-input:
 
 # Two placements of one partition share the budget of input a. One
 # arrives 100 ps after it and the other is required 50 ps before it, so no
-# one budget fits both. The target fails only when the script says so.
+# one budget fits both. The target fails only when the script says so,
+# for the budget of the group and for that of port a alone.
 FLAT_BUDGET_NO_FIT := $(FLOW_REPO)/tests/cases/flat_budget_no_fit
 
 .PHONY: flat-budgets-no-fit-input
@@ -405,7 +406,9 @@ flat-budgets-no-fit-input:
 	  --summary $(FLAT_BUILD)/budgets_no_fit/summary.csv > $$log 2>&1 || status=$$?; \
 	cat $$log; \
 	if [ $$status = 1 ] && grep -q "^RESPLIT flat_part a input setup: no one budget fits, 150.0 ps short" $$log \
-	  && grep -q "^FIGURE budget_shares_over_that_fit 0" $$log; \
+	  && grep -q "^FIGURE budget_shares_over_that_fit 0" $$log \
+	  && grep -q "^RESPLIT-PORT flat_part a input setup: no one budget fits, 150.0 ps short" $$log \
+	  && grep -q "^FIGURE budget_port_shares_over_that_fit 0" $$log; \
 	then echo "flat budgets: no one budget fits, as it should not"; exit 1; fi
 
 flat-budgets-good-input:

@@ -188,6 +188,7 @@ def gather(rows, path, budgets, clocks, mode, used, unbudgeted):
                 group["untimed"] += 1
             else:
                 group["results"].append(result)
+                group.setdefault("by_port", {}).setdefault(base, []).append(result)
     return groups
 
 
@@ -196,15 +197,21 @@ def gather(rows, path, budgets, clocks, mode, used, unbudgeted):
 # to each outside margin and takes d from each inside one, so one budget
 # fits every bit only if d can be at least the worst outside shortfall and
 # at most the worst inside margin.
-def resplit(groups, shares):
+def add_share(shares, key, results):
+    share = shares.setdefault(key, {"outside": [], "inside": [], "over": False})
+    share["outside"].extend(result["outside"] for result in results)
+    share["inside"].extend(result["inside"] for result in results)
+    share["over"] |= any(verdict(result["outside"], result["inside"]) != "met" for result in results)
+
+
+# The same reading for each port of a group alone (its base name, all its
+# bits), as if each port had a budget of its own
+def resplit(groups, shares, port_shares):
     for (instance, entry, direction, check), group in groups.items():
         if group["results"]:
-            share = shares.setdefault((group["module"], entry, direction, check),
-                                      {"outside": [], "inside": [], "over": False})
-            share["outside"].extend(result["outside"] for result in group["results"])
-            share["inside"].extend(result["inside"] for result in group["results"])
-            share["over"] |= any(verdict(result["outside"], result["inside"]) != "met"
-                                 for result in group["results"])
+            add_share(shares, (group["module"], entry, direction, check), group["results"])
+            for base, results in group["by_port"].items():
+                add_share(port_shares, (group["module"], base, direction, check), results)
 
 
 def worst(results, key, pick):
@@ -263,6 +270,7 @@ def main():
 
         records = []
         shares = {}
+        port_shares = {}
         used = {}
         unbudgeted = set()
         reports = []
@@ -291,7 +299,7 @@ def main():
                 if any(row["mode"] != mode or row["corner"] != corner for row in rows):
                     raise InputError(f"{ports_path} holds rows of another mode or corner")
                 groups = gather(rows, ports_path, budgets, clocks, mode, used, unbudgeted)
-                resplit(groups, shares)
+                resplit(groups, shares, port_shares)
                 found = summarise(groups, mode, corner)
                 if not found:
                     raise InputError(f"{ports_path} has no port with a budget")
@@ -366,6 +374,18 @@ def main():
                   f"short (outside needs {least:.1f}, inside has {most:.1f})")
     print(f"FIGURE budget_shares_over {len(over_shares)}")
     print(f"FIGURE budget_shares_over_that_fit {fitting}")
+    port_fitting = 0
+    over_ports = {key: share for key, share in port_shares.items() if share["over"]}
+    for (module, base, direction, check), share in sorted(over_ports.items()):
+        least = -min(share["outside"])
+        most = min(share["inside"])
+        if least <= most:
+            port_fitting += 1
+        else:
+            print(f"RESPLIT-PORT {module} {base} {direction} {check}: no one budget fits, {least - most:.1f} ps "
+                  f"short (outside needs {least:.1f}, inside has {most:.1f})")
+    print(f"FIGURE budget_port_shares_over {len(over_ports)}")
+    print(f"FIGURE budget_port_shares_over_that_fit {port_fitting}")
     print(f"flat_budgets: summary in {arguments.summary}")
 
     # Misses and verdict
