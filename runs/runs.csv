@@ -197,3 +197,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow_pct,drc,util_pct,cells,note
 034,2026-12-23,bank_group,signoff,4.5,,17.4,,0,,28055,same run: SIGNOFF PASS bank_group_eco (29 passed; 0.346% touched)
 034,2026-12-23,acb,signoff,31.0,,5.9,,0,89.76,12893,same run: SIGNOFF PASS acb and acb_eco (29 passed each); drop 1.53%/1.91%; power 179.30 mW; 341 edges over the adjusted capacity at global route
 034,2026-12-23,acb,flat,26.5,0.0,5.6,,,,,flat timing over all levels: setup +26.5 ps (SS) hold +22.3 ps (SS) and +5.6 ps (FF); 173 of 696 port budget rows over so the check fails
+035,2026-12-23,bank_group,signoff,4.2,,16.8,,0,53.53,28074,release bars: SIGNOFF PASS bank_group (29 passed) and bank_group_eco (30 passed; 0.346% touched)
+035,2026-12-23,copy_engine,signoff,21.8,,12.0,,0,52.91,32645,release bars: SIGNOFF PASS copy_engine (29 passed)
+035,2026-12-23,acb,signoff,31.0,,5.9,,0,89.76,12893,release bars: SIGNOFF PASS acb and acb_eco (30 passed each); the closed top's run again alone after its first was killed for memory
+035,2026-12-23,acb,flat,26.5,0.0,5.6,,,,,flat timing over all levels: 173 of 696 port budget rows over so the check fails; 41 of 100 ports over fit no budget of their own
