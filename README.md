@@ -9,7 +9,7 @@ barrier words that wake the warps waiting on them. It is built as a top
 (`acb`) over two hardened partitions: a bank group of eight banks placed four
 times (`bank_group`, two copies mirrored) and a copy engine (`copy_engine`).
 
-![Top level after routing (run 034)](doc/images/acb_routed.png)
+![Top level after routing (run 034, the layout of run 035)](doc/images/acb_routed.png)
 
 The four bank groups stand in the corners, the copy engine in the middle
 column, and the top's logic in the channels and the south strip that holds
@@ -17,21 +17,23 @@ every pin.
 
 ## Status
 
-The design is laid out and signed off at every level, except that the
-project's own flat timing check fails on its partition port budgets. Run
-034, one `make signoff SIGNOFF_RUN_FLAGS=--record` from a clean clone into an
-empty build folder at commit 0ae2306, gave SIGNOFF PASS at the bank group,
-the copy engine, the top and, for the error-bit ECO (an update that leaves no
-pending arrivals and a negative byte count sets bit 62 of the barrier word),
-the ECO'd bank group and the top over it (`runs/034_held_wait_release.rst`).
-The bank group's layout is that of run 026 and the copy engine's that of run
-033, each laid out again by run 034 with an equal DEF. Run 034 recorded its
-figures, so it did not apply the release bars, and release 1.0 is not made.
+The design is laid out and signed off at every level under the release
+bars, except that the project's own flat timing check fails on its
+partition port budgets. Run 035, `make signoff` from a clean clone into an
+empty build folder at commit feca2d6, gave SIGNOFF PASS with the release
+bars applied at the bank group, the copy engine, the top and, for the
+error-bit ECO (an update that leaves no pending arrivals and a negative byte
+count sets bit 62 of the barrier word), the ECO'd bank group and the top
+over it (`runs/035_release_run.rst`). Each level's main figures lie within
+the specification's share of those that run 034 recorded, and the layouts
+are those of run 034. The closed top's run was killed for memory beside the
+other top run and ran again alone, and `make signoff` now runs the two top
+runs one after the other. Release 1.0 is not made while flat timing fails.
 
 ## Targets and results
 
-Every figure below comes from run 034 (`runs/034_held_wait_release.rst`)
-unless the row names another run. Setup and hold are estimates, since the
+Every figure below comes from run 035 (`runs/035_release_run.rst`), whose
+figures equal run 034's, unless the row names another run. Setup and hold are estimates, since the
 SRAM views are typical only with a 10% derate (specification, section 3.1).
 
 | Target | Limit | Measured |
@@ -48,7 +50,7 @@ SRAM views are typical only with a 10% derate (specification, section 3.1).
 | Copy rate at 128 cycles of fabric latency | >= 64 B/cycle | 64 |
 | Wake after the last sector | <= 13 cycles | 11 (worst 13 over seeds 1 to 10, run 011) |
 | A warp's next wait after a held one | the specification's 7 cycles, or 8 when first launched in the cycle of the earlier wait's event (section 8.3) | 7, from one lane and across lanes (bench case `wait_spacing_exact`); 8 when first launched 6 cycles after the earlier one |
-| Mutants | sign-off's bars | bank group 93.3% (96.7% with the bench at the head, whose pressure run kills survivor 12), copy engine 96.7%, top 100% (control 95.0%) |
+| Mutants | sign-off's bars | bank group 96.7%, copy engine 96.7%, top 100% (control 95.0%); the ECO'd bank group 93.3% |
 | SLVT share | <= 25% | bank group 15.2%, copy engine 8.3%, top 15.1% |
 | Utilisation after routing | 54% and 52%, within 1 point | bank group 53.53%, copy engine 52.91% |
 | Outline | about 2:1, long side south | 494.856 x 233.280 um (2.12:1), at the frozen die areas |
@@ -59,9 +61,9 @@ SRAM views are typical only with a 10% derate (specification, section 3.1).
 
 ## Closed and open
 
-Closed at commit 0ae2306 (run 034): sign-off of every level of the closed
-design and of the error-bit ECO, and the own checks other than the port
-budgets of flat timing. No script or patch of an ECO or a metal change was
+Closed at commit feca2d6 (run 035, under the release bars): sign-off of
+every level of the closed design and of the error-bit ECO, and the own
+checks other than the port budgets of flat timing. No script or patch of an ECO or a metal change was
 left unneeded by the new layout: the error-bit ECO runs on the unchanged bank
 group as before, and the top's flow has no patches of its own instances.
 
@@ -70,14 +72,16 @@ Open, each with its record:
 * Flat timing fails on its port budgets: 173 of 696 partition port budget
   rows are over (102 in the functional mode, 71 in shift), although setup and
   hold are met across the hierarchy in both modes at SS and FF. The budgets
-  are neither re-derived nor met (`signoff/pending`, row flat-budgets). Read
-  again by the budget script of commit 6c18610, run 034's flat results have 39
-  port groups over somewhere, of which 27 would fit with their budget moved
-  alone. The other 12 fit no one budget over the four bank-group placements
-  and all their bits: the eight port groups of the crossing lanes, the bank
-  group's `lane_req_*` (setup and hold), the engine's `applied_*` (setup) and
-  its `sector_*` outputs (hold, 7.5 ps short). Those need a split by lane or
-  placement, or a change of the paths.
+  are neither re-derived nor met (`signoff/pending`, row flat-budgets). Of
+  the 39 port groups over somewhere in run 035, 27 would fit with their
+  budget moved alone; read port by port, 59 of the 100 ports over would fit
+  a budget of their own and 41 would not, nearly all of them the crossing
+  lanes' (`runs/035_release_run.rst`, section 5). The crossing requests reach
+  the near group's pins up to 404 to 509 ps after the clock in the four
+  placements, where the budget document plans 170 ps: they start at the
+  top's lane queue entries and pass the send-slot select. They need the
+  top's request paths brought within the budget, or budgets of their own,
+  and a new layout of both partitions.
 * The top's global route has 341 gcell edges over their adjusted capacity on
   the placer's seed of record (none in run 030), all with free tracks, nearly
   all in the south strip between x = 150 and 250 um, west of the copy engine;
@@ -85,7 +89,8 @@ Open, each with its record:
   (review F-9).
 * VSS meets the top's drop share by 0.09 points (1.91% against 2.0%); denser
   M7 straps would mend it but cost the strip's route (run 029, review F-8).
-* Every surviving mutant of run 034 is answered. Copy engine survivor 7
+* Every surviving mutant of the closed design in runs 034 and 035 is
+  answered. Copy engine survivor 7
   (`setup_start_plane_row` loaded in the idle and ready states) is proved
   equal to the RTL at every output of the tile setup and the walker after a
   reset, by k-induction in a miter of the two with lemmas on the register
@@ -96,11 +101,12 @@ Open, each with its record:
   is proved equal to the RTL after reset in a wrapper that feeds the queue
   from the copy engine's byte fold (`make mutant-proof-update_fifo_tail`,
   run in CI). Bank group survivor 12 of run 034 is killed by a case of the
-  pressure run added after the run, so the bank group's bench and mutant
-  figures at the head are those of the sign-off command's function checks
-  (test plan, section 5).
-* Release 1.0 is not made: run 034 recorded its figures and did not apply the
-  release bars.
+  pressure run added after that run, and run 035's bank group check lists
+  it as caught (test plan, section 5).
+* Survivor 3 of the ECO'd bank group's mutant check (the test pin of bank
+  1's G3 clock gate inverted) has no bench case or proof yet; the test plan
+  answers the closed design's survivors only (run 035, section 3).
+* Release 1.0 is not made while flat timing fails.
 
 ## Building
 
